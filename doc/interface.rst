@@ -121,7 +121,7 @@ Each port passes its core's requests to the banks in the order of launch. Each b
 
 It follows that requests of all cores to one line are performed in the order in which the line's bank accepted them, and that the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
-Responses of one bank to one core leave the bank in the order in which the requests were performed, except that grants of parked acquires leave ahead of waiting responses. Responses from different banks to one core return in any order. A core that needs an order between banks must wait for each response.
+Responses of one bank to one core leave the bank in the order in which the requests were performed, except that grants leave ahead of waiting responses, so a grant can reach the core before the response to an earlier request of that core to the same bank. Responses from different banks to one core return in any order. A core that needs an order between banks must wait for each response.
 
 When requests of several cores for one bank arrive in the same cycle, the bank's arbiter chooses among them in round-robin order, and the order is otherwise free. Releases for a bank are served ahead of every other request for it.
 
@@ -140,7 +140,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, no other release for the same bank is launched in the same cycle, and the released line is resident, which it is while it is held. The sixth cycle covers a release that loses one cycle to another bank's release at the same bank arbiter. A miss, a full write buffer and a fill in progress never delay a release.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), and at most one other release for the same bank reaches the bank in the same cycle or the cycle before. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
 
 Miss-unit link
 --------------
@@ -166,7 +166,7 @@ Port              Dir Width Description
 
 A fill request is one beat. An eviction is four beats, and a fill is four beats. Beat *n* carries bytes *16n* to *16n+15* of the line. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. The four beats of an eviction are contiguous on the channel. The four beats of one fill must be contiguous on ``mu_in``, and fills may return in any order.
 
-A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share under sustained load.
+A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share of its beats under sustained load.
 
 ``rst_n`` resets the miss unit's end of the link together with the L1. ``mu_out_valid`` and ``mu_in_ready`` are low while the core domain is in reset. A message in progress when the reset is asserted is abandoned on both sides.
 
