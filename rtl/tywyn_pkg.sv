@@ -6,8 +6,9 @@ package tywyn_pkg;
   localparam int CORE_BITS = 4;
   localparam int BANK_BITS = 3;
 
-  // lock-buffer entries per bank, set from the first synthesis
-  localparam int LB_ENTRIES = 32;
+  // lock-buffer entries per bank: 32 gave 26,609 cells a bank at the first
+  // synthesis, so the largest accepted size is taken
+  localparam int LB_ENTRIES = 40;
 
   // address fields of the 33-bit word address (physical bits 35:3)
   localparam int ADDR_BITS = 33;

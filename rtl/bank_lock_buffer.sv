@@ -1,0 +1,241 @@
+module bank_lock_buffer
+  import tywyn_pkg::*;
+#(
+  parameter int ENTRIES = LB_ENTRIES
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // request in stage M
+  input  logic                 acquire_valid,
+  input  logic                 unlock_valid,
+  input  logic [CORE_BITS-1:0] core,
+  input  logic [LINE_BITS-1:0] line,
+  input  logic [NUM_CORES-1:0] parked,
+
+  // tag of the requested line
+  input  logic                 tag_hit,
+  input  logic                 tag_locked,
+  input  logic [CORE_BITS-1:0] tag_owner,
+  input  logic                 others_locked,
+
+  // outcome
+  output logic                 line_match,
+  output logic                 grant_free,
+  output logic                 park,
+  output logic                 refuse_full,
+  output logic                 refuse_set,
+  output logic                 protocol_error,
+  output logic                 handoff,
+  output logic [CORE_BITS-1:0] handoff_core,
+  output logic [NUM_CORES-1:0] handoff_select,
+  output logic                 tag_write,
+  output logic                 tag_write_locked,
+  output logic [CORE_BITS-1:0] tag_write_owner,
+  output logic [5:0]           entries_used
+);
+
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0]                 entry_valid;
+  logic [LINE_BITS-1:0]               entry_line    [ENTRIES];
+  logic [CORE_BITS-1:0]               entry_owner   [ENTRIES];
+  logic [NUM_CORES-1:0]               entry_waiters [ENTRIES];
+
+  logic [ENTRIES-1:0]                 match;
+  logic [ENTRIES-1:0]                 owner_is_core;
+  logic [ENTRIES-1:0]                 entry_last;
+  logic [NUM_CORES-1:0]               next_select   [ENTRIES];
+  logic [CORE_BITS-1:0]               next_core     [ENTRIES];
+  logic [ENTRIES-1:0]                 first_free;
+  logic                               any_free;
+  logic [NUM_CORES-1:0]               core_select;
+
+  assign core_select = NUM_CORES'(1) << core;
+
+  // per-entry match and next owner
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    logic [NUM_CORES-1:0] above_owner;
+    logic [NUM_CORES-1:0] waiters_above;
+    logic [NUM_CORES-1:0] lowest_above;
+    logic [NUM_CORES-1:0] lowest_any;
+
+    assign match[e] = entry_valid[e] && (entry_line[e] == line);
+    assign owner_is_core[e] = (entry_owner[e] == core);
+
+    always_comb begin
+      for (int c = 0; c < NUM_CORES; c++) begin
+        above_owner[c] = (c > int'(entry_owner[e]));
+      end
+    end
+
+    assign waiters_above = entry_waiters[e] & above_owner;
+    assign lowest_above = waiters_above & (~waiters_above + NUM_CORES'(1));
+    assign lowest_any = entry_waiters[e] & (~entry_waiters[e] + NUM_CORES'(1));
+    assign next_select[e] = (waiters_above != '0) ? lowest_above : lowest_any;
+    assign entry_last[e] = (entry_waiters[e] == next_select[e]);
+
+    always_comb begin
+      next_core[e] = '0;
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (next_select[e][c]) begin
+          next_core[e] = CORE_BITS'(c);
+        end
+      end
+    end
+  end
+
+  // first free entry
+  always_comb begin
+    first_free = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        first_free = '0;
+        first_free[e] = 1'b1;
+      end
+    end
+  end
+
+  assign any_free = !(&entry_valid);
+
+  // read out the matching entry
+  logic                 matched_owner_is_core;
+  logic                 matched_last;
+  logic [CORE_BITS-1:0] matched_next_core;
+  logic [NUM_CORES-1:0] matched_next_select;
+
+  always_comb begin
+    matched_owner_is_core = 1'b0;
+    matched_last = 1'b0;
+    matched_next_core = '0;
+    matched_next_select = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      matched_owner_is_core = matched_owner_is_core | (match[e] & owner_is_core[e]);
+      matched_last = matched_last | (match[e] & entry_last[e]);
+      matched_next_core = matched_next_core | ({CORE_BITS{match[e]}} & next_core[e]);
+      matched_next_select = matched_next_select | ({NUM_CORES{match[e]}} & next_select[e]);
+    end
+  end
+
+  assign line_match = |match;
+
+  // acquire and release cases
+  logic held;
+  logic owned_by_core;
+  logic acquire_performed;
+  logic case_a1;
+  logic case_a2;
+  logic case_a3;
+  logic case_a4;
+  logic case_a5;
+  logic case_a6;
+  logic case_r1;
+  logic case_r2;
+
+  assign held = line_match || (tag_hit && tag_locked);
+  assign owned_by_core = line_match ? matched_owner_is_core : (tag_owner == core);
+  assign acquire_performed = acquire_valid && (line_match || tag_hit);
+
+  assign case_a1 = held && owned_by_core;
+  assign case_a2 = held && !owned_by_core && parked[core];
+  assign case_a5 = held && !owned_by_core && !parked[core] && (line_match || any_free);
+  assign case_a6 = held && !owned_by_core && !parked[core] && !line_match && !any_free;
+  assign case_a3 = !held && others_locked;
+  assign case_a4 = !held && !others_locked;
+
+  assign case_r1 = line_match && matched_owner_is_core;
+  assign case_r2 = !line_match && tag_hit && tag_locked && (tag_owner == core);
+
+  assign grant_free = acquire_performed && case_a4;
+  assign park = acquire_performed && case_a5;
+  assign refuse_full = acquire_performed && case_a6;
+  assign refuse_set = acquire_performed && case_a3;
+  assign handoff = unlock_valid && case_r1;
+  assign protocol_error = (acquire_performed && (case_a1 || case_a2)) ||
+                          (unlock_valid && !case_r1 && !case_r2);
+
+  assign handoff_core = matched_next_core;
+  assign handoff_select = matched_next_select;
+
+  assign tag_write = grant_free || (unlock_valid && (case_r2 || (case_r1 && matched_last)));
+  assign tag_write_locked = !(unlock_valid && !line_match);
+  assign tag_write_owner = unlock_valid ? (line_match ? matched_next_core : '0) : core;
+
+  // entry storage
+  logic park_allocate;
+
+  assign park_allocate = park && !line_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic add_waiter;
+    logic allocate;
+    logic hand_over;
+    logic entry_enable;
+    logic gated_clk;
+
+    assign add_waiter = park && match[e];
+    assign allocate = park_allocate && first_free[e];
+    assign hand_over = handoff && match[e];
+    assign entry_enable = add_waiter || allocate || hand_over;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+      end else if (allocate) begin
+        entry_valid[e] <= 1'b1;
+      end else if (hand_over && entry_last[e]) begin
+        entry_valid[e] <= 1'b0;
+      end
+    end
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (entry_enable),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    logic [LINE_BITS-1:0] line_q;
+    logic [CORE_BITS-1:0] owner_q;
+    logic [NUM_CORES-1:0] waiters_q;
+
+    // the gated clock ticks only for the entry that changes, so the data selects need only the
+    // early operation and match, and the late outcome reaches the clock gate alone
+    always_ff @(posedge gated_clk) begin
+      line_q <= line;
+      if (unlock_valid) begin
+        owner_q <= next_core[e];
+        waiters_q <= waiters_q & ~next_select[e];
+      end else if (match[e]) begin
+        waiters_q <= waiters_q | core_select;
+      end else begin
+        owner_q <= tag_owner;
+        waiters_q <= core_select;
+      end
+    end
+
+    assign entry_line[e] = line_q;
+    assign entry_owner[e] = owner_q;
+    assign entry_waiters[e] = waiters_q;
+  end
+
+  // entries in use, for the status word
+  logic [COUNT_BITS-1:0] used_count;
+
+  always_comb begin
+    used_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      used_count = used_count + COUNT_BITS'(entry_valid[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entries_used <= '0;
+    end else begin
+      entries_used <= 6'(used_count);
+    end
+  end
+
+endmodule

@@ -1,0 +1,727 @@
+module bank_pipe
+  import tywyn_pkg::*;
+#(
+  parameter int DEPTH = 4,
+  parameter int REQUEST_BITS = 85
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // bank input
+  input  logic                          req_valid,
+  input  logic [CORE_BITS-1:0]          req_core,
+  input  logic [1:0]                    req_op,
+  input  logic [3:0]                    req_tag,
+  input  logic [LINE_BITS-1:0]          req_line,
+  input  logic [WORD_BITS-1:0]          req_word,
+  input  logic [7:0]                    req_be,
+  input  logic [63:0]                   req_wdata,
+  output logic                          req_ready,
+
+  // responses and grants
+  output logic                          rsp_valid,
+  output logic [CORE_BITS-1:0]          rsp_core,
+  output logic [1:0]                    rsp_kind,
+  output logic [3:0]                    rsp_tag,
+  output logic [63:0]                   rsp_rdata,
+  input  logic                          rsp_ready,
+  output logic                          gnt_valid,
+  output logic [CORE_BITS-1:0]          gnt_core,
+  output logic [3:0]                    gnt_tag,
+  input  logic                          gnt_ready,
+  output logic [NUM_EVENTS-1:0]         event_pulse,
+
+  // lookups leaving stage X: input register, skid, replay register
+  output logic [2:0]                    lookup_fire,
+  output logic [2:0][SET_BITS-1:0]      lookup_set,
+
+  // request in stage M
+  output logic [SET_BITS-1:0]           stage_set,
+  output logic [TAG_BITS-1:0]           stage_tag,
+  output logic [CORE_BITS-1:0]          stage_core,
+  output logic [LINE_BITS-1:0]          stage_line,
+  output logic [WAYS-1:0]               inflight,
+
+  // tags
+  input  logic                          hit,
+  input  logic [1:0]                    hit_way,
+  input  logic [1:0]                    victim_way,
+  input  logic                          victim_dirty,
+  input  logic [TAG_BITS-1:0]           victim_tag,
+  input  logic [1:0]                    tag_buffer_count,
+  output logic                          tag_write,
+  output logic [1:0]                    tag_write_way,
+  output logic                          tag_write_locked,
+  output logic [CORE_BITS-1:0]          tag_write_owner,
+  output logic                          valid_write,
+  output logic [1:0]                    valid_write_way,
+  output logic                          valid_write_value,
+  output logic                          dirty_write,
+  output logic [1:0]                    dirty_write_way,
+  output logic                          dirty_write_value,
+  output logic                          touch,
+  output logic [1:0]                    touch_way,
+
+  // lock buffer
+  output logic                          acquire_valid,
+  output logic                          unlock_valid,
+  output logic [NUM_CORES-1:0]          parked,
+  input  logic                          line_match,
+  input  logic                          grant_free,
+  input  logic                          park,
+  input  logic                          refuse_full,
+  input  logic                          refuse_set,
+  input  logic                          protocol_error,
+  input  logic                          handoff,
+  input  logic [CORE_BITS-1:0]          handoff_core,
+  input  logic [NUM_CORES-1:0]          handoff_select,
+  input  logic                          lock_tag_write,
+  input  logic                          lock_tag_write_locked,
+  input  logic [CORE_BITS-1:0]          lock_tag_write_owner,
+
+  // data
+  output logic                          lookup_read,
+  output logic [1:0]                    lookup_way,
+  output logic [7:0]                    lookup_address,
+  output logic                          merge_valid,
+  output logic [1:0]                    merge_way,
+  output logic [7:0]                    merge_address,
+  output logic                          merge_half,
+  output logic                          merge_write,
+  output logic [7:0]                    merge_enable,
+  output logic [63:0]                   merge_data,
+  input  logic [63:0]                   read_data,
+  input  logic [1:0]                    data_buffer_count,
+
+  // line buffers
+  input  logic [1:0]                    buffer_busy,
+  input  logic [1:0][LINE_BITS-1:0]     buffer_line,
+  input  logic [1:0][1:0]               buffer_way,
+  input  logic [1:0][2:0]               buffer_count,
+  output logic                          allocate,
+  output logic [LINE_BITS-1:0]          allocate_line,
+  output logic [1:0]                    allocate_way,
+  output logic                          allocate_dirty,
+  output logic [TAG_BITS-1:0]           allocate_victim_tag,
+  output logic [1:0]                    append,
+  output logic [REQUEST_BITS-1:0]       request,
+  input  logic                          macro_wanted,
+  output logic                          macro_allowed,
+  input  logic                          replay_valid,
+  input  logic                          replay_fill,
+  input  logic [LINE_BITS-1:0]          replay_line,
+  input  logic [1:0]                    replay_way,
+  input  logic [REQUEST_BITS-1:0]       replay_request,
+  input  logic                          replay_source,
+  output logic                          replay_take,
+  output logic [1:0]                    replay_pending
+);
+
+  localparam int CREDITS = 4;
+
+  typedef struct packed {
+    logic [CORE_BITS-1:0] core;
+    logic [1:0]           op;
+    logic [3:0]           tag;
+    logic [WORD_BITS-1:0] word;
+    logic [7:0]           be;
+    logic [63:0]          wdata;
+  } request_t;
+
+  typedef struct packed {
+    request_t             request;
+    logic [LINE_BITS-1:0] line;
+    logic                 replay;
+    logic                 fill;
+    logic [1:0]           fill_way;
+  } lookup_t;
+
+  typedef struct packed {
+    request_t             request;
+    logic [LINE_BITS-1:0] line;
+  } input_t;
+
+  // stage X: input register, one skid entry and the replay register
+  logic    x_valid;
+  input_t  x_input;
+  logic    skid_valid;
+  input_t  skid_input;
+  input_t  pin_input;
+  lookup_t x_lookup;
+  lookup_t skid_lookup;
+  logic    accept;
+
+  assign accept = req_valid && req_ready;
+
+  always_comb begin
+    pin_input.request.core = req_core;
+    pin_input.request.op = req_op;
+    pin_input.request.tag = req_tag;
+    pin_input.request.word = req_word;
+    pin_input.request.be = req_be;
+    pin_input.request.wdata = req_wdata;
+    pin_input.line = req_line;
+  end
+
+  always_comb begin
+    x_lookup.request = x_input.request;
+    x_lookup.line = x_input.line;
+    x_lookup.replay = 1'b0;
+    x_lookup.fill = 1'b0;
+    x_lookup.fill_way = '0;
+    skid_lookup.request = skid_input.request;
+    skid_lookup.line = skid_input.line;
+    skid_lookup.replay = 1'b0;
+    skid_lookup.fill = 1'b0;
+    skid_lookup.fill_way = '0;
+  end
+
+  lookup_t candidate       [3];
+  logic    candidate_valid [3];
+
+  // the replay register holds the next fill operation or replay, so that its holds start at flops
+  logic    r_valid;
+  lookup_t r_lookup;
+  logic    r_source;
+  lookup_t replay_lookup;
+
+  always_comb begin
+    replay_lookup.request = request_t'(replay_request);
+    replay_lookup.line = replay_line;
+    replay_lookup.replay = 1'b1;
+    replay_lookup.fill = replay_fill;
+    replay_lookup.fill_way = replay_way;
+  end
+
+  assign candidate[0] = x_lookup;
+  assign candidate[1] = skid_lookup;
+  assign candidate[2] = r_lookup;
+  assign candidate_valid[0] = x_valid;
+  assign candidate_valid[1] = skid_valid;
+  assign candidate_valid[2] = r_valid;
+
+  // stage M register (T) and stage D register (M)
+  logic    t_valid;
+  lookup_t t_lookup;
+  logic    m_valid;
+  logic    m_respond;
+  logic    m_read;
+  logic    m_store;
+  logic [1:0] m_kind;
+  logic [CORE_BITS-1:0] m_core;
+  logic [3:0] m_tag;
+  logic [1:0] m_way;
+  logic [7:0] m_address;
+  logic m_half;
+  logic [7:0] m_be;
+  logic [63:0] m_wdata;
+
+  logic t_read;
+  logic t_write;
+  logic t_acquire;
+  logic t_release;
+  logic t_rw;
+  logic t_needs_credit;
+  logic t_tag_writer;
+  logic [1:0] t_append;
+  logic t_appending;
+  logic t_might_allocate;
+
+  assign t_read = t_valid && !t_lookup.fill && (t_lookup.request.op == OP_READ);
+  assign t_write = t_valid && !t_lookup.fill && (t_lookup.request.op == OP_WRITE);
+  assign t_acquire = t_valid && !t_lookup.fill && (t_lookup.request.op == OP_ACQUIRE);
+  assign t_release = t_valid && !t_lookup.fill && (t_lookup.request.op == OP_RELEASE);
+  assign t_rw = t_read || t_write;
+  assign t_needs_credit = t_rw || t_acquire;
+  assign t_tag_writer = t_acquire || t_release || (t_valid && t_lookup.fill);
+
+  for (genvar b = 0; b < 2; b++) begin : g_append
+    assign t_append[b] = t_needs_credit && !t_lookup.replay && buffer_busy[b] &&
+                         (buffer_line[b] == t_lookup.line);
+  end
+
+  assign t_appending = |t_append;
+  assign t_might_allocate = t_needs_credit && !t_lookup.replay && !t_appending;
+
+  // holds of a lookup in stage X
+  logic [2:0] credits;
+  logic [1:0] free_buffers;
+  logic [2:0] can_fire;
+  logic [2:0] same_set;
+
+  assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
+
+  for (genvar i = 0; i < 3; i++) begin : g_hold
+    logic is_read;
+    logic is_write;
+    logic is_acquire;
+    logic is_release;
+    logic needs_credit;
+    logic [1:0] buffer_match;
+    logic [1:0] buffer_same_set;
+    logic queue_full;
+    logic other_allocate;
+    logic allocate_blocked;
+    logic hazard_hold;
+    logic credit_hold;
+    logic tag_buffer_hold;
+    logic data_buffer_hold;
+    logic macro_hold;
+    logic buffer_hold;
+
+    assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
+    assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
+    assign is_acquire = !candidate[i].fill && (candidate[i].request.op == OP_ACQUIRE);
+    assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
+    assign needs_credit = is_read || is_write || is_acquire;
+
+    // a lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M
+    assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
+    assign hazard_hold = same_set[i] && t_tag_writer;
+
+    assign credit_hold = needs_credit && (credits == '0);
+
+    // two tag writes can follow an acquire, so it waits for an empty buffer, and a release
+    // waits only when the buffer would overflow
+    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
+                             (is_release && ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
+
+    assign data_buffer_hold = is_write &&
+                              ((3'(data_buffer_count) + 3'(t_write) + 3'(m_store)) >= 3'd2);
+
+    assign macro_hold = (is_read || is_write) && macro_wanted;
+
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign buffer_match[b] = buffer_busy[b] && (buffer_line[b] == candidate[i].line);
+      assign buffer_same_set[b] = buffer_busy[b] &&
+                                  (buffer_line[b][SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
+    end
+
+    assign queue_full = (buffer_match[0] && ((buffer_count[0] + 3'(t_append[0])) >= 3'(DEPTH))) ||
+                        (buffer_match[1] && ((buffer_count[1] + 3'(t_append[1])) >= 3'(DEPTH)));
+
+    // one miss per set, so a victim is always found and replays always hit; a lookup of the line
+    // in stage M is not held, since it either hits or joins that line's buffer
+    assign other_allocate = t_might_allocate && (t_lookup.line != candidate[i].line);
+    assign allocate_blocked = (free_buffers <= 2'(other_allocate)) || (|buffer_same_set) ||
+                              (other_allocate && same_set[i]);
+
+    assign buffer_hold = needs_credit && !candidate[i].replay &&
+                         ((|buffer_match) ? queue_full : allocate_blocked);
+
+    assign can_fire[i] = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
+                         !data_buffer_hold && !macro_hold && !buffer_hold;
+  end
+
+  // choice: a release first, then the replay source, then the input register
+  logic x_release;
+  logic skid_release;
+  logic [2:0] fire;
+
+  assign x_release = x_valid && (x_lookup.request.op == OP_RELEASE);
+  // a release may pass a held request of another set, which it cannot affect
+  assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) && x_valid && !x_release &&
+                        (skid_lookup.line[SET_BITS-1:0] != x_lookup.line[SET_BITS-1:0]);
+
+  always_comb begin
+    fire = '0;
+    if (x_release) begin
+      fire[0] = can_fire[0];
+    end else if (skid_release) begin
+      fire[1] = can_fire[1];
+    end else if (r_valid) begin
+      fire[2] = can_fire[2];
+    end else begin
+      fire[0] = can_fire[0];
+    end
+  end
+
+  lookup_t chosen;
+
+  always_comb begin
+    if (fire[2]) begin
+      chosen = candidate[2];
+    end else if (fire[1]) begin
+      chosen = candidate[1];
+    end else begin
+      chosen = candidate[0];
+    end
+  end
+
+  logic any_fire;
+
+  assign any_fire = |fire;
+  assign lookup_fire = fire;
+
+  for (genvar i = 0; i < 3; i++) begin : g_lookup_set
+    assign lookup_set[i] = candidate[i].line[SET_BITS-1:0];
+  end
+
+  // replay register
+  assign replay_take = replay_valid && (!r_valid || fire[2]);
+  assign replay_pending[0] = r_valid && !r_source;
+  assign replay_pending[1] = r_valid && r_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else if (replay_take) begin
+      r_valid <= 1'b1;
+    end else if (fire[2]) begin
+      r_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      r_lookup <= replay_lookup;
+      r_source <= replay_source;
+    end
+  end
+
+  // input register and skid
+  logic skid_next;
+
+  always_comb begin
+    skid_next = skid_valid;
+    if (fire[0] || fire[1]) begin
+      skid_next = 1'b0;
+    end else if (x_valid && accept) begin
+      skid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+      req_ready <= !skid_next;
+      if (fire[0]) begin
+        x_valid <= skid_valid || accept;
+      end else if (!x_valid) begin
+        x_valid <= accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire[0] && skid_valid) begin
+      x_input <= skid_input;
+    end else if ((fire[0] || !x_valid) && accept) begin
+      x_input <= pin_input;
+    end
+    if (x_valid && !fire[0] && accept) begin
+      skid_input <= pin_input;
+    end
+  end
+
+  // stage M register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= any_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_fire) begin
+      t_lookup <= chosen;
+    end
+  end
+
+  assign stage_set = t_lookup.line[SET_BITS-1:0];
+  assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
+  assign stage_core = t_lookup.request.core;
+  assign stage_line = t_lookup.line;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_inflight
+    assign inflight[w] = (buffer_busy[0] && (buffer_way[0] == 2'(w)) &&
+                          (buffer_line[0][SET_BITS-1:0] == stage_set)) ||
+                         (buffer_busy[1] && (buffer_way[1] == 2'(w)) &&
+                          (buffer_line[1][SET_BITS-1:0] == stage_set));
+  end
+
+  // stage M: lookup outcome
+  logic rw_hit;
+  logic rw_miss;
+  logic acquire_miss;
+  logic store;
+  logic refuse;
+  logic fill_op;
+
+  assign acquire_valid = t_acquire && !t_appending;
+  assign unlock_valid = t_release;
+  assign fill_op = t_valid && t_lookup.fill;
+  assign rw_hit = t_rw && !t_appending && hit;
+  assign rw_miss = t_rw && !t_appending && !hit;
+  assign acquire_miss = acquire_valid && !hit && !line_match;
+  assign allocate = rw_miss || acquire_miss;
+  assign store = rw_hit && t_write && (t_lookup.request.be != '0);
+  assign refuse = acquire_valid && (refuse_full || refuse_set || protocol_error);
+
+  assign append = t_append;
+  assign request = REQUEST_BITS'(t_lookup.request);
+  assign allocate_line = t_lookup.line;
+  assign allocate_way = victim_way;
+  assign allocate_dirty = victim_dirty;
+  assign allocate_victim_tag = victim_tag;
+
+  assign lookup_read = rw_hit;
+  assign lookup_way = hit_way;
+  assign lookup_address = {stage_set, t_lookup.request.word[WORD_BITS-1:1]};
+
+  assign tag_write = lock_tag_write || fill_op;
+  assign tag_write_way = fill_op ? t_lookup.fill_way : hit_way;
+  assign tag_write_locked = !fill_op && lock_tag_write_locked;
+  assign tag_write_owner = fill_op ? '0 : lock_tag_write_owner;
+
+  assign valid_write = allocate || fill_op;
+  assign valid_write_way = fill_op ? t_lookup.fill_way : victim_way;
+  assign valid_write_value = fill_op;
+
+  assign dirty_write = allocate || fill_op || store;
+  assign dirty_write_way = fill_op ? t_lookup.fill_way : (allocate ? victim_way : hit_way);
+  assign dirty_write_value = store;
+
+  assign touch = rw_hit || (acquire_valid && hit) || fill_op;
+  assign touch_way = fill_op ? t_lookup.fill_way : hit_way;
+
+  assign macro_allowed = (data_buffer_count == '0) && !m_store && !t_rw;
+
+  // stage D register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      m_respond <= 1'b0;
+      m_read <= 1'b0;
+      m_store <= 1'b0;
+    end else begin
+      m_valid <= rw_hit || refuse;
+      m_respond <= rw_hit || refuse;
+      m_read <= rw_hit;
+      m_store <= store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_kind <= refuse ? RSP_REFUSED : (t_write ? RSP_ACK : RSP_DATA);
+    m_core <= t_lookup.request.core;
+    m_tag <= t_lookup.request.tag;
+    m_way <= hit_way;
+    m_address <= lookup_address;
+    m_half <= t_lookup.request.word[0];
+    m_be <= t_lookup.request.be;
+    m_wdata <= t_lookup.request.wdata;
+  end
+
+  assign merge_valid = m_read;
+  assign merge_way = m_way;
+  assign merge_address = m_address;
+  assign merge_half = m_half;
+  assign merge_write = m_store;
+  assign merge_enable = m_be;
+  assign merge_data = m_wdata;
+
+  // output queue: read data, acks and refusals from stage D, then a free-line grant from stage M
+  typedef struct packed {
+    logic                 valid;
+    logic [CORE_BITS-1:0] core;
+    logic [1:0]           kind;
+    logic [3:0]           tag;
+    logic [63:0]          rdata;
+  } response_t;
+
+  response_t  queue       [CREDITS];
+  response_t  queue_stay  [CREDITS];
+  response_t  queue_shift [CREDITS];
+  response_t  d_response;
+  response_t  m_response;
+  logic [2:0] queue_count;
+  logic       pop;
+  logic       d_write;
+
+  assign pop = rsp_valid && rsp_ready;
+  assign d_write = m_valid && m_respond;
+
+  always_comb begin
+    d_response.valid = 1'b1;
+    d_response.core = m_core;
+    d_response.kind = m_kind;
+    d_response.tag = m_tag;
+    d_response.rdata = (m_kind == RSP_DATA) ? read_data : '0;
+    m_response.valid = 1'b1;
+    m_response.core = t_lookup.request.core;
+    m_response.kind = RSP_GRANT;
+    m_response.tag = t_lookup.request.tag;
+    m_response.rdata = '0;
+  end
+
+  // both outcomes are formed before rsp_ready, which only picks one
+  always_comb begin
+    for (int q = 0; q < CREDITS; q++) begin
+      if (d_write && (queue_count == 3'(q))) begin
+        queue_stay[q] = d_response;
+      end else if (grant_free && ((queue_count + 3'(d_write)) == 3'(q))) begin
+        queue_stay[q] = m_response;
+      end else begin
+        queue_stay[q] = queue[q];
+      end
+      if (d_write && (queue_count == 3'(q + 1))) begin
+        queue_shift[q] = d_response;
+      end else if (grant_free && ((queue_count + 3'(d_write)) == 3'(q + 1))) begin
+        queue_shift[q] = m_response;
+      end else if (q < CREDITS - 1) begin
+        queue_shift[q] = queue[(q + 1) % CREDITS];
+      end else begin
+        queue_shift[q] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int q = 0; q < CREDITS; q++) begin
+        queue[q] <= '0;
+      end
+    end else begin
+      queue_count <= queue_count + 3'(d_write) + 3'(grant_free) - 3'(pop);
+      for (int q = 0; q < CREDITS; q++) begin
+        queue[q] <= pop ? queue_shift[q] : queue_stay[q];
+      end
+    end
+  end
+
+  assign rsp_valid = queue[0].valid;
+  assign rsp_core = queue[0].core;
+  assign rsp_kind = queue[0].kind;
+  assign rsp_tag = queue[0].tag;
+  assign rsp_rdata = queue[0].rdata;
+
+  // a credit is taken when a lookup that can answer leaves stage X, and given back when its
+  // answer leaves the queue or when stage M finds that it has none yet
+  logic take;
+  logic give_back;
+
+  assign take = any_fire && !chosen.fill && (chosen.request.op != OP_RELEASE);
+  assign give_back = t_appending || allocate || park;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'(CREDITS);
+    end else begin
+      credits <= credits - 3'(take) + 3'(pop) + 3'(give_back);
+    end
+  end
+
+  // grant table
+  logic [NUM_CORES-1:0] table_valid;
+  logic [NUM_CORES-1:0] table_ready;
+  logic [3:0]           table_tag [NUM_CORES];
+  logic                 taken;
+
+  assign taken = gnt_valid && gnt_ready;
+  assign parked = table_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= '0;
+      table_ready <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (park && (stage_core == CORE_BITS'(c))) begin
+          table_valid[c] <= 1'b1;
+          table_ready[c] <= 1'b0;
+        end else if (taken && (gnt_core == CORE_BITS'(c))) begin
+          table_valid[c] <= 1'b0;
+          table_ready[c] <= 1'b0;
+        end else if (handoff && handoff_select[c]) begin
+          table_ready[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (park && (stage_core == CORE_BITS'(c))) begin
+        table_tag[c] <= t_lookup.request.tag;
+      end
+    end
+  end
+
+  // grant output: a new hand-off first, else the next ready entry after the one offered
+  logic [NUM_CORES-1:0] others_ready;
+  logic [NUM_CORES-1:0] above_offered;
+  logic [NUM_CORES-1:0] ready_above;
+  logic [NUM_CORES-1:0] pick_select;
+  logic [CORE_BITS-1:0] pick_core;
+  logic [3:0]           handoff_tag;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CORES; c++) begin
+      above_offered[c] = (c > int'(gnt_core));
+    end
+  end
+
+  assign others_ready = table_ready & ~({NUM_CORES{gnt_valid}} & (NUM_CORES'(1) << gnt_core));
+  assign ready_above = others_ready & above_offered;
+  assign pick_select = (ready_above != '0) ? (ready_above & (~ready_above + NUM_CORES'(1))) :
+                                             (others_ready & (~others_ready + NUM_CORES'(1)));
+
+  logic [3:0] pick_tag;
+
+  always_comb begin
+    pick_core = '0;
+    pick_tag = '0;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      pick_core = pick_core | ({CORE_BITS{pick_select[c]}} & CORE_BITS'(c));
+      pick_tag = pick_tag | ({4{pick_select[c]}} & table_tag[c]);
+    end
+  end
+
+  always_comb begin
+    handoff_tag = '0;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      handoff_tag = handoff_tag | ({4{handoff_select[c]}} & table_tag[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_valid <= 1'b0;
+      gnt_core <= '0;
+      gnt_tag <= '0;
+    end else if (handoff) begin
+      gnt_valid <= 1'b1;
+      gnt_core <= handoff_core;
+      gnt_tag <= handoff_tag;
+    end else if (others_ready != '0) begin
+      gnt_valid <= 1'b1;
+      gnt_core <= pick_core;
+      gnt_tag <= pick_tag;
+    end else if (taken) begin
+      gnt_valid <= 1'b0;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_pulse <= '0;
+    end else begin
+      event_pulse[EVT_ACCEPT] <= accept;
+      event_pulse[EVT_MISS] <= allocate;
+      event_pulse[EVT_PARK] <= park;
+      event_pulse[EVT_HANDOFF] <= handoff;
+      event_pulse[EVT_REFUSE_FULL] <= refuse_full;
+      event_pulse[EVT_REFUSE_SET] <= refuse_set;
+      event_pulse[EVT_PROTOCOL] <= protocol_error;
+    end
+  end
+
+endmodule
