@@ -1,0 +1,64 @@
+module rr_matrix_arbiter #(
+  parameter int INPUTS = 16
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [INPUTS-1:0] request,
+  input  logic [INPUTS-1:0] urgent,
+  input  logic              advance,
+  output logic [INPUTS-1:0] grant
+);
+
+  // older[i][j] for i < j is set while i wins over j
+  logic [INPUTS-1:0][INPUTS-1:0] older;
+  logic [INPUTS-1:0][INPUTS-1:0] beats;
+  logic [INPUTS-1:0]             urgent_blocked;
+  logic [INPUTS-1:0]             plain_blocked;
+  logic                          any_urgent;
+
+  assign any_urgent = |(request & urgent);
+
+  // priority matrix view
+  always_comb begin
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int j = 0; j < INPUTS; j++) begin
+        if (i < j) begin
+          beats[i][j] = older[i][j];
+        end else if (i > j) begin
+          beats[i][j] = !older[j][i];
+        end else begin
+          beats[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // urgent requests only see urgent rivals, so the two classes need no extra level
+  always_comb begin
+    for (int i = 0; i < INPUTS; i++) begin
+      urgent_blocked[i] = 1'b0;
+      plain_blocked[i] = any_urgent;
+      for (int j = 0; j < INPUTS; j++) begin
+        urgent_blocked[i] = urgent_blocked[i] | (request[j] & urgent[j] & beats[j][i]);
+        plain_blocked[i] = plain_blocked[i] | (request[j] & beats[j][i]);
+      end
+      grant[i] = request[i] & (urgent[i] ? !urgent_blocked[i] : !plain_blocked[i]);
+    end
+  end
+
+  // the winner drops below every other input
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int j = i + 1; j < INPUTS; j++) begin
+        if (!rst_n) begin
+          older[i][j] <= 1'b1;
+        end else if (advance && grant[i]) begin
+          older[i][j] <= 1'b0;
+        end else if (advance && grant[j]) begin
+          older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
