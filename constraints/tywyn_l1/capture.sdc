@@ -1,0 +1,10 @@
+set clk_period 10000
+set hclk_period 10000
+set reset_async 0
+set test_ports_free 0
+
+# capture mode holds test_mode high and scan_en low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,112 @@
+# include from the repository root: make -f flow/bank.mk TARGET
+ROOT ?= $(CURDIR)
+TOOLS_DIR ?= $(ROOT)/tools
+include $(TOOLS_DIR)/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(ROOT)/build
+SYNTH_DIR := $(BUILD)/synth
+BANK_DIR := $(BUILD)/flow_bank
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Vt flavours: the first gives flops and clock buffers
+BANK_VT ?= L SL
+
+# slow corner views, macros last
+SS_LIBERTY = $(foreach vt,$(BANK_VT),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+CLOCK_GATE_LIBERTY = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBERTY = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
+
+# DFFHQx4 has no scan twin, the rest are the platform's own bars, and the
+# RVT library is read only for the clock gate that the wrapper instantiates
+SYNTH_DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
+
+# layout frees the scan flops once the swap has put them in, so that repair can size them
+LAYOUT_DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* *_ASAP7_75t_R
+
+# RTL of the bank
+BANK_RTL ?= $(addprefix $(ROOT)/rtl/,tywyn_pkg.sv clock_gate.sv sync_cell.sv sram_data.sv sram_tag.sv) \
+  $(wildcard $(ROOT)/rtl/bank_*.sv) $(ROOT)/rtl/tywyn_bank.sv
+TOP_RTL ?= $(ROOT)/rtl/tywyn_pkg.sv $(filter-out $(ROOT)/rtl/tywyn_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+
+BANK_NETLIST := $(SYNTH_DIR)/tywyn_bank/synth.v
+
+# registers of the stage-M lock logic, for the spares and the timing reports
+BANK_STAGE_M ?= *u_lock_buffer*
+TOP_NETLIST := $(SYNTH_DIR)/tywyn_l1/synth.v
+
+.PHONY: bank-synth top-synth
+bank-synth: $(BANK_NETLIST)
+top-synth: $(TOP_NETLIST)
+
+$(BANK_NETLIST): $(BANK_RTL) $(ROOT)/constraints/tywyn_bank/func.sdc $(ROOT)/constraints/tywyn_bank/bank.sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=tywyn_bank SYNTH_OUTPUT=$@ SYNTH_RTL="$(BANK_RTL)" SYNTH_INCLUDE=$(ROOT)/rtl SYNTH_RESET=rst_n \
+	SYNTH_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIZE) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; false)
+	tail -5 $(basename $@).log
+
+# the top with every bank as a black box, for the top's own flow
+TOP_SDC ?= $(ROOT)/constraints/tywyn_l1/func.sdc
+$(TOP_NETLIST): $(TOP_RTL) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=tywyn_l1 SYNTH_OUTPUT=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_INCLUDE=$(ROOT)/rtl SYNTH_BLACKBOX=tywyn_bank \
+	SYNTH_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIZE) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; false)
+	tail -5 $(basename $@).log
+
+FF_LIBERTY = $(subst _SS_,_FF_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
+
+# layout through the stock flow, from our own netlist
+BANK_RESULTS := $(BANK_DIR)/results/asap7/tywyn_bank/base
+BANK_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(BANK_DIR) \
+  SYNTH_NETLIST_FILES=$(BANK_NETLIST) BANK_STAGE_M="$(BANK_STAGE_M)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
+  -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
+
+.PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-check
+bank-netlist: $(BANK_NETLIST)
+	mkdir -p $(BANK_RESULTS)
+	cp -p $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/tywyn_bank/flow.sdc" > $(BANK_RESULTS)/1_2_yosys.sdc
+
+bank-floorplan: bank-netlist
+	$(BANK_LAYOUT) floorplan
+
+bank-place: bank-netlist
+	$(BANK_LAYOUT) place
+	BANK_STAGE_DB=$(BANK_RESULTS)/3_place.odb BANK_STAGE_DEF=$(BANK_DIR)/tywyn_bank_placed.def \
+	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/write_placed_def.log $(ROOT)/flow/bank/write_def.tcl
+
+bank-cts: bank-netlist
+	$(BANK_LAYOUT) cts
+
+bank-route: bank-netlist
+	$(BANK_LAYOUT) route
+
+bank-final: bank-netlist
+	$(BANK_LAYOUT) finish
+
+# timing of a stage at both corners: make -f flow/bank.mk bank-timing STAGE=3_place
+STAGE ?= 3_place
+REPORT_SDC ?= $(ROOT)/constraints/tywyn_bank/func.sdc
+bank-timing:
+	BANK_STAGE_DB=$(BANK_RESULTS)/$(STAGE).odb BANK_REPORT_SDC=$(REPORT_SDC) BANK_STAGE_M="$(BANK_STAGE_M)" \
+	BANK_CLOCK_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) BANK_GLOBAL_ROUTE=$(if $(filter 5_% 6_%,$(STAGE)),1,0) \
+	BANK_SLOW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" BANK_FAST_LIBERTY="$(FF_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/timing_$(STAGE).log $(if $(REPORT_SCRIPT),$(REPORT_SCRIPT),$(ROOT)/flow/bank/report.tcl) > /dev/null
+	grep -A2 "^corner\|^tns\|^worst" $(BANK_DIR)/timing_$(STAGE).log | head -20
+
+# floorplan and scan targets of the placed bank, or of another DEF
+CHECK_DEF ?= $(BANK_DIR)/tywyn_bank_placed.def
+bank-check:
+	BANK_CHECK_DEF=$(CHECK_DEF) BANK_CHECK_CONFIG=$(ROOT)/flow/bank/config.mk \
+	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/check_floorplan.log $(ROOT)/flow/check_floorplan.tcl > /dev/null || \
+	(grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log; false)
+	grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log

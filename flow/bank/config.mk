@@ -1,0 +1,66 @@
+BANK_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
+BANK_ROOT := $(abspath $(BANK_FLOW)/../..)
+
+export DESIGN_NAME = tywyn_bank
+export DESIGN_NICKNAME = tywyn_bank
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BANK_ROOT)/build/synth/tywyn_bank/tywyn_bank.v
+export SDC_FILE = $(BANK_ROOT)/constraints/tywyn_bank/flow.sdc
+export BANK_SDC = $(SDC_FILE)
+
+# libraries: LVT gives flops and clock buffers, SLVT the late paths, and
+# RVT only the clock gate that the wrapper instantiates
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: the core is sized for 62% once routed, and the die leaves
+# one site of margin for the supply pins and the signal pins
+export BANK_UTILIZATION = 62
+export DIE_AREA = 0 0 147.096 136.08
+export CORE_AREA = 0.54 0.54 146.556 135.54
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export BANK_TAG_GAP = 10.8
+export PRE_FLOORPLAN_TCL = $(BANK_FLOW)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(BANK_FLOW)/macros.tcl
+export TAPCELL_TCL = $(BANK_FLOW)/tapcell.tcl
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+
+# pins, all on the channel edge
+export IO_CONSTRAINTS = $(BANK_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:* -min_distance 0.096
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/spares.tcl
+export POST_RESIZE_TCL = $(BANK_FLOW)/place_repair.tcl
+export BANK_STAGE_M_VT = SL
+export BANK_SPARE_SHARE = 0.025
+export BANK_SCAN_CHAINS = 2
+export BANK_SYNC_FIRST_STAGE = *u_sync*stage_reg*0*
+
+# clock tree from the pin at the middle of the channel edge, with the
+# SRAM clock pins hung on the register tree afterwards
+export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(BANK_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing to M5
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M3
+export MAX_ROUTING_LAYER = M5
+export SKIP_REPORT_METRICS = 1

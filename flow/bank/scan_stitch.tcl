@@ -1,0 +1,77 @@
+# scan chain stitch by location
+# The west half of the flops forms chain 0 and the east half chain 1. Each
+# chain runs up and down strips 10 um wide, so it starts and ends near the
+# channel edge where scan_in and scan_out sit.
+set block [ord::get_db_block]
+set chain_count $::env(BANK_SCAN_CHAINS)
+set strip [expr {10 * [$block getDbUnitsPerMicron]}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] [$inst getName] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+  # serpentine order, north in even strips and south in odd ones
+  set ordered {}
+  set left [lindex $members 0 0]
+  foreach member $members {
+    set index [expr {([lindex $member 0] - $left) / $strip}]
+    dict lappend strips $index $member
+  }
+  foreach index [lsort -integer [dict keys $strips]] {
+    set column [lsort -integer -index 1 [dict get $strips $index]]
+    if {$index % 2} {
+      set column [lreverse $column]
+    }
+    lappend ordered {*}$column
+  }
+  unset strips
+
+  # a chain must not end on a synchronizer's first stage
+  set last [expr {[llength $ordered] - 1}]
+  while {$last > 0 && [string match $::env(BANK_SYNC_FIRST_STAGE) [lindex $ordered $last 2]]} {
+    set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
+    incr last -1
+  }
+
+  # scan_in to the first flop, QN to SI along the chain
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $net
+  }
+  foreach member $ordered {
+    set inst [lindex $member 3]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # last QN to scan_out, in place of the tie that the netlist holds there
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [$old getBTermCount] == 0 && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [$old getBTermCount] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $scan_out connect $net
+  utl::info FLW 905 "Chain $chain: [llength $ordered] flops, last [lindex $ordered end 2]."
+}

@@ -1,0 +1,59 @@
+# include from the repository root: make -f flow/top.mk TARGET
+ROOT ?= $(CURDIR)
+TOOLS_DIR ?= $(ROOT)/tools
+THREADS = 4
+include $(TOOLS_DIR)/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(ROOT)/build
+TOP_DIR := $(BUILD)/flow_top
+TOP_VARIANT ?= base
+TOP_RESULTS := $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_VARIANT)
+TOP_NETLIST ?= $(BUILD)/synth/tywyn_l1/tywyn_l1.v
+BANK_VIEWS ?= $(BUILD)/flow_bank/views
+
+# same bars as synthesis: the platform's own, DFFHQx4 (no scan twin) and
+# RVT, which serves only the instantiated clock gates
+TOP_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
+
+TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) \
+  FLOW_VARIANT=$(TOP_VARIANT) TOP_NETLIST=$(TOP_NETLIST) BANK_VIEWS=$(BANK_VIEWS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-early top-final-def
+top-synth:
+	$(MAKE) -f $(ROOT)/flow/bank.mk top-synth THREADS=$(THREADS)
+
+# the stock flow starts from our netlist, and its copy of the SDC reads the
+# committed one, so that the shared constraints are found beside it
+top-netlist:
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(ROOT)/constraints/tywyn_l1/flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-floorplan: top-netlist
+	$(TOP_LAYOUT) floorplan
+
+top-place: top-netlist
+	$(TOP_LAYOUT) place
+	$(MAKE) -f $(ROOT)/flow/top.mk top-placed-def
+
+top-cts: top-netlist
+	$(TOP_LAYOUT) cts
+
+top-route: top-netlist
+	$(TOP_LAYOUT) route
+
+top-placed-def:
+	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_STAGE_DEF=$(TOP_DIR)/tywyn_l1_placed.def \
+	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/write_placed_def.log $(ROOT)/flow/top/write_def.tcl
+
+top-final-def:
+	mkdir -p $(TOP_DIR)/final
+	TOP_STAGE_DB=$(TOP_RESULTS)/5_route.odb TOP_STAGE_DEF=$(TOP_DIR)/final/tywyn_l1.def \
+	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/write_final_def.log $(ROOT)/flow/top/write_def.tcl
+
+# constraints and taps of the placed top
+top-early:
+	signoff run signoff/tywyn_l1.toml --early $(TOP_DIR)/tywyn_l1_placed.def --out $(BUILD)/signoff_early/tywyn_l1
