@@ -158,6 +158,11 @@ Found while writing the specification
      - serious
      - The grant table offers the newest ready grant first, then the others in round-robin order, moving on in any cycle in which the offered grant is not taken.
      - ``+test=lock_order`` (a stopped waiter and an unstopped waiter of two hand-offs in one bank), planned
+   * - R19
+     - Sixteen cores can park at most sixteen times in one bank, because each lock-buffer entry holds at least one parked core and a core parks at most once in a bank. With the planned 32 entries, entries 17 to 32 are never used and the refusal by a full lock buffer (case A6) can never occur, so the B0 refusal bit would never be set.
+     - serious
+     - ``LB_ENTRIES`` is 15, the largest size in the accepted range of 12 to 40 at which every entry and the refusal by a full lock buffer are reachable. The bank is then about 20,000 cells and not the planned 35,000, and no cells are added to reach that size.
+     - first synthesis at 15, 16, 32 and 40 entries (runs record), ``+test=locks`` (sixteen cores park on sixteen lines of one bank, the sixteenth is refused), planned
    * - m9
      - Four banks of 146 um with their margins, three gaps and the 38 um west column do not fit in a 640 um width, and the 320 um height leaves no margin for the bank outline, so the bank would exceed 62% or the gaps would close.
      - minor

@@ -6,9 +6,11 @@ package tywyn_pkg;
   localparam int CORE_BITS = 4;
   localparam int BANK_BITS = 3;
 
-  // lock-buffer entries per bank: 32 gave 26,609 cells a bank at the first
-  // synthesis, so the largest accepted size is taken
-  localparam int LB_ENTRIES = 40;
+  // lock-buffer entries per bank. Every entry holds at least one parked
+  // core and a core parks at most once in a bank, so no more than 16 can be
+  // in use; 15 is the largest size at which every entry and the refusal by
+  // a full lock buffer can both be reached.
+  localparam int LB_ENTRIES = 15;
 
   // address fields of the 33-bit word address (physical bits 35:3)
   localparam int ADDR_BITS = 33;
