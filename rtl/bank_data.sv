@@ -90,7 +90,7 @@ module bank_data
 
   assign merged_word = merge_half ? {merged_half, base_word[63:0]} : {base_word[127:64], merged_half};
 
-  // insert: into the matching entry, else into a free one
+  // insert into the matching entry, else into a free one
   logic       store;
   logic [1:0] buffer_insert;
 

@@ -42,6 +42,7 @@ module bank_lock_buffer
   logic [LINE_BITS-1:0]               entry_line    [ENTRIES];
   logic [CORE_BITS-1:0]               entry_owner   [ENTRIES];
   logic [NUM_CORES-1:0]               entry_waiters [ENTRIES];
+  logic [CORE_BITS:0]                 entry_count   [ENTRIES];
 
   logic [ENTRIES-1:0]                 match;
   logic [ENTRIES-1:0]                 owner_is_core;
@@ -74,7 +75,7 @@ module bank_lock_buffer
     assign lowest_above = waiters_above & (~waiters_above + NUM_CORES'(1));
     assign lowest_any = entry_waiters[e] & (~entry_waiters[e] + NUM_CORES'(1));
     assign next_select[e] = (waiters_above != '0) ? lowest_above : lowest_any;
-    assign entry_last[e] = (entry_waiters[e] == next_select[e]);
+    assign entry_last[e] = (entry_count[e] == (CORE_BITS + 1)'(1));
 
     always_comb begin
       next_core[e] = '0;
@@ -199,6 +200,7 @@ module bank_lock_buffer
     logic [LINE_BITS-1:0] line_q;
     logic [CORE_BITS-1:0] owner_q;
     logic [NUM_CORES-1:0] waiters_q;
+    logic [CORE_BITS:0]   count_q;
 
     // the gated clock ticks only for the entry that changes, so the data selects need only the
     // early operation and match, and the late outcome reaches the clock gate alone
@@ -207,17 +209,21 @@ module bank_lock_buffer
       if (unlock_valid) begin
         owner_q <= next_core[e];
         waiters_q <= waiters_q & ~next_select[e];
+        count_q <= count_q - (CORE_BITS + 1)'(1);
       end else if (match[e]) begin
         waiters_q <= waiters_q | core_select;
+        count_q <= count_q + (CORE_BITS + 1)'(1);
       end else begin
         owner_q <= tag_owner;
         waiters_q <= core_select;
+        count_q <= (CORE_BITS + 1)'(1);
       end
     end
 
     assign entry_line[e] = line_q;
     assign entry_owner[e] = owner_q;
     assign entry_waiters[e] = waiters_q;
+    assign entry_count[e] = count_q;
   end
 
   // entries in use, for the status word

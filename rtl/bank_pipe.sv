@@ -49,6 +49,10 @@ module bank_pipe
   input  logic                          victim_dirty,
   input  logic [TAG_BITS-1:0]           victim_tag,
   input  logic [1:0]                    tag_buffer_count,
+  output logic                          probe,
+  output logic [SET_BITS-1:0]           probe_set,
+  output logic [TAG_BITS-1:0]           probe_tag,
+  input  logic                          probe_hit,
   output logic                          tag_write,
   output logic [1:0]                    tag_write_way,
   output logic                          tag_write_locked,
@@ -200,11 +204,10 @@ module bank_pipe
   assign candidate_valid[1] = skid_valid;
   assign candidate_valid[2] = r_valid;
 
-  // stage M register (T) and stage D register (M)
+  // registers T and M
   logic    t_valid;
   lookup_t t_lookup;
   logic    m_valid;
-  logic    m_respond;
   logic    m_read;
   logic    m_store;
   logic [1:0] m_kind;
@@ -248,6 +251,9 @@ module bank_pipe
   logic [1:0] free_buffers;
   logic [2:0] can_fire;
   logic [2:0] same_set;
+  logic       x_miss_blocked;
+  logic [2:0] known_hit;
+  logic       probe_done;
 
   assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
 
@@ -260,6 +266,7 @@ module bank_pipe
     logic [1:0] buffer_match;
     logic [1:0] buffer_same_set;
     logic queue_full;
+    logic miss_blocked;
     logic other_allocate;
     logic allocate_blocked;
     logic hazard_hold;
@@ -281,8 +288,8 @@ module bank_pipe
 
     assign credit_hold = needs_credit && (credits == '0);
 
-    // two tag writes can follow an acquire, so it waits for an empty buffer, and a release
-    // waits only when the buffer would overflow
+    // Two tag writes can follow an acquire, so it waits for an empty buffer. A release waits only
+    // when the buffer would overflow.
     assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
                              (is_release && ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
 
@@ -300,28 +307,32 @@ module bank_pipe
     assign queue_full = (buffer_match[0] && ((buffer_count[0] + 3'(t_append[0])) >= 3'(DEPTH))) ||
                         (buffer_match[1] && ((buffer_count[1] + 3'(t_append[1])) >= 3'(DEPTH)));
 
-    // one miss per set, so a victim is always found and replays always hit; a lookup of the line
-    // in stage M is not held, since it either hits or joins that line's buffer
+    // One miss per set is allowed, so that a victim is always found and replays always hit. A
+    // lookup of the line in stage M is not held, since it either hits or joins that line's buffer.
     assign other_allocate = t_might_allocate && (t_lookup.line != candidate[i].line);
     assign allocate_blocked = (free_buffers <= 2'(other_allocate)) || (|buffer_same_set) ||
                               (other_allocate && same_set[i]);
 
+    // a lookup that the probe found to hit needs no line buffer
+    assign miss_blocked = needs_credit && !candidate[i].replay && !(|buffer_match) && allocate_blocked;
     assign buffer_hold = needs_credit && !candidate[i].replay &&
-                         ((|buffer_match) ? queue_full : allocate_blocked);
+                         ((|buffer_match) ? queue_full : (allocate_blocked && !known_hit[i]));
 
     assign can_fire[i] = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
                          !data_buffer_hold && !macro_hold && !buffer_hold;
   end
 
-  // choice: a release first, then the replay source, then the input register
+  // a release first, then the replay register, then the input register
   logic x_release;
   logic skid_release;
   logic [2:0] fire;
 
   assign x_release = x_valid && (x_lookup.request.op == OP_RELEASE);
-  // a release may pass a held request of another set, which it cannot affect
+  // A release may pass a held read or write, which no lock affects, and an acquire of another line,
+  // since a miss in the set can hold that acquire for a whole fill. It waits behind an acquire of
+  // its own line.
   assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) && x_valid && !x_release &&
-                        (skid_lookup.line[SET_BITS-1:0] != x_lookup.line[SET_BITS-1:0]);
+                        ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line));
 
   always_comb begin
     fire = '0;
@@ -379,6 +390,33 @@ module bank_pipe
     end
   end
 
+  // While the input register waits for a line buffer, the idle tag macros are read once for its
+  // line. A hit found so stays true while it waits, since only replays and releases can pass it and
+  // neither of them evicts a line.
+  logic probe_wait;
+  logic probe_found;
+
+  assign x_miss_blocked = g_hold[0].miss_blocked;
+  assign probe = x_valid && x_miss_blocked && !any_fire && !t_valid && (tag_buffer_count == '0) &&
+                 !probe_wait && !probe_done;
+  assign probe_set = x_input.line[SET_BITS-1:0];
+  assign probe_tag = x_input.line[LINE_BITS-1:SET_BITS];
+  assign known_hit = {2'b00, probe_done && probe_found};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fire[0] || !x_valid) begin
+      probe_wait <= 1'b0;
+      probe_done <= 1'b0;
+      probe_found <= 1'b0;
+    end else begin
+      probe_wait <= probe;
+      if (probe_wait) begin
+        probe_done <= 1'b1;
+        probe_found <= probe_hit;
+      end
+    end
+  end
+
   // input register and skid
   logic skid_next;
 
@@ -407,18 +445,20 @@ module bank_pipe
     end
   end
 
+  // the data registers load the pins whenever they could take a request, so req_valid reaches
+  // only the valid flops
   always_ff @(posedge clk) begin
     if (fire[0] && skid_valid) begin
       x_input <= skid_input;
-    end else if ((fire[0] || !x_valid) && accept) begin
+    end else if (fire[0] || !x_valid) begin
       x_input <= pin_input;
     end
-    if (x_valid && !fire[0] && accept) begin
+    if (x_valid && !fire[0] && !skid_valid) begin
       skid_input <= pin_input;
     end
   end
 
-  // stage M register
+  // register T
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_valid <= 1'b0;
@@ -445,7 +485,7 @@ module bank_pipe
                           (buffer_line[1][SET_BITS-1:0] == stage_set));
   end
 
-  // stage M: lookup outcome
+  // outcome in stage M
   logic rw_hit;
   logic rw_miss;
   logic acquire_miss;
@@ -492,16 +532,14 @@ module bank_pipe
 
   assign macro_allowed = (data_buffer_count == '0) && !m_store && !t_rw;
 
-  // stage D register
+  // register M
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-      m_respond <= 1'b0;
       m_read <= 1'b0;
       m_store <= 1'b0;
     end else begin
       m_valid <= rw_hit || refuse;
-      m_respond <= rw_hit || refuse;
       m_read <= rw_hit;
       m_store <= store;
     end
@@ -526,7 +564,8 @@ module bank_pipe
   assign merge_enable = m_be;
   assign merge_data = m_wdata;
 
-  // output queue: read data, acks and refusals from stage D, then a free-line grant from stage M
+  // Read data, acks and refusals enter the output queue from stage D, and a free-line grant enters
+  // behind them from stage M.
   typedef struct packed {
     logic                 valid;
     logic [CORE_BITS-1:0] core;
@@ -545,7 +584,7 @@ module bank_pipe
   logic       d_write;
 
   assign pop = rsp_valid && rsp_ready;
-  assign d_write = m_valid && m_respond;
+  assign d_write = m_valid;
 
   always_comb begin
     d_response.valid = 1'b1;
@@ -654,7 +693,7 @@ module bank_pipe
     end
   end
 
-  // grant output: a new hand-off first, else the next ready entry after the one offered
+  // grant output, a new hand-off first, else the next ready entry after the one offered
   logic [NUM_CORES-1:0] others_ready;
   logic [NUM_CORES-1:0] above_offered;
   logic [NUM_CORES-1:0] ready_above;

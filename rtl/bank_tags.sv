@@ -1,13 +1,15 @@
 module bank_tags
   import tywyn_pkg::*;
-(
+#(
+  parameter int LOOKUPS = 3
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
   // lookups leaving stage X, at most one of them
-  input  logic [2:0]                 lookup_fire_each,
-  input  logic [2:0][SET_BITS-1:0]   lookup_set_each,
+  input  logic [LOOKUPS-1:0]               lookup_fire_each,
+  input  logic [LOOKUPS-1:0][SET_BITS-1:0] lookup_set_each,
 
   // request in stage M
   input  logic [SET_BITS-1:0]  set,
@@ -36,6 +38,12 @@ module bank_tags
   input  logic                 touch,
   input  logic [1:0]           touch_way,
 
+  // probe of a held lookup while the macros are idle, answered in the next cycle
+  input  logic                 probe,
+  input  logic [SET_BITS-1:0]  probe_set,
+  input  logic [TAG_BITS-1:0]  probe_tag,
+  output logic                 probe_hit,
+
   output logic [1:0]           buffer_count
 );
 
@@ -55,7 +63,7 @@ module bank_tags
 
   always_comb begin
     lookup_set = '0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < LOOKUPS; i++) begin
       lookup_set = lookup_set | ({SET_BITS{lookup_fire_each[i]}} & lookup_set_each[i]);
     end
   end
@@ -74,7 +82,7 @@ module bank_tags
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       lookup_same_set[b] = 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < LOOKUPS; i++) begin
         lookup_same_set[b] = lookup_same_set[b] | (lookup_fire_each[i] && (buffer_set[b] == lookup_set_each[i]));
       end
     end
@@ -141,11 +149,21 @@ module bank_tags
     assign write_1 = drain[1] && (buffer_way[1] == 2'(w));
     assign macro_write = write_0 || write_1;
     assign macro_data = write_0 ? buffer_data[0] : buffer_data[1];
-    assign macro_address = lookup_fire ? lookup_set : (write_0 ? buffer_set[0] : buffer_set[1]);
+    always_comb begin
+      if (lookup_fire) begin
+        macro_address = lookup_set;
+      end else if (probe) begin
+        macro_address = probe_set;
+      end else if (write_0) begin
+        macro_address = buffer_set[0];
+      end else begin
+        macro_address = buffer_set[1];
+      end
+    end
 
     sram_tag u_tag (
       .clk       (clk),
-      .enable    (lookup_fire || macro_write),
+      .enable    (lookup_fire || probe || macro_write),
       .write     (macro_write),
       .address   (macro_address),
       .write_data(macro_data),
@@ -167,8 +185,8 @@ module bank_tags
     assign way_entry[w] = bypass_valid[w] ? bypass_data[w] : read_entry[w];
   end
 
-  // valid, dirty and replacement state; the updates of stage M are applied one cycle late, so
-  // that their late enables reach a few flops, and the read below takes the pending update over
+  // Updates of valid, dirty and replacement bits from stage M are applied one cycle late, so that
+  // their late enables reach a few flops. The read below lets a pending update win.
   logic [WAYS-1:0] valid_bits [SETS];
   logic [WAYS-1:0] dirty_bits [SETS];
   logic [2:0]      plru_bits  [SETS];
@@ -281,6 +299,18 @@ module bank_tags
   end
 
   assign others_locked = &(way_locked | way_hit);
+
+  // The probe runs only with an empty tag write buffer, so the macros alone hold the tags.
+  logic [WAYS-1:0] probe_valid;
+  logic [WAYS-1:0] probe_way_hit;
+
+  assign probe_valid = valid_bits[probe_set];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_probe
+    assign probe_way_hit[w] = probe_valid[w] && (read_entry[w][TAG_BITS-1:0] == probe_tag);
+  end
+
+  assign probe_hit = |probe_way_hit;
 
   // victim: an invalid way first, else pseudo-LRU, never a locked or in-flight way
   logic [WAYS-1:0] candidate;

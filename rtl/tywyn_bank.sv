@@ -92,6 +92,10 @@ module tywyn_bank
   logic                 victim_dirty;
   logic [TAG_BITS-1:0]  victim_tag;
   logic [1:0]           tag_buffer_count;
+  logic                 probe;
+  logic [SET_BITS-1:0]  probe_set;
+  logic [TAG_BITS-1:0]  probe_tag;
+  logic                 probe_hit;
   logic                 tag_write;
   logic [1:0]           tag_write_way;
   logic                 tag_write_locked;
@@ -205,6 +209,10 @@ module tywyn_bank
     .victim_dirty         (victim_dirty),
     .victim_tag           (victim_tag),
     .tag_buffer_count     (tag_buffer_count),
+    .probe                (probe),
+    .probe_set            (probe_set),
+    .probe_tag            (probe_tag),
+    .probe_hit            (probe_hit),
     .tag_write            (tag_write),
     .tag_write_way        (tag_write_way),
     .tag_write_locked     (tag_write_locked),
@@ -296,6 +304,10 @@ module tywyn_bank
     .dirty_write_value(dirty_write_value),
     .touch            (touch),
     .touch_way        (touch_way),
+    .probe            (probe),
+    .probe_set        (probe_set),
+    .probe_tag        (probe_tag),
+    .probe_hit        (probe_hit),
     .buffer_count     (tag_buffer_count)
   );
 

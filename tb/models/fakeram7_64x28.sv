@@ -1,4 +1,3 @@
-// read-first, plain write; rd_out holds while ce_in is low
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
   input  logic [5:0]  addr_in,
@@ -10,6 +9,7 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [0:63];
 
+  // a write stores wd_in as it is, and rd_out shows the word as it was before the edge
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];

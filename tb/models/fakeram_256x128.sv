@@ -1,4 +1,3 @@
-// read-first, plain write; rd_out holds while ce_in is low
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -10,6 +9,7 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
 
+  // a write stores wd_in as it is, and rd_out shows the word as it was before the edge
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];

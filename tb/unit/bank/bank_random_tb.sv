@@ -216,6 +216,10 @@ module bank_random_tb
   int  grants = 0;
   int  refusals = 0;
   int  parks = 0;
+  int  resets = 0;
+  int  max_entries = 0;
+  int  release_wait = 0;
+  int  reset_cycles = 0;
 
   initial begin
     for (int c = 0; c < NUM_CORES; c++) begin
@@ -307,6 +311,13 @@ module bank_random_tb
     if (rst_n && event_pulse[EVT_PARK]) begin
       parks++;
     end
+    if (status[5:0] > max_entries) begin
+      max_entries = status[5:0];
+    end
+    if (status[5:0] > 6'(NUM_CORES)) begin
+      $error("%0d lock-buffer entries in use, more than the cores that can wait", status[5:0]);
+      errors++;
+    end
     if (rst_n && event_pulse[EVT_PROTOCOL]) begin
       $error("protocol-error event from well-behaved cores");
       errors++;
@@ -322,6 +333,7 @@ module bank_random_tb
     logic [1:0]  op;
     logic [7:0]  be;
     logic [63:0] data;
+    int          waited;
     c = $urandom_range(0, NUM_CORES - 1);
     l = $urandom_range(0, pool - 1);
     w = $urandom_range(0, 7);
@@ -356,8 +368,13 @@ module bank_random_tb
     req_word = 3'(w);
     req_be = be;
     req_wdata = data;
+    waited = 0;
     while (!req_ready) begin
       @(negedge clk);
+      waited++;
+    end
+    if ((op == OP_RELEASE) && (waited > release_wait)) begin
+      release_wait = waited;
     end
     case (op)
       OP_READ: begin
@@ -385,6 +402,47 @@ module bank_random_tb
     req_valid = 1'b0;
   endtask
 
+  // reset in mid-traffic: everything in flight is abandoned and the cache is empty after it
+  task automatic mid_reset();
+    repeat ($urandom_range(0, 5)) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) begin
+      @(negedge clk);
+      if (rst_n == 1'b0 && (cycle > 0) && (req_ready || rsp_valid || gnt_valid || link_out_valid || link_in_ready) &&
+          (reset_cycles >= 2)) begin
+        $error("outputs active in reset");
+        errors++;
+      end
+      reset_cycles++;
+    end
+    fills.delete();
+    fill_pick = -1;
+    fill_moves = 1'b0;
+    fill_beat = 0;
+    evict_beat = 0;
+    outstanding_fills = '{0, 0};
+    link_in_valid = 1'b0;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      expected[c].delete();
+      acquire_line[c] = -1;
+      owned_line[c] = -1;
+    end
+    for (int l = 0; l < LINES_USED; l++) begin
+      owner[l] = -1;
+      for (int w = 0; w < 8; w++) begin
+        golden[l][w] = memory[l][64*w +: 64];
+      end
+    end
+    reset_cycles = 0;
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    if (status != '0) begin
+      $error("status %h after reset", status);
+      errors++;
+    end
+    resets++;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("requests=%d", requests));
@@ -395,6 +453,10 @@ module bank_random_tb
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
     for (int r = 0; r < requests; r++) begin
+      if ($test$plusargs("reset") && (r % 1000 == 500)) begin
+        req_valid = 1'b0;
+        mid_reset();
+      end
       issue_one(1'b0);
       if ($urandom_range(0, 3) == 0) begin
         @(negedge clk);
@@ -423,7 +485,8 @@ module bank_random_tb
       $error("status %h after the drain", status);
       errors++;
     end
-    $display("random: %0d grants, %0d refusals, %0d parks, %0d cycles", grants, refusals, parks, cycle);
+    $display("random: %0d grants, %0d refusals, %0d parks, %0d resets, %0d cycles, at most %0d entries, %0d cycles of the longest wait of a release at the pins",
+             grants, refusals, parks, resets, cycle, max_entries, release_wait);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -385,6 +385,10 @@ module bank_smoke_tb
     expect_response("store ack", 4'd3, RSP_ACK, 4'd4);
     expect_read("load after store", 4'd3, 4'd5, a, 3'd2);
 
+    issue(4'd3, OP_WRITE, 4'd5, a, 3'd6, 8'h80, 64'h9900_0000_0000_0000);
+    idle();
+    expect_response("store hit ack", 4'd3, RSP_ACK, 4'd5, '0, 4);
+
     // stores to the two halves of one macro word, from two cores, then a partial store
     issue(4'd3, OP_WRITE, 4'd6, a, 3'd4, 8'hff, 64'haaaa_aaaa_aaaa_aaaa);
     issue(4'd7, OP_WRITE, 4'd7, a, 3'd5, 8'hff, 64'hbbbb_bbbb_bbbb_bbbb);
@@ -575,23 +579,25 @@ module bank_smoke_tb
       idle(3);
     end
 
-    // full lock buffer, when it is small enough to fill
-    if (ENTRIES < NUM_CORES / 2) begin
+    // Full lock buffer. Every entry holds a waiter and a core waits at most once in a bank, so
+    // the buffer can fill only with fewer entries than cores. Core 1 owns line 0 and core 0 the
+    // others, and core i waits on line i.
+    if (ENTRIES < NUM_CORES) begin
       logic [LINE_BITS-1:0] f [ENTRIES + 1];
       for (int i = 0; i <= ENTRIES; i++) begin
         f[i] = line_of(500 + i, 40 + i);
-        issue(4'(i), OP_ACQUIRE, 4'd1, f[i], 3'd0);
+        issue((i == 0) ? 4'd1 : 4'd0, OP_ACQUIRE, 4'd1, f[i], 3'd0);
         idle();
-        expect_response("lock for full buffer", 4'(i), RSP_GRANT, 4'd1);
+        expect_response("lock for full buffer", (i == 0) ? 4'd1 : 4'd0, RSP_GRANT, 4'd1);
       end
       for (int i = 0; i < ENTRIES; i++) begin
-        issue(4'(8 + i), OP_ACQUIRE, 4'd2, f[i], 3'd0);
+        issue(4'(i), OP_ACQUIRE, 4'd2, f[i], 3'd0);
         idle(2);
       end
       count_before = event_count[EVT_REFUSE_FULL];
-      issue(4'd15, OP_ACQUIRE, 4'd3, f[ENTRIES], 3'd0);
+      issue(4'(ENTRIES), OP_ACQUIRE, 4'd3, f[ENTRIES], 3'd0);
       idle();
-      expect_response("full lock buffer", 4'd15, RSP_REFUSED, 4'd3);
+      expect_response("full lock buffer", 4'(ENTRIES), RSP_REFUSED, 4'd3);
       expect_event("full lock buffer", EVT_REFUSE_FULL, count_before);
       if (status[5:0] != 6'(ENTRIES)) begin
         $error("status shows %0d entries in use", status[5:0]);
