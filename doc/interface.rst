@@ -123,6 +123,8 @@ It follows that requests of all cores to one line are performed in the order in 
 
 Responses of one bank to one core leave the bank in the order in which the requests were performed, except that grants leave ahead of waiting responses, so a grant can reach the core before the response to an earlier request of that core to the same bank. Responses from different banks to one core return in any order. A core that needs an order between banks must wait for each response.
 
+A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
+
 When requests of several cores for one bank arrive in the same cycle, the bank's arbiter chooses among them in round-robin order, and the order is otherwise free. Releases for a bank are served ahead of every other request for it.
 
 Latency

@@ -17,6 +17,7 @@ module bank_pipe
   input  logic [7:0]                    req_be,
   input  logic [63:0]                   req_wdata,
   output logic                          req_ready,
+  output logic                          req_release_ready,
 
   // responses and grants
   output logic                          rsp_valid,
@@ -32,8 +33,8 @@ module bank_pipe
   output logic [NUM_EVENTS-1:0]         event_pulse,
 
   // lookups leaving stage X: input register, skid, replay register
-  output logic [2:0]                    lookup_fire,
-  output logic [2:0][SET_BITS-1:0]      lookup_set,
+  output logic [3:0]                    lookup_fire,
+  output logic [3:0][SET_BITS-1:0]      lookup_set,
 
   // request in stage M
   output logic [SET_BITS-1:0]           stage_set,
@@ -154,8 +155,14 @@ module bank_pipe
   lookup_t x_lookup;
   lookup_t skid_lookup;
   logic    accept;
+  logic    accept_release;
+  logic    slot_valid;
+  input_t  slot_input;
+  lookup_t slot_lookup;
 
+  // a release that finds both input registers full waits in its own slot
   assign accept = req_valid && req_ready;
+  assign accept_release = req_valid && !req_ready && req_release_ready && (req_op == OP_RELEASE);
 
   always_comb begin
     pin_input.request.core = req_core;
@@ -178,10 +185,15 @@ module bank_pipe
     skid_lookup.replay = 1'b0;
     skid_lookup.fill = 1'b0;
     skid_lookup.fill_way = '0;
+    slot_lookup.request = slot_input.request;
+    slot_lookup.line = slot_input.line;
+    slot_lookup.replay = 1'b0;
+    slot_lookup.fill = 1'b0;
+    slot_lookup.fill_way = '0;
   end
 
-  lookup_t candidate       [3];
-  logic    candidate_valid [3];
+  lookup_t candidate       [4];
+  logic    candidate_valid [4];
 
   // the replay register holds the next fill operation or replay, so that its holds start at flops
   logic    r_valid;
@@ -203,6 +215,8 @@ module bank_pipe
   assign candidate_valid[0] = x_valid;
   assign candidate_valid[1] = skid_valid;
   assign candidate_valid[2] = r_valid;
+  assign candidate[3] = slot_lookup;
+  assign candidate_valid[3] = slot_valid;
 
   // registers T and M
   logic    t_valid;
@@ -249,15 +263,15 @@ module bank_pipe
   // holds of a lookup in stage X
   logic [2:0] credits;
   logic [1:0] free_buffers;
-  logic [2:0] can_fire;
-  logic [2:0] same_set;
+  logic [3:0] can_fire;
+  logic [3:0] same_set;
   logic       x_miss_blocked;
-  logic [2:0] known_hit;
+  logic [3:0] known_hit;
   logic       probe_done;
 
   assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
 
-  for (genvar i = 0; i < 3; i++) begin : g_hold
+  for (genvar i = 0; i < 4; i++) begin : g_hold
     logic is_read;
     logic is_write;
     logic is_acquire;
@@ -325,7 +339,8 @@ module bank_pipe
   // a release first, then the replay register, then the input register
   logic x_release;
   logic skid_release;
-  logic [2:0] fire;
+  logic slot_release;
+  logic [3:0] fire;
 
   assign x_release = x_valid && (x_lookup.request.op == OP_RELEASE);
   // A release may pass a held read or write, which no lock affects, and an acquire of another line,
@@ -333,6 +348,9 @@ module bank_pipe
   // its own line.
   assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) && x_valid && !x_release &&
                         ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line));
+  assign slot_release = slot_valid && !skid_release &&
+                        !(x_valid && (x_lookup.request.op == OP_ACQUIRE) && (slot_input.line == x_input.line)) &&
+                        !(skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && (slot_input.line == skid_input.line));
 
   always_comb begin
     fire = '0;
@@ -340,6 +358,8 @@ module bank_pipe
       fire[0] = can_fire[0];
     end else if (skid_release) begin
       fire[1] = can_fire[1];
+    end else if (slot_release) begin
+      fire[3] = can_fire[3];
     end else if (r_valid) begin
       fire[2] = can_fire[2];
     end else begin
@@ -350,7 +370,9 @@ module bank_pipe
   lookup_t chosen;
 
   always_comb begin
-    if (fire[2]) begin
+    if (fire[3]) begin
+      chosen = candidate[3];
+    end else if (fire[2]) begin
       chosen = candidate[2];
     end else if (fire[1]) begin
       chosen = candidate[1];
@@ -364,7 +386,7 @@ module bank_pipe
   assign any_fire = |fire;
   assign lookup_fire = fire;
 
-  for (genvar i = 0; i < 3; i++) begin : g_lookup_set
+  for (genvar i = 0; i < 4; i++) begin : g_lookup_set
     assign lookup_set[i] = candidate[i].line[SET_BITS-1:0];
   end
 
@@ -401,7 +423,7 @@ module bank_pipe
                  !probe_wait && !probe_done;
   assign probe_set = x_input.line[SET_BITS-1:0];
   assign probe_tag = x_input.line[LINE_BITS-1:SET_BITS];
-  assign known_hit = {2'b00, probe_done && probe_found};
+  assign known_hit = {3'b000, probe_done && probe_found};
 
   always_ff @(posedge clk) begin
     if (!rst_n || fire[0] || !x_valid) begin
@@ -426,6 +448,22 @@ module bank_pipe
       skid_next = 1'b0;
     end else if (x_valid && accept) begin
       skid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      req_release_ready <= 1'b0;
+    end else begin
+      slot_valid <= accept_release || (slot_valid && !fire[3]);
+      req_release_ready <= !(accept_release || (slot_valid && !fire[3]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_valid) begin
+      slot_input <= pin_input;
     end
   end
 
@@ -753,7 +791,7 @@ module bank_pipe
     if (!rst_n) begin
       event_pulse <= '0;
     end else begin
-      event_pulse[EVT_ACCEPT] <= accept;
+      event_pulse[EVT_ACCEPT] <= accept || accept_release;
       event_pulse[EVT_MISS] <= allocate;
       event_pulse[EVT_PARK] <= park;
       event_pulse[EVT_HANDOFF] <= handoff;

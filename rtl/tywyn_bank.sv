@@ -22,6 +22,7 @@ module tywyn_bank
   input  logic [7:0]                  req_be,
   input  logic [63:0]                 req_wdata,
   output logic                        req_ready,
+  output logic                        req_release_ready,
 
   // responses from the output queue
   output logic                        rsp_valid,
@@ -72,8 +73,8 @@ module tywyn_bank
   assign scan_out = '0;
 
   // stage X
-  logic [2:0]                lookup_fire;
-  logic [2:0][SET_BITS-1:0]  lookup_set;
+  logic [3:0]                lookup_fire;
+  logic [3:0][SET_BITS-1:0]  lookup_set;
 
   // request in stage M
   logic [SET_BITS-1:0]  stage_set;
@@ -185,6 +186,7 @@ module tywyn_bank
     .req_be               (req_be),
     .req_wdata            (req_wdata),
     .req_ready            (req_ready),
+    .req_release_ready    (req_release_ready),
     .rsp_valid            (rsp_valid),
     .rsp_core             (rsp_core),
     .rsp_kind             (rsp_kind),
@@ -275,7 +277,9 @@ module tywyn_bank
     .replay_pending       (replay_pending)
   );
 
-  bank_tags u_tags (
+  bank_tags #(
+    .LOOKUPS(4)
+  ) u_tags (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
