@@ -1,0 +1,50 @@
+# tywyn-l1: make ci (the test command), make signoff, make handoff
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+SUB := $(MAKE) --no-print-directory
+LEVELS := tywyn_bank tywyn_l1
+
+.PHONY: help ci function layout-ci early floorplan-check model bench signoff handoff clean
+
+help:
+	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
+	@echo "make model      the protocol models (outside CI)"
+	@echo "make bench      the testbench in the simulator"
+	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
+
+# flow stages of each level
+bank-%:
+	$(SUB) -f flow/bank.mk $@
+
+top-%:
+	$(SUB) -f flow/top.mk $@
+
+model:
+	$(SUB) -f model/model.mk model
+
+bench:
+	$(SUB) -f tb/tb.mk bench
+
+# lock, design, bench and mutants at every level
+function:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff_ci/$$level.function || exit 1; \
+	done
+
+# full-size flow as far as each level goes in CI
+layout-ci:
+	$(SUB) -f flow/bank.mk bank-place bank-abstract
+	$(SUB) -f flow/top.mk top-place
+
+early:
+	$(SIGNOFF) run signoff/tywyn_bank.toml --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
+	$(SIGNOFF) run signoff/tywyn_l1.toml --early build/flow_top/tywyn_l1_placed.def --out build/signoff_ci/tywyn_l1.early
+
+floorplan-check:
+	$(SUB) -f flow/bank.mk bank-check
+	$(SUB) -f flow/top.mk top-check
+
+ci: function layout-ci early floorplan-check
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,39 @@
+include = "signoff/tywyn_bank.limits.toml"
+design = "designs/tywyn_bank.json"
+patience = 3
+
+[files]
+synth = "build/synth/tywyn_bank/synth.v"
+def = "build/flow_bank/final/tywyn_bank.def"
+gds = "build/flow_bank/final/tywyn_bank.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tywyn_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tywyn_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tywyn_bank/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank needs no test bypass: its clock gates take scan_en and its reset is already synchronized at the top"

@@ -1,0 +1,47 @@
+include = "signoff/tywyn_l1.limits.toml"
+design = "designs/tywyn_l1.json"
+patience = 4
+
+[files]
+synth = "build/synth/tywyn_l1/synth.v"
+def = "build/flow_top/final/tywyn_l1.def"
+gds = "build/flow_top/final/tywyn_l1.gds"
+
+[[macro]]
+name = "tywyn_bank"
+lef = "build/flow_bank/views/tywyn_bank.lef"
+gds = "build/flow_bank/final/tywyn_bank.gds"
+lib = { slow = "build/flow_bank/views/tywyn_bank_SS.lib", typical = "build/flow_bank/views/tywyn_bank_TT.lib", fast = "build/flow_bank/views/tywyn_bank_FF.lib" }
+report = "build/signoff/tywyn_bank/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tywyn_l1/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tywyn_l1/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tywyn_l1/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the port and enters a synchronizer at the clock entry"
