@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] layout.tcl]
+
+# cells, taps and macros over the core, without fill and decap cells
+set used 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / ($micron * $micron)}]
+  set used [expr {$used + $area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  }
+}
+set core_area [expr {[$core dx] * [$core dy] / ($micron * $micron)}]
+set utilization [expr {100.0 * $used / $core_area}]
+set limit $::env(UTILIZATION_LIMIT)
+
+set text [format "%s: utilization %.2f%% (%.0f um2 of cells, taps and macros, of which %.0f um2 macros, over a core of %.0f um2), limit %s%%" \
+  $::env(CHECK_NAME) $utilization $used $macro_area $core_area $limit]
+if {$utilization <= $limit} {
+  puts "PASS $text"
+} else {
+  puts "FAIL $text"
+}
