@@ -15,6 +15,22 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# port budgets of the bank, derived from the top's crossbars and link slices
+[[timing.port]]
+name = ["req_*"]
+input_ns = [0.04, 0.62]
+
+[[timing.port]]
+name = ["rsp_ready", "gnt_ready", "link_out_ready"]
+input_ns = [0.04, 0.55]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.04, 0.30]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tywyn_bank/func.sdc"]

@@ -11,7 +11,7 @@ gds = "build/flow_top/final/tywyn_l1.gds"
 name = "tywyn_bank"
 lef = "build/flow_bank/views/tywyn_bank.lef"
 gds = "build/flow_bank/final/tywyn_bank.gds"
-lib = { slow = "build/flow_bank/views/tywyn_bank_SS.lib", typical = "build/flow_bank/views/tywyn_bank_TT.lib", fast = "build/flow_bank/views/tywyn_bank_FF.lib" }
+lib = { slow = "build/flow_bank/views/tywyn_bank_slow.lib", typical = "build/flow_bank/views/tywyn_bank_typ.lib", fast = "build/flow_bank/views/tywyn_bank_fast.lib" }
 report = "build/signoff/tywyn_bank/report.json"
 
 [[macro]]
@@ -21,6 +21,37 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# clock spine ends in a BUFx8 at each clock port
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+# the fabric reset is timed as an AHB-Lite input
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+# scan ports in functional mode, 30% of the core period
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.255]
+output_ns = [0.0, 0.255]
+
+# in shift and capture the tester keeps the functional budgets, of which
+# 380 ps is the least
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[mode]]
 name = "func"
