@@ -91,6 +91,8 @@ A5   *L* is held by another core, and *L* has a lock-buffer entry or a free entr
 A6   *L* is held by another core, *L* has no lock-buffer entry, and every entry is in use  refused, full-lock-buffer event
 ==== ===================================================================================== ============================================
 
+A line has a lock-buffer entry exactly while at least one core is parked on it. The entry is freed when a hand-off takes its last waiter.
+
 A parked acquire is answered later with a grant, carrying the tag of the acquire, when the lock is handed to core *k*. A parked acquire is never refused and never times out.
 
 **Release** by core *k* of line *L* returns no response.
@@ -111,6 +113,7 @@ Core obligations
 ~~~~~~~~~~~~~~~~
 
 * A core has at most one acquire outstanding in the whole L1. An acquire is outstanding from its launch until its grant or refusal. The L1 checks this only within one bank (case A2).
+* A core must not release a line while its own acquire of that line is outstanding.
 * A core must not launch a release until every earlier write of that core has its acknowledge, since a release to one bank can overtake a write to another bank.
 * Tags of outstanding requests of one core should be distinct if the core needs to match responses to requests, because responses can return out of order. The L1 does not use the tag.
 
