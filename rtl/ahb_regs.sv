@@ -5,6 +5,7 @@ module ahb_regs
   input  logic                                  hresetn,
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  pin_rst_n,
   input  logic                                  scan_en,
 
   // AHB-Lite slave
@@ -30,6 +31,8 @@ module ahb_regs
   logic        acknowledge;
   logic        acknowledge_hclk;
   logic        core_running_hclk;
+  logic        core_reset_released;
+  logic        pin_reset_released;
   logic        hresetn_clk;
   logic [9:0]  word;
   logic        write;
@@ -57,6 +60,7 @@ module ahb_regs
     .q    (acknowledge_hclk)
   );
 
+  // the rst_n pin is seen first when it falls, the core-domain reset when it rises
   sync_cell #(
     .STAGES     (2),
     .RESET_VALUE(1'b0)
@@ -64,8 +68,20 @@ module ahb_regs
     .clk  (hclk),
     .rst_n(1'b1),
     .d    (rst_n),
-    .q    (core_running_hclk)
+    .q    (core_reset_released)
   );
+
+  sync_cell #(
+    .STAGES     (2),
+    .RESET_VALUE(1'b0)
+  ) u_pin_reset_sync (
+    .clk  (hclk),
+    .rst_n(1'b1),
+    .d    (pin_rst_n),
+    .q    (pin_reset_released)
+  );
+
+  assign core_running_hclk = core_reset_released & pin_reset_released;
 
   sync_cell #(
     .STAGES     (2),
@@ -95,8 +111,8 @@ module ahb_regs
   assign take = hsel && htrans[1] && hready;
   assign refuse = (hsize != 3'd2) || (haddr[1:0] != 2'd0) || !core_running_hclk;
   assign raise = (state == WAIT) && !request && !acknowledge_hclk && core_running_hclk;
-  assign done = (state == WAIT) && request && acknowledge_hclk;
-  assign abort = (state == WAIT) && !core_running_hclk && !done;
+  assign abort = (state == WAIT) && !core_running_hclk;
+  assign done = (state == WAIT) && request && acknowledge_hclk && !abort;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

@@ -23,7 +23,7 @@ module core_port
 
   // head of the queue, to the request crossbar
   output logic [NUM_BANKS-1:0] head_request,
-  output logic                 head_release,
+  output logic [NUM_BANKS-1:0] head_release,
   output logic [1:0]           head_op,
   output logic [3:0]           head_tag,
   output logic [ADDR_BITS-1:0] head_addr,
@@ -50,7 +50,7 @@ module core_port
   logic [DEPTH-1:0]     write_slot;
   logic [DEPTH-1:0]     read_slot;
   logic [DEPTH-1:0]     next_slot;
-  logic [DEPTH-1:0]     filled;
+  logic [DEPTH-1:0]     filled;  // bit k set while more than k entries are in use
   logic                 pop;
 
   // queue entries, each on its own gated clock
@@ -105,8 +105,12 @@ module core_port
   logic [BANK_BITS-1:0] next_bank;
   logic [1:0]           next_op;
   logic [NUM_BANKS-1:0] next_request;
-  logic                 next_release;
   logic [NUM_BANKS-1:0] arriving_request;
+  logic [NUM_BANKS-1:0] stay_request;
+  logic [NUM_BANKS-1:0] stay_release;
+  logic [NUM_BANKS-1:0] pop_request;
+  logic [NUM_BANKS-1:0] pop_release;
+  logic                 next_release;
   logic                 arriving_release;
 
   assign next_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
@@ -128,9 +132,15 @@ module core_port
   end
 
   assign next_release = (next_op == OP_RELEASE);
-  assign arriving_release = req_valid && (req_op == OP_RELEASE);
+  assign arriving_release = (req_op == OP_RELEASE);
 
-  // queue control; filled[k] is set while more than k entries are in use
+  // both choices of the next head are ready before the grant arrives
+  assign stay_request = filled[0] ? head_request : arriving_request;
+  assign stay_release = filled[0] ? head_release : arriving_request & {NUM_BANKS{arriving_release}};
+  assign pop_request = filled[1] ? next_request : arriving_request;
+  assign pop_release = filled[1] ? next_request & {NUM_BANKS{next_release}} : arriving_request & {NUM_BANKS{arriving_release}};
+
+  // queue control
   assign pop = |head_grant;
 
   always_ff @(posedge clk) begin
@@ -139,7 +149,7 @@ module core_port
       read_slot <= DEPTH'(1);
       filled <= '0;
       head_request <= '0;
-      head_release <= 1'b0;
+      head_release <= '0;
       req_stop <= 1'b1;
     end else begin
       if (req_valid) begin
@@ -154,13 +164,8 @@ module core_port
         filled <= {1'b0, filled[DEPTH-1:1]};
       end
 
-      if (pop && filled[1]) begin
-        head_request <= next_request;
-        head_release <= next_release;
-      end else if (pop || !filled[0]) begin
-        head_request <= arriving_request;
-        head_release <= arriving_release;
-      end
+      head_request <= pop ? pop_request : stay_request;
+      head_release <= pop ? pop_release : stay_release;
 
       // two entries stay free for the requests launched before the core sees stop
       if (pop) begin

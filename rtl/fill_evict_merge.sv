@@ -52,7 +52,7 @@ module fill_evict_merge
     assign bank_beat[b] = {link_out_cmd[b], link_out_line[b], BANK_BITS'(b), link_out_buf[b], link_out_data[b], link_out_last[b]};
   end
 
-  // chain from the east end; nothing enters the easternmost slice from upstream
+  // chain from the east end
   assign chain_valid[COLUMNS] = 1'b0;
   assign chain_beat[COLUMNS] = '0;
 

@@ -23,84 +23,124 @@ module merge_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // the easternmost slice has no upstream input
+  localparam int SOURCES = (UPSTREAM_SHARE > 0) ? 3 : 2;
   localparam int NORTH = 0;
   localparam int SOUTH = 1;
   localparam int UPSTREAM = 2;
 
-  logic [2:0]       valid;
-  logic [2:0]       last;
-  logic [2:0]       choice;
-  logic [2:0]       pick;
-  logic [2:0]       turn;
-  logic [2:0]       locked_source;
-  logic             locked;
-  logic [2:0]       upstream_count;
-  logic             slot_valid;
-  logic             slot_ready;
-  logic             slot_last;
-  logic [WIDTH-1:0] slot_data;
-  logic             beat;
-  logic             message_end;
+  logic [SOURCES-1:0]            valid;
+  logic [SOURCES-1:0]            ready;
+  logic [SOURCES-1:0][WIDTH-1:0] data;
+  logic [SOURCES-1:0]            pick;
+  logic [SOURCES-1:0]            choice;
+  logic [SOURCES-1:0]            turn;
+  logic [SOURCES-1:0]            next_turn;
+  logic [SOURCES-1:0]            locked_source;
+  logic                          locked;
+  logic                          upstream_turn_ends;
+  logic                          slot_valid;
+  logic                          slot_ready;
+  logic                          slot_last;
+  logic [WIDTH-1:0]              slot_data;
+  logic                          beat;
+  logic                          message_end;
 
-  assign valid = {upstream_valid & (UPSTREAM_SHARE > 0), south_valid, north_valid};
-  // bit 0 of every beat is its last flag
-  assign last = {upstream_data[0], south_data[0], north_data[0]};
+  assign valid[NORTH] = north_valid;
+  assign valid[SOUTH] = south_valid;
+  assign data[NORTH] = north_data;
+  assign data[SOUTH] = south_data;
+  assign north_ready = ready[NORTH];
+  assign south_ready = ready[SOUTH];
+
+  if (SOURCES > UPSTREAM) begin : g_upstream
+    assign valid[UPSTREAM] = upstream_valid;
+    assign data[UPSTREAM] = upstream_data;
+    assign upstream_ready = ready[UPSTREAM];
+  end else begin : g_no_upstream
+    assign upstream_ready = 1'b0;
+  end
 
   // first valid source at or after the turn
   always_comb begin
     pick = '0;
-    if (turn[NORTH]) begin
-      pick = valid[NORTH] ? 3'b001 : valid[SOUTH] ? 3'b010 : valid[UPSTREAM] ? 3'b100 : 3'b000;
-    end else if (turn[SOUTH]) begin
-      pick = valid[SOUTH] ? 3'b010 : valid[UPSTREAM] ? 3'b100 : valid[NORTH] ? 3'b001 : 3'b000;
-    end else begin
-      pick = valid[UPSTREAM] ? 3'b100 : valid[NORTH] ? 3'b001 : valid[SOUTH] ? 3'b010 : 3'b000;
+    for (int offset = SOURCES - 1; offset >= 0; offset--) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        if (turn[k] && valid[(k + offset) % SOURCES]) begin
+          pick = '0;
+          pick[(k + offset) % SOURCES] = 1'b1;
+        end
+      end
     end
   end
 
   // the beats of one message stay together
   assign choice = locked ? locked_source : pick;
 
+  // bit 0 of every beat is its last flag
+  always_comb begin
+    slot_data = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      slot_data = slot_data | (data[k] & {WIDTH{choice[k]}});
+    end
+  end
+
   assign slot_valid = |(choice & valid);
-  assign slot_last = |(choice & last);
-  assign slot_data = (north_data & {WIDTH{choice[NORTH]}})
-                   | (south_data & {WIDTH{choice[SOUTH]}})
-                   | (upstream_data & {WIDTH{choice[UPSTREAM]}});
-
-  assign north_ready = choice[NORTH] & slot_ready;
-  assign south_ready = choice[SOUTH] & slot_ready;
-  assign upstream_ready = choice[UPSTREAM] & slot_ready;
-
+  assign slot_last = slot_data[0];
+  assign ready = choice & {SOURCES{slot_ready}};
   assign beat = slot_valid & slot_ready;
   assign message_end = beat & slot_last;
 
-  // the upstream input keeps the turn for as many messages as banks stand behind it
+  // north, south, then the upstream input for as many messages as banks stand behind it
+  always_comb begin
+    next_turn = turn;
+    if (choice[NORTH]) begin
+      next_turn = SOURCES'(1) << SOUTH;
+    end else if (choice[SOUTH]) begin
+      next_turn = SOURCES'(1) << ((SOURCES > UPSTREAM) ? UPSTREAM : NORTH);
+    end else if (upstream_turn_ends) begin
+      next_turn = SOURCES'(1) << NORTH;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
-      locked_source <= 3'b001;
-      turn <= 3'b001;
-      upstream_count <= '0;
+      turn <= SOURCES'(1) << NORTH;
     end else begin
       if (beat) begin
         locked <= !slot_last;
-        locked_source <= choice;
       end
-      if (message_end && choice[UPSTREAM]) begin
-        if (upstream_count < 3'(UPSTREAM_SHARE - 1)) begin
-          upstream_count <= upstream_count + 3'd1;
-        end else begin
-          upstream_count <= '0;
-          turn <= 3'b001;
-        end
-      end else if (message_end && choice[SOUTH]) begin
-        upstream_count <= '0;
-        turn <= (UPSTREAM_SHARE > 0) ? 3'b100 : 3'b001;
-      end else if (message_end) begin
-        upstream_count <= '0;
-        turn <= 3'b010;
+      if (message_end) begin
+        turn <= next_turn;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      locked_source <= choice;
+    end
+  end
+
+  if (UPSTREAM_SHARE > 1) begin : g_share
+    localparam int COUNT_BITS = $clog2(UPSTREAM_SHARE);
+
+    logic [COUNT_BITS-1:0] upstream_count;
+
+    assign upstream_turn_ends = (upstream_count == COUNT_BITS'(UPSTREAM_SHARE - 1));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upstream_count <= '0;
+      end else if (message_end && choice[UPSTREAM]) begin
+        upstream_count <= upstream_turn_ends ? '0 : upstream_count + 1'b1;
+      end else if (message_end) begin
+        upstream_count <= '0;
+      end
+    end
+  end else begin : g_single
+    assign upstream_turn_ends = 1'b1;
   end
 
   register_slice #(

@@ -27,11 +27,7 @@ module reg_file
   logic [NUM_BANKS-1:0][NUM_EVENTS-1:0] event_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_seen <= '0;
-    end else begin
-      event_seen <= event_pulse;
-    end
+    event_seen <= event_pulse;
   end
 
   // error register, a new event wins over its clear
@@ -65,12 +61,26 @@ module reg_file
       );
 
       logic [31:0] value;
+      logic [31:0] value_next;
+
+      // carries by byte, to keep the increment shallow
+      for (genvar g = 0; g < 4; g++) begin : g_byte
+        logic carry;
+
+        if (g == 0) begin : g_first
+          assign carry = 1'b1;
+        end else begin : g_upper
+          assign carry = &value[8*g-1:0];
+        end
+
+        assign value_next[8*g +: 8] = value[8*g +: 8] + {7'd0, carry};
+      end
 
       always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           value <= '0;
         end else begin
-          value <= value + 32'd1;
+          value <= value_next;
         end
       end
 

@@ -6,7 +6,7 @@ module req_xbar
 
   // port heads
   input  logic [NUM_CORES-1:0][NUM_BANKS-1:0]     head_request,
-  input  logic [NUM_CORES-1:0]                    head_release,
+  input  logic [NUM_CORES-1:0][NUM_BANKS-1:0]     head_release,
   input  logic [NUM_CORES-1:0][1:0]               head_op,
   input  logic [NUM_CORES-1:0][3:0]               head_tag,
   input  logic [NUM_CORES-1:0][ADDR_BITS-1:0]     head_addr,
@@ -23,16 +23,20 @@ module req_xbar
   output logic [NUM_BANKS-1:0][WORD_BITS-1:0]     req_word,
   output logic [NUM_BANKS-1:0][7:0]               req_be,
   output logic [NUM_BANKS-1:0][63:0]              req_wdata,
-  input  logic [NUM_BANKS-1:0]                    req_ready
+  input  logic [NUM_BANKS-1:0]                    req_ready,
+  input  logic [NUM_BANKS-1:0]                    req_release_ready
 );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_CORES-1:0] request;
+    logic [NUM_CORES-1:0] release_request;
     logic [NUM_CORES-1:0] grant;
+    logic                 taken;
 
     always_comb begin
       for (int i = 0; i < NUM_CORES; i++) begin
         request[i] = head_request[i][b];
+        release_request[i] = head_release[i][b];
       end
     end
 
@@ -42,14 +46,17 @@ module req_xbar
       .clk    (clk),
       .rst_n  (bank_rst_n[b]),
       .request(request),
-      .urgent (head_release),
-      .advance(req_ready[b]),
+      .urgent (release_request),
+      .advance(taken),
       .grant  (grant)
     );
 
     assign req_valid[b] = |request;
 
-    // one-hot grant, so the mux is a plain AND-OR
+    // a release is granted whenever one waits, and the bank has a slot of its own for it
+    assign taken = req_ready[b] | (req_release_ready[b] & (|release_request));
+
+    // one-hot mux
     always_comb begin
       req_core[b] = '0;
       req_op[b] = '0;
@@ -70,7 +77,7 @@ module req_xbar
     end
 
     for (genvar i = 0; i < NUM_CORES; i++) begin : g_port
-      assign head_grant[i][b] = grant[i] & req_ready[b];
+      assign head_grant[i][b] = grant[i] & taken;
     end
   end
 

@@ -26,7 +26,7 @@ module reset_sync
     .q    (synced_rst_n)
   );
 
-  // in test mode the tester drives rst_n as a synchronous input, so it skips the synchronizer
+  // the tester drives rst_n synchronously in test mode, and the synchronizer is bypassed
   always_ff @(posedge clk) begin
     root_rst_n <= test_mode ? rst_n : synced_rst_n;
   end

@@ -16,7 +16,8 @@ module rr_matrix_arbiter #(
   logic [INPUTS-1:0]             plain_blocked;
   logic                          any_urgent;
 
-  assign any_urgent = |(request & urgent);
+  // urgent must be a subset of request
+  assign any_urgent = |urgent;
 
   // priority matrix view
   always_comb begin
@@ -33,16 +34,16 @@ module rr_matrix_arbiter #(
     end
   end
 
-  // urgent requests only see urgent rivals, so the two classes need no extra level
+  // grants, urgent requests first
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
       urgent_blocked[i] = 1'b0;
       plain_blocked[i] = any_urgent;
       for (int j = 0; j < INPUTS; j++) begin
-        urgent_blocked[i] = urgent_blocked[i] | (request[j] & urgent[j] & beats[j][i]);
+        urgent_blocked[i] = urgent_blocked[i] | (urgent[j] & beats[j][i]);
         plain_blocked[i] = plain_blocked[i] | (request[j] & beats[j][i]);
       end
-      grant[i] = request[i] & (urgent[i] ? !urgent_blocked[i] : !plain_blocked[i]);
+      grant[i] = urgent[i] ? !urgent_blocked[i] : request[i] & !plain_blocked[i];
     end
   end
 

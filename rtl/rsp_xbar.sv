@@ -33,6 +33,7 @@ module rsp_xbar
     logic [NUM_BANKS-1:0] gnt_request;
     logic [NUM_BANKS-1:0] rsp_request;
     logic [NUM_BANKS-1:0] request;
+    logic [NUM_BANKS-1:0] urgent;
     logic [NUM_BANKS-1:0] grant;
     logic [NUM_BANKS-1:0] take_data;
 
@@ -43,8 +44,9 @@ module rsp_xbar
       end
     end
 
-    // nothing is offered to a stopped port, so every grant is taken
+    // a stopped port sees no request, which lets the arbiter advance on every grant
     assign request = (gnt_request | rsp_request) & {NUM_BANKS{out_room[c]}};
+    assign urgent = gnt_request & {NUM_BANKS{out_room[c]}};
 
     rr_matrix_arbiter #(
       .INPUTS(NUM_BANKS)
@@ -52,7 +54,7 @@ module rsp_xbar
       .clk    (clk),
       .rst_n  (port_rst_n[c]),
       .request(request),
-      .urgent (gnt_request),
+      .urgent (urgent),
       .advance(1'b1),
       .grant  (grant)
     );
@@ -80,7 +82,7 @@ module rsp_xbar
     end
   end
 
-  // a bank's channel goes to one core only, so at most one bit of each OR is set
+  // ready back to the banks
   always_comb begin
     rsp_ready = '0;
     gnt_ready = '0;

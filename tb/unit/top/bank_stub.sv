@@ -21,6 +21,7 @@ module tywyn_bank
   input  logic [7:0]                  req_be,
   input  logic [63:0]                 req_wdata,
   output logic                        req_ready,
+  output logic                        req_release_ready,
 
   output logic                        rsp_valid,
   output logic [CORE_BITS-1:0]        rsp_core,
@@ -58,7 +59,11 @@ module tywyn_bank
   localparam logic [3:0] TAG_FILL = 4'hd;
   localparam logic [3:0] TAG_MARKED_RELEASE = 4'hc;
 
+  // random ready and a response to every request, for the random run of the top
+  bit random_mode = $test$plusargs("random_ready");
+
   assign scan_out = '0;
+
   // request acceptance and stall
   int   stall;
   logic [2:0] req_ready_count;
@@ -66,14 +71,23 @@ module tywyn_bank
 
   assign status = {5'h02, req_ready_count};
 
-  assign accept = req_valid && req_ready;
+  // a release is also taken through its own slot while req_ready is low
+  assign accept = req_valid && (req_ready || (req_release_ready && req_op == OP_RELEASE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b1;
+      req_release_ready <= 1'b0;
       stall <= 0;
       req_ready_count <= '0;
+    end else if (random_mode) begin
+      req_ready <= ($urandom % 8) < 5;
+      req_release_ready <= ($urandom % 2) == 0;
+      if (accept) begin
+        req_ready_count <= req_ready_count + 3'd1;
+      end
     end else begin
+      req_release_ready <= 1'b1;
       if (accept && req_tag == TAG_STALL && req_op == OP_READ) begin
         stall <= 20;
         req_ready <= 1'b0;
@@ -125,6 +139,8 @@ module tywyn_bank
   logic [1:0]  queue_kind  [$];
   logic [3:0]  queue_tag   [$];
   logic [63:0] queue_rdata [$];
+  logic [3:0]  grant_core  [$];
+  logic [3:0]  grant_tag   [$];
 
   logic [63:0] fill_word;
   logic [3:0] fill_core;
@@ -136,7 +152,8 @@ module tywyn_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gnt_valid <= 1'b0;
+      grant_core.delete();
+      grant_tag.delete();
       link_out_valid <= 1'b0;
       link_in_ready <= 1'b0;
       fill_pending <= 1'b0;
@@ -152,16 +169,21 @@ module tywyn_bank
 
       // grants leave from stage M
       if (gnt_valid && gnt_ready) begin
-        gnt_valid <= 1'b0;
+        void'(grant_core.pop_front());
+        void'(grant_tag.pop_front());
       end
       if (stage_t1.valid && stage_t1.op == OP_ACQUIRE) begin
-        gnt_valid <= 1'b1;
-        gnt_core <= stage_t1.core;
-        gnt_tag <= stage_t1.tag;
+        grant_core.push_back(stage_t1.core);
+        grant_tag.push_back(stage_t1.tag);
       end
 
       // responses at stage D
-      if (stage_m.valid && stage_m.op == OP_READ && stage_m.tag == TAG_FILL) begin
+      if (stage_m.valid && random_mode && stage_m.op != OP_ACQUIRE) begin
+        queue_core.push_back(stage_m.core);
+        queue_kind.push_back((stage_m.op == OP_READ) ? RSP_DATA : RSP_ACK);
+        queue_tag.push_back(stage_m.tag);
+        queue_rdata.push_back((stage_m.op == OP_READ) ? {31'b0, stage_m.line, stage_m.word, 3'b000} : 64'hdead_beef_dead_beef);
+      end else if (stage_m.valid && !random_mode && stage_m.op == OP_READ && stage_m.tag == TAG_FILL) begin
         link_out_valid <= 1'b1;
         link_out_cmd <= LINK_FILL;
         link_out_line <= stage_m.line;
@@ -244,6 +266,9 @@ module tywyn_bank
   end
 
   always_comb begin
+    gnt_valid = (grant_core.size() > 0);
+    gnt_core = gnt_valid ? grant_core[0] : '0;
+    gnt_tag = gnt_valid ? grant_tag[0] : '0;
     rsp_valid = (queue_core.size() > 0);
     rsp_core = rsp_valid ? queue_core[0] : '0;
     rsp_kind = rsp_valid ? queue_kind[0] : '0;

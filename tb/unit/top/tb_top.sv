@@ -113,6 +113,7 @@ module tb_top;
   int errors = 0;
   int cycle = 0;
   int reset_end = 1_000_000;
+  int ahb_waits = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -142,6 +143,9 @@ module tb_top;
   int launched_count [NUM_CORES];
   int skid_launches [NUM_CORES];
   int response_cycle [NUM_CORES];
+  int bank_requests [NUM_BANKS];
+  int launch_cycle [NUM_CORES];
+  bit real_bank = $test$plusargs("real_bank");
 
   function automatic logic [32:0] word_address(input logic [26:0] line, input logic [2:0] bank, input logic [2:0] word);
     return {line, bank, word};
@@ -150,6 +154,17 @@ module tb_top;
   function automatic logic [63:0] read_pattern(input logic [32:0] addr);
     return {31'b0, addr[32:6], addr[2:0], 3'b000};
   endfunction
+
+  task automatic send_expect(input int core, input logic [1:0] op, input logic [3:0] tag, input logic [32:0] addr,
+                             input logic [63:0] wdata, input logic [1:0] kind, input logic [63:0] rdata);
+    expect_t answer;
+    send(core, op, tag, addr, wdata, 0);
+    answer.tag = tag;
+    answer.kind = kind;
+    answer.rdata = rdata;
+    answer.launched = -1;
+    expected[core].push_back(answer);
+  endtask
 
   task automatic send(input int core, input logic [1:0] op, input logic [3:0] tag, input logic [32:0] addr,
                       input logic [63:0] wdata, input bit answered);
@@ -222,6 +237,8 @@ module tb_top;
     core_req_be[8*i +: 8] = request.be;
     core_req_wdata[64*i +: 64] = request.wdata;
     launched_count[i]++;
+    launch_cycle[i] = when;
+    bank_requests[request.addr[5:3]]++;
     for (int k = 0; k < expected[i].size(); k++) begin
       if (expected[i][k].tag == request.tag && expected[i][k].launched < 0) begin
         expected[i][k].launched = when;
@@ -268,6 +285,9 @@ module tb_top;
   int evict_beats = 0;
   logic [3:0] evict_id;
   int evict_order [$];
+  int evict_first_cycle = -1;
+  int evict_last_cycle = 0;
+  int evict_beat_count = 0;
 
   always begin
     bit took_out;
@@ -287,11 +307,16 @@ module tb_top;
       if (evict_beats != 0 && mu_out_id != evict_id) begin
         fail("eviction beats of two banks interleaved");
       end
-      if (mu_out_data != LINK_BITS'(evict_beats)) begin
+      if (!real_bank && mu_out_data != LINK_BITS'(evict_beats)) begin
         fail($sformatf("eviction beat %0d carries %0h", evict_beats, mu_out_data));
       end
       evict_id = mu_out_id;
       evict_beats++;
+      if (evict_first_cycle < 0) begin
+        evict_first_cycle = cycle;
+      end
+      evict_last_cycle = cycle;
+      evict_beat_count++;
       if (mu_out_last) begin
         if (evict_beats != 4) fail($sformatf("eviction of %0d beats", evict_beats));
         evict_order.push_back(int'(mu_out_id[3:1]));
@@ -350,6 +375,7 @@ module tb_top;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
     first_error = 0;
+    ahb_waits = 0;
     forever begin
       @(negedge hclk);
       ready = ahb_hreadyout;
@@ -361,6 +387,7 @@ module tb_top;
       if (resp) begin
         first_error = 1;
       end
+      ahb_waits++;
       @(posedge hclk);
       #1;
     end
@@ -370,6 +397,48 @@ module tb_top;
     if (resp && rdata != 32'h0) begin
       fail("read data during an ERROR response");
     end
+  endtask
+
+  // two reads, the second address phase in the completion cycle of the first
+  task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second,
+                               output logic [31:0] first_data, output logic [31:0] second_data);
+    bit ready;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = first;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    forever begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      first_data = ahb_hrdata;
+      if (ready) begin
+        break;
+      end
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = second;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    forever begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      second_data = ahb_hrdata;
+      if (ready) begin
+        break;
+      end
+    end
+    @(posedge hclk);
+    #1;
   endtask
 
   task automatic ahb_expect(input bit aligned, input logic write, input logic [11:0] addr, input logic [2:0] size, input logic [31:0] wdata,
@@ -486,10 +555,189 @@ module tb_top;
     @(posedge hclk);
     repeat (4) @(posedge hclk);
     ahb_expect(0, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, "read of ID");
+    $display("ok  read of ID took %0d wait states", ahb_waits);
+    begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      ahb_read_pair(ID_ADDR, 12'h020, first_data, second_data);
+      if (first_data != ID_VALUE || second_data != (real_bank ? 32'h0 : 32'h0000_0010)) begin
+        fail($sformatf("back-to-back reads gave %h and %h", first_data, second_data));
+      end else begin
+        $display("ok  back-to-back reads of ID and STAT");
+      end
+    end
     ahb_expect(0, 0, 12'h010, 3'd2, 0, 0, 0, "unmapped read");
     ahb_expect(0, 0, 12'h002, 3'd2, 0, 0, 1, "misaligned read");
     ahb_expect(0, 0, ID_ADDR, 3'd1, 0, 0, 1, "halfword read");
     ahb_expect(0, 1, 12'h104, 3'd0, 32'hff, 0, 1, "byte write");
+
+    if (real_bank) begin
+      with_real_bank();
+    end else if ($test$plusargs("random_ready")) begin
+      with_random_traffic();
+    end else begin
+      with_stand_in();
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // the real bank: a store and loads through a miss, and a lock hand-off
+  task automatic with_real_bank();
+    logic [32:0] store_addr;
+    logic [32:0] lock_addr;
+    store_addr = word_address(27'h000_0055, 3'd1, 3'd2);
+    lock_addr = word_address(27'h000_0123, 3'd3, 3'd0);
+    send_expect(0, OP_WRITE, 4'h1, store_addr, 64'h1122_3344_5566_7788, RSP_ACK, 64'h0);
+    drain(400);
+    send_expect(0, OP_READ, 4'h2, store_addr, 0, RSP_DATA, 64'h1122_3344_5566_7788);
+    drain(100);
+    $display("ok  store and load through bank 1 after a fill, load latency %0d", last_latency[0]);
+    send_expect(0, OP_READ, 4'h3, word_address(27'h000_0055, 3'd1, 3'd0), 0, RSP_DATA, 64'h5a00_0000);
+    send_expect(0, OP_READ, 4'h4, word_address(27'h000_0055, 3'd1, 3'd7), 0, RSP_DATA, 64'h0);
+    drain(100);
+    $display("ok  fill data of beats 0 and 3 read back");
+    send_expect(2, OP_ACQUIRE, 4'h5, lock_addr, 0, RSP_GRANT, 64'h0);
+    drain(400);
+    $display("ok  acquire of a free line through a miss");
+    send(5, OP_ACQUIRE, 4'h6, lock_addr, 0, 0);
+    wait_clk(20);
+    if (response_cycle[5] != 0) fail("second acquire answered while the line is held");
+    begin
+      expect_t answer;
+      answer.tag = 4'h6;
+      answer.kind = RSP_GRANT;
+      answer.rdata = 64'h0;
+      answer.launched = 0;
+      expected[5].push_back(answer);
+    end
+    send(2, OP_RELEASE, 4'h7, lock_addr, 0, 0);
+    drain(100);
+    if (response_cycle[5] - launch_cycle[2] > 6) fail($sformatf("release to grant %0d cycles", response_cycle[5] - launch_cycle[2]));
+    $display("ok  release hands the lock to port 5 after %0d cycles", response_cycle[5] - launch_cycle[2]);
+    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd1, 3'd2, 0, 32'(bank_requests[1]), 0, "CNT accepted of bank 1");
+    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd3 + 12'd4 * 12'd2, 3'd2, 0, 32'h1, 0, "CNT parked of bank 3");
+    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd3 + 12'd4 * 12'd3, 3'd2, 0, 32'h1, 0, "CNT hand-off of bank 3");
+    ahb_expect(0, 0, ERR_ADDR, 3'd2, 0, 32'h0, 0, "ERR clear");
+    send(1, OP_RELEASE, 4'h8, lock_addr, 0, 0);
+    wait_clk(30);
+    ahb_expect(0, 0, ERR_ADDR, 3'd2, 0, 32'h8, 0, "ERR bit 3 after a release by a core that holds no lock");
+
+    // releases of two held lines of one bank in consecutive cycles, each with a waiter
+    for (int gap = 0; gap < 3; gap++) begin
+      logic [32:0] first_line;
+      logic [32:0] second_line;
+      int first_release;
+      int second_release;
+      first_line = word_address(27'h000_0200 + 27'(gap), 3'd2, 3'd0);
+      second_line = word_address(27'h000_0300 + 27'(gap), 3'd2, 3'd0);
+      send_expect(6, OP_ACQUIRE, 4'h1, first_line, 0, RSP_GRANT, 64'h0);
+      send_expect(7, OP_ACQUIRE, 4'h1, second_line, 0, RSP_GRANT, 64'h0);
+      drain(400);
+      send(8, OP_ACQUIRE, 4'h2, first_line, 0, 0);
+      send(9, OP_ACQUIRE, 4'h2, second_line, 0, 0);
+      wait_clk(20);
+      for (int c = 8; c < 10; c++) begin
+        expect_t answer;
+        answer.tag = 4'h2;
+        answer.kind = RSP_GRANT;
+        answer.rdata = 64'h0;
+        answer.launched = 0;
+        expected[c].push_back(answer);
+      end
+      send(6, OP_RELEASE, 4'h3, first_line, 0, 0);
+      wait_clk(gap);
+      send(7, OP_RELEASE, 4'h3, second_line, 0, 0);
+      drain(100);
+      first_release = response_cycle[8] - launch_cycle[6];
+      second_release = response_cycle[9] - launch_cycle[7];
+      // the bound is not stated for two releases launched in the same cycle
+      if (gap > 0 && (first_release > 6 || second_release > 6)) fail($sformatf("releases %0d cycles apart: grants after %0d and %0d cycles", launch_cycle[7] - launch_cycle[6], first_release, second_release));
+      $display("ok  releases %0d cycles apart in bank 2: grants after %0d and %0d cycles", launch_cycle[7] - launch_cycle[6], first_release, second_release);
+      send(8, OP_RELEASE, 4'h4, first_line, 0, 0);
+      send(9, OP_RELEASE, 4'h4, second_line, 0, 0);
+      wait_clk(20);
+    end
+  endtask
+
+  function automatic logic [3:0] free_tag(input int core);
+    for (int t = 0; t < 16; t++) begin
+      bit used;
+      used = 0;
+      for (int k = 0; k < expected[core].size(); k++) begin
+        if (expected[core][k].tag == 4'(t)) begin
+          used = 1;
+        end
+      end
+      if (!used) begin
+        return 4'(t);
+      end
+    end
+    return 4'hf;
+  endfunction
+
+  // random traffic from every core while the stand-in banks take requests and releases at random
+  task automatic with_random_traffic();
+    int requests_each;
+    int answered;
+    bit traffic_done;
+    requests_each = 150;
+    answered = 0;
+    traffic_done = 0;
+    fork
+      begin
+        for (int i = 0; i < NUM_CORES; i++) begin
+          fork
+            automatic int core = i;
+            for (int k = 0; k < requests_each; k++) begin
+              logic [1:0] op;
+              logic [32:0] addr;
+              while (expected[core].size() + pending[core].size() >= 12) begin
+                @(posedge clk);
+              end
+              op = 2'($urandom % 4);
+              addr = word_address(27'($urandom), 3'($urandom % 8), 3'($urandom % 8));
+              send_expect(core, op, free_tag(core), addr, {$urandom, $urandom},
+                          (op == OP_READ) ? RSP_DATA : (op == OP_ACQUIRE) ? RSP_GRANT : RSP_ACK,
+                          (op == OP_READ) ? read_pattern(addr) : 64'h0);
+              if ($urandom % 4 == 0) begin
+                wait_clk($urandom % 4);
+              end
+            end
+          join_none
+        end
+        wait fork;
+        traffic_done = 1;
+      end
+      while (!traffic_done) begin
+        @(posedge clk);
+        #1;
+        for (int i = 0; i < NUM_CORES; i++) begin
+          if ($urandom % 8 == 0) begin
+            core_rsp_stop[i] = !core_rsp_stop[i];
+          end
+        end
+      end
+    join
+    @(posedge clk);
+    #1;
+    core_rsp_stop = '0;
+    drain(3000);
+    for (int i = 0; i < NUM_CORES; i++) begin
+      answered += launched_count[i];
+    end
+    $display("ok  random traffic, %0d requests launched and answered", answered);
+  endtask
+
+  // the stand-in bank: ports, crossbars, link and registers in detail
+  task automatic with_stand_in();
+    logic [31:0] rdata;
+    logic resp;
 
     // one request of each kind, idle system
     wait_clk(2);
@@ -515,7 +763,7 @@ module tb_top;
     ahb_expect(0, 1, ERR_ADDR, 3'd2, 32'hffff_ffff, 0, 0, "ERR write one to clear");
     ahb_expect(0, 0, ERR_ADDR, 3'd2, 0, 32'h0000_0000, 0, "ERR cleared");
     ahb_expect(0, 0, 12'h020 + 12'd4 * 12'd2, 3'd2, 0, 32'h0000_0011, 0, "STAT of bank 2");
-    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd2, 3'd2, 0, 32'h0000_0001, 0, "CNT accepted of bank 2");
+    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd2, 3'd2, 0, 32'(bank_requests[2]), 0, "CNT accepted of bank 2");
     ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd3 + 12'd4 * 12'd6, 3'd2, 0, 32'h0000_0001, 0, "CNT protocol error of bank 3");
     ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd3 + 12'd4 * 12'd7, 3'd2, 0, 32'h0000_0000, 0, "CNT of event 7 reads zero");
 
@@ -552,6 +800,20 @@ module tb_top;
       if (response_cycle[i] <= response_cycle[5]) fail($sformatf("read of port %0d served ahead of the release", i));
     end
     $display("ok  release served ahead of four waiting reads");
+
+    // a grant leaves ahead of a waiting response of a bank that the arbiter would favour
+    core_rsp_stop[9] = 1'b1;
+    wait_clk(3);
+    send(9, OP_READ, 4'h1, word_address(27'h000_0700, 3'd2, 3'd4), 0, 1);
+    send(9, OP_ACQUIRE, 4'h2, word_address(27'h000_0701, 3'd3, 3'd0), 0, 1);
+    wait_clk(15);
+    @(posedge clk);
+    #1;
+    core_rsp_stop[9] = 1'b0;
+    wait (expected[9].size() == 1);
+    if (expected[9][0].tag != 4'h1) fail("read data left ahead of the grant");
+    drain(50);
+    $display("ok  grant served ahead of a waiting read response");
 
     // response stop/go: port 5 stops while six banks answer it, port 6 toggles its stop
     core_rsp_stop[5] = 1'b1;
@@ -609,6 +871,8 @@ module tb_top;
         if (share[b] < 14 || share[b] > 18) fail($sformatf("bank %0d got %0d of the first 128 evictions", b, share[b]));
       end
       $display("ok  link shares of the first 128 evictions, banks 0 to 7:%s", shares);
+      $display("ok  %0d eviction beats in %0d cycles", evict_beat_count, evict_last_cycle - evict_first_cycle + 1);
+      if (evict_last_cycle - evict_first_cycle + 1 > evict_beat_count + 8) fail("the link idled during the evictions");
     end
 
     // fabric reset alone, then transfers in the first cycle after it
@@ -619,7 +883,7 @@ module tb_top;
     #1;
     hresetn = 1'b1;
     ahb_expect(1, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, "read of ID in the first cycle after hresetn");
-    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd2, 3'd2, 0, 32'h0000_0005, 0, "CNT kept through hresetn");
+    ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd2, 3'd2, 0, 32'(bank_requests[2]), 0, "CNT kept through hresetn");
     send(1, OP_RELEASE, TAG_BAD_RELEASE, word_address(27'h000_0001, 3'd4, 3'd0), 0, 0);
     wait_clk(20);
     @(posedge hclk);
@@ -644,17 +908,58 @@ module tb_top;
     ahb_expect(0, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, "read of ID after the core reset");
     ahb_expect(0, 0, 12'h100 + 12'd32 * 12'd2, 3'd2, 0, 32'h0000_0000, 0, "CNT cleared by rst_n");
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+    // both resets, rst_n two hclk cycles after hresetn, a transfer in the first cycle after hresetn
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #1;
+    rst_n = 1'b0;
+    repeat (2) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    ahb_expect(1, 0, ID_ADDR, 3'd2, 0, 0, 1, "ERROR in the first transfer after hresetn, rst_n low for two hclk cycles");
+    wait_clk(12);
+    rst_n = 1'b1;
+    wait (core_req_stop == '0);
+    repeat (4) @(posedge hclk);
+    ahb_expect(0, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, "read of ID after both resets");
+
+    // each reset at every point of a transfer, then a clean transfer
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        ahb_transfer(0, offset % 2, (offset % 2) ? ERR_ADDR : ID_ADDR, 3'd2, 32'h0, rdata, resp);
+        begin
+          #(offset * 617);
+          hresetn = 1'b0;
+          repeat (4) @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+        end
+      join
+      wait_clk(3);
+      ahb_expect(0, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, $sformatf("read of ID after hresetn at offset %0d", offset));
     end
-    $finish;
-  end
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        ahb_transfer(0, offset % 2, (offset % 2) ? ERR_ADDR : ID_ADDR, 3'd2, 32'h0, rdata, resp);
+        begin
+          #(offset * 617);
+          rst_n = 1'b0;
+          wait_clk(16);
+          #1;
+          rst_n = 1'b1;
+        end
+      join
+      wait (core_req_stop == '0);
+      repeat (5) @(posedge hclk);
+      ahb_expect(0, 0, ID_ADDR, 3'd2, 0, ID_VALUE, 0, $sformatf("read of ID after rst_n at offset %0d", offset));
+    end
+  endtask
 
   // watchdog
   initial begin
-    #2_000_000;
+    #10_000_000;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
