@@ -269,4 +269,4 @@ Reset       Minimum length                                      Effect
 
 While ``rst_n`` is low, and for at most 8 cycles of ``clk`` after it rises, ``core_req_stop`` is high on every port, ``core_rsp_valid`` and ``mu_out_valid`` are low, and ``mu_in_ready`` is low. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
 
-After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.
+After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.

@@ -76,3 +76,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the port and enters a synchronizer at the clock entry"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave takes bursts as single transfers and needs no protection or lock attributes; NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone"
