@@ -34,10 +34,10 @@ BANK_RTL ?= $(addprefix $(ROOT)/rtl/,tywyn_pkg.sv clock_gate.sv sync_cell.sv sra
 TOP_RTL ?= $(ROOT)/rtl/tywyn_pkg.sv $(filter-out $(ROOT)/rtl/tywyn_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 
 BANK_NETLIST := $(SYNTH_DIR)/tywyn_bank/synth.v
+TOP_NETLIST := $(SYNTH_DIR)/tywyn_l1/synth.v
 
 # registers of the stage-M lock logic, for the spares and the timing reports
 BANK_STAGE_M ?= *u_lock_buffer*
-TOP_NETLIST := $(SYNTH_DIR)/tywyn_l1/synth.v
 
 .PHONY: bank-synth top-synth
 bank-synth: $(BANK_NETLIST)
@@ -70,7 +70,8 @@ BANK_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_
   DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 
-.PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-check
+.PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-check \
+  bank-check-faults bank-timing
 bank-netlist: $(BANK_NETLIST)
 	mkdir -p $(BANK_RESULTS)
 	cp -p $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
@@ -98,7 +99,7 @@ STAGE ?= 3_place
 REPORT_SDC ?= $(ROOT)/constraints/tywyn_bank/func.sdc
 bank-timing:
 	BANK_STAGE_DB=$(BANK_RESULTS)/$(STAGE).odb BANK_REPORT_SDC=$(REPORT_SDC) BANK_STAGE_M="$(BANK_STAGE_M)" \
-	BANK_CLOCK_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) BANK_GLOBAL_ROUTE=$(if $(filter 5_% 6_%,$(STAGE)),1,0) \
+	BANK_CLOCK_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) BANK_GLOBAL_ROUTE=$(if $(EXTRACT),2,$(if $(filter 5_% 6_%,$(STAGE)),1,0)) \
 	BANK_SLOW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" BANK_FAST_LIBERTY="$(FF_LIBERTY)" \
 	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/timing_$(STAGE).log $(if $(REPORT_SCRIPT),$(REPORT_SCRIPT),$(ROOT)/flow/bank/report.tcl) > /dev/null
 	grep -A2 "^corner\|^tns\|^worst" $(BANK_DIR)/timing_$(STAGE).log | head -20
@@ -106,7 +107,30 @@ bank-timing:
 # floorplan and scan targets of the placed bank, or of another DEF
 CHECK_DEF ?= $(BANK_DIR)/tywyn_bank_placed.def
 bank-check:
+	mkdir -p $(BANK_DIR)
 	BANK_CHECK_DEF=$(CHECK_DEF) BANK_CHECK_CONFIG=$(ROOT)/flow/bank/config.mk \
 	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/check_floorplan.log $(ROOT)/flow/check_floorplan.tcl > /dev/null || \
 	(grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log; false)
 	grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log
+
+# abstract and timing views for the top, from the latest built stage
+VIEW_STAGE ?= $(if $(wildcard $(BANK_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(BANK_RESULTS)/5_route.odb),5_route,4_cts))
+VIEW_DIR := $(BANK_DIR)/views
+TT_LIBERTY = $(subst _SS_,_TT_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
+bank-abstract: $(if $(wildcard $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.odb),,bank-cts)
+	mkdir -p $(VIEW_DIR)
+	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
+	BANK_VIEW_CORNER=slow BANK_VIEW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/slow.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
+	BANK_VIEW_CORNER=typ BANK_VIEW_LIBERTY="$(TT_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/typ.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
+	BANK_VIEW_CORNER=fast BANK_VIEW_LIBERTY="$(FF_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/fast.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	echo "$(VIEW_STAGE)" > $(VIEW_DIR)/stage.txt
+	ls -la $(VIEW_DIR)
+
+# the check must fail on a bad placed bank
+bank-check-faults:
+	bash $(ROOT)/tests/cases/floorplan/faults.sh $(BANK_DIR)/tywyn_bank_placed.def

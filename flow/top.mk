@@ -21,21 +21,30 @@ TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HO
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-early top-final-def
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-congestion top-check top-early top-final-def
 top-synth:
 	$(MAKE) -f $(ROOT)/flow/bank.mk top-synth THREADS=$(THREADS)
 
-# the stock flow starts from our netlist, and its copy of the SDC reads the
-# committed one, so that the shared constraints are found beside it
-top-netlist:
+# The stock flow starts from our netlist, and its copy of the SDC reads the
+# committed one, so that the shared constraints are found beside it. A new
+# netlist, new constraints or new bank views start the layout afresh.
+TOP_CONSTRAINTS = $(wildcard $(ROOT)/constraints/tywyn_l1/*.sdc)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(wildcard $(BANK_VIEWS)/tywyn_bank*)
+	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
-	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST) $@
 	echo "source $(ROOT)/constraints/tywyn_l1/flow.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
 
+top-netlist: top-synth $(TOP_RESULTS)/1_2_yosys.v
+
+# The stock flow does not follow our hook scripts, so these stages always
+# run again from the floorplan.
 top-floorplan: top-netlist
+	$(TOP_LAYOUT) clean_floorplan
 	$(TOP_LAYOUT) floorplan
 
 top-place: top-netlist
+	$(TOP_LAYOUT) clean_floorplan clean_place
 	$(TOP_LAYOUT) place
 	$(MAKE) -f $(ROOT)/flow/top.mk top-placed-def
 
@@ -53,6 +62,20 @@ top-final-def:
 	mkdir -p $(TOP_DIR)/final
 	TOP_STAGE_DB=$(TOP_RESULTS)/5_route.odb TOP_STAGE_DEF=$(TOP_DIR)/final/tywyn_l1.def \
 	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/write_final_def.log $(ROOT)/flow/top/write_def.tcl
+
+# first global route of the placed top and the load at the middle cut
+top-congestion:
+	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt \
+	TOP_CHANNEL_HEIGHT=50.22 $(LAYOUT_SCRIPT) -log $(TOP_DIR)/cut_report.log $(ROOT)/flow/top/cut_report.tcl > /dev/null
+	grep -A8 "^middle cut" $(TOP_DIR)/cut_report.log
+
+# floorplan targets of the placed top, or of another DEF
+CHECK_DEF ?= $(TOP_DIR)/tywyn_l1_placed.def
+top-check:
+	TOP_CHECK_DEF=$(CHECK_DEF) TOP_CHECK_BANK_LEF=$(BANK_VIEWS)/tywyn_bank.lef TOP_CHECK_CONFIG=$(ROOT)/flow/top/config.mk \
+	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/check_floorplan.log $(ROOT)/flow/top/check.tcl > /dev/null || \
+	(grep "^FAIL\|^PASS\|^INFO\|failed$$" $(TOP_DIR)/check_floorplan.log; false)
+	grep "^FAIL\|^PASS\|^INFO\|failed$$" $(TOP_DIR)/check_floorplan.log
 
 # constraints and taps of the placed top
 top-early:

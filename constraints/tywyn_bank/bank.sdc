@@ -17,8 +17,7 @@ set request_inputs [get_ports {req_valid req_core* req_op* req_tag* req_line* re
 set ready_inputs [get_ports {rsp_ready gnt_ready link_out_ready}]
 set fill_inputs [get_ports {link_in_valid link_in_buf link_in_data* link_in_last}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set flop_outputs [get_ports {req_ready rsp_valid rsp_core* rsp_kind* rsp_tag* rsp_rdata* gnt_valid gnt_core* gnt_tag*
-  link_out_line* link_out_buf link_out_data* link_out_last link_in_ready event_pulse* status* scan_out*}]
+set flop_outputs [all_outputs]
 
 # drivers and loads
 # Inputs are driven from channel repeaters of the top, and every output drives

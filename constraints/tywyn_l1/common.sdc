@@ -42,21 +42,24 @@ set_output_delay {*}$clk_outside -max 425 $link_outputs
 set_output_delay {*}$clk_outside -min 0 $link_outputs
 
 # AHB-Lite slave and the fabric reset
+set ahb_budget 1000
 set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay {*}$hclk_outside -max 1000 $ahb_inputs
+set_input_delay {*}$hclk_outside -max $ahb_budget $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
-set_output_delay {*}$hclk_outside -max 1000 $ahb_outputs
+set_output_delay {*}$hclk_outside -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # scan chains, bank chains and the top's clk chains on clk, the last on hclk
 set scan_budget [expr {0.3 * $clk_period}]
-set clk_chains {}
+set clk_scan_in {}
+set clk_scan_out {}
 for {set bit 0} {$bit < 18} {incr bit} {
-    lappend clk_chains $bit
+    lappend clk_scan_in "scan_in\[$bit\]"
+    lappend clk_scan_out "scan_out\[$bit\]"
 }
-set clk_scan_inputs [get_ports [lmap bit $clk_chains {string cat scan_in\[ $bit \]}]]
-set clk_scan_outputs [get_ports [lmap bit $clk_chains {string cat scan_out\[ $bit \]}]]
+set clk_scan_inputs [get_ports $clk_scan_in]
+set clk_scan_outputs [get_ports $clk_scan_out]
 set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
@@ -89,7 +92,7 @@ if {$reset_async} {
 
 # hresetn also enters a clk synchronizer, which reads it asynchronously.
 # Its bound counts from the fabric's input delay.
-set_max_delay [expr {1000 + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {$ahb_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # The register interface crosses from hclk to clk by a four-phase request
@@ -98,6 +101,12 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 # below the synchronizer's latency, and have no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The address phase (word and write) is captured at least one hclk cycle
+# before the request rises, so the read multiplexer that it selects has
+# that cycle more.
+set address_phase [get_cells {u_ahb_regs.word* u_ahb_regs.write*}]
+set_max_delay [expr {$hclk_period + $crossing_bound}] -ignore_clock_latency -from $address_phase -to [get_clocks clk]
 
 # The acknowledge returns through a synchronizer in hclk with the read
 # data held behind it, and the core-domain reset reaches the slave through

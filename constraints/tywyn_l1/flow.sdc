@@ -7,3 +7,4 @@ set reset_async 1
 set test_ports_free 1
 
 source [file join [file dirname [info script]] common.sdc]
+

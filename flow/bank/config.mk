@@ -1,5 +1,6 @@
 BANK_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
 BANK_ROOT := $(abspath $(BANK_FLOW)/../..)
+export BANK_FLOW
 
 export DESIGN_NAME = tywyn_bank
 export DESIGN_NICKNAME = tywyn_bank
@@ -23,30 +24,27 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan: the core is sized for 62% once routed, and the die leaves
 # one site of margin for the supply pins and the signal pins
 export BANK_UTILIZATION = 62
-export DIE_AREA = 0 0 147.096 136.08
-export CORE_AREA = 0.54 0.54 146.556 135.54
+export DIE_AREA = 0 0 159.084 147.96
+export CORE_AREA = 0.54 0.54 158.544 147.42
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
-export BANK_TAG_GAP = 10.8
+export BANK_COLUMN_DENSITY = 20
 export PRE_FLOORPLAN_TCL = $(BANK_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(BANK_FLOW)/macros.tcl
 export TAPCELL_TCL = $(BANK_FLOW)/tapcell.tcl
 export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 
-# pins, all on the channel edge
-export IO_CONSTRAINTS = $(BANK_FLOW)/pins.tcl
-export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:* -min_distance 0.096
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# pins, all on the channel edge and placed at the floorplan, so that the
+# stock pin placer is skipped
+export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/spares.tcl
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/place_post.tcl
 export POST_RESIZE_TCL = $(BANK_FLOW)/place_repair.tcl
 export BANK_STAGE_M_VT = SL
-export BANK_SPARE_SHARE = 0.025
+export BANK_SPARE_SHARE = 0.03
 export BANK_SCAN_CHAINS = 2
 export BANK_SYNC_FIRST_STAGE = *u_sync*stage_reg*0*
 
@@ -63,4 +61,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M3
 export MAX_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
+export SKIP_INCREMENTAL_REPAIR ?= 0

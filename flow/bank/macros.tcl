@@ -1,8 +1,9 @@
 # macro placement by query
 # Data macros stand along the north edge in two mirrored pairs (MY then R0), so
 # that each pair's pin edges face a shared logic column. The tag macros stand
-# in two stacks below the middle of that row, pins facing the lock logic
-# between them.
+# in two stacks below the outer data macros, pins facing the lock logic in the
+# middle. The middle of the band stays free of macros, since every wire from
+# west to east must pass there below M5.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,9 +46,13 @@ set data_x [list $core_left \
   [expr {$core_left + 2 * $data_width + $column}] \
   [expr {$core_right - $data_width}]]
 set data_orient {MY R0 MY R0}
-# the stock macro placer has run before this step, so its result is undone
+# the stock macro placer has run before this step, so its result is undone,
+# with the blockages that it left round its own macro places
 foreach inst [concat $data $tags] {
   $inst setPlacementStatus UNPLACED
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 foreach inst $data x $data_x orient $data_orient {
@@ -55,20 +60,34 @@ foreach inst $data x $data_x orient $data_orient {
   place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orient
 }
 
-# tag stacks under the middle of the data row
+# tag stacks under the outer data macros, flush with the core edges
 set tag_master [[lindex $tags 0] getMaster]
 set tag_width [expr {[$tag_master getWidth] / double($micron)}]
 set tag_height [expr {[$tag_master getHeight] / double($micron)}]
-set middle [expr {($core_left + $core_right) / 2.0}]
-set gap $::env(BANK_TAG_GAP)
 set tag_top [expr {$data_y - 2 * $halo_y}]
 set upper_y [expr {$core_bottom + [snap [expr {$tag_top - $tag_height - $core_bottom}] $row_height]}]
 set lower_y [expr {$core_bottom + [snap [expr {$upper_y - $tag_height - $core_bottom}] $row_height]}]
-set west_x [expr {$core_left + [snap [expr {$middle - $gap / 2.0 - $tag_width - $core_left}] $site_width]}]
-set east_x [expr {$core_left + [snap [expr {$middle + $gap / 2.0 - $core_left}] $site_width]}]
+set west_x $core_left
+set east_x [expr {$core_left + [snap [expr {$core_right - $tag_width - $core_left}] $site_width]}]
 foreach inst $tags x [list $west_x $west_x $east_x $east_x] y [list $upper_y $lower_y $upper_y $lower_y] \
   orient {MY MY R0 R0} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# logic columns
+# A net that both columns read (the write buffers feed every way's data mux)
+# can only cross from one column to the other through the band, since no
+# horizontal layer passes over the macros below M6. Partial blockages keep the
+# columns sparse in global placement, so that such drivers are placed in the
+# band and each column holds only its own macros' muxes and hold buffers.
+# They are removed after global placement (place_post.tcl).
+set column_bottom [expr {round($data_y * $micron)}]
+set column_top [$core yMax]
+foreach left_inst [list [lindex $data 0] [lindex $data 2]] right_inst [list [lindex $data 1] [lindex $data 3]] {
+  set left [expr {[[$left_inst getBBox] xMax] + round($::env(MACRO_ROWS_HALO_X) * $micron)}]
+  set right [expr {[[$right_inst getBBox] xMin] - round($::env(MACRO_ROWS_HALO_X) * $micron)}]
+  set blockage [odb::dbBlockage_create $block $left $column_bottom $right $column_top]
+  $blockage setMaxDensity $::env(BANK_COLUMN_DENSITY)
 }
 
 foreach inst [concat $data $tags] {

@@ -17,6 +17,8 @@ if {$::env(BANK_CLOCK_BUILT)} {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(BANK_SPEF)]} {
   read_spef $::env(BANK_SPEF)
+} elseif {$::env(BANK_GLOBAL_ROUTE) == 2} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } elseif {$::env(BANK_GLOBAL_ROUTE)} {
   estimate_parasitics -global_routing
 } else {

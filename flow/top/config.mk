@@ -8,8 +8,8 @@ export DESIGN_NICKNAME = tywyn_l1
 TOP_NETLIST ?= $(TOP_ROOT)/build/synth/tywyn_l1/tywyn_l1.v
 BANK_VIEWS ?= $(TOP_ROOT)/build/flow_bank/views
 BANK_LEF ?= $(BANK_VIEWS)/tywyn_bank.lef
-BANK_LIB_SS ?= $(BANK_VIEWS)/tywyn_bank_SS.lib
-BANK_LIB_FF ?= $(BANK_VIEWS)/tywyn_bank_FF.lib
+BANK_LIB_SS ?= $(BANK_VIEWS)/tywyn_bank_slow.lib
+BANK_LIB_FF ?= $(BANK_VIEWS)/tywyn_bank_fast.lib
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_ROOT)/constraints/tywyn_l1/flow.sdc
 export TOP_SDC = $(SDC_FILE)
@@ -36,22 +36,35 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FF)
 # the core edge, keep clear of the pins on the die edge.
 export TOP_WEST_WIDTH = 38.016
 export TOP_CHANNEL_HEIGHT = 50.22
-BANK_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF))
-export TOP_BANK_PITCH = $(shell echo $(BANK_SIZE) | awk '{p = 0.432 * int(($$1 + 6.0) / 0.432 + 0.999); printf "%.3f", p}')
-CORE_SIZE = $(shell echo $(BANK_SIZE) | awk '{printf "%.3f %.3f", $(TOP_WEST_WIDTH) + 3 * $(TOP_BANK_PITCH) + $$1, 2 * $$2 + $(TOP_CHANNEL_HEIGHT)}')
-export CORE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "0.432 0.54 %.3f %.3f", $$1 + 0.432, $$2 + 0.54}')
-export DIE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "0 0 %.3f %.3f", $$1 + 0.864, $$2 + 1.08}')
+BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF))
+export TOP_BANK_PITCH := $(shell echo $(BANK_SIZE) | awk '{p = 0.432 * int(($$1 + 6.0) / 0.432 + 0.999); printf "%.3f", p}')
+CORE_SIZE := $(shell echo $(BANK_SIZE) | awk '{printf "%.3f %.3f", $(TOP_WEST_WIDTH) + 3 * $(TOP_BANK_PITCH) + $$1, 2 * $$2 + $(TOP_CHANNEL_HEIGHT)}')
+export CORE_AREA := $(shell echo $(CORE_SIZE) | awk '{printf "0.432 0.54 %.3f %.3f", $$1 + 0.432, $$2 + 0.54}')
+export DIE_AREA := $(shell echo $(CORE_SIZE) | awk '{printf "0 0 %.3f %.3f", $$1 + 0.864, $$2 + 1.08}')
 export FOOTPRINT_TCL = $(TOP_ROOT)/flow/top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/banks.tcl
 
 # Rows stop half a gap short of every bank edge, so no row and no tap
 # cell is left in the gaps between bank columns.
-export MACRO_ROWS_HALO_X = $(shell echo $(BANK_SIZE) | awk '{printf "%.3f", ($(TOP_BANK_PITCH) - $$1) / 2}')
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_X := $(shell echo $(BANK_SIZE) | awk '{printf "%.3f", ($(TOP_BANK_PITCH) - $$1) / 2}')
+export TOP_ROW_HALO = 1.08
+export MACRO_ROWS_HALO_Y = $(TOP_ROW_HALO)
 export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/top/regions.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/dont_use.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/top/place_repair.tcl
 export PLACE_DENSITY = 0.55
+
+# clock tree
+# Port budgets count from the built tree, so the constraints are read again
+# after it and timing is repaired there.
+export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,11 @@
+# port budgets and latencies follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_tns
+report_wns
+report_worst_slack -min
