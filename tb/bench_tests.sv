@@ -1,0 +1,1688 @@
+package bench_tests_pkg;
+
+  import tywyn_pkg::*;
+  import tb_pkg::*;
+  import miss_unit_pkg::*;
+  import core_agent_pkg::*;
+  import tb_env_pkg::*;
+  import ahb_master_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_ERR = 12'h004;
+  localparam logic [11:0] REG_STAT = 12'h020;
+  localparam logic [11:0] REG_CNT = 12'h100;
+
+  class bench_tests;
+
+    string test = "random";
+    int unsigned seed = 1;
+    int scale = 100;
+    int revision = 0;
+    real period_ns = 0.851;
+    prng rng;
+    ahb_master_model ahb;
+
+    function new(string name, int unsigned run_seed, int run_scale, int run_revision, real clock_period);
+      test = name;
+      seed = run_seed;
+      scale = run_scale;
+      revision = run_revision;
+      period_ns = clock_period;
+      rng = new(seed * 7 + 3);
+      ahb = new();
+    endfunction
+
+    task automatic tick(int n = 1);
+      repeat (n) @(negedge clk_view);
+    endtask
+
+    task automatic htick(int n = 1);
+      repeat (n) @(negedge hclk_view);
+    endtask
+
+    // resets
+
+    task automatic assert_core_reset();
+      #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+      rst_n_drive = 1'b0;
+      -> reset_changed;
+      in_core_reset = 1'b1;
+      reference.reset();
+      mu.clear_counts();
+    endtask
+
+    task automatic release_core_reset();
+      #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+      rst_n_drive = 1'b1;
+      -> reset_changed;
+      in_core_reset = 1'b0;
+    endtask
+
+    task automatic hold_reset_length(int clk_cycles, int hclk_cycles);
+      longint c0;
+      longint h0;
+      c0 = clk_edges;
+      h0 = hclk_edges;
+      while (clk_edges - c0 < clk_cycles || hclk_edges - h0 < hclk_cycles) begin
+        @(posedge clk_view or posedge hclk_view);
+      end
+    endtask
+
+    task automatic wait_core_ready();
+      int n;
+      n = 0;
+      @(posedge clk_view);
+      while (!released && n < 200) begin
+        @(posedge clk_view);
+        n++;
+      end
+      if (!released) begin
+        fail("reset: the ports never left reset");
+      end
+      tick();
+    endtask
+
+    task automatic core_reset(int clk_cycles = RESET_CLK_CYCLES, int hclk_cycles = RESET_HCLK_CYCLES, bit wait_ready = 1'b1);
+      assert_core_reset();
+      hold_reset_length(clk_cycles, hclk_cycles);
+      release_core_reset();
+      if (wait_ready) begin
+        wait_core_ready();
+      end
+    endtask
+
+    task automatic fabric_reset(int hclk_cycles = RESET_HCLK_CYCLES);
+      @(negedge hclk_view);
+      hresetn_drive = 1'b0;
+      -> reset_changed;
+      htick(hclk_cycles);
+      hresetn_drive = 1'b1;
+      -> reset_changed;
+    endtask
+
+    // core helpers
+
+    task automatic configure_quiet();
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].generator = GEN_NONE;
+        cores[i].remaining = 0;
+        cores[i].stop_force = 0;
+        cores[i].stop_percent = 0;
+        cores[i].launch_percent = 100;
+      end
+      mu.ready_percent = 100;
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+    endtask
+
+    function automatic bit all_idle(bit allow_parked);
+      for (int i = 0; i < NUM_CORES; i++) begin
+        if (cores[i].queue.size() > 0 || cores[i].remaining > 0) begin
+          return 1'b0;
+        end
+        if (cores[i].outstanding_count > cores[i].acquires_outstanding) begin
+          return 1'b0;
+        end
+        if (!allow_parked && cores[i].acquires_outstanding > 0) begin
+          return 1'b0;
+        end
+      end
+      return mu.idle();
+    endfunction
+
+    task automatic wait_idle(int timeout = 20000, bit allow_parked = 1'b0, string what = "");
+      int n;
+      n = 0;
+      while (!all_idle(allow_parked) && n < timeout) begin
+        tick();
+        n++;
+      end
+      if (!all_idle(allow_parked)) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles", what, timeout));
+        for (int i = 0; i < NUM_CORES; i++) begin
+          if (!cores[i].idle()) begin
+            info($sformatf("core %0d: %0d queued, %0d outstanding, %0d generated left", i, cores[i].queue.size(),
+                           cores[i].outstanding_count, cores[i].remaining));
+          end
+        end
+      end
+      tick(2);
+    endtask
+
+    task automatic await(int core, int id, int timeout, string what);
+      int n;
+      n = 0;
+      while (!cores[core].done(id) && n < timeout) begin
+        tick();
+        n++;
+      end
+      if (!cores[core].done(id)) begin
+        fail($sformatf("%s: core %0d has no response after %0d cycles", what, core, timeout));
+      end
+    endtask
+
+    task automatic expect_kind(int core, int id, logic [1:0] kind, int timeout, string what);
+      await(core, id, timeout, what);
+      if (cores[core].done(id) && cores[core].results[id].kind != kind) begin
+        fail($sformatf("%s: core %0d got response kind %0d, expected %0d", what, core, cores[core].results[id].kind, kind));
+      end
+    endtask
+
+    function automatic int latency(int core, int id);
+      if (!cores[core].done(id)) begin
+        return -1;
+      end
+      return int'(cores[core].results[id].answered - cores[core].results[id].launched);
+    endfunction
+
+    // acquire with a read of the same line behind it, which shows the bench when the acquire is parked
+    function automatic int acquire(int core, word_addr_t line, int tag = -1, longint not_before = 0, bit second = 1'b0);
+      int id;
+      word_addr_t probe;
+      probe = line;
+      probe[2:0] = 3'd7;
+      id = cores[core].push(OP_ACQUIRE, line, '0, 8'h00, tag, not_before, 1'b0, second);
+      void'(cores[core].push(OP_READ, probe, '0, 8'h00, -1, not_before));
+      return id;
+    endfunction
+
+    function automatic int release_lock(int core, word_addr_t line, longint not_before = 0);
+      return cores[core].push(OP_RELEASE, line, '0, 8'h00, -1, not_before, 1'b1);
+    endfunction
+
+    task automatic warm_line(int core, word_addr_t line);
+      int id;
+      id = cores[core].push(OP_READ, line);
+      await(core, id, 3000, "warm line");
+    endtask
+
+    // registers
+
+      task automatic reg_read(logic [11:0] addr, output logic [31:0] value, output bit error);
+      ahb.read(addr, value, error);
+    endtask
+
+    task automatic reg_write(logic [11:0] addr, logic [31:0] value, output bit error);
+      ahb.write(addr, value, error);
+    endtask
+
+    function automatic logic [11:0] cnt_addr(int bank, int event_number);
+      return REG_CNT + 12'(32 * bank + 4 * event_number);
+    endfunction
+
+    logic [31:0] counts[NUM_BANKS][NUM_EVENTS];
+    logic [31:0] status[NUM_BANKS];
+    logic [31:0] err_value;
+    logic [31:0] id_value;
+
+    task automatic read_all_registers(output bit ok);
+      ok = 1'b1;
+      ahb.clear();
+      void'(ahb.add(REG_ID, 1'b0, '0));
+      void'(ahb.add(REG_ERR, 1'b0, '0));
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        void'(ahb.add(REG_STAT + 12'(4 * b), 1'b0, '0, 3'd2, (b == 0) ? 2'd2 : 2'd3));
+      end
+      ahb.run();
+      id_value = ahb.item_rdata[0];
+      err_value = ahb.item_rdata[1];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        status[b] = ahb.item_rdata[2 + b];
+      end
+      for (int i = 0; i < 2 + NUM_BANKS; i++) begin
+        if (!ahb.item_done[i] || ahb.item_resp[i]) begin
+          ok = 1'b0;
+        end
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        ahb.clear();
+        for (int e = 0; e < NUM_EVENTS; e++) begin
+          void'(ahb.add(cnt_addr(b, e), 1'b0, '0, 3'd2, (e == 0) ? 2'd2 : 2'd3));
+        end
+        ahb.run();
+        for (int e = 0; e < NUM_EVENTS; e++) begin
+          counts[b][e] = ahb.item_rdata[e];
+          if (!ahb.item_done[e] || ahb.item_resp[e]) begin
+            ok = 1'b0;
+          end
+        end
+      end
+      if (!ok) begin
+        fail("registers: a register read did not complete with OKAY");
+      end
+    endtask
+
+    function automatic logic [31:0] expected_id();
+      return {16'h7431, 8'(revision), 8'(LB_ENTRIES)};
+    endfunction
+
+    // compares every register with the events the bench counted since the last core reset; call when quiet
+    task automatic check_registers(string where, bit locks_free = 1'b1);
+      bit ok;
+      logic [31:0] expected_err;
+      tick(40);
+      read_all_registers(ok);
+      if (id_value !== expected_id()) begin
+        fail($sformatf("%s: ID reads %h, expected %h", where, id_value, expected_id()));
+      end
+      expected_err = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        expected_err[b] = reference.err_expected[b];
+      end
+      if (revision != 0) begin
+        expected_err[8] = reference.full_buffer_sticky;
+      end
+      if (err_value !== expected_err) begin
+        fail($sformatf("%s: ERR reads %h, expected %h", where, err_value, expected_err));
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (status[b][31:8] !== '0 || status[b][7:6] !== 2'b00 || (locks_free && status[b][5:0] !== '0)) begin
+          fail($sformatf("%s: STAT of bank %0d reads %h with the bank quiet", where, b, status[b]));
+        end
+        if (counts[b][EVT_ACCEPT] !== 32'(reference.launches[b])) begin
+          fail($sformatf("%s: bank %0d accepted count %0d, requests launched %0d", where, b, counts[b][EVT_ACCEPT], reference.launches[b]));
+        end
+        if (counts[b][EVT_MISS] !== 32'(mu.fill_requests[b])) begin
+          fail($sformatf("%s: bank %0d miss count %0d, fill requests seen %0d", where, b, counts[b][EVT_MISS], mu.fill_requests[b]));
+        end
+        if (counts[b][EVT_PARK] !== counts[b][EVT_HANDOFF]) begin
+          fail($sformatf("%s: bank %0d parked %0d but handed off %0d with no core waiting", where, b, counts[b][EVT_PARK], counts[b][EVT_HANDOFF]));
+        end
+        if (counts[b][EVT_PARK] < 32'(reference.parked_known[b]) || counts[b][EVT_HANDOFF] > 32'(reference.grants[b])) begin
+          fail($sformatf("%s: bank %0d parked %0d hand-off %0d against %0d acquires seen parked and %0d grants", where, b,
+                         counts[b][EVT_PARK], counts[b][EVT_HANDOFF], reference.parked_known[b], reference.grants[b]));
+        end
+        if (counts[b][EVT_REFUSE_FULL] !== 32'(reference.full_buffer_events[b])) begin
+          fail($sformatf("%s: bank %0d full-lock-buffer count %0d, expected %0d", where, b, counts[b][EVT_REFUSE_FULL], reference.full_buffer_events[b]));
+        end
+        if (counts[b][EVT_REFUSE_SET] !== 32'(reference.full_set_events[b])) begin
+          fail($sformatf("%s: bank %0d full-set count %0d, expected %0d", where, b, counts[b][EVT_REFUSE_SET], reference.full_set_events[b]));
+        end
+        if (counts[b][EVT_PROTOCOL] !== 32'(reference.protocol_events[b])) begin
+          fail($sformatf("%s: bank %0d protocol-error count %0d, expected %0d", where, b, counts[b][EVT_PROTOCOL], reference.protocol_events[b]));
+        end
+      end
+      info($sformatf("%s: registers checked, ERR %h", where, err_value));
+    endtask
+
+    task automatic clear_err(logic [31:0] bits);
+      bit error;
+      reg_write(REG_ERR, bits, error);
+      if (error) begin
+        fail("ERR write answered ERROR");
+      end else begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (bits[b]) begin
+            reference.err_expected[b] = 1'b0;
+          end
+        end
+        if (bits[8] && revision != 0) begin
+          reference.full_buffer_sticky = 1'b0;
+        end
+      end
+    endtask
+
+    // address pools for mixed traffic: five sets a bank with eight lines each, so that sets overflow
+    task automatic build_pools(int lock_mode);
+      word_addr_t locks[$];
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].data_lines.delete();
+        cores[i].lock_lines.delete();
+        cores[i].counter_words.delete();
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < 5; s++) begin
+          for (int t = 0; t < 8; t++) begin
+            for (int i = 0; i < NUM_CORES; i++) begin
+              cores[i].data_lines.push_back(make_addr(b, (s == 4) ? 8 : s, 64 + t, 0));
+            end
+          end
+        end
+      end
+      for (int t = 0; t < 4; t++) begin
+        locks.push_back(make_addr(1, 8, 64 + 8 + t, 0));
+      end
+      locks.push_back(make_addr(4, 9, 90, 0));
+      locks.push_back(make_addr(6, 10, 91, 0));
+      if (lock_mode > 1) begin
+        locks.push_back(make_addr(1, 8, 64 + 12, 0));
+        locks.push_back(make_addr(3, 8, 92, 0));
+      end
+      foreach (locks[j]) begin
+        for (int i = 0; i < NUM_CORES; i++) begin
+          cores[i].lock_lines.push_back(locks[j]);
+          cores[i].counter_words.push_back(make_addr((bank_of(locks[j]) + 1) % NUM_BANKS, 40 + j, 30, 0));
+        end
+      end
+    endtask
+
+    // tests
+
+    task automatic test_random();
+      int ops;
+      int lock_mode;
+      logic [31:0] last_count;
+      bit error;
+      logic [31:0] value;
+      int rounds;
+      lock_mode = 1 + int'(seed % 2);
+      ops = 6 * scale;
+      build_pools(lock_mode);
+      mu.ready_percent = 50 + rng.below(51);
+      mu.delay_min = 0;
+      mu.delay_max = (seed % 3 == 0) ? 50 : 12 + rng.below(20);
+      info($sformatf("random: %0d operations a core, miss unit ready %0d%%, delay %0d..%0d", ops, mu.ready_percent, mu.delay_min, mu.delay_max));
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].generator = GEN_RANDOM;
+        cores[i].remaining = ops;
+        cores[i].launch_percent = 30 + rng.below(70);
+        cores[i].read_percent = 60;
+        cores[i].lock_percent = (seed % 2 == 0) ? 15 : 6;
+        cores[i].release_error_percent = 1;
+        cores[i].owner_acquire_percent = 10;
+        cores[i].stop_force = -1;
+        cores[i].stop_percent = (i % 3 == 0) ? 0 : 2 + rng.below(10);
+        cores[i].stop_run_max = 2 + rng.below(12);
+      end
+
+      // counters read while traffic runs must move forward and never pass what was launched
+      last_count = '0;
+      rounds = 0;
+      while (rounds < 400) begin
+        bit busy;
+        busy = 1'b0;
+        for (int i = 0; i < NUM_CORES; i++) begin
+          if (cores[i].remaining > 0) begin
+            busy = 1'b1;
+          end
+        end
+        if (!busy) begin
+          break;
+        end
+        reg_read(cnt_addr(1, EVT_ACCEPT), value, error);
+        if (error) begin
+          fail("random: CNT read answered ERROR");
+        end else if (value < last_count || value > 32'(reference.launches[1])) begin
+          fail($sformatf("random: bank 1 accepted count %0d after %0d, with %0d launched", value, last_count, reference.launches[1]));
+        end
+        last_count = value;
+        rounds++;
+        tick(20);
+      end
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].stop_force = 0;
+      end
+      wait_idle(40000, 1'b0, "random");
+      info($sformatf("random: %0d grants, %0d refusals, %0d hand-offs", reference.grant_count, reference.refusal_count, reference.handoff_grants));
+      check_registers("random");
+    endtask
+
+    task automatic test_workload();
+      int window;
+      int phases;
+      real figure;
+      longint accepted;
+      longint busy;
+      real start_ns;
+      phases = 2;
+      window = 40 * scale;
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      for (int i = 0; i < NUM_CORES; i++) begin
+        for (int p = 0; p < phases; p++) begin
+          for (int k = 0; k < 16; k++) begin
+            void'(cores[i].push(OP_READ, cores[i].workload_line((i + p) % NUM_BANKS, k)));
+          end
+        end
+      end
+      wait_idle(20000, 1'b0, "workload warm-up");
+
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].generator = GEN_WORKLOAD;
+        cores[i].remaining = 1000000;
+        cores[i].phase = 0;
+        cores[i].phase_done = 0;
+        cores[i].phase_count = phases;
+        cores[i].phase_length = window / 4;
+        cores[i].read_percent = 75;
+        cores[i].launch_percent = 100;
+      end
+      tick(30);
+      start_ns = $realtime;
+      meter.start(cycle, window);
+      tick(window);
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].remaining = 0;
+      end
+      wait_idle(5000, 1'b0, "workload");
+      meter.open = 1'b0;
+      figure = meter.figure(accepted, busy);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        info($sformatf("workload: bank %0d accepted %0d, throughput %0.3f", b, meter.accepted[b], meter.bank_figure(b)));
+      end
+      info($sformatf("workload: %0d accepted in %0d busy bank cycles", accepted, busy));
+      $display("FIGURE bank_throughput %0.3f", figure);
+      check_registers("workload");
+    endtask
+
+    task automatic test_link();
+      int window;
+      int total;
+      int n;
+      real low;
+      real high;
+      bit warm;
+      mu.ready_percent = 100;
+      mu.delay_min = 0;
+      mu.delay_max = 2;
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].generator = GEN_STREAM;
+        cores[i].remaining = 1000000;
+        cores[i].stream_position = 0;
+        cores[i].stream_sets = 4;
+        cores[i].launch_percent = 100;
+      end
+
+      // the window opens once every set of the streams holds four dirty lines
+      warm = 1'b0;
+      n = 0;
+      while (!warm && n < 40000) begin
+        tick(10);
+        n += 10;
+        warm = 1'b1;
+        for (int i = 0; i < NUM_CORES; i++) begin
+          if (cores[i].stream_position < 6 * cores[i].stream_sets) begin
+            warm = 1'b0;
+          end
+        end
+      end
+      window = 20 * scale;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        mu.window_beats[b] = 0;
+      end
+      mu.window_open = 1'b1;
+      tick(window);
+      mu.window_open = 1'b0;
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].remaining = 0;
+      end
+      total = 0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        total += mu.window_beats[b];
+      end
+      low = 1.0;
+      high = 0.0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        real share;
+        share = (total == 0) ? 0.0 : real'(mu.window_beats[b]) / real'(total);
+        info($sformatf("link: bank %0d sent %0d of %0d beats, share %0.4f", b, mu.window_beats[b], total, share));
+        if (share < low) low = share;
+        if (share > high) high = share;
+      end
+      $display("FIGURE link_out_beats_per_cycle %0.3f", real'(total) / real'(window));
+      $display("FIGURE link_share_min %0.4f", low);
+      $display("FIGURE link_share_max %0.4f", high);
+      if (low < 0.125 * 0.95 || high > 0.125 * 1.05) begin
+        fail($sformatf("link: bank shares %0.4f..%0.4f under sustained dirty misses, not within 5%% of one eighth", low, high));
+      end
+      wait_idle(40000, 1'b0, "link");
+      check_registers("link");
+    endtask
+
+    // locks
+
+    task automatic lock_basics();
+      word_addr_t line;
+      int id;
+      line = make_addr(2, 5, 100, 0);
+      id = acquire(0, line);
+      expect_kind(0, id, RSP_GRANT, 2000, "acquire of a free line");
+      id = cores[0].push(OP_ACQUIRE, line, '0, '0, -1, 0, 1'b1);
+      expect_kind(0, id, RSP_REFUSED, 200, "m2 owner re-acquire");
+      void'(release_lock(0, line));
+      void'(release_lock(1, line));
+      tick(20);
+      id = acquire(1, line);
+      expect_kind(1, id, RSP_GRANT, 200, "acquire after release");
+      void'(release_lock(1, line));
+      wait_idle(2000, 1'b0, "lock basics");
+    endtask
+
+    // R1: acquires of one free line a few cycles apart give exactly one grant
+    task automatic lock_race(int spacing, bit resident, int index);
+      word_addr_t line;
+      int first;
+      int second;
+      int winner;
+      int loser;
+      int id_first;
+      int id_second;
+      int id_loser;
+      longint start;
+      first = 3;
+      second = 9;
+      line = make_addr(1, 12 + index, 120 + index, 0);
+      if (resident) begin
+        warm_line(first, line);
+      end
+      tick(10);
+      start = cycle + 4;
+      id_first = acquire(first, line, -1, start);
+      id_second = acquire(second, line, -1, start + spacing);
+      tick(spacing + 60);
+      if (cores[first].launched(id_first) && cores[second].launched(id_second)) begin
+        longint gap;
+        gap = cores[second].launch_cycle[id_second] - cores[first].launch_cycle[id_first];
+        if (gap != spacing) begin
+          info($sformatf("R1: spacing %0d launched %0d apart", spacing, gap));
+        end
+      end
+      if (cores[first].done(id_first) == cores[second].done(id_second)) begin
+        fail($sformatf("R1 spacing %0d resident %0d: %0d grants for two acquires of a free line", spacing, resident,
+                       cores[first].done(id_first) + cores[second].done(id_second)));
+        wait_idle(2000, 1'b1, "R1");
+        return;
+      end
+      winner = cores[first].done(id_first) ? first : second;
+      loser = (winner == first) ? second : first;
+      id_loser = (winner == first) ? id_second : id_first;
+      if (cores[winner].results[(winner == first) ? id_first : id_second].kind != RSP_GRANT) begin
+        fail($sformatf("R1 spacing %0d: the first answer is not a grant", spacing));
+      end
+      void'(release_lock(winner, line));
+      expect_kind(loser, id_loser, RSP_GRANT, 100, "R1 hand-off to the second acquire");
+      void'(release_lock(loser, line));
+      wait_idle(2000, 1'b0, "R1");
+    endtask
+
+    // R1: a miss in the set one cycle behind the acquire that locks its third way must evict the fourth
+    task automatic lock_same_set_miss();
+      word_addr_t lines[4];
+      word_addr_t fresh;
+      int ids[3];
+      int first_eviction;
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(5, 30, 140 + w, 5);
+        void'(cores[5].push(OP_WRITE, lines[w], rng.word64()));
+      end
+      wait_idle(3000, 1'b0, "same-set setup");
+      for (int w = 0; w < 2; w++) begin
+        ids[w] = acquire(5, lines[w]);
+        expect_kind(5, ids[w], RSP_GRANT, 200, "same-set lock");
+      end
+      first_eviction = mu.evictions.size();
+      ids[2] = acquire(6, lines[2], -1, cycle + 4);
+      fresh = make_addr(5, 30, 150, 5);
+      void'(cores[7].push(OP_READ, fresh, '0, '0, -1, cycle + 5));
+      expect_kind(6, ids[2], RSP_GRANT, 300, "same-set third lock");
+      wait_idle(3000, 1'b0, "same-set miss");
+      for (int e = first_eviction; e < mu.evictions.size(); e++) begin
+        if (mu.evictions[e].line == line_of(lines[0]) || mu.evictions[e].line == line_of(lines[1]) ||
+            mu.evictions[e].line == line_of(lines[2])) begin
+          fail($sformatf("same-set miss evicted locked line %h", mu.evictions[e].line));
+        end
+      end
+      void'(release_lock(5, lines[0]));
+      void'(release_lock(5, lines[1]));
+      void'(release_lock(6, lines[2]));
+      wait_idle(2000, 1'b0, "same-set release");
+    endtask
+
+    // R2: a chain of hand-offs must follow round-robin order and carry each waiter's tag
+    task automatic lock_chain(int owner, int waiters[$], int bank);
+      word_addr_t line;
+      int ids[NUM_CORES];
+      int order[$];
+      int current;
+      bit ok;
+      line = make_addr(bank, 33, 160 + owner, 0);
+      ids[owner] = acquire(owner, line);
+      expect_kind(owner, ids[owner], RSP_GRANT, 2000, "R2 owner");
+      foreach (waiters[k]) begin
+        ids[waiters[k]] = acquire(waiters[k], line, waiters[k] % 16);
+      end
+      wait_idle(3000, 1'b1, "R2 parking");
+      foreach (waiters[k]) begin
+        if (cores[waiters[k]].done(ids[waiters[k]])) begin
+          fail($sformatf("R2: core %0d answered although the line is held", waiters[k]));
+        end
+      end
+      if (waiters.size() > 0) begin
+        logic [31:0] value;
+        bit error;
+        reg_read(REG_STAT + 12'(4 * bank), value, error);
+        if (error || value[5:0] != 6'd1) begin
+          fail($sformatf("R2: STAT of bank %0d reads %h with one contended line", bank, value));
+        end
+      end
+      for (int offset = 1; offset < NUM_CORES; offset++) begin
+        int c;
+        c = (owner + offset) % NUM_CORES;
+        foreach (waiters[k]) begin
+          if (waiters[k] == c) begin
+            order.push_back(c);
+          end
+        end
+      end
+      current = owner;
+      foreach (order[k]) begin
+        int next;
+        next = order[k];
+        tick(10);
+        void'(release_lock(current, line));
+        await(next, ids[next], 40, "R2 chain");
+        for (int c = 0; c < NUM_CORES; c++) begin
+          foreach (order[m]) begin
+            if (m > k && order[m] == c && cores[c].done(ids[c])) begin
+              fail($sformatf("R2: core %0d granted before core %0d", c, next));
+            end
+          end
+        end
+        current = next;
+      end
+      tick(10);
+      void'(release_lock(current, line));
+      wait_idle(2000, 1'b0, "R2 chain end");
+    endtask
+
+    // A2: a core parked in a bank acquires again in that bank
+    task automatic lock_park_twice();
+      word_addr_t line;
+      word_addr_t other;
+      int id_owner;
+      int id_other;
+      int id_parked;
+      int id;
+      line = make_addr(6, 34, 170, 0);
+      other = make_addr(6, 35, 171, 0);
+      id_owner = acquire(0, line);
+      id_other = acquire(4, other);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "A2 owner");
+      expect_kind(4, id_other, RSP_GRANT, 2000, "A2 other owner");
+      id_parked = acquire(3, line);
+      wait_idle(2000, 1'b1, "A2 park");
+      id = cores[3].push(OP_ACQUIRE, other, '0, '0, -1, 0, 1'b0, 1'b1);
+      expect_kind(3, id, RSP_REFUSED, 200, "A2 second park, other line");
+      id = cores[3].push(OP_ACQUIRE, line, '0, '0, -1, 0, 1'b0, 1'b1);
+      expect_kind(3, id, RSP_REFUSED, 200, "A2 second park, same line");
+      tick(10);
+      void'(release_lock(0, line));
+      expect_kind(3, id_parked, RSP_GRANT, 40, "A2 hand-off");
+      tick(10);
+      void'(release_lock(3, line));
+      void'(release_lock(4, other));
+      wait_idle(2000, 1'b0, "A2");
+    endtask
+
+    // A6: every lock-buffer entry of a bank in use, then an acquire of another held line
+    task automatic lock_full_buffer();
+      word_addr_t lines[NUM_CORES];
+      int ids[NUM_CORES];
+      int id;
+      logic [31:0] value;
+      bit error;
+      int bank;
+      bank = 2;
+      if (LB_ENTRIES >= NUM_CORES) begin
+        info("A6: more lock-buffer entries than cores, so no acquire can find the buffer full");
+        return;
+      end
+      for (int k = 0; k < NUM_CORES; k++) begin
+        lines[k] = make_addr(bank, 44 + k / 3, 1500 + k, 0);
+      end
+      for (int k = 0; k <= LB_ENTRIES; k++) begin
+        int holder;
+        holder = (k == LB_ENTRIES) ? 1 : 0;
+        id = acquire(holder, lines[k]);
+        expect_kind(holder, id, RSP_GRANT, 2000, "A6 owner");
+      end
+      for (int c = 1; c <= LB_ENTRIES; c++) begin
+        ids[c] = acquire(c % NUM_CORES, lines[c - 1]);
+      end
+      wait_idle(4000, 1'b1, "A6 parking");
+      reg_read(REG_STAT + 12'(4 * bank), value, error);
+      if (error || value[5:0] != 6'(LB_ENTRIES)) begin
+        fail($sformatf("A6: STAT of bank %0d reads %h with %0d contended lines", bank, value, LB_ENTRIES));
+      end
+      id = cores[0].push(OP_ACQUIRE, lines[LB_ENTRIES], '0, '0, -1, 0, 1'b0, 1'b0);
+      expect_kind(0, id, RSP_REFUSED, 200, "A6 full lock buffer");
+      for (int k = 0; k < LB_ENTRIES; k++) begin
+        void'(release_lock(0, lines[k]));
+        expect_kind((k + 1) % NUM_CORES, ids[k + 1], RSP_GRANT, 100, "A6 hand-off");
+        tick(10);
+        void'(release_lock((k + 1) % NUM_CORES, lines[k]));
+      end
+      void'(release_lock(1, lines[LB_ENTRIES]));
+      wait_idle(4000, 1'b0, "A6");
+      check_registers("A6");
+      if (revision != 0) begin
+        clear_err(32'h0000_0100);
+        check_registers("A6 after clearing ERR bit 8");
+      end
+    endtask
+
+    // R3: a core that holds core_rsp_stop does not delay another core's grant
+    task automatic lock_stopped_core();
+      word_addr_t line;
+      int id_owner;
+      int id_waiter;
+      int ids[$];
+      int release_id;
+      line = make_addr(2, 36, 180, 0);
+      for (int k = 0; k < 6; k++) begin
+        warm_line(5, make_addr(2, 37 + k, 181, k));
+      end
+      id_owner = acquire(0, line);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "R3 owner");
+      id_waiter = acquire(7, line);
+      wait_idle(2000, 1'b1, "R3 park");
+      cores[5].stop_force = 1;
+      tick(3);
+      for (int k = 0; k < 6; k++) begin
+        ids.push_back(cores[5].push(OP_READ, make_addr(2, 37 + k, 181, k)));
+      end
+      tick(30);
+      release_id = release_lock(0, line);
+      await(7, id_waiter, 20, "R3 grant behind a stopped core");
+      if (cores[7].done(id_waiter) && cores[0].launched(release_id)) begin
+        longint gap;
+        gap = cores[7].results[id_waiter].answered - cores[0].launch_cycle[release_id];
+        info($sformatf("R3: grant %0d cycles after the release with core 5 stopped", gap));
+        if (gap > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("R3: grant took %0d cycles behind a stopped core", gap));
+        end
+      end
+      tick(170);
+      cores[5].stop_force = 0;
+      foreach (ids[k]) begin
+        await(5, ids[k], 200, "R3 stopped reads");
+      end
+      void'(release_lock(7, line));
+      wait_idle(2000, 1'b0, "R3");
+    endtask
+
+    // R4: three locked ways, the fourth acquire refused and a fifth line still readable
+    task automatic lock_full_set();
+      word_addr_t lines[5];
+      int ids[5];
+      for (int k = 0; k < 5; k++) begin
+        lines[k] = make_addr(0, 0, 190 + k, 2);
+      end
+      for (int k = 0; k < 3; k++) begin
+        ids[k] = acquire(0, lines[k]);
+        expect_kind(0, ids[k], RSP_GRANT, 2000, "R4 lock");
+      end
+      ids[3] = acquire(0, lines[3]);
+      expect_kind(0, ids[3], RSP_REFUSED, 2000, "R4 fourth way");
+      ids[4] = cores[0].push(OP_READ, lines[4]);
+      await(0, ids[4], 2000, "R4 read of a fifth line");
+      ids[4] = cores[1].push(OP_WRITE, lines[4], rng.word64(), 8'h0f);
+      await(1, ids[4], 2000, "R4 write of a fifth line");
+      ids[3] = cores[2].push(OP_READ, lines[3]);
+      await(2, ids[3], 2000, "R4 read of the refused line");
+      for (int k = 0; k < 3; k++) begin
+        void'(release_lock(0, lines[k]));
+      end
+      ids[3] = acquire(1, lines[3]);
+      expect_kind(1, ids[3], RSP_GRANT, 2000, "R4 acquire after release");
+      void'(release_lock(1, lines[3]));
+      wait_idle(2000, 1'b0, "R4");
+    endtask
+
+    // m8: the next owner reads what the last owner wrote in another bank before its release
+    task automatic lock_release_after_ack();
+      word_addr_t line;
+      word_addr_t data;
+      int holder;
+      int next;
+      int id_hold;
+      int id_next;
+      line = make_addr(0, 38, 200, 0);
+      holder = 1;
+      id_hold = acquire(holder, line);
+      expect_kind(holder, id_hold, RSP_GRANT, 2000, "m8 first owner");
+      for (int round = 0; round < 6; round++) begin
+        next = (holder + 5) % NUM_CORES;
+        data = make_addr(1 + round % 7, 39, 201, round % 8);
+        id_next = acquire(next, line);
+        wait_idle(2000, 1'b1, "m8 park");
+        void'(cores[holder].push(OP_WRITE, data, rng.word64(), 8'hff));
+        void'(release_lock(holder, line));
+        expect_kind(next, id_next, RSP_GRANT, 2000, "m8 hand-off");
+        void'(cores[next].push(OP_READ, data));
+        holder = next;
+      end
+      void'(release_lock(holder, line));
+      wait_idle(2000, 1'b0, "m8");
+    endtask
+
+    // R10: causes that must not delay a release
+    task automatic lock_release_cause(int cause, int offset, int index);
+      word_addr_t line;
+      word_addr_t second_line;
+      int id_owner;
+      int id_waiter;
+      int id_second;
+      int id_release;
+      longint release_at;
+      line = make_addr(3, 20, 400 + index, 0);
+      second_line = make_addr(3, 21, 400 + index, 0);
+      for (int k = 0; k < 4; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(3, 22 + k, 401, 4 + k)));
+      end
+      void'(cores[4].push(OP_READ, make_addr(3, 26, 402 + index, 0)));
+      void'(cores[5].push(OP_READ, make_addr(3, 27, 402 + index, 0)));
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        void'(cores[2].push(OP_READ, make_addr(b, 50, 403, 3)));
+      end
+      id_owner = acquire(0, line);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "R10 owner");
+      id_waiter = acquire(1, line);
+      if (cause == 6 || cause == 8) begin
+        id_second = acquire(2, second_line);
+        expect_kind(2, id_second, RSP_GRANT, 2000, "R10 second owner");
+        void'(acquire(8, second_line));
+      end
+      wait_idle(3000, 1'b1, "R10 setup");
+      tick(12);
+      release_at = cycle + 20;
+      id_release = release_lock(0, line, release_at);
+      case (cause)
+        0: begin
+          for (int c = 4; c < NUM_CORES; c++) begin
+            if (c == 8) continue;
+            for (int k = 0; k < 4; k++) begin
+              void'(cores[c].push(OP_READ, make_addr(3, 22 + k % 4, 401, 4 + k % 4), '0, '0, -1, release_at - 3 + offset));
+            end
+          end
+        end
+        1: begin
+          void'(acquire(4, make_addr(3, 26, 402 + index, 0), -1, release_at - 2 + offset));
+          void'(acquire(5, make_addr(3, 27, 402 + index, 0), -1, release_at - 1 + offset));
+        end
+        2: begin
+          mu.delay_min = 10;
+          mu.delay_max = 10;
+          for (int k = 0; k < 2; k++) begin
+            void'(cores[4 + k].push(OP_READ, make_addr(3, 28 + k, 500 + index, 1), '0, '0, -1, release_at - 16 + offset));
+          end
+        end
+        3: begin
+          for (int c = 4; c < 8; c++) begin
+            for (int k = 0; k < 4; k++) begin
+              void'(cores[c].push(OP_WRITE, make_addr(3, 22 + k, 401, c % 8), rng.word64(), 8'hff, -1, release_at - 4 + offset));
+            end
+          end
+        end
+        4: begin
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            if (b == 3) continue;
+            void'(cores[1].push(OP_READ, make_addr(b, 50, 403, 3), '0, '0, -1, release_at - 1 + offset));
+          end
+        end
+        5: begin
+          mu.delay_min = 50;
+          mu.delay_max = 50;
+          void'(cores[4].push(OP_READ, make_addr(3, 29, 600 + index, 1), '0, '0, -1, release_at - 10 + offset));
+        end
+        6: begin
+          void'(release_lock(2, second_line, release_at + 1));
+        end
+        8: begin
+          // the releaser parks on another held line of the bank right after its release
+          void'(acquire(0, second_line, -1, release_at + 1 + offset));
+        end
+        9: begin
+          // the releaser acquires the released line again right after its release
+          void'(acquire(0, line, -1, release_at + 1 + offset));
+        end
+        10: begin
+          // a second waiter's acquire reaches the line with the release
+          void'(acquire(9, line, -1, release_at - 1 + offset));
+        end
+        11: begin
+          void'(acquire(9, line, -1, release_at - 4 + offset));
+        end
+        13: begin
+          // a fill with requests of several cores queued behind it, replayed around the release
+          mu.delay_min = 10;
+          mu.delay_max = 10;
+          for (int c = 4; c < 12; c++) begin
+            if (c == 8 || c == 9) continue;
+            void'(cores[c].push(OP_READ, make_addr(3, 35, 800 + index, c % 8), '0, '0, -1, release_at - 16 + offset + (c % 2)));
+            void'(cores[c].push(OP_READ, make_addr(3, 35, 800 + index, (c + 1) % 8), '0, '0, -1, release_at - 16 + offset + (c % 2)));
+          end
+        end
+        12: begin
+          // misses in every bank behind a slow miss unit, so that the link is busy
+          mu.ready_percent = 25;
+          mu.delay_min = 16;
+          mu.delay_max = 16;
+          for (int c = 4; c < NUM_CORES; c++) begin
+            if (c == 8 || c == 9) continue;
+            for (int k = 0; k < 3; k++) begin
+              void'(cores[c].push(OP_WRITE, make_addr((c + k) % NUM_BANKS, 34 + k, 1400 + 16 * index + c, c % 8), rng.word64(), 8'hff, -1,
+                                  release_at - 30 + 10 * offset + k));
+            end
+          end
+        end
+        default: begin
+          // more misses than line buffers, so that the bank holds a third miss
+          mu.delay_min = 50;
+          mu.delay_max = 50;
+          for (int k = 0; k < 4; k++) begin
+            void'(cores[4 + k].push(OP_READ, make_addr(3, 30 + k, 700 + index, 1), '0, '0, -1, release_at - 12 + offset));
+          end
+        end
+      endcase
+      await(1, id_waiter, 60, "R10 grant");
+      if (cores[1].done(id_waiter) && cores[0].launched(id_release)) begin
+        longint gap;
+        gap = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
+        note($sformatf("R10 cause %0d offset %0d: %0d cycles", cause, offset, gap));
+        if (gap > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("R10 cause %0d offset %0d: grant %0d cycles after the release", cause, offset, gap));
+        end
+      end
+      wait_idle(3000, 1'b1, "R10 traffic");
+      tick(10);
+      void'(release_lock(1, line));
+      if (cause == 1) begin
+        void'(release_lock(4, make_addr(3, 26, 402 + index, 0)));
+        void'(release_lock(5, make_addr(3, 27, 402 + index, 0)));
+      end
+      if (cause == 6) begin
+        tick(10);
+        void'(release_lock(8, second_line));
+      end
+      if (cause == 8) begin
+        void'(release_lock(2, second_line));
+        wait_idle(3000, 1'b1, "R10 second line");
+        tick(10);
+        void'(release_lock(8, second_line));
+        wait_idle(3000, 1'b1, "R10 second line");
+        tick(10);
+        void'(release_lock(0, second_line));
+      end
+      if (cause == 9 || cause == 10 || cause == 11) begin
+        wait_idle(3000, 1'b1, "R10 second waiter");
+        tick(10);
+        void'(release_lock((cause == 9) ? 0 : 9, line));
+      end
+      wait_idle(3000, 1'b0, "R10");
+      mu.ready_percent = 100;
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+    endtask
+
+    task automatic test_locks();
+      int waiters[$];
+      int index;
+      configure_quiet();
+      lock_basics();
+      index = 0;
+      for (int resident = 1; resident >= 0; resident--) begin
+        for (int spacing = 0; spacing < 4; spacing++) begin
+          lock_race(spacing, resident[0], index);
+          index++;
+        end
+      end
+      lock_same_set_miss();
+
+      waiters.delete();
+      for (int c = 1; c < NUM_CORES; c++) begin
+        waiters.push_back(c);
+      end
+      lock_chain(0, waiters, 2);
+      waiters.delete();
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (c != 7) waiters.push_back(c);
+      end
+      lock_chain(7, waiters, 5);
+      waiters.delete();
+      waiters.push_back(2);
+      waiters.push_back(5);
+      waiters.push_back(12);
+      lock_chain(10, waiters, 7);
+      lock_park_twice();
+      lock_full_buffer();
+      lock_stopped_core();
+      lock_full_set();
+      lock_release_after_ack();
+      index = 0;
+      for (int cause = 0; cause < 14; cause++) begin
+        for (int offset = 0; offset < ((cause == 13) ? 8 : 3); offset++) begin
+          lock_release_cause(cause, offset, index);
+          index++;
+        end
+      end
+      check_registers("locks");
+    endtask
+
+    // data
+
+    task automatic data_latency();
+      word_addr_t a;
+      int id;
+      a = make_addr(0, 60, 700, 1);
+      warm_line(0, a);
+      tick(20);
+      id = cores[0].push(OP_READ, a);
+      await(0, id, 100, "read hit");
+      $display("FIGURE read_hit_cycles %0d", latency(0, id));
+      if (latency(0, id) > READ_HIT_CYCLES) begin
+        fail($sformatf("read hit of an idle bank took %0d cycles", latency(0, id)));
+      end
+      tick(20);
+      id = cores[0].push(OP_WRITE, a, 64'h0123_4567_89ab_cdef, 8'h3c);
+      await(0, id, 100, "write hit");
+      $display("FIGURE write_hit_cycles %0d", latency(0, id));
+      if (latency(0, id) > WRITE_HIT_CYCLES) begin
+        fail($sformatf("write hit of an idle bank took %0d cycles", latency(0, id)));
+      end
+      tick(20);
+      id = cores[0].push(OP_ACQUIRE, a);
+      expect_kind(0, id, RSP_GRANT, 100, "acquire hit");
+      $display("FIGURE acquire_hit_cycles %0d", latency(0, id));
+      if (latency(0, id) > ACQUIRE_HIT_CYCLES) begin
+        fail($sformatf("acquire of a free resident line took %0d cycles", latency(0, id)));
+      end
+      tick(20);
+      id = cores[0].push(OP_ACQUIRE, a);
+      expect_kind(0, id, RSP_REFUSED, 100, "refusal");
+      $display("FIGURE refusal_cycles %0d", latency(0, id));
+      if (latency(0, id) > REFUSAL_CYCLES) begin
+        fail($sformatf("refusal took %0d cycles", latency(0, id)));
+      end
+      void'(release_lock(0, a));
+      id = cores[0].push(OP_WRITE, a, 64'hffff_ffff_ffff_ffff, 8'h00);
+      void'(cores[0].push(OP_READ, a));
+      wait_idle(2000, 1'b0, "latency");
+    endtask
+
+    // R9: stores to the two words of one 128-bit entry, back to back, from one core and from two
+    task automatic data_store_pairs();
+      for (int round = 0; round < 24; round++) begin
+        word_addr_t even;
+        word_addr_t odd;
+        int a;
+        int b;
+        longint start;
+        even = make_addr(round % 8, 10 + round / 8, 710, 2 * (round % 4));
+        odd = even;
+        odd[0] = 1'b1;
+        warm_line(0, even);
+        a = round % NUM_CORES;
+        b = (round % 3 == 0) ? a : (a + 1 + round) % NUM_CORES;
+        start = cycle + 4;
+        void'(cores[a].push(OP_WRITE, even, rng.word64(), (round % 2) ? 8'hff : rng.next(), -1, start));
+        void'(cores[b].push(OP_WRITE, odd, rng.word64(), (round % 5) ? 8'hff : rng.next(), -1, start + (round % 2)));
+        void'(cores[a].push(OP_READ, even));
+        void'(cores[b].push(OP_READ, odd));
+        void'(cores[a].push(OP_WRITE, even, rng.word64(), 8'hf0));
+        void'(cores[a].push(OP_READ, even));
+        void'(cores[a].push(OP_READ, odd));
+        wait_idle(2000, 1'b0, "R9");
+        void'(cores[b].push(OP_READ, even));
+        void'(cores[b].push(OP_READ, odd));
+        wait_idle(2000, 1'b0, "R9");
+      end
+      // store then load of one word, and a store burst through the write buffer
+      for (int round = 0; round < 8; round++) begin
+        word_addr_t a;
+        a = make_addr(round, 13, 711, round);
+        warm_line(round, a);
+        for (int k = 0; k < 6; k++) begin
+          void'(cores[round].push(OP_WRITE, a, rng.word64(), rng.next()));
+          void'(cores[round].push(OP_READ, a));
+        end
+        for (int k = 0; k < 8; k++) begin
+          void'(cores[round + 8].push(OP_WRITE, {a[32:12], 6'd14, a[5:3], 3'(k)}, rng.word64(), 8'hff));
+        end
+        for (int k = 0; k < 8; k++) begin
+          void'(cores[round + 8].push(OP_READ, {a[32:12], 6'd14, a[5:3], 3'(k)}));
+        end
+      end
+      wait_idle(4000, 1'b0, "R9 bursts");
+    endtask
+
+    // R11: a store and an acquire to the victim while its eviction and the new fill are in flight
+    task automatic data_victim(int offset, int index);
+      word_addr_t lines[4];
+      word_addr_t fresh;
+      word_addr_t victim;
+      int first_eviction;
+      int n;
+      int id_lock;
+      int id_other;
+      int bank;
+      int set;
+      bank = 4;
+      set = 40 + index;
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(bank, set, 800 + w, 0);
+        for (int k = 0; k < 8; k++) begin
+          word_addr_t a;
+          a = lines[w];
+          a[2:0] = k;
+          void'(cores[4].push(OP_WRITE, a, rng.word64(), 8'hff));
+        end
+      end
+      wait_idle(4000, 1'b0, "R11 setup");
+      mu.delay_min = 50;
+      mu.delay_max = 50;
+      first_eviction = mu.evictions.size();
+      fresh = make_addr(bank, set, 810, 3);
+      void'(cores[4].push(OP_READ, fresh));
+      n = 0;
+      while (mu.evictions.size() == first_eviction && !mu.evict_open && n < 400) begin
+        tick();
+        n++;
+      end
+      if (mu.evict_open) begin
+        victim = {mu.evict_line, 3'd1};
+      end else if (mu.evictions.size() > first_eviction) begin
+        victim = {mu.evictions[first_eviction].line, 3'd1};
+      end else begin
+        fail("R11: the miss into a set of four dirty lines evicted nothing");
+        wait_idle(4000, 1'b0, "R11");
+        return;
+      end
+      tick(offset);
+      void'(cores[9].push(OP_WRITE, victim, rng.word64(), 8'hff));
+      id_lock = acquire(10, {victim[32:3], 3'd0});
+      expect_kind(10, id_lock, RSP_GRANT, 1000, "R11 acquire of the victim");
+      wait_idle(4000, 1'b0, "R11 fill");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      void'(cores[9].push(OP_READ, victim));
+      id_other = acquire(11, {victim[32:3], 3'd0});
+      wait_idle(4000, 1'b1, "R11 check");
+      if (cores[11].done(id_other)) begin
+        fail($sformatf("R11 offset %0d: the lock of the victim line was lost", offset));
+      end
+      tick(10);
+      void'(release_lock(10, {victim[32:3], 3'd0}));
+      expect_kind(11, id_other, RSP_GRANT, 100, "R11 hand-off");
+      tick(10);
+      void'(release_lock(11, {victim[32:3], 3'd0}));
+      // refetch the other lines of the set
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 8; k += 3) begin
+          word_addr_t a;
+          a = lines[w];
+          a[2:0] = k;
+          void'(cores[12].push(OP_READ, a));
+        end
+      end
+      wait_idle(4000, 1'b0, "R11 refetch");
+    endtask
+
+    // sets overflow: two cores write their own words of ten lines each in one set, and others read them back
+    task automatic data_overflow();
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < NUM_CORES; i++) begin
+          for (int t = 0; t < 10; t++) begin
+            word_addr_t a;
+            a = make_addr((i + round) % NUM_BANKS, 50 + i % 8, 900 + t * 2 + i / 8, i % 8);
+            void'(cores[i].push(OP_WRITE, a, rng.word64(), rng.chance(50) ? 8'hff : rng.next()));
+          end
+        end
+        for (int i = 0; i < NUM_CORES; i++) begin
+          for (int t = 0; t < 10; t++) begin
+            word_addr_t a;
+            int j;
+            j = NUM_CORES - 1 - i;
+            a = make_addr((j + round) % NUM_BANKS, 50 + j % 8, 900 + t * 2 + j / 8, j % 8);
+            void'(cores[i].push(OP_READ, a));
+          end
+        end
+        wait_idle(20000, 1'b0, "overflow");
+      end
+    endtask
+
+    task automatic test_data();
+      configure_quiet();
+      data_latency();
+      data_store_pairs();
+      for (int k = 0; k < 6; k++) begin
+        data_victim((k == 5) ? 45 : 4 * k, k);
+      end
+      mu.ready_percent = 40;
+      mu.delay_min = 0;
+      mu.delay_max = 40;
+      data_overflow();
+      configure_quiet();
+      check_registers("data");
+    endtask
+
+    // registers
+
+    task automatic test_ahb();
+      logic [31:0] value;
+      bit error;
+      logic [11:0] unmapped[$];
+      configure_quiet();
+
+      reg_read(REG_ID, value, error);
+      if (error || value !== expected_id()) begin
+        fail($sformatf("ahb: ID reads %h resp %0d, expected %h", value, error, expected_id()));
+      end
+      reg_write(REG_ID, 32'hffff_ffff, error);
+      reg_read(REG_ID, value, error);
+      if (value !== expected_id()) begin
+        fail("ahb: a write changed ID");
+      end
+
+      // protocol errors in banks 1 and 5
+      void'(release_lock(2, make_addr(1, 3, 1000, 0)));
+      void'(release_lock(3, make_addr(5, 3, 1000, 0)));
+      void'(release_lock(3, make_addr(5, 4, 1000, 0)));
+      wait_idle(2000, 1'b0, "ahb setup");
+      check_registers("ahb errors");
+      reg_write(REG_ERR, 32'h0000_0000, error);
+      reg_write(REG_ERR, 32'hffff_ff00, error);
+      check_registers("ahb ERR writes of zero and of reserved bits");
+      clear_err(32'h0000_0002);
+      check_registers("ahb ERR bit 1 cleared");
+
+      // unsupported size and misaligned address change nothing
+      ahb.clear();
+      void'(ahb.add(REG_ERR, 1'b1, 32'hffff_ffff, 3'd1));
+      void'(ahb.add(REG_ERR, 1'b1, 32'hffff_ffff, 3'd0));
+      void'(ahb.add(REG_ERR, 1'b1, 32'hffff_ffff, 3'd3));
+      void'(ahb.add(REG_ERR + 12'd1, 1'b1, 32'hffff_ffff));
+      void'(ahb.add(REG_ERR + 12'd2, 1'b1, 32'hffff_ffff));
+      void'(ahb.add(REG_ID + 12'd3, 1'b0, '0));
+      void'(ahb.add(REG_ID, 1'b0, '0, 3'd1));
+      void'(ahb.add(REG_ID, 1'b0, '0, 3'd0));
+      ahb.run();
+      for (int i = 0; i < 8; i++) begin
+        if (!ahb.item_done[i] || !ahb.item_resp[i]) begin
+          fail($sformatf("ahb: unsupported transfer %0d (addr %h size %0d) not answered ERROR", i, ahb.item_addr[i], ahb.item_size[i]));
+        end
+      end
+      check_registers("ahb after unsupported transfers");
+
+      // unmapped addresses read zero and ignore writes
+      unmapped = '{12'h008, 12'h01c, 12'h040, 12'h0fc, 12'h11c, 12'h1fc, 12'h200, 12'h800, 12'hffc};
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hffff_ffff, error);
+        if (error) begin
+          fail($sformatf("ahb: write to unmapped %h answered ERROR", unmapped[i]));
+        end
+        reg_read(unmapped[i], value, error);
+        if (error || value !== '0) begin
+          fail($sformatf("ahb: unmapped %h reads %h resp %0d", unmapped[i], value, error));
+        end
+      end
+
+      // writes to STAT and CNT are ignored
+      reg_write(REG_STAT + 12'd4, 32'hffff_ffff, error);
+      reg_write(cnt_addr(2, EVT_ACCEPT), 32'h1234_5678, error);
+      reg_write(cnt_addr(5, EVT_PROTOCOL), 32'h0, error);
+      check_registers("ahb after writes to read-only registers");
+
+      // a pipelined burst with BUSY cycles and a deselected transfer between
+      ahb.clear();
+      void'(ahb.add(cnt_addr(5, EVT_ACCEPT), 1'b0, '0, 3'd2, 2'd2));
+      void'(ahb.add(cnt_addr(5, EVT_MISS), 1'b0, '0, 3'd2, 2'd3, 1'b1, 2));
+      void'(ahb.add(REG_ERR, 1'b1, 32'hffff_ffff, 3'd2, 2'd2, 1'b0));
+      void'(ahb.add(REG_ID, 1'b0, '0, 3'd2, 2'd0));
+      void'(ahb.add(cnt_addr(5, EVT_PROTOCOL), 1'b0, '0, 3'd2, 2'd2));
+      void'(ahb.add(REG_ID, 1'b0, '0, 3'd2, 2'd3, 1'b1, 1));
+      ahb.run();
+      if (ahb.item_rdata[0] !== 32'(reference.launches[5]) || ahb.item_rdata[4] !== 32'(reference.protocol_events[5]) ||
+          ahb.item_rdata[5] !== expected_id()) begin
+        fail($sformatf("ahb: burst read %h %h %h", ahb.item_rdata[0], ahb.item_rdata[4], ahb.item_rdata[5]));
+      end
+      check_registers("ahb after a burst");
+
+      // counters track core traffic
+      for (int i = 0; i < NUM_CORES; i++) begin
+        for (int k = 0; k < 8; k++) begin
+          void'(cores[i].push(OP_READ, make_addr(k, i, 1001, k)));
+        end
+      end
+      wait_idle(4000, 1'b0, "ahb traffic");
+      check_registers("ahb after traffic");
+      clear_err(32'hffff_ffff);
+      check_registers("ahb after clearing ERR");
+    endtask
+
+    // resets
+
+    task automatic start_random_traffic(int ops);
+      build_pools(1);
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].generator = GEN_RANDOM;
+        cores[i].remaining = ops;
+        cores[i].launch_percent = 60;
+        cores[i].lock_percent = 6;
+        cores[i].stop_force = -1;
+        cores[i].stop_percent = 3;
+      end
+    endtask
+
+    task automatic stop_traffic();
+      // the generator stays on, so that a core granted later still runs its critical section and releases
+      for (int i = 0; i < NUM_CORES; i++) begin
+        cores[i].remaining = 0;
+        cores[i].stop_force = 0;
+      end
+    endtask
+
+    // a read launched in the first allowed cycle after the ports leave reset
+    task automatic first_access_after_reset(string what);
+      int ids[NUM_CORES];
+      for (int i = 0; i < NUM_CORES; i++) begin
+        ids[i] = cores[i].push(OP_READ, make_addr(i % 8, 1, 64 + i % 8, i % 8));
+      end
+      wait_core_ready();
+      for (int i = 0; i < NUM_CORES; i++) begin
+        await(i, ids[i], 2000, what);
+        if (cores[i].launched(ids[i]) && cores[i].launch_cycle[ids[i]] != release_cycle + 2) begin
+          fail($sformatf("%s: core %0d launched in cycle %0d, ports left reset in cycle %0d", what, i, cores[i].launch_cycle[ids[i]], release_cycle));
+        end
+      end
+    endtask
+
+    // with_fabric set: both resets asserted and released together at their minimum lengths;
+    // otherwise rst_n alone, held long enough for a register read inside it
+    task automatic reset_core_mid_traffic(string what, bit with_fabric);
+      bit error;
+      logic [31:0] value;
+      start_random_traffic(1000000);
+      tick(300 + rng.below(200));
+      if (with_fabric) begin
+        @(negedge hclk_view);
+        hresetn_drive = 1'b0;
+        -> reset_changed;
+        assert_core_reset();
+        hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+        stop_traffic();
+        @(negedge hclk_view);
+        hresetn_drive = 1'b1;
+        -> reset_changed;
+        release_core_reset();
+      end else begin
+        assert_core_reset();
+        htick(2);
+        reg_read(REG_ID, value, error);
+        if (!error || value !== '0) begin
+          fail($sformatf("%s: AHB read gave %h resp %0d while the core domain is in reset", what, value, error));
+        end
+        hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+        stop_traffic();
+        release_core_reset();
+      end
+      first_access_after_reset(what);
+      wait_idle(4000, 1'b0, what);
+      htick(AHB_EXIT_HCLK_CYCLES + 2);
+      check_registers(what);
+    endtask
+
+    task automatic reset_fabric_mid_traffic();
+      bit error;
+      logic [31:0] value;
+      start_random_traffic(1000000);
+      tick(200);
+      fork
+        begin
+          ahb.clear();
+          for (int i = 0; i < 8; i++) begin
+            void'(ahb.add(cnt_addr(i, EVT_ACCEPT), 1'b0, '0));
+          end
+          ahb.run();
+        end
+        begin
+          htick(6);
+          fabric_reset();
+        end
+      join
+      // first address phase after hresetn rises
+      @(negedge hclk_view);
+      hresetn_drive = 1'b0;
+      -> reset_changed;
+      htick(RESET_HCLK_CYCLES);
+      @(negedge hclk_view);
+      hresetn_drive = 1'b1;
+      -> reset_changed;
+      ahb.clear();
+      void'(ahb.add(REG_ID, 1'b0, '0));
+      ahb.run(1'b1);
+      if (ahb.item_resp[0] || ahb.item_rdata[0] !== expected_id()) begin
+        fail($sformatf("hresetn: first read after reset gave %h resp %0d", ahb.item_rdata[0], ahb.item_resp[0]));
+      end
+      stop_traffic();
+      wait_idle(10000, 1'b0, "hresetn mid-traffic");
+      check_registers("hresetn mid-traffic");
+
+      // a write-one-to-clear in the first address phase, then its read-back
+      void'(release_lock(0, make_addr(2, 1, 1100, 0)));
+      wait_idle(1000, 1'b0, "hresetn ERR setup");
+      @(negedge hclk_view);
+      hresetn_drive = 1'b0;
+      -> reset_changed;
+      htick(RESET_HCLK_CYCLES);
+      @(negedge hclk_view);
+      hresetn_drive = 1'b1;
+      -> reset_changed;
+      ahb.clear();
+      void'(ahb.add(REG_ERR, 1'b1, 32'h0000_0004));
+      void'(ahb.add(REG_ERR, 1'b0, '0));
+      ahb.run(1'b1);
+      reference.err_expected[2] = 1'b0;
+      begin
+        logic [31:0] expected;
+        expected = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          expected[b] = reference.err_expected[b];
+        end
+        if (ahb.item_resp[0] || ahb.item_resp[1] || ahb.item_rdata[1] !== expected) begin
+          fail($sformatf("hresetn: first W1C after reset gave resp %0d, ERR reads %h, expected %h", ahb.item_resp[0], ahb.item_rdata[1], expected));
+        end
+      end
+      check_registers("hresetn first transfer");
+
+      // the same with rst_n held: ERROR
+      assert_core_reset();
+      @(negedge hclk_view);
+      hresetn_drive = 1'b0;
+      -> reset_changed;
+      htick(RESET_HCLK_CYCLES);
+      @(negedge hclk_view);
+      hresetn_drive = 1'b1;
+      -> reset_changed;
+      ahb.clear();
+      void'(ahb.add(REG_ID, 1'b0, '0));
+      void'(ahb.add(REG_ERR, 1'b1, 32'h0000_00ff));
+      ahb.run(1'b1);
+      if (!ahb.item_resp[0] || !ahb.item_resp[1] || ahb.item_rdata[0] !== '0) begin
+        fail($sformatf("hresetn with rst_n held: responses %0d %0d, data %h", ahb.item_resp[0], ahb.item_resp[1], ahb.item_rdata[0]));
+      end
+      hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      release_core_reset();
+      wait_core_ready();
+      htick(AHB_EXIT_HCLK_CYCLES + 1);
+      reg_read(REG_ID, value, error);
+      if (error || value !== expected_id()) begin
+        fail($sformatf("rst_n: ID read %0d hclk cycles after the core domain left reset gave %h resp %0d", AHB_EXIT_HCLK_CYCLES + 1, value, error));
+      end
+    endtask
+
+    // rst_n asserted in each clk cycle of a register transfer while it crosses between the clocks
+    task automatic reset_during_crossing();
+      longint start;
+      int duration;
+      logic [31:0] value;
+      bit error;
+      start = clk_edges;
+      reg_read(REG_ID, value, error);
+      duration = int'(clk_edges - start) + 4;
+      info($sformatf("crossing: a register read takes %0d clk cycles", duration - 4));
+      for (int k = 0; k < duration; k++) begin
+        bit write;
+        write = k % 2;
+        fork
+          begin
+            ahb.clear();
+            if (write) begin
+              void'(ahb.add(REG_ERR, 1'b1, 32'h0000_00ff));
+            end else begin
+              void'(ahb.add(REG_ID, 1'b0, '0));
+            end
+            ahb.run();
+          end
+          begin
+            @(posedge hclk_view);
+            tick(k);
+            assert_core_reset();
+            hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+            release_core_reset();
+          end
+        join
+        if (!ahb.item_done[0]) begin
+          fail($sformatf("crossing: transfer with rst_n asserted %0d cycles in did not complete", k));
+        end else if (!write && !ahb.item_resp[0] && ahb.item_rdata[0] !== expected_id()) begin
+          fail($sformatf("crossing: read with rst_n asserted %0d cycles in returned %h with OKAY", k, ahb.item_rdata[0]));
+        end
+        wait_core_ready();
+        htick(AHB_EXIT_HCLK_CYCLES + 1);
+        check_registers($sformatf("crossing %0d", k));
+      end
+    endtask
+
+    // m3: rst_n at its minimum length in each beat of an eviction and between a fill request and its data
+    task automatic reset_on_link(int beat);
+      word_addr_t lines[5];
+      int n;
+      mu.ready_percent = 100;
+      mu.delay_min = (beat == 4) ? 30 : 2;
+      mu.delay_max = mu.delay_min;
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(6, 20 + beat, 1200 + w, 0);
+        void'(cores[6].push(OP_WRITE, lines[w], rng.word64()));
+      end
+      wait_idle(4000, 1'b0, "m3 setup");
+      lines[4] = make_addr(6, 20 + beat, 1210, 0);
+      if (beat == 4) begin
+        lines[4] = make_addr(6, 30 + beat, 1210, 0);
+      end
+      void'(cores[6].push(OP_READ, lines[4]));
+      n = 0;
+      if (beat < 4) begin
+        mu.ready_percent = 30;
+        while (!(mu_out_valid_seen && mu.evict_open && mu.evict_beat == beat) && !(beat == 0 && mu_out_valid_seen) && n < 2000) begin
+          @(posedge clk_view);
+          n++;
+        end
+      end else begin
+        while (mu.pending.size() == 0 && n < 2000) begin
+          @(posedge clk_view);
+          n++;
+        end
+        tick(10);
+      end
+      if (n >= 2000) begin
+        fail($sformatf("m3: beat %0d never seen", beat));
+      end
+      assert_core_reset();
+      hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      release_core_reset();
+      mu.ready_percent = 100;
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      wait_core_ready();
+      for (int w = 0; w < 5; w++) begin
+        void'(cores[7].push(OP_READ, lines[w]));
+        void'(cores[7].push(OP_READ, {lines[w][32:3], 3'd5}));
+      end
+      wait_idle(4000, 1'b0, "m3");
+      check_registers($sformatf("m3 beat %0d", beat));
+    endtask
+
+    task automatic test_reset();
+      configure_quiet();
+      reset_core_mid_traffic("rst_n mid-traffic", 1'b0);
+      reset_core_mid_traffic("both resets mid-traffic", 1'b1);
+      reset_fabric_mid_traffic();
+      configure_quiet();
+      reset_during_crossing();
+      for (int beat = 0; beat < 5; beat++) begin
+        reset_on_link(beat);
+      end
+      // the first request after a reset, and locks freed by it
+      begin
+        int id;
+        word_addr_t line;
+        line = make_addr(3, 2, 1300, 0);
+        id = acquire(0, line);
+        expect_kind(0, id, RSP_GRANT, 2000, "lock before reset");
+        wait_idle(1000, 1'b0, "lock before reset");
+        assert_core_reset();
+        hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+        release_core_reset();
+        id = acquire(1, line);
+        wait_core_ready();
+        expect_kind(1, id, RSP_GRANT, 2000, "lock freed by reset");
+        void'(release_lock(1, line));
+        wait_idle(1000, 1'b0, "lock after reset");
+        check_registers("lock after reset");
+      end
+    endtask
+
+    // run control
+
+    task automatic run();
+      rst_n_drive = 1'b0;
+      -> reset_changed;
+      hresetn_drive = 1'b0;
+      -> reset_changed;
+      in_core_reset = 1'b1;
+      info($sformatf("test %s seed %0d scale %0d clk %0.3f ns", test, seed, scale, period_ns));
+
+      // power-up, both resets from whatever state the design starts in
+      hold_reset_length(RESET_CLK_CYCLES + 4, RESET_HCLK_CYCLES + 2);
+      @(negedge hclk_view);
+      hresetn_drive = 1'b1;
+      -> reset_changed;
+      ahb_armed = 1'b1;
+      release_core_reset();
+      wait_core_ready();
+      htick(AHB_EXIT_HCLK_CYCLES + 1);
+
+      case (test)
+        "random": test_random();
+        "workload": test_workload();
+        "link": test_link();
+        "locks": test_locks();
+        "data": test_data();
+        "ahb": test_ahb();
+        "reset": test_reset();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+      finish_run();
+    endtask
+
+    task automatic finish_run();
+      if (reference.handoff_grants > 0 && reference.release_grant_count > 0) begin
+        $display("FIGURE release_grant_cycles %0d", reference.release_grant_max);
+      end
+      info($sformatf("%0d hand-offs within the stated conditions, %0d hand-offs in all", reference.release_grant_count, reference.handoff_grants));
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors", errors);
+        $error("bench checks failed");
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
