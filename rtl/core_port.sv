@@ -106,8 +106,6 @@ module core_port
   logic [1:0]           next_op;
   logic [NUM_BANKS-1:0] next_request;
   logic [NUM_BANKS-1:0] arriving_request;
-  logic [NUM_BANKS-1:0] stay_request;
-  logic [NUM_BANKS-1:0] stay_release;
   logic [NUM_BANKS-1:0] pop_request;
   logic [NUM_BANKS-1:0] pop_release;
   logic                 next_release;
@@ -134,45 +132,61 @@ module core_port
   assign next_release = (next_op == OP_RELEASE);
   assign arriving_release = (req_op == OP_RELEASE);
 
-  // both choices of the next head are ready before the grant arrives
-  assign stay_request = filled[0] ? head_request : arriving_request;
-  assign stay_release = filled[0] ? head_release : arriving_request & {NUM_BANKS{arriving_release}};
+  // the next head, ready before the grant arrives
   assign pop_request = filled[1] ? next_request : arriving_request;
   assign pop_release = filled[1] ? next_request & {NUM_BANKS{next_release}} : arriving_request & {NUM_BANKS{arriving_release}};
 
-  // queue control
+  // The head's bank vectors and read slot load on their own gated clock whenever the head pops
+  // or is empty, so the grant reaches only this gate and the fill and stop registers.
+  logic head_clk;
+
   assign pop = |head_grant;
+
+  clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (pop | !filled[0] | !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      read_slot <= DEPTH'(1);
+      head_request <= '0;
+      head_release <= '0;
+    end else begin
+      if (filled[0]) begin
+        read_slot <= next_slot;
+      end
+      head_request <= pop_request;
+      head_release <= pop_release;
+    end
+  end
+
+  // queue control, the grant picking between two values formed before it
+  logic [DEPTH-1:0] filled_stay;
+  logic [DEPTH-1:0] filled_pop;
+  logic             stop_stay;
+  logic             stop_pop;
+
+  assign filled_stay = req_valid ? {filled[DEPTH-2:0], 1'b1} : filled;
+  assign filled_pop = req_valid ? filled : {1'b0, filled[DEPTH-1:1]};
+
+  // two entries stay free for the requests launched before the core sees stop
+  assign stop_stay = req_valid ? filled[0] : filled[1];
+  assign stop_pop = req_valid ? filled[1] : filled[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
-      read_slot <= DEPTH'(1);
       filled <= '0;
-      head_request <= '0;
-      head_release <= '0;
       req_stop <= 1'b1;
     end else begin
       if (req_valid) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
-      if (pop) begin
-        read_slot <= next_slot;
-      end
-      if (req_valid && !pop) begin
-        filled <= {filled[DEPTH-2:0], 1'b1};
-      end else if (pop && !req_valid) begin
-        filled <= {1'b0, filled[DEPTH-1:1]};
-      end
-
-      head_request <= pop ? pop_request : stay_request;
-      head_release <= pop ? pop_release : stay_release;
-
-      // two entries stay free for the requests launched before the core sees stop
-      if (pop) begin
-        req_stop <= req_valid ? filled[1] : filled[2];
-      end else begin
-        req_stop <= req_valid ? filled[0] : filled[1];
-      end
+      filled <= pop ? filled_pop : filled_stay;
+      req_stop <= pop ? stop_pop : stop_stay;
     end
   end
 

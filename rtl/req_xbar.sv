@@ -30,8 +30,10 @@ module req_xbar
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_CORES-1:0] request;
     logic [NUM_CORES-1:0] release_request;
+    logic [NUM_CORES-1:0] plain_grant;
+    logic [NUM_CORES-1:0] urgent_grant;
     logic [NUM_CORES-1:0] grant;
-    logic                 taken;
+    logic [NUM_CORES-1:0] choice;
 
     always_comb begin
       for (int i = 0; i < NUM_CORES; i++) begin
@@ -40,23 +42,27 @@ module req_xbar
       end
     end
 
+    // A grant is given only when the bank takes it, so it goes back to the port as it is. A
+    // release also passes through the bank's own release slot while its input stage is full.
     rr_matrix_arbiter #(
       .INPUTS(NUM_CORES)
     ) u_arbiter (
-      .clk    (clk),
-      .rst_n  (bank_rst_n[b]),
-      .request(request),
-      .urgent (release_request),
-      .advance(taken),
-      .grant  (grant)
+      .clk         (clk),
+      .rst_n       (bank_rst_n[b]),
+      .request     (request),
+      .urgent      (release_request),
+      .plain_ready (req_ready[b]),
+      .urgent_ready(req_ready[b] | req_release_ready[b]),
+      .plain_grant (plain_grant),
+      .urgent_grant(urgent_grant),
+      .choice      (choice)
     );
 
+    assign grant = plain_grant | urgent_grant;
     assign req_valid[b] = |request;
 
-    // a release is granted whenever one waits, and the bank has a slot of its own for it
-    assign taken = req_ready[b] | (req_release_ready[b] & (|release_request));
-
-    // one-hot mux
+    // The payload follows the choice made without the bank's ready, which is the grant in every
+    // cycle in which the bank takes it, so the grant back to the port has a net of its own.
     always_comb begin
       req_core[b] = '0;
       req_op[b] = '0;
@@ -66,18 +72,18 @@ module req_xbar
       req_be[b] = '0;
       req_wdata[b] = '0;
       for (int i = 0; i < NUM_CORES; i++) begin
-        req_core[b] = req_core[b] | (CORE_BITS'(i) & {CORE_BITS{grant[i]}});
-        req_op[b] = req_op[b] | (head_op[i] & {2{grant[i]}});
-        req_tag[b] = req_tag[b] | (head_tag[i] & {4{grant[i]}});
-        req_line[b] = req_line[b] | (head_addr[i][ADDR_BITS-1:6] & {LINE_BITS{grant[i]}});
-        req_word[b] = req_word[b] | (head_addr[i][WORD_BITS-1:0] & {WORD_BITS{grant[i]}});
-        req_be[b] = req_be[b] | (head_be[i] & {8{grant[i]}});
-        req_wdata[b] = req_wdata[b] | (head_wdata[i] & {64{grant[i]}});
+        req_core[b] = req_core[b] | (CORE_BITS'(i) & {CORE_BITS{choice[i]}});
+        req_op[b] = req_op[b] | (head_op[i] & {2{choice[i]}});
+        req_tag[b] = req_tag[b] | (head_tag[i] & {4{choice[i]}});
+        req_line[b] = req_line[b] | (head_addr[i][ADDR_BITS-1:6] & {LINE_BITS{choice[i]}});
+        req_word[b] = req_word[b] | (head_addr[i][WORD_BITS-1:0] & {WORD_BITS{choice[i]}});
+        req_be[b] = req_be[b] | (head_be[i] & {8{choice[i]}});
+        req_wdata[b] = req_wdata[b] | (head_wdata[i] & {64{choice[i]}});
       end
     end
 
     for (genvar i = 0; i < NUM_CORES; i++) begin : g_port
-      assign head_grant[i][b] = grant[i] & taken;
+      assign head_grant[i][b] = grant[i];
     end
   end
 

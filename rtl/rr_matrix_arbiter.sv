@@ -5,8 +5,11 @@ module rr_matrix_arbiter #(
   input  logic              rst_n,
   input  logic [INPUTS-1:0] request,
   input  logic [INPUTS-1:0] urgent,
-  input  logic              advance,
-  output logic [INPUTS-1:0] grant
+  input  logic              plain_ready,
+  input  logic              urgent_ready,
+  output logic [INPUTS-1:0] plain_grant,
+  output logic [INPUTS-1:0] urgent_grant,
+  output logic [INPUTS-1:0] choice
 );
 
   // older[i][j] for i < j is set while i wins over j
@@ -14,9 +17,10 @@ module rr_matrix_arbiter #(
   logic [INPUTS-1:0][INPUTS-1:0] beats;
   logic [INPUTS-1:0]             urgent_blocked;
   logic [INPUTS-1:0]             plain_blocked;
+  logic [INPUTS-1:0]             grant;
   logic                          any_urgent;
 
-  // urgent must be a subset of request
+  // any urgent input holds back every plain request
   assign any_urgent = |urgent;
 
   // priority matrix view
@@ -34,18 +38,23 @@ module rr_matrix_arbiter #(
     end
   end
 
-  // grants, urgent requests first
+  // The ready inputs come from local registers, so they are folded into the last AND of each
+  // grant rather than gating the requests, which arrive late over the channel.
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
       urgent_blocked[i] = 1'b0;
-      plain_blocked[i] = any_urgent;
+      plain_blocked[i] = 1'b0;
       for (int j = 0; j < INPUTS; j++) begin
         urgent_blocked[i] = urgent_blocked[i] | (urgent[j] & beats[j][i]);
         plain_blocked[i] = plain_blocked[i] | (request[j] & beats[j][i]);
       end
-      grant[i] = urgent[i] ? !urgent_blocked[i] : request[i] & !plain_blocked[i];
+      urgent_grant[i] = urgent[i] & urgent_ready & !urgent_blocked[i];
+      plain_grant[i] = request[i] & plain_ready & !any_urgent & !plain_blocked[i];
+      choice[i] = urgent[i] ? !urgent_blocked[i] : request[i] & !any_urgent & !plain_blocked[i];
     end
   end
+
+  assign grant = plain_grant | urgent_grant;
 
   // the winner drops below every other input
   always_ff @(posedge clk) begin
@@ -53,9 +62,9 @@ module rr_matrix_arbiter #(
       for (int j = i + 1; j < INPUTS; j++) begin
         if (!rst_n) begin
           older[i][j] <= 1'b1;
-        end else if (advance && grant[i]) begin
+        end else if (grant[i]) begin
           older[i][j] <= 1'b0;
-        end else if (advance && grant[j]) begin
+        end else if (grant[j]) begin
           older[i][j] <= 1'b1;
         end
       end

@@ -32,9 +32,6 @@ module rsp_xbar
   for (genvar c = 0; c < NUM_CORES; c++) begin : g_core
     logic [NUM_BANKS-1:0] gnt_request;
     logic [NUM_BANKS-1:0] rsp_request;
-    logic [NUM_BANKS-1:0] request;
-    logic [NUM_BANKS-1:0] urgent;
-    logic [NUM_BANKS-1:0] grant;
     logic [NUM_BANKS-1:0] take_data;
 
     always_comb begin
@@ -44,23 +41,22 @@ module rsp_xbar
       end
     end
 
-    // a stopped port sees no request, which lets the arbiter advance on every grant
-    assign request = (gnt_request | rsp_request) & {NUM_BANKS{out_room[c]}};
-    assign urgent = gnt_request & {NUM_BANKS{out_room[c]}};
-
+    // A stopped port takes nothing, and its register enters the last AND of each grant, after
+    // the decode of the bank channels. A bank that offers a grant and a response to the same
+    // core has its grant taken first.
     rr_matrix_arbiter #(
       .INPUTS(NUM_BANKS)
     ) u_arbiter (
-      .clk    (clk),
-      .rst_n  (port_rst_n[c]),
-      .request(request),
-      .urgent (urgent),
-      .advance(1'b1),
-      .grant  (grant)
+      .clk         (clk),
+      .rst_n       (port_rst_n[c]),
+      .request     (rsp_request),
+      .urgent      (gnt_request),
+      .plain_ready (out_room[c]),
+      .urgent_ready(out_room[c]),
+      .plain_grant (take_rsp[c]),
+      .urgent_grant(take_gnt[c]),
+      .choice      ()
     );
-
-    assign take_gnt[c] = grant & gnt_request;
-    assign take_rsp[c] = grant & ~gnt_request;
 
     always_comb begin
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -68,7 +64,7 @@ module rsp_xbar
       end
     end
 
-    assign out_valid[c] = |grant;
+    assign out_valid[c] = |{take_rsp[c], take_gnt[c]};
 
     always_comb begin
       out_kind[c] = '0;
