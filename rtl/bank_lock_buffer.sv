@@ -14,6 +14,10 @@ module bank_lock_buffer
   input  logic [LINE_BITS-1:0] line,
   input  logic [NUM_CORES-1:0] parked,
 
+  // lines waiting in stage X
+  input  logic [1:0][LINE_BITS-1:0] query_line,
+  output logic [1:0]                query_held,
+
   // tag of the requested line
   input  logic                 tag_hit,
   input  logic                 tag_locked,
@@ -120,6 +124,18 @@ module bank_lock_buffer
   end
 
   assign line_match = |match;
+
+  // A line with an entry has a parked core, so it is held and stays resident, and a lookup of it
+  // needs no line buffer.
+  for (genvar q = 0; q < 2; q++) begin : g_query
+    logic [ENTRIES-1:0] query_match;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign query_match[e] = entry_valid[e] && (entry_line[e] == query_line[q]);
+    end
+
+    assign query_held[q] = |query_match;
+  end
 
   // acquire and release cases
   logic held;

@@ -71,6 +71,8 @@ module bank_pipe
   output logic                          acquire_valid,
   output logic                          unlock_valid,
   output logic [NUM_CORES-1:0]          parked,
+  output logic [1:0][LINE_BITS-1:0]     query_line,
+  input  logic [1:0]                    query_held,
   input  logic                          line_match,
   input  logic                          grant_free,
   input  logic                          park,
@@ -296,9 +298,11 @@ module bank_pipe
     assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
     assign needs_credit = is_read || is_write || is_acquire;
 
-    // a lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M
+    // A lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M.
+    // A release reads only its own way and the lock buffer, so it waits only behind its own line.
     assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
-    assign hazard_hold = same_set[i] && t_tag_writer;
+    assign hazard_hold = t_tag_writer && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
+                                                       same_set[i]);
 
     assign credit_hold = needs_credit && (credits == '0);
 
@@ -352,6 +356,16 @@ module bank_pipe
                         !(x_valid && (x_lookup.request.op == OP_ACQUIRE) && (slot_input.line == x_input.line)) &&
                         !(skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && (slot_input.line == skid_input.line));
 
+  // An acquire of a held line may pass a read or write that waits for a line buffer, since a
+  // release of that line can wait behind the acquire for a whole fill.
+  logic x_waits_buffer;
+  logic skid_acquire;
+
+  assign x_waits_buffer = x_valid && ((x_lookup.request.op == OP_READ) || (x_lookup.request.op == OP_WRITE)) &&
+                          g_hold[0].miss_blocked && !known_hit[0];
+  assign skid_acquire = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && query_held[1] &&
+                        x_waits_buffer;
+
   always_comb begin
     fire = '0;
     if (x_release) begin
@@ -362,6 +376,8 @@ module bank_pipe
       fire[3] = can_fire[3];
     end else if (r_valid) begin
       fire[2] = can_fire[2];
+    end else if (skid_acquire) begin
+      fire[1] = can_fire[1];
     end else begin
       fire[0] = can_fire[0];
     end
@@ -413,8 +429,8 @@ module bank_pipe
   end
 
   // While the input register waits for a line buffer, the idle tag macros are read once for its
-  // line. A hit found so stays true while it waits, since only replays and releases can pass it and
-  // neither of them evicts a line.
+  // line. A hit found so stays true while it waits, since only replays, releases and acquires of
+  // held lines can pass it and none of them evicts a line.
   logic probe_wait;
   logic probe_found;
 
@@ -423,7 +439,9 @@ module bank_pipe
                  !probe_wait && !probe_done;
   assign probe_set = x_input.line[SET_BITS-1:0];
   assign probe_tag = x_input.line[LINE_BITS-1:SET_BITS];
-  assign known_hit = {3'b000, probe_done && probe_found};
+  assign query_line[0] = x_input.line;
+  assign query_line[1] = skid_input.line;
+  assign known_hit = {2'b00, query_held[1], (probe_done && probe_found) || query_held[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || fire[0] || !x_valid) begin

@@ -114,6 +114,8 @@ module tywyn_bank
   logic                 acquire_valid;
   logic                 unlock_valid;
   logic [NUM_CORES-1:0] parked;
+  logic [1:0][LINE_BITS-1:0] query_line;
+  logic [1:0]           query_held;
   logic                 line_match;
   logic                 grant_free;
   logic                 park;
@@ -230,6 +232,8 @@ module tywyn_bank
     .acquire_valid        (acquire_valid),
     .unlock_valid         (unlock_valid),
     .parked               (parked),
+    .query_line           (query_line),
+    .query_held           (query_held),
     .line_match           (line_match),
     .grant_free           (grant_free),
     .park                 (park),
@@ -326,6 +330,8 @@ module tywyn_bank
     .core            (stage_core),
     .line            (stage_line),
     .parked          (parked),
+    .query_line      (query_line),
+    .query_held      (query_held),
     .tag_hit         (hit),
     .tag_locked      (hit_locked),
     .tag_owner       (hit_owner),

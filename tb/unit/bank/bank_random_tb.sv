@@ -21,6 +21,7 @@ module bank_random_tb
   logic [7:0]             req_be = '0;
   logic [63:0]            req_wdata = '0;
   logic                   req_ready;
+  logic                   req_release_ready;
   logic                   rsp_valid;
   logic [CORE_BITS-1:0]   rsp_core;
   logic [1:0]             rsp_kind;
@@ -67,6 +68,7 @@ module bank_random_tb
     .req_be        (req_be),
     .req_wdata     (req_wdata),
     .req_ready     (req_ready),
+    .req_release_ready(req_release_ready),
     .rsp_valid     (rsp_valid),
     .rsp_core      (rsp_core),
     .rsp_kind      (rsp_kind),
@@ -369,7 +371,8 @@ module bank_random_tb
     req_be = be;
     req_wdata = data;
     waited = 0;
-    while (!req_ready) begin
+    // a release is also taken by the bank's release slot
+    while (!(req_ready || ((op == OP_RELEASE) && req_release_ready))) begin
       @(negedge clk);
       waited++;
     end
