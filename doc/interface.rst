@@ -145,7 +145,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), and at most one other release for the same bank reaches the bank in the same cycle or the cycle before. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank reaches the bank in the same cycle or the cycle before, and no acquire of the released line reaches the bank in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
 
 Miss-unit link
 --------------
