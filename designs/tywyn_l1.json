@@ -76,8 +76,9 @@
       "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=8",
+      "+test=random +seed=19",
+      "+test=random +seed=20"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

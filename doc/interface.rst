@@ -133,7 +133,7 @@ When requests of several cores for one bank arrive in the same cycle, the bank's
 Latency
 ~~~~~~~
 
-Cycles are counted from the cycle in which the request is launched at the port (cycle 0) to the cycle in which ``core_rsp_valid`` carries its response, for an unstopped port, an empty port queue and an idle bank.
+The latencies below are upper bounds. Cycles are counted from the cycle in which the request is launched at the port (cycle 0) to the cycle in which ``core_rsp_valid`` carries its response, for an unstopped port, an empty port queue and an idle bank.
 
 ===================================== ==========
 Transfer                              Latency
@@ -145,7 +145,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank reaches the bank in the same cycle or the cycle before, and no acquire of the released line reaches the bank in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank is launched into an empty port queue in the same cycle or the cycle before, and no acquire of the released line is launched into an empty port queue in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
 
 Miss-unit link
 --------------
@@ -169,7 +169,7 @@ Port              Dir Width Description
 ``mu_in_last``    in  1     Last beat of the fill.
 ================= === ===== ===========================================================
 
-A fill request is one beat. An eviction is four beats, and a fill is four beats. Beat *n* carries bytes *16n* to *16n+15* of the line. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. The four beats of an eviction are contiguous on the channel. The four beats of one fill must be contiguous on ``mu_in``, and fills may return in any order.
+A fill request is one beat. An eviction is four beats, and a fill is four beats. Beat *n* carries bytes *16n* to *16n+15* of the line. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. No beat of another message is transferred between the four beats of an eviction, although valid may drop between them. The four beats of one fill must be contiguous on ``mu_in``, and fills may return in any order.
 
 A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share of its beats under sustained load.
 
@@ -267,6 +267,6 @@ Reset       Minimum length                                      Effect
                                                                 not changed.
 =========== =================================================== ========================================================
 
-While ``rst_n`` is low, and for at most 8 cycles of ``clk`` after it rises, ``core_req_stop`` is high on every port, ``core_rsp_valid`` and ``mu_out_valid`` are low, and ``mu_in_ready`` is low. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
+From the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cycles of ``clk`` after it rises, ``core_req_stop`` is high on every port, ``core_rsp_valid`` and ``mu_out_valid`` are low, and ``mu_in_ready`` is low. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
 
 After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.

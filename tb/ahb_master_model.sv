@@ -22,6 +22,7 @@ package ahb_master_pkg;
     logic [31:0] item_rdata[64];
     bit item_resp[64];
     bit item_done[64];
+    longint item_edge[64];
     int busy_before[64];
     bit aborted = 1'b0;
 
@@ -108,6 +109,7 @@ package ahb_master_pkg;
             item_rdata[data_item] = ahb_rdata_seen;
             item_resp[data_item] = ahb_resp_seen;
             item_done[data_item] = 1'b1;
+            item_edge[data_item] = hclk_edges;
           end
           data_item = -1;
           if (next < count) begin

@@ -83,6 +83,10 @@ module bench_control
       end
     end else begin
       low_cycles <= 0;
+      if (judge && low_cycles == 0 && $isunknown({core_req_stop, core_rsp_valid, mu_out_valid, mu_in_ready})) begin
+        fail($sformatf("reset: unknown control output after reset, core_req_stop %b core_rsp_valid %b mu_out_valid %b mu_in_ready %b",
+                       core_req_stop, core_rsp_valid, mu_out_valid, mu_in_ready));
+      end
       if (judge && !released) begin
         exit_cycles <= exit_cycles + 1;
         if (core_req_stop === '1) begin
@@ -100,6 +104,7 @@ module bench_control
           end
           released = 1'b1;
           release_cycle = cycle - 1;
+          note($sformatf("reset: ports left reset in cycle %0d", cycle - 1));
           core_resets <= core_resets + 1;
         end
       end

@@ -21,6 +21,7 @@ package bench_tests_pkg;
     real period_ns = 0.851;
     prng rng;
     ahb_master_model ahb;
+    longint reset_fall_edge = 0;
 
     function new(string name, int unsigned run_seed, int run_scale, int run_revision, real clock_period);
       test = name;
@@ -43,16 +44,17 @@ package bench_tests_pkg;
     // resets
 
     task automatic assert_core_reset();
-      #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+      #(real'($rtoi(period_ns * (100.0 + 0.8 * real'(rng.below(1000))))) / 1000.0);
       rst_n_drive = 1'b0;
       -> reset_changed;
+      reset_fall_edge = hclk_edges;
       in_core_reset = 1'b1;
       reference.reset();
       mu.clear_counts();
     endtask
 
     task automatic release_core_reset();
-      #(period_ns * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+      #(real'($rtoi(period_ns * (100.0 + 0.8 * real'(rng.below(1000))))) / 1000.0);
       rst_n_drive = 1'b1;
       -> reset_changed;
       in_core_reset = 1'b0;
@@ -100,7 +102,7 @@ package bench_tests_pkg;
       -> reset_changed;
     endtask
 
-    // core helpers
+    // core requests
 
     task automatic configure_quiet();
       for (int i = 0; i < NUM_CORES; i++) begin
@@ -880,10 +882,12 @@ package bench_tests_pkg;
       id_owner = acquire(0, line);
       expect_kind(0, id_owner, RSP_GRANT, 2000, "R10 owner");
       id_waiter = acquire(1, line);
-      if (cause == 6 || cause == 8) begin
+      if (cause == 6 || cause == 8 || cause == 14) begin
         id_second = acquire(2, second_line);
         expect_kind(2, id_second, RSP_GRANT, 2000, "R10 second owner");
-        void'(acquire(8, second_line));
+        if (cause != 14) begin
+          void'(acquire(8, second_line));
+        end
       end
       wait_idle(3000, 1'b1, "R10 setup");
       tick(12);
@@ -928,7 +932,8 @@ package bench_tests_pkg;
           void'(cores[4].push(OP_READ, make_addr(3, 29, 600 + index, 1), '0, '0, -1, release_at - 10 + offset));
         end
         6: begin
-          void'(release_lock(2, second_line, release_at + 1));
+          // another hand-off release for the bank in the cycle after, the same cycle or the cycle before
+          void'(release_lock(2, second_line, release_at + 1 - offset));
         end
         8: begin
           // the releaser parks on another held line of the bank right after its release
@@ -944,6 +949,23 @@ package bench_tests_pkg;
         end
         11: begin
           void'(acquire(9, line, -1, release_at - 4 + offset));
+        end
+        15: begin
+          // a backlog of misses in the bank behind a slow miss unit, both line buffers busy throughout
+          mu.ready_percent = 40;
+          mu.delay_min = 20;
+          mu.delay_max = 20;
+          for (int c = 4; c < NUM_CORES; c++) begin
+            if (c == 8 || c == 9) continue;
+            for (int k = 0; k < 6; k++) begin
+              void'(cores[c].push(OP_READ, make_addr(3, 36 + c % 12, 2000 + 64 * index + 8 * k + c % 8, k), '0, '0, -1,
+                                  release_at - 60 + 20 * offset + k));
+            end
+          end
+        end
+        14: begin
+          // one other release for the bank, without a waiter, in the same cycle or just before
+          void'(release_lock(2, second_line, release_at - offset));
         end
         13: begin
           // a fill with requests of several cores queued behind it, replayed around the release
@@ -1052,8 +1074,8 @@ package bench_tests_pkg;
       lock_full_set();
       lock_release_after_ack();
       index = 0;
-      for (int cause = 0; cause < 14; cause++) begin
-        for (int offset = 0; offset < ((cause == 13) ? 8 : 3); offset++) begin
+      for (int cause = 0; cause < 16; cause++) begin
+        for (int offset = 0; offset < ((cause == 13) ? 8 : (cause == 14) ? 2 : 3); offset++) begin
           lock_release_cause(cause, offset, index);
           index++;
         end
@@ -1409,7 +1431,7 @@ package bench_tests_pkg;
         release_core_reset();
       end else begin
         assert_core_reset();
-        htick(2);
+        htick(RESET_HCLK_CYCLES);
         reg_read(REG_ID, value, error);
         if (!error || value !== '0) begin
           fail($sformatf("%s: AHB read gave %h resp %0d while the core domain is in reset", what, value, error));
@@ -1442,7 +1464,44 @@ package bench_tests_pkg;
           fabric_reset();
         end
       join
-      // first address phase after hresetn rises
+      // a write-one-to-clear cut by hresetn either takes effect or is lost, and changes nothing else
+      stop_traffic();
+      wait_idle(10000, 1'b0, "hresetn write setup");
+      for (int k = 1; k < 10; k++) begin
+        logic [31:0] earlier;
+        logic [31:0] later;
+        void'(release_lock(3, make_addr(7, 2, 1110, 0)));
+        wait_idle(1000, 1'b0, "hresetn write setup");
+        tick(20);
+        reg_read(REG_ERR, earlier, error);
+        fork
+          begin
+            ahb.clear();
+            void'(ahb.add(REG_ERR, 1'b1, 32'h0000_0080));
+            ahb.run();
+          end
+          begin
+            htick(k);
+            @(negedge hclk_view);
+            hresetn_drive = 1'b0;
+            -> reset_changed;
+            htick(RESET_HCLK_CYCLES);
+            hresetn_drive = 1'b1;
+            -> reset_changed;
+          end
+        join
+        htick(2);
+        reg_read(REG_ERR, later, error);
+        if (error || earlier[7] !== 1'b1 || (later & ~32'h80) !== (earlier & ~32'h80)) begin
+          fail($sformatf("hresetn %0d cycles into a write of ERR: ERR %h earlier and %h later", k, earlier, later));
+        end
+        reference.err_expected[7] = later[7];
+        note($sformatf("hresetn %0d cycles into a write of ERR: bit 7 %s", k, later[7] ? "kept" : "cleared"));
+      end
+      start_random_traffic(1000000);
+      tick(100);
+
+      // first address phase later hresetn rises
       @(negedge hclk_view);
       hresetn_drive = 1'b0;
       -> reset_changed;
@@ -1546,6 +1605,9 @@ package bench_tests_pkg;
         join
         if (!ahb.item_done[0]) begin
           fail($sformatf("crossing: transfer with rst_n asserted %0d cycles in did not complete", k));
+        end else if (!ahb.item_resp[0] && ahb.item_edge[0] > reset_fall_edge + RESET_HCLK_CYCLES + 1) begin
+          fail($sformatf("crossing: transfer with rst_n asserted %0d cycles in ended with OKAY %0d hclk edges after rst_n fell", k,
+                         ahb.item_edge[0] - reset_fall_edge));
         end else if (!write && !ahb.item_resp[0] && ahb.item_rdata[0] !== expected_id()) begin
           fail($sformatf("crossing: read with rst_n asserted %0d cycles in returned %h with OKAY", k, ahb.item_rdata[0]));
         end
@@ -1589,6 +1651,7 @@ package bench_tests_pkg;
       if (n >= 2000) begin
         fail($sformatf("m3: beat %0d never seen", beat));
       end
+      note($sformatf("m3: rst_n asserted at beat %0d", beat));
       assert_core_reset();
       hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
       release_core_reset();

@@ -529,6 +529,9 @@ package core_agent_pkg;
 
       stop_before = stop_last;
       stop_last = stop;
+      if (verbose > 3) begin
+        $display("cycle %0d core %0d core_req_stop %0d", cycle - 1, index, stop);
+      end
 
       refill();
       if (!stop_before && queue.size() > 0 && ready_for(queue[0])) begin

@@ -87,6 +87,7 @@ package ref_model_pkg;
 
     // releases launched in this cycle, for the same-bank rule
     int releases_this_cycle[NUM_BANKS];
+    longint recent_releases[NUM_BANKS][$];
 
     function new(miss_unit_model unit);
       mu = unit;
@@ -111,6 +112,7 @@ package ref_model_pkg;
         parked_known[b] = 0;
         err_expected[b] = 1'b0;
         releases_this_cycle[b] = 0;
+        recent_releases[b].delete();
       end
     endfunction
 
@@ -402,6 +404,7 @@ package ref_model_pkg;
       int bank;
       bank = line_bank(line);
       releases_this_cycle[bank]++;
+      recent_releases[bank].push_back(cycle);
       note($sformatf("release line %h by core %0d, owner %0d, queue empty %0d", line, core, owner_of(line), queue_empty));
       if (!held_by(line, core)) begin
         // R3
@@ -425,8 +428,21 @@ package ref_model_pkg;
     // called once a cycle after all launches, with the core_rsp_stop values driven in that cycle
     function void end_cycle(bit rsp_stop[NUM_CORES]);
       for (int i = 0; i < handoffs.size(); i++) begin
-        if (handoffs[i].launched == cycle && releases_this_cycle[line_bank(handoffs[i].line)] > 1) begin
-          handoffs[i].qualified = 1'b0;
+        // the bound allows one other release for the bank that reaches it in the same cycle or the
+        // cycle before; arrival is not visible, so releases launched from 3 cycles before to 1 after count
+        if (handoffs[i].launched == cycle - 1) begin
+          int others;
+          others = 0;
+          foreach (recent_releases[line_bank(handoffs[i].line)][k]) begin
+            longint t;
+            t = recent_releases[line_bank(handoffs[i].line)][k];
+            if (t >= handoffs[i].launched - 3 && t <= handoffs[i].launched + 1) begin
+              others++;
+            end
+          end
+          if (others - 1 > 1) begin
+            handoffs[i].qualified = 1'b0;
+          end
         end
         foreach (acquires[j]) begin
           if (acquires[j].line == handoffs[i].line && rsp_stop[acquires[j].core]) begin
@@ -441,6 +457,9 @@ package ref_model_pkg;
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         releases_this_cycle[b] = 0;
+        while (recent_releases[b].size() > 0 && recent_releases[b][0] < cycle - 8) begin
+          void'(recent_releases[b].pop_front());
+        end
       end
     endfunction
 

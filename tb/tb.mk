@@ -21,8 +21,9 @@ BENCH_RUNS := \
   test=reset,seed=2 \
   test=random,seed=1 \
   test=random,seed=2 \
-  test=random,seed=3 \
-  test=random,seed=4
+  test=random,seed=8 \
+  test=random,seed=19 \
+  test=random,seed=20
 
 plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

@@ -14,19 +14,25 @@ module tywyn_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
+  // clock edges fall on whole picoseconds, so that every simulator rounds them alike
+  int high_ps;
+  int low_ps;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
-    hclk_offset_ns = 0.1 + 2.3 * ((real'(seed) * 0.6180339887) - $floor(real'(seed) * 0.6180339887));
+    hclk_offset_ns = real'($rtoi(1000.0 * (0.1 + 2.3 * ((real'(seed) * 0.6180339887) - $floor(real'(seed) * 0.6180339887))))) / 1000.0;
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    high_ps = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
   end
 
   initial begin
-    #(period_ns / 2.0);
+    #1;
     forever begin
       clk = 1'b1;
-      #(period_ns / 2.0);
+      #(real'(high_ps) / 1000.0);
       clk = 1'b0;
-      #(period_ns / 2.0);
+      #(real'(low_ps) / 1000.0);
     end
   end
 
