@@ -48,3 +48,9 @@ ci: function layout-ci early floorplan-check
 
 clean:
 	rm -rf build/*
+
+# layout pictures for the run records: make picture DEF=... PNG=... [LEFS=...]
+UM_PER_PIXEL ?= 0.4
+picture:
+	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} PICTURE_DEF=$(DEF) PICTURE_PNG=$(PNG) PICTURE_LEFS="$(LEFS)" \
+	PICTURE_UM_PER_PIXEL=$(UM_PER_PIXEL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1

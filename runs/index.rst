@@ -1,0 +1,18 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS and hold at FF in functional mode, in picoseconds. Placement-stage figures use ideal clocks and estimated wires unless the stage is the clock tree. Each row's record gives the reports it was read from.
+
+========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
+Run                                       Stage reached WNS (ps)  TNS (ns)  Hold     Overflow     DRC       Area                   Record
+========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
+bank first synthesis, 32 entries          synthesis     -9        n/a       n/a      n/a          n/a       26,609 cells           `first synthesis`_
+bank synthesis, 15 entries                synthesis     met       0         n/a      n/a          n/a       20,350 cells           `first synthesis`_
+top synthesis, banks as black boxes       synthesis     +20       0         n/a      n/a          n/a       52,939 cells           `first synthesis`_
+bank trial placement                      placement     see below                                                                  `bank trial placement`_
+top trial placement                       placement     see below                                                                  `top trial placement`_
+========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
+
+.. _first synthesis: 2026-12-23-first-synthesis.rst
+.. _bank trial placement: 2026-12-24-bank-trial-placement.rst
+.. _top trial placement: 2026-12-24-top-trial-placement.rst
