@@ -1,7 +1,7 @@
 tywyn-l1 design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault that was shown with a failing case is listed below with its fix, which the tywyn-l1 design plan now contains, and the test or run that covers it. A test marked open does not exist yet.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each fault that was shown with a failing case is listed below with its fix as the RTL builds it, which the tywyn-l1 design plan describes, and the test or run that covers it. A test marked open does not exist yet.
 
 Review of the plan
 ------------------
@@ -18,7 +18,7 @@ Review of the plan
    * - R1
      - Acquires of one free line from cores 3 and 9 reach a bank one cycle apart, the second reads the tags before the first's update and both are granted, and a same-set miss behind an acquire can evict the line just locked.
      - serious
-     - A lookup of a set is held one cycle while stage M changes that set's lock bit, owner or tag.
+     - A lookup other than a release is held in stage X while stage M holds an acquire, a release or a fill operation of its set, and only one miss per set is in progress at a time.
      - ``+test=locks`` (acquires of one free line at spacings 0 to 3, resident and both replayed from one fill; a same-set miss behind the acquire that locks the last free way), model configurations ``pipeline_a0`` and ``pipeline_no_stall`` (counterexamples T1 and T2)
    * - R2
      - Fifteen cores park on one line with distinct tags, and at each hand-off no flop holds the waiter's tag for its grant.
@@ -28,7 +28,7 @@ Review of the plan
    * - R3
      - Core 5 holds ``core_rsp_stop`` for 200 cycles with a read response at the head of bank 2's queue, and core 7's hand-off grant waits behind it.
      - serious
-     - Grants leave from the grant table ahead of the output queue and win at the core's response arbiter.
+     - Hand-off grants leave from the grant table on their own channel, ahead of the output queue, and win at the core's response arbiter.
      - ``+test=locks`` (a stopped core's response does not delay another core's grant)
    * - R4
      - Core 0 locks four lines of one set and then reads a fifth line of that set, and the miss finds no way until core 0 releases, which it never does.
@@ -53,7 +53,7 @@ Review of the plan
    * - R8
      - Sized from the synthesized area, the bank reaches 65% to 70% utilization once scan, hold buffers on 696 SRAM inputs, the tree, spares and taps are added.
      - serious
-     - The bank is sized from the routed area, about 19,700 um2.
+     - The bank is sized from its routed layout. The planned 146 x 135 um core holds it at about 52% after the clock tree but does not route cleanly, and the current trial core is about 158 x 147 um.
      - bank trial placement (utilization check); the routed figure is open
    * - R9
      - Two stores to words 0 and 1 of one 128-bit entry in consecutive cycles race for the one data-macro port, and the second writes back the old word 0, while a load behind a store reads old data.
@@ -63,7 +63,7 @@ Review of the plan
    * - R10
      - A release loses the bank's arbiter, waits behind a tag write or a fill, or its grant loses the waiter's response arbiter to seven banks' read data.
      - serious
-     - The arbiter masks other requests while a release waits, a release is not held for a write buffer or a fill, a grant wins at the core's arbiter, and the conditions of the bound are stated.
+     - The arbiter holds back other requests while a release waits, a release takes no credit or line buffer and passes held requests through the skid register or its own slot, a hand-off grant wins at the core's arbiter, and the conditions of the bound are stated. A release still waits one cycle for a full tag write buffer (R14).
      - ``+test=locks`` (one directed case per cause), and the release-to-grant assertion in every run; random seeds 8, 19 and 20 still see late hand-offs (open)
    * - R11
      - Core 4 misses and way 1 (line V) is chosen, core 9 stores to V during the eviction and hits, and the fill then overwrites way 1, losing the store (an acquire of V loses its lock the same way).
@@ -131,12 +131,12 @@ Found while writing the specification
    * - R13
      - Core 3's acquire of a free line of set 5 is in stage M while core 9's read of set 5 is held one cycle in X, and core 7's release of a contended line, launched into an empty queue, waits behind the read, so with a second release at the arbiter its waiter's grant takes 7 cycles. A lookup held in stage M for a fill's data-macro access delays a release the same way.
      - serious
-     - Every hold is taken in X, a fill's data-macro access waits for a free cycle and claims one at X, a release enters stage T from its own register XR past a held lookup, and a release is exempt from the same-set stall. The order of a release and a request held ahead of it is free.
+     - Every hold is taken in stage X, and a fill's data-macro access claims its cycle by holding reads and writes there. A release that finds the input and skid registers full waits in the release slot (``req_release_ready``), and stage X takes releases ahead of the replay register and held requests. A release waits only behind an earlier acquire of its own line, a stage-M acquire, release or fill of its own line, and a full tag write buffer. The order of a release and a request held ahead of it is free.
      - ``+test=locks`` (release behind a held request), random runs; the plan's separate release register was not built, the bank's release slot and hold rules take its place
    * - R14
      - Core 2 releases three uncontended lines of sets 1, 2 and 3 of one bank in consecutive cycles, the tag macros are read in every cycle so the tag write buffer cannot drain, and the third release finds both entries in use and may not be held.
      - serious
-     - While both entries are in use and a release is in stage M, the lookup behind it is held one cycle in X or XR and the oldest entry is written. The bound counts that hold as its one other release.
+     - A release is held one cycle in stage X while the buffer's entries and an acquire, release or fill in stage M add up to two, and the idle tag macros drain the buffer in that cycle. An acquire or a fill leaves stage X only with an empty buffer and no such lookup in stage M. The hold can come on top of the cycle lost to one other release launched in the same cycle, which gives 7 cycles within the bound's conditions.
      - open: no directed case yet
    * - R15
      - Cores 2, 3 and 4 each have a release for bank 0 queued behind requests for other banks, and all three reach bank 0's arbiter in the cycle in which core 7's release arrives, so core 7's waiter is granted after 8 cycles although no other release was launched in the same cycle.
@@ -151,12 +151,12 @@ Found while writing the specification
    * - R17
      - Cores 1, 2 and 3 read three non-resident lines of bank 0 in consecutive cycles with a 50-cycle miss unit, the third finds both line buffers busy, and holding it in the pipeline holds a release behind it for about 50 cycles.
      - serious
-     - A request that finds no free line buffer, or a full replay queue, enters a three-entry miss wait queue, the arbiter then accepts only releases, and the waiting requests are issued again when a line buffer frees.
+     - A request that may miss waits in stage X while no line buffer is free or its set has a miss in progress, and releases pass it from the skid register or the release slot. An acquire that is known to hit also passes a read or write that waits so, and a probe of the idle tag macros lets the waiting request through when it hits.
      - ``+test=data`` (set overflow with a slow miss unit); the bank holds such a request in stage X and lets releases pass through its release slot, instead of the planned miss wait queue
    * - R18
      - Core 5's hand-off grant from bank 2 waits while core 5 is stopped, and core 7's grant from the next hand-off in bank 2 waits behind it at the bank's single grant port.
      - serious
-     - The grant table offers the newest ready grant first, then the others in round-robin order, moving on in any cycle in which the offered grant is not taken.
+     - A new hand-off loads the grant register at once. In other cycles the register moves to the next ready entry after the one it offers, in core order, and a grant not taken stays ready in the table.
      - ``+test=locks`` (a stopped waiter and an unstopped waiter of two hand-offs in one bank)
    * - R19
      - Sixteen cores can park at most sixteen times in one bank, because each lock-buffer entry holds at least one parked core and a core parks at most once in a bank. With the planned 32 entries, entries 17 to 32 are never used and the refusal by a full lock buffer (case A6) can never occur, so the B0 refusal bit would never be set.
@@ -166,22 +166,22 @@ Found while writing the specification
    * - m9
      - Four banks of 146 um with their margins, three gaps and the 38 um west column do not fit in a 640 um width, and the 320 um height leaves no margin for the bank outline, so the bank would exceed 62% or the gaps would close.
      - minor
-     - The die is about 652 x 326 um, with bank outlines of about 148 x 137 um and 6.5 um gaps.
+     - The top's floorplan is derived from the bank outline, with a 38.016 um west column, a 50.22 um channel and gaps of at least 6 um. The planned 147.096 x 136.08 um outline gives a die of about 646 x 323 um with 6.264 um gaps.
      - top trial placement (die and gaps from the floorplan check)
    * - m10
      - A core reads a word of bank 1 and acquires a free line of bank 1 in the next cycle, and the grant (5 cycles) reaches the port in the same cycle as the read data (6 cycles) and is delivered first, although the interface orders responses of one bank except for parked acquires.
      - minor
-     - Every grant, also of a free line, leaves from the grant table, and the interface's exception covers every grant.
+     - A free-line grant enters the output queue from stage M, behind the responses that stage D writes at the same edge, and leaves on the response channel. Only hand-off grants leave from the grant table.
      - ``+test=locks``; grants of free lines leave on the response channel behind older responses, so this order is kept
    * - m11
      - Banks 0 to 3 miss with dirty victims (five beats a miss) and banks 4 to 7 with clean ones (one beat), and a merge that counts messages gives banks 0 to 3 about 18% of the beats each against 7% for the others.
      - minor
-     - The slices count their shares in beats and still choose per message.
-     - ``+test=link`` (beat shares)
+     - Not built. The slices choose per message and count their shares in messages, so the failing case stands.
+     - ``+test=link`` (beat shares, with every bank missing with dirty victims, so the mix of this case is not run)
    * - m12
      - Firmware cannot tell B0 from A0, because the revision field would need new cells, and synthesis merges constant register bits into the read mux.
      - minor
-     - The revision field is driven by kept tie cells, and B0 moves it to 0x01 by reconnection, within the 30 gates of the register change.
+     - Not built. The revision field is a constant 0x00 in the register file, which synthesis merges into the read mux, so B0 cannot move it by reconnection until A0 drives it from kept tie cells.
      - open: the revision field stays 0x00 in A0 and B0 until the register ECO is planned
    * - m13
      - The port budget for ``ahb_*`` does not match ``hresetn``, which has no synchronizer, so its path to the ``hclk`` flops could be left unconstrained.

@@ -32,7 +32,7 @@ The SRAM macros in the banks have typical-only timing views in the kit. Every ar
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle of about 652 x 326 um (first estimate, replaced by the first synthesis and placement). Its signals route up to M7, and M8 and M9 carry its supply mesh.
+The block is a 2:1 rectangle whose size follows the bank outline. It is about 646 x 323 um with the planned bank outline and about 694 x 347 um with the outline of the current bank layout trial, both trial figures. Its signals route up to M7, and M8 and M9 carry its supply mesh.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ The block is a 2:1 rectangle of about 652 x 326 um (first estimate, replaced by 
      - Edge
    * - Core ports of cores 0 to 7
      - M7
-     - North, in core order west to east, each core over its own span of about 76 um
+     - North, in core order west to east, each core over its own span
    * - Core ports of cores 8 to 15
      - M7
      - South, in core order west to east
@@ -123,7 +123,7 @@ Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as 
 The B0 respin
 -------------
 
-B0 is a metal-only respin of A0 with two changes made with spare cells, the stage-M forwarding in the banks and a status bit in the error register. No cell is added, moved or resized, and a layer XOR of the two GDS shows no difference on the device layers. The outline, the pins, the LEF and the supply straps are the same in both revisions, so B0 replaces A0 in the chip without change to the chip's floorplan or wiring. Its Liberty, netlist and SPEF are delivered again, and the chip must be timed with them. Firmware tells the revisions apart by the revision field of the identification register.
+B0 is a metal-only respin of A0 with two changes made with spare cells, the stage-M forwarding in the banks and a status bit in the error register. No cell is added, moved or resized, and a layer XOR of the two GDS shows no difference on the device layers. The outline, the pins, the LEF and the supply straps are the same in both revisions, so B0 replaces A0 in the chip without change to the chip's floorplan or wiring. Its Liberty, netlist and SPEF are delivered again, and the chip must be timed with them. Firmware is meant to tell the revisions apart by the revision field of the identification register, but that field reads 0x00 in both until A0 drives it from tie cells that B0 can reconnect.
 
 Status
 ------

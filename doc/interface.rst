@@ -120,7 +120,7 @@ Core obligations
 Ordering
 ~~~~~~~~
 
-Each port passes its core's requests to the banks in the order of launch. Each bank performs requests in the order in which it accepts them, with one exception. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss.
+Each port passes its core's requests to the banks in the order of launch. Each bank performs requests in the order in which it accepts them, with one exception. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss, and an acquire of a held line can overtake a read or write of another line that waits for a fill in its set.
 
 It follows that requests of all cores to one line are performed in the order in which the line's bank accepted them, and that the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
@@ -171,7 +171,7 @@ Port              Dir Width Description
 
 A fill request is one beat. An eviction is four beats, and a fill is four beats. Beat *n* carries bytes *16n* to *16n+15* of the line. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. No beat of another message is transferred between the four beats of an eviction, although valid may drop between them. The four beats of one fill must be contiguous on ``mu_in``, and fills may return in any order.
 
-A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share of its beats under sustained load.
+A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share of its messages under sustained load. A bank whose misses evict dirty lines therefore gets more of the beats than one whose victims are clean.
 
 ``rst_n`` resets the miss unit's end of the link together with the L1. ``mu_out_valid`` and ``mu_in_ready`` are low while the core domain is in reset. A message in progress when the reset is asserted is abandoned on both sides.
 

@@ -3,7 +3,7 @@ tywyn-l1 design plan
 
 tywyn-l1 is the L1 cache common to the 16 cores of one cluster, with hardware lock buffers, built in ASAP7 for a core clock of 851 ps (1.175 GHz). It is built as two levels. The top level ``tywyn_l1`` holds the crossbars, the core ports, the fill/evict merge and the AHB-Lite registers, and instantiates one hardened partition ``tywyn_bank`` eight times as ``u_bank0`` to ``u_bank7``. Each bank holds 16 KB of the 128 KB, four-way set associative, with its lock buffer and two line buffers.
 
-The customer's requirements govern this plan. What is seen at the ports and in the registers is specified in the tywyn-l1 interface specification, and this plan does not repeat it. A figure marked *estimate* is a first estimate, replaced by the first synthesis and placement. Figures that include SRAM delay are estimates in any case, because the kit's SRAM views are abstract and typical-only.
+The customer's requirements govern this plan. What is seen at the ports and in the registers is specified in the tywyn-l1 interface specification, and this plan does not repeat it. A figure marked *estimate* is a first estimate, and one marked *trial* comes from a layout trial that is not signed off. Figures that include SRAM delay are estimates in any case, because the kit's SRAM views are abstract and typical-only.
 
 Levels and names
 ----------------
@@ -23,7 +23,7 @@ Levels and names
    * - Wrappers
      - ``sram_data`` (``fakeram_256x128``), ``sram_tag`` (``fakeram7_64x28``), ``clock_gate`` (ICG cell), ``sync_cell`` (synchronizer flops), ``reset_sync``
    * - Sizing parameter
-     - ``LB_ENTRIES``, lock-buffer entries per bank (package ``tywyn_pkg``)
+     - ``LB_ENTRIES``, lock-buffer entries per bank (package ``tywyn_pkg``), set to 15
    * - Revisions
      - A0 (signed-off base), B0 (metal-only respin of A0)
 
@@ -41,11 +41,11 @@ Clocks, resets and modes
    * - ``hclk``
      - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk``. Clocks only the AHB-Lite slave in the west column.
    * - ``rst_n``
-     - Core-domain reset, active low, asynchronous at the port. It is synchronized at the clock entry and carried to every bank and core port by a balanced pipeline of reset flops, so that all core-domain logic leaves reset on the same edge.
+     - Core-domain reset, active low, asynchronous at the port. ``reset_sync`` passes it through a two-flop synchronizer and a root flop, then one flop for the west column and one for each bank column, and then one leaf flop for each bank, each core port and the west column. The pipeline is five flops deep from the pin to the leaves, so every core port, both crossbars and the link leave reset on the same edge. Each bank adds one reset flop of its own, so the logic inside the banks leaves reset one edge later.
    * - ``hresetn``
-     - Fabric-domain reset, active low, deasserted synchronously to ``hclk`` as AHB-Lite requires. It is the synchronous reset of the ``hclk`` flops without a synchronizer, and it is timed as an ``hclk`` input with the AHB-Lite budget.
+     - Fabric-domain reset, active low, deasserted synchronously to ``hclk`` as AHB-Lite requires. It is the synchronous reset of the ``hclk`` flops without a synchronizer, and it is timed as an ``hclk`` input with the AHB-Lite budget. A synchronized copy resets the ``clk`` side of the register crossing.
 
-Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. In test mode the ``rst_n`` synchronizer is bypassed, so that the tester controls the core-domain reset directly.
+Control flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data registers have no reset. In test mode the root flop takes ``rst_n`` from the pin in place of the synchronizer output, so the tester controls the core-domain reset directly through the rest of the reset pipeline. ``test_mode`` has no other use, and the banks leave their ``test_mode`` pin unused.
 
 .. list-table::
    :header-rows: 1
@@ -87,17 +87,17 @@ Way *w* of a bank lives in data macro *w* and tag macro *w*.
      - One port, no write mask. Entry = set * 4 + 128-bit word, four entries a line.
    * - Tag, four a bank
      - ``fakeram7_64x28``
-     - One port. Entry = set. Bits hold the 21-bit tag, the lock bit and the 4-bit owner, and two bits are unused.
-   * - Valid and dirty
-     - flops, 256 each
-     - A reset empties the cache in one cycle, and a write hit never writes a tag macro.
+     - One port. Entry = set. Bits 20:0 hold the tag, bit 21 the lock bit and bits 25:22 the owner, and bits 27:26 are unused.
+   * - Valid, dirty and pseudo-LRU
+     - flops, 256, 256 and 192
+     - A reset empties the cache in one cycle, and a write hit never writes a tag macro. Updates from stage M are applied one cycle late, and a lookup of the set reads the pending update in place of the flops.
 
 A lookup reads the four tag macros first and the data macro of the hit way one cycle later, so a lookup uses one data macro. A store is a read-modify-write of one 128-bit entry, since the data macro has no write mask. The project writes its own simulation models behind ``sram_data`` and ``sram_tag``, because the kit provides only a stub for the 64x28 macro and a model that ORs on write for the 256x128 macro.
 
 Pipeline
 --------
 
-A request passes one register at each edge. The edge numbers count from the edge that samples the request at the core port.
+A request that is not held passes one register at each edge. The edge numbers count from the edge that samples the request at the core port.
 
 .. list-table::
    :header-rows: 1
@@ -112,25 +112,25 @@ A request passes one register at each edge. The edge numbers count from the edge
      - top, channel under the core's pins
      - The core drives the port (380 ps input delay).
    * - 2
-     - bank input (X), release input (XR)
+     - bank input (X)
      - bank, at its pins
-     - Request crossbar: bank decode at the port, the bank's 16-input round-robin matrix arbiter, the grant back to the port's queue, the 16:1 mux. A release is loaded into XR and every other request into X.
+     - Request crossbar: the bank's 16-input arbiter, with releases ahead of other requests and the bank's ready in the last gate of each grant, the grant back to the port's queue, the 16:1 mux. The request enters the input register, or the skid register when the input register is full. A release that finds both full enters the release slot.
    * - 3
      - tag read (T)
      - bank tag macros
-     - The four tag macros capture the set address of XR if it holds a release, otherwise of X. Every hold of a lookup is taken here, in X.
+     - Stage X: the holds of each waiting lookup are decided and one lookup is chosen. The four tag macros capture its set address, and register T captures the lookup.
    * - 4
      - resolve (M)
      - bank
-     - Tag compare and hit way, lock decision, lock-buffer match and hand-off, valid and dirty update. The hit way's data macro captures its entry address. Grants enter the grant table, and acks and refusals are formed.
+     - Tag compare and hit way, lock decision, lock-buffer match and hand-off, victim choice, valid and dirty update. The hit way's data macro captures its entry address. A hand-off loads the grant register, and a free-line grant enters the output queue.
    * - 5
      - data (D)
      - bank
-     - Data macro output, word select, store merge into the data write buffer. Read data, acks and refusals enter the output queue in the order of stage M.
+     - Data macro output, word select, store merge into the data write buffer. Read data, acks and refusals enter the output queue.
    * - 5 or 6
      - port output (O)
      - top, channel under the core's pins
-     - Response crossbar: the core's 8-input round-robin arbiter, the grant back to the bank, the 8:1 mux. A grant reaches O at edge 5, and queued responses reach it at edge 6.
+     - Response crossbar: the core's 8-input arbiter, with hand-off grants ahead of responses and the port's room in the last gate of each grant, the grant back to the bank, the 8:1 mux. Grants reach O at edge 5 and read data, acks and refusals at edge 6.
 
 The latencies of the interface specification, section Latency, follow from these edges. A response is seen at the core port in the cycle after it reaches O.
 
@@ -148,16 +148,16 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
      - Work
    * - 0
      - core
-     - The core launches the release into an empty port queue. It is sampled into P at edge 1.
+     - The core launches the release into an empty port queue. It is sampled into P at edge 1, and the head's registered release vector names its bank.
    * - 1
      - request crossbar
-     - The release wins the bank's arbiter, which masks all other requests while a release waits. Edge 2 loads XR.
+     - The release wins the bank's arbiter, which holds back every other request while a release waits at a port head. Edge 2 loads the input register, the skid register or the release slot.
    * - 2
-     - stage XR
-     - The tag macros capture the set. A release is not held for the same-set stall, a write buffer or a fill, and it passes a lookup held in X.
+     - stage X
+     - The release is chosen ahead of every other lookup, and the tag macros capture its set.
    * - 3
      - stage M
-     - The lock-buffer match selects the entry's precomputed next owner, writes the entry and sets the waiter's grant table entry ready at edge 4. The grant table offers the newest ready grant first.
+     - The lock-buffer match selects the entry's precomputed next owner, writes the entry, sets the waiter's grant table entry ready and loads the grant register at edge 4.
    * - 4
      - response crossbar
      - The grant wins the waiter's response arbiter, since grants win there. Edge 5 loads O.
@@ -165,7 +165,9 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
      - core port
      - ``core_rsp_valid`` carries the grant.
 
-The path takes 5 cycles. The sixth cycle covers one lost cycle at the bank, which is either a second release that takes the arbiter first or the hold behind a release whose tag write found the tag write buffer full (see Tag write buffer). No other cause can delay the release, because every hold of another lookup is taken in X, which the release passes, a miss leaves the pipeline for the miss wait queue, and the arbiter needs no response credit for a release. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
+The path takes 5 cycles, and the sixth covers one other release that takes the bank's arbiter first. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
+
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). The tag write buffer can cost one cycle on top of the cycle lost to one other release, when that other release leaves stage X directly behind a tag write such as an acquire of a free line or a fill operation. The release then takes 7 cycles, and the bound's conditions do not exclude that case.
 
 Bank partition
 --------------
@@ -177,39 +179,87 @@ Bank partition
    * - Unit
      - Content
    * - ``bank_pipe``
-     - Stage registers X, XR, T, M and D, hazard detection and stalls, the output queue with a credit per response, the miss wait queue, and the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag), from which grants leave ahead of the queue.
+     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and the probe, registers T and M, the output queue of four entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag) and the grant register.
    * - ``bank_tags``
-     - Four ``sram_tag``, tag compare, the two-entry tag write buffer, valid and dirty flops, and a lock-aware pseudo-LRU replacement that skips locked ways and ways with a fill in flight.
+     - Four ``sram_tag``, tag compare, the two-entry tag write buffer with its bypass, the probe compare, the valid, dirty and pseudo-LRU flops, and the victim choice.
    * - ``bank_data``
-     - Four ``sram_data``, store merge by byte enable, the two-entry data write buffer with bypass, word select.
+     - Four ``sram_data``, the two-entry data write buffer, store merge by byte enable, word select.
    * - ``bank_lock_buffer``
-     - ``LB_ENTRIES`` entries of line address, owner and 16-bit waiter set, the CAM match, and per entry the round-robin choice of the next waiter after the owner.
+     - ``LB_ENTRIES`` entries of line address, owner, 16-bit waiter set and waiter count, the CAM match, per entry the round-robin choice of the next waiter after the owner, two queries for the lines waiting in stage X, and the decision among the cases A1 to A6 and R1 to R3.
    * - ``bank_line_buffer``
-     - Two, each of 512 bits with its miss state, the request that missed and a replay queue for later requests to the same line.
+     - Two, each of 512 bits with its miss state and a replay queue of four requests, the first of which is the request that missed.
    * - ``bank_miss``
-     - The bank's side of the fill/evict link, eviction read-out, fill write-back and replay.
+     - The bank's side of the fill/evict link, the line buffers' data-macro requests for eviction read-out and fill write-back, and the choice of the next fill operation or replay.
 
-The output queue gives one credit per response. The arbiter accepts a request that will need a response only while a credit is free, so stage D never waits for the queue. A release has no response and needs no credit, so a stopped core that fills the queue cannot block releases or grants.
+The output queue has four entries and a credit for each. A read, write or acquire takes a credit when it leaves stage X, and it waits in stage X while no credit is free. The credit returns when its response leaves the queue, or in stage M when the lookup parks, misses or joins a replay queue. Stage D therefore never waits for the queue. Releases and fill operations take no credit, so a stopped core that fills the queue cannot block releases or grants.
 
-Every hold of a lookup is taken in X, before its tags are read, and lasts one cycle for each cause. A release is loaded into XR beside X and enters stage T ahead of a lookup held in X, because the held lookup leaves the tag macros idle. The release is then performed ahead of a request that the bank accepted before it and still holds in X. The two may meet on one line, so the order of such a pair is free.
+Stage X
+~~~~~~~
 
-The grant table offers one grant a cycle on the bank's grant port. It offers the grant that became ready most recently first, and otherwise the ready grants in round-robin order, moving on in any cycle in which the offered grant is not taken. A grant for a stopped core therefore never holds back the grant of a hand-off that has just been made. At most one grant per core exists in the whole L1, since a core has at most one acquire outstanding, so grants never compete at a core's response arbiter.
+Stage X holds up to five lookups: the input register and its skid register, which take requests from the crossbar in order, the two entries of the release slot, and the replay register, which holds the next fill operation or replay from a line buffer. ``req_ready`` is high while the skid register is free. A release that finds both input registers full enters a free slot entry, and ``req_release_ready`` is high while at most one slot entry stays in use.
+
+One lookup leaves stage X a cycle, in this order: a release in the input register, a release in the skid register, a release in the slot (the older entry first), the replay register, an acquire in the skid register that may pass the input register, and the input register. If the lookup first in that order is held, no lookup leaves in that cycle. Every hold is taken in stage X and decided from registers, and a lookup is never held after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Hold
+     - Lookups
+     - Condition
+   * - Same set
+     - all but releases
+     - Stage M holds an acquire, a release or a fill operation of the same set.
+   * - Same line
+     - releases
+     - Stage M holds an acquire, a release or a fill operation of the same line.
+   * - Credit
+     - reads, writes, acquires
+     - No output-queue credit is free.
+   * - Tag write buffer
+     - acquires, fill operations
+     - The buffer is not empty, or stage M holds an acquire, a release or a fill operation.
+   * - Tag write buffer
+     - releases
+     - The buffer's entries and an acquire, release or fill operation in stage M add up to two.
+   * - Data write buffer
+     - writes
+     - The buffer's entries and the writes in stages M and D add up to two.
+   * - Data macro
+     - reads, writes
+     - A line buffer waits for a data-macro access.
+   * - Line buffer
+     - reads, writes and acquires that are not replays
+     - The replay queue of a line buffer holding its line is full. With no line buffer holding its line, it is held while no line buffer is free, while a line buffer of its set is busy, or while stage M holds a lookup of another line of its set that may allocate, unless it is known to hit.
+
+A release waits behind an earlier acquire of its own line in the input register or the skid register and passes every other held request. Two slot entries of one line leave in order. The order of a release and a request held ahead of it is free, as the interface specification allows.
+
+A lookup waiting for a line buffer is known to hit in two ways. The lock buffer compares the lines of the input register and the skid register with its entries in every cycle, and a line with an entry is held and therefore resident. While the input register waits for a line buffer and the tag macros are idle, they are also read once for its line (the probe), and once more for an acquire in the skid register after the input register's line is found to miss. A hit found so lets the lookup leave without a line buffer. The result stays valid while the lookup waits, because only replays, releases and acquires that hit can pass it, and none of them evicts a line.
+
+An acquire in the skid register that is known to hit passes a read or write in the input register that waits for a line buffer and is not known to hit. A release of the acquired line would otherwise wait behind the acquire for a whole fill. An acquire of a line with a lock-buffer entry also passes an acquire that waits so, because it can only park or be refused, and it changes no lock bit of the set.
+
+Grant table
+~~~~~~~~~~~
+
+Only hand-off grants use the grant table and the grant channel (``gnt_*``). A hand-off in stage M sets the waiter's entry ready and loads the grant register at once, so the newest hand-off is offered first. In every other cycle in which another entry is ready, the grant register moves to the next ready entry after the one it offers, in core order, and an offered grant that is not taken stays ready in the table. A grant for a stopped core therefore never holds back another. At most one grant per core exists in the whole L1, since a core has at most one acquire outstanding, so grants never compete at a core's response arbiter.
+
+A free-line grant (case A4) enters the output queue at edge 4, behind the responses that stage D writes at the same edge, and leaves on the response channel (``rsp_*``). It therefore keeps the bank's order of responses to its core.
 
 Lock buffer and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A line's lock is held in its tag entry (lock bit and owner) while it is uncontended. The first acquire that parks on a held line allocates a lock-buffer entry with the owner from the tag and the waiter's bit set. While the entry is valid it holds the line's lock state. A release that hands the lock to the last waiter frees the entry and writes the new owner into the tag, and a release with no waiter frees the line in the tag.
 
-The match and the hand-off sit in stage M and read and write the same flops, so a release and an acquire of a contended line can follow each other in consecutive cycles. To keep that loop within one cycle, each entry computes its own next owner every cycle from its own flops, in parallel with the match. The next owner is the first waiter after the owner in the order *k+1, ..., 15, 0, ..., k-1*, and the entry also flags whether that waiter is the last one. The serial path is then the 27-bit match, the one-hot selection of the matching entry's precomputed next owner, and the write of owner and waiter set.
+The match and the hand-off sit in stage M and read and write the same flops, so a release and an acquire of a contended line can follow each other in consecutive cycles. To keep that loop within one cycle, each entry computes its own next owner every cycle from its own flops, in parallel with the match. The next owner is the first waiter after the owner in the order *k+1, ..., 15, 0, ..., k-1*, and the entry's waiter count tells whether that waiter is the last one. The serial path is then the 27-bit match, the one-hot selection of the matching entry's precomputed next owner, and the write of owner and waiter set. Each entry's flops are on a clock gate enabled by a park or hand-off of that entry, so the late outcome reaches only the gate.
 
 The stage-M lock paths must close with at least 100 ps of setup slack at SS, using SLVT where needed. They are the paths from the tag macro outputs and the stage T register through the lock decision to the lock-buffer flops, the grant table and the tag write buffer. The reserve leaves room for the B0 forwarding.
 
 Same-set stall in A0 and forwarding in B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A0 has no forwarding from stage M to the lookup one cycle behind it. A lookup of a set is held one cycle while stage M changes that set's lock bit, owner or tag. The stall covers an acquire behind a release that frees its line or ends its waiter set, two acquires of one free line, and a miss whose victim choice would read a stale lock bit. The set compare that detects it uses registered set addresses.
+A0 has no forwarding from stage M to the lookup one cycle behind it. A lookup other than a release is held in stage X while stage M holds an acquire, a release or a fill operation of its set, which are the lookups that can change the set's lock bit, owner or tag. The stall covers an acquire behind a release that frees its line or ends its waiter set, two acquires of one free line, and a miss whose victim choice would read a stale lock bit. The set compare that detects it uses registered set addresses.
 
-A release is exempt from the stall. It reads only its own way's tag entry and the lock buffer. Stage M cannot change that way's entry in the cycle before, because the line is held, is never a victim, and only its owner may release it. The lock buffer is current in stage M.
+A release is held only behind such a lookup of its own line. It reads only its own way's tag entry and the lock buffer. A change of another line in stage M cannot alter that entry, because the released line is held, is never a victim, and only its owner may release it. The lock buffer is current in stage M.
 
 B0 removes the stall for an acquire behind a release of its line by forwarding the new lock bit and owner from stage M into the following lookup. The forward is selected per way, by A0's set compare and the way that stage M changed, so that the new state of one line never replaces that of another line in the same set. The select is formed from registers at the start of the cycle, so only one AO22 level per forwarded bit enters the stage-M path. The waiter set needs no forwarding, because stage M reads it from the lock-buffer flops that the release wrote. The other cases of the stall remain in B0.
 
@@ -218,32 +268,32 @@ ASAP7 has no mux cell, and B0 can change no Vt because Vt is drawn on implant la
 Tag write buffer
 ~~~~~~~~~~~~~~~~
 
-Tag updates (an acquire of a free line, a release that frees a line or ends a waiter set, and a fill) go into a two-entry tag write buffer. An entry for way *w* writes tag macro *w* in a cycle in which that macro is idle, or in which the lookup is of the same set and takes the entry in place of the macro. Otherwise the buffer holds the next lookup other than a release for one cycle to write its oldest entry. A lookup always reads the buffer's entries of its set in place of the macros.
+Tag updates (an acquire of a free line, a release that frees a line or hands it to its last waiter, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. A lookup therefore always sees the buffered entries of its set.
 
-Consecutive releases read the tag macros in every cycle, so the buffer cannot drain behind them. While both entries are in use and a release is in stage M, the lookup behind it, a release in XR included, is held one cycle and the oldest entry is written in that cycle, so that the release's own update always finds an entry. The hold is decided from registered state at the start of the cycle. When the held lookup is itself a release it loses one cycle, which the release-to-grant bound counts as its one other release.
+An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A release leaves while the buffer's entries and such a lookup in stage M add up to less than two. A held release leaves the tag macros idle, so the buffer drains in that cycle. A release therefore loses one cycle when the lookup two cycles ahead of it wrote a tag entry and the lookup one cycle ahead of it is an acquire, a release or a fill operation.
 
 Store path
 ~~~~~~~~~~
 
-A store reads its 128-bit entry in stage M and merges its enabled bytes in stage D into a two-entry data write buffer. The buffer writes the macro in any cycle in which that macro is not read. While both entries are in use, the next lookup other than a release is held one cycle in X, and the oldest entry is written in that cycle. A lookup of the same way and entry reads the buffer or stage D in place of the macro, so a load behind a store, and a store behind a store to the other half of the same entry (address bit 3), see the merged data.
+A store reads its 128-bit entry in stage M and merges its enabled bytes in stage D into the two-entry data write buffer, into the buffer entry that already holds the same way and entry if there is one. An entry writes its macro in any cycle in which that macro is not read by a lookup or a line buffer. A write is held in X while the buffer's entries and the writes in stages M and D add up to two. In stage D a lookup of a way and entry that the buffer holds takes the buffered data in place of the macro's, so a load behind a store, and a store behind a store to the other half of the same entry (address bit 3), see the merged data.
 
 Misses and replay
 ~~~~~~~~~~~~~~~~~
 
-A request that misses allocates a free line buffer. The victim is chosen by the lock-aware pseudo-LRU among unlocked ways without a fill in flight, and its valid flop is cleared in the stage-M cycle that picks it, so that no later request can hit the victim while it is evicted and refilled. A dirty victim is read out in four data-macro accesses and sent as an eviction ahead of the fill request. Messages leave in the order in which the bank allocates them, and the miss unit answers a fill of a line after an eviction of the same line with the evicted data.
+A read, write or acquire that misses in stage M allocates a free line buffer. A release that misses is performed as case R3 and takes no line buffer. The victim is an invalid way if there is one, else the pseudo-LRU way, and never a locked way or a way with a fill in flight. Its valid flop is cleared in the stage-M cycle that picks it, so that no later request can hit the victim while it is evicted and refilled. A dirty victim is read out in four data-macro accesses and sent as a four-beat eviction ahead of the one-beat fill request. Messages leave in the order in which the bank allocates them, and the miss unit answers a fill of a line after an eviction of the same line with the evicted data.
 
-Later requests to a line that is being filled, from any core, join that line buffer's replay queue. When the fill's four beats have arrived, the line is written into the data macro in four accesses, the tag is written through the tag write buffer, the valid flop is set, and the request that missed and then the replay queue are performed in order. Requests to other lines can overtake a miss.
+A later request to a line that a line buffer holds, from any core, joins that buffer's replay queue in stage M. When the fill's four beats have arrived, the line is written into the data macro in four accesses. A fill operation then passes the pipeline from the replay register, writes the tag through the tag write buffer, sets the valid flop and clears the dirty flop, and the queued requests follow it in order through the replay register, ahead of new requests. The line buffer stays busy, and its way in flight, until the last of them has left stage X, and a new request to the line joins the queue until then. Requests to other lines can overtake a miss.
 
-Each of the four data-macro accesses of an eviction read-out or a fill write-back takes a cycle in which the lookup in stage M does not need that macro. If the lookup needs it, the access waits, and the next lookup other than a release is held one cycle in X to give the access its cycle, so a lookup is never held in stage M.
+Only one miss per set is in progress at a time. A lookup that may need a line buffer waits in stage X while a line buffer of its set is busy, while stage M may allocate for another line of its set, or while no line buffer is free (the line buffer hold of Stage X). A miss therefore always finds a victim, and a replay always hits. The wait never holds a release, which passes the waiting request from the skid register or the release slot.
 
-A request that finds no free line buffer, or a full replay queue for its line, enters the miss wait queue of three entries, which covers the requests in stages M, T and X when the first one waits. While that queue holds a request, the bank's arbiter accepts only releases, which never miss because a held line is resident. When a line buffer frees, the waiting requests are issued again, oldest first, ahead of other requests. The pipeline is never held for a miss, so a miss cannot delay a release.
+Each data-macro access of an eviction read-out or a fill write-back takes a cycle in which stage M holds no read or write, stage D holds no store, and the data write buffer is empty. While a line buffer waits for its access, reads and writes are held in stage X, so the access gets its cycle within a few cycles and a lookup is never held in stage M.
 
 At most three ways of a set may be locked. An acquire that would lock the fourth is refused with the full-set event, so a data miss always finds a way once any fill in that set ends.
 
 Refusals and events
 ~~~~~~~~~~~~~~~~~~~
 
-A contended acquire that finds the lock buffer full, and an acquire that would lock the fourth way of a set, are refused. An acquire by the line's owner, a second acquire that would park the same core in one bank, and a release by a core that does not own the line raise the protocol-error event. The outcomes are the cases A1 to A6 and R1 to R3 of the interface specification, section Operations. Each bank sends one-cycle event pulses (``EVT_ACCEPT`` to ``EVT_PROTOCOL`` in ``tywyn_pkg``) and its status word to the register file.
+A contended acquire that finds the lock buffer full, and an acquire that would lock the fourth way of a set, are refused. An acquire by the line's owner, a second acquire that would park the same core in one bank, and a release by a core that does not own the line raise the protocol-error event. The outcomes are the cases A1 to A6 and R1 to R3 of the interface specification, section Operations. Each bank sends one-cycle event pulses (``EVT_ACCEPT`` to ``EVT_PROTOCOL`` in ``tywyn_pkg``) and its status word to the register file. A request taken into the release slot counts as accepted.
 
 Top level
 ---------
@@ -255,22 +305,24 @@ Top level
    * - Unit
      - Content
    * - ``core_port``
-     - Sixteen. Input queue of four entries with stop/go (two of them are the skid for the two cycles after stop), bank decode, response output register with its two-entry skid.
+     - Sixteen. Input queue of four entries, each on its own clock gate, with stop/go. Stop rises once two entries are in use, which leaves two for the requests launched before the core sees it. The head's registered per-bank request and release vectors are decoded from the entry behind the head, or from the arriving request, and load with the read slot on a clock gate enabled by the pop. The response output register loads only while the core's stop of two cycles before was low, so it needs no skid.
    * - ``req_xbar``
-     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins.
+     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
    * - ``rsp_xbar``
-     - 8x16. One 8-input arbiter and mux per core, placed under that core's pins. Grants win over queued responses.
+     - 8x16. One 8-input ``rr_matrix_arbiter`` and one 8:1 mux per core, placed under that core's pins. Hand-off grants are the urgent class and win over responses. The port's room enters the last AND of each grant.
+   * - ``rr_matrix_arbiter``
+     - Matrix arbiter in which the winner drops below every other input, with an urgent class. The ready of each class enters the last AND of each grant, so the late requests from the channel pass no gate for it.
    * - ``fill_evict_merge``
-     - One register slice per bank column along the channel, choosing per message with weights by the banks behind each input. Fill data is routed by ``mu_in_id``.
+     - One merge slice per bank column along the channel, and a register slice for each direction in the west column. Fill data is held in the west column and offered to the bank that ``mu_in_id`` names.
    * - ``ahb_regs``
      - AHB-Lite slave in ``hclk``, a four-phase request/acknowledge crossing, and the register file in ``clk``.
    * - ``reset_sync``, ``clock_gate``, ``sync_cell``
-     - Wrappers for the reset synchronizers, ICG cells and synchronizer flops.
+     - Wrappers for the reset synchronizers and pipeline, ICG cells and synchronizer flops.
 
 Fill/evict merge
 ~~~~~~~~~~~~~~~~
 
-The link leaves the west column, and the slices form a chain east along the channel, one slice per bank column. Each slice merges the north and south bank of its column with the slice upstream of it, and serves each input in proportion to the banks behind it. A slice chooses per message, so that the four beats of an eviction stay together, and it counts the shares in beats, so that banks with different mixes of evictions and fill requests get equal link bandwidth. Every bank then gets one eighth of the link under sustained load.
+The link leaves the west column, and the slices form a chain east along the channel, one slice per bank column. Each slice merges the north and south bank of its column with the slice upstream of it, and serves each input in proportion to the banks behind it. A slice chooses per message, so that the four beats of an eviction stay together, and it also counts the shares in messages. Under sustained load every bank then gets one eighth of the messages, and one eighth of the beats while the banks send the same mix of evictions and fill requests.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +331,7 @@ The link leaves the west column, and the slices form a chain east along the chan
    * - Slice (column)
      - Own banks
      - Upstream input
-     - Weights (own, own, upstream)
+     - Messages a turn (north, south, upstream)
    * - 3 (east end)
      - 3, 7
      - none
@@ -302,14 +354,16 @@ With plain round-robin at each slice banks 0 and 4 would get one third of the li
 Register file
 ~~~~~~~~~~~~~
 
-The register file sits in ``clk`` at the west end of the channel and holds the identification register, the per-bank status, the per-bank event counters (eight banks, seven events, 32 bits) and the sticky write-one-to-clear error register with reserved bits. The map is in the interface specification, section Register map. An AHB-Lite transfer crosses to ``clk`` by a four-phase request/acknowledge handshake through ``sync_cell`` flops and returns the same way. While ``rst_n`` holds the core domain in reset, the AHB-Lite side reads a synchronized copy of that reset, answers every transfer with ERROR and starts no crossing.
+The register file sits in ``clk`` at the west end of the channel and holds the identification register, the per-bank status, the per-bank event counters (eight banks, seven events, 32 bits) and the sticky write-one-to-clear error register with reserved bits. The map is in the interface specification, section Register map. Event pulses are registered beside the counters, and each counter is on a clock gate enabled by its event and carries by byte.
 
-The revision field of the identification register is driven by kept tie cells, so that B0 can change it by reconnection. B0 adds its refusal bit to the error register, set from the existing full-lock-buffer events of the eight banks, with spare gates and a spare scan flop on an ungated ``clk`` leaf.
+An AHB-Lite transfer crosses to ``clk`` by a four-phase request/acknowledge handshake through ``sync_cell`` flops and returns the same way. The AHB-Lite side sees the core-domain reset through two synchronized copies, one of the ``rst_n`` pin, which shows a falling reset first, and one of the west column's leaf reset, which shows a rising reset last. While either is low it answers every transfer with ERROR, starts no crossing, and ends a transfer that waits for its crossing with ERROR.
+
+The revision field of the identification register is a constant 0x00, which synthesis merges into the read mux. The kept tie cells that would let B0 change the field by reconnection are not built. B0 adds its refusal bit to the error register, set from the existing full-lock-buffer events of the eight banks, with spare gates and a spare scan flop on an ungated ``clk`` leaf.
 
 Throughput
 ----------
 
-Each bank accepts one request a cycle. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when a lookup is held in X for the same-set stall, for a full tag or data write buffer, or to give a fill or an eviction its data-macro access.
+Each bank accepts one request a cycle. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when the lookup first in line in stage X is held, most often for the same-set stall, for a full tag or data write buffer, for a data-macro access of a fill or an eviction, or while its set has a miss in progress.
 
 The figure is measured by the testbench's workload run, which defines the traffic pattern. Under uniform random traffic, head-of-line blocking in the in-order port queues limits a bank to about 0.79 requests a cycle, so the workload sends each core's stream to one bank at a time and moves it to another bank after a run of requests. The same run gives the activity for the power analysis.
 
@@ -320,47 +374,44 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 24 46
 
    * - Item
      - Value
      - Derivation
-   * - Bank standard-cell area, routed
-     - 6,200 um2, estimate
-     - About 35,000 cells, of which about 5,600 are scan flops of 0.36 um2, plus hold buffers on the 696 SRAM inputs, the clock tree, spares, taps and repair buffers.
+   * - Bank cells
+     - about 20,000
+     - 20,350 cells and 4,969 registers at 15 entries in the first synthesis, against 35,000 planned at 32 entries. The synthesis of the current layout trial gives 22,619 cells. Both counts come before scan, hold buffers, the clock tree, spares and taps.
    * - Bank macro area
      - 5,969 um2
      - Four ``fakeram_256x128`` of 16.72 x 84.0 um (5,618 um2) and four ``fakeram7_64x28`` of 14.63 x 6.0 um (351 um2).
    * - Bank core
-     - 146 x 135 um, estimate
-     - (6,200 + 5,969) / 0.62 = 19,630 um2, rounded up to 19,710 um2 (61.7%).
+     - about 158 x 147 um, trial
+     - The planned 146 x 135 um (19,710 um2) holds the bank at about 52% after the clock tree (trial), but neither it nor a 152 x 141 um trial routes cleanly, because the nets that both logic columns read cannot pass over the macros below M6. The core is therefore set by routing, not by area.
    * - Bank outline
-     - 148 x 137 um, estimate
-     - Core plus a margin of about 1 um on each side for boundary cells and pins.
+     - core plus 0.54 um on each side
+     - One site of margin for the supply and signal pins.
    * - Channel height
-     - 50 um, estimate
-     - Set by the port logic of eight cores in each half, the bank pin escape and the arbitration loops. The crossbar payloads do not fit in it and run on M6 over the banks.
+     - 50.22 um
+     - 186 rows, set by the port logic of eight cores in each half, the bank pin escape and the arbitration loops. The crossbar payloads do not fit in it and run on M6 over the banks.
    * - West column width
-     - 38 um, estimate
+     - 38.016 um
      - Link registers, the AHB-Lite slave and its crossing, the clock root buffers and the reset synchronizers, kept narrow so that the root's wires stay short.
-   * - Gap between bank columns
-     - 6.5 um, estimate
-     - What remains of the width below.
-   * - Die height
-     - 326 um, estimate
-     - 2 x 137 + 50 + 2 x 1 (die margin).
-   * - Die width
-     - 652 um, estimate
-     - Twice the height. It holds 38 + 4 x 148 + 3 x 6.5 + 2 x 1.
+   * - Bank column pitch
+     - bank width plus at least 6 um
+     - Rounded up to 0.432 um, so that every bank sits on the sites and on the M5 tracks.
+   * - Die
+     - from the bank outline
+     - The core is 38.016 um plus three pitches plus one bank wide, and two banks plus 50.22 um tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline gives a die of about 646 x 323 um, and the 159.084 x 147.96 um outline of the current trial one of about 694 x 347 um.
 
 Bank utilization is the area of standard cells, taps and macros over the bank's core area, at most 62%. The project's own script measures it on the routed bank.
 
-The channel holds about 7,000 um2 of top-level cells (estimate) in 30,600 um2, so its height is set by wiring and not by cell area. At the middle cut about 2,900 crossbar nets cross, against about 1,450 horizontal M4 and M6 tracks in the channel after power, so the payloads use M6 over the banks and drop into the channel for their repeaters.
+The top synthesizes to about 52,000 cells and 8,400 um2 (banks as black boxes), most of which stand in the channel of about 30,500 um2, so the channel's height is set by wiring and not by cell area. At the middle cut about 2,900 crossbar nets cross, against about 1,450 horizontal M4 and M6 tracks in the channel after power, so the payloads use M6 over the banks and drop into the channel for their repeaters.
 
 Macro placement in a bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four data macros stand along the bank edge away from the channel, unrotated, in two mirrored pairs. Each pair is placed MY then R0, so that the pin edges of the two macros face a common logic column between them. The tag macros sit between the data macros and the pipeline, with their pins facing the lock logic. The lock buffer, the pipeline and the line buffers fill the band along the channel edge, about 40 um deep (estimate). Macros have a keep-out halo of 2 um (estimate).
+The four data macros stand along the bank edge away from the channel, unrotated, in two mirrored pairs. Each pair is placed MY then R0, so that the pin edges of the two macros face a common logic column between them. The tag macros sit between the data macros and the pipeline, with their pins facing the lock logic. The lock buffer, the pipeline and the line buffers fill the band along the channel edge, about 40 um deep (estimate). Macros have a keep-out halo of 2 um.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -376,7 +427,7 @@ Pins and layers
    * - Core ports 0 to 7
      - 8 x 185
      - M7
-     - North edge, in core order west to east, each core over its own span of about 76 um
+     - North edge, in core order west to east, each core over its own span
    * - Core ports 8 to 15
      - 8 x 185
      - M7
@@ -398,11 +449,11 @@ Pins and layers
      - M6
      - Southwest corner, on the west edge
    * - Bank signal pins
-     - 515
+     - 516
      - M5
      - Channel edge of the bank, ``clk`` at the middle of that edge
 
-Core-port wires cross the bank under them on M7 to the port registers in the channel, at most 140 um and about 45 ps at SS. The crossbar payloads run on M6 over the banks, with repeaters in the channel, and the channel's own M6 carries the arbitration loops. The loops and their repeaters are SLVT. Banks route up to M5 and the top up to M7.
+Core-port wires cross the bank under them on M7 to the port registers in the channel, at most 140 um and about 45 ps at SS (estimate, at the planned outline). The crossbar payloads run on M6 over the banks, with repeaters in the channel, and the channel's own M6 carries the arbitration loops. The loops and their repeaters are SLVT. Banks route up to M5 and the top up to M7.
 
 Clocks
 ------
@@ -435,7 +486,7 @@ Clocks
      - 30 ps
      - 30 ps
 
-The design figures are estimates. The skew across the hierarchy is measured by flat timing of the top with the banks' parasitics, since the top alone sees only its own registers.
+The design figures are estimates. In the clock-tree trials the bank's tree takes 232 to 250 ps with 18 ps of skew, and the top's stock tree reaches the bank clock pins at 383 to 407 ps, so the total of up to about 657 ps is above the limit (trial). The skew across the hierarchy is measured by flat timing of the top with the banks' parasitics, since the top alone sees only its own registers.
 
 Power
 -----
@@ -466,7 +517,7 @@ The analysis uses 3.0 mW for each ``fakeram_256x128`` and 0.6 mW for each ``fake
 Test and spares
 ---------------
 
-Every flop is a scan flop. Chains are per clock domain. Each bank has two ``clk`` chains, and the top has two ``clk`` chains and one ``hclk`` chain, each chain on its own port pair (numbering in the interface specification, section Scan ports). Clock gates are ICG cells behind ``clock_gate``, enabled by ``scan_en`` in shift. ``scan_en`` is distributed by a buffer tree. The bank chains hold about 2,800 flops each (estimate), and the top's ``clk`` chains are longer because the port queues dominate its flops.
+Every flop is a scan flop. Chains are per clock domain. Each bank has two ``clk`` chains, and the top has two ``clk`` chains and one ``hclk`` chain, each chain on its own port pair (numbering in the interface specification, section Scan ports). Clock gates are ICG cells behind ``clock_gate``, enabled by ``scan_en`` in shift. ``scan_en`` is distributed by a buffer tree. The bank chains hold about 2,540 flops each (trial), and the top's ``clk`` chains are longer because the port queues dominate its flops.
 
 Spare cells are at least 2% of the instances of each level. The mix is AO22, AOI22, OAI22, NAND2, NOR2, XNOR2, inverters, buffers and tie cells, since ASAP7 has no mux cell. The spares are spread over the area, with a cluster near stage M of each bank (at least 25 AO22 and 25 inverters of the stage-M Vt within 20 um of the lock logic) and a cluster near the register file. Spare scan flops stand on existing ungated clock leaves of both clocks and on existing chains, because a flop on a gated leaf receives no edge in a cycle in which only a refusal event occurs. The floorplan and scan check traces their clock pins.
 
@@ -503,7 +554,7 @@ Port budgets count from the mean clock arrival at the port registers. Timing exc
 Sizing parameter
 ----------------
 
-``LB_ENTRIES`` sets the lock-buffer entries per bank. The plan is 32, and 12 to 40 are accepted. It is set at the first synthesis of the bank from two figures, the bank's cell count (about 35,000 planned at 32 entries) and the stage-M slack, which must keep its 100 ps reserve. The identification register reports it.
+``LB_ENTRIES`` sets the lock-buffer entries per bank, and the identification register reports it. The requirement plans 32 and accepts 12 to 40. It is 15. Every entry holds at least one parked core, and a core parks at most once in a bank, so no more than 16 entries can be in use at once. More entries would add cells that are never used, and at 16 or more the refusal by a full lock buffer (case A6) could never occur. 15 is the largest size in the accepted range at which every entry and that refusal can both be reached. The bank is then about 20,000 cells and not the planned 35,000, and no cells are added to make up the difference. The stage-M lock paths keep their 100 ps reserve at this size, with more than 120 ps in the placement and clock-tree trials.
 
 Model checking
 --------------
@@ -527,7 +578,7 @@ A0 is the signed-off base and is frozen. B0 is a metal-only respin of the routed
      - Forward of the new lock bit and owner into the acquire one cycle behind a release of its line, at most 30 spare gates in the bank, made once on the bank database so that every instance gets it
    * - Refusal status bit
      - top
-     - ``ERR`` bit 8, set by any bank's full-lock-buffer refusal and cleared by a write of 1, and the revision field moved to 0x01 by reconnecting its tie cells, at most 30 spare gates
+     - ``ERR`` bit 8, set by any bank's full-lock-buffer refusal and cleared by a write of 1, and the revision field moved to 0x01, at most 30 spare gates. The revision field can be moved only once A0 drives it from kept tie cells, which the RTL does not yet have.
 
 Each change is made in these steps.
 
