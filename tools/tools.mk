@@ -14,7 +14,7 @@ EQCHECK_VERSION := 0.14.0
 SYNTHESIZE = $(GATESYN) --run-record $(basename $@).record.json $(TOOLS_DIR)/synth.tcl
 
 # place and route, through the stock flow's make file
-PLACE_AND_ROUTE = LAYOUT_TOOL_SETTINGS=$(TOOLS_DIR)/layout_settings.tcl \
+PLACE_AND_ROUTE = LAYOUT_TOOL_SETTINGS=$(TOOLS_DIR)/layout_settings.tcl LAYOUT_TOOL_ROUTE_FINISH=$(TOOLS_DIR)/route_finish.tcl \
   $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # a layout step of our own, outside the stock flow
