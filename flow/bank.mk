@@ -93,6 +93,10 @@ bank-route: bank-netlist
 
 bank-final: bank-netlist
 	$(BANK_LAYOUT) finish
+	mkdir -p $(BANK_DIR)/final
+	cp $(BANK_RESULTS)/6_final.def $(BANK_DIR)/final/tywyn_bank.def
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final/tywyn_bank.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final/tywyn_bank.v
 
 # timing of a stage at both corners: make -f flow/bank.mk bank-timing STAGE=3_place
 STAGE ?= 3_place
@@ -113,11 +117,11 @@ bank-check:
 	(grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log; false)
 	grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log
 
-# abstract and timing views for the top, from the latest built stage
-VIEW_STAGE ?= $(if $(wildcard $(BANK_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(BANK_RESULTS)/5_route.odb),5_route,4_cts))
+# abstract and timing views for the top, from the final layout or else from the clock tree
+VIEW_STAGE ?= $(if $(wildcard $(BANK_RESULTS)/6_final.odb),6_final,4_cts)
 VIEW_DIR := $(BANK_DIR)/views
 TT_LIBERTY = $(subst _SS_,_TT_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
-bank-abstract: $(if $(wildcard $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.odb),,bank-cts)
+bank-abstract: $(if $(wildcard $(BANK_RESULTS)/6_final.odb),,bank-cts)
 	mkdir -p $(VIEW_DIR)
 	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
 	BANK_VIEW_CORNER=slow BANK_VIEW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" \

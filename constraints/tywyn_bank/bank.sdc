@@ -17,13 +17,13 @@ set request_inputs [get_ports {req_valid req_core* req_op* req_tag* req_line* re
 set ready_inputs [get_ports {rsp_ready gnt_ready link_out_ready}]
 set fill_inputs [get_ports {link_in_valid link_in_buf link_in_data* link_in_last}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set flop_outputs [all_outputs]
+set outputs [all_outputs]
 
 # drivers and loads
 # Inputs are driven from channel repeaters of the top, and every output drives
 # about 20 um of channel wire and one such repeater (about 5 fF). The timing
 # views are written without drivers, since the view would count them into every arc.
-if {![info exists ::env(BANK_VIEWS)]} {
+if {![info exists ::env(BANK_SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -53,5 +53,5 @@ set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -max 300 $test_inputs
 set_input_delay {*}$outside -min 40 [list $request_inputs $ready_inputs $fill_inputs [get_ports rst_n] $test_inputs]
 
-set_output_delay {*}$outside -max 600 $flop_outputs
-set_output_delay {*}$outside -min 0 $flop_outputs
+set_output_delay {*}$outside -max 600 $outputs
+set_output_delay {*}$outside -min 0 $outputs

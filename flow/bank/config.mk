@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = tywyn_bank
 export PLATFORM = asap7
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(BANK_ROOT)/build/synth/tywyn_bank/tywyn_bank.v
+export SYNTH_NETLIST_FILES ?= $(BANK_ROOT)/build/synth/tywyn_bank/synth.v
 export SDC_FILE = $(BANK_ROOT)/constraints/tywyn_bank/flow.sdc
 export BANK_SDC = $(SDC_FILE)
 
@@ -21,11 +21,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: the core is sized for 62% once routed, and the die leaves
-# one site of margin for the supply pins and the signal pins
+# floorplan: the core keeps the planned 146 x 135 um, on which the top's
+# rows of banks are laid out, and the die leaves one site of margin for the
+# supply and signal pins; the utilization target is checked on the layout
 export BANK_UTILIZATION = 62
-export DIE_AREA = 0 0 159.084 147.96
-export CORE_AREA = 0.54 0.54 158.544 147.42
+export DIE_AREA = 0 0 147.096 136.08
+export CORE_AREA = 0.54 0.54 146.556 135.54
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export BANK_COLUMN_DENSITY = 20
@@ -48,8 +49,8 @@ export BANK_SPARE_SHARE = 0.03
 export BANK_SCAN_CHAINS = 2
 export BANK_SYNC_FIRST_STAGE = *u_sync*stage_reg*0*
 
-# clock tree from the pin at the middle of the channel edge, with the
-# SRAM clock pins hung on the register tree afterwards
+# clock tree from the pin at the middle of the channel edge; the tree
+# builder hangs the SRAM clock pins on leaves of the register tree itself
 export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BANK_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -63,5 +64,5 @@ export MIN_CLK_ROUTING_LAYER = M3
 export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW)/route_post.tcl
 export SKIP_REPORT_METRICS = 1
-export SKIP_INCREMENTAL_REPAIR ?= 0

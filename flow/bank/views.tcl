@@ -8,7 +8,7 @@ foreach library $::env(BANK_VIEW_LIBERTY) {
 }
 read_db $::env(BANK_STAGE_DB)
 
-set ::env(BANK_VIEWS) 1
+set ::env(BANK_SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(BANK_VIEW_SDC)
 set_propagated_clock [all_clocks]

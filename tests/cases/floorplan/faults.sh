@@ -2,7 +2,7 @@
 # Bad inputs that the floorplan check must fail on, made from the placed bank:
 # a data macro turned by 90 degrees, and a request pin moved to the north edge.
 set -u
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 placed=${1:-$root/build/flow_bank/tywyn_bank_placed.def}
 work=$root/build/flow_bank/faults
 mkdir -p "$work"
