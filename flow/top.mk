@@ -9,7 +9,7 @@ BUILD ?= $(ROOT)/build
 TOP_DIR := $(BUILD)/flow_top
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_VARIANT)
-TOP_NETLIST ?= $(BUILD)/synth/tywyn_l1/tywyn_l1.v
+TOP_NETLIST ?= $(BUILD)/synth/tywyn_l1/synth.v
 BANK_VIEWS ?= $(BUILD)/flow_bank/views
 
 # same bars as synthesis: the platform's own, DFFHQx4 (no scan twin) and
@@ -17,6 +17,7 @@ BANK_VIEWS ?= $(BUILD)/flow_bank/views
 TOP_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
 
 TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) \
+  TOP_TOOL_SETTINGS=$(TOOLS_DIR)/top_settings.tcl TOP_LONG_NETS=$(TOOLS_DIR)/top_long_nets.tcl \
   FLOW_VARIANT=$(TOP_VARIANT) TOP_NETLIST=$(TOP_NETLIST) BANK_VIEWS=$(BANK_VIEWS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -65,7 +66,7 @@ top-final-def:
 
 # first global route of the placed top and the load at the middle cut
 top-congestion:
-	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt \
+	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt TOP_LONG_NETS=$(TOOLS_DIR)/top_long_nets.tcl \
 	TOP_CHANNEL_HEIGHT=50.22 $(LAYOUT_SCRIPT) -log $(TOP_DIR)/cut_report.log $(ROOT)/flow/top/cut_report.tcl > /dev/null
 	grep -A8 "^middle cut" $(TOP_DIR)/cut_report.log
 

@@ -5,7 +5,7 @@ export DESIGN_NAME = tywyn_l1
 export DESIGN_NICKNAME = tywyn_l1
 
 # netlist and bank views
-TOP_NETLIST ?= $(TOP_ROOT)/build/synth/tywyn_l1/tywyn_l1.v
+TOP_NETLIST ?= $(TOP_ROOT)/build/synth/tywyn_l1/synth.v
 BANK_VIEWS ?= $(TOP_ROOT)/build/flow_bank/views
 BANK_LEF ?= $(BANK_VIEWS)/tywyn_bank.lef
 BANK_LIB_SS ?= $(BANK_VIEWS)/tywyn_bank_slow.lib
@@ -54,6 +54,7 @@ export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/top/regions.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/dont_use.tcl
+export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/top/long_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/top/place_repair.tcl
 export PLACE_DENSITY = 0.55
 

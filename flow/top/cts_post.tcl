@@ -1,3 +1,10 @@
+if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+    source $::env(TOP_TOOL_SETTINGS)
+}
+if {[info exists ::env(TOP_LONG_NETS)]} {
+    source $::env(TOP_LONG_NETS)
+}
+
 # port budgets and latencies follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -5,6 +12,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+source [file join [file dirname [info script]] vt_recover.tcl]
 check_placement -verbose
 report_tns
 report_wns

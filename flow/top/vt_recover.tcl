@@ -1,0 +1,55 @@
+# SLVT back to LVT where the slack allows
+# Repair takes SLVT wherever it gains a little, which went past the 28%
+# share that the specification allows. Cells whose every output keeps
+# this much slack go back to their LVT twin, the most slack first, until
+# the share is met. The slow corner decides.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set margin 40.0
+set limit 0.27
+
+set cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    set name [$master getName]
+    if {![string match *_SL $name]} {
+        continue
+    }
+    set twin [$db findMaster "[string range $name 0 end-2]L"]
+    if {$twin eq "NULL"} {
+        continue
+    }
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne ""} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+    }
+    if {$worst > $margin} {
+        lappend candidates [list $worst $inst $twin]
+    }
+}
+
+set slvt [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_SL]]
+set excess [expr {$slvt - int($limit * $cells)}]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} {
+        break
+    }
+    lassign $entry slack inst twin
+    $inst swapMaster $twin
+    incr swapped
+}
+utl::info FLW 904 "$swapped of $slvt SLVT cells back to LVT, [expr {$slvt - $swapped}] of $cells cells left SLVT"
