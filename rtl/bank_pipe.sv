@@ -33,8 +33,8 @@ module bank_pipe
   output logic [NUM_EVENTS-1:0]         event_pulse,
 
   // lookups leaving stage X: input register, skid, replay register
-  output logic [3:0]                    lookup_fire,
-  output logic [3:0][SET_BITS-1:0]      lookup_set,
+  output logic [4:0]                    lookup_fire,
+  output logic [4:0][SET_BITS-1:0]      lookup_set,
 
   // request in stage M
   output logic [SET_BITS-1:0]           stage_set,
@@ -158,11 +158,11 @@ module bank_pipe
   lookup_t skid_lookup;
   logic    accept;
   logic    accept_release;
-  logic    slot_valid;
-  input_t  slot_input;
-  lookup_t slot_lookup;
+  logic [1:0] slot_valid;
+  input_t  slot_input [2];
+  lookup_t slot_lookup [2];
 
-  // a release that finds both input registers full waits in its own slot
+  // a release that finds both input registers full waits in one of two slot entries
   assign accept = req_valid && req_ready;
   assign accept_release = req_valid && !req_ready && req_release_ready && (req_op == OP_RELEASE);
 
@@ -187,15 +187,18 @@ module bank_pipe
     skid_lookup.replay = 1'b0;
     skid_lookup.fill = 1'b0;
     skid_lookup.fill_way = '0;
-    slot_lookup.request = slot_input.request;
-    slot_lookup.line = slot_input.line;
-    slot_lookup.replay = 1'b0;
-    slot_lookup.fill = 1'b0;
-    slot_lookup.fill_way = '0;
+    for (int e = 0; e < 2; e++) begin
+      slot_lookup[e].request = slot_input[e].request;
+      slot_lookup[e].request.op = OP_RELEASE;
+      slot_lookup[e].line = slot_input[e].line;
+      slot_lookup[e].replay = 1'b0;
+      slot_lookup[e].fill = 1'b0;
+      slot_lookup[e].fill_way = '0;
+    end
   end
 
-  lookup_t candidate       [4];
-  logic    candidate_valid [4];
+  lookup_t candidate       [5];
+  logic    candidate_valid [5];
 
   // the replay register holds the next fill operation or replay, so that its holds start at flops
   logic    r_valid;
@@ -217,8 +220,10 @@ module bank_pipe
   assign candidate_valid[0] = x_valid;
   assign candidate_valid[1] = skid_valid;
   assign candidate_valid[2] = r_valid;
-  assign candidate[3] = slot_lookup;
-  assign candidate_valid[3] = slot_valid;
+  assign candidate[3] = slot_lookup[0];
+  assign candidate[4] = slot_lookup[1];
+  assign candidate_valid[3] = slot_valid[0];
+  assign candidate_valid[4] = slot_valid[1];
 
   // registers T and M
   logic    t_valid;
@@ -252,7 +257,6 @@ module bank_pipe
   assign t_release = t_valid && !t_lookup.fill && (t_lookup.request.op == OP_RELEASE);
   assign t_rw = t_read || t_write;
   assign t_needs_credit = t_rw || t_acquire;
-  assign t_tag_writer = t_acquire || t_release || (t_valid && t_lookup.fill);
 
   for (genvar b = 0; b < 2; b++) begin : g_append
     assign t_append[b] = t_needs_credit && !t_lookup.replay && buffer_busy[b] &&
@@ -265,15 +269,15 @@ module bank_pipe
   // holds of a lookup in stage X
   logic [2:0] credits;
   logic [1:0] free_buffers;
-  logic [3:0] can_fire;
-  logic [3:0] same_set;
+  logic [4:0] can_fire;
+  logic [4:0] same_set;
   logic       x_miss_blocked;
-  logic [3:0] known_hit;
+  logic [4:0] known_hit;
   logic       probe_done;
 
   assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
 
-  for (genvar i = 0; i < 4; i++) begin : g_hold
+  for (genvar i = 0; i < 5; i++) begin : g_hold
     logic is_read;
     logic is_write;
     logic is_acquire;
@@ -343,8 +347,8 @@ module bank_pipe
   // a release first, then the replay register, then the input register
   logic x_release;
   logic skid_release;
-  logic slot_release;
-  logic [3:0] fire;
+  logic [1:0] slot_release;
+  logic [4:0] fire;
 
   assign x_release = x_valid && (x_lookup.request.op == OP_RELEASE);
   // A release may pass a held read or write, which no lock affects, and an acquire of another line,
@@ -352,19 +356,48 @@ module bank_pipe
   // its own line.
   assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) && x_valid && !x_release &&
                         ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line));
-  assign slot_release = slot_valid && !skid_release &&
-                        !(x_valid && (x_lookup.request.op == OP_ACQUIRE) && (slot_input.line == x_input.line)) &&
-                        !(skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && (slot_input.line == skid_input.line));
 
-  // An acquire of a held line may pass a read or write that waits for a line buffer, since a
-  // release of that line can wait behind the acquire for a whole fill.
-  logic x_waits_buffer;
+  // A slot entry waits behind an earlier acquire of its own line in the input register or skid,
+  // and lets the other entry pass, unless the other is a later release of the same line. The
+  // entries taken before a slot entry stay in the first places of the two registers, so a flag
+  // for each place tells whether it still holds an earlier request.
+  logic       slot_second_older;
+  logic [1:0] slot_after_input;
+  logic [1:0] slot_after_skid;
+  logic [1:0] slot_free;
+
+  for (genvar e = 0; e < 2; e++) begin : g_slot_free
+    logic other_older;
+    logic acquire_ahead;
+    logic release_ahead;
+
+    assign other_older = (e == 0) ? slot_second_older : !slot_second_older;
+    assign acquire_ahead = (slot_after_input[e] && (x_lookup.request.op == OP_ACQUIRE) &&
+                            (slot_input[e].line == x_input.line)) ||
+                           (slot_after_skid[e] && (skid_lookup.request.op == OP_ACQUIRE) &&
+                            (slot_input[e].line == skid_input.line));
+    assign release_ahead = slot_valid[1 - e] && other_older && (slot_input[e].line == slot_input[1 - e].line);
+    assign slot_free[e] = slot_valid[e] && !acquire_ahead && !release_ahead;
+  end
+
+  assign slot_release[0] = !skid_release && slot_free[0] && (!slot_second_older || !slot_free[1]);
+  assign slot_release[1] = !skid_release && slot_free[1] && !slot_release[0];
+
+  // An acquire that hits may pass a read or write that waits for a line buffer, the data macro or
+  // the data write buffer, since a release of its line can wait behind the acquire for a whole
+  // fill. An acquire of a line with a lock-buffer entry may also pass an acquire that waits for a
+  // line buffer, because it only parks and changes no lock bit of the set.
+  logic x_rw_waits;
+  logic x_acquire_waits_buffer;
   logic skid_acquire;
 
-  assign x_waits_buffer = x_valid && ((x_lookup.request.op == OP_READ) || (x_lookup.request.op == OP_WRITE)) &&
-                          g_hold[0].miss_blocked && !known_hit[0];
-  assign skid_acquire = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && query_held[1] &&
-                        x_waits_buffer;
+  assign x_rw_waits = x_valid && ((x_lookup.request.op == OP_READ) || (x_lookup.request.op == OP_WRITE)) &&
+                      ((g_hold[0].miss_blocked && !known_hit[0]) || g_hold[0].macro_hold ||
+                       g_hold[0].data_buffer_hold);
+  assign x_acquire_waits_buffer = x_valid && (x_lookup.request.op == OP_ACQUIRE) && g_hold[0].miss_blocked &&
+                                  !known_hit[0];
+  assign skid_acquire = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) &&
+                        ((known_hit[1] && x_rw_waits) || (query_held[1] && x_acquire_waits_buffer));
 
   always_comb begin
     fire = '0;
@@ -372,8 +405,10 @@ module bank_pipe
       fire[0] = can_fire[0];
     end else if (skid_release) begin
       fire[1] = can_fire[1];
-    end else if (slot_release) begin
+    end else if (slot_release[0]) begin
       fire[3] = can_fire[3];
+    end else if (slot_release[1]) begin
+      fire[4] = can_fire[4];
     end else if (r_valid) begin
       fire[2] = can_fire[2];
     end else if (skid_acquire) begin
@@ -386,7 +421,9 @@ module bank_pipe
   lookup_t chosen;
 
   always_comb begin
-    if (fire[3]) begin
+    if (fire[4]) begin
+      chosen = candidate[4];
+    end else if (fire[3]) begin
       chosen = candidate[3];
     end else if (fire[2]) begin
       chosen = candidate[2];
@@ -402,7 +439,7 @@ module bank_pipe
   assign any_fire = |fire;
   assign lookup_fire = fire;
 
-  for (genvar i = 0; i < 4; i++) begin : g_lookup_set
+  for (genvar i = 0; i < 5; i++) begin : g_lookup_set
     assign lookup_set[i] = candidate[i].line[SET_BITS-1:0];
   end
 
@@ -429,19 +466,30 @@ module bank_pipe
   end
 
   // While the input register waits for a line buffer, the idle tag macros are read once for its
-  // line. A hit found so stays true while it waits, since only replays, releases and acquires of
-  // held lines can pass it and none of them evicts a line.
+  // line, and once it is known to miss, once for an acquire in the skid. A hit found so stays
+  // true while they wait, since only replays, releases and acquires that hit can pass them and
+  // none of them evicts a line.
   logic probe_wait;
   logic probe_found;
+  logic x_probe;
+  logic skid_probe;
+  logic skid_probe_wait;
+  logic skid_probe_done;
+  logic skid_probe_found;
 
   assign x_miss_blocked = g_hold[0].miss_blocked;
-  assign probe = x_valid && x_miss_blocked && !any_fire && !t_valid && (tag_buffer_count == '0) &&
-                 !probe_wait && !probe_done;
-  assign probe_set = x_input.line[SET_BITS-1:0];
-  assign probe_tag = x_input.line[LINE_BITS-1:SET_BITS];
+  assign x_probe = x_valid && x_miss_blocked && !probe_wait && !probe_done;
+  assign skid_probe = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && !query_held[1] &&
+                      x_miss_blocked && probe_done && !probe_found && !skid_probe_wait && !skid_probe_done;
+  assign probe = (x_probe || skid_probe) && !any_fire && !t_valid && (tag_buffer_count == '0);
+
+  // the probe reads its line in this cycle and compares it in the next
+  assign probe_set = probe_done ? skid_input.line[SET_BITS-1:0] : x_input.line[SET_BITS-1:0];
+  assign probe_tag = probe_done ? skid_input.line[LINE_BITS-1:SET_BITS] : x_input.line[LINE_BITS-1:SET_BITS];
   assign query_line[0] = x_input.line;
   assign query_line[1] = skid_input.line;
-  assign known_hit = {2'b00, query_held[1], (probe_done && probe_found) || query_held[0]};
+  assign known_hit = {3'b000, (skid_probe_done && skid_probe_found) || query_held[1],
+                      (probe_done && probe_found) || query_held[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || fire[0] || !x_valid) begin
@@ -449,10 +497,24 @@ module bank_pipe
       probe_done <= 1'b0;
       probe_found <= 1'b0;
     end else begin
-      probe_wait <= probe;
+      probe_wait <= probe && x_probe;
       if (probe_wait) begin
         probe_done <= 1'b1;
         probe_found <= probe_hit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fire[0] || fire[1] || !skid_valid) begin
+      skid_probe_wait <= 1'b0;
+      skid_probe_done <= 1'b0;
+      skid_probe_found <= 1'b0;
+    end else begin
+      skid_probe_wait <= probe && !x_probe;
+      if (skid_probe_wait) begin
+        skid_probe_done <= 1'b1;
+        skid_probe_found <= probe_hit;
       end
     end
   end
@@ -469,19 +531,49 @@ module bank_pipe
     end
   end
 
+  // release slot, ready while at most one entry stays in use
+  logic [1:0] slot_take;
+  logic [1:0] slot_next;
+
+  assign slot_take[0] = accept_release && !slot_valid[0];
+  assign slot_take[1] = accept_release && slot_valid[0];
+  assign slot_next[0] = slot_take[0] || (slot_valid[0] && !fire[3]);
+  assign slot_next[1] = slot_take[1] || (slot_valid[1] && !fire[4]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_second_older <= 1'b0;
       req_release_ready <= 1'b0;
     end else begin
-      slot_valid <= accept_release || (slot_valid && !fire[3]);
-      req_release_ready <= !(accept_release || (slot_valid && !fire[3]));
+      slot_valid <= slot_next;
+      req_release_ready <= !(&slot_next);
+      if (slot_take[0]) begin
+        slot_second_older <= slot_valid[1] && !fire[4];
+      end else if (slot_take[1]) begin
+        slot_second_older <= 1'b0;
+      end
+    end
+  end
+
+  // both input registers are full when a release enters the slot
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (slot_take[e]) begin
+        slot_after_input[e] <= 1'b1;
+        slot_after_skid[e] <= !(fire[0] || fire[1]);
+      end else begin
+        slot_after_input[e] <= slot_after_input[e] && !(fire[0] && !slot_after_skid[e]);
+        slot_after_skid[e] <= slot_after_skid[e] && !(fire[0] || fire[1]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!slot_valid) begin
-      slot_input <= pin_input;
+    for (int e = 0; e < 2; e++) begin
+      if (!slot_valid[e]) begin
+        slot_input[e] <= pin_input;
+      end
     end
   end
 
@@ -526,6 +618,22 @@ module bank_pipe
   always_ff @(posedge clk) begin
     if (any_fire) begin
       t_lookup <= chosen;
+    end
+  end
+
+  // An acquire of a line with a lock-buffer entry finds the line held, so it parks or is refused
+  // and writes no tag, and the lookups behind it need not wait for one. The flag is registered,
+  // so that the holds in stage X start at a flop.
+  logic chosen_parks;
+
+  assign chosen_parks = (fire[0] && query_held[0]) || (fire[1] && query_held[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_tag_writer <= 1'b0;
+    end else begin
+      t_tag_writer <= any_fire && (chosen.fill || (chosen.request.op == OP_RELEASE) ||
+                                   ((chosen.request.op == OP_ACQUIRE) && !chosen_parks));
     end
   end
 

@@ -73,8 +73,8 @@ module tywyn_bank
   assign scan_out = '0;
 
   // stage X
-  logic [3:0]                lookup_fire;
-  logic [3:0][SET_BITS-1:0]  lookup_set;
+  logic [4:0]                lookup_fire;
+  logic [4:0][SET_BITS-1:0]  lookup_set;
 
   // request in stage M
   logic [SET_BITS-1:0]  stage_set;
@@ -282,7 +282,7 @@ module tywyn_bank
   );
 
   bank_tags #(
-    .LOOKUPS(4)
+    .LOOKUPS(5)
   ) u_tags (
     .clk              (clk),
     .rst_n            (reset_n),
