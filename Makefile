@@ -1,16 +1,15 @@
-# tywyn-l1: make ci (the test command), make signoff, make handoff
+# tywyn-l1: make ci is the test command
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci function layout-ci early floorplan-check model bench signoff handoff clean
+.PHONY: help ci function layout-ci slack-ci early floorplan-check model bench picture clean
 
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make bench      the testbench in the simulator"
-	@echo "make signoff    every level from a clean build to GDS, then sign-off and the own checks"
 
 # flow stages of each level
 bank-%:
@@ -34,17 +33,23 @@ function:
 # full-size flow as far as each level goes in CI
 layout-ci:
 	$(SUB) -f flow/bank.mk bank-place bank-abstract
+	$(SUB) -f flow/bank.mk bank-timing STAGE=4_cts
 	$(SUB) -f flow/top.mk top-place
+
+# negative slack fails unless signoff/pending lists it
+slack-ci:
+	python3 checks/placed_slack.py tywyn_bank build/flow_bank/timing_4_cts.log signoff/pending setup,hold
+	python3 checks/placed_slack.py tywyn_l1 build/flow_top/reports/asap7/tywyn_l1/base/3_detailed_place.rpt signoff/pending setup
 
 early:
 	$(SIGNOFF) run signoff/tywyn_bank.toml --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
 	$(SIGNOFF) run signoff/tywyn_l1.toml --early build/flow_top/tywyn_l1_placed.def --out build/signoff_ci/tywyn_l1.early
 
 floorplan-check:
-	$(SUB) -f flow/bank.mk bank-check
+	$(SUB) -f flow/bank.mk bank-check bank-check-faults
 	$(SUB) -f flow/top.mk top-check
 
-ci: function layout-ci early floorplan-check
+ci: function layout-ci slack-ci early floorplan-check
 
 clean:
 	rm -rf build/*
