@@ -9,8 +9,8 @@ Run                                       Stage reached WNS (ps)  TNS (ns)  Hold
 bank first synthesis, 32 entries          synthesis     -9        n/a       n/a      n/a          n/a       26,609 cells           `first synthesis`_
 bank synthesis, 15 entries                synthesis     met       0         n/a      n/a          n/a       20,350 cells           `first synthesis`_
 top synthesis, banks as black boxes       synthesis     +20       0         n/a      n/a          n/a       52,939 cells           `first synthesis`_
-bank trial placement                      placement     see below                                                                  `bank trial placement`_
-top trial placement                       placement     see below                                                                  `top trial placement`_
+bank trial placement                      clock tree    +11.3     0         +10.0    n/a          n/a       22,619 cells, 52%      `bank trial placement`_
+top trial placement                       clock tree    -265.4    -79.1     +10.6    318,161      n/a       about 52,000 cells     `top trial placement`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
