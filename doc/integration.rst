@@ -6,7 +6,7 @@ tywyn-l1 is delivered as one hardened block, ``tywyn_l1``, in ASAP7, which conta
 Views
 -----
 
-Every view is built under ``build/`` by ``make handoff``, for each revision. None of them is kept in the repository.
+Every view is built under ``build/`` and none is kept in the repository. The hand-off target that builds the whole set for each revision does not exist yet, because neither level is routed. Today ``make bank-abstract`` writes the bank's LEF and its Liberty view for each corner from the clock-tree stage, and the top is placed with those views.
 
 .. list-table::
    :header-rows: 1
