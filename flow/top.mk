@@ -13,8 +13,9 @@ TOP_NETLIST ?= $(BUILD)/synth/tywyn_l1/synth.v
 BANK_VIEWS ?= $(BUILD)/flow_bank/views
 
 # same bars as synthesis: the platform's own, DFFHQx4 (no scan twin) and
-# RVT, which serves only the instantiated clock gates
-TOP_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
+# RVT, which serves only the instantiated clock gates. The scan flops are
+# free once the swap has put them in, so that repair can size them.
+TOP_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* *_ASAP7_75t_R
 
 TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP_DIR) \
   TOP_TOOL_SETTINGS=$(TOOLS_DIR)/top_settings.tcl TOP_LONG_NETS=$(TOOLS_DIR)/top_long_nets.tcl \

@@ -144,11 +144,115 @@ foreach name {clk rst_n} {
 # routing layers of the flow
 set config [open $::env(TOP_CHECK_CONFIG)]
 set top_layer ""
+set sync_first_stage ""
 while {[gets $config line] >= 0} {
     regexp {^export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> top_layer
+    regexp {^export\s+TOP_SYNC_FIRST_STAGE\s*\??=\s*(\S+)} $line -> sync_first_stage
 }
 close $config
 result [expr {$top_layer eq "M7"}] routing_layers "MAX_ROUTING_LAYER $top_layer"
+
+# the top's own scan chains, from scan_in to scan_out through buffers and
+# inverters, each on one clock
+proc chain_step {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found [list net [$out getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$gate findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set iterm [$gate findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set on_chains [dict create]
+foreach {chain clock} {16 clk 17 clk 18 hclk} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set queue [list [$scan_in getNet]]
+    set flops {}
+    set ended 0
+    while {[llength $queue] && [llength $flops] < 100000} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} {
+            set ended 1
+        }
+        foreach item [chain_step $net] {
+            lassign $item kind object
+            if {$kind eq "net"} {
+                lappend queue $object
+            } else {
+                lappend flops $object
+                dict incr on_chains [$object getName]
+                lappend queue [[$object findITerm QN] getNet]
+            }
+        }
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_port $flop}]]
+    set first [expr {[llength $flops] ? [string map {\\ {}} [[lindex $flops 0] getName]] : "none"}]
+    set last [expr {[llength $flops] ? [string map {\\ {}} [[lindex $flops end] getName]] : "none"}]
+    set ok [expr {$ended && [llength $flops] > 0 && $clocks eq $clock && ![string match $sync_first_stage $last]}]
+    result $ok scan_chain "chain $chain on $clocks: [llength $flops] flops, first $first, last $last[expr {$ended ? {} : {, no scan_out}}]"
+}
+set scan_flops 0
+set plain 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match SDFH* $name]} {
+        incr scan_flops
+    } elseif {[string match DFF* $name]} {
+        incr plain
+    }
+}
+set twice [llength [lsearch -all -inline -not [dict values $on_chains] 1]]
+result [expr {[dict size $on_chains] == $scan_flops && $twice == 0 && $plain == 0}] scan_flops \
+    "$scan_flops scan flops, [dict size $on_chains] on chains, $twice on more than one, $plain plain flops"
 
 # utilization of cells, taps and banks over the core
 set core [$block getCoreArea]

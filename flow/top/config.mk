@@ -51,12 +51,26 @@ export TOP_ROW_HALO = 1.08
 export MACRO_ROWS_HALO_Y = $(TOP_ROW_HALO)
 export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
 
+# scan
+# Every flop becomes its scan twin after the floorplan. The chains and the
+# scan enable are joined after global placement, together with the spares.
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/scan_swap.tcl
+export TOP_SYNC_FIRST_STAGE = *sync.stage?0?*
+
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/top/regions.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/dont_use.tcl
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/top/long_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/top/place_repair.tcl
 export PLACE_DENSITY = 0.55
+
+# Placement repair and the clock tree's hold buffers, most of them on the
+# scan chains, add a quarter to the instances counted at global placement
+# (70,400 to 87,800), so the spares take 3% of that count to keep about
+# 2.4% after the clock tree.
+export TOP_SPARE_SHARE = 0.03
+export TOP_REGISTER_FILE = *u_ahb_regs.u_reg_file.error*
 
 # clock tree
 # Port budgets count from the built tree, so the constraints are read again
