@@ -1039,10 +1039,186 @@ package bench_tests_pkg;
       mu.delay_max = 6;
     endtask
 
+    // A5, R1: one waiter on every lock-buffer entry, each hand-off wrapping past the owner
+    task automatic lock_entries_single(int bank);
+      word_addr_t lines[LB_ENTRIES];
+      int ids[LB_ENTRIES];
+      int id;
+      logic [31:0] value;
+      bit error;
+      longint start;
+      for (int e = 0; e < LB_ENTRIES; e++) begin
+        lines[e] = make_addr(bank, 56 + e / 3, 3100 + 16 * bank + e, 0);
+        void'(acquire(15, lines[e]));
+      end
+      wait_idle(4000, 1'b0, "entries owner");
+      start = cycle + 4;
+      for (int e = 0; e < LB_ENTRIES; e++) begin
+        ids[e] = acquire(e, lines[e], -1, start + 4 * e);
+      end
+      wait_idle(4000, 1'b1, "entries parking");
+      reg_read(REG_STAT + 12'(4 * bank), value, error);
+      if (error || value[5:0] != 6'(LB_ENTRIES)) begin
+        fail($sformatf("entries: STAT of bank %0d reads %h with %0d contended lines", bank, value, LB_ENTRIES));
+      end
+      for (int e = 0; e < LB_ENTRIES; e++) begin
+        tick(10);
+        void'(release_lock(15, lines[e]));
+        expect_kind(e, ids[e], RSP_GRANT, 60, "entries hand-off");
+        tick(10);
+        void'(release_lock(e, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "entries releases");
+      reg_read(REG_STAT + 12'(4 * bank), value, error);
+      if (error || value[5:0] != 6'd0) begin
+        fail($sformatf("entries: STAT of bank %0d reads %h after the last hand-off", bank, value));
+      end
+      for (int e = 0; e < LB_ENTRIES; e++) begin
+        id = acquire(15, lines[e]);
+        expect_kind(15, id, RSP_GRANT, 200, "entries line free again");
+        void'(release_lock(15, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "entries");
+    endtask
+
+    // A5, R1: two waiters on each of the first eight entries
+    task automatic lock_entries_double(int bank);
+      word_addr_t lines[8];
+      int ids[NUM_CORES];
+      int owners[8];
+      int id;
+      longint start;
+      for (int e = 0; e < 8; e++) begin
+        lines[e] = make_addr(bank, 56 + e / 3, 3400 + 16 * bank + e, 0);
+        owners[e] = (e == 7) ? 0 : 15;
+        void'(acquire(owners[e], lines[e]));
+      end
+      wait_idle(4000, 1'b0, "double entries owner");
+      start = cycle + 4;
+      for (int c = 0; c < NUM_CORES; c++) begin
+        ids[c] = acquire(c, lines[c / 2], -1, start + 3 * c);
+      end
+      wait_idle(4000, 1'b1, "double entries parking");
+      for (int e = 0; e < 8; e++) begin
+        // core 15 is parked on line 7 meanwhile, so its releases must not wait for all its requests
+        tick(10);
+        void'(cores[owners[e]].push(OP_RELEASE, lines[e], '0, 8'h00, -1, 0, 1'b0));
+        expect_kind(2 * e, ids[2 * e], RSP_GRANT, 60, "double entries first hand-off");
+        tick(10);
+        void'(release_lock(2 * e, lines[e]));
+        expect_kind(2 * e + 1, ids[2 * e + 1], RSP_GRANT, 60, "double entries second hand-off");
+        tick(10);
+        void'(release_lock(2 * e + 1, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "double entries releases");
+      for (int e = 0; e < 8; e++) begin
+        id = acquire(15, lines[e]);
+        expect_kind(15, id, RSP_GRANT, 200, "double entries line free again");
+        void'(release_lock(15, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "double entries");
+    endtask
+
+    // a release from every core to one bank in one cycle, with neighbouring lines in one set or
+    // not. In the third layout four written lines fill each set, three of them locked, and half
+    // of the cores read their own lines while the others release.
+    task automatic lock_release_burst(int bank, int layout);
+      word_addr_t lines[NUM_CORES];
+      bit locked[NUM_CORES];
+      int id;
+      longint start;
+      for (int c = 0; c < NUM_CORES; c++) begin
+        lines[c] = make_addr(bank, 40 + ((layout == 0) ? c / 3 : (layout == 1) ? c % 6 : c / 4),
+                             3600 + 48 * bank + 16 * layout + c, 0);
+        locked[c] = layout < 2 || c % 4 != 3;
+        if (locked[c]) begin
+          void'(acquire(c, lines[c]));
+        end
+        void'(cores[c].push(OP_WRITE, {lines[c][32:3], 3'(c % 8)}, rng.word64(), 8'hff));
+      end
+      wait_idle(4000, 1'b0, "release burst setup");
+      if (layout < 2) begin
+        start = cycle + 4;
+        for (int c = 0; c < NUM_CORES; c++) begin
+          void'(release_lock(c, lines[c], start));
+        end
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          start = cycle + 4;
+          for (int c = 0; c < NUM_CORES; c++) begin
+            if (c / 8 == half) begin
+              if (locked[c]) begin
+                void'(release_lock(c, lines[c], start + 2));
+              end
+            end else begin
+              for (int k = 0; k < 6; k++) begin
+                void'(cores[c].push(OP_READ, {lines[c][32:3], 3'(k)}, '0, '0, -1, start));
+              end
+            end
+          end
+          wait_idle(2000, 1'b0, "release burst with reads");
+        end
+      end
+      wait_idle(2000, 1'b0, "release burst");
+      for (int c = 0; c < NUM_CORES; c++) begin
+        int k;
+        k = (c + 5) % NUM_CORES;
+        void'(cores[k].push(OP_READ, {lines[c][32:3], 3'(c % 8)}));
+        id = acquire(k, lines[c]);
+        expect_kind(k, id, RSP_GRANT, 400, "release burst line free again");
+        void'(release_lock(k, lines[c]));
+      end
+      wait_idle(4000, 1'b0, "release burst check");
+    endtask
+
+    // a release while both line buffers fill slowly and a miss waits, whose line has the tag of
+    // the released line in a full set
+    task automatic lock_release_past_miss(int bank);
+      word_addr_t held;
+      int id;
+      longint start;
+      held = make_addr(bank, 50, 4000, 0);
+      id = acquire(1, held);
+      expect_kind(1, id, RSP_GRANT, 2000, "release past miss owner");
+      for (int w = 0; w < 4; w++) begin
+        void'(cores[5].push(OP_WRITE, make_addr(bank, 51, 4001 + w, 5), rng.word64(), 8'hff));
+      end
+      wait_idle(4000, 1'b0, "release past miss setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      start = cycle + 4;
+      void'(cores[2].push(OP_READ, make_addr(bank, 52, 4005, 2), '0, '0, -1, start));
+      void'(cores[3].push(OP_READ, make_addr(bank, 53, 4006, 3), '0, '0, -1, start));
+      void'(cores[4].push(OP_READ, make_addr(bank, 51, 4000, 4), '0, '0, -1, start + 4));
+      void'(release_lock(1, held, start + 12));
+      wait_idle(4000, 1'b0, "release past miss");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      id = acquire(6, held);
+      expect_kind(6, id, RSP_GRANT, 400, "release past miss line free again");
+      void'(release_lock(6, held));
+      wait_idle(2000, 1'b0, "release past miss check");
+    endtask
+
+    // first requests of every core to each bank, in one cycle
+    task automatic arbiter_start();
+      longint start;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        start = cycle + 4;
+        for (int c = 0; c < NUM_CORES; c++) begin
+          for (int k = 0; k < 3; k++) begin
+            void'(cores[c].push(OP_READ, make_addr(b, 62, 3800, (c + k) % 8), '0, '0, -1, start));
+          end
+        end
+        wait_idle(4000, 1'b0, "arbiter start");
+      end
+    endtask
+
     task automatic test_locks();
       int waiters[$];
       int index;
       configure_quiet();
+      arbiter_start();
       lock_basics();
       index = 0;
       for (int resident = 1; resident >= 0; resident--) begin
@@ -1079,6 +1255,14 @@ package bench_tests_pkg;
           lock_release_cause(cause, offset, index);
           index++;
         end
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lock_entries_single(b);
+        lock_entries_double(b);
+        for (int layout = 0; layout < 3; layout++) begin
+          lock_release_burst(b, layout);
+        end
+        lock_release_past_miss(b);
       end
       check_registers("locks");
     endtask
@@ -1265,6 +1449,33 @@ package bench_tests_pkg;
       end
     endtask
 
+    // more requests behind a slow fill than a line buffer queues
+    task automatic data_queue_depth();
+      longint start;
+      mu.delay_min = 30;
+      mu.delay_max = 30;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int buffer = 0; buffer < 2; buffer++) begin
+          start = cycle + 4;
+          // a lone miss just before takes the first line buffer
+          if (buffer == 1) begin
+            void'(cores[0].push(OP_READ, make_addr(b, 45, 3700 + b, 0), '0, '0, -1, start - 2));
+          end
+          for (int c = 0; c < NUM_CORES; c++) begin
+            word_addr_t a;
+            a = make_addr(b, 46 + buffer, 3700 + b, c % 8);
+            if (c < 8) begin
+              void'(cores[c].push(OP_WRITE, a, rng.word64(), 8'hff, -1, start));
+            end
+            void'(cores[c].push(OP_READ, a, '0, '0, -1, start));
+          end
+          wait_idle(4000, 1'b0, "queue depth");
+        end
+      end
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+    endtask
+
     task automatic test_data();
       configure_quiet();
       data_latency();
@@ -1277,6 +1488,7 @@ package bench_tests_pkg;
       mu.delay_max = 40;
       data_overflow();
       configure_quiet();
+      data_queue_depth();
       check_registers("data");
     endtask
 
@@ -1667,6 +1879,31 @@ package bench_tests_pkg;
       check_registers($sformatf("m3 beat %0d", beat));
     endtask
 
+    // a dirty line in every set of every bank, read back, then lost by rst_n
+    task automatic reset_every_set();
+      word_addr_t words[$];
+      int writers[$];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < 64; s++) begin
+          int c;
+          c = b + NUM_BANKS * (s % 2);
+          words.push_back(make_addr(b, s, 3900, c % 8));
+          writers.push_back(c);
+          void'(cores[c].push(OP_WRITE, words[$], rng.word64(), 8'hff));
+        end
+      end
+      foreach (words[k]) begin
+        void'(cores[writers[k]].push(OP_READ, words[k]));
+      end
+      wait_idle(20000, 1'b0, "every set before reset");
+      core_reset();
+      foreach (words[k]) begin
+        void'(cores[writers[k]].push(OP_READ, words[k]));
+      end
+      wait_idle(20000, 1'b0, "every set after reset");
+      check_registers("every set after reset");
+    endtask
+
     task automatic test_reset();
       configure_quiet();
       reset_core_mid_traffic("rst_n mid-traffic", 1'b0);
@@ -1695,6 +1932,7 @@ package bench_tests_pkg;
         wait_idle(1000, 1'b0, "lock after reset");
         check_registers("lock after reset");
       end
+      reset_every_set();
     endtask
 
     // run control
