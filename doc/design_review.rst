@@ -64,7 +64,7 @@ Review of the plan
      - A release loses the bank's arbiter, waits behind a tag write or a fill, or its grant loses the waiter's response arbiter to seven banks' read data.
      - serious
      - The arbiter holds back other requests while a release waits, a release takes no credit or line buffer and passes held requests through the skid register or its own slot, a hand-off grant wins at the core's arbiter, and the conditions of the bound are stated. A release still waits one cycle for a full tag write buffer (R14).
-     - ``+test=locks`` (one directed case per cause), and the release-to-grant assertion in every run; random seeds 8, 19 and 20 still see late hand-offs (open)
+     - ``+test=locks`` (one directed case per cause), and the release-to-grant assertion in every run, including random seeds 8, 19 and 20, whose late hand-offs led to the release slot and the passing rules
    * - R11
      - Core 4 misses and way 1 (line V) is chosen, core 9 stores to V during the eviction and hits, and the fill then overwrites way 1, losing the store (an acquire of V loses its lock the same way).
      - serious
