@@ -23,3 +23,22 @@ The bank changed between the two columns by the two-entry release slot and the a
 So the crossbar rework is not the cause, and the bank views are. The views' setup at the request pins differs by only about 35 ps (``req_op[0]`` from -74 to -52 ps at the slowest slew), so the difference comes from the timing-driven global placement, which took another solution from the changed arcs: with the new views, 2,432 endpoints miss instead of 608, and the worst path becomes the port head to the bank's request pins rather than the response loop. The top's placement is therefore not stable against small changes of the bank's timing, and the trial figure of -245 ps is not a reliable estimate of where the level stands.
 
 What was not checked. The cause inside the placer was not traced further, and no setting was changed for it. The next step is to hold the crossbar logic in place by stronger regions or by the planned pipeline change, so that the result no longer depends on the placer's choice.
+
+Second rehearsal, commit e7e90c6
+--------------------------------
+
+After the top's scan chains and spares, the two-entry release slot and the new bench cases, the CI script ran again in a fresh clone and passed in 21 minutes. Both levels' bench runs passed in full, the top's mutant check met both bars, the bank's stood open at 22 of 30, and both early runs and floorplan checks passed.
+
+========================================= ==============
+Figure                                    CI, e7e90c6
+========================================= ==============
+Bank WNS at SS after the clock tree       +6.9 ps
+Bank hold at FF after the clock tree      +10.0 ps
+Bank stage-M lock paths                   +131.6 ps
+Bank utilization after the clock tree     51.4%
+Top WNS at SS, placed, functional SDC     -248.3 ps
+Top worst slack, flow's placement report  -611.5 ps
+Top utilization (cells, taps, banks)      82.8%
+========================================= ==============
+
+Its worst path is again the response loop (``u_bank3/clk`` to ``u_bank3/rsp_ready``, -248.3 ps), which shows the same placer's spread between runs as the first rehearsal. The pictures in ``images/`` are from this run.

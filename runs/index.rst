@@ -12,6 +12,7 @@ top synthesis, banks as black boxes       synthesis     +20       0         n/a 
 bank trial placement                      clock tree    +11.3     0         +10.0    n/a          n/a       22,619 cells, 52%      `bank trial placement`_
 top trial placement                       clock tree    -265.4    -79.1     +10.6    318,161      n/a       about 52,000 cells     `top trial placement`_
 CI rehearsal f7228f1, top                 placement     -496.4    -431.8    n/a      n/a          n/a       top placed, bank CTS   `CI rehearsal`_
+CI rehearsal e7e90c6, top                 placement     -248.3    n/a       n/a      n/a          n/a       top placed, bank CTS   `CI rehearsal`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst

@@ -4,31 +4,35 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ![placed top](runs/images/tywyn_l1_placed.png)
 
-*The top after placement (run `top trial placement`): the west column, the eight banks in two rows with their signal pins facing the channel, and the core pins in core order on the north and south edges.*
+*The top after placement (CI rehearsal of `e7e90c6`): the west column, the eight banks in two rows with their signal pins facing the channel, and the core pins in core order on the north and south edges.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and both layout flows through placement exist at full size. Neither level has been routed to a clean database, and no whole `signoff run` has been made. The layout figures below come from the trial placements at commit `bd5d728`, the bench figures from commit `83df11e`, and each row names its run (see `runs/`).
+The design is **not signed off**. The RTL, testbench, protocol models, constraints and both layout flows through placement exist at full size, and CI runs them at every landing. Neither level has been routed to a clean database, and no whole `signoff run` has been made. The layout and bench figures below come from the CI rehearsal of commit `e7e90c6` (`runs/2026-12-24-ci-rehearsal.rst`), the own-check figures from the trial runs named in the last column.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, bank | 851 ps, WNS ≥ 0 | +16.5 ps placed, +11.3 ps after the clock tree | bank trial placement |
-| Core clock at SS, top | 851 ps, WNS ≥ 0 | −245.1 ps placed (functional SDC; −722.5 ps in the flow's own report), open | top trial placement |
-| Hold at FF | ≥ 0 | +10.0 ps (bank), +10.6 ps (top) | trial placements |
-| Stage-M lock paths, reserve for B0 | ≥ 100 ps | +149.5 ps after the clock tree | bank trial placement |
+| Core clock at SS, bank | 851 ps, WNS ≥ 0 | +6.9 ps after the clock tree | CI rehearsal |
+| Core clock at SS, top | 851 ps, WNS ≥ 0 | −248.3 ps placed, functional SDC (−611.5 ps in the flow's own report), **open** | CI rehearsal |
+| Hold at FF, bank | ≥ 0 | +10.0 ps after the clock tree | CI rehearsal |
+| Stage-M lock paths, reserve for B0 | ≥ 100 ps | +131.6 ps after the clock tree | CI rehearsal |
 | Release to grant | ≤ 6 cycles | 6 (largest over all twelve runs) | bench, every run |
 | Bank throughput | ≥ 0.95 | 0.956 | bench, `+test=workload` |
-| SLVT share | ≤ 28% of cells | 13.7% (bank), 27% (top) | own check on the trial layouts |
-| Bank utilization | 62% routed | 52% after the clock tree, open (placed trial, not routed) | bank trial placement |
+| Mutants, top | 85% all, 70% control | 96.7%, 80% | mutant check, e7e90c6 |
+| Mutants, bank | 85% all, 70% control | 73.3% (**open**), passes control | CI rehearsal |
+| SLVT share | ≤ 28% of cells | 13.7% (bank), 26.9% (top) | own check on the trial layouts |
+| Bank utilization | 62% routed | 51.4% after the clock tree, **open** (not routed) | CI rehearsal |
 | Plain channels | ≤ 12 um | 4.3 um (bank), 6.3 um (top) | own check on the trial layouts |
-| Spare cells | ≥ 2% of instances | 2.6% (bank), 0% (top, open) | own check on the trial layouts |
+| Spare cells | ≥ 2% of instances | 2.9% (bank), 2.8% (top, placed) | own check on the trial layouts |
 | Insertion delay, skew | 646 ps; 120 ps, 60 ps in a bank | not measured (needs routed levels) | — |
 | Static IR drop | 2.5% in all | not measured | — |
-| Cells | about 35,000 a bank, 35,000 top | 20,350 a bank, 52,939 top | first synthesis |
+| Cells | about 35,000 a bank, 35,000 top | about 23,000 a bank, 52,000 top | synthesis |
+
+Closed: the interface and plan, the protocol models (both pass), the RTL at full size, the testbench with every run passing, the top's mutant bars, both floorplans with their checks, scan chains and spares at both levels, and the bank's placed and clock-tree timing with the stage-M reserve. Open: the top's timing (the one-cycle crossbar round trips between bank pins and core ports do not fit, and the placement moves by 250 ps with small changes of the bank views), the bank's routing and utilization, the bank-level mutant bar, and everything after placement (routing, the whole sign-off run, equivalence, coverage, IR drop, the B0 revision).
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can ever be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19). The bank is therefore far below the planned cell count, and nothing is added to make up the difference.
 
-What is open is listed with its figure in `signoff/pending` and `tb/pending`.
+What is open is listed with its figure in `signoff/pending`.
 
 ## Layout of the repository
 
