@@ -1201,6 +1201,91 @@ package bench_tests_pkg;
     endtask
 
     // first requests of every core to each bank, in one cycle
+    // A5, R1: owners below and between their waiters, a second waiter joining an entry, and
+    // lines that differ in their upper tag bits
+    task automatic lock_entries_mixed(int bank);
+      word_addr_t lines[10];
+      int owners[10];
+      int first[10];
+      int second[10];
+      int ids[NUM_CORES];
+      longint start;
+      int id;
+      owners = '{15, 15, 15, 10, 15, 15, 15, 15, 15, 4};
+      first = '{0, 1, 2, 12, 3, 6, 7, 8, 9, 5};
+      second = '{-1, -1, -1, 13, -1, -1, -1, -1, -1, -1};
+      for (int e = 0; e < 10; e++) begin
+        lines[e] = make_addr(bank, 56 + e / 3, (3200 + 16 * bank + e) | ((e + 1) << 12), 0);
+        void'(acquire(owners[e], lines[e]));
+      end
+      wait_idle(4000, 1'b0, "mixed entries owner");
+
+      // parks in entry order, the second waiter of entry 3 last
+      start = cycle + 4;
+      for (int e = 0; e < 10; e++) begin
+        ids[first[e]] = acquire(first[e], lines[e], -1, start + 4 * e);
+      end
+      ids[second[3]] = acquire(second[3], lines[3], -1, start + 44);
+      wait_idle(4000, 1'b1, "mixed entries parking");
+
+      for (int e = 0; e < 10; e++) begin
+        tick(10);
+        void'(release_lock(owners[e], lines[e]));
+        expect_kind(first[e], ids[first[e]], RSP_GRANT, 60, "mixed entries first hand-off");
+        tick(10);
+        void'(release_lock(first[e], lines[e]));
+        if (second[e] >= 0) begin
+          expect_kind(second[e], ids[second[e]], RSP_GRANT, 60, "mixed entries second hand-off");
+          tick(10);
+          void'(release_lock(second[e], lines[e]));
+        end
+      end
+      wait_idle(2000, 1'b0, "mixed entries releases");
+      for (int e = 0; e < 10; e++) begin
+        id = acquire(11, lines[e]);
+        expect_kind(11, id, RSP_GRANT, 200, "mixed entries line free again");
+        void'(release_lock(11, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "mixed entries");
+    endtask
+
+    // R3: grants ready for stopped cores must not hold back the grant of a core that goes again
+    task automatic lock_stopped_grants(int bank, int waiter, int stopped[$]);
+      word_addr_t lines[$];
+      int cores_used[$];
+      int ids[NUM_CORES];
+      cores_used = stopped;
+      cores_used.push_back(waiter);
+      foreach (cores_used[k]) begin
+        lines.push_back(make_addr(bank, 48 + k, 4300 + 16 * bank + 4 * waiter + k, 0));
+        void'(acquire(12 + k, lines[k]));
+      end
+      wait_idle(4000, 1'b0, "stopped grants owner");
+      foreach (cores_used[k]) begin
+        ids[cores_used[k]] = acquire(cores_used[k], lines[k]);
+      end
+      wait_idle(4000, 1'b1, "stopped grants parking");
+      foreach (cores_used[k]) begin
+        cores[cores_used[k]].stop_force = 1;
+      end
+      tick(3);
+      foreach (cores_used[k]) begin
+        void'(release_lock(12 + k, lines[k]));
+        tick(4);
+      end
+      tick(20);
+      cores[waiter].stop_force = 0;
+      expect_kind(waiter, ids[waiter], RSP_GRANT, 40, "grant behind stopped grants");
+      foreach (stopped[k]) begin
+        cores[stopped[k]].stop_force = 0;
+      end
+      foreach (cores_used[k]) begin
+        expect_kind(cores_used[k], ids[cores_used[k]], RSP_GRANT, 100, "stopped grants taken");
+        void'(release_lock(cores_used[k], lines[k]));
+      end
+      wait_idle(2000, 1'b0, "stopped grants");
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1264,6 +1349,19 @@ package bench_tests_pkg;
         end
         lock_release_past_miss(b);
       end
+      lock_entries_mixed(6);
+      waiters.delete();
+      waiters.push_back(2);
+      waiters.push_back(3);
+      lock_stopped_grants(1, 7, waiters);
+      waiters.delete();
+      waiters.push_back(1);
+      waiters.push_back(2);
+      lock_stopped_grants(4, 3, waiters);
+      waiters.delete();
+      waiters.push_back(0);
+      waiters.push_back(2);
+      lock_stopped_grants(0, 1, waiters);
       check_registers("locks");
     endtask
 
@@ -1476,6 +1574,49 @@ package bench_tests_pkg;
       mu.delay_max = 6;
     endtask
 
+    // replacement: a miss just behind the release of the least recently used line must evict
+    // that line. Lines written into an empty set take its ways in order, so the pseudo-LRU
+    // choice after touches in the same order is the first line.
+    task automatic data_release_victim(int offset, int index);
+      word_addr_t lines[4];
+      word_addr_t fresh;
+      int id;
+      int first_eviction;
+      longint start;
+      int bank;
+      int set;
+      bank = 5;
+      set = 20 + index;
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(bank, set, 950 + w, w);
+        id = cores[4].push(OP_WRITE, lines[w], rng.word64(), 8'hff);
+        await(4, id, 2000, "release victim setup");
+      end
+      id = acquire(6, lines[0]);
+      expect_kind(6, id, RSP_GRANT, 200, "release victim lock");
+      wait_idle(2000, 1'b0, "release victim lock");
+      for (int w = 1; w < 4; w++) begin
+        warm_line(4, lines[w]);
+      end
+      tick(10);
+      first_eviction = mu.evictions.size();
+      start = cycle + 4;
+      void'(release_lock(6, lines[0], start));
+      fresh = make_addr(bank, set, 960, 1);
+      void'(cores[7].push(OP_READ, fresh, '0, '0, -1, start + offset));
+      wait_idle(2000, 1'b0, "release victim miss");
+      if (mu.evictions.size() == first_eviction) begin
+        fail($sformatf("release victim offset %0d: the miss into a set of four dirty lines evicted nothing", offset));
+      end else if (mu.evictions[first_eviction].line != line_of(lines[0])) begin
+        fail($sformatf("release victim offset %0d: the miss evicted %h, not the released line %h", offset,
+                       mu.evictions[first_eviction].line, line_of(lines[0])));
+      end
+      for (int w = 0; w < 4; w++) begin
+        void'(cores[8].push(OP_READ, lines[w]));
+      end
+      wait_idle(2000, 1'b0, "release victim refetch");
+    endtask
+
     task automatic test_data();
       configure_quiet();
       data_latency();
@@ -1489,6 +1630,9 @@ package bench_tests_pkg;
       data_overflow();
       configure_quiet();
       data_queue_depth();
+      for (int k = 0; k < 4; k++) begin
+        data_release_victim(k, k);
+      end
       check_registers("data");
     endtask
 
