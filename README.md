@@ -19,7 +19,7 @@ The design is **not signed off**. The RTL, testbench, protocol models, constrain
 | Release to grant | ≤ 6 cycles | 6 (largest over all twelve runs) | bench, every run |
 | Bank throughput | ≥ 0.95 | 0.956 | bench, `+test=workload` |
 | Mutants, top | 85% all, 70% control | 96.7%, 80% | mutant check, e7e90c6 |
-| Mutants, bank | 85% all, 70% control | 73.3% (**open**), passes control | CI rehearsal |
+| Mutants, bank | 85% all, 70% control | 93.3%, 85% | mutant check, dd57ed1 |
 | SLVT share | ≤ 28% of cells | 13.7% (bank), 26.9% (top) | own check on the trial layouts |
 | Bank utilization | 62% routed | 51.4% after the clock tree, **open** (not routed) | CI rehearsal |
 | Plain channels | ≤ 12 um | 4.3 um (bank), 6.3 um (top) | own check on the trial layouts |
@@ -28,7 +28,7 @@ The design is **not signed off**. The RTL, testbench, protocol models, constrain
 | Static IR drop | 2.5% in all | not measured | — |
 | Cells | about 35,000 a bank, 35,000 top | about 23,000 a bank, 52,000 top | synthesis |
 
-Closed: the interface and plan, the protocol models (both pass), the RTL at full size, the testbench with every run passing, the top's mutant bars, both floorplans with their checks, scan chains and spares at both levels, and the bank's placed and clock-tree timing with the stage-M reserve. Open: the top's timing (the one-cycle crossbar round trips between bank pins and core ports do not fit, and the placement moves by 250 ps with small changes of the bank views), the bank's routing and utilization, the bank-level mutant bar, and everything after placement (routing, the whole sign-off run, equivalence, coverage, IR drop, the B0 revision).
+Closed: the interface and plan, the protocol models (both pass), the RTL at full size, the testbench with every run passing, the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, and the bank's placed and clock-tree timing with the stage-M reserve. Open: the top's timing (the one-cycle crossbar round trips between bank pins and core ports do not fit, and the placement moves by 250 ps with small changes of the bank views), the bank's routing and utilization, and everything after placement (routing, the whole sign-off run, equivalence, coverage, IR drop, the B0 revision).
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can ever be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19). The bank is therefore far below the planned cell count, and nothing is added to make up the difference.
 
