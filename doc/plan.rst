@@ -45,7 +45,7 @@ Clocks, resets and modes
    * - ``hresetn``
      - Fabric-domain reset, active low, deasserted synchronously to ``hclk`` as AHB-Lite requires. It is the synchronous reset of the ``hclk`` flops without a synchronizer, and it is timed as an ``hclk`` input with the AHB-Lite budget. A synchronized copy resets the ``clk`` side of the register crossing.
 
-Control flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data registers have no reset. In test mode the root flop takes ``rst_n`` from the pin in place of the synchronizer output, so the tester controls the core-domain reset directly through the rest of the reset pipeline. ``test_mode`` has no other use, and the banks leave their ``test_mode`` pin unused.
+Control flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data registers have no reset. In test mode the root flop also takes ``rst_n`` from the pin, ANDed with the synchronizer output, so the tester asserts the core-domain reset directly and its release follows through the synchronizer. The bypass is an AND and not a multiplexer, so that with ``test_mode`` low the raw ``rst_n`` reaches only the synchronizer. ``test_mode`` has no other use, and the banks leave their ``test_mode`` pin unused.
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ module ahb_regs
   logic        hresetn_clk;
   logic [9:0]  word;
   logic        write;
-  logic [31:0] wdata;
+  logic [NUM_BANKS-1:0] wdata;
   logic [31:0] read_data;
 
   // synchronizers
@@ -163,7 +163,7 @@ module ahb_regs
     end
   end
 
-  // write data of the data phase
+  // write data of the data phase, of which only the error register's bits are writable
   clock_gate u_wdata_gate (
     .clk      (hclk),
     .enable   (raise & write),
@@ -172,7 +172,7 @@ module ahb_regs
   );
 
   always_ff @(posedge wdata_clk) begin
-    wdata <= hwdata;
+    wdata <= hwdata[NUM_BANKS-1:0];
   end
 
   // core side of the handshake

@@ -9,7 +9,7 @@ module reg_file
   input  logic                                  access,
   input  logic                                  write,
   input  logic [9:0]                            word,
-  input  logic [31:0]                           wdata,
+  input  logic [NUM_BANKS-1:0]                  wdata,
   output logic [31:0]                           read_data,
 
   // banks
@@ -34,7 +34,7 @@ module reg_file
   logic [NUM_BANKS-1:0] error;
   logic [NUM_BANKS-1:0] error_clear;
 
-  assign error_clear = (access && write && word == ERR_WORD) ? wdata[NUM_BANKS-1:0] : '0;
+  assign error_clear = (access && write && word == ERR_WORD) ? wdata : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

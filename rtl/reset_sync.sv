@@ -26,9 +26,10 @@ module reset_sync
     .q    (synced_rst_n)
   );
 
-  // the tester drives rst_n synchronously in test mode, and the synchronizer is bypassed
+  // In test mode a low rst_n resets the pipeline from the next edge. The
+  // bypass is an AND, so that test_mode low cuts the raw rst_n off this flop.
   always_ff @(posedge clk) begin
-    root_rst_n <= test_mode ? rst_n : synced_rst_n;
+    root_rst_n <= synced_rst_n & (rst_n | !test_mode);
   end
 
   // column stage, one flop for the west column and one for each bank column
