@@ -188,3 +188,43 @@ Found while writing the specification
      - minor
      - The SDC gives ``hresetn`` the AHB-Lite budget of 1.0 ns against ``hclk``.
      - top early sign-off (``hresetn`` has the AHB-Lite budget)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five cases. Each was run as a directed test on the design of the time, and the design was changed where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Ways 0 to 2 of a set are locked, a store hits way 3, and a read of a fifth line of the set picks way 3 as victim one cycle later, so the eviction could read the word before the buffered store and the store could later land in the new line.
+     - minor
+     - None needed. The read is held one cycle behind a write in stage M that may allocate, and an eviction's data-macro access waits for an empty data write buffer, no store in stage D and no read or write in stage M.
+     - ``+test=data`` (store to the only unlocked way with the miss 0 to 3 cycles behind it, eight words, with the eviction data, the new line and the refetched line checked)
+   * - S2
+     - Cores 0 to 7 each release a line of one bank with one waiter, one a cycle, each into an empty port queue. Each release read all four tag macros and wrote the new owner into a tag, so the tag write buffer never drained, every second release was held, and grants came up to 12 cycles after the release. An acquire of a free line one or two cycles ahead of two such releases gave 7 cycles.
+     - serious
+     - A release that hands a line over writes no tag. The last waiter's hand-off leaves the lock-buffer entry valid, holding the new owner and the line's way, until an owner write-back enters the empty tag write buffer and frees the entry. Stage X knows from the lock-buffer query that such a release writes no tag, so it never holds it for the buffer.
+     - ``+test=locks`` (eight hand-off releases one a cycle, two hand-off releases behind a free-line acquire, 6, 12 and 15 releases of one bank in one cycle followed by new acquires of every line); all grants within the bound
+   * - S3
+     - With 32 lock-buffer entries a bank can never fill its lock buffer, so the refusal by a full lock buffer and the B0 status bit are dead.
+     - serious
+     - Already handled by R19 (15 entries).
+     - ``+test=locks`` (fifteen entries in use, the next contended acquire refused with the full-lock-buffer event)
+   * - S4
+     - Both line buffers of a bank wait for fills, a read that misses waits in the pipeline, and a release behind it waits for a whole fill. A core's read to a busy bank ahead of its release to an idle bank holds the release in the port queue.
+     - minor
+     - Inside the bank the release passes the waiting read through the skid register or the release slot. The port-queue case is outside the bound's conditions (the release is not launched into an empty port queue), and the interface specification, section Latency, now says so.
+     - ``+test=locks`` (release behind reads waiting for line buffers, 5 cycles; release behind a read to a full bank in its own port queue, outside the bound)
+   * - S5
+     - Core 3 is parked and core 4 streams reads when ``rst_n`` alone is asserted. The reset drops the parked acquire and the reads in flight or launched in the first cycles of the reset, so a core that is not reset with the L1 waits for them forever.
+     - minor
+     - The interface specification, section Resets, now states that a reset drops every outstanding and newly launched request without an answer, and that the cores must be reset with ``rst_n`` or drop their outstanding requests.
+     - ``+test=reset`` (reset with cores 3 and 4 running and launching by the stop/go rule alone; nothing launched before the ports leave reset is answered, the first request after it is)

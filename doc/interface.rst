@@ -91,7 +91,7 @@ A5   *L* is held by another core, and *L* has a lock-buffer entry or a free entr
 A6   *L* is held by another core, *L* has no lock-buffer entry, and every entry is in use  refused, full-lock-buffer event
 ==== ===================================================================================== ============================================
 
-A line has a lock-buffer entry exactly while at least one core is parked on it. The entry is freed when a hand-off takes its last waiter.
+A line has a lock-buffer entry while at least one core is parked on it. After a hand-off takes the last waiter the entry stays, with the new owner and no waiters, until the bank has written the new owner into the line's tag. That happens in the first cycle in which the bank's tag write buffer is empty, no lookup in the bank may write a tag, and no request for the line's set waits in the bank's pipeline. Until then the entry counts towards the capacity of case A6, and a contended acquire of the line parks on it.
 
 A parked acquire is answered later with a grant, carrying the tag of the acquire, when the lock is handed to core *k*. A parked acquire is never refused and never times out.
 
@@ -145,7 +145,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank is launched into an empty port queue in the same cycle or the cycle before, and no acquire of the released line is launched into an empty port queue in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank is launched into an empty port queue in the same cycle or the cycle before, and no acquire of the released line is launched into an empty port queue in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release. A release launched behind earlier requests of its core waits in the port queue until each of them has passed to its bank, so a request to a bank that cannot take it (for example one whose line buffers both wait for fills) can hold the release for a whole fill, and the bound does not cover it.
 
 Miss-unit link
 --------------
@@ -268,5 +268,7 @@ Reset       Minimum length                                      Effect
 =========== =================================================== ========================================================
 
 From the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cycles of ``clk`` after it rises, ``core_req_stop`` is high on every port, ``core_rsp_valid`` and ``mu_out_valid`` are low, and ``mu_in_ready`` is low. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
+
+A reset by ``rst_n`` drops every request that the L1 holds when ``rst_n`` falls, parked acquires, requests in the port queues and misses among them, and answers none of them. A request launched from the cycle in which ``rst_n`` falls until the ports leave reset is dropped in the same way, even where ``core_req_stop`` allowed it. ``core_req_stop`` alone does not tell a reset from a stop, so the cores must be reset whenever ``rst_n`` is asserted, or must drop every request outstanding when it falls. After the reset no request of any core is outstanding and every line is free.
 
 After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.

@@ -129,7 +129,7 @@ Decisions and proposed specification text
 
 The models had to fix points that the specification leaves open. Each is given with the text proposed for the interface specification or the architecture plan.
 
-**Lifetime of a lock-buffer entry.** The models allocate an entry when a core parks on a line that has none, and free it when a hand-off takes its last waiter, at which time the new owner is written to the tag through the tag write buffer. Proposed text for the interface specification, after the acquire table: "A line has a lock-buffer entry exactly while at least one core is parked on it."
+**Lifetime of a lock-buffer entry.** The models allocate an entry when a core parks on a line that has none, and free it when a hand-off takes its last waiter, at which time the new owner is written to the tag through the tag write buffer. Proposed text for the interface specification, after the acquire table: "A line has a lock-buffer entry exactly while at least one core is parked on it." The RTL has since changed this (review case S2): the last waiter's hand-off keeps the entry until a later owner write-back, so that no hand-off writes a tag. The pipeline model still frees the entry at the hand-off, and it has not been run on the new rule.
 
 **Release of a line whose own acquire is outstanding.** This is not forbidden today, and T6 shows that the core is then misled. Proposed core obligation: "A core must not release a line while its own acquire of that line is outstanding. If it does, the release is performed as case R1 or R2 when the bank has already granted the lock, and the grant that arrives later does not make the core the owner."
 

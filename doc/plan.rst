@@ -167,7 +167,7 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
 
 The path takes 5 cycles, and the sixth covers one other release that takes the bank's arbiter first. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
 
-A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). The tag write buffer can cost one cycle on top of the cycle lost to one other release, when that other release leaves stage X directly behind a tag write such as an acquire of a free line or a fill operation. The release then takes 7 cycles, and the bound's conditions do not exclude that case.
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). A release that hands its line over never waits for the tag write buffer, so a chain of such releases at one bank, one a cycle, keeps the bound.
 
 Bank partition
 --------------
@@ -248,7 +248,7 @@ A free-line grant (case A4) enters the output queue at edge 4, behind the respon
 Lock buffer and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A line's lock is held in its tag entry (lock bit and owner) while it is uncontended. The first acquire that parks on a held line allocates a lock-buffer entry with the owner from the tag and the waiter's bit set. While the entry is valid it holds the line's lock state. A release that hands the lock to the last waiter frees the entry and writes the new owner into the tag, and a release with no waiter frees the line in the tag.
+A line's lock is held in its tag entry (lock bit and owner) while it is uncontended. The first acquire that parks on a held line allocates a lock-buffer entry with the owner from the tag and the waiter's bit set. While the entry is valid it holds the line's lock state. A release that hands the lock to the last waiter leaves the entry valid with the new owner and no waiters, so that no release that hands a line over writes a tag. The entry keeps the line's way from its allocation, and the new owner is written into the tag later by an owner write-back (see Tag write buffer), which frees the entry. Until then the entry holds the lock state as before, a new waiter may park on it, and a release by its owner frees both the entry and the line in the tag. A release with no entry frees the line in the tag.
 
 The match and the hand-off sit in stage M and read and write the same flops, so a release and an acquire of a contended line can follow each other in consecutive cycles. To keep that loop within one cycle, each entry computes its own next owner every cycle from its own flops, in parallel with the match. The next owner is the first waiter after the owner in the order *k+1, ..., 15, 0, ..., k-1*, and the entry's waiter count tells whether that waiter is the last one. The serial path is then the 27-bit match, the one-hot selection of the matching entry's precomputed next owner, and the write of owner and waiter set. Each entry's flops are on a clock gate enabled by a park or hand-off of that entry, so the late outcome reaches only the gate.
 
@@ -268,9 +268,11 @@ ASAP7 has no mux cell, and B0 can change no Vt because Vt is drawn on implant la
 Tag write buffer
 ~~~~~~~~~~~~~~~~
 
-Tag updates (an acquire of a free line, a release that frees a line or hands it to its last waiter, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. A lookup therefore always sees the buffered entries of its set.
+Tag updates (an acquire of a free line, a release that frees a line, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. A lookup therefore always sees the buffered entries of its set.
 
-An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A release leaves while the buffer's entries and such a lookup in stage M add up to less than two. A held release leaves the tag macros idle, so the buffer drains in that cycle. A release therefore loses one cycle when the lookup two cycles ahead of it wrote a tag entry and the lookup one cycle ahead of it is an acquire, a release or a fill operation.
+An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A release of a line whose lock-buffer entry has waiters hands the line over and writes no tag, so it never waits for the buffer. The query of the lines in the input and skid registers tells stage X which releases these are. Another release leaves while the buffer's entries and a lookup in stage M that may write a tag add up to less than two, and a held release leaves the tag macros idle, so the buffer drains in that cycle.
+
+The owner write-back of a lock-buffer entry whose last waiter has taken the line enters the buffer in a cycle in which the buffer is empty, stage M may write no tag, and no lookup of the entry's set waits in stage X or is in stage M. Such a lookup could otherwise read the old owner from the macro after the entry is freed. A lookup of the set that comes later takes the entry from the buffer's bypass. The write-back frees the lock-buffer entry at the same edge.
 
 Store path
 ~~~~~~~~~~

@@ -17,9 +17,11 @@ module bank_lock_buffer
   // lines waiting in stage X
   input  logic [1:0][LINE_BITS-1:0] query_line,
   output logic [1:0]                query_held,
+  output logic [1:0]                query_waiting,
 
   // tag of the requested line
   input  logic                 tag_hit,
+  input  logic [1:0]           tag_way,
   input  logic                 tag_locked,
   input  logic [CORE_BITS-1:0] tag_owner,
   input  logic                 others_locked,
@@ -37,6 +39,14 @@ module bank_lock_buffer
   output logic                 tag_write,
   output logic                 tag_write_locked,
   output logic [CORE_BITS-1:0] tag_write_owner,
+
+  // owner write-back of an entry whose last waiter has taken the line
+  output logic                 writeback_valid,
+  output logic [LINE_BITS-1:0] writeback_line,
+  output logic [1:0]           writeback_way,
+  output logic [CORE_BITS-1:0] writeback_owner,
+  input  logic                 writeback_take,
+
   output logic [5:0]           entries_used
 );
 
@@ -47,10 +57,11 @@ module bank_lock_buffer
   logic [CORE_BITS-1:0]               entry_owner   [ENTRIES];
   logic [NUM_CORES-1:0]               entry_waiters [ENTRIES];
   logic [CORE_BITS:0]                 entry_count   [ENTRIES];
+  logic [1:0]                         entry_way     [ENTRIES];
 
   logic [ENTRIES-1:0]                 match;
   logic [ENTRIES-1:0]                 owner_is_core;
-  logic [ENTRIES-1:0]                 entry_last;
+  logic [ENTRIES-1:0]                 entry_empty;
   logic [NUM_CORES-1:0]               next_select   [ENTRIES];
   logic [CORE_BITS-1:0]               next_core     [ENTRIES];
   logic [ENTRIES-1:0]                 first_free;
@@ -79,7 +90,7 @@ module bank_lock_buffer
     assign lowest_above = waiters_above & (~waiters_above + NUM_CORES'(1));
     assign lowest_any = entry_waiters[e] & (~entry_waiters[e] + NUM_CORES'(1));
     assign next_select[e] = (waiters_above != '0) ? lowest_above : lowest_any;
-    assign entry_last[e] = (entry_count[e] == (CORE_BITS + 1)'(1));
+    assign entry_empty[e] = (entry_count[e] == '0);
 
     always_comb begin
       next_core[e] = '0;
@@ -106,18 +117,18 @@ module bank_lock_buffer
 
   // read out the matching entry
   logic                 matched_owner_is_core;
-  logic                 matched_last;
+  logic                 matched_empty;
   logic [CORE_BITS-1:0] matched_next_core;
   logic [NUM_CORES-1:0] matched_next_select;
 
   always_comb begin
     matched_owner_is_core = 1'b0;
-    matched_last = 1'b0;
+    matched_empty = 1'b0;
     matched_next_core = '0;
     matched_next_select = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       matched_owner_is_core = matched_owner_is_core | (match[e] & owner_is_core[e]);
-      matched_last = matched_last | (match[e] & entry_last[e]);
+      matched_empty = matched_empty | (match[e] & entry_empty[e]);
       matched_next_core = matched_next_core | ({CORE_BITS{match[e]}} & next_core[e]);
       matched_next_select = matched_next_select | ({NUM_CORES{match[e]}} & next_select[e]);
     end
@@ -135,7 +146,39 @@ module bank_lock_buffer
     end
 
     assign query_held[q] = |query_match;
+    assign query_waiting[q] = |(query_match & ~entry_empty);
   end
+
+  // An entry whose last waiter has taken the line stays until its owner is written to the tag,
+  // so that a release which hands a line over never writes a tag. The pipeline takes one such
+  // write-back when the tag write buffer is empty and no lookup of its set is in flight.
+  logic [ENTRIES-1:0] writeback_ready;
+  logic [ENTRIES-1:0] writeback_select;
+
+  assign writeback_ready = entry_valid & entry_empty;
+
+  always_comb begin
+    writeback_select = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (writeback_ready[e]) begin
+        writeback_select = '0;
+        writeback_select[e] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    writeback_line = '0;
+    writeback_way = '0;
+    writeback_owner = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      writeback_line = writeback_line | ({LINE_BITS{writeback_select[e]}} & entry_line[e]);
+      writeback_way = writeback_way | ({2{writeback_select[e]}} & entry_way[e]);
+      writeback_owner = writeback_owner | ({CORE_BITS{writeback_select[e]}} & entry_owner[e]);
+    end
+  end
+
+  assign writeback_valid = |writeback_ready;
 
   // acquire and release cases
   logic held;
@@ -149,6 +192,7 @@ module bank_lock_buffer
   logic case_a6;
   logic case_r1;
   logic case_r2;
+  logic release_entry;
 
   assign held = line_match || (tag_hit && tag_locked);
   assign owned_by_core = line_match ? matched_owner_is_core : (tag_owner == core);
@@ -168,16 +212,17 @@ module bank_lock_buffer
   assign park = acquire_performed && case_a5;
   assign refuse_full = acquire_performed && case_a6;
   assign refuse_set = acquire_performed && case_a3;
-  assign handoff = unlock_valid && case_r1;
+  assign handoff = unlock_valid && case_r1 && !matched_empty;
+  assign release_entry = unlock_valid && case_r1 && matched_empty;
   assign protocol_error = (acquire_performed && (case_a1 || case_a2)) ||
                           (unlock_valid && !case_r1 && !case_r2);
 
   assign handoff_core = matched_next_core;
   assign handoff_select = matched_next_select;
 
-  assign tag_write = grant_free || (unlock_valid && (case_r2 || (case_r1 && matched_last)));
-  assign tag_write_locked = !(unlock_valid && !line_match);
-  assign tag_write_owner = unlock_valid ? (line_match ? matched_next_core : '0) : core;
+  assign tag_write = grant_free || (unlock_valid && case_r2) || release_entry;
+  assign tag_write_locked = !unlock_valid;
+  assign tag_write_owner = unlock_valid ? '0 : core;
 
   // entry storage
   logic park_allocate;
@@ -188,12 +233,14 @@ module bank_lock_buffer
     logic add_waiter;
     logic allocate;
     logic hand_over;
+    logic release_free;
     logic entry_enable;
     logic gated_clk;
 
     assign add_waiter = park && match[e];
     assign allocate = park_allocate && first_free[e];
     assign hand_over = handoff && match[e];
+    assign release_free = (release_entry && match[e]) || (writeback_take && writeback_select[e]);
     assign entry_enable = add_waiter || allocate || hand_over;
 
     always_ff @(posedge clk) begin
@@ -201,7 +248,7 @@ module bank_lock_buffer
         entry_valid[e] <= 1'b0;
       end else if (allocate) begin
         entry_valid[e] <= 1'b1;
-      end else if (hand_over && entry_last[e]) begin
+      end else if (release_free) begin
         entry_valid[e] <= 1'b0;
       end
     end
@@ -217,6 +264,7 @@ module bank_lock_buffer
     logic [CORE_BITS-1:0] owner_q;
     logic [NUM_CORES-1:0] waiters_q;
     logic [CORE_BITS:0]   count_q;
+    logic [1:0]           way_q;
 
     // the gated clock ticks only for the entry that changes, so the data selects need only the
     // early operation and match, and the late outcome reaches the clock gate alone
@@ -233,6 +281,7 @@ module bank_lock_buffer
         owner_q <= tag_owner;
         waiters_q <= core_select;
         count_q <= (CORE_BITS + 1)'(1);
+        way_q <= tag_way;
       end
     end
 
@@ -240,6 +289,7 @@ module bank_lock_buffer
     assign entry_owner[e] = owner_q;
     assign entry_waiters[e] = waiters_q;
     assign entry_count[e] = count_q;
+    assign entry_way[e] = way_q;
   end
 
   // entries in use, for the status word

@@ -73,6 +73,10 @@ module bank_pipe
   output logic [NUM_CORES-1:0]          parked,
   output logic [1:0][LINE_BITS-1:0]     query_line,
   input  logic [1:0]                    query_held,
+  input  logic [1:0]                    query_waiting,
+  input  logic                          writeback_valid,
+  input  logic [SET_BITS-1:0]           writeback_set,
+  output logic                          writeback_take,
   input  logic                          line_match,
   input  logic                          grant_free,
   input  logic                          park,
@@ -247,6 +251,7 @@ module bank_pipe
   logic t_rw;
   logic t_needs_credit;
   logic t_tag_writer;
+  logic t_lock_change;
   logic [1:0] t_append;
   logic t_appending;
   logic t_might_allocate;
@@ -305,15 +310,20 @@ module bank_pipe
     // A lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M.
     // A release reads only its own way and the lock buffer, so it waits only behind its own line.
     assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
-    assign hazard_hold = t_tag_writer && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
+    assign hazard_hold = t_lock_change && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
                                                        same_set[i]);
 
     assign credit_hold = needs_credit && (credits == '0);
 
     // Two tag writes can follow an acquire, so it waits for an empty buffer. A release waits only
-    // when the buffer would overflow.
+    // when the buffer would overflow, and a release of a line with waiters, which hands the line
+    // over and writes no tag, never waits.
+    logic hands_over;
+
+    assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]));
     assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
-                             (is_release && ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
+                             (is_release && !hands_over &&
+                              ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
 
     assign data_buffer_hold = is_write &&
                               ((3'(data_buffer_count) + 3'(t_write) + 3'(m_store)) >= 3'd2);
@@ -624,18 +634,38 @@ module bank_pipe
   // An acquire of a line with a lock-buffer entry finds the line held, so it parks or is refused
   // and writes no tag, and the lookups behind it need not wait for one. The flag is registered,
   // so that the holds in stage X start at a flop.
+  // A release of a line with waiters hands it over in the lock buffer and writes no tag either,
+  // but it still holds lookups of its set for one cycle, as every release does.
   logic chosen_parks;
+  logic chosen_hands_over;
 
   assign chosen_parks = (fire[0] && query_held[0]) || (fire[1] && query_held[1]);
+  assign chosen_hands_over = (fire[0] && query_waiting[0]) || (fire[1] && query_waiting[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_tag_writer <= 1'b0;
+      t_lock_change <= 1'b0;
     end else begin
-      t_tag_writer <= any_fire && (chosen.fill || (chosen.request.op == OP_RELEASE) ||
+      t_tag_writer <= any_fire && (chosen.fill || ((chosen.request.op == OP_RELEASE) && !chosen_hands_over) ||
                                    ((chosen.request.op == OP_ACQUIRE) && !chosen_parks));
+      t_lock_change <= any_fire && (chosen.fill || (chosen.request.op == OP_RELEASE) ||
+                                    ((chosen.request.op == OP_ACQUIRE) && !chosen_parks));
     end
   end
+
+  // The owner write-back of a lock-buffer entry enters the empty tag write buffer in a cycle
+  // with no tag write from stage M, while no lookup of its set waits in stage X or is in stage M,
+  // because such a lookup could read the old owner from the macro after the entry is gone.
+  logic [4:0] writeback_set_waits;
+
+  for (genvar i = 0; i < 5; i++) begin : g_writeback_set
+    assign writeback_set_waits[i] = candidate_valid[i] &&
+                                    (candidate[i].line[SET_BITS-1:0] == writeback_set);
+  end
+
+  assign writeback_take = writeback_valid && (tag_buffer_count == '0) && !t_tag_writer && !(|writeback_set_waits) &&
+                          !(t_valid && (t_lookup.line[SET_BITS-1:0] == writeback_set));
 
   assign stage_set = t_lookup.line[SET_BITS-1:0];
   assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];

@@ -29,6 +29,10 @@ module bank_tags
   input  logic [1:0]           tag_write_way,
   input  logic                 tag_write_locked,
   input  logic [CORE_BITS-1:0] tag_write_owner,
+  input  logic                 writeback,
+  input  logic [LINE_BITS-1:0] writeback_line,
+  input  logic [1:0]           writeback_way,
+  input  logic [CORE_BITS-1:0] writeback_owner,
   input  logic                 valid_write,
   input  logic [1:0]           valid_write_way,
   input  logic                 valid_write_value,
@@ -94,10 +98,14 @@ module bank_tags
 
   assign buffer_count = 2'(buffer_valid[0]) + 2'(buffer_valid[1]);
 
+  // an owner write-back of the lock buffer comes only while the buffer is empty and stage M writes
+  // no tag
   logic [1:0] buffer_insert;
+  logic       insert;
 
-  assign buffer_insert[0] = tag_write && (!buffer_valid[0] || drain[0]);
-  assign buffer_insert[1] = tag_write && !buffer_insert[0];
+  assign insert = tag_write || writeback;
+  assign buffer_insert[0] = insert && (!buffer_valid[0] || drain[0]);
+  assign buffer_insert[1] = insert && !buffer_insert[0];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic gated_clk;
@@ -122,9 +130,15 @@ module bank_tags
     logic [ENTRY_BITS-1:0] data_q;
 
     always_ff @(posedge gated_clk) begin
-      set_q <= set;
-      way_q <= tag_write_way;
-      data_q <= pack_entry(tag, tag_write_locked, tag_write_owner);
+      if (writeback) begin
+        set_q <= writeback_line[SET_BITS-1:0];
+        way_q <= writeback_way;
+        data_q <= pack_entry(writeback_line[LINE_BITS-1:SET_BITS], 1'b1, writeback_owner);
+      end else begin
+        set_q <= set;
+        way_q <= tag_write_way;
+        data_q <= pack_entry(tag, tag_write_locked, tag_write_owner);
+      end
     end
 
     assign buffer_set[b] = set_q;

@@ -116,6 +116,12 @@ module tywyn_bank
   logic [NUM_CORES-1:0] parked;
   logic [1:0][LINE_BITS-1:0] query_line;
   logic [1:0]           query_held;
+  logic [1:0]           query_waiting;
+  logic                 writeback_valid;
+  logic [LINE_BITS-1:0] writeback_line;
+  logic [1:0]           writeback_way;
+  logic [CORE_BITS-1:0] writeback_owner;
+  logic                 writeback_take;
   logic                 line_match;
   logic                 grant_free;
   logic                 park;
@@ -234,6 +240,10 @@ module tywyn_bank
     .parked               (parked),
     .query_line           (query_line),
     .query_held           (query_held),
+    .query_waiting        (query_waiting),
+    .writeback_valid      (writeback_valid),
+    .writeback_set        (writeback_line[SET_BITS-1:0]),
+    .writeback_take       (writeback_take),
     .line_match           (line_match),
     .grant_free           (grant_free),
     .park                 (park),
@@ -304,6 +314,10 @@ module tywyn_bank
     .tag_write_way    (tag_write_way),
     .tag_write_locked (tag_write_locked),
     .tag_write_owner  (tag_write_owner),
+    .writeback        (writeback_take),
+    .writeback_line   (writeback_line),
+    .writeback_way    (writeback_way),
+    .writeback_owner  (writeback_owner),
     .valid_write      (valid_write),
     .valid_write_way  (valid_write_way),
     .valid_write_value(valid_write_value),
@@ -332,7 +346,9 @@ module tywyn_bank
     .parked          (parked),
     .query_line      (query_line),
     .query_held      (query_held),
+    .query_waiting   (query_waiting),
     .tag_hit         (hit),
+    .tag_way         (hit_way),
     .tag_locked      (hit_locked),
     .tag_owner       (hit_owner),
     .others_locked   (others_locked),
@@ -348,6 +364,11 @@ module tywyn_bank
     .tag_write       (lock_tag_write),
     .tag_write_locked(lock_tag_write_locked),
     .tag_write_owner (lock_tag_write_owner),
+    .writeback_valid (writeback_valid),
+    .writeback_line  (writeback_line),
+    .writeback_way   (writeback_way),
+    .writeback_owner (writeback_owner),
+    .writeback_take  (writeback_take),
     .entries_used    (entries_used)
   );
 

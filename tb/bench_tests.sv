@@ -1286,6 +1286,244 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "stopped grants");
     endtask
 
+    // R14: releases of uncontended lines in different sets of one bank, launched in one cycle, so
+    // that each needs a tag write while the macros are read in every cycle. Every fourth line has
+    // a waiter when waiters is set. Each line must then be free or handed on.
+    task automatic lock_release_sets(int bank, int count, bit waiters, int index);
+      word_addr_t lines[NUM_CORES];
+      int waiter_of[NUM_CORES];
+      int ids[NUM_CORES];
+      int id;
+      int waiter;
+      longint start;
+      waiter = 12;
+      for (int c = 0; c < count; c++) begin
+        lines[c] = make_addr(bank, 1 + c, 5400 + 32 * index + c, 0);
+        waiter_of[c] = -1;
+        void'(acquire(c, lines[c]));
+      end
+      wait_idle(4000, 1'b0, "release sets owner");
+      if (waiters) begin
+        for (int c = 0; c < count && waiter < NUM_CORES; c += 4) begin
+          waiter_of[c] = waiter;
+          ids[waiter] = acquire(waiter, lines[c]);
+          waiter++;
+        end
+        wait_idle(4000, 1'b1, "release sets parking");
+      end
+      tick(12);
+      start = cycle + 4;
+      for (int c = 0; c < count; c++) begin
+        void'(release_lock(c, lines[c], start));
+      end
+      for (int c = 0; c < count; c++) begin
+        if (waiter_of[c] >= 0) begin
+          expect_kind(waiter_of[c], ids[waiter_of[c]], RSP_GRANT, 60, "release sets hand-off");
+          if (cores[waiter_of[c]].done(ids[waiter_of[c]])) begin
+            info($sformatf("release sets %0d: %0d releases in one cycle, grant of line %0d to core %0d %0d cycles after them",
+                           index, count, c, waiter_of[c], cores[waiter_of[c]].results[ids[waiter_of[c]]].answered - start));
+          end
+        end
+      end
+      wait_idle(2000, 1'b1, "release sets");
+      for (int c = 0; c < count; c++) begin
+        if (waiter_of[c] >= 0) begin
+          void'(release_lock(waiter_of[c], lines[c]));
+        end
+      end
+      wait_idle(2000, 1'b0, "release sets hand-off releases");
+
+      // a lost unlock parks this acquire for good
+      for (int c = 0; c < count; c++) begin
+        int k;
+        k = (c + 7) % NUM_CORES;
+        void'(cores[k].push(OP_READ, {lines[c][32:3], 3'(c % 8)}));
+        id = acquire(k, lines[c]);
+        expect_kind(k, id, RSP_GRANT, 200, $sformatf("release sets %0d: line %0d free again", index, c));
+        void'(release_lock(k, lines[c]));
+      end
+      wait_idle(4000, 1'b0, "release sets check");
+    endtask
+
+    // R14: releases of one bank from eight cores launched one a cycle, each into an empty port
+    // queue, so that every release has at most one other in its cycle or the cycle before and is
+    // within the conditions of the bound. Every line, or every other line, has one waiter, whose
+    // grant writes the new owner into the tag. Each waiter must be granted within the bound.
+    task automatic lock_release_chain(int bank, bit every_line, int index);
+      word_addr_t lines[8];
+      int ids[8];
+      int releases[8];
+      int id;
+      longint start;
+      for (int c = 0; c < 8; c++) begin
+        lines[c] = make_addr(bank, 16 + c, 5500 + 16 * index + c, 0);
+        id = acquire(c, lines[c]);
+        expect_kind(c, id, RSP_GRANT, 2000, "release chain owner");
+        ids[c] = -1;
+        if (every_line || c % 2 == 0) begin
+          ids[c] = acquire(8 + c, lines[c]);
+        end
+      end
+      wait_idle(4000, 1'b1, "release chain parking");
+      tick(12);
+      start = cycle + 4;
+      for (int c = 0; c < 8; c++) begin
+        releases[c] = release_lock(c, lines[c], start + c);
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (ids[c] >= 0) begin
+          expect_kind(8 + c, ids[c], RSP_GRANT, 60, "release chain hand-off");
+          if (cores[8 + c].done(ids[c]) && cores[c].launched(releases[c])) begin
+            longint gap;
+            gap = cores[8 + c].results[ids[c]].answered - cores[c].launch_cycle[releases[c]];
+            info($sformatf("release chain %0d: release %0d of 8, one a cycle, grant %0d cycles after it", index, c, gap));
+            if (gap > RELEASE_GRANT_BOUND) begin
+              fail($sformatf("release chain %0d: release %0d of 8 launched one a cycle, grant %0d cycles after it", index, c, gap));
+            end
+          end
+        end
+      end
+      wait_idle(2000, 1'b1, "release chain");
+      for (int c = 0; c < 8; c++) begin
+        if (ids[c] >= 0) begin
+          void'(release_lock(8 + c, lines[c]));
+        end
+      end
+      wait_idle(2000, 1'b0, "release chain waiter releases");
+      for (int c = 0; c < 8; c++) begin
+        int k;
+        k = (c + 5) % NUM_CORES;
+        id = acquire(k, lines[c]);
+        expect_kind(k, id, RSP_GRANT, 200, $sformatf("release chain %0d: line %0d free again", index, c));
+        void'(release_lock(k, lines[c]));
+      end
+      wait_idle(2000, 1'b0, "release chain check");
+    endtask
+
+    // R14: an acquire of a free resident line, then two hand-off releases of one bank. The acquire's
+    // tag write and the release ahead in stage M fill the tag write buffer, and the release that
+    // lost the arbiter waits one more cycle in stage X. Both releases are within the conditions of
+    // the bound.
+    task automatic lock_release_after_tag_write(int acquire_lead, int release_gap, int index);
+      word_addr_t free_line;
+      word_addr_t lines[2];
+      int ids[2];
+      int releases[2];
+      int id;
+      longint start;
+      free_line = make_addr(5, 20 + index, 5700 + index, 0);
+      for (int k = 0; k < 2; k++) begin
+        lines[k] = make_addr(5, 28 + 2 * index + k, 5720 + 2 * index + k, 0);
+        id = acquire(k, lines[k]);
+        expect_kind(k, id, RSP_GRANT, 2000, "R14 owner");
+        ids[k] = acquire(2 + k, lines[k]);
+      end
+      warm_line(4, free_line);
+      wait_idle(3000, 1'b1, "R14 setup");
+      tick(12);
+      start = cycle + 6;
+      id = cores[4].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start - acquire_lead);
+      releases[0] = release_lock(0, lines[0], start - release_gap);
+      releases[1] = release_lock(1, lines[1], start);
+      for (int k = 0; k < 2; k++) begin
+        expect_kind(2 + k, ids[k], RSP_GRANT, 60, "R14 hand-off");
+      end
+      expect_kind(4, id, RSP_GRANT, 60, "R14 free-line acquire");
+      for (int k = 0; k < 2; k++) begin
+        if (cores[2 + k].done(ids[k]) && cores[k].launched(releases[k])) begin
+          longint gap;
+          gap = cores[2 + k].results[ids[k]].answered - cores[k].launch_cycle[releases[k]];
+          info($sformatf("R14 acquire %0d cycles ahead, releases %0d apart: grant to core %0d %0d cycles after the release",
+                         acquire_lead, release_gap, 2 + k, gap));
+          if (gap > RELEASE_GRANT_BOUND) begin
+            fail($sformatf("R14 acquire %0d cycles ahead, releases %0d apart: grant %0d cycles after the release of core %0d",
+                           acquire_lead, release_gap, gap, k));
+          end
+        end
+      end
+      tick(10);
+      void'(release_lock(2, lines[0]));
+      void'(release_lock(3, lines[1]));
+      void'(release_lock(4, free_line));
+      wait_idle(2000, 1'b0, "R14");
+    endtask
+
+    // a release of a contended line while both line buffers of its bank wait for slow fills and one
+    // or two reads of other lines wait in stage X for a line buffer
+    task automatic lock_release_behind_waiting_miss(int waiting, int offset, int index);
+      word_addr_t line;
+      int id_owner;
+      int id_waiter;
+      int id_release;
+      longint start;
+      line = make_addr(3, 2, 5800 + index, 0);
+      id_owner = acquire(0, line);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "release behind miss owner");
+      id_waiter = acquire(1, line);
+      wait_idle(3000, 1'b1, "release behind miss setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      for (int k = 0; k < 2 + waiting; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(3, 3 + k, 5810 + 8 * index + k, 1), '0, '0, -1, start + k));
+      end
+      id_release = release_lock(0, line, start + 2 + waiting + offset);
+      await(1, id_waiter, 200, "release behind miss grant");
+      if (cores[1].done(id_waiter) && cores[0].launched(id_release)) begin
+        longint gap;
+        gap = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
+        info($sformatf("release behind %0d waiting misses, offset %0d: grant %0d cycles after the release", waiting, offset, gap));
+        if (gap > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("release behind %0d waiting misses, offset %0d: grant %0d cycles after the release", waiting, offset, gap));
+        end
+      end
+      wait_idle(3000, 1'b1, "release behind miss reads");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      tick(10);
+      void'(release_lock(1, line));
+      wait_idle(2000, 1'b0, "release behind miss");
+    endtask
+
+    // The releaser's own read to a bank that cannot accept it (both line buffers busy with slow
+    // fills, input and skid registers full) stands ahead of its release in the port queue. The
+    // release is then not launched into an empty port queue, so the bound does not apply, and the
+    // latency is printed for the record. The grant must still arrive.
+    task automatic lock_release_behind_port_read(int index);
+      word_addr_t line;
+      int id_owner;
+      int id_waiter;
+      int id_read;
+      int id_release;
+      longint start;
+      line = make_addr(3, 10, 5900 + index, 0);
+      id_owner = acquire(0, line);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "release behind port read owner");
+      id_waiter = acquire(1, line);
+      wait_idle(3000, 1'b1, "release behind port read setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      for (int k = 0; k < 4; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(4, 3 + k, 5910 + 8 * index + k, 2), '0, '0, -1, start + k));
+      end
+      id_read = cores[0].push(OP_READ, make_addr(4, 8, 5930 + index, 0), '0, '0, -1, start + 8 + index);
+      id_release = cores[0].push(OP_RELEASE, line, '0, 8'h00, -1, start + 9 + index, 1'b0);
+      await(1, id_waiter, 400, "release behind port read grant");
+      wait_idle(3000, 1'b1, "release behind port read reads");
+      if (cores[1].done(id_waiter) && cores[0].launched(id_release)) begin
+        info($sformatf("release behind a read to a busy bank in its port queue: grant %0d cycles after the release, read answered after %0d cycles",
+                       cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release], latency(0, id_read)));
+      end
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      tick(10);
+      void'(release_lock(1, line));
+      wait_idle(2000, 1'b0, "release behind port read");
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1362,6 +1600,28 @@ package bench_tests_pkg;
       waiters.push_back(0);
       waiters.push_back(2);
       lock_stopped_grants(0, 1, waiters);
+      lock_release_sets(5, 6, 1'b0, 0);
+      lock_release_sets(5, 15, 1'b0, 1);
+      lock_release_sets(5, 12, 1'b1, 2);
+      lock_release_chain(5, 1'b1, 0);
+      lock_release_chain(5, 1'b0, 1);
+      index = 0;
+      for (int lead = 1; lead <= 3; lead++) begin
+        for (int gap = 0; gap < 2; gap++) begin
+          lock_release_after_tag_write(lead, gap, index);
+          index++;
+        end
+      end
+      index = 0;
+      for (int waiting = 1; waiting <= 2; waiting++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          lock_release_behind_waiting_miss(waiting, offset, index);
+          index++;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        lock_release_behind_port_read(k);
+      end
       check_registers("locks");
     endtask
 
@@ -1617,6 +1877,79 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "release victim refetch");
     endtask
 
+    // a store to the only way of its set that is not locked, then a read miss in the set that must
+    // evict that way. A store that hit must be in the eviction, and it must not reach the new line.
+    task automatic data_store_evicted(int spacing, int word, int index);
+      word_addr_t lines[5];
+      word_addr_t target;
+      int id;
+      int id_store;
+      int id_miss;
+      int first_eviction;
+      int found;
+      longint start;
+      for (int w = 0; w < 5; w++) begin
+        lines[w] = make_addr(7, 20 + index, 5000 + 8 * index + w, 0);
+      end
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < 8; k++) begin
+          void'(cores[4].push(OP_WRITE, {lines[w][32:3], 3'(k)}, rng.word64(), 8'hff));
+        end
+      end
+      wait_idle(4000, 1'b0, "store evicted setup");
+      for (int w = 0; w < 3; w++) begin
+        id = acquire(1, lines[w]);
+        expect_kind(1, id, RSP_GRANT, 200, "store evicted lock");
+      end
+      wait_idle(2000, 1'b0, "store evicted locks");
+      mu.delay_min = 20;
+      mu.delay_max = 20;
+      target = {lines[3][32:3], 3'(word)};
+      first_eviction = mu.evictions.size();
+      tick(10);
+      start = cycle + 4;
+      id_store = cores[2].push(OP_WRITE, target, rng.word64(), (index % 2) ? 8'hff : 8'h5a, -1, start);
+      id_miss = cores[3].push(OP_READ, {lines[4][32:3], 3'(word ^ 1)}, '0, '0, -1, start + spacing);
+      await(2, id_store, 400, "store evicted store");
+      await(3, id_miss, 400, "store evicted miss");
+      wait_idle(2000, 1'b0, "store evicted miss");
+      found = -1;
+      for (int e = first_eviction; e < mu.evictions.size(); e++) begin
+        if (mu.evictions[e].line == line_of(target)) begin
+          found = e;
+        end
+      end
+      if (cores[2].done(id_store) && latency(2, id_store) <= WRITE_HIT_CYCLES + 4) begin
+        if (found < 0) begin
+          fail($sformatf("store evicted spacing %0d word %0d: the miss did not evict the only unlocked line %h", spacing, word, line_of(target)));
+        end else if (mu.word_value(target) !== reference.history(target).latest()) begin
+          fail($sformatf("store evicted spacing %0d word %0d: eviction of %h carries %h, the acknowledged store left %h", spacing, word,
+                         line_of(target), mu.word_value(target), reference.history(target).latest()));
+        end
+      end else begin
+        info($sformatf("store evicted spacing %0d word %0d: the store missed, %0d cycles", spacing, word, latency(2, id_store)));
+      end
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+
+      // the new line first, then the evicted line, which evicts the new one again
+      for (int k = 0; k < 8; k++) begin
+        void'(cores[5].push(OP_READ, {lines[4][32:3], 3'(k)}));
+      end
+      wait_idle(2000, 1'b0, "store evicted new line");
+      for (int k = 0; k < 8; k++) begin
+        void'(cores[5].push(OP_READ, {lines[3][32:3], 3'(k)}));
+      end
+      wait_idle(2000, 1'b0, "store evicted refetch");
+      for (int w = 0; w < 3; w++) begin
+        void'(release_lock(1, lines[w]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(cores[6].push(OP_READ, {lines[4][32:3], 3'(k)}));
+      end
+      wait_idle(2000, 1'b0, "store evicted");
+    endtask
+
     task automatic test_data();
       configure_quiet();
       data_latency();
@@ -1632,6 +1965,9 @@ package bench_tests_pkg;
       data_queue_depth();
       for (int k = 0; k < 4; k++) begin
         data_release_victim(k, k);
+      end
+      for (int k = 0; k < 8; k++) begin
+        data_store_evicted(k % 4, (3 * k) % 8, k);
       end
       check_registers("data");
     endtask
@@ -2048,6 +2384,93 @@ package bench_tests_pkg;
       check_registers("every set after reset");
     endtask
 
+    // rst_n alone while core 3 is parked and core 4 reads, with both cores not reset with the L1:
+    // they keep their requests and launch through the reset by the stop/go rule alone. No request
+    // launched before the ports leave reset may be answered after it, the counters count only what
+    // follows, and the first access of each core works once the core drops what it lost.
+    task automatic reset_with_cores_running();
+      word_addr_t line;
+      word_addr_t warm[2];
+      int id;
+      int reads[$];
+      int lost[2];
+      int first;
+      int n;
+      configure_quiet();
+      line = make_addr(3, 5, 5200, 0);
+      id = acquire(0, line);
+      expect_kind(0, id, RSP_GRANT, 2000, "reset with cores running owner");
+      void'(acquire(3, line));
+      for (int k = 0; k < 2; k++) begin
+        warm[k] = make_addr(2, 8 + k, 5210, 0);
+        warm_line(4, warm[k]);
+      end
+      wait_idle(2000, 1'b1, "reset with cores running park");
+
+      // reads that hit, so that core 4 launches in every cycle that the stop/go rule allows
+      for (int c = 3; c <= 4; c++) begin
+        cores[c].reset_blind = 1'b1;
+        cores[c].reset_launches = 0;
+      end
+      for (int k = 0; k < 40; k++) begin
+        reads.push_back(cores[4].push(OP_READ, {warm[k % 2][32:3], 3'(k % 8)}));
+      end
+      tick(14 + rng.below(16));
+      assert_core_reset();
+      hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      cores[3].stale_before = cycle + 1000000;
+      cores[4].stale_before = cycle + 1000000;
+      release_core_reset();
+      wait_core_ready();
+      for (int c = 3; c <= 4; c++) begin
+        cores[c].stale_before = release_cycle + 2;
+        lost[c - 3] = cores[c].outstanding_before(release_cycle + 2);
+      end
+      info($sformatf("reset with cores running: cores 3 and 4 launched %0d and %0d requests while rst_n was low, %0d and %0d requests lost",
+                     cores[3].reset_launches, cores[4].reset_launches, lost[0], lost[1]));
+      if (lost[0] != 1) begin
+        fail($sformatf("reset with cores running: core 3 has %0d requests outstanding from before the reset, expected its parked acquire", lost[0]));
+      end
+
+      // core 4 goes on with its queue from the first cycle that the stop/go rule allows
+      tick(4);
+      first = -1;
+      foreach (reads[k]) begin
+        if (first < 0 && cores[4].launched(reads[k]) && cores[4].launch_cycle[reads[k]] > release_cycle) begin
+          first = k;
+        end
+      end
+      if (first < 0) begin
+        fail("reset with cores running: core 4 launched nothing after the reset");
+      end else if (cores[4].launch_cycle[reads[first]] != release_cycle + 2) begin
+        fail($sformatf("reset with cores running: core 4 launched first in cycle %0d, ports left reset in cycle %0d",
+                       cores[4].launch_cycle[reads[first]], release_cycle));
+      end
+      n = 0;
+      while ((cores[4].queue.size() != 0 || cores[4].outstanding_count > lost[1]) && n < 2000) begin
+        tick();
+        n++;
+      end
+      if (n >= 2000) begin
+        fail($sformatf("reset with cores running: core 4 has %0d queued and %0d outstanding long after the reset",
+                       cores[4].queue.size(), cores[4].outstanding_count));
+      end
+      tick(200);
+
+      // the cores drop what the reset lost, as their own reset would
+      for (int c = 3; c <= 4; c++) begin
+        cores[c].flush();
+        cores[c].reset_blind = 1'b0;
+        cores[c].stale_before = -1;
+      end
+      id = acquire(3, line);
+      expect_kind(3, id, RSP_GRANT, 200, "reset with cores running: lock freed by the reset");
+      void'(release_lock(3, line));
+      void'(cores[4].push(OP_READ, line));
+      wait_idle(2000, 1'b0, "reset with cores running");
+      check_registers("reset with cores running");
+    endtask
+
     task automatic test_reset();
       configure_quiet();
       reset_core_mid_traffic("rst_n mid-traffic", 1'b0);
@@ -2077,6 +2500,7 @@ package bench_tests_pkg;
         check_registers("lock after reset");
       end
       reset_every_set();
+      reset_with_cores_running();
     endtask
 
     // run control

@@ -81,6 +81,13 @@ package core_agent_pkg;
     longint launch_count = 0;
     longint response_count = 0;
 
+    // A core that is not reset with the L1 keeps its requests through rst_n and launches by the
+    // stop/go rule alone. A response after the reset to a request launched before stale_before
+    // is an error.
+    bit reset_blind = 1'b0;
+    longint stale_before = -1;
+    int reset_launches = 0;
+
     // core_rsp_stop behaviour
     int stop_force = -1;
     int stop_percent = 0;
@@ -163,6 +170,17 @@ package core_agent_pkg;
 
     function bit idle();
       return queue.size() == 0 && outstanding_count == 0 && remaining == 0;
+    endfunction
+
+    function int outstanding_before(longint limit);
+      int n;
+      n = 0;
+      for (int t = 0; t < 16; t++) begin
+        if (outstanding[t].valid && outstanding[t].launched < limit) begin
+          n++;
+        end
+      end
+      return n;
     endfunction
 
     function int pending_acquire_tags();
@@ -340,6 +358,10 @@ package core_agent_pkg;
         return;
       end
       o = outstanding[tag];
+      if (o.launched < stale_before) begin
+        fail($sformatf("core %0d: response kind %0d after the reset to the %s of %h launched in cycle %0d, before the ports left reset",
+                       index, kind, op_name(o.op), o.addr, o.launched));
+      end
       if (verbose > 1) begin
         $display("cycle %0d core %0d response kind %0d tag %0d to %s of %h launched %0d", now, index, kind, tag, op_name(o.op), o.addr, o.launched);
       end
@@ -456,9 +478,15 @@ package core_agent_pkg;
         req_wdata = rng.word64();
       end
 
-      model.on_launch(index, c.op, c.addr);
+      // a request launched while rst_n is low is lost and counts nowhere
+      if (in_core_reset) begin
+        reset_launches++;
+      end else begin
+        model.on_launch(index, c.op, c.addr);
+      end
       if (verbose > 1) begin
-        $display("cycle %0d core %0d launch %s of %h tag %0d", cycle, index, op_name(c.op), c.addr, tag);
+        $display("cycle %0d core %0d launch %s of %h tag %0d%s", cycle, index, op_name(c.op), c.addr, tag,
+                 in_core_reset ? " in reset" : "");
       end
       if (c.op != OP_RELEASE) begin
         outstanding[tag] = '{valid: 1'b1, op: c.op, addr: c.addr, launched: cycle, serial: 0, id: c.id, kind: c.kind};
@@ -509,7 +537,7 @@ package core_agent_pkg;
     // one rising edge of clk: the response of the cycle that ends, then the launch of the next
     function void step(bit in_reset, bit stop, bit rsp_valid, logic [1:0] rsp_kind, logic [3:0] rsp_tag, logic [63:0] rsp_rdata);
       req_valid = 1'b0;
-      if (in_reset) begin
+      if (in_reset && !reset_blind) begin
         flush();
         rsp_stop = 1'b0;
         rsp_stop_at[cycle & 7] = 1'b0;
