@@ -1,0 +1,2 @@
+read_db $::env(EQUIVALENCE_DB)
+write_verilog $::env(EQUIVALENCE_NETLIST)
