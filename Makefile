@@ -4,12 +4,15 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci function layout-ci slack-ci early floorplan-check model bench picture clean
+.PHONY: help ci function layout-ci slack-ci early floorplan-check model bench picture clean \
+  equivalence-synth equivalence-final equivalence-fault
 
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make bench      the testbench in the simulator"
+	@echo "make equivalence-synth  synthesized netlists of both levels against the RTL"
+	@echo "make equivalence-final  last layout netlists of both levels against the RTL"
 
 # flow stages of each level
 bank-%:
@@ -23,6 +26,10 @@ model:
 
 bench:
 	$(SUB) -f tb/tb.mk bench
+
+# equivalence of both levels with the RTL
+equivalence-synth equivalence-final equivalence-fault:
+	$(SUB) -f tools/equivalence.mk $@
 
 # lock, design, bench and mutants at every level
 function:
