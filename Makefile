@@ -4,11 +4,12 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci function layout-ci slack-ci early floorplan-check model bench picture clean \
+.PHONY: help ci signoff function layout-ci slack-ci early floorplan-check model bench picture clean \
   equivalence-synth equivalence-final equivalence-fault
 
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
+	@echo "make signoff    every level to GDS, the whole sign-off run of each level and the own checks"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make bench      the testbench in the simulator"
 	@echo "make equivalence-synth  synthesized netlists of both levels against the RTL"
@@ -30,6 +31,21 @@ bench:
 # equivalence of both levels with the RTL
 equivalence-synth equivalence-final equivalence-fault:
 	$(SUB) -f tools/equivalence.mk $@
+
+# Every level from its RTL to GDS, the whole sign-off run of each level, the
+# own checks and the equivalence of the final netlists. The bank's run comes
+# first, since the top's run reads its report. Every part runs, and the
+# target fails if any of them did.
+signoff:
+	$(SUB) -f flow/bank.mk bank-final
+	$(SUB) -f flow/bank.mk bank-abstract
+	$(SUB) -f flow/top.mk top-final
+	@status=0; failed=; \
+	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
+	$(SIGNOFF) run signoff/tywyn_l1.toml || { status=1; failed="$$failed tywyn_l1"; }; \
+	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
+	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
+	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
 
 # lock, design, bench and mutants at every level
 function:
@@ -66,3 +82,6 @@ UM_PER_PIXEL ?= 0.4
 picture:
 	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} PICTURE_DEF=$(DEF) PICTURE_PNG=$(PNG) PICTURE_LEFS="$(LEFS)" \
 	PICTURE_UM_PER_PIXEL=$(UM_PER_PIXEL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1
+
+# B0 patches and trial ECOs: make eco-trial-bank ECO_BANK_DB=..., make eco-trial-top ECO_TOP_DB=...
+include flow/eco.mk

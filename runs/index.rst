@@ -13,9 +13,12 @@ bank trial placement                      clock tree    +11.3     0         +10.
 top trial placement                       clock tree    -265.4    -79.1     +10.6    318,161      n/a       about 52,000 cells     `top trial placement`_
 CI rehearsal f7228f1, top                 placement     -496.4    -431.8    n/a      n/a          n/a       top placed, bank CTS   `CI rehearsal`_
 CI rehearsal e7e90c6, top                 placement     -248.3    n/a       n/a      n/a          n/a       top placed, bank CTS   `CI rehearsal`_
+B0 ECO trial, forwarding, routed bank     eco, routed   -488.9    -176.6    n/a      n/a          1         19 spare gates         `B0 ECO trial`_
+B0 ECO trial, refusal bit, placed top     eco, placed   -252.7    n/a       n/a      n/a          n/a       16 gates, 2 flops      `B0 ECO trial`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
 .. _bank trial placement: 2026-12-24-bank-trial-placement.rst
 .. _top trial placement: 2026-12-24-top-trial-placement.rst
 .. _CI rehearsal: 2026-12-24-ci-rehearsal.rst
+.. _B0 ECO trial: 2026-12-24-b0-eco-trial.rst

@@ -1,0 +1,129 @@
+--- a/rtl/bank_pipe.sv
++++ b/rtl/bank_pipe.sv
+@@ -41,6 +41,7 @@
+   output logic [TAG_BITS-1:0]           stage_tag,
+   output logic [CORE_BITS-1:0]          stage_core,
+   output logic [LINE_BITS-1:0]          stage_line,
++  output logic                          stage_acquire,
+   output logic [WAYS-1:0]               inflight,
+ 
+   // tags
+@@ -300,6 +301,7 @@
+     logic data_buffer_hold;
+     logic macro_hold;
+     logic buffer_hold;
++    logic follows_release;
+ 
+     assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
+     assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
+@@ -307,11 +309,17 @@
+     assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
+     assign needs_credit = is_read || is_write || is_acquire;
+ 
++    // An acquire in the input register may leave directly behind a release of its own line while
++    // the tag write buffer is empty. A release that frees the line writes the tag into entry 0, and
++    // stage M forwards that entry's lock bit to the acquire in place of the one it read.
++    assign follows_release = (i == 0) && is_acquire && t_release && (t_lookup.line == candidate[i].line) &&
++                             (tag_buffer_count == '0);
++
+     // A lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M.
+     // A release reads only its own way and the lock buffer, so it waits only behind its own line.
+     assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
+-    assign hazard_hold = t_lock_change && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
+-                                                       same_set[i]);
++    assign hazard_hold = t_lock_change && !follows_release &&
++                         (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) : same_set[i]);
+ 
+     assign credit_hold = needs_credit && (credits == '0);
+ 
+@@ -321,7 +329,8 @@
+     logic hands_over;
+ 
+     assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]));
+-    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
++    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer) &&
++                              !follows_release) ||
+                              (is_release && !hands_over &&
+                               ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
+ 
+@@ -671,6 +680,7 @@
+   assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
+   assign stage_core = t_lookup.request.core;
+   assign stage_line = t_lookup.line;
++  assign stage_acquire = t_acquire;
+ 
+   for (genvar w = 0; w < WAYS; w++) begin : g_inflight
+     assign inflight[w] = (buffer_busy[0] && (buffer_way[0] == 2'(w)) &&
+--- a/rtl/bank_tags.sv
++++ b/rtl/bank_tags.sv
+@@ -14,6 +14,7 @@
+   // request in stage M
+   input  logic [SET_BITS-1:0]  set,
+   input  logic [TAG_BITS-1:0]  tag,
++  input  logic                 acquire,
+   input  logic [WAYS-1:0]      inflight,
+   output logic                 hit,
+   output logic [1:0]           hit_way,
+@@ -103,8 +104,15 @@
+   logic [1:0] buffer_insert;
+   logic       insert;
+ 
++  // An acquire that finds an unlocked entry 0 in stage M left stage X directly behind a release
++  // that freed its own line, and the entry is that release's write. An owner write-back, the only
++  // other write that can wait there, is always locked. The acquire reads the line as free, and its
++  // own write replaces the entry, so that two writes of one way never wait in the buffer together.
++  logic forward;
++
++  assign forward = acquire && buffer_valid[0] && !buffer_data[0][TAG_BITS];
+   assign insert = tag_write || writeback;
+-  assign buffer_insert[0] = insert && (!buffer_valid[0] || drain[0]);
++  assign buffer_insert[0] = insert && (!buffer_valid[0] || drain[0] || forward);
+   assign buffer_insert[1] = insert && !buffer_insert[0];
+ 
+   for (genvar b = 0; b < 2; b++) begin : g_buffer
+@@ -114,7 +122,8 @@
+       if (!rst_n) begin
+         buffer_valid[b] <= 1'b0;
+       end else begin
+-        buffer_valid[b] <= buffer_insert[b] || (buffer_valid[b] && !drain[b]);
++        // entry 1 is empty under a forward, so its flop is held clear then
++        buffer_valid[b] <= (buffer_insert[b] || (buffer_valid[b] && !drain[b])) && !((b == 1) && forward);
+       end
+     end
+ 
+@@ -310,6 +319,9 @@
+       hit_locked = hit_locked | (way_hit[w] & way_entry[w][TAG_BITS]);
+       hit_owner = hit_owner | ({CORE_BITS{way_hit[w]}} & way_entry[w][TAG_BITS+4:TAG_BITS+1]);
+     end
++    if (forward) begin
++      hit_locked = 1'b0;
++    end
+   end
+ 
+   assign others_locked = &(way_locked | way_hit);
+--- a/rtl/tywyn_bank.sv
++++ b/rtl/tywyn_bank.sv
+@@ -81,6 +81,7 @@
+   logic [TAG_BITS-1:0]  stage_tag;
+   logic [CORE_BITS-1:0] stage_core;
+   logic [LINE_BITS-1:0] stage_line;
++  logic                 stage_acquire;
+   logic [WAYS-1:0]      inflight;
+ 
+   // tags
+@@ -212,6 +213,7 @@
+     .stage_tag            (stage_tag),
+     .stage_core           (stage_core),
+     .stage_line           (stage_line),
++    .stage_acquire        (stage_acquire),
+     .inflight             (inflight),
+     .hit                  (hit),
+     .hit_way              (hit_way),
+@@ -301,6 +303,7 @@
+     .lookup_set_each  (lookup_set),
+     .set              (stage_set),
+     .tag              (stage_tag),
++    .acquire          (stage_acquire),
+     .inflight         (inflight),
+     .hit              (hit),
+     .hit_way          (hit_way),
