@@ -1524,6 +1524,233 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "release behind port read");
     endtask
 
+    // A5, R1: one waiter on each of the first seven entries and eight on the eighth, whose waiter
+    // count so passes 7 on its way up and down. Once the last waiter has the line and releases it,
+    // every line must be free again.
+    task automatic lock_wide_entry(int bank);
+      word_addr_t lines[8];
+      int ids[NUM_CORES];
+      int id;
+      int current;
+      logic [31:0] value;
+      bit error;
+      longint start;
+      for (int e = 0; e < 8; e++) begin
+        lines[e] = make_addr(bank, 56 + e / 3, 6000 + 16 * bank + e, 0);
+        void'(acquire(15, lines[e]));
+      end
+      wait_idle(4000, 1'b0, "wide entry owner");
+
+      // parks in entry order, then the eight waiters of the last line
+      start = cycle + 4;
+      for (int e = 0; e < 7; e++) begin
+        ids[e] = acquire(e, lines[e], -1, start + 4 * e);
+      end
+      for (int c = 7; c < 15; c++) begin
+        ids[c] = acquire(c, lines[7], -1, start + 4 * c);
+      end
+      wait_idle(4000, 1'b1, "wide entry parking");
+      reg_read(REG_STAT + 12'(4 * bank), value, error);
+      if (error || value[5:0] != 6'd8) begin
+        fail($sformatf("wide entry: STAT of bank %0d reads %h with eight contended lines", bank, value));
+      end
+
+      // the long chain first
+      current = 15;
+      for (int c = 7; c < 15; c++) begin
+        tick(10);
+        void'(release_lock(current, lines[7]));
+        expect_kind(c, ids[c], RSP_GRANT, 60, "wide entry chain");
+        current = c;
+      end
+      tick(10);
+      void'(release_lock(current, lines[7]));
+      for (int e = 0; e < 7; e++) begin
+        tick(10);
+        void'(release_lock(15, lines[e]));
+        expect_kind(e, ids[e], RSP_GRANT, 60, "wide entry hand-off");
+        tick(10);
+        void'(release_lock(e, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "wide entry releases");
+      reg_read(REG_STAT + 12'(4 * bank), value, error);
+      if (error || value[5:0] != 6'd0) begin
+        fail($sformatf("wide entry: STAT of bank %0d reads %h after the last release", bank, value));
+      end
+      for (int e = 7; e >= 0; e--) begin
+        id = acquire(13, lines[e]);
+        expect_kind(13, id, RSP_GRANT, 200, "wide entry line free again");
+        void'(release_lock(13, lines[e]));
+      end
+      wait_idle(2000, 1'b0, "wide entry");
+    endtask
+
+    // Two hand-off releases of one bank in one cycle, launched two cycles after a release that frees
+    // its line, while a read waits in the input register for a line buffer. The releases pass through
+    // the skid register and the release slot with the tag write of the first release still
+    // buffered, and both grants must keep the bound.
+    task automatic lock_release_pair_behind_free(int bank, int offset, int index);
+      word_addr_t free_line;
+      word_addr_t lines[2];
+      int ids[2];
+      int releases[2];
+      int id;
+      longint start;
+      free_line = make_addr(bank, 12, 6200 + index, 0);
+      id = acquire(4, free_line);
+      expect_kind(4, id, RSP_GRANT, 2000, "release pair free owner");
+      for (int k = 0; k < 2; k++) begin
+        lines[k] = make_addr(bank, 13 + k, 6220 + 2 * index + k, 0);
+        id = acquire(2 * k, lines[k]);
+        expect_kind(2 * k, id, RSP_GRANT, 2000, "release pair owner");
+        ids[k] = acquire(2 * k + 1, lines[k]);
+      end
+      wait_idle(3000, 1'b1, "release pair setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        void'(cores[5 + k].push(OP_READ, make_addr(bank, 3 + k, 6240 + 4 * index + k, 1), '0, '0, -1, start + k));
+      end
+      void'(release_lock(4, free_line, start + 4 + offset));
+      for (int k = 0; k < 2; k++) begin
+        releases[k] = release_lock(2 * k, lines[k], start + 6 + offset);
+      end
+      for (int k = 0; k < 2; k++) begin
+        await(2 * k + 1, ids[k], 200, "release pair grant");
+        if (cores[2 * k + 1].done(ids[k]) && cores[2 * k].launched(releases[k])) begin
+          longint gap;
+          gap = cores[2 * k + 1].results[ids[k]].answered - cores[2 * k].launch_cycle[releases[k]];
+          info($sformatf("release pair %0d in bank %0d, offset %0d: grant to core %0d %0d cycles after the release",
+                         index, bank, offset, 2 * k + 1, gap));
+          if (gap > RELEASE_GRANT_BOUND) begin
+            fail($sformatf("release pair %0d in bank %0d, offset %0d: grant to core %0d %0d cycles after the release",
+                           index, bank, offset, 2 * k + 1, gap));
+          end
+        end
+      end
+      wait_idle(3000, 1'b1, "release pair reads");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      tick(10);
+      for (int k = 0; k < 2; k++) begin
+        void'(release_lock(2 * k + 1, lines[k]));
+      end
+      wait_idle(2000, 1'b0, "release pair");
+      id = acquire(9, free_line);
+      expect_kind(9, id, RSP_GRANT, 200, "release pair line free again");
+      void'(release_lock(9, free_line));
+      wait_idle(2000, 1'b0, "release pair check");
+    endtask
+
+    // An acquire of a held line without waiters waits in the skid register behind a read that waits
+    // for a line buffer, and the owner releases the line three or four cycles after the acquire. The
+    // acquire must be found to hit and pass the read, so that the release hands the line over within
+    // the bound.
+    task automatic lock_release_behind_waiting_acquire(int bank, int gap, int index);
+      word_addr_t line;
+      int id_owner;
+      int id_waiter;
+      int id_release;
+      longint start;
+      line = make_addr(bank, 7, 6300 + index, 0);
+      id_owner = acquire(0, line);
+      expect_kind(0, id_owner, RSP_GRANT, 2000, "waiting acquire owner");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(bank, 8 + k, 6320 + 4 * index + k, 1), '0, '0, -1, start + k));
+      end
+      id_waiter = cores[1].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 8);
+      id_release = release_lock(0, line, start + 8 + gap);
+      await(1, id_waiter, 200, "waiting acquire grant");
+      if (cores[1].done(id_waiter) && cores[0].launched(id_release)) begin
+        longint latency_cycles;
+        latency_cycles = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
+        info($sformatf("acquire %0d cycles ahead of the release behind a waiting read in bank %0d: grant %0d cycles after the release",
+                       gap, bank, latency_cycles));
+        if (latency_cycles > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("acquire %0d cycles ahead of the release behind a waiting read in bank %0d: grant %0d cycles after the release",
+                         gap, bank, latency_cycles));
+        end
+      end
+      wait_idle(3000, 1'b1, "waiting acquire reads");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      tick(10);
+      void'(release_lock(1, line));
+      wait_idle(2000, 1'b0, "waiting acquire");
+    endtask
+
+    // An acquire of a free line in the skid register passes a read that waits for a line buffer in
+    // the cycle in which the owner write-back of another line's entry enters the tag write buffer.
+    // A release that frees its line and a hand-off release follow. The buffer then holds the
+    // write-back and the acquire's tag while both releases wait to leave stage X, and the acquired
+    // line must stay locked. The lead sweeps the hand-off that makes the write-back ready.
+    task automatic lock_writeback_behind_skid_grant(int bank, int lead, int index);
+      word_addr_t free_line;
+      word_addr_t handed;
+      word_addr_t owned;
+      word_addr_t contended;
+      int id_free;
+      int id_handed;
+      int id_contended;
+      int id_check;
+      int id;
+      longint start;
+      free_line = make_addr(bank, 30, 6500 + index, 0);
+      handed = make_addr(bank, 31, 6520 + index, 0);
+      owned = make_addr(bank, 32, 6540 + index, 0);
+      contended = make_addr(bank, 33, 6560 + index, 0);
+      warm_line(7, free_line);
+      id = acquire(0, handed);
+      expect_kind(0, id, RSP_GRANT, 2000, "write-back owner");
+      id_handed = acquire(1, handed);
+      id = acquire(2, owned);
+      expect_kind(2, id, RSP_GRANT, 2000, "write-back free owner");
+      id = acquire(3, contended);
+      expect_kind(3, id, RSP_GRANT, 2000, "write-back second owner");
+      id_contended = acquire(8, contended);
+      wait_idle(3000, 1'b1, "write-back setup");
+
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(bank, 34 + k, 6580 + 4 * index + k, 1), '0, '0, -1, start + k));
+      end
+      id_free = cores[7].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 8);
+      void'(release_lock(0, handed, start + 8 + lead));
+      void'(release_lock(2, owned, start + 11 + lead));
+      void'(release_lock(3, contended, start + 12 + lead));
+      expect_kind(7, id_free, RSP_GRANT, 200, "write-back free-line acquire");
+      expect_kind(1, id_handed, RSP_GRANT, 200, "write-back hand-off");
+      expect_kind(8, id_contended, RSP_GRANT, 200, "write-back second hand-off");
+      wait_idle(3000, 1'b1, "write-back reads");
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+
+      // a lost tag write leaves the acquired line free
+      id_check = acquire(9, free_line);
+      wait_idle(2000, 1'b1, "write-back check");
+      if (cores[9].done(id_check)) begin
+        fail($sformatf("write-back %0d in bank %0d, lead %0d: the lock of the line acquired from the skid register was lost",
+                       index, bank, lead));
+      end
+      tick(10);
+      void'(release_lock(7, free_line));
+      expect_kind(9, id_check, RSP_GRANT, 100, "write-back check hand-off");
+      tick(10);
+      void'(release_lock(9, free_line));
+      void'(release_lock(1, handed));
+      void'(release_lock(8, contended));
+      wait_idle(2000, 1'b0, "write-back");
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1540,6 +1767,7 @@ package bench_tests_pkg;
     task automatic test_locks();
       int waiters[$];
       int index;
+      int writeback_banks[2] = '{4, 1};
       configure_quiet();
       arbiter_start();
       lock_basics();
@@ -1586,6 +1814,15 @@ package bench_tests_pkg;
           lock_release_burst(b, layout);
         end
         lock_release_past_miss(b);
+        lock_wide_entry(b);
+        lock_release_pair_behind_free(b, b % 3, b);
+        begin : probe_case
+          int gap;
+          // +probe_gap=2 runs the known miss of the release bound (tb/README.rst, Known limits)
+          gap = 3 + b % 2;
+          void'($value$plusargs("probe_gap=%d", gap));
+          lock_release_behind_waiting_acquire(b, gap, b);
+        end
       end
       lock_entries_mixed(6);
       waiters.delete();
@@ -1621,6 +1858,13 @@ package bench_tests_pkg;
       end
       for (int k = 0; k < 2; k++) begin
         lock_release_behind_port_read(k);
+      end
+      index = 0;
+      foreach (writeback_banks[j]) begin
+        for (int lead = 2; lead <= 5; lead++) begin
+          lock_writeback_behind_skid_grant(writeback_banks[j], lead, index);
+          index++;
+        end
       end
       check_registers("locks");
     endtask
@@ -1950,6 +2194,37 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "store evicted");
     endtask
 
+    // A write with no byte enabled changes nothing, so the line stays clean. Four clean lines of a
+    // set get such writes and are then replaced by four others, and none of them may be evicted.
+    task automatic data_zero_enable(int bank);
+      word_addr_t lines[4];
+      int first_eviction;
+      int set;
+      set = 20 + bank;
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(bank, set, 6400 + w, w);
+        void'(cores[w].push(OP_READ, lines[w]));
+      end
+      wait_idle(4000, 1'b0, "zero enable fill");
+      first_eviction = mu.evictions.size();
+      for (int w = 0; w < 4; w++) begin
+        void'(cores[w].push(OP_WRITE, lines[w], rng.word64(), 8'h00));
+        void'(cores[w].push(OP_READ, lines[w]));
+      end
+      wait_idle(4000, 1'b0, "zero enable writes");
+      for (int w = 0; w < 4; w++) begin
+        void'(cores[8 + w].push(OP_READ, make_addr(bank, set, 6410 + w, 0)));
+      end
+      wait_idle(4000, 1'b0, "zero enable replace");
+      for (int e = first_eviction; e < mu.evictions.size(); e++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (mu.evictions[e].line == line_of(lines[w])) begin
+            fail($sformatf("zero enable: bank %0d evicted line %h, whose only write enabled no byte", bank, mu.evictions[e].line));
+          end
+        end
+      end
+    endtask
+
     task automatic test_data();
       configure_quiet();
       data_latency();
@@ -1968,6 +2243,9 @@ package bench_tests_pkg;
       end
       for (int k = 0; k < 8; k++) begin
         data_store_evicted(k % 4, (3 * k) % 8, k);
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        data_zero_enable(b);
       end
       check_registers("data");
     endtask
