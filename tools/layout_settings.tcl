@@ -10,3 +10,7 @@ set_opt_config -area_per_period 20 -close_reachable 1
 if {[info exists ::env(CTS_BUF_LIST)]} {
   set ::env(CTS_ARGS) [list -max_skew 30 -buf_list $::env(CTS_BUF_LIST)]
 }
+
+# Repair before routing moves no cells. With the tool's cell moves the routed
+# bank came out 30 to 50 ps worse. The bank's repair hooks add these options.
+set ::bank_repair_args {-skip_cell_moves}
