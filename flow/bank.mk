@@ -1,6 +1,10 @@
 # include from the repository root: make -f flow/bank.mk TARGET
 ROOT ?= $(CURDIR)
 TOOLS_DIR ?= $(ROOT)/tools
+
+# The layout's results change with the thread count, so the bank's runs are
+# pinned to one count, at which two of them fit beside each other.
+THREADS = 3
 include $(TOOLS_DIR)/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -70,8 +74,8 @@ BANK_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_
   DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 
-.PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-check \
-  bank-check-faults bank-timing
+.PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-check \
+  bank-check-faults bank-timing bank-figures
 bank-netlist: $(BANK_NETLIST)
 	mkdir -p $(BANK_RESULTS)
 	cp -p $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
@@ -88,6 +92,9 @@ bank-place: bank-netlist
 bank-cts: bank-netlist
 	$(BANK_LAYOUT) cts
 
+bank-grt: bank-netlist
+	$(BANK_LAYOUT) grt
+
 bank-route: bank-netlist
 	$(BANK_LAYOUT) route
 
@@ -97,6 +104,7 @@ bank-final: bank-netlist
 	cp $(BANK_RESULTS)/6_final.def $(BANK_DIR)/final/tywyn_bank.def
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final/tywyn_bank.gds
 	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final/tywyn_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_DIR)/final/tywyn_bank.spef
 
 # timing of a stage at both corners: make -f flow/bank.mk bank-timing STAGE=3_place
 STAGE ?= 3_place
@@ -108,6 +116,12 @@ bank-timing:
 	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/timing_$(STAGE).log $(if $(REPORT_SCRIPT),$(REPORT_SCRIPT),$(ROOT)/flow/bank/report.tcl) > /dev/null
 	grep -A2 "^corner\|^tns\|^worst" $(BANK_DIR)/timing_$(STAGE).log | head -20
 
+# cell figures of a stage: make -f flow/bank.mk bank-figures STAGE=6_final
+bank-figures:
+	BANK_STAGE_DB=$(BANK_RESULTS)/$(STAGE).odb BANK_STAGE_M="$(BANK_STAGE_M)" \
+	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/figures_$(STAGE).log $(ROOT)/flow/bank/summary.tcl > /dev/null
+	grep -v "^\[\|^read\|generated-by" $(BANK_DIR)/figures_$(STAGE).log
+
 # floorplan and scan targets of the placed bank, or of another DEF
 CHECK_DEF ?= $(BANK_DIR)/tywyn_bank_placed.def
 bank-check:
@@ -118,21 +132,33 @@ bank-check:
 	grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log
 
 # abstract and timing views for the top, from the final layout or else from the clock tree
+# Each corner is written in a session of its own into a scratch folder, and
+# the set is moved into place only when it is complete, since the top's flow
+# reads the folder at any time. A routed set is marked by the file ROUTED.
 VIEW_STAGE ?= $(if $(wildcard $(BANK_RESULTS)/6_final.odb),6_final,4_cts)
 VIEW_DIR := $(BANK_DIR)/views
+VIEW_SCRATCH := $(BANK_DIR)/views.new
+VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(BANK_RESULTS)/6_final.spef)
 TT_LIBERTY = $(subst _SS_,_TT_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
+BANK_VIEW = BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc \
+  BANK_VIEW_DIR=$(VIEW_SCRATCH) $(if $(VIEW_SPEF),BANK_SPEF=$(VIEW_SPEF))
 bank-abstract: $(if $(wildcard $(BANK_RESULTS)/6_final.odb),,bank-cts)
-	mkdir -p $(VIEW_DIR)
-	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
-	BANK_VIEW_CORNER=slow BANK_VIEW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" \
-	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/slow.log $(ROOT)/flow/bank/views.tcl > /dev/null
-	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
-	BANK_VIEW_CORNER=typ BANK_VIEW_LIBERTY="$(TT_LIBERTY)" \
-	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/typ.log $(ROOT)/flow/bank/views.tcl > /dev/null
-	BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc BANK_VIEW_DIR=$(VIEW_DIR) \
-	BANK_VIEW_CORNER=fast BANK_VIEW_LIBERTY="$(FF_LIBERTY)" \
-	$(LAYOUT_SCRIPT) -log $(VIEW_DIR)/fast.log $(ROOT)/flow/bank/views.tcl > /dev/null
-	echo "$(VIEW_STAGE)" > $(VIEW_DIR)/stage.txt
+	rm -rf $(VIEW_SCRATCH)
+	mkdir -p $(VIEW_SCRATCH) $(VIEW_DIR)
+	$(BANK_VIEW) BANK_VIEW_CORNER=slow BANK_VIEW_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/slow.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	$(BANK_VIEW) BANK_VIEW_CORNER=typ BANK_VIEW_LIBERTY="$(TT_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/typ.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	$(BANK_VIEW) BANK_VIEW_CORNER=fast BANK_VIEW_LIBERTY="$(FF_LIBERTY)" \
+	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/fast.log $(ROOT)/flow/bank/views.tcl > /dev/null
+	echo "$(VIEW_STAGE)" > $(VIEW_SCRATCH)/stage.txt
+	for view in tywyn_bank.lef tywyn_bank_slow.lib tywyn_bank_typ.lib tywyn_bank_fast.lib; do \
+	  test -s $(VIEW_SCRATCH)/$$view || { echo "missing view $$view"; exit 1; }; done
+	rm -f $(VIEW_DIR)/ROUTED
+	mv -f $(VIEW_SCRATCH)/* $(VIEW_DIR)/
+	rmdir $(VIEW_SCRATCH)
+	$(if $(filter 6_final,$(VIEW_STAGE)),(date -u; awk '$$1 == "SIZE" {print "die", $$2, "x", $$4, "um"; exit}' \
+	  $(VIEW_DIR)/tywyn_bank.lef; grep -m1 "^core" $(VIEW_DIR)/slow.log) > $(VIEW_DIR)/ROUTED)
 	ls -la $(VIEW_DIR)
 
 # the check must fail on a bad placed bank

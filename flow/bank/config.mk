@@ -21,12 +21,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: the core keeps the planned 146 x 135 um, on which the top's
-# rows of banks are laid out, and the die leaves one site of margin for the
-# supply and signal pins; the utilization target is checked on the layout
+# floorplan: the planned 146 x 135 um core does not route, since every wire
+# between the logic columns must pass through the band below M5. The core is
+# as wide as the top's bank column pitch allows and 147 um tall, which routes
+# cleanly. The die leaves one site of margin for the supply and signal pins,
+# and the utilization target is checked on the layout.
 export BANK_UTILIZATION = 62
-export DIE_AREA = 0 0 147.096 136.08
-export CORE_AREA = 0.54 0.54 146.556 135.54
+export DIE_AREA = 0 0 152.928 147.960
+export CORE_AREA = 0.54 0.54 152.388 147.420
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export BANK_COLUMN_DENSITY = 20
@@ -50,11 +52,13 @@ export BANK_SCAN_CHAINS = 2
 export BANK_SYNC_FIRST_STAGE = *u_sync*stage_reg*0*
 
 # clock tree from the pin at the middle of the channel edge; the tree
-# builder hangs the SRAM clock pins on leaves of the register tree itself
+# builder hangs the SRAM clock pins on leaves of the register tree itself,
+# and the SRAMs are then moved up the tree to be clocked ahead of the registers
 export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BANK_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export BANK_SRAM_CLOCK_LEAD = 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -64,5 +68,7 @@ export MIN_CLK_ROUTING_LAYER = M3
 export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW)/route_post.tcl
+export BANK_ROUTED_REPAIR_ROUNDS = 6
 export SKIP_REPORT_METRICS = 1

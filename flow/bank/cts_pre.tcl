@@ -1,3 +1,4 @@
+set ::bank_repair_args {}
 if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
   source $::env(LAYOUT_TOOL_SETTINGS)
 }

@@ -96,3 +96,15 @@ foreach inst [concat $data $tags] {
   utl::info FLW 903 [format "%s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
     [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]]
 }
+
+# north margin
+# Between the core's top and the die's edge a strip of half a micron runs over
+# the middle data macros. The global router took it for wires between the two
+# logic columns and overflowed there, so its horizontal layers are closed.
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+foreach layer_name {M2 M4} {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [[[lindex $data 1] getBBox] xMin] [$core yMax] \
+    [[[lindex $data 2] getBBox] xMax] [$die yMax]
+}

@@ -30,13 +30,15 @@ proc pins_of {block patterns} {
   return $names
 }
 
+# place_pin centres a pin's shape on its location, so each stands half its
+# length above the edge to stay inside the die
 proc spread {names from to} {
   set count [llength $names]
   set step [expr {($to - $from) / max(1, $count)}]
   set index 0
   foreach name $names {
     set x [on_track [expr {$from + ($index + 0.5) * $step}]]
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192}
+    place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size {0.024 0.192}
     incr index
   }
 }
@@ -47,7 +49,7 @@ set east [pins_of $block {rsp_valid rsp_ready rsp_core* rsp_kind* rsp_tag* rsp_r
   gnt_tag* scan_in?1? scan_out?1? event_pulse* status* link_out_valid link_out_ready link_out_cmd link_out_buf
   link_out_last link_out_line* link_out_data*}]
 
-place_pin -pin_name clk -layer M5 -location [list [on_track $middle] 0] -pin_size {0.024 0.192}
+place_pin -pin_name clk -layer M5 -location [list [on_track $middle] 0.096] -pin_size {0.024 0.192}
 spread $west $left [expr {$middle - 0.5}]
 spread $east [expr {$middle + 0.5}] $right
 

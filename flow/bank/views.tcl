@@ -7,6 +7,9 @@ foreach library $::env(BANK_VIEW_LIBERTY) {
   read_liberty $library
 }
 read_db $::env(BANK_STAGE_DB)
+set core [[ord::get_db_block] getCoreArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+puts [format "core %.3f x %.3f um" [expr {[$core dx] / double($micron)}] [expr {[$core dy] / double($micron)}]]
 
 set ::env(BANK_SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
