@@ -388,8 +388,8 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
      - 5,969 um2
      - Four ``fakeram_256x128`` of 16.72 x 84.0 um (5,618 um2) and four ``fakeram7_64x28`` of 14.63 x 6.0 um (351 um2).
    * - Bank core
-     - about 158 x 147 um, trial
-     - The planned 146 x 135 um (19,710 um2) holds the bank at about 52% after the clock tree (trial), but neither it nor a 152 x 141 um trial routes cleanly, because the nets that both logic columns read cannot pass over the macros below M6. The core is therefore set by routing, not by area.
+     - 151.848 x 146.880 um, routed
+     - The planned 146 x 135 um (19,710 um2) holds the bank at about 52% after the clock tree, but neither it nor a 152 x 141 um trial routes cleanly, because the nets that both logic columns read cannot pass over the macros below M6. The core is therefore set by routing, not by area, and the routed bank fills 47.7% of it.
    * - Bank outline
      - core plus 0.54 um on each side
      - One site of margin for the supply and signal pins.
@@ -404,7 +404,7 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
      - Rounded up to 0.432 um, so that every bank sits on the sites and on the M5 tracks.
    * - Die
      - from the bank outline
-     - The core is 38.016 um plus three pitches plus one bank wide, and two banks plus 50.22 um tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline gives a die of about 646 x 323 um, and the 159.084 x 147.96 um outline of the current trial one of about 694 x 347 um.
+     - The core is 38.016 um plus three pitches plus one bank wide, and two banks plus 50.22 um tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline gave a die of about 646 x 323 um, and the routed 152.928 x 147.960 um outline gives a column pitch of 158.976 um and a die of about 669 x 347 um.
 
 Bank utilization is the area of standard cells, taps and macros over the bank's core area, at most 62%. The project's own script measures it on the routed bank.
 
