@@ -30,9 +30,10 @@ own-checks:
 	echo "PASS own checks"
 
 # bank utilization
-UTILIZATION_LIMIT ?= 62
+UTILIZATION_TARGET ?= 62
+UTILIZATION_BAND ?= 1
 check-utilization:
-	@CHECK_NAME=tywyn_bank CHECK_DEF=$(BANK_DEF) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	@CHECK_NAME=tywyn_bank CHECK_DEF=$(BANK_DEF) UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_BAND=$(UTILIZATION_BAND) \
 	$(VERDICT) $(CHECK_DIR)/utilization.log $(LAYOUT_CHECK) $(CHECKS)/utilization.tcl
 
 # plain channels inside a bank and between the bank columns
@@ -198,6 +199,7 @@ expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS)/checks.mk $(2) > $(TE
 check-tests: $(CELL_MODELS)
 	@mkdir -p $(TEST_OUT); passed=0; failed=0; \
 	$(call expect_fail,utilization,check-utilization $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/overfull.def,^FAIL tywyn_bank: utilization) \
+	$(call expect_fail,utilization_low,check-utilization $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/underfull.def,^FAIL tywyn_bank: utilization) \
 	$(call expect_fail,channels,check-channels $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/wide_channel.def,^FAIL tywyn_bank: .* plain) \
 	$(call expect_fail,slvt,check-slvt $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/slvt_heavy.def,^FAIL tywyn_bank: SLVT) \
 	$(call expect_fail,spares,check-spares $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/few_spares.def,^FAIL tywyn_bank: stage-M cluster) \

@@ -16,11 +16,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / ($micron * $micron)}]
 set utilization [expr {100.0 * $used / $core_area}]
-set limit $::env(UTILIZATION_LIMIT)
+set target $::env(UTILIZATION_TARGET)
+set band $::env(UTILIZATION_BAND)
 
-set text [format "%s: utilization %.2f%% (%.0f um2 of cells, taps and macros, of which %.0f um2 macros, over a core of %.0f um2), limit %s%%" \
-  $::env(CHECK_NAME) $utilization $used $macro_area $core_area $limit]
-if {$utilization <= $limit} {
+# The specification sets the routed bank at its target: more does not route,
+# and less leaves the bank larger than planned.
+set text [format "%s: utilization %.2f%% (%.0f um2 of cells, taps and macros, of which %.0f um2 macros, over a core of %.0f um2), target %s%% (%s%% to %s%%)" \
+  $::env(CHECK_NAME) $utilization $used $macro_area $core_area $target [expr {$target - $band}] $target]
+if {$utilization <= $target && $utilization >= $target - $band} {
   puts "PASS $text"
 } else {
   puts "FAIL $text"

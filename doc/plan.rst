@@ -406,7 +406,7 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
      - from the bank outline
      - The core is 38.016 um plus three pitches plus one bank wide, and two banks plus 50.22 um tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline gave a die of about 646 x 323 um, and the routed 152.928 x 147.960 um outline gives a column pitch of 158.976 um and a die of about 669 x 347 um.
 
-Bank utilization is the area of standard cells, taps and macros over the bank's core area, at most 62%. The project's own script measures it on the routed bank.
+Bank utilization is the area of standard cells, taps and macros over the bank's core area, and the specification sets it at 62%. The project's own script measures it on the routed bank and fails above 62%, where the bank would not route (review finding R8), and more than one point below, where the bank is larger than planned.
 
 The top synthesizes to about 52,000 cells and 8,400 um2 (banks as black boxes), most of which stand in the channel of about 30,500 um2, so the channel's height is set by wiring and not by cell area. At the middle cut about 2,900 crossbar nets cross, against about 1,450 horizontal M4 and M6 tracks in the channel after power, so the payloads use M6 over the banks and drop into the channel for their repeaters.
 
