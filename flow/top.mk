@@ -1,12 +1,13 @@
 # include from the repository root: make -f flow/top.mk TARGET
 ROOT ?= $(CURDIR)
 TOOLS_DIR ?= $(ROOT)/tools
-THREADS = 4
+# the layout was made with three threads, and results change with the count
+THREADS = 3
 include $(TOOLS_DIR)/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build
-TOP_DIR := $(BUILD)/flow_top
+TOP_DIR ?= $(BUILD)/flow_top
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_VARIANT)
 TOP_NETLIST ?= $(BUILD)/synth/tywyn_l1/synth.v
@@ -23,12 +24,12 @@ TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HO
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-congestion top-check top-early top-final-def
+.PHONY: top-timing top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-congestion top-check top-early top-final top-layout
 top-synth:
 	$(MAKE) -f $(ROOT)/flow/bank.mk top-synth THREADS=$(THREADS)
 
 # The stock flow starts from our netlist, and its copy of the SDC reads the
-# committed one, so that the shared constraints are found beside it. A new
+# committed one, so that the common constraints are found beside it. A new
 # netlist, new constraints or new bank views start the layout afresh.
 TOP_CONSTRAINTS = $(wildcard $(ROOT)/constraints/tywyn_l1/*.sdc)
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(wildcard $(BANK_VIEWS)/tywyn_bank*)
@@ -56,19 +57,30 @@ top-cts: top-netlist
 top-route: top-netlist
 	$(TOP_LAYOUT) route
 
+# fill, the final report and the GDS with the banks merged in, copied to
+# the names that sign-off reads
+top-final: top-netlist
+	$(TOP_LAYOUT) finish
+	mkdir -p $(TOP_DIR)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/tywyn_l1.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/tywyn_l1.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/tywyn_l1.v
+
+# netlist to GDS
+top-layout: top-place top-cts top-route top-final
+
 top-placed-def:
 	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_STAGE_DEF=$(TOP_DIR)/tywyn_l1_placed.def \
 	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/write_placed_def.log $(ROOT)/flow/top/write_def.tcl
 
-top-final-def:
-	mkdir -p $(TOP_DIR)/final
-	TOP_STAGE_DB=$(TOP_RESULTS)/5_route.odb TOP_STAGE_DEF=$(TOP_DIR)/final/tywyn_l1.def \
-	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/write_final_def.log $(ROOT)/flow/top/write_def.tcl
-
 # first global route of the placed top and the load at the middle cut
+TOP_SETTING = $(shell sed -n 's/^export $(1) ?= //p' $(ROOT)/flow/top/config.mk)
+TOP_CHANNEL_HEIGHT ?= $(call TOP_SETTING,TOP_CHANNEL_HEIGHT)
+TOP_ROUTE_SETTINGS = MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+  $(foreach name,TOP_ADJUST_M2 TOP_ADJUST_LOWER TOP_ADJUST_UPPER,$(name)=$(call TOP_SETTING,$(name)))
 top-congestion:
 	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt TOP_LONG_NETS=$(TOOLS_DIR)/top_long_nets.tcl \
-	TOP_CHANNEL_HEIGHT=50.22 $(LAYOUT_SCRIPT) -log $(TOP_DIR)/cut_report.log $(ROOT)/flow/top/cut_report.tcl > /dev/null
+	TOP_CHANNEL_HEIGHT=$(TOP_CHANNEL_HEIGHT) $(TOP_ROUTE_SETTINGS) $(LAYOUT_SCRIPT) -log $(TOP_DIR)/cut_report.log $(ROOT)/flow/top/cut_report.tcl > /dev/null
 	grep -A8 "^middle cut" $(TOP_DIR)/cut_report.log
 
 # floorplan targets of the placed top, or of another DEF
@@ -78,6 +90,21 @@ top-check:
 	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/check_floorplan.log $(ROOT)/flow/top/check.tcl > /dev/null || \
 	(grep "^FAIL\|^PASS\|^INFO\|failed$$" $(TOP_DIR)/check_floorplan.log; false)
 	grep "^FAIL\|^PASS\|^INFO\|failed$$" $(TOP_DIR)/check_floorplan.log
+
+# timing, clock and cell figures of a stage at both corners:
+# make -f flow/top.mk top-timing STAGE=5_route PARASITICS=global
+STAGE ?= 4_cts
+PARASITICS ?= placement
+REPORT_SDC ?= $(ROOT)/constraints/tywyn_l1/func.sdc
+TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_SS_LIBERTY = $(foreach vt,L SL R,$(foreach kind,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(TOP_LIB_DIR)/asap7sc7p5t_$(kind)))
+top-timing:
+	TOP_STAGE_DB=$(TOP_RESULTS)/$(STAGE).odb TOP_REPORT_SDC=$(REPORT_SDC) TOP_PARASITICS=$(PARASITICS) \
+	TOP_SLOW_LIBERTY="$(TOP_SS_LIBERTY) $(BANK_VIEWS)/tywyn_bank_slow.lib" \
+	TOP_FAST_LIBERTY="$(subst _SS_,_FF_,$(TOP_SS_LIBERTY)) $(BANK_VIEWS)/tywyn_bank_fast.lib" \
+	$(LAYOUT_SCRIPT) -log $(TOP_DIR)/timing_$(STAGE)_$(PARASITICS).log $(ROOT)/flow/top/report.tcl > /dev/null
+	grep -A1 "^summary\|^worst\|^tns\|^cells\|^Clock\|Latency\|Skew" $(TOP_DIR)/timing_$(STAGE)_$(PARASITICS).log | head -40
 
 # constraints and taps of the placed top
 top-early:

@@ -1,9 +1,6 @@
 if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
     source $::env(TOP_TOOL_SETTINGS)
 }
-if {[info exists ::env(TOP_LONG_NETS)]} {
-    source $::env(TOP_LONG_NETS)
-}
 
 # port budgets and latencies follow the built tree
 set ::clock_tree_built 1

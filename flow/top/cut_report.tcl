@@ -1,11 +1,7 @@
 # global route of a placed top and its load at the middle cut
 read_db $::env(TOP_STAGE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(TOP_LONG_NETS)]} {
-    source $::env(TOP_LONG_NETS)
-}
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -congestion_iterations 30 -congestion_report_file $::env(TOP_CONGESTION_REPORT) -allow_congestion -verbose
 
 # The cut runs north to south through the middle of the die, where the

@@ -2,9 +2,6 @@
 if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
     source $::env(TOP_TOOL_SETTINGS)
 }
-if {[info exists ::env(TOP_LONG_NETS)]} {
-    source $::env(TOP_LONG_NETS)
-}
 # The stage does not set the bars itself, so RVT would come back.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -5,7 +5,7 @@
 # the share is met. The slow corner decides.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set margin 40.0
+set margin [expr {[info exists ::env(TOP_VT_MARGIN)] ? $::env(TOP_VT_MARGIN) : 40.0}]
 set limit 0.27
 
 set cells 0
@@ -18,6 +18,11 @@ foreach inst [$block getInsts] {
     incr cells
     set name [$master getName]
     if {![string match *_SL $name]} {
+        continue
+    }
+    # the clock tree keeps its SLVT buffers
+    if {[string match clkbuf* [$inst getName]] || [lsearch -exact [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getSigType] : ""}}] CLOCK] >= 0} {
         continue
     }
     set twin [$db findMaster "[string range $name 0 end-2]L"]
@@ -41,7 +46,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set slvt [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_SL]]
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE" && [string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
 set excess [expr {$slvt - int($limit * $cells)}]
 set swapped 0
 foreach entry [lsort -real -decreasing -index 0 $candidates] {
