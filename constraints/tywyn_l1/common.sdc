@@ -11,10 +11,13 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # drivers and loads
 # the cores, the miss unit and the fabric drive each port from a register
 # behind a repeated wire, modelled as a BUFx4, and the chip's clock spine
-# ends in a BUFx8 at each clock port
+# ends in a BUFx8 at each clock port. The hand-off timing views are written
+# without drivers, since a view would count them into every arc.
 set data_inputs [get_ports -filter "direction == input" {core_* mu_* ahb_* rst_n hresetn scan_in* scan_en test_mode}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+if {![info exists ::env(TOP_SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+}
 
 # every output drives a register input in the next block over about 20 um
 # of wire, 4 fF in all
@@ -88,6 +91,11 @@ if {$reset_async} {
 } else {
     set_input_delay {*}$clk_outside -max $scan_budget [get_ports rst_n]
     set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+
+    # the hclk side still reads rst_n through its own synchronizer, so that
+    # crossing is bounded like hresetn's, from the tester's input delay
+    set_max_delay [expr {$scan_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks hclk]
 }
 
 # hresetn also enters a clk synchronizer, which reads it asynchronously.
