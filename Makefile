@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci signoff function layout-ci slack-ci early floorplan-check model bench picture clean \
+.PHONY: help ci signoff function layout-ci route-ci early floorplan-check model bench picture clean \
   equivalence-synth equivalence-final equivalence-fault
 
 help:
@@ -47,22 +47,27 @@ signoff:
 	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
 	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
 
-# lock, design, bench and mutants at every level
+# lock, design, bench, coverage and mutants at every level
 function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff_ci/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$$level.function || exit 1; \
 	done
 
-# full-size flow as far as each level goes in CI
+# full-size flow of every level through detailed routing and GDS; the top is
+# laid out with the bank's routed views
 layout-ci:
-	$(SUB) -f flow/bank.mk bank-place bank-abstract
-	$(SUB) -f flow/bank.mk bank-timing STAGE=4_cts
+	$(SUB) -f flow/bank.mk bank-place
+	$(SUB) -f flow/bank.mk bank-final bank-abstract
 	$(SUB) -f flow/top.mk top-place
+	$(SUB) -f flow/top.mk top-final
 
-# negative slack fails unless signoff/pending lists it
-slack-ci:
-	python3 checks/placed_slack.py tywyn_bank build/flow_bank/timing_4_cts.log signoff/pending setup,hold
-	python3 checks/placed_slack.py tywyn_l1 build/flow_top/reports/asap7/tywyn_l1/base/3_detailed_place.rpt signoff/pending setup
+# The routed layouts fail on an illegal macro, an unconnected supply, an
+# unrouted net or a router violation, an unconstrained endpoint, an exception
+# that matches nothing, or negative slack, unless signoff/pending lists it.
+LAYOUT_CHECKS := placement,macros,grid,routing,constrained,exceptions,slack
+route-ci:
+	$(SIGNOFF) run signoff/tywyn_bank.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_bank.layout
+	$(SIGNOFF) run signoff/tywyn_l1.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
 
 early:
 	$(SIGNOFF) run signoff/tywyn_bank.toml --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
@@ -72,7 +77,10 @@ floorplan-check:
 	$(SUB) -f flow/bank.mk bank-check bank-check-faults
 	$(SUB) -f flow/top.mk top-check
 
-ci: function layout-ci slack-ci early floorplan-check
+# the function checks run beside the layout, and the rest follows it
+ci:
+	$(MAKE) --no-print-directory -j2 function layout-ci
+	$(SUB) route-ci early floorplan-check equivalence-final equivalence-fault
 
 clean:
 	rm -rf build/*
