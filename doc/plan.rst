@@ -394,17 +394,17 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
      - core plus 0.54 um on each side
      - One site of margin for the supply and signal pins.
    * - Channel height
-     - 50.22 um
-     - 186 rows, set by the port logic of eight cores in each half, the bank pin escape and the arbitration loops. The crossbar payloads do not fit in it and run on M6 over the banks.
+     - 100.44 um
+     - 372 rows. The planned 50.22 um (186 rows) overflowed at global route by about 318,000 with M2 and M4 full in the channel, while M6 over the banks stayed 25% used, and nets held to M6 and M7 by a layer rule of their own left the detailed router with millions of shorts. At 100.44 um the routed top has no router marker. The request and response arbiters stand in a strip in the middle of the channel, where their round trips to the ports and banks are shortest.
    * - West column width
-     - 38.016 um
-     - Link registers, the AHB-Lite slave and its crossing, the clock root buffers and the reset synchronizers, kept narrow so that the root's wires stay short.
+     - 164.16 um
+     - Link registers, the AHB-Lite slave and its crossing, the clock root buffers and the reset synchronizers. Its width is derived from the other sizes so that the die stays at 2:1 once the channel is 100.44 um tall.
    * - Bank column pitch
      - bank width plus at least 6 um
      - Rounded up to 0.432 um, so that every bank sits on the sites and on the M5 tracks.
    * - Die
      - from the bank outline
-     - The core is 38.016 um plus three pitches plus one bank wide, and two banks plus 50.22 um tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline gave a die of about 646 x 323 um, and the routed 152.928 x 147.960 um outline gives a column pitch of 158.976 um and a die of about 669 x 347 um.
+     - The core is the west column plus three pitches plus one bank wide, and two banks plus the channel tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline with a 50.22 um channel gave a die of about 646 x 323 um. The routed 152.928 x 147.960 um outline, a column pitch of 158.976 um and the 100.44 um channel give a die of 794.880 x 397.440 um (core 794.016 x 396.360 um).
 
 Bank utilization is the area of standard cells, taps and macros over the bank's core area, and the specification sets it at 62%. The project's own script measures it on the routed bank and fails above 62%, where the bank would not route (review finding R8), and more than one point below, where the bank is larger than planned.
 
