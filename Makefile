@@ -4,12 +4,13 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci signoff function layout-ci route-ci early floorplan-check model bench picture clean \
+.PHONY: help ci signoff handoff function layout-ci route-ci early floorplan-check model bench picture clean \
   equivalence-synth equivalence-final equivalence-fault
 
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
 	@echo "make signoff    every level to GDS, the whole sign-off run of each level and the own checks"
+	@echo "make handoff    the hand-off views of both levels from their final layouts"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make bench      the testbench in the simulator"
 	@echo "make equivalence-synth  synthesized netlists of both levels against the RTL"
@@ -40,12 +41,17 @@ signoff:
 	$(SUB) -f flow/bank.mk bank-final
 	$(SUB) -f flow/bank.mk bank-abstract
 	$(SUB) -f flow/top.mk top-final
+	$(SUB) handoff
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
 	$(SIGNOFF) run signoff/tywyn_l1.toml || { status=1; failed="$$failed tywyn_l1"; }; \
 	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
 	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
 	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+handoff:
+	$(SUB) -f flow/handoff.mk handoff
 
 # lock, design, bench, coverage and mutants at every level
 function:
