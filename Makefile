@@ -83,9 +83,17 @@ floorplan-check:
 	$(SUB) -f flow/bank.mk bank-check bank-check-faults
 	$(SUB) -f flow/top.mk top-check
 
-# the function checks run beside the layout, and the rest follows it
+# The function checks run in the background beside the layout, and the rest
+# follows both. The stock flow cannot run its stages in parallel, so make's
+# own -j is not used.
 ci:
-	$(MAKE) --no-print-directory -j2 function layout-ci
+	@mkdir -p build
+	@$(SUB) function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(SUB) layout-ci; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci_function.log; \
+	if [ $$layout_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
+	  echo "make ci failed: layout $$layout_status, function $$function_status"; exit 1; fi
 	$(SUB) route-ci early floorplan-check equivalence-final equivalence-fault
 
 clean:
