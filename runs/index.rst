@@ -15,6 +15,11 @@ CI rehearsal f7228f1, top                 placement     -496.4    -431.8    n/a 
 CI rehearsal e7e90c6, top                 placement     -248.3    n/a       n/a      n/a          n/a       top placed, bank CTS   `CI rehearsal`_
 B0 ECO trial, forwarding, routed bank     eco, routed   -488.9    -176.6    n/a      n/a          1         19 spare gates         `B0 ECO trial`_
 B0 ECO trial, refusal bit, placed top     eco, placed   -252.7    n/a       n/a      n/a          n/a       16 gates, 2 flops      `B0 ECO trial`_
+release chains, before the write-back     bench         n/a       n/a       n/a      n/a          n/a       locks: 11 errors       `release chains`_
+release chains, owner write-back          bench         n/a       n/a       n/a      n/a          n/a       12 runs pass           `release chains`_
+crossings, placed top of e7e90c6          logic checks  n/a       n/a       n/a      n/a          n/a       crossings 10 of 11     `crossings`_
+bank routed, 151.8 x 146.9 um             GDS, sign-off -124.7    -10.5     +9.2     0            0         31,916 cells, 47.7%    `bank routed`_
+top routed, 794.9 x 397.4 um              GDS, sign-off -199.6    -74.4     -14.7    143          0         114,095 cells          `top routed`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -22,3 +27,7 @@ B0 ECO trial, refusal bit, placed top     eco, placed   -252.7    n/a       n/a 
 .. _top trial placement: 2026-12-24-top-trial-placement.rst
 .. _CI rehearsal: 2026-12-24-ci-rehearsal.rst
 .. _B0 ECO trial: 2026-12-24-b0-eco-trial.rst
+.. _release chains: 2026-12-24-release-chain.rst
+.. _crossings: 2026-12-24-crossings.rst
+.. _bank routed: 2026-12-24-bank-routed.rst
+.. _top routed: 2026-12-24-top-routed.rst

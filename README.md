@@ -2,37 +2,56 @@
 
 tywyn-l1 is the shared level-one cache of one 16-core cluster of a network processor, with hardware lock buffers. It holds 128 KB in eight banks of 16 KB, four-way set associative, and lets a core acquire a cache line as a lock: an acquire of a free line is granted in the bank, an acquire of a held line parks the core among the line's waiters, and a release hands the lock round-robin to the next waiter. It is built in ASAP7 at 1.175 GHz (851 ps) as two levels, the top `tywyn_l1` and the hardened bank partition `tywyn_bank`, instantiated eight times. Each bank has four 256x128 data macros and four 64x28 tag macros, so the block holds 64 SRAMs.
 
-![placed top](runs/images/tywyn_l1_placed.png)
+![routed top](runs/images/tywyn_l1_routed.png)
 
-*The top after placement (CI rehearsal of `e7e90c6`): the west column, the eight banks in two rows with their signal pins facing the channel, and the core pins in core order on the north and south edges.*
+*The routed top (`runs/2026-12-24-top-routed.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, and the core pins in core order on the north and south edges.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and both layout flows through placement exist at full size, and CI runs them at every landing. Neither level has been routed to a clean database, and no whole `signoff run` has been made. The layout and bench figures below come from the CI rehearsal of commit `e7e90c6` (`runs/2026-12-24-ci-rehearsal.rst`), the own-check figures from the trial runs named in the last column.
+The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF: the bank's verdict is SIGNOFF OPEN with setup open, the top's is given below. The figures come from the layouts built from commit `5639054` (RTL of `a61ba04`) and their whole sign-off runs, recorded in `runs/2026-12-24-bank-routed.rst` and `runs/2026-12-24-top-routed.rst`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Bank | Top |
 |---|---|---|---|
-| Core clock at SS, bank | 851 ps, WNS ≥ 0 | +6.9 ps after the clock tree | CI rehearsal |
-| Core clock at SS, top | 851 ps, WNS ≥ 0 | −248.3 ps placed, functional SDC (−611.5 ps in the flow's own report), **open** | CI rehearsal |
-| Hold at FF, bank | ≥ 0 | +10.0 ps after the clock tree | CI rehearsal |
-| Stage-M lock paths, reserve for B0 | ≥ 100 ps | +131.6 ps after the clock tree | CI rehearsal |
-| Release to grant | ≤ 6 cycles | 6 (largest over all twelve runs) | bench, every run |
-| Bank throughput | ≥ 0.95 | 0.956 | bench, `+test=workload` |
-| Mutants, top | 85% all, 70% control | 96.7%, 80% | mutant check, e7e90c6 |
-| Mutants, bank | 85% all, 70% control | 93.3%, 85% | mutant check, dd57ed1 |
-| SLVT share | ≤ 28% of cells | 13.7% (bank), 26.9% (top) | own check on the trial layouts |
-| Bank utilization | 62% routed | 51.4% after the clock tree, **open** (not routed) | CI rehearsal |
-| Plain channels | ≤ 12 um | 4.3 um (bank), 6.3 um (top) | own check on the trial layouts |
-| Spare cells | ≥ 2% of instances | 2.9% (bank), 2.8% (top, placed) | own check on the trial layouts |
-| Insertion delay, skew | 646 ps; 120 ps, 60 ps in a bank | not measured (needs routed levels) | — |
-| Static IR drop | 2.5% in all | not measured | — |
-| Cells | about 35,000 a bank, 35,000 top | about 23,000 a bank, 52,000 top | synthesis |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | −124.7 ps, **open** | −199.6 ps, **open** |
+| Setup at SS, both levels flat | slack ≥ 0 | −224.6 ps, **open** | |
+| Hold at FF, level alone / flat | ≥ 0 | +9.2 ps / −23.1 ps flat, **open** | −14.7 ps, **open** |
+| Stage-M lock paths, reserve for B0 | ≥ 100 ps | +33.6 ps, **open** | |
+| Release to grant | ≤ 6 cycles | 6 in every run; 7 in one listed case, **open** | |
+| Bank throughput | ≥ 0.95 | 0.956 | |
+| Insertion delay | ≤ 646 ps | 175 to 237 ps inside the bank | 679.3 ps flat, **open** |
+| Skew | 60 ps in a bank, 120 ps across | 62.0 ps, **open** | 130.4 ps across, **open** |
+| SLVT share | ≤ 28% of cells | 23.50% | 26.86% |
+| Spare cells | ≥ 2% of instances | 2.47% | 2.59% |
+| Bank utilization | 62% | 47.66%, **open** | |
+| Plain channels | ≤ 12 um | 4.27 um | 6.05 um |
+| Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 3.45%, **open** |
+| DRC, LVS | kit's deck, pins traced | pass | not yet judged at this commit |
+| Scan shift, four-state after reset | every chain, no unknown control output | pass (2 chains) | pass (19 chains, 55,927 flops); four-state pass |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 99.7% |
+| Mutants | 26 of 30, 14 of 20 control | 28, 20 | 28, 17 |
+| Die, routed | | 152.928 x 147.960 um | 794.880 x 397.440 um |
+| Core, routed | | 151.848 x 146.880 um | 794.016 x 396.360 um |
+| Cells, routed | 35,000 a level planned | 31,916 | 114,095 (banks apart) |
 
-Closed: the interface and plan, the protocol models (both pass), the RTL at full size, the testbench with every run passing, the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, and the bank's placed and clock-tree timing with the stage-M reserve. Open: the top's timing (the one-cycle crossbar round trips between bank pins and core ports do not fit, and the placement moves by 250 ps with small changes of the bank views), the bank's routing and utilization, and everything after placement (routing, the whole sign-off run, equivalence, coverage, IR drop, the B0 revision).
+Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon.
 
-`LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can ever be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19). The bank is therefore far below the planned cell count, and nothing is added to make up the difference.
+Closed: the interface specification and plan, the protocol models, the RTL at full size (frozen, see below), the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, both levels routed clean to GDS with hand-off views, equivalence of the synthesized and routed netlists of both levels with the RTL, crossings, structure, gate-level simulation, power, IR drop, DRC and LVS of the bank, and the B0 trial ECO (`runs/2026-12-24-b0-eco-trial.rst`).
 
-What is open is listed with its figure in `signoff/pending`.
+Open, with their causes in the run records:
+
+* Top setup. The bank's response loop (a bank output through the core's response arbiter and back to `rsp_ready` or `gnt_ready`) and the request path (a port head through the bank's arbiter and 16:1 mux to the bank pins) do not fit one cycle across the 795 um die. This needs an architectural change: a credit or registered ready on the response side, and a request-crossbar register stage, which costs a cycle of the release bound.
+* Bank setup, and with it the stage-M reserve for B0. The hit way from the tag compare reaches the data SRAMs of the other logic column through the band, and the B0 forwarding trial took the bank from −253.8 to −488.9 ps on an earlier route.
+* Insertion delay, skew and flat hold. The top's clock tree is the tree builder's own from the southwest corner, not the planned trunk along the channel with taps balanced to the banks' latency.
+* Bank utilization. The bank routes clean only at 151.8 x 146.9 um (47.66%), since no horizontal layer below M6 passes over the SRAMs.
+* A release launched two cycles after an acquire of its line that waits in the skid register behind a read waiting for a line buffer is granted in 7 cycles (`make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`).
+* The die grew from the planned 646 x 323 um to 794.9 x 397.4 um, with a 100 um channel, because the top did not route in a 50 um channel.
+* `make signoff` has not yet run end to end from a clean checkout. Its parts were run one by one on the layouts of this checkout: the flows of both levels (the top's last steps, fill, report and GDS, were run again after a fix of its final SLVT step), `make handoff`, the whole sign-off run of each level, the own checks and the equivalence proofs. CI, which builds both levels to GDS from a clean checkout, takes over an hour, against the aim of 30 minutes.
+
+`LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
+
+## RTL freeze
+
+The RTL is frozen at commit `a61ba04`; `rtl/` has not changed since. Any later change needs a reason from a report, a review or a failing test, and goes into `runs/` with it. The routed outlines above are the ones to join the specification's limits.
 
 ## Layout of the repository
 
@@ -42,20 +61,21 @@ What is open is listed with its figure in `signoff/pending`.
 | `tb/` | the self-checking testbench, its reference model, and the macro models in `tb/models/` |
 | `model/` | Murphi models of the lock protocol and the bank pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
-| `flow/` | floorplan, power grid, pin, scan, spare, placement and clock scripts of each level |
+| `flow/` | floorplan, power grid, pin, scan, spare, placement, clock, routing and hand-off scripts of each level |
+| `eco/` | the B0 changes as RTL patches; their ECO scripts are in `flow/eco/` |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | sign-off configuration of each level, with the locked limits |
+| `signoff/` | sign-off configuration of each level, with the locked limits, and `signoff/pending` |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | the specification (`plan.rst`), the interface specification, integration notes, the design review and the models |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `runs/signoff.csv`, written by the sign-off command's `--record` option |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; `tools/README.rst` lists them and their versions |
 
 ## Building and testing
 
-The project needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, OpenROAD, and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+The project needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, OpenROAD, KLayout and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the full-size flows of the bank and the top through placement, `signoff run --early` on each placed layout, and the floorplan and scan check of each level. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f checks/checks.mk own-checks`, and the flow stages `make bank-place`, `make top-place` and so on. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing, constrained, exception and slack checks on each routed layout (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), and the flow stages `make bank-final`, `make top-final` and so on. `build/` holds every result and is never committed.
