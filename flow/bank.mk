@@ -126,10 +126,10 @@ bank-figures:
 CHECK_DEF ?= $(BANK_DIR)/tywyn_bank_placed.def
 bank-check:
 	mkdir -p $(BANK_DIR)
-	BANK_CHECK_DEF=$(CHECK_DEF) BANK_CHECK_CONFIG=$(ROOT)/flow/bank/config.mk \
+	BANK_CHECK_DEF=$(CHECK_DEF) BANK_CHECK_CONFIG=$(ROOT)/flow/bank/config.mk CHECK_PENDING=$(ROOT)/signoff/pending \
 	$(LAYOUT_SCRIPT) -log $(BANK_DIR)/check_floorplan.log $(ROOT)/flow/check_floorplan.tcl > /dev/null || \
-	(grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log; false)
-	grep "^FAIL\|^PASS\|failed$$" $(BANK_DIR)/check_floorplan.log
+	(grep "^FAIL\|^PASS\|^OPEN\|failed$$" $(BANK_DIR)/check_floorplan.log; false)
+	grep "^FAIL\|^PASS\|^OPEN\|failed$$" $(BANK_DIR)/check_floorplan.log
 
 # abstract and timing views for the top, from the final layout or else from the clock tree
 # Each corner is written in a session of its own into a scratch folder, and

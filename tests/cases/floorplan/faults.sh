@@ -14,8 +14,9 @@ fi
 
 sed -E 's/^( *- u_data\.g_way\\\[0\\\]\.u_data\.u_macro fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \) )FN ;/\1E ;/' \
   "$placed" > "$work/rotated_macro.def"
-awk '/^ *- req_valid \+ NET/ { pin = 1 }
-     pin && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ 0 \) N/, "( 40716 136080 ) S"); pin = 0 }
+awk '/^DIEAREA/ { top = $8 }
+     /^ *- req_valid \+ NET/ { pin = 1 }
+     pin && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ [0-9]+ \) N/, "( 40716 " (top - 96) " ) S"); pin = 0 }
      { print }' "$placed" > "$work/moved_pin.def"
 
 passed=0
