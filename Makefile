@@ -70,9 +70,12 @@ layout-ci:
 # The routed layouts fail on an illegal macro, an unconnected supply, an
 # unrouted net or a router violation, an unconstrained endpoint, an exception
 # that matches nothing, or negative slack, unless signoff/pending lists it.
-LAYOUT_CHECKS := placement,macros,grid,routing,constrained,exceptions,slack
+# On the routed top the audit of constraints runs for most of an hour, so
+# there they are judged by the early run on the placed top, whose netlist
+# and SDC are the same.
+LAYOUT_CHECKS := placement,macros,grid,routing,slack
 route-ci:
-	$(SIGNOFF) run signoff/tywyn_bank.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_bank.layout
+	$(SIGNOFF) run signoff/tywyn_bank.toml --only $(LAYOUT_CHECKS),constrained,exceptions --out build/signoff_ci/tywyn_bank.layout
 	$(SIGNOFF) run signoff/tywyn_l1.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
 
 early:
