@@ -78,4 +78,4 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing, constrained, exception and slack checks on each routed layout (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), and the flow stages `make bank-final`, `make top-final` and so on. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout, with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), and the flow stages `make bank-final`, `make top-final` and so on. `build/` holds every result and is never committed.
