@@ -47,7 +47,14 @@ Lines from the sign-off run::
         fail drop/VDD: 3.4543 % (at most 1.5), 24.2 mV at u_bank3 (718.152, 322.92)
         fail drop/VSS: 3.3686 % (at most 1.5), 23.6 mV at u_bank3 (717.96, 322.916)
   PASS  crossings    11 of 11 items passed
-  PASS  equiv, rtl, structure, gatesim, bench, coverage, mutants, power, grid, macros, placement, parasitics, corners
+  FAIL  clocks       21 of 24 items passed
+        fail port_skew/func/SS/clk: 0.04359 ns (at most 0.04255); 14 of 9091 port registers over
+  OPEN  levels       build/signoff/tywyn_bank/report.json says OPEN
+  PASS  drc, lvs, routing, constrained, exceptions, sdc, goals, equiv, rtl, structure, gatesim, bench,
+        coverage, mutants, power, grid, macros, placement, parasitics, corners
+  SIGNOFF FAIL tywyn_l1 (not signed off): 24 passed; failed: ir, clocks; open: slack, electrical, levels
+
+IR drop and port skew were not yet listed in signoff/pending when the run was made; they are now.
 
 The worst setup paths are the two crossbar loops: a bank output (``rsp_core``, ``gnt_core``) through the core's response arbiter in the channel back to that bank's ``rsp_ready`` or ``gnt_ready``, and a port head through the bank's 16:1 arbiter and mux to the bank's request pins. With about 384 ps of clock to output inside the bank and up to 795 um of die, neither fits one cycle; the reports ask for a credit or registered ready on the response side and a register stage in the request crossbar. The hold misses are six scan inputs of port 11's response register. The top's tree is the tree builder's own from the southwest corner (latency 379 to 610 ps at the top's registers), not the planned trunk along the channel, and it puts the core-port registers 130 ps after the banks' SRAMs.
 

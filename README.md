@@ -8,7 +8,7 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF: the bank's verdict is SIGNOFF OPEN with setup open, the top's is given below. The figures come from the layouts built from commit `5639054` (RTL of `a61ba04`) and their whole sign-off runs, recorded in `runs/2026-12-24-bank-routed.rst` and `runs/2026-12-24-top-routed.rst`.
+The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF: the bank's verdict is SIGNOFF OPEN with setup open, and the top's is SIGNOFF FAIL, with 24 checks passing, slack, electrical and levels open, and IR drop and port skew failing (both listed in `signoff/pending` after the run). The figures come from the layouts built from commit `5639054` (RTL of `a61ba04`) and their whole sign-off runs, recorded in `runs/2026-12-24-bank-routed.rst` and `runs/2026-12-24-top-routed.rst`.
 
 | Target | Limit | Bank | Top |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 | Bank utilization | 62% | 47.66%, **open** | |
 | Plain channels | ≤ 12 um | 4.27 um | 6.05 um |
 | Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 3.45%, **open** |
-| DRC, LVS | kit's deck, pins traced | pass | not yet judged at this commit |
+| DRC, LVS | kit's deck, pins traced | pass | pass (648 of 3,240 windows drawn) |
 | Scan shift, four-state after reset | every chain, no unknown control output | pass (2 chains) | pass (19 chains, 55,927 flops); four-state pass |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 99.7% |
 | Mutants | 26 of 30, 14 of 20 control | 28, 20 | 28, 17 |
