@@ -100,7 +100,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # limit. SLVT buffers of x8 to x24 took the registers to 588 ps, for about
 # 1,240 SLVT cells.
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 10
+# With a 10 ps margin six scan inputs of port 11's response register still
+# missed hold by up to 14.7 ps at FF in the routed top's sign-off run,
+# where a gated launch branch is 84 ps early against its capture leaf.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # routing
@@ -110,6 +113,8 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
+# a buffer for each port that the repairs left meeting logic
+export TOP_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export TOP_ADJUST_M2 ?= 0.15
 export TOP_ADJUST_LOWER ?= 0.05
 export TOP_ADJUST_UPPER ?= 0.05
