@@ -33,6 +33,8 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 | Core, routed | | 151.848 x 146.880 um | 794.016 x 396.360 um |
 | Cells, routed | 35,000 a level planned | 31,916 | 114,095 (banks apart) |
 
+`make signoff` ran end to end from a clean checkout of `2b48ef5` in 2 h 31 min (`runs/2026-12-24-clean-signoff.rst`): it rebuilt both levels to GDS with the same layouts and the same sign-off figures, and failed, as it must while they miss, on the own checks of utilization, clock tree and flat timing; both sign-off verdicts were OPEN, since the top's IR drop and port skew misses were listed by then.
+
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon.
 
 Closed: the interface specification and plan, the protocol models, the RTL at full size (frozen, see below), the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, both levels routed clean to GDS with hand-off views, equivalence of the synthesized and routed netlists of both levels with the RTL, crossings, structure, gate-level simulation, power, IR drop, DRC and LVS of the bank, and the B0 trial ECO (`runs/2026-12-24-b0-eco-trial.rst`).
@@ -45,7 +47,7 @@ Open, with their causes in the run records:
 * Bank utilization. The bank routes clean only at 151.8 x 146.9 um (47.66%), since no horizontal layer below M6 passes over the SRAMs.
 * A release launched two cycles after an acquire of its line that waits in the skid register behind a read waiting for a line buffer is granted in 7 cycles (`make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`).
 * The die grew from the planned 646 x 323 um to 794.9 x 397.4 um, with a 100 um channel, because the top did not route in a 50 um channel.
-* `make signoff` has not yet run end to end from a clean checkout. Its parts were run one by one on the layouts of this checkout: the flows of both levels (the top's last steps, fill, report and GDS, were run again after a fix of its final SLVT step), `make handoff`, the whole sign-off run of each level, the own checks and the equivalence proofs. CI, which builds both levels to GDS from a clean checkout, takes over an hour, against the aim of 30 minutes.
+* CI, which builds both levels to GDS from a clean checkout, takes about 92 minutes, against the aim of 30 minutes.
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
 
