@@ -493,7 +493,7 @@ The design figures are estimates. In the clock-tree trials the bank's tree takes
 Power
 -----
 
-Each bank has M1 and M2 rails and M3 and M5 straps, and its supply pins are its M5 straps. The macros' supply pins are M4 stripes, which the bank's M5 straps reach through V4. The top adds M6 and M7 straps over the banks and the channel, tied to the bank pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The M7 straps stop short of the core-port pin strips at the north and south edges.
+Each bank has M1 and M2 rails and M3 and M5 straps, and its supply pins are its M5 straps. The macros' supply pins are M4 stripes, which the bank's M5 straps reach through V4. The top adds M6 straps (0.288 um at a 2.16 um pitch) and M7 straps (0.544 um at 5.4 um) over the banks and the channel, tied to the bank pins, and an M8 and M9 mesh (1.6 um at 5.4 um) whose M9 straps are the block's supply pins. The drop analysis hangs each bank's current on its supply pins along the bank's middle row, so the M6 pitch over the banks decides the top's drop: at 4.32 um, with M7 at 10.8 um and M8 and M9 at 21.6 um, the routed top dropped 3.45% (trial). The M7 straps stop short of the core-port pin strips at the north and south edges.
 
 Static IR drop is limited to 2.5% of the supply on each rail. The drops of the two levels add, so the limit is split between them.
 

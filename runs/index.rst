@@ -21,6 +21,7 @@ crossings, placed top of e7e90c6          logic checks  n/a       n/a       n/a 
 bank routed, 151.8 x 146.9 um             GDS, sign-off -124.7    -10.5     +9.2     0            0         31,916 cells, 47.7%    `bank routed`_
 top routed, 794.9 x 397.4 um              GDS, sign-off -199.6    -74.4     -14.7    143          0         114,095 cells          `top routed`_
 make signoff, clean checkout of 2b48ef5   both levels   -199.6    -74.4     -14.7    143          0         2 h 31 min             `clean make signoff`_
+top grid, port buffers, d0cd077           GDS, sign-off -215.0    -150.8    -10.1    447          0         121,690 cells          `top grid`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -33,3 +34,4 @@ make signoff, clean checkout of 2b48ef5   both levels   -199.6    -74.4     -14.
 .. _bank routed: 2026-12-24-bank-routed.rst
 .. _top routed: 2026-12-24-top-routed.rst
 .. _clean make signoff: 2026-12-24-clean-signoff.rst
+.. _top grid: 2026-12-24-top-grid.rst
