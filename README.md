@@ -2,26 +2,26 @@
 
 tywyn-l1 is the shared level-one cache of one 16-core cluster of a network processor, with hardware lock buffers. It holds 128 KB in eight banks of 16 KB, four-way set associative, and lets a core acquire a cache line as a lock: an acquire of a free line is granted in the bank, an acquire of a held line parks the core among the line's waiters, and a release hands the lock round-robin to the next waiter. It is built in ASAP7 at 1.175 GHz (851 ps) as two levels, the top `tywyn_l1` and the hardened bank partition `tywyn_bank`, instantiated eight times. Each bank has four 256x128 data macros and four 64x28 tag macros, so the block holds 64 SRAMs.
 
-![routed top](runs/images/tywyn_l1_routed.png)
+![routed top](runs/images/tywyn_l1_grid.png)
 
-*The routed top (`runs/2026-12-24-top-routed.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, and the core pins in core order on the north and south edges.*
+*The routed top of `d0cd077` (`runs/2026-12-24-top-grid.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, and the core pins in core order on the north and south edges.*
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF: the bank's verdict is SIGNOFF OPEN with setup open, and the top's is SIGNOFF FAIL, with 24 checks passing, slack, electrical and levels open, and IR drop and port skew failing (both listed in `signoff/pending` after the run). The figures come from the layouts built from commit `5639054` (RTL of `a61ba04`) and their whole sign-off runs, recorded in `runs/2026-12-24-bank-routed.rst` and `runs/2026-12-24-top-routed.rst`.
+The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF. The bank's verdict is SIGNOFF OPEN, with only setup open; its layout has not changed since commit `5639054` (RTL of `a61ba04`, `runs/2026-12-24-bank-routed.rst`). The top's figures below come from its layout of commit `d0cd077`, with a denser supply grid, a buffer on each port that the repairs left meeting logic and a 25 ps hold margin (`runs/2026-12-24-top-grid.rst`); on it port buffers and the skew across the hierarchy pass, and slack is open. The top's layout of `2b48ef5` (`runs/2026-12-24-top-routed.rst`) had failed IR drop and port skew.
 
 | Target | Limit | Bank | Top |
 |---|---|---|---|
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | −124.7 ps, **open** | −199.6 ps, **open** |
-| Setup at SS, both levels flat | slack ≥ 0 | −224.6 ps, **open** | |
-| Hold at FF, level alone / flat | ≥ 0 | +9.2 ps / −23.1 ps flat, **open** | −14.7 ps, **open** |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | −124.7 ps, **open** | −215.0 ps, **open** |
+| Setup at SS, both levels flat | slack ≥ 0 | −294.9 ps, **open** | |
+| Hold, level alone / flat | ≥ 0 | +9.2 ps at FF / −25.6 ps flat at FF, **open** | −10.1 ps at FF, −1.1 ps at TT, **open** |
 | Stage-M lock paths, reserve for B0 | ≥ 100 ps | +33.6 ps, **open** | |
 | Release to grant | ≤ 6 cycles | 6 in every run; 7 in one listed case, **open** | |
 | Bank throughput | ≥ 0.95 | 0.956 | |
-| Insertion delay | ≤ 646 ps | 175 to 237 ps inside the bank | 679.3 ps flat, **open** |
-| Skew | 60 ps in a bank, 120 ps across | 62.0 ps, **open** | 130.4 ps across, **open** |
-| SLVT share | ≤ 28% of cells | 23.50% | 26.86% |
-| Spare cells | ≥ 2% of instances | 2.47% | 2.59% |
+| Insertion delay | ≤ 646 ps | 175 to 237 ps inside the bank | 667.8 ps flat, **open** |
+| Skew | 60 ps in a bank, 120 ps across | 62.0 ps, **open** | 100.5 ps across |
+| SLVT share | ≤ 28% of cells | 23.50% | 26.87% |
+| Spare cells | ≥ 2% of instances | 2.47% | 2.42% |
 | Bank utilization | 62% | 47.66%, **open** | |
 | Plain channels | ≤ 12 um | 4.27 um | 6.05 um |
 | Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 3.45%, **open** |
@@ -31,7 +31,7 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 | Mutants | 26 of 30, 14 of 20 control | 28, 20 | 28, 17 |
 | Die, routed | | 152.928 x 147.960 um | 794.880 x 397.440 um |
 | Core, routed | | 151.848 x 146.880 um | 794.016 x 396.360 um |
-| Cells, routed | 35,000 a level planned | 31,916 | 114,095 (banks apart) |
+| Cells, routed | 35,000 a level planned | 31,916 | 121,690 (banks apart) |
 
 `make signoff` ran end to end from a clean checkout of `2b48ef5` in 2 h 31 min (`runs/2026-12-24-clean-signoff.rst`): it rebuilt both levels to GDS with the same layouts and the same sign-off figures, and failed, as it must while they miss, on the own checks of utilization, clock tree and flat timing; both sign-off verdicts were OPEN, since the top's IR drop and port skew misses were listed by then.
 
@@ -41,9 +41,9 @@ Closed: the interface specification and plan, the protocol models, the RTL at fu
 
 Open, with their causes in the run records:
 
-* Top setup. The bank's response loop (a bank output through the core's response arbiter and back to `rsp_ready` or `gnt_ready`) and the request path (a port head through the bank's arbiter and 16:1 mux to the bank pins) do not fit one cycle across the 795 um die. This needs an architectural change: a credit or registered ready on the response side, and a request-crossbar register stage, which costs a cycle of the release bound.
+* Top setup. The bank's response loop (a bank output through the core's response arbiter and back to `rsp_ready` or `gnt_ready`) and the request path (a port head through the bank's arbiter and 16:1 mux to the bank pins) do not fit one cycle across the 795 um die. This needs an architectural change: a credit or registered ready on the response side, and a request-crossbar register stage, which costs a cycle of the release bound. The denser M6 and M7 straps of `d0cd077` cost the top 15 ps of setup alone and 70 ps flat (request path to a bank's input register); the next grid trial is M7 back at 10.8 um with M8 and M9 at 5.4 um, which gave 1.41% on VDD in the floorplan analysis.
 * Bank setup, and with it the stage-M reserve for B0. The hit way from the tag compare reaches the data SRAMs of the other logic column through the band, and the B0 forwarding trial took the bank from −253.8 to −488.9 ps on an earlier route.
-* Insertion delay, skew and flat hold. The top's clock tree is the tree builder's own from the southwest corner, not the planned trunk along the channel with taps balanced to the banks' latency.
+* Insertion delay, bank skew and flat hold. The top's clock tree is the tree builder's own from the southwest corner, not the planned trunk along the channel with taps balanced to the banks' latency.
 * Bank utilization. The bank routes clean only at 151.8 x 146.9 um (47.66%), since no horizontal layer below M6 passes over the SRAMs.
 * A release launched two cycles after an acquire of its line that waits in the skid register behind a read waiting for a line buffer is granted in 7 cycles (`make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`).
 * The die grew from the planned 646 x 323 um to 794.9 x 397.4 um, with a 100 um channel, because the top did not route in a 50 um channel.
