@@ -72,6 +72,27 @@ Lines from the whole sign-off run of this layout (``signoff run signoff/tywyn_l1
 
 The port buffers closed ``electrical``: the check now fails only because the pending row for the two ports is stale, and the row is removed. The hold misses of port 11 at FF are gone; the hold margin left 12 endpoints at FF (-10.1 ps, core inputs of the link into the merge) and one at TT (-1.1 ps), both now listed. Setup at SS is 15 ps worse than on 2b48ef5 and the scan output path 48 ps worse.
 
-The clock, IR, DRC and LVS checks of this run had not finished when this record was written.
+Later lines of the same run::
+
+  FAIL  ir           2 of 3 items passed
+        fail pending/drop/*: nothing fails under the pending row tywyn_l1:ir:drop/*: remove the row
+        note: static, with ideal supplies: VDD over its 146 pin shapes on M9; VSS over its 147 pin shapes on M9
+        (VDD 1.16%, 8.09 mV; VSS 1.21%, 8.48 mV, against 1.5%)
+  FAIL  clocks       24 of 25 items passed
+        fail pending/port_skew/func/*: nothing fails under the pending row
+             tywyn_l1:clocks:port_skew/func/*: remove the row
+  FAIL  drc          2 of 7 items passed
+        fail gds/cells: 8 cells differ between the GDS and the database: u_bank4 (tywyn_bank) is not at
+             its place in the GDS, u_bank5 ... u_bank7 ...
+        fail rule/M4.AUX.3, M4.S.1, M4.S.2, V3.S.2 at the south edge under u_bank4 (y = 0.05 um)
+  FAIL  lvs          1 of 3 items passed
+        fail gds/cells: (the same)
+  PASS  exceptions, constrained, sdc, grid, gatesim, mutants, crossings, rtl
+
+IR drop and port skew now pass, and both pending rows are removed. The drop equals the floorplan analysis (1.15% and 1.21%).
+
+DRC and LVS of this layout were not judged. The layout was made in a work folder at another path and moved into place before the run; the GDS merge had run in that folder, where the layout tool's technology file, whose LEF paths count from the DEF's folder, did not find the bank's LEF. The merge then placed the bank as an empty abstract, and the four mirrored banks of the south row landed one bank height off. The GDS was merged again in place after these checks had run, and its eight bank placements now equal those of the GDS of 2b48ef5, which passed DRC and LVS; the two checks were not run again on it in this session. A build by ``make`` in the checkout, as CI and ``make signoff`` do, merges in place.
+
+The run was stopped before its last checks (routing, levels) ended, so ``runs/signoff.csv`` has no row from it.
 
 .. _top routed: 2026-12-24-top-routed.rst

@@ -8,7 +8,7 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF. The bank's verdict is SIGNOFF OPEN, with only setup open; its layout has not changed since commit `5639054` (RTL of `a61ba04`, `runs/2026-12-24-bank-routed.rst`). The top's figures below come from its layout of commit `d0cd077`, with a denser supply grid, a buffer on each port that the repairs left meeting logic and a 25 ps hold margin (`runs/2026-12-24-top-grid.rst`); on it port buffers and the skew across the hierarchy pass, and slack is open. The top's layout of `2b48ef5` (`runs/2026-12-24-top-routed.rst`) had failed IR drop and port skew.
+The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF. The bank's verdict is SIGNOFF OPEN, with only setup open; its layout has not changed since commit `5639054` (RTL of `a61ba04`, `runs/2026-12-24-bank-routed.rst`). The top's figures below come from its layout of commit `d0cd077`, with a denser supply grid, a buffer on each port that the repairs left meeting logic and a 25 ps hold margin (`runs/2026-12-24-top-grid.rst`); on it IR drop (1.16% on VDD, 1.21% on VSS), port skew, port buffers and the skew across the hierarchy pass, and slack is open. Its whole sign-off run read a GDS that had been merged in another work folder, with the four mirrored banks misplaced, so its DRC and LVS were not judged; the layout of `2b48ef5` passed both (`runs/2026-12-24-top-routed.rst`).
 
 | Target | Limit | Bank | Top |
 |---|---|---|---|
@@ -24,8 +24,8 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 | Spare cells | ≥ 2% of instances | 2.47% | 2.42% |
 | Bank utilization | 62% | 47.66%, **open** | |
 | Plain channels | ≤ 12 um | 4.27 um | 6.05 um |
-| Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 3.45%, **open** |
-| DRC, LVS | kit's deck, pins traced | pass | pass (648 of 3,240 windows drawn) |
+| Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 1.16% VDD, 1.21% VSS |
+| DRC, LVS | kit's deck, pins traced | pass | **not judged** on `d0cd077` (GDS mis-merged in the run); pass on `2b48ef5` (648 of 3,240 windows drawn) |
 | Scan shift, four-state after reset | every chain, no unknown control output | pass (2 chains) | pass (19 chains, 55,927 flops); four-state pass |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 99.7% |
 | Mutants | 26 of 30, 14 of 20 control | 28, 20 | 28, 17 |
@@ -37,7 +37,7 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon.
 
-Closed: the interface specification and plan, the protocol models, the RTL at full size (frozen, see below), the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, both levels routed clean to GDS with hand-off views, equivalence of the synthesized and routed netlists of both levels with the RTL, crossings, structure, gate-level simulation, power, IR drop, DRC and LVS of the bank, and the B0 trial ECO (`runs/2026-12-24-b0-eco-trial.rst`).
+Closed: the interface specification and plan, the protocol models, the RTL at full size (frozen, see below), the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, both levels routed clean to GDS with hand-off views, equivalence of the synthesized and routed netlists of both levels with the RTL, crossings, structure, gate-level simulation, power and IR drop at both levels, port skew and port buffers of the top, DRC and LVS of the bank, and the B0 trial ECO (`runs/2026-12-24-b0-eco-trial.rst`).
 
 Open, with their causes in the run records:
 
@@ -47,6 +47,7 @@ Open, with their causes in the run records:
 * Bank utilization. The bank routes clean only at 151.8 x 146.9 um (47.66%), since no horizontal layer below M6 passes over the SRAMs.
 * A release launched two cycles after an acquire of its line that waits in the skid register behind a read waiting for a line buffer is granted in 7 cycles (`make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`).
 * The die grew from the planned 646 x 323 um to 794.9 x 397.4 um, with a 100 um channel, because the top did not route in a 50 um channel.
+* DRC and LVS of the top of `d0cd077`: not judged, see above; they passed on the layout of `2b48ef5`.
 * CI, which builds both levels to GDS from a clean checkout, takes about 92 minutes, against the aim of 30 minutes.
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
