@@ -22,6 +22,7 @@ bank routed, 151.8 x 146.9 um             GDS, sign-off -124.7    -10.5     +9.2
 top routed, 794.9 x 397.4 um              GDS, sign-off -199.6    -74.4     -14.7    143          0         114,095 cells          `top routed`_
 make signoff, clean checkout of 2b48ef5   both levels   -199.6    -74.4     -14.7    143          0         2 h 31 min             `clean make signoff`_
 top grid, port buffers, d0cd077           GDS, sign-off -215.0    -150.8    -10.1    447          0         121,690 cells          `top grid`_
+top path breakdown, d0cd077               analysis      -215.0    n/a       n/a      n/a          n/a       34,812 hold buffers    `top path breakdown`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -35,3 +36,4 @@ top grid, port buffers, d0cd077           GDS, sign-off -215.0    -150.8    -10.
 .. _top routed: 2026-12-24-top-routed.rst
 .. _clean make signoff: 2026-12-24-clean-signoff.rst
 .. _top grid: 2026-12-24-top-grid.rst
+.. _top path breakdown: 2026-12-24-top-path-breakdown.rst
