@@ -228,3 +228,73 @@ A second reading of the plan against the requirements gave five cases. Each was 
      - minor
      - The interface specification, section Resets, now states that a reset drops every outstanding and newly launched request without an answer, and that the cores must be reset with ``rst_n`` or drop their outstanding requests.
      - ``+test=reset`` (reset with cores 3 and 4 running and launching by the stop/go rule alone; nothing launched before the ports leave reset is answered, the first request after it is)
+
+Review of the stage-E data access and the trials
+------------------------------------------------
+
+The change that reads the data macros one stage later from registers (plan, sections Pipeline and Data macro access) and replaces the probe of stage X by trials (plan, section Stage X) was reviewed from the requirements and the specification alone. Findings C2, C3, C5 and C9 were already in the plan before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Two stores to one 128-bit entry, one cycle apart, with a bubble behind the second: the write port is loaded with the first store's entry at the edge at which the second store reads the macro, the entry is written and freed at the edge at which the second store merges into it, and the second store's bytes are lost after their ack.
+     - serious
+     - The write port never takes an entry whose way and entry match a store in stage E, which merges into it in the next cycle.
+     - ``+test=data`` (two stores to the two halves of one entry, zero and one lookups apart, then a load)
+   * - C2
+     - An acquire of the released line waits in stage X ahead of the release, held for the tag write buffer behind an earlier release that frees another line (grant after 7 cycles), for a fill operation and its replays (11 cycles), or for an output-queue credit while another core's stopped responses hold every credit (unbounded).
+     - serious
+     - Open. A release that may pass an earlier acquire of its own line needs an ordering rule in the interface specification, and was not designed.
+     - open, listed as a miss of the release bound
+   * - C3
+     - A release that hands its line over waits in the release slot, which the lock buffer does not query, and is held for the tag write buffer like a release that may write a tag; with one other release the grant comes after 7 cycles.
+     - serious
+     - Open. Two more lock-buffer queries, or a flag written with the slot entry, would let such a release pass as the plan intends.
+     - open, listed as a miss of the release bound
+   * - C4
+     - One line buffer is free, a read of set 1 in stage M takes it, and a read of set 2 leaves stage X in the same cycle and misses with no line buffer free.
+     - serious
+     - A lookup that may need a line buffer is held, or leaves on trial, while no line buffer is free after a possible allocation in stage M.
+     - ``+test=random`` and ``+test=link`` (both line buffers busy with lookups of other sets behind)
+   * - C5
+     - In B0 an acquire one cycle behind a release of its line is still held by the tag write buffer's hold of acquires (stage M holds a release), so the forward alone does not remove the stall.
+     - serious
+     - Open for B0. The B0 change must also lift that term for an acquire of the released line while the buffer is empty, and A0 must build the term as its own net within reach of spares.
+     - open, B0 trial ECO
+   * - C6
+     - A release that waits behind an acquire of its own line is first in the leave order, and read literally nothing leaves, so the bank stops.
+     - serious
+     - Such a release is skipped in the order, so that the acquire can leave.
+     - ``+test=locks`` (release behind a waiting acquire of its line at gaps 2 to 4)
+   * - C7
+     - An acquire in the skid register passes a write that is held for the data write buffer, and its core sees a free-line grant before the ack of its earlier write to the same bank.
+     - serious
+     - Every passing trial is performed only on a held line, so it parks or is refused and no free-line grant overtakes the write's ack, and the interface specification's section Ordering allows an acquire of a held line to overtake a read or write held for the data macro or the data write buffer. Dropping that pass instead left a release 12 cycles behind the acquire (``+test=random,seed=2``).
+     - ``+test=locks`` and ``+test=data`` (acquire behind a write held for the data write buffer)
+   * - C8
+     - An acquire in the skid register passes the input register in the cycle in which that register is freed after its trial was performed, finds its line free, returns, and then waits a whole fill with its one trial spent.
+     - serious
+     - In that cycle the skid lookup leaves as a normal lookup, and an acquire whose passing trial returned may leave on trial again once it is first in line.
+     - ``+test=locks`` (acquire of a free line behind a parking acquire that leaves on trial)
+   * - C9
+     - A stream of stores to distinct entries is accepted at 0.5 a cycle (0.6 over four ways), because the write hold counts the buffer and the writes in stages M, E and D against three.
+     - minor
+     - None in this change. The workload run, which defines the traffic for the throughput figure, gives 0.985; store bursts are slower and the plan's section Throughput says so.
+     - ``+test=workload``
+   * - C10
+     - The pipeline table let a free-line grant enter the output queue while a read hit of the same core in stage E had not yet written its data, so the grant would overtake the read data.
+     - minor
+     - The grant waits in stage E while stage E holds a read or write hit, a refusal or a waiting grant, as the section Grant table states.
+     - ``+test=locks`` (free-line acquire one cycle behind a read hit of the same core)
+   * - C11
+     - The 100 ps reserve of the stage-M lock paths rested on trials made before the trial logic added a gate to those paths.
+     - minor
+     - The reserve is measured again on the routed bank of the change.
+     - routed bank, stage-M paths report

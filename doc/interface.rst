@@ -120,7 +120,7 @@ Core obligations
 Ordering
 ~~~~~~~~
 
-Each port passes its core's requests to the banks in the order of launch. Each bank performs requests in the order in which it accepts them, with one exception. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss, and an acquire of a held line can overtake a read or write of another line that waits for a fill in its set.
+Each port passes its core's requests to the banks in the order of launch. Each bank performs requests in the order in which it accepts them, with one exception. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss, and an acquire of a held line can overtake a read or write that waits for a fill of another line in its set, for a data-macro access or for room in the data write buffer.
 
 It follows that requests of all cores to one line are performed in the order in which the line's bank accepted them, and that the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
@@ -138,7 +138,7 @@ The latencies below are upper bounds. Cycles are counted from the cycle in which
 ===================================== ==========
 Transfer                              Latency
 ===================================== ==========
-read hit                              6 cycles
+read hit                              7 cycles
 write hit acknowledge                 6 cycles
 acquire of a free line that hits      5 cycles
 refusal                               6 cycles

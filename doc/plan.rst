@@ -92,7 +92,7 @@ Way *w* of a bank lives in data macro *w* and tag macro *w*.
      - flops, 256, 256 and 192
      - A reset empties the cache in one cycle, and a write hit never writes a tag macro. Updates from stage M are applied one cycle late, and a lookup of the set reads the pending update in place of the flops.
 
-A lookup reads the four tag macros first and the data macro of the hit way one cycle later, so a lookup uses one data macro. A store is a read-modify-write of one 128-bit entry, since the data macro has no write mask. The project writes its own simulation models behind ``sram_data`` and ``sram_tag``, because the kit provides only a stub for the 64x28 macro and a model that ORs on write for the 256x128 macro.
+A lookup reads the four tag macros first. Its hit way and entry are registered at the end of stage M, and the data macro of that way is read in the next cycle, so a lookup uses one data macro and no data-macro input waits for the tag compare. A store is a read-modify-write of one 128-bit entry, since the data macro has no write mask. The project writes its own simulation models behind ``sram_data`` and ``sram_tag``, because the kit provides only a stub for the 64x28 macro and a model that ORs on write for the 256x128 macro.
 
 Pipeline
 --------
@@ -122,15 +122,19 @@ A request that is not held passes one register at each edge. The edge numbers co
    * - 4
      - resolve (M)
      - bank
-     - Tag compare and hit way, lock decision, lock-buffer match and hand-off, victim choice, valid and dirty update. The hit way's data macro captures its entry address. A hand-off loads the grant register, and a free-line grant enters the output queue.
+     - Tag compare and hit way, lock decision, lock-buffer match and hand-off, victim choice, valid and dirty update. The hit way and entry address of a read or write are registered in register M, and the owner of each data macro in the next cycle is chosen (see Data macro access). A hand-off loads the grant register, and a free-line grant enters the output queue unless stage E holds a read or write hit, a refusal or a waiting grant (see Grant table).
    * - 5
+     - data access (E)
+     - bank data macros
+     - Each data macro takes its entry address, write data and enables from the registers loaded at edge 4. Acks, refusals and free-line grants that waited in stage E enter the output queue.
+   * - 6
      - data (D)
      - bank
-     - Data macro output, word select, store merge into the data write buffer. Read data, acks and refusals enter the output queue.
-   * - 5 or 6
+     - Data macro output, word select, store merge into the data write buffer. Read data enters the output queue.
+   * - 5 to 7
      - port output (O)
      - top, channel under the core's pins
-     - Response crossbar: the core's 8-input arbiter, with hand-off grants ahead of responses and the port's room in the last gate of each grant, the grant back to the bank, the 8:1 mux. Grants reach O at edge 5 and read data, acks and refusals at edge 6.
+     - Response crossbar: the core's 8-input arbiter, with hand-off grants ahead of responses and the port's room in the last gate of each grant, the grant back to the bank, the 8:1 mux. Grants reach O at edge 5, acks and refusals at edge 6 and read data at edge 7.
 
 The latencies of the interface specification, section Latency, follow from these edges. A response is seen at the core port in the cycle after it reaches O.
 
@@ -167,7 +171,7 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
 
 The path takes 5 cycles, and the sixth covers one other release that takes the bank's arbiter first. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
 
-A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). A release that hands its line over never waits for the tag write buffer, so a chain of such releases at one bank, one a cycle, keeps the bound.
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, because it then leaves on trial (see Stage X). It is performed in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. An acquire that stage X holds for a replay, an output-queue credit or the tag write buffer holds the release behind it for as long. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). A release that hands its line over never waits for the tag write buffer, so a chain of such releases at one bank, one a cycle, keeps the bound.
 
 Bank partition
 --------------
@@ -179,26 +183,26 @@ Bank partition
    * - Unit
      - Content
    * - ``bank_pipe``
-     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and the probe, registers T and M, the output queue of four entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag) and the grant register.
+     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and trials, registers T, M and E, the output queue of five entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag) and the grant register.
    * - ``bank_tags``
-     - Four ``sram_tag``, tag compare, the two-entry tag write buffer with its bypass, the probe compare, the valid, dirty and pseudo-LRU flops, and the victim choice.
+     - Four ``sram_tag``, tag compare, the two-entry tag write buffer with its bypass, the valid, dirty and pseudo-LRU flops, and the victim choice.
    * - ``bank_data``
-     - Four ``sram_data``, the two-entry data write buffer, store merge by byte enable, word select.
+     - Four ``sram_data``, the owner flags of each macro, the write port (write-data and access address registers), the three-entry data write buffer, store merge by byte enable, word select.
    * - ``bank_lock_buffer``
      - ``LB_ENTRIES`` entries of line address, owner, 16-bit waiter set and waiter count, the CAM match, per entry the round-robin choice of the next waiter after the owner, two queries for the lines waiting in stage X, and the decision among the cases A1 to A6 and R1 to R3.
    * - ``bank_line_buffer``
      - Two, each of 512 bits with its miss state and a replay queue of four requests, the first of which is the request that missed.
    * - ``bank_miss``
-     - The bank's side of the fill/evict link, the line buffers' data-macro requests for eviction read-out and fill write-back, and the choice of the next fill operation or replay.
+     - The bank's side of the fill/evict link, the line buffers' data-macro requests for eviction read-out and fill write-back, granted in the cycle before the access, and the choice of the next fill operation or replay.
 
-The output queue has four entries and a credit for each. A read, write or acquire takes a credit when it leaves stage X, and it waits in stage X while no credit is free. The credit returns when its response leaves the queue, or in stage M when the lookup parks, misses or joins a replay queue. Stage D therefore never waits for the queue. Releases and fill operations take no credit, so a stopped core that fills the queue cannot block releases or grants.
+The output queue has five entries and a credit for each. A read, write or acquire takes a credit when it leaves stage X, and it waits in stage X while no credit is free. The credit returns when its response leaves the queue, or in stage M when the lookup parks, misses, joins a replay queue or returns from a trial. Stages E and D therefore never wait for the queue. A read hit holds its credit for five cycles, from the cycle in which it leaves stage X to the cycle in which its data leaves the queue, so five credits let the bank answer a read in every cycle. With four, reads would be held for credits in one cycle of five. Releases and fill operations take no credit, so a stopped core that fills the queue cannot block releases or grants.
 
 Stage X
 ~~~~~~~
 
 Stage X holds up to five lookups: the input register and its skid register, which take requests from the crossbar in order, the two entries of the release slot, and the replay register, which holds the next fill operation or replay from a line buffer. ``req_ready`` is high while the skid register is free. A release that finds both input registers full enters a free slot entry, and ``req_release_ready`` is high while at most one slot entry stays in use.
 
-One lookup leaves stage X a cycle, in this order: a release in the input register, a release in the skid register, a release in the slot (the older entry first), the replay register, an acquire in the skid register that may pass the input register, and the input register. If the lookup first in that order is held, no lookup leaves in that cycle. Every hold is taken in stage X and decided from registers, and a lookup is never held after it.
+One lookup leaves stage X a cycle, in this order: a release in the input register, a release in the skid register, a release in the slot (the older entry first), the replay register, an acquire in the skid register that may pass the input register, and the input register, or the skid register in the cycle in which the input register is freed after a trial. A release that waits behind an acquire of its own line is skipped in that order, so that the acquire can leave. If the lookup first in that order is held, no lookup leaves in that cycle. Every hold is taken in stage X and decided from registers, and a lookup is never held after it. A trial that misses is not held in stage M either, because its request never left its register.
 
 .. list-table::
    :header-rows: 1
@@ -224,26 +228,30 @@ One lookup leaves stage X a cycle, in this order: a release in the input registe
      - The buffer's entries and an acquire, release or fill operation in stage M add up to two.
    * - Data write buffer
      - writes
-     - The buffer's entries and the writes in stages M and D add up to two.
+     - The buffer's entries and the writes in stages M, E and D add up to three.
    * - Data macro
      - reads, writes
      - A line buffer waits for a data-macro access.
    * - Line buffer
      - reads, writes and acquires that are not replays
-     - The replay queue of a line buffer holding its line is full. With no line buffer holding its line, it is held while no line buffer is free, while a line buffer of its set is busy, or while stage M holds a lookup of another line of its set that may allocate, unless it is known to hit.
+     - The replay queue of a line buffer holding its line is full. With no line buffer holding its line, it is held while no line buffer is free after a possible allocation in stage M, while a line buffer of its set is busy, or while stage M holds a lookup of another line of its set that may allocate, unless it is known to hit or leaves on trial.
 
-A release waits behind an earlier acquire of its own line in the input register or the skid register and passes every other held request. Two slot entries of one line leave in order. The order of a release and a request held ahead of it is free, as the interface specification allows.
+A release waits behind an earlier acquire of its own line in the input register or the skid register and passes every other held request. An acquire whose trial has been performed does not hold a release back, also in the cycle in which its register is freed. Two slot entries of one line leave in order. The order of a release and a request held ahead of it is free, as the interface specification allows.
 
-A lookup waiting for a line buffer is known to hit in two ways. The lock buffer compares the lines of the input register and the skid register with its entries in every cycle, and a line with an entry is held and therefore resident. While the input register waits for a line buffer and the tag macros are idle, they are also read once for its line (the probe), and once more for an acquire in the skid register after the input register's line is found to miss. A hit found so lets the lookup leave without a line buffer. The result stays valid while the lookup waits, because only replays, releases and acquires that hit can pass it, and none of them evicts a line.
+A lookup of a line with a lock-buffer entry is known to hit, because such a line is held and therefore resident. The lock buffer compares the lines of the input register and the skid register with its entries in every cycle. Any other lookup that waits for a line buffer leaves stage X once on trial, when it is first in line, or when it is an acquire in the skid register that passes the input register, and no other hold applies. The trial takes a credit and reads the tag macros as any lookup, and its register keeps the request.
 
-An acquire in the skid register that is known to hit passes a read or write in the input register that waits for a line buffer and is not known to hit. A release of the acquired line would otherwise wait behind the acquire for a whole fill. An acquire of a line with a lock-buffer entry also passes an acquire that waits so, because it can only park or be refused, and it changes no lock bit of the set.
+In stage M a trial that hits, or that finds its line in a line buffer and joins the replay queue, is performed as any lookup, and its register is freed in the next cycle. A trial that misses returns. It allocates nothing, gives its credit back, changes no valid, dirty or replacement bit and raises no event, and its request waits in its register for a line buffer, known to miss. A miss found so stays true while the request waits, because a line is filled only through a line buffer, and a request whose line has a line buffer joins its replay queue instead of waiting. A request moves from the skid register to the input register with its trial state.
+
+An acquire in the skid register passes the input register when that register holds a read, write or acquire that has left on trial or waits known to miss, or a read or write held for the data macro or the data write buffer. A release of the acquired line would otherwise wait behind the acquire for a whole fill, or for as long as line-buffer accesses hold the read or write. It does not pass in the cycle in which the input register is freed after its trial was performed, and then leaves as a normal lookup. The passing acquire leaves normally if its line has a lock-buffer entry and on trial otherwise. A passing trial is performed only if its line is held, so that it parks or is refused and changes no lock bit of the set. It returns if it finds the line free or in a line buffer, since it would then lock a way or join a replay queue ahead of the earlier request. It does not pass again, and it may leave on trial again once it is first in line. A request that hits is therefore passed only while it is held for the data macro or the data write buffer, and only by an acquire that parks or is refused, as the interface specification allows in its section Ordering. The skid acquire's trial can follow the input register's trial in the next cycle.
+
+The result of a trial is known only in stage M, so it reaches flops alone. The returned trial gates the allocation, the credit and the replacement update, and a trial that passed an acquire suppresses the free-line grant (case A4) and the full-set refusal (case A3) with a registered flag in their last gate. The stage-M lock paths gain one gate from an early input.
 
 Grant table
 ~~~~~~~~~~~
 
 Only hand-off grants use the grant table and the grant channel (``gnt_*``). A hand-off in stage M sets the waiter's entry ready and loads the grant register at once, so the newest hand-off is offered first. In every other cycle in which another entry is ready, the grant register moves to the next ready entry after the one it offers, in core order, and an offered grant that is not taken stays ready in the table. A grant for a stopped core therefore never holds back another. At most one grant per core exists in the whole L1, since a core has at most one acquire outstanding, so grants never compete at a core's response arbiter.
 
-A free-line grant (case A4) enters the output queue at edge 4, behind the responses that stage D writes at the same edge, and leaves on the response channel (``rsp_*``). It therefore keeps the bank's order of responses to its core.
+A free-line grant (case A4) enters the output queue at edge 4, behind the read data that stage D writes at the same edge. While stage E holds a read or write hit, a refusal or a grant that waits there, the grant waits one cycle in stage E and enters at edge 5, behind the read data that stage D writes at that edge. It leaves on the response channel (``rsp_*``) and therefore keeps the bank's order of responses to its core. The queue takes at most two responses at one edge, the read data of stage D and one response of stage E or stage M.
 
 Lock buffer and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +285,29 @@ The owner write-back of a lock-buffer entry whose last waiter has taken the line
 Store path
 ~~~~~~~~~~
 
-A store reads its 128-bit entry in stage M and merges its enabled bytes in stage D into the two-entry data write buffer, into the buffer entry that already holds the same way and entry if there is one. An entry writes its macro in any cycle in which that macro is not read by a lookup or a line buffer. A write is held in X while the buffer's entries and the writes in stages M and D add up to two. In stage D a lookup of a way and entry that the buffer holds takes the buffered data in place of the macro's, so a load behind a store, and a store behind a store to the other half of the same entry (address bit 3), see the merged data.
+A store reads its 128-bit entry in stage E and merges its enabled bytes in stage D into the three-entry data write buffer, into the buffer entry that already holds the same way and entry if there is one. A write is held in X while the buffer's entries and the writes in stages M, E and D add up to three, so that a store in stage D always finds an entry. Three stages (M, E and D) lie between stage X and the merge, and with three entries the hold stays rare in the workload. The entries write their macros through the bank's one write port, one entry a cycle, in cycles in which the lookup in stage E does not read that macro (see Data macro access). In stage D a lookup of a way and entry that the buffer holds takes the buffered data in place of the macro's, so a load behind a store, and a store behind a store to the other half of the same entry (address bit 3), see the merged data. An entry is never written into its macro in the cycle in which a lookup reads that macro, so the entry that a load needs is still in the buffer when the load reaches stage D.
+
+Data macro access
+~~~~~~~~~~~~~~~~~
+
+Every input of a data macro comes from registers loaded at the edge before the access. The four macros share one write port, a 128-bit write-data register and an access address register, which the data write buffer and the line buffers use in turn. At the end of stage M the owner of each macro in the next cycle is registered as one flag per owner and macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Owner
+     - Access
+   * - Lookup
+     - The read or write hit of stage M reads the macro of its hit way at the entry address of register M.
+   * - Line-buffer access
+     - The eviction read-out or fill write-back granted in that cycle. Its entry address is loaded into the access address register and its fill data into the write-data register.
+   * - Buffer entry
+     - The first entry in buffer order after the edge, including the one that stage D merges at that edge, writes its macro, unless a store in stage E (register M) has the same way and entry and will merge into it in the next cycle. Its entry address and data are loaded into the write port.
+
+The address of a macro is thus chosen by its flags between two registers, the entry address of register M and the access address register. Its write data is the write-data register itself, and its enable and write enable are ORs of its flags. A line-buffer access is granted only while the data write buffer is empty and stage M holds no read or write (see Misses and replay), so it never meets the other owners. The buffer entry is chosen, and the write port loaded, from registers alone. The hit way of stage M reaches only the flags. When the lookup hits the macro of the chosen entry, the write is dropped for that cycle and the entry stays in the buffer. The tag compare therefore reaches register M and the flags and no macro pin.
+
+The flags of a macro, and a copy of the entry address of register M and of the access address register for each macro pair, stand in the logic column of that pair. The write-data register feeds the four macros on one 128-bit bus.
 
 Misses and replay
 ~~~~~~~~~~~~~~~~~
@@ -288,7 +318,7 @@ A later request to a line that a line buffer holds, from any core, joins that bu
 
 Only one miss per set is in progress at a time. A lookup that may need a line buffer waits in stage X while a line buffer of its set is busy, while stage M may allocate for another line of its set, or while no line buffer is free (the line buffer hold of Stage X). A miss therefore always finds a victim, and a replay always hits. The wait never holds a release, which passes the waiting request from the skid register or the release slot.
 
-Each data-macro access of an eviction read-out or a fill write-back takes a cycle in which stage M holds no read or write, stage D holds no store, and the data write buffer is empty. While a line buffer waits for its access, reads and writes are held in stage X, so the access gets its cycle within a few cycles and a lookup is never held in stage M.
+Each data-macro access of an eviction read-out or a fill write-back is granted at the end of a cycle in which stage M holds no read or write, stages E and D hold no store, and the data write buffer is empty, and it is made in the next cycle. The read-out data comes out of the macro in the cycle after the access and is captured by the line buffer at the end of that cycle. While a line buffer waits for its access, reads and writes are held in stage X, so the access gets its cycle within a few cycles and a lookup is never held in stage M. The four accesses of one line then follow one a cycle.
 
 At most three ways of a set may be locked. An acquire that would lock the fourth is refused with the full-set event, so a data miss always finds a way once any fill in that set ends.
 
@@ -365,7 +395,7 @@ The revision field of the identification register is a constant 0x00, which synt
 Throughput
 ----------
 
-Each bank accepts one request a cycle. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when the lookup first in line in stage X is held, most often for the same-set stall, for a full tag or data write buffer, for a data-macro access of a fill or an eviction, or while its set has a miss in progress.
+Each bank accepts one request a cycle. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when the lookup first in line in stage X is held, most often for the same-set stall, for a full tag or data write buffer, for a data-macro access of a fill or an eviction, or while its set has a miss in progress. The output queue's five credits and the data write buffer's three entries are sized for the read in stage E (see Bank partition and Store path). With four credits or two entries the workload figure falls below the goal. A burst of stores to distinct entries is accepted at half a request a cycle (0.6 over four ways), since the hold of the data write buffer counts its entries and the writes in stages M, E and D against three.
 
 The figure is measured by the testbench's workload run, which defines the traffic pattern. Under uniform random traffic, head-of-line blocking in the in-order port queues limits a bank to about 0.79 requests a cycle, so the workload sends each core's stream to one bank at a time and moves it to another bank after a run of requests. The same run gives the activity for the power analysis.
 
@@ -413,7 +443,7 @@ The top synthesizes to about 52,000 cells and 8,400 um2 (banks as black boxes), 
 Macro placement in a bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four data macros stand along the bank edge away from the channel, unrotated, in two mirrored pairs. Each pair is placed MY then R0, so that the pin edges of the two macros face a common logic column between them. The tag macros sit between the data macros and the pipeline, with their pins facing the lock logic. The lock buffer, the pipeline and the line buffers fill the band along the channel edge, about 40 um deep (estimate). Macros have a keep-out halo of 2 um.
+The four data macros stand along the bank edge away from the channel, unrotated, in two mirrored pairs. Each pair is placed MY then R0, so that the pin edges of the two macros face a common logic column between them. The logic column of each pair holds the owner flags and address registers of its two macros (see Data macro access). The tag macros sit between the data macros and the pipeline, with their pins facing the lock logic. The lock buffer, the pipeline and the line buffers fill the band along the channel edge, about 40 um deep (estimate). Macros have a keep-out halo of 2 um.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -5,10 +5,15 @@ module bank_data
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // read of the hit way in stage M
+  // hit of stage M, which reads its way in stage E
   input  logic                 lookup_read,
   input  logic [1:0]           lookup_way,
   input  logic [7:0]           lookup_address,
+
+  // store in stage E, which merges into the buffer at the next edge
+  input  logic                 reading_store,
+  input  logic [1:0]           reading_way,
+  input  logic [7:0]           reading_address,
 
   // data out and store merge in stage D
   input  logic                 merge_valid,
@@ -20,7 +25,7 @@ module bank_data
   input  logic [63:0]          merge_data,
   output logic [63:0]          read_data,
 
-  // fill write-back and eviction read-out
+  // fill write-back and eviction read-out, granted in stage M and made in stage E
   input  logic                 miss_access,
   input  logic                 miss_write,
   input  logic [1:0]           miss_way,
@@ -32,43 +37,34 @@ module bank_data
 );
 
   localparam int WORD = 128;
+  localparam int ENTRIES = 3;
 
   // data write buffer
-  logic [1:0]      buffer_valid;
-  logic [1:0]      buffer_way     [2];
-  logic [7:0]      buffer_address [2];
-  logic [WORD-1:0] buffer_data    [2];
-  logic [1:0]      drain;
-  logic [WAYS-1:0] lookup_use;
-  logic [WAYS-1:0] miss_use;
+  logic [ENTRIES-1:0] buffer_valid;
+  logic [1:0]         buffer_way     [ENTRIES];
+  logic [7:0]         buffer_address [ENTRIES];
+  logic [WORD-1:0]    buffer_data    [ENTRIES];
+  logic [ENTRIES-1:0] drain;
 
-  for (genvar w = 0; w < WAYS; w++) begin : g_use
-    assign lookup_use[w] = lookup_read && (lookup_way == 2'(w));
-    assign miss_use[w] = miss_access && (miss_way == 2'(w));
-  end
-
-  // an entry drains in any cycle in which its macro is not read
-  assign drain[0] = buffer_valid[0] && !lookup_use[buffer_way[0]] && !miss_use[buffer_way[0]];
-  assign drain[1] = buffer_valid[1] && !lookup_use[buffer_way[1]] && !miss_use[buffer_way[1]] &&
-                    !(drain[0] && (buffer_way[0] == buffer_way[1]));
-
-  assign buffer_count = 2'(buffer_valid[0]) + 2'(buffer_valid[1]);
+  assign buffer_count = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) + 2'(buffer_valid[2]);
 
   // bypass of pending stores
-  logic [1:0]      buffer_match;
-  logic [WORD-1:0] macro_read [WAYS];
-  logic [WORD-1:0] base_word;
+  logic [ENTRIES-1:0] buffer_match;
+  logic [WORD-1:0]    macro_read [WAYS];
+  logic [WORD-1:0]    base_word;
 
-  assign buffer_match[0] = buffer_valid[0] && (buffer_way[0] == merge_way) &&
-                           (buffer_address[0] == merge_address);
-  assign buffer_match[1] = buffer_valid[1] && (buffer_way[1] == merge_way) &&
-                           (buffer_address[1] == merge_address);
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_match
+    assign buffer_match[b] = buffer_valid[b] && (buffer_way[b] == merge_way) &&
+                             (buffer_address[b] == merge_address);
+  end
 
   always_comb begin
     if (buffer_match[0]) begin
       base_word = buffer_data[0];
     end else if (buffer_match[1]) begin
       base_word = buffer_data[1];
+    end else if (buffer_match[2]) begin
+      base_word = buffer_data[2];
     end else begin
       base_word = macro_read[merge_way];
     end
@@ -90,15 +86,22 @@ module bank_data
 
   assign merged_word = merge_half ? {merged_half, base_word[63:0]} : {base_word[127:64], merged_half};
 
-  // insert into the matching entry, else into a free one
-  logic       store;
-  logic [1:0] buffer_insert;
+  // insert into the matching entry, else into the first free one
+  logic               store;
+  logic               any_match;
+  logic [1:0]         buffer_free;
+  logic [ENTRIES-1:0] buffer_insert;
 
   assign store = merge_valid && merge_write;
-  assign buffer_insert[0] = store && (buffer_match[0] || (!buffer_match[1] && (!buffer_valid[0] || drain[0])));
-  assign buffer_insert[1] = store && !buffer_insert[0];
+  assign any_match = |buffer_match;
+  assign buffer_free[0] = !buffer_valid[0] || drain[0];
+  assign buffer_free[1] = !buffer_valid[1] || drain[1];
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
+  assign buffer_insert[0] = store && (buffer_match[0] || (!any_match && buffer_free[0]));
+  assign buffer_insert[1] = store && (buffer_match[1] || (!any_match && !buffer_free[0] && buffer_free[1]));
+  assign buffer_insert[2] = store && !buffer_insert[0] && !buffer_insert[1];
+
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_buffer
     logic gated_clk;
 
     always_ff @(posedge clk) begin
@@ -131,50 +134,135 @@ module bank_data
     assign buffer_data[b] = data_q;
   end
 
-  // macros
-  for (genvar w = 0; w < WAYS; w++) begin : g_way
-    logic            write_0;
-    logic            write_1;
-    logic            from_0;
-    logic            macro_write;
-    logic [7:0]      macro_address;
-    logic [WORD-1:0] macro_data;
+  // entries after this edge, with the one that stage D merges
+  logic [ENTRIES-1:0] next_valid;
+  logic [1:0]         next_way     [ENTRIES];
+  logic [7:0]         next_address [ENTRIES];
+  logic [WORD-1:0]    next_data    [ENTRIES];
 
-    assign write_0 = drain[0] && (buffer_way[0] == 2'(w));
-    assign write_1 = drain[1] && (buffer_way[1] == 2'(w));
-    // entry 0 owns the port whenever it holds a word of this way, since it either drains now or
-    // the macro is read, so the data select does not wait for the hit way
-    assign from_0 = buffer_valid[0] && (buffer_way[0] == 2'(w));
-    assign macro_write = miss_use[w] ? miss_write : (write_0 || write_1);
-    assign macro_data = miss_use[w] ? miss_write_data : (from_0 ? buffer_data[0] : buffer_data[1]);
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_next
+    assign next_valid[b] = buffer_insert[b] || (buffer_valid[b] && !drain[b]);
+    assign next_way[b] = buffer_insert[b] ? merge_way : buffer_way[b];
+    assign next_address[b] = buffer_insert[b] ? merge_address : buffer_address[b];
+    assign next_data[b] = buffer_insert[b] ? merged_word : buffer_data[b];
+  end
 
-    always_comb begin
-      if (lookup_use[w]) begin
-        macro_address = lookup_address;
-      end else if (miss_use[w]) begin
-        macro_address = miss_address;
-      end else if (from_0) begin
-        macro_address = buffer_address[0];
-      end else begin
-        macro_address = buffer_address[1];
+  // The first entry in buffer order is loaded into the write port whether or not it can write,
+  // so that the port is loaded from registers alone. The hit way reaches only the flags, which
+  // drop the write for a cycle when the lookup reads the same macro. An entry that the store in
+  // stage E merges into at the next edge is passed over, so that no entry is written out at the
+  // edge at which it takes a merge.
+  logic               merge_reading;
+  logic [ENTRIES-1:0] buffer_reading;
+  logic [ENTRIES-1:0] entry_ready;
+  logic [ENTRIES-1:0] entry_select;
+  logic               entry_write;
+  logic [1:0]         write_way;
+  logic [7:0]         write_address;
+  logic [WORD-1:0]    write_data;
+
+  // both sides of the insert mux are compared, so that the compare starts at registers
+  assign merge_reading = (merge_way == reading_way) && (merge_address == reading_address);
+
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_ready
+    assign buffer_reading[b] = (buffer_way[b] == reading_way) && (buffer_address[b] == reading_address);
+    assign entry_ready[b] = next_valid[b] &&
+                            !(reading_store && (buffer_insert[b] ? merge_reading : buffer_reading[b]));
+  end
+
+  assign entry_select[0] = entry_ready[0];
+  assign entry_select[1] = entry_ready[1] && !entry_ready[0];
+  assign entry_select[2] = entry_ready[2] && !entry_ready[0] && !entry_ready[1];
+  assign entry_write = |entry_ready;
+
+  always_comb begin
+    write_way = next_way[2];
+    write_address = next_address[2];
+    write_data = next_data[2];
+    if (entry_select[0]) begin
+      write_way = next_way[0];
+      write_address = next_address[0];
+      write_data = next_data[0];
+    end else if (entry_select[1]) begin
+      write_way = next_way[1];
+      write_address = next_address[1];
+      write_data = next_data[1];
+    end
+  end
+
+  // owner flags of each macro for the next cycle
+  logic [WAYS-1:0] own_lookup;
+  logic [WAYS-1:0] own_evict;
+  logic [WAYS-1:0] own_fill;
+  logic [WAYS-1:0] own_entry;
+  logic [WAYS-1:0] lookup_use;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_use
+    assign lookup_use[w] = lookup_read && (lookup_way == 2'(w));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_lookup <= '0;
+      own_evict <= '0;
+      own_fill <= '0;
+      own_entry <= '0;
+    end else begin
+      for (int w = 0; w < WAYS; w++) begin
+        own_lookup[w] <= lookup_use[w];
+        own_evict[w] <= miss_access && !miss_write && (miss_way == 2'(w));
+        own_fill[w] <= miss_access && miss_write && (miss_way == 2'(w));
+        own_entry[w] <= entry_write && (write_way == 2'(w)) && !lookup_use[w];
       end
     end
+  end
 
+  // the entry in the write port leaves the buffer only if its write was not dropped
+  logic [ENTRIES-1:0] write_entry;
+
+  always_ff @(posedge clk) begin
+    write_entry <= entry_select;
+  end
+
+  assign drain = write_entry & {ENTRIES{|own_entry}};
+
+  // write port, one for all four macros
+  logic [WORD-1:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    write_data_q <= miss_access ? miss_write_data : write_data;
+  end
+
+  // one copy of both addresses for each macro pair, for the logic column between its macros
+  logic [7:0] lookup_address_q [2];
+  logic [7:0] access_address_q [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      lookup_address_q[p] <= lookup_address;
+      access_address_q[p] <= miss_access ? miss_address : write_address;
+    end
+  end
+
+  // macros
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
     sram_data u_data (
       .clk       (clk),
-      .enable    (lookup_use[w] || miss_use[w] || write_0 || write_1),
-      .write     (macro_write && !lookup_use[w]),
-      .address   (macro_address),
-      .write_data(macro_data),
+      .enable    (own_lookup[w] || own_evict[w] || own_fill[w] || own_entry[w]),
+      .write     (own_fill[w] || own_entry[w]),
+      .address   (own_lookup[w] ? lookup_address_q[w / 2] : access_address_q[w / 2]),
+      .write_data(write_data_q),
       .read_data (macro_read[w])
     );
   end
 
-  // eviction read-out returns in the next cycle
+  // eviction read-out comes out of the macro in the cycle after the access
+  logic [1:0] access_way;
   logic [1:0] miss_read_way;
 
   always_ff @(posedge clk) begin
-    miss_read_way <= miss_way;
+    access_way <= miss_way;
+    miss_read_way <= access_way;
   end
 
   assign miss_read_data = macro_read[miss_read_way];

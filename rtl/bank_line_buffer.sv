@@ -70,6 +70,8 @@ module bank_line_buffer
   logic [1:0]            step;
   logic                  evict_pending;
   logic [TAG_BITS-1:0]   victim_tag;
+  logic                  read_access;
+  logic [1:0]            read_access_word;
   logic                  capture;
   logic [1:0]            capture_word;
   logic [LINK_BITS-1:0]  line_data [4];
@@ -179,6 +181,7 @@ module bank_line_buffer
       state <= IDLE;
       step <= '0;
       evict_pending <= 1'b0;
+      read_access <= 1'b0;
       capture <= 1'b0;
     end else begin
       state <= state_next;
@@ -192,7 +195,9 @@ module bank_line_buffer
       end else if ((state == SEND) && send_grant && (step == 2'd3)) begin
         evict_pending <= 1'b0;
       end
-      capture <= (state == EVICT_READ) && macro_grant;
+      // the read-out is made in the cycle after the grant and comes out one cycle later
+      read_access <= (state == EVICT_READ) && macro_grant;
+      capture <= read_access;
     end
   end
 
@@ -212,7 +217,8 @@ module bank_line_buffer
   end
 
   always_ff @(posedge clk) begin
-    capture_word <= step;
+    read_access_word <= step;
+    capture_word <= read_access_word;
   end
 
   // line data: eviction read-out, then fill data

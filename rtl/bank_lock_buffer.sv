@@ -13,6 +13,7 @@ module bank_lock_buffer
   input  logic [CORE_BITS-1:0] core,
   input  logic [LINE_BITS-1:0] line,
   input  logic [NUM_CORES-1:0] parked,
+  input  logic                 held_only,
 
   // lines waiting in stage X
   input  logic [1:0][LINE_BITS-1:0] query_line,
@@ -208,10 +209,13 @@ module bank_lock_buffer
   assign case_r1 = line_match && matched_owner_is_core;
   assign case_r2 = !line_match && tag_hit && tag_locked && (tag_owner == core);
 
-  assign grant_free = acquire_performed && case_a4;
+  // A trial that passed the input register is performed only on a held line, so it never takes
+  // a free line or counts the set's locks ahead of the request it passed. The flag is registered
+  // and enters the last gate.
+  assign grant_free = acquire_performed && case_a4 && !held_only;
   assign park = acquire_performed && case_a5;
   assign refuse_full = acquire_performed && case_a6;
-  assign refuse_set = acquire_performed && case_a3;
+  assign refuse_set = acquire_performed && case_a3 && !held_only;
   assign handoff = unlock_valid && case_r1 && !matched_empty;
   assign release_entry = unlock_valid && case_r1 && matched_empty;
   assign protocol_error = (acquire_performed && (case_a1 || case_a2)) ||

@@ -46,14 +46,11 @@ module bank_pipe
   // tags
   input  logic                          hit,
   input  logic [1:0]                    hit_way,
+  input  logic                          hit_locked,
   input  logic [1:0]                    victim_way,
   input  logic                          victim_dirty,
   input  logic [TAG_BITS-1:0]           victim_tag,
   input  logic [1:0]                    tag_buffer_count,
-  output logic                          probe,
-  output logic [SET_BITS-1:0]           probe_set,
-  output logic [TAG_BITS-1:0]           probe_tag,
-  input  logic                          probe_hit,
   output logic                          tag_write,
   output logic [1:0]                    tag_write_way,
   output logic                          tag_write_locked,
@@ -71,6 +68,7 @@ module bank_pipe
   output logic                          acquire_valid,
   output logic                          unlock_valid,
   output logic [NUM_CORES-1:0]          parked,
+  output logic                          held_only,
   output logic [1:0][LINE_BITS-1:0]     query_line,
   input  logic [1:0]                    query_held,
   input  logic [1:0]                    query_waiting,
@@ -94,6 +92,9 @@ module bank_pipe
   output logic                          lookup_read,
   output logic [1:0]                    lookup_way,
   output logic [7:0]                    lookup_address,
+  output logic                          reading_store,
+  output logic [1:0]                    reading_way,
+  output logic [7:0]                    reading_address,
   output logic                          merge_valid,
   output logic [1:0]                    merge_way,
   output logic [7:0]                    merge_address,
@@ -128,7 +129,7 @@ module bank_pipe
   output logic [1:0]                    replay_pending
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 5;
 
   typedef struct packed {
     logic [CORE_BITS-1:0] core;
@@ -165,6 +166,17 @@ module bank_pipe
   logic [1:0] slot_valid;
   input_t  slot_input [2];
   lookup_t slot_lookup [2];
+
+  // trial state of the input and skid registers: a trial in stage M, a trial that returned on a
+  // miss, and a trial that was performed, whose register is freed in this cycle. A passing trial
+  // of the skid can also return on a line that is free or in a line buffer.
+  logic    x_trial;
+  logic    x_tried;
+  logic    x_vacate;
+  logic    skid_trial;
+  logic    skid_tried;
+  logic    skid_passed;
+  logic    skid_vacate;
 
   // a release that finds both input registers full waits in one of two slot entries
   assign accept = req_valid && req_ready;
@@ -221,20 +233,24 @@ module bank_pipe
   assign candidate[0] = x_lookup;
   assign candidate[1] = skid_lookup;
   assign candidate[2] = r_lookup;
-  assign candidate_valid[0] = x_valid;
-  assign candidate_valid[1] = skid_valid;
+  assign candidate_valid[0] = x_valid && !x_trial && !x_vacate;
+  assign candidate_valid[1] = skid_valid && !skid_trial && !skid_vacate;
   assign candidate_valid[2] = r_valid;
   assign candidate[3] = slot_lookup[0];
   assign candidate[4] = slot_lookup[1];
   assign candidate_valid[3] = slot_valid[0];
   assign candidate_valid[4] = slot_valid[1];
 
-  // registers T and M
+  // registers T, M and E
   logic    t_valid;
   lookup_t t_lookup;
-  logic    m_valid;
+  logic    t_trial;
+  logic    t_trial_in_skid;
+  logic    t_held_only;
   logic    m_read;
   logic    m_store;
+  logic    m_answer;
+  logic    m_grant;
   logic [1:0] m_kind;
   logic [CORE_BITS-1:0] m_core;
   logic [3:0] m_tag;
@@ -243,6 +259,16 @@ module bank_pipe
   logic m_half;
   logic [7:0] m_be;
   logic [63:0] m_wdata;
+  logic e_lookup;
+  logic e_read;
+  logic e_store;
+  logic [CORE_BITS-1:0] e_core;
+  logic [3:0] e_tag;
+  logic [1:0] e_way;
+  logic [7:0] e_address;
+  logic e_half;
+  logic [7:0] e_be;
+  logic [63:0] e_wdata;
 
   logic t_read;
   logic t_write;
@@ -269,16 +295,15 @@ module bank_pipe
   end
 
   assign t_appending = |t_append;
-  assign t_might_allocate = t_needs_credit && !t_lookup.replay && !t_appending;
+  assign t_might_allocate = t_needs_credit && !t_lookup.replay && !t_appending && !t_trial;
 
   // holds of a lookup in stage X
   logic [2:0] credits;
   logic [1:0] free_buffers;
   logic [4:0] can_fire;
   logic [4:0] same_set;
-  logic       x_miss_blocked;
   logic [4:0] known_hit;
-  logic       probe_done;
+  logic [4:0] trial_allowed;
 
   assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
 
@@ -299,7 +324,10 @@ module bank_pipe
     logic tag_buffer_hold;
     logic data_buffer_hold;
     logic macro_hold;
+    logic queue_hold;
+    logic wants_trial;
     logic buffer_hold;
+    logic can_try;
 
     assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
     assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
@@ -326,7 +354,7 @@ module bank_pipe
                               ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
 
     assign data_buffer_hold = is_write &&
-                              ((3'(data_buffer_count) + 3'(t_write) + 3'(m_store)) >= 3'd2);
+                              ((3'(data_buffer_count) + 3'(t_write) + 3'(m_store) + 3'(e_store)) >= 3'd3);
 
     assign macro_hold = (is_read || is_write) && macro_wanted;
 
@@ -345,13 +373,16 @@ module bank_pipe
     assign allocate_blocked = (free_buffers <= 2'(other_allocate)) || (|buffer_same_set) ||
                               (other_allocate && same_set[i]);
 
-    // a lookup that the probe found to hit needs no line buffer
+    // a lookup not known to hit leaves once on trial in place of waiting for a line buffer
     assign miss_blocked = needs_credit && !candidate[i].replay && !(|buffer_match) && allocate_blocked;
-    assign buffer_hold = needs_credit && !candidate[i].replay &&
-                         ((|buffer_match) ? queue_full : (allocate_blocked && !known_hit[i]));
+    assign wants_trial = miss_blocked && !known_hit[i];
+    assign queue_hold = needs_credit && !candidate[i].replay && (|buffer_match) && queue_full;
+    assign buffer_hold = queue_hold || (wants_trial && !trial_allowed[i]);
 
-    assign can_fire[i] = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
-                         !data_buffer_hold && !macro_hold && !buffer_hold;
+    // an acquire that passes the input register is tried whatever line buffer it waits for
+    assign can_try = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
+                     !data_buffer_hold && !macro_hold && !queue_hold;
+    assign can_fire[i] = can_try && !buffer_hold;
   end
 
   // a release first, then the replay register, then the input register
@@ -364,13 +395,15 @@ module bank_pipe
   // A release may pass a held read or write, which no lock affects, and an acquire of another line,
   // since a miss in the set can hold that acquire for a whole fill. It waits behind an acquire of
   // its own line.
-  assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) && x_valid && !x_release &&
-                        ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line));
+  assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) &&
+                        (x_vacate || (x_valid && !x_release &&
+                                      ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line))));
 
   // A slot entry waits behind an earlier acquire of its own line in the input register or skid,
   // and lets the other entry pass, unless the other is a later release of the same line. The
   // entries taken before a slot entry stay in the first places of the two registers, so a flag
-  // for each place tells whether it still holds an earlier request.
+  // for each place tells whether it still holds an earlier request. An acquire whose trial was
+  // performed no longer counts.
   logic       slot_second_older;
   logic [1:0] slot_after_input;
   logic [1:0] slot_after_skid;
@@ -382,9 +415,9 @@ module bank_pipe
     logic release_ahead;
 
     assign other_older = (e == 0) ? slot_second_older : !slot_second_older;
-    assign acquire_ahead = (slot_after_input[e] && (x_lookup.request.op == OP_ACQUIRE) &&
+    assign acquire_ahead = (slot_after_input[e] && !x_vacate && (x_lookup.request.op == OP_ACQUIRE) &&
                             (slot_input[e].line == x_input.line)) ||
-                           (slot_after_skid[e] && (skid_lookup.request.op == OP_ACQUIRE) &&
+                           (slot_after_skid[e] && !skid_vacate && (skid_lookup.request.op == OP_ACQUIRE) &&
                             (slot_input[e].line == skid_input.line));
     assign release_ahead = slot_valid[1 - e] && other_older && (slot_input[e].line == slot_input[1 - e].line);
     assign slot_free[e] = slot_valid[e] && !acquire_ahead && !release_ahead;
@@ -393,24 +426,33 @@ module bank_pipe
   assign slot_release[0] = !skid_release && slot_free[0] && (!slot_second_older || !slot_free[1]);
   assign slot_release[1] = !skid_release && slot_free[1] && !slot_release[0];
 
-  // An acquire that hits may pass a read or write that waits for a line buffer, the data macro or
-  // the data write buffer, since a release of its line can wait behind the acquire for a whole
-  // fill. An acquire of a line with a lock-buffer entry may also pass an acquire that waits for a
-  // line buffer, because it only parks and changes no lock bit of the set.
-  logic x_rw_waits;
-  logic x_acquire_waits_buffer;
+  // An acquire in the skid may pass a read, write or acquire that has left on trial or waits
+  // known to miss, or a read or write held for the data macro or the data write buffer, since a
+  // release of its line can wait behind the acquire for a whole fill or for the line buffers'
+  // accesses. A lookup that hits is passed only while it is held so. The
+  // acquire leaves normally if its line has a lock-buffer entry and on trial otherwise, and the
+  // passing trial is performed only on a held line, so that it parks or is refused and changes no
+  // lock bit of the set. Once it has returned it does not pass on trial again, but it is tried
+  // again when it is first in line.
+  logic x_waits;
   logic skid_acquire;
+  logic trial_chosen;
+  logic held_only_chosen;
 
-  assign x_rw_waits = x_valid && ((x_lookup.request.op == OP_READ) || (x_lookup.request.op == OP_WRITE)) &&
-                      ((g_hold[0].miss_blocked && !known_hit[0]) || g_hold[0].macro_hold ||
-                       g_hold[0].data_buffer_hold);
-  assign x_acquire_waits_buffer = x_valid && (x_lookup.request.op == OP_ACQUIRE) && g_hold[0].miss_blocked &&
-                                  !known_hit[0];
-  assign skid_acquire = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) &&
-                        ((known_hit[1] && x_rw_waits) || (query_held[1] && x_acquire_waits_buffer));
+  assign x_waits = x_valid && !x_vacate && (x_lookup.request.op != OP_RELEASE) &&
+                   (x_trial || (g_hold[0].wants_trial && x_tried) ||
+                    (((x_lookup.request.op == OP_READ) || (x_lookup.request.op == OP_WRITE)) &&
+                     (g_hold[0].macro_hold || g_hold[0].data_buffer_hold)));
+  assign skid_acquire = candidate_valid[1] && (skid_lookup.request.op == OP_ACQUIRE) && x_waits &&
+                        (query_held[1] || (!skid_tried && !skid_passed));
+
+  // the skid is tried in its own turn only once the input register has left
+  assign trial_allowed = {3'b000, !skid_tried && x_vacate, !x_tried};
 
   always_comb begin
     fire = '0;
+    trial_chosen = 1'b0;
+    held_only_chosen = 1'b0;
     if (x_release) begin
       fire[0] = can_fire[0];
     end else if (skid_release) begin
@@ -422,9 +464,15 @@ module bank_pipe
     end else if (r_valid) begin
       fire[2] = can_fire[2];
     end else if (skid_acquire) begin
+      fire[1] = query_held[1] ? can_fire[1] : g_hold[1].can_try;
+      trial_chosen = !query_held[1];
+      held_only_chosen = !query_held[1];
+    end else if (x_vacate) begin
       fire[1] = can_fire[1];
+      trial_chosen = g_hold[1].wants_trial;
     end else begin
       fire[0] = can_fire[0];
+      trial_chosen = g_hold[0].wants_trial;
     end
   end
 
@@ -475,57 +523,70 @@ module bank_pipe
     end
   end
 
-  // While the input register waits for a line buffer, the idle tag macros are read once for its
-  // line, and once it is known to miss, once for an acquire in the skid. A hit found so stays
-  // true while they wait, since only replays, releases and acquires that hit can pass them and
-  // none of them evicts a line.
-  logic probe_wait;
-  logic probe_found;
-  logic x_probe;
-  logic skid_probe;
-  logic skid_probe_wait;
-  logic skid_probe_done;
-  logic skid_probe_found;
-
-  assign x_miss_blocked = g_hold[0].miss_blocked;
-  assign x_probe = x_valid && x_miss_blocked && !probe_wait && !probe_done;
-  assign skid_probe = skid_valid && (skid_lookup.request.op == OP_ACQUIRE) && !query_held[1] &&
-                      x_miss_blocked && probe_done && !probe_found && !skid_probe_wait && !skid_probe_done;
-  assign probe = (x_probe || skid_probe) && !any_fire && !t_valid && (tag_buffer_count == '0);
-
-  // the probe reads its line in this cycle and compares it in the next
-  assign probe_set = probe_done ? skid_input.line[SET_BITS-1:0] : x_input.line[SET_BITS-1:0];
-  assign probe_tag = probe_done ? skid_input.line[LINE_BITS-1:SET_BITS] : x_input.line[LINE_BITS-1:SET_BITS];
   assign query_line[0] = x_input.line;
   assign query_line[1] = skid_input.line;
-  assign known_hit = {3'b000, (skid_probe_done && skid_probe_found) || query_held[1],
-                      (probe_done && probe_found) || query_held[0]};
+  assign known_hit = {3'b000, query_held};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || fire[0] || !x_valid) begin
-      probe_wait <= 1'b0;
-      probe_done <= 1'b0;
-      probe_found <= 1'b0;
-    end else begin
-      probe_wait <= probe && x_probe;
-      if (probe_wait) begin
-        probe_done <= 1'b1;
-        probe_found <= probe_hit;
-      end
-    end
-  end
+  // A trial leaves its request in its register. A register is freed when its lookup leaves
+  // normally or in the cycle after its trial was performed, so the input register and the skid
+  // can both be freed in one cycle.
+  logic x_tries;
+  logic skid_tries;
+  logic x_leave;
+  logic skid_leave;
+  logic skid_moves;
 
+  assign x_tries = fire[0] && trial_chosen;
+  assign skid_tries = fire[1] && trial_chosen;
+  assign x_leave = (fire[0] && !x_tries) || x_vacate;
+  assign skid_leave = (fire[1] && !skid_tries) || skid_vacate;
+  assign skid_moves = skid_valid && !skid_leave;
+
+  // trial results from stage M
+  logic trial_return;
+  logic trial_miss;
+  logic x_result;
+  logic skid_result;
+  logic x_tried_next;
+  logic x_vacate_next;
+  logic skid_tried_next;
+  logic skid_passed_next;
+  logic skid_vacate_next;
+
+  assign x_result = t_trial && !t_trial_in_skid;
+  assign skid_result = t_trial && t_trial_in_skid;
+  assign x_tried_next = x_tried || (x_result && trial_miss);
+  assign x_vacate_next = x_result && !trial_return;
+  assign skid_tried_next = skid_tried || (skid_result && trial_miss);
+  assign skid_passed_next = skid_passed || (skid_result && trial_return && !trial_miss);
+  assign skid_vacate_next = skid_result && !trial_return;
+
+  // the trial state moves with a request from the skid to the input register
   always_ff @(posedge clk) begin
-    if (!rst_n || fire[0] || fire[1] || !skid_valid) begin
-      skid_probe_wait <= 1'b0;
-      skid_probe_done <= 1'b0;
-      skid_probe_found <= 1'b0;
+    if (!rst_n) begin
+      x_trial <= 1'b0;
+      x_tried <= 1'b0;
+      x_vacate <= 1'b0;
+      skid_trial <= 1'b0;
+      skid_tried <= 1'b0;
+      skid_passed <= 1'b0;
+      skid_vacate <= 1'b0;
+    end else if (x_leave) begin
+      x_trial <= skid_moves && skid_tries;
+      x_tried <= skid_moves && skid_tried_next;
+      x_vacate <= skid_moves && skid_vacate_next;
+      skid_trial <= 1'b0;
+      skid_tried <= 1'b0;
+      skid_passed <= 1'b0;
+      skid_vacate <= 1'b0;
     end else begin
-      skid_probe_wait <= probe && !x_probe;
-      if (skid_probe_wait) begin
-        skid_probe_done <= 1'b1;
-        skid_probe_found <= probe_hit;
-      end
+      x_trial <= x_tries;
+      x_tried <= x_valid && x_tried_next;
+      x_vacate <= x_vacate_next;
+      skid_trial <= skid_tries;
+      skid_tried <= skid_moves && skid_tried_next;
+      skid_passed <= skid_moves && skid_passed_next;
+      skid_vacate <= skid_vacate_next;
     end
   end
 
@@ -534,7 +595,7 @@ module bank_pipe
 
   always_comb begin
     skid_next = skid_valid;
-    if (fire[0] || fire[1]) begin
+    if (x_leave || skid_leave) begin
       skid_next = 1'b0;
     end else if (x_valid && accept) begin
       skid_next = 1'b1;
@@ -570,11 +631,11 @@ module bank_pipe
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (slot_take[e]) begin
-        slot_after_input[e] <= 1'b1;
-        slot_after_skid[e] <= !(fire[0] || fire[1]);
+        slot_after_input[e] <= !(x_leave && skid_leave);
+        slot_after_skid[e] <= !(x_leave || skid_leave);
       end else begin
-        slot_after_input[e] <= slot_after_input[e] && !(fire[0] && !slot_after_skid[e]);
-        slot_after_skid[e] <= slot_after_skid[e] && !(fire[0] || fire[1]);
+        slot_after_input[e] <= slot_after_input[e] && !(x_leave && (!slot_after_skid[e] || skid_leave));
+        slot_after_skid[e] <= slot_after_skid[e] && !(x_leave || skid_leave);
       end
     end
   end
@@ -595,8 +656,8 @@ module bank_pipe
     end else begin
       skid_valid <= skid_next;
       req_ready <= !skid_next;
-      if (fire[0]) begin
-        x_valid <= skid_valid || accept;
+      if (x_leave) begin
+        x_valid <= skid_moves || accept;
       end else if (!x_valid) begin
         x_valid <= accept;
       end
@@ -606,12 +667,12 @@ module bank_pipe
   // the data registers load the pins whenever they could take a request, so req_valid reaches
   // only the valid flops
   always_ff @(posedge clk) begin
-    if (fire[0] && skid_valid) begin
+    if (x_leave && skid_moves) begin
       x_input <= skid_input;
-    end else if (fire[0] || !x_valid) begin
+    end else if (x_leave || !x_valid) begin
       x_input <= pin_input;
     end
-    if (x_valid && !fire[0] && !skid_valid) begin
+    if (x_valid && !x_leave && !skid_valid) begin
       skid_input <= pin_input;
     end
   end
@@ -620,8 +681,14 @@ module bank_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_valid <= 1'b0;
+      t_trial <= 1'b0;
+      t_trial_in_skid <= 1'b0;
+      t_held_only <= 1'b0;
     end else begin
       t_valid <= any_fire;
+      t_trial <= any_fire && trial_chosen;
+      t_trial_in_skid <= fire[1] && !x_leave;
+      t_held_only <= any_fire && held_only_chosen;
     end
   end
 
@@ -659,9 +726,12 @@ module bank_pipe
   // because such a lookup could read the old owner from the macro after the entry is gone.
   logic [4:0] writeback_set_waits;
 
+  // a request on trial still waits in its register
   for (genvar i = 0; i < 5; i++) begin : g_writeback_set
-    assign writeback_set_waits[i] = candidate_valid[i] &&
-                                    (candidate[i].line[SET_BITS-1:0] == writeback_set);
+    logic waits;
+
+    assign waits = (i == 0) ? x_valid : ((i == 1) ? skid_valid : candidate_valid[i]);
+    assign writeback_set_waits[i] = waits && (candidate[i].line[SET_BITS-1:0] == writeback_set);
   end
 
   assign writeback_take = writeback_valid && (tag_buffer_count == '0) && !t_tag_writer && !(|writeback_set_waits) &&
@@ -686,6 +756,7 @@ module bank_pipe
   logic store;
   logic refuse;
   logic fill_op;
+  logic trial_perform;
 
   assign acquire_valid = t_acquire && !t_appending;
   assign unlock_valid = t_release;
@@ -693,11 +764,19 @@ module bank_pipe
   assign rw_hit = t_rw && !t_appending && hit;
   assign rw_miss = t_rw && !t_appending && !hit;
   assign acquire_miss = acquire_valid && !hit && !line_match;
-  assign allocate = rw_miss || acquire_miss;
+  assign allocate = (rw_miss || acquire_miss) && !t_trial;
   assign store = rw_hit && t_write && (t_lookup.request.be != '0);
   assign refuse = acquire_valid && (refuse_full || refuse_set || protocol_error);
 
-  assign append = t_append;
+  // A trial is performed when it hits or joins a replay queue, and a passing one only when its
+  // line is held, not when the line is in a line buffer. Else it returns, and only flops see the
+  // result.
+  assign trial_perform = t_held_only ? (hit && (line_match || hit_locked)) : (hit || t_appending);
+  assign trial_return = t_trial && !trial_perform;
+  assign trial_miss = t_trial && !hit && !t_appending;
+  assign held_only = t_held_only;
+
+  assign append = t_held_only ? '0 : t_append;
   assign request = REQUEST_BITS'(t_lookup.request);
   assign allocate_line = t_lookup.line;
   assign allocate_way = victim_way;
@@ -721,26 +800,37 @@ module bank_pipe
   assign dirty_write_way = fill_op ? t_lookup.fill_way : (allocate ? victim_way : hit_way);
   assign dirty_write_value = store;
 
-  assign touch = rw_hit || (acquire_valid && hit) || fill_op;
+  assign touch = rw_hit || (acquire_valid && hit && !trial_return) || fill_op;
   assign touch_way = fill_op ? t_lookup.fill_way : hit_way;
 
-  assign macro_allowed = (data_buffer_count == '0) && !m_store && !t_rw;
+  // a line-buffer access granted now is made in the next cycle, when the data macros are free
+  assign macro_allowed = (data_buffer_count == '0) && !m_store && !e_store && !t_rw;
+
+  // A free-line grant waits a cycle in stage E while a hit, an ack, a refusal or another grant is
+  // there, so that it stays behind their responses.
+  logic e_busy;
+  logic grant_now;
+
+  assign e_busy = m_read || m_answer || m_grant;
+  assign grant_now = grant_free && !e_busy;
 
   // register M
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_valid <= 1'b0;
       m_read <= 1'b0;
       m_store <= 1'b0;
+      m_answer <= 1'b0;
+      m_grant <= 1'b0;
     end else begin
-      m_valid <= rw_hit || refuse;
       m_read <= rw_hit;
       m_store <= store;
+      m_answer <= (rw_hit && t_write) || refuse;
+      m_grant <= grant_free && e_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    m_kind <= refuse ? RSP_REFUSED : (t_write ? RSP_ACK : RSP_DATA);
+    m_kind <= refuse ? RSP_REFUSED : (grant_free ? RSP_GRANT : (t_write ? RSP_ACK : RSP_DATA));
     m_core <= t_lookup.request.core;
     m_tag <= t_lookup.request.tag;
     m_way <= hit_way;
@@ -750,16 +840,43 @@ module bank_pipe
     m_wdata <= t_lookup.request.wdata;
   end
 
-  assign merge_valid = m_read;
-  assign merge_way = m_way;
-  assign merge_address = m_address;
-  assign merge_half = m_half;
-  assign merge_write = m_store;
-  assign merge_enable = m_be;
-  assign merge_data = m_wdata;
+  // register E
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_lookup <= 1'b0;
+      e_read <= 1'b0;
+      e_store <= 1'b0;
+    end else begin
+      e_lookup <= m_read;
+      e_read <= m_read && (m_kind == RSP_DATA);
+      e_store <= m_store;
+    end
+  end
 
-  // Read data, acks and refusals enter the output queue from stage D, and a free-line grant enters
-  // behind them from stage M.
+  always_ff @(posedge clk) begin
+    e_core <= m_core;
+    e_tag <= m_tag;
+    e_way <= m_way;
+    e_address <= m_address;
+    e_half <= m_half;
+    e_be <= m_be;
+    e_wdata <= m_wdata;
+  end
+
+  assign reading_store = m_store;
+  assign reading_way = m_way;
+  assign reading_address = m_address;
+
+  assign merge_valid = e_lookup;
+  assign merge_way = e_way;
+  assign merge_address = e_address;
+  assign merge_half = e_half;
+  assign merge_write = e_store;
+  assign merge_enable = e_be;
+  assign merge_data = e_wdata;
+
+  // Read data enters the output queue from stage D. Acks, refusals and grants that waited in
+  // stage E enter behind it, and otherwise a free-line grant from stage M.
   typedef struct packed {
     logic                 valid;
     logic [CORE_BITS-1:0] core;
@@ -772,25 +889,29 @@ module bank_pipe
   response_t  queue_stay  [CREDITS];
   response_t  queue_shift [CREDITS];
   response_t  d_response;
-  response_t  m_response;
+  response_t  answer_response;
   logic [2:0] queue_count;
   logic       pop;
   logic       d_write;
+  logic       answer_write;
+  logic       answer_waited;
 
   assign pop = rsp_valid && rsp_ready;
-  assign d_write = m_valid;
+  assign d_write = e_read;
+  assign answer_waited = m_answer || m_grant;
+  assign answer_write = answer_waited || grant_now;
 
   always_comb begin
     d_response.valid = 1'b1;
-    d_response.core = m_core;
-    d_response.kind = m_kind;
-    d_response.tag = m_tag;
-    d_response.rdata = (m_kind == RSP_DATA) ? read_data : '0;
-    m_response.valid = 1'b1;
-    m_response.core = t_lookup.request.core;
-    m_response.kind = RSP_GRANT;
-    m_response.tag = t_lookup.request.tag;
-    m_response.rdata = '0;
+    d_response.core = e_core;
+    d_response.kind = RSP_DATA;
+    d_response.tag = e_tag;
+    d_response.rdata = read_data;
+    answer_response.valid = 1'b1;
+    answer_response.core = answer_waited ? m_core : t_lookup.request.core;
+    answer_response.kind = answer_waited ? m_kind : RSP_GRANT;
+    answer_response.tag = answer_waited ? m_tag : t_lookup.request.tag;
+    answer_response.rdata = '0;
   end
 
   // both outcomes are formed before rsp_ready, which only picks one
@@ -798,15 +919,15 @@ module bank_pipe
     for (int q = 0; q < CREDITS; q++) begin
       if (d_write && (queue_count == 3'(q))) begin
         queue_stay[q] = d_response;
-      end else if (grant_free && ((queue_count + 3'(d_write)) == 3'(q))) begin
-        queue_stay[q] = m_response;
+      end else if (answer_write && ((queue_count + 3'(d_write)) == 3'(q))) begin
+        queue_stay[q] = answer_response;
       end else begin
         queue_stay[q] = queue[q];
       end
       if (d_write && (queue_count == 3'(q + 1))) begin
         queue_shift[q] = d_response;
-      end else if (grant_free && ((queue_count + 3'(d_write)) == 3'(q + 1))) begin
-        queue_shift[q] = m_response;
+      end else if (answer_write && ((queue_count + 3'(d_write)) == 3'(q + 1))) begin
+        queue_shift[q] = answer_response;
       end else if (q < CREDITS - 1) begin
         queue_shift[q] = queue[(q + 1) % CREDITS];
       end else begin
@@ -822,7 +943,7 @@ module bank_pipe
         queue[q] <= '0;
       end
     end else begin
-      queue_count <= queue_count + 3'(d_write) + 3'(grant_free) - 3'(pop);
+      queue_count <= queue_count + 3'(d_write) + 3'(answer_write) - 3'(pop);
       for (int q = 0; q < CREDITS; q++) begin
         queue[q] <= pop ? queue_shift[q] : queue_stay[q];
       end
@@ -835,13 +956,13 @@ module bank_pipe
   assign rsp_tag = queue[0].tag;
   assign rsp_rdata = queue[0].rdata;
 
-  // a credit is taken when a lookup that can answer leaves stage X, and given back when its
-  // answer leaves the queue or when stage M finds that it has none yet
+  // a credit is taken when a lookup that can answer leaves stage X, also on trial, and given back
+  // when its answer leaves the queue or when stage M finds that it has none yet
   logic take;
   logic give_back;
 
   assign take = any_fire && !chosen.fill && (chosen.request.op != OP_RELEASE);
-  assign give_back = t_appending || allocate || park;
+  assign give_back = t_appending || allocate || park || trial_return;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

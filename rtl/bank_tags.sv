@@ -42,12 +42,6 @@ module bank_tags
   input  logic                 touch,
   input  logic [1:0]           touch_way,
 
-  // probe of a held lookup while the macros are idle, answered in the next cycle
-  input  logic                 probe,
-  input  logic [SET_BITS-1:0]  probe_set,
-  input  logic [TAG_BITS-1:0]  probe_tag,
-  output logic                 probe_hit,
-
   output logic [1:0]           buffer_count
 );
 
@@ -166,8 +160,6 @@ module bank_tags
     always_comb begin
       if (lookup_fire) begin
         macro_address = lookup_set;
-      end else if (probe) begin
-        macro_address = probe_set;
       end else if (write_0) begin
         macro_address = buffer_set[0];
       end else begin
@@ -177,7 +169,7 @@ module bank_tags
 
     sram_tag u_tag (
       .clk       (clk),
-      .enable    (lookup_fire || probe || macro_write),
+      .enable    (lookup_fire || macro_write),
       .write     (macro_write),
       .address   (macro_address),
       .write_data(macro_data),
@@ -313,18 +305,6 @@ module bank_tags
   end
 
   assign others_locked = &(way_locked | way_hit);
-
-  // The probe runs only with an empty tag write buffer, so the macros alone hold the tags.
-  logic [WAYS-1:0] probe_valid;
-  logic [WAYS-1:0] probe_way_hit;
-
-  assign probe_valid = valid_bits[probe_set];
-
-  for (genvar w = 0; w < WAYS; w++) begin : g_probe
-    assign probe_way_hit[w] = probe_valid[w] && (read_entry[w][TAG_BITS-1:0] == probe_tag);
-  end
-
-  assign probe_hit = |probe_way_hit;
 
   // victim: an invalid way first, else pseudo-LRU, never a locked or in-flight way
   logic [WAYS-1:0] candidate;

@@ -93,10 +93,6 @@ module tywyn_bank
   logic                 victim_dirty;
   logic [TAG_BITS-1:0]  victim_tag;
   logic [1:0]           tag_buffer_count;
-  logic                 probe;
-  logic [SET_BITS-1:0]  probe_set;
-  logic [TAG_BITS-1:0]  probe_tag;
-  logic                 probe_hit;
   logic                 tag_write;
   logic [1:0]           tag_write_way;
   logic                 tag_write_locked;
@@ -114,6 +110,7 @@ module tywyn_bank
   logic                 acquire_valid;
   logic                 unlock_valid;
   logic [NUM_CORES-1:0] parked;
+  logic                 held_only;
   logic [1:0][LINE_BITS-1:0] query_line;
   logic [1:0]           query_held;
   logic [1:0]           query_waiting;
@@ -140,6 +137,9 @@ module tywyn_bank
   logic                 lookup_read;
   logic [1:0]           lookup_way;
   logic [7:0]           lookup_address;
+  logic                 reading_store;
+  logic [1:0]           reading_way;
+  logic [7:0]           reading_address;
   logic                 merge_valid;
   logic [1:0]           merge_way;
   logic [7:0]           merge_address;
@@ -215,14 +215,11 @@ module tywyn_bank
     .inflight             (inflight),
     .hit                  (hit),
     .hit_way              (hit_way),
+    .hit_locked           (hit_locked),
     .victim_way           (victim_way),
     .victim_dirty         (victim_dirty),
     .victim_tag           (victim_tag),
     .tag_buffer_count     (tag_buffer_count),
-    .probe                (probe),
-    .probe_set            (probe_set),
-    .probe_tag            (probe_tag),
-    .probe_hit            (probe_hit),
     .tag_write            (tag_write),
     .tag_write_way        (tag_write_way),
     .tag_write_locked     (tag_write_locked),
@@ -238,6 +235,7 @@ module tywyn_bank
     .acquire_valid        (acquire_valid),
     .unlock_valid         (unlock_valid),
     .parked               (parked),
+    .held_only            (held_only),
     .query_line           (query_line),
     .query_held           (query_held),
     .query_waiting        (query_waiting),
@@ -259,6 +257,9 @@ module tywyn_bank
     .lookup_read          (lookup_read),
     .lookup_way           (lookup_way),
     .lookup_address       (lookup_address),
+    .reading_store        (reading_store),
+    .reading_way          (reading_way),
+    .reading_address      (reading_address),
     .merge_valid          (merge_valid),
     .merge_way            (merge_way),
     .merge_address        (merge_address),
@@ -326,10 +327,6 @@ module tywyn_bank
     .dirty_write_value(dirty_write_value),
     .touch            (touch),
     .touch_way        (touch_way),
-    .probe            (probe),
-    .probe_set        (probe_set),
-    .probe_tag        (probe_tag),
-    .probe_hit        (probe_hit),
     .buffer_count     (tag_buffer_count)
   );
 
@@ -344,6 +341,7 @@ module tywyn_bank
     .core            (stage_core),
     .line            (stage_line),
     .parked          (parked),
+    .held_only       (held_only),
     .query_line      (query_line),
     .query_held      (query_held),
     .query_waiting   (query_waiting),
@@ -379,6 +377,9 @@ module tywyn_bank
     .lookup_read    (lookup_read),
     .lookup_way     (lookup_way),
     .lookup_address (lookup_address),
+    .reading_store  (reading_store),
+    .reading_way    (reading_way),
+    .reading_address(reading_address),
     .merge_valid    (merge_valid),
     .merge_way      (merge_way),
     .merge_address  (merge_address),

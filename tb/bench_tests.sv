@@ -23,6 +23,10 @@ package bench_tests_pkg;
     ahb_master_model ahb;
     longint reset_fall_edge = 0;
 
+    // latencies of the same-set store case, for which the interface specification states no bound
+    int same_set_store_cycles = 0;
+    int same_set_load_cycles = 0;
+
     function new(string name, int unsigned run_seed, int run_scale, int run_revision, real clock_period);
       test = name;
       seed = run_seed;
@@ -1644,44 +1648,92 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "release pair check");
     endtask
 
-    // An acquire of a held line without waiters waits in the skid register behind a read that waits
-    // for a line buffer, and the owner releases the line three or four cycles after the acquire. The
-    // acquire must be found to hit and pass the read, so that the release hands the line over within
-    // the bound.
-    task automatic lock_release_behind_waiting_acquire(int bank, int gap, int index);
+    // An acquire of a held line without waiters waits in stage X for a line buffer while both line
+    // buffers wait for slow fills, and the owner releases the line gap cycles after the acquire. The
+    // acquire must leave on trial, so that the release hands the line over within the bound. Layouts:
+    // 0 in the skid register behind a read that waits in the input register, 1 alone in the input
+    // register, 2 behind a read launched one cycle before it, 3 behind an acquire of a line that is
+    // not resident, and 4 and 5 as 0 with a hand-off release of another line of the bank launched in
+    // the same cycle or the cycle before. Every release is within the conditions of the bound.
+    task automatic lock_release_behind_waiting_acquire(int bank, int layout, int gap, int index);
       word_addr_t line;
-      int id_owner;
+      word_addr_t other_line;
+      word_addr_t missing_line;
+      int id;
       int id_waiter;
       int id_release;
+      int id_other_waiter;
+      int id_other_release;
+      int id_missing;
       longint start;
+      string what;
+      what = $sformatf("waiting acquire %0d in bank %0d, layout %0d, release %0d cycles behind", index, bank, layout, gap);
       line = make_addr(bank, 7, 6300 + index, 0);
-      id_owner = acquire(0, line);
-      expect_kind(0, id_owner, RSP_GRANT, 2000, "waiting acquire owner");
+      other_line = make_addr(bank, 11, 6300 + index, 0);
+      missing_line = make_addr(bank, 12, 6400 + index, 0);
+      id = acquire(0, line);
+      expect_kind(0, id, RSP_GRANT, 2000, "waiting acquire owner");
+      if (layout >= 4) begin
+        id = acquire(2, other_line);
+        expect_kind(2, id, RSP_GRANT, 2000, "waiting acquire second owner");
+        id_other_waiter = acquire(3, other_line);
+        wait_idle(3000, 1'b1, "waiting acquire second waiter");
+      end
       mu.delay_min = 60;
       mu.delay_max = 60;
       tick(12);
       start = cycle + 4;
-      for (int k = 0; k < 3; k++) begin
+
+      // two misses take both line buffers
+      for (int k = 0; k < 2; k++) begin
         void'(cores[4 + k].push(OP_READ, make_addr(bank, 8 + k, 6320 + 4 * index + k, 1), '0, '0, -1, start + k));
       end
+      case (layout)
+        0, 4, 5: void'(cores[6].push(OP_READ, make_addr(bank, 10, 6320 + 4 * index + 2, 1), '0, '0, -1, start + 2));
+        2: void'(cores[6].push(OP_READ, make_addr(bank, 10, 6320 + 4 * index + 2, 1), '0, '0, -1, start + 7));
+        3: id_missing = cores[6].push(OP_ACQUIRE, missing_line, '0, 8'h00, -1, start + 2);
+        default: ;
+      endcase
       id_waiter = cores[1].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 8);
       id_release = release_lock(0, line, start + 8 + gap);
-      await(1, id_waiter, 200, "waiting acquire grant");
+      if (layout >= 4) begin
+        id_other_release = release_lock(2, other_line, start + 8 + gap - (layout - 4));
+      end
+
+      await(1, id_waiter, 200, what);
       if (cores[1].done(id_waiter) && cores[0].launched(id_release)) begin
-        longint latency_cycles;
-        latency_cycles = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
-        info($sformatf("acquire %0d cycles ahead of the release behind a waiting read in bank %0d: grant %0d cycles after the release",
-                       gap, bank, latency_cycles));
-        if (latency_cycles > RELEASE_GRANT_BOUND) begin
-          fail($sformatf("acquire %0d cycles ahead of the release behind a waiting read in bank %0d: grant %0d cycles after the release",
-                         gap, bank, latency_cycles));
+        longint cycles;
+        cycles = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
+        info($sformatf("%s: grant %0d cycles after the release", what, cycles));
+        if (cycles > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("%s: grant %0d cycles after the release", what, cycles));
         end
+      end
+      if (layout >= 4) begin
+        await(3, id_other_waiter, 200, what);
+        if (cores[3].done(id_other_waiter) && cores[2].launched(id_other_release)) begin
+          longint cycles;
+          cycles = cores[3].results[id_other_waiter].answered - cores[2].launch_cycle[id_other_release];
+          info($sformatf("%s: grant of the other release %0d cycles after it", what, cycles));
+          if (cycles > RELEASE_GRANT_BOUND) begin
+            fail($sformatf("%s: grant of the other release %0d cycles after it", what, cycles));
+          end
+        end
+      end
+      if (layout == 3) begin
+        expect_kind(6, id_missing, RSP_GRANT, 400, "waiting acquire of a missing line");
       end
       wait_idle(3000, 1'b1, "waiting acquire reads");
       mu.delay_min = 2;
       mu.delay_max = 6;
       tick(10);
       void'(release_lock(1, line));
+      if (layout == 3) begin
+        void'(release_lock(6, missing_line));
+      end
+      if (layout >= 4) begin
+        void'(release_lock(3, other_line));
+      end
       wait_idle(2000, 1'b0, "waiting acquire");
     endtask
 
@@ -1751,6 +1803,120 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "write-back");
     endtask
 
+    // C8: both line buffers of the bank wait for slow fills, and core 6 acquires a line that core 0
+    // holds without waiters. That acquire waits for a line buffer, leaves on trial and parks. Core 7
+    // acquires a free resident line gap cycles later, which waits in the skid register behind it.
+    // The free-line acquire needs no line buffer and must be granted before the first fill of the
+    // bank returns.
+    task automatic lock_free_behind_trial_park(int bank, int gap, int index);
+      word_addr_t held;
+      word_addr_t free_line;
+      int id;
+      int id_parked;
+      int id_free;
+      int id_release;
+      int n;
+      longint beats;
+      longint first_fill;
+      longint start;
+      string what;
+      what = $sformatf("free-line acquire %0d cycles behind a parking trial in bank %0d", gap, bank);
+      held = make_addr(bank, 42, 8500 + index, 0);
+      free_line = make_addr(bank, 43, 8500 + index, 0);
+      id = acquire(0, held);
+      expect_kind(0, id, RSP_GRANT, 2000, "parking trial owner");
+      warm_line(7, free_line);
+      wait_idle(3000, 1'b0, "parking trial setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+      beats = mu.in_beats;
+
+      // two misses take both line buffers
+      for (int k = 0; k < 2; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(bank, 44 + k, 8520 + 2 * index + k, 1), '0, '0, -1, start + k));
+      end
+      id_parked = cores[6].push(OP_ACQUIRE, held, '0, 8'h00, -1, start + 8);
+      id_free = cores[7].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 8 + gap);
+      first_fill = -1;
+      n = 0;
+      while (!cores[7].done(id_free) && n < 300) begin
+        tick();
+        n++;
+        if (first_fill < 0 && mu.in_beats != beats) begin
+          first_fill = cycle;
+        end
+      end
+      expect_kind(7, id_free, RSP_GRANT, 1, what);
+      if (cores[7].done(id_free)) begin
+        note($sformatf("%s: grant after %0d cycles", what, latency(7, id_free)));
+        if (first_fill >= 0 && cores[7].results[id_free].answered >= first_fill) begin
+          fail($sformatf("%s: grant after %0d cycles, in cycle %0d, after the first fill data of cycle %0d", what,
+                         latency(7, id_free), cores[7].results[id_free].answered, first_fill));
+        end
+      end
+      wait_idle(3000, 1'b1, what);
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      if (cores[6].done(id_parked)) begin
+        fail($sformatf("%s: the acquire of the held line was answered before the release", what));
+      end
+
+      // the parked acquire gets the line from the release
+      tick(10);
+      id_release = release_lock(0, held);
+      expect_kind(6, id_parked, RSP_GRANT, 60, what);
+      if (cores[6].done(id_parked) && cores[0].launched(id_release)) begin
+        longint cycles;
+        cycles = cores[6].results[id_parked].answered - cores[0].launch_cycle[id_release];
+        if (cycles > RELEASE_GRANT_BOUND) begin
+          fail($sformatf("%s: hand-off %0d cycles after the release", what, cycles));
+        end
+      end
+      tick(10);
+      void'(release_lock(6, held));
+      void'(release_lock(7, free_line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // C10: a read hit and, one cycle behind it, an acquire of a free resident line from the same
+    // core to the same bank. The bank performs the read first, so its data must reach the core
+    // ahead of the grant.
+    task automatic lock_grant_behind_read(int bank, int index);
+      word_addr_t read_line;
+      word_addr_t free_line;
+      int id_read;
+      int id_acquire;
+      int peer_cores[$];
+      int peer_ids[$];
+      longint start;
+      string what;
+      what = $sformatf("free-line acquire one cycle behind a read hit in bank %0d", bank);
+      read_line = make_addr(bank, 40, 8400 + index, 3);
+      free_line = make_addr(bank, 41, 8400 + index, 0);
+      warm_line(0, read_line);
+      warm_line(0, free_line);
+      tick(10);
+      start = cycle + 4;
+      id_read = cores[0].push(OP_READ, read_line, '0, '0, -1, start);
+      id_acquire = cores[0].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 1);
+      peer_cores = '{0, 0};
+      peer_ids = '{id_read, id_acquire};
+      expect_kind(0, id_read, RSP_DATA, 200, what);
+      expect_kind(0, id_acquire, RSP_GRANT, 200, what);
+      check_hit(0, id_read, READ_HIT_CYCLES, peer_cores, peer_ids, {what, ", read"});
+      if (cores[0].done(id_read) && cores[0].done(id_acquire)) begin
+        note($sformatf("%s: read data after %0d cycles, grant after %0d", what, latency(0, id_read), latency(0, id_acquire)));
+        if (cores[0].results[id_acquire].answered <= cores[0].results[id_read].answered) begin
+          fail($sformatf("%s: grant in cycle %0d, read data of the earlier read in cycle %0d", what,
+                         cores[0].results[id_acquire].answered, cores[0].results[id_read].answered));
+        end
+      end
+      void'(release_lock(0, free_line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1816,12 +1982,15 @@ package bench_tests_pkg;
         lock_release_past_miss(b);
         lock_wide_entry(b);
         lock_release_pair_behind_free(b, b % 3, b);
-        begin : probe_case
-          int gap;
-          // +probe_gap=2 runs the known miss of the release bound (tb/README.rst, Known limits)
-          gap = 3 + b % 2;
-          void'($value$plusargs("probe_gap=%d", gap));
-          lock_release_behind_waiting_acquire(b, gap, b);
+        for (int gap = 2; gap <= 4; gap++) begin
+          lock_release_behind_waiting_acquire(b, 0, gap, 3 * b + gap - 2);
+        end
+      end
+      index = 3 * NUM_BANKS;
+      for (int layout = 1; layout < 6; layout++) begin
+        for (int gap = 2; gap <= 4; gap++) begin
+          lock_release_behind_waiting_acquire((layout + gap) % NUM_BANKS, layout, gap, index);
+          index++;
         end
       end
       lock_entries_mixed(6);
@@ -1866,6 +2035,16 @@ package bench_tests_pkg;
           index++;
         end
       end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lock_grant_behind_read(b, b);
+      end
+      index = 0;
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int k = 0; k < 2; k++) begin
+          lock_free_behind_trial_park((2 * gap + 3 * k) % NUM_BANKS, gap, index);
+          index++;
+        end
+      end
       check_registers("locks");
     endtask
 
@@ -1882,6 +2061,9 @@ package bench_tests_pkg;
       $display("FIGURE read_hit_cycles %0d", latency(0, id));
       if (latency(0, id) > READ_HIT_CYCLES) begin
         fail($sformatf("read hit of an idle bank took %0d cycles", latency(0, id)));
+      end else if (latency(0, id) != READ_HIT_CYCLES) begin
+        fail($sformatf("read hit of an idle bank answered after %0d cycles, not the pipeline's %0d that the throughput meter assumes",
+                       latency(0, id), READ_HIT_CYCLES));
       end
       tick(20);
       id = cores[0].push(OP_WRITE, a, 64'h0123_4567_89ab_cdef, 8'h3c);
@@ -1889,6 +2071,9 @@ package bench_tests_pkg;
       $display("FIGURE write_hit_cycles %0d", latency(0, id));
       if (latency(0, id) > WRITE_HIT_CYCLES) begin
         fail($sformatf("write hit of an idle bank took %0d cycles", latency(0, id)));
+      end else if (latency(0, id) != WRITE_HIT_CYCLES) begin
+        fail($sformatf("write hit of an idle bank acknowledged after %0d cycles, not the pipeline's %0d that the throughput meter assumes",
+                       latency(0, id), WRITE_HIT_CYCLES));
       end
       tick(20);
       id = cores[0].push(OP_ACQUIRE, a);
@@ -1908,6 +2093,11 @@ package bench_tests_pkg;
       id = cores[0].push(OP_WRITE, a, 64'hffff_ffff_ffff_ffff, 8'h00);
       void'(cores[0].push(OP_READ, a));
       wait_idle(2000, 1'b0, "latency");
+      begin
+        word_addr_t stream[$];
+        stream.push_back(a);
+        read_stream(stream, "read stream");
+      end
     endtask
 
     // R9: stores to the two words of one 128-bit entry, back to back, from one core and from two
@@ -2225,7 +2415,490 @@ package bench_tests_pkg;
       end
     endtask
 
+    // A hit checked against its bound. Requests of a case launched one a cycle, with no read just
+    // ahead of a write, never wait in the bank. Where two share a launch cycle, each other request
+    // launched within two cycles of the hit adds two cycles, one for the bank's arbiter and one for
+    // the output queue, which passes one response a cycle.
+    task automatic check_hit(int core, int id, int bound, int peer_cores[$], int peer_ids[$], string what);
+      longint launched[$];
+      int peers;
+      if (!cores[core].done(id)) begin
+        fail($sformatf("%s: core %0d has no response", what, core));
+        return;
+      end
+      foreach (peer_cores[k]) begin
+        if (cores[peer_cores[k]].launched(peer_ids[k])) begin
+          launched.push_back(cores[peer_cores[k]].launch_cycle[peer_ids[k]]);
+        end
+      end
+      peers = 0;
+      if (launched.unique().size() < launched.size()) begin
+        foreach (launched[k]) begin
+          if (launched[k] >= cores[core].results[id].launched - 2 && launched[k] <= cores[core].results[id].launched + 2) begin
+            peers++;
+          end
+        end
+        peers--;
+      end
+      if (latency(core, id) > bound + 2 * peers) begin
+        fail($sformatf("%s: core %0d answered after %0d cycles, bound %0d with %0d requests launched near it",
+                       what, core, latency(core, id), bound + 2 * peers, peers));
+      end
+    endtask
+
+    // every eviction since first must carry the latest acknowledged data of its line
+    function automatic void check_evictions(int first, string what);
+      for (int e = first; e < mu.evictions.size(); e++) begin
+        for (int k = 0; k < 8; k++) begin
+          word_addr_t a;
+          a = {mu.evictions[e].line, 3'(k)};
+          if (mu.word_value(a) !== reference.history(a).latest()) begin
+            fail($sformatf("%s: eviction of line %h carries %h in word %0d, the acknowledged writes left %h", what,
+                           mu.evictions[e].line, mu.word_value(a), k, reference.history(a).latest()));
+          end
+        end
+      end
+    endfunction
+
+    // Reads from ten cores to one bank, one a cycle, each of which must be answered within the hit
+    // latency, since five output-queue credits let a bank answer a read in every cycle. Reads next
+    // to each other hit the same line or lines of different sets.
+    task automatic read_stream(word_addr_t lines[$], string what);
+      int ids[10];
+      longint start;
+      tick(10);
+      start = cycle + 4;
+      for (int k = 0; k < 10; k++) begin
+        ids[k] = cores[k].push(OP_READ, {lines[k % lines.size()][32:3], 3'(k)}, '0, '0, -1, start + k);
+      end
+      for (int k = 0; k < 10; k++) begin
+        await(k, ids[k], 200, what);
+        if (cores[k].done(ids[k]) && latency(k, ids[k]) > READ_HIT_CYCLES) begin
+          fail($sformatf("%s: read %0d of a stream of ten, one a cycle, answered after %0d cycles", what, k, latency(k, ids[k])));
+        end
+      end
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // Stores from three cores to three ways, launched one a cycle, which the data write buffer takes
+    // while its first entries drain through the write port. The ways hold one entry of one set, or
+    // the last lines written into sets of one, two and three lines. Each core then loads its word,
+    // the first load lead cycles after the last store. In one set only the first store reaches an
+    // idle bank, and the later stores and the loads are held to no bound. Their latencies are
+    // recorded as figures of the run.
+    task automatic data_store_ways(int lead, bit spread, int index);
+      word_addr_t lines[$];
+      int stores[3];
+      int loads[3];
+      int peer_cores[$];
+      int peer_ids[$];
+      int bank;
+      int word;
+      longint start;
+      string what;
+      bank = index % NUM_BANKS;
+      word = (3 * index) % 8;
+      what = $sformatf("store ways %0d in one set, loads %0d cycles behind", index, lead);
+      if (spread) begin
+        what = $sformatf("store ways %0d in three sets, loads %0d cycles behind", index, lead);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (!spread) begin
+          lines.push_back(make_addr(bank, 30, 7000 + 8 * index + k, word));
+          void'(cores[8].push(OP_WRITE, lines[k], rng.word64(), 8'hff));
+        end else if (k < 3) begin
+          for (int j = 0; j <= k; j++) begin
+            void'(cores[8].push(OP_WRITE, make_addr(bank, 31 + k, 7000 + 8 * index + j, word), rng.word64(), 8'hff));
+          end
+          lines.push_back(make_addr(bank, 31 + k, 7000 + 8 * index + k, word));
+        end
+      end
+      wait_idle(4000, 1'b0, "store ways setup");
+      tick(10);
+      start = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        stores[k] = cores[k].push(OP_WRITE, lines[k], rng.word64(), 8'(rng.next()) | (8'h01 << k), -1, start + k);
+        peer_cores.push_back(k);
+        peer_ids.push_back(stores[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        loads[k] = cores[k].push(OP_READ, lines[k], '0, '0, -1, start + 2 + lead + k);
+        peer_cores.push_back(k);
+        peer_ids.push_back(loads[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        await(k, stores[k], 200, what);
+        await(k, loads[k], 200, what);
+        if (spread || k == 0) begin
+          check_hit(k, stores[k], WRITE_HIT_CYCLES, peer_cores, peer_ids, {what, ", store"});
+        end else if (latency(k, stores[k]) > same_set_store_cycles) begin
+          same_set_store_cycles = latency(k, stores[k]);
+        end
+        if (spread) begin
+          check_hit(k, loads[k], READ_HIT_CYCLES, peer_cores, peer_ids, {what, ", load"});
+        end else if (latency(k, loads[k]) > same_set_load_cycles) begin
+          same_set_load_cycles = latency(k, loads[k]);
+        end
+      end
+      info($sformatf("%s: stores answered after %0d, %0d and %0d cycles, loads after %0d, %0d and %0d", what,
+                     latency(0, stores[0]), latency(1, stores[1]), latency(2, stores[2]),
+                     latency(0, loads[0]), latency(1, loads[1]), latency(2, loads[2])));
+      wait_idle(2000, 1'b0, what);
+
+      // both halves of each entry from the macros
+      foreach (lines[k]) begin
+        void'(cores[9].push(OP_READ, lines[k]));
+        void'(cores[9].push(OP_READ, {lines[k][32:1], ~lines[k][0]}));
+      end
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // A load of the same entry distance cycles behind a store, from the storing core, or from
+    // another core at distance 0, while a read of another entry of the line, and so of the store's
+    // way, is launched other cycles behind the store. The buffered entry is not written in a cycle
+    // in which a lookup reads its macro, and the load must see the merged data.
+    task automatic data_load_behind_store(int distance, int other, bit half, int index);
+      word_addr_t line;
+      word_addr_t target;
+      word_addr_t loaded;
+      word_addr_t other_entry;
+      int id_store;
+      int id_load;
+      int id_other;
+      int loader;
+      int peer_cores[$];
+      int peer_ids[$];
+      longint start;
+      string what;
+      what = $sformatf("load of the same word %0d cycles behind a store, other read %0d behind", distance, other);
+      if (half) begin
+        what = $sformatf("load of the other half %0d cycles behind a store, other read %0d behind", distance, other);
+      end
+      line = make_addr(index % NUM_BANKS, 1 + index / NUM_BANKS, 7200 + index, 0);
+      target = {line[32:3], 3'((3 * index) % 8)};
+      loaded = half ? {target[32:1], ~target[0]} : target;
+      other_entry = {target[32:3], target[2:0] ^ 3'd4};
+      warm_line(5, line);
+      tick(10);
+      start = cycle + 4;
+      loader = (distance == 0) ? 1 : 0;
+      id_store = cores[0].push(OP_WRITE, target, rng.word64(), 8'(rng.next()) | 8'h10, -1, start);
+      id_load = cores[loader].push(OP_READ, loaded, '0, '0, -1, start + distance);
+      id_other = cores[2].push(OP_READ, other_entry, '0, '0, -1, start + other);
+      peer_cores = '{0, loader, 2};
+      peer_ids = '{id_store, id_load, id_other};
+      await(loader, id_load, 200, what);
+      await(2, id_other, 200, what);
+      await(0, id_store, 200, what);
+      check_hit(0, id_store, WRITE_HIT_CYCLES, peer_cores, peer_ids, {what, ", store"});
+      check_hit(loader, id_load, READ_HIT_CYCLES, peer_cores, peer_ids, {what, ", load"});
+      check_hit(2, id_other, READ_HIT_CYCLES, peer_cores, peer_ids, {what, ", other read"});
+      wait_idle(2000, 1'b0, what);
+      void'(cores[9].push(OP_READ, target));
+      void'(cores[9].push(OP_READ, {target[32:1], ~target[0]}));
+      void'(cores[9].push(OP_READ, other_entry));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // A store, then offset cycles later a read miss whose victim is the first of four dirty lines
+    // written in order into another set, so that the eviction read-out follows the store through
+    // the data macros. A second store is launched lead cycles into the window in which the fill is
+    // written back. The eviction and the lines read back afterwards must carry the acknowledged data.
+    task automatic data_miss_after_store(int offset, int lead, int index);
+      word_addr_t stored;
+      word_addr_t lines[4];
+      word_addr_t fresh;
+      int bank;
+      int first_eviction;
+      int fills;
+      int id_store;
+      int id_miss;
+      int id_second;
+      int n;
+      int peer_cores[$];
+      int peer_ids[$];
+      longint start;
+      string what;
+      bank = index % NUM_BANKS;
+      what = $sformatf("miss %0d cycles after a store, second store %0d into the fill", offset, lead);
+      stored = make_addr(bank, 36 + index / NUM_BANKS, 7400 + index, (5 * index) % 8);
+      void'(cores[8].push(OP_WRITE, stored, rng.word64(), 8'hff));
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(bank, 16 + index / NUM_BANKS, 7440 + 8 * index + w, w);
+        void'(cores[8].push(OP_WRITE, lines[w], rng.word64(), 8'hff));
+      end
+      fresh = make_addr(bank, 16 + index / NUM_BANKS, 7440 + 8 * index + 4, 6);
+      wait_idle(4000, 1'b0, "miss after store setup");
+      mu.delay_min = 12;
+      mu.delay_max = 12;
+      first_eviction = mu.evictions.size();
+      fills = mu.fill_requests[bank];
+      tick(10);
+      start = cycle + 4;
+      id_store = cores[0].push(OP_WRITE, stored, rng.word64(), 8'(rng.next()) | 8'h02, -1, start);
+      id_miss = cores[1].push(OP_READ, fresh, '0, '0, -1, start + offset);
+      peer_cores = '{0, 1};
+      peer_ids = '{id_store, id_miss};
+
+      // the fill data follows its request by the miss unit's delay
+      n = 0;
+      while (mu.fill_requests[bank] == fills && n < 400) begin
+        tick();
+        n++;
+      end
+      if (mu.fill_requests[bank] == fills) begin
+        fail($sformatf("%s: no fill request", what));
+      end
+      id_second = cores[0].push(OP_WRITE, {stored[32:3], stored[2:0] ^ 3'd2}, rng.word64(), 8'(rng.next()), -1,
+                                cycle + mu.delay_min + lead);
+      await(0, id_store, 200, what);
+      check_hit(0, id_store, WRITE_HIT_CYCLES, peer_cores, peer_ids, {what, ", store"});
+      expect_kind(1, id_miss, RSP_DATA, 400, what);
+      expect_kind(0, id_second, RSP_ACK, 400, what);
+      wait_idle(2000, 1'b0, what);
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      if (mu.evictions.size() != first_eviction + 1) begin
+        fail($sformatf("%s: %0d evictions for one miss into a set of four dirty lines", what, mu.evictions.size() - first_eviction));
+      end else if (mu.evictions[first_eviction].line != line_of(lines[0])) begin
+        fail($sformatf("%s: the miss evicted %h, not the first line %h of its set", what, mu.evictions[first_eviction].line,
+                       line_of(lines[0])));
+      end
+      check_evictions(first_eviction, what);
+
+      // the evicted line comes back from the backing memory
+      void'(cores[0].push(OP_READ, stored));
+      void'(cores[0].push(OP_READ, {stored[32:3], stored[2:0] ^ 3'd2}));
+      for (int w = 0; w < 4; w++) begin
+        void'(cores[9].push(OP_READ, lines[w]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(cores[10].push(OP_READ, {fresh[32:3], 3'(k)}));
+      end
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // Both line buffers of the bank wait for slow fills, and a read, write or acquire that misses
+    // into a set of four dirty lines written in order waits for a line buffer. It leaves on trial,
+    // returns and allocates once a line buffer is free. The returned trial must leave no trace: one
+    // fill request for the line, the first line of the set as the victim, and every credit back.
+    task automatic data_trial_return(int kind, int index);
+      word_addr_t lines[4];
+      word_addr_t fresh;
+      word_addr_t resident[$];
+      int bank;
+      int first_eviction;
+      int fills;
+      int id;
+      logic [1:0] expected;
+      longint start;
+      string what;
+      bank = (2 + 3 * index) % NUM_BANKS;
+      what = $sformatf("trial return, %s", op_name(2'(kind)));
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = make_addr(bank, 61 + index, 7600 + 8 * index + w, w);
+        void'(cores[8].push(OP_WRITE, lines[w], rng.word64(), 8'hff));
+      end
+      fresh = make_addr(bank, 61 + index, 7600 + 8 * index + 4, 6);
+      wait_idle(4000, 1'b0, "trial return setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      first_eviction = mu.evictions.size();
+      fills = mu.fill_requests[bank];
+      tick(10);
+      start = cycle + 4;
+      for (int k = 0; k < 2; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(bank, 6 + k, 7650 + 8 * index + k, 1), '0, '0, -1, start + k));
+      end
+      case (kind)
+        OP_READ: begin
+          id = cores[6].push(OP_READ, fresh, '0, '0, -1, start + 6);
+          expected = RSP_DATA;
+        end
+        OP_WRITE: begin
+          id = cores[6].push(OP_WRITE, fresh, rng.word64(), 8'(rng.next()), -1, start + 6);
+          expected = RSP_ACK;
+        end
+        default: begin
+          id = cores[6].push(OP_ACQUIRE, fresh, '0, 8'h00, -1, start + 6);
+          expected = RSP_GRANT;
+        end
+      endcase
+      expect_kind(6, id, expected, 600, what);
+      if (cores[6].done(id)) begin
+        info($sformatf("%s: answered after %0d cycles", what, latency(6, id)));
+        if (latency(6, id) < 2 * mu.delay_min - 10) begin
+          fail($sformatf("%s: answered after %0d cycles, too early to have waited for a line buffer", what, latency(6, id)));
+        end
+      end
+      wait_idle(3000, 1'b0, what);
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      if (mu.fill_requests[bank] - fills != 3) begin
+        fail($sformatf("%s: %0d fill requests for three misses", what, mu.fill_requests[bank] - fills));
+      end
+      if (mu.evictions.size() != first_eviction + 1) begin
+        fail($sformatf("%s: %0d evictions for one miss into a set of four dirty lines", what, mu.evictions.size() - first_eviction));
+      end else if (mu.evictions[first_eviction].line != line_of(lines[0])) begin
+        fail($sformatf("%s: the miss evicted %h, not the first line %h of its set", what, mu.evictions[first_eviction].line,
+                       line_of(lines[0])));
+      end
+      check_evictions(first_eviction, what);
+      if (kind == OP_ACQUIRE) begin
+        void'(release_lock(6, fresh));
+      end
+      void'(cores[6].push(OP_READ, fresh));
+      wait_idle(2000, 1'b0, what);
+      resident.push_back(fresh);
+      for (int k = 0; k < 2; k++) begin
+        resident.push_back(make_addr(bank, 6 + k, 7650 + 8 * index + k, 0));
+      end
+      read_stream(resident, what);
+      void'(cores[9].push(OP_READ, lines[0]));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // C1: stores to the two halves (address bit 3) of one 128-bit entry, launched gap cycles apart.
+    // The cycle after the second store carries a bubble (behind below zero) or a read of line behind
+    // of a full set, and with a gap of two the cycle between the stores carries a bubble or a read of
+    // that set too. The full set fills all four ways, so in three of the four runs with a read
+    // behind, that read hits another way than the entry. Both halves are loaded right behind the
+    // stores and again once the bank is quiet.
+    task automatic data_entry_halves(int gap, bit middle, int behind, int index);
+      word_addr_t line;
+      word_addr_t first;
+      word_addr_t second;
+      word_addr_t full[4];
+      int bank;
+      int first_core;
+      int second_core;
+      int id_first;
+      int id_second;
+      int loads[2];
+      int peer_cores[$];
+      int peer_ids[$];
+      longint start;
+      string what;
+      bank = index % NUM_BANKS;
+      first_core = 0;
+      second_core = (index % 2 == 0) ? 0 : 1;
+      what = $sformatf("entry halves %0d, stores %0d cycles apart", index, gap);
+      if (middle) begin
+        what = {what, " with a read between"};
+      end
+      if (behind >= 0) begin
+        what = $sformatf("%s, read of full-set line %0d behind", what, behind);
+      end else begin
+        what = {what, ", bubble behind"};
+      end
+      line = make_addr(bank, 48, 8000 + index, 0);
+      first = {line[32:3], 3'(2 * (index % 4) + (index / 4) % 2)};
+      second = {first[32:1], ~first[0]};
+      for (int k = 0; k < 4; k++) begin
+        full[k] = make_addr(bank, 49, 8100 + k, k);
+        void'(cores[8].push(OP_READ, full[k]));
+      end
+      void'(cores[8].push(OP_READ, line));
+      wait_idle(4000, 1'b0, "entry halves setup");
+      tick(10);
+      start = cycle + 4;
+      id_first = cores[first_core].push(OP_WRITE, first, rng.word64(), 8'(rng.next()) | 8'h01, -1, start);
+      if (middle) begin
+        void'(cores[2].push(OP_READ, full[index % 4], '0, '0, -1, start + 1));
+      end
+      id_second = cores[second_core].push(OP_WRITE, second, rng.word64(), 8'(rng.next()) | 8'h80, -1, start + gap);
+      if (behind >= 0) begin
+        void'(cores[3].push(OP_READ, full[behind], '0, '0, -1, start + gap + 1));
+      end
+      loads[0] = cores[first_core].push(OP_READ, first, '0, '0, -1, start + gap + 2);
+      loads[1] = cores[second_core].push(OP_READ, second, '0, '0, -1, start + gap + 3);
+      peer_cores = '{first_core, second_core};
+      peer_ids = '{id_first, id_second};
+      expect_kind(first_core, id_first, RSP_ACK, 200, what);
+      expect_kind(second_core, id_second, RSP_ACK, 200, what);
+      expect_kind(first_core, loads[0], RSP_DATA, 200, what);
+      expect_kind(second_core, loads[1], RSP_DATA, 200, what);
+      check_hit(first_core, id_first, WRITE_HIT_CYCLES, peer_cores, peer_ids, {what, ", first store"});
+      note($sformatf("%s: stores answered after %0d and %0d cycles, loads after %0d and %0d", what,
+                     latency(first_core, id_first), latency(second_core, id_second),
+                     latency(first_core, loads[0]), latency(second_core, loads[1])));
+      wait_idle(2000, 1'b0, what);
+
+      // both halves from the macros
+      void'(cores[9].push(OP_READ, first));
+      void'(cores[9].push(OP_READ, second));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // C7: stores from lead other cores to distinct entries, one a cycle, fill the data write buffer.
+    // Core 0 launches a write behind them and, gap cycles later, an acquire of a free resident line
+    // of the same bank. The acquire may pass only a request that left on trial or waits known to
+    // miss, so core 0 must see the ack of its write before the grant. held tells whether the write
+    // waited in the bank, which shows as an ack later than the write hit latency.
+    task automatic data_acquire_behind_held_write(int lead, int gap, int index, output bit held);
+      word_addr_t stored[$];
+      word_addr_t own;
+      word_addr_t free_line;
+      int bank;
+      int id_first;
+      int id_write;
+      int id_acquire;
+      int peer_cores[$];
+      int peer_ids[$];
+      longint start;
+      string what;
+      held = 1'b0;
+      bank = (index + 3) % NUM_BANKS;
+      what = $sformatf("acquire %0d cycles behind a write held by %0d stores, run %0d", gap, lead, index);
+      for (int k = 0; k < lead; k++) begin
+        stored.push_back(make_addr(bank, 50 + k, 8200 + index, (k + index) % 8));
+        void'(cores[8].push(OP_READ, stored[k]));
+      end
+      own = make_addr(bank, 56, 8200 + index, index % 8);
+      free_line = make_addr(bank, 57, 8200 + index, 0);
+      void'(cores[8].push(OP_READ, own));
+      void'(cores[8].push(OP_READ, free_line));
+      wait_idle(4000, 1'b0, "held write setup");
+      tick(10);
+      start = cycle + 4;
+      for (int k = 0; k < lead; k++) begin
+        int id;
+        id = cores[1 + k].push(OP_WRITE, stored[k], rng.word64(), 8'hff, -1, start + k);
+        if (k == 0) begin
+          id_first = id;
+        end
+      end
+      id_write = cores[0].push(OP_WRITE, own, rng.word64(), 8'(rng.next()) | 8'h04, -1, start + lead);
+      id_acquire = cores[0].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + lead + gap);
+      peer_cores = '{1};
+      peer_ids = '{id_first};
+      expect_kind(0, id_write, RSP_ACK, 200, what);
+      expect_kind(0, id_acquire, RSP_GRANT, 200, what);
+      expect_kind(1, id_first, RSP_ACK, 200, what);
+      check_hit(1, id_first, WRITE_HIT_CYCLES, peer_cores, peer_ids, {what, ", first store"});
+      if (cores[0].done(id_write) && cores[0].done(id_acquire)) begin
+        note($sformatf("%s: ack after %0d cycles, grant after %0d", what, latency(0, id_write), latency(0, id_acquire)));
+        held = latency(0, id_write) > WRITE_HIT_CYCLES;
+        if (cores[0].results[id_acquire].answered <= cores[0].results[id_write].answered) begin
+          fail($sformatf("%s: grant in cycle %0d ahead of the ack of the earlier write in cycle %0d", what,
+                         cores[0].results[id_acquire].answered, cores[0].results[id_write].answered));
+        end
+      end
+      wait_idle(2000, 1'b0, what);
+      void'(release_lock(0, free_line));
+
+      // the stored words from the macros
+      foreach (stored[k]) begin
+        void'(cores[9].push(OP_READ, stored[k]));
+      end
+      void'(cores[9].push(OP_READ, own));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     task automatic test_data();
+      int index;
+      int held_runs;
+      bit held;
       configure_quiet();
       data_latency();
       data_store_pairs();
@@ -2247,6 +2920,50 @@ package bench_tests_pkg;
       for (int b = 0; b < NUM_BANKS; b++) begin
         data_zero_enable(b);
       end
+      for (int k = 0; k < 6; k++) begin
+        data_store_ways(1 + k / 2, k[0], k);
+      end
+      index = 0;
+      for (int distance = 0; distance < 4; distance++) begin
+        for (int other = 0; other < 4; other++) begin
+          for (int half = 0; half < 2; half++) begin
+            data_load_behind_store(distance, other, half[0], index);
+            index++;
+          end
+        end
+      end
+      for (int k = 0; k < 20; k++) begin
+        data_miss_after_store(k % 4, k % 5, k);
+      end
+      data_trial_return(OP_READ, 0);
+      data_trial_return(OP_WRITE, 1);
+      data_trial_return(OP_ACQUIRE, 2);
+      index = 0;
+      for (int gap = 1; gap <= 2; gap++) begin
+        for (int middle = 0; middle < gap; middle++) begin
+          for (int behind = -1; behind < 4; behind++) begin
+            data_entry_halves(gap, middle[0], behind, index);
+            index++;
+          end
+        end
+      end
+
+      // the case proves nothing unless the write waited in the bank at least once
+      index = 0;
+      held_runs = 0;
+      for (int lead = 2; lead <= 5; lead++) begin
+        for (int gap = 1; gap <= 2; gap++) begin
+          data_acquire_behind_held_write(lead, gap, index, held);
+          held_runs += held;
+          index++;
+        end
+      end
+      info($sformatf("acquire behind a held write: the write waited in the bank in %0d of %0d runs", held_runs, index));
+      if (held_runs == 0) begin
+        fail("acquire behind a held write: no run held the write in the bank");
+      end
+      $display("FIGURE same_set_store_cycles %0d", same_set_store_cycles);
+      $display("FIGURE same_set_load_cycles %0d", same_set_load_cycles);
       check_registers("data");
     endtask
 
@@ -2749,6 +3466,99 @@ package bench_tests_pkg;
       check_registers("reset with cores running");
     endtask
 
+    // After a reset every line of the case must miss once and return what the backing memory holds.
+    task automatic reads_after_reset(int bank, word_addr_t lines[$], string what);
+      wait_core_ready();
+      foreach (lines[k]) begin
+        void'(cores[k % 8].push(OP_READ, lines[k]));
+      end
+      wait_idle(4000, 1'b0, what);
+      if (mu.fill_requests[bank] != lines.size()) begin
+        fail($sformatf("%s: %0d fill requests for the first reads of %0d lines after the reset", what, mu.fill_requests[bank], lines.size()));
+      end
+      check_registers(what);
+    endtask
+
+    // Three stores to one word of three ways of a set, one a cycle, and rst_n falling offset cycles
+    // after the first, so that the reset reaches the bank while the data write buffer holds or
+    // writes them.
+    task automatic reset_in_buffer_write(int offset, int index);
+      word_addr_t lines[$];
+      int bank;
+      longint start;
+      string what;
+      bank = index % NUM_BANKS;
+      what = $sformatf("rst_n %0d cycles after three stores", offset);
+      for (int w = 0; w < 3; w++) begin
+        lines.push_back(make_addr(bank, 30 + index, 7800 + 4 * index + w, (3 * index) % 8));
+        void'(cores[8].push(OP_WRITE, lines[w], rng.word64(), 8'hff));
+      end
+      wait_idle(4000, 1'b0, "buffer write setup");
+      tick(10);
+      start = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        void'(cores[k].push(OP_WRITE, lines[k], rng.word64(), 8'(rng.next()) | 8'h01, -1, start + k));
+      end
+      while (cycle < start + offset) begin
+        tick();
+      end
+      assert_core_reset();
+      hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      release_core_reset();
+      reads_after_reset(bank, lines, what);
+    endtask
+
+    // rst_n falling offset cycles into a line buffer's data-macro accesses: the read-out of a dirty
+    // victim, which follows the miss, or the write-back of a fill into an empty set, which follows
+    // the fill data.
+    task automatic reset_in_line_buffer_access(bit write_back, int offset, int index);
+      word_addr_t lines[$];
+      word_addr_t fresh;
+      int bank;
+      int n;
+      longint start;
+      string what;
+      bank = (index + 3) % NUM_BANKS;
+      what = $sformatf("rst_n %0d cycles into the eviction read-out", offset);
+      if (write_back) begin
+        what = $sformatf("rst_n %0d cycles into the fill write-back", offset);
+      end
+      if (!write_back) begin
+        for (int w = 0; w < 4; w++) begin
+          lines.push_back(make_addr(bank, 44 + index, 7900 + 8 * index + w, w));
+          void'(cores[8].push(OP_WRITE, lines[w], rng.word64(), 8'hff));
+        end
+        wait_idle(4000, 1'b0, "read-out setup");
+      end
+      fresh = make_addr(bank, 44 + index, 7900 + 8 * index + 4, 2);
+      lines.push_back(fresh);
+      mu.delay_min = 12;
+      mu.delay_max = 12;
+      tick(10);
+      start = cycle + 4;
+      void'(cores[9].push(OP_READ, fresh, '0, '0, -1, start));
+      if (write_back) begin
+        n = 0;
+        while (mu.pending.size() == 0 && n < 400) begin
+          tick();
+          n++;
+        end
+        if (mu.pending.size() == 0) begin
+          fail($sformatf("%s: no fill request", what));
+        end
+        start = cycle + mu.delay_min - 4;
+      end
+      while (cycle < start + offset) begin
+        tick();
+      end
+      assert_core_reset();
+      hold_reset_length(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      release_core_reset();
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+      reads_after_reset(bank, lines, what);
+    endtask
+
     task automatic test_reset();
       configure_quiet();
       reset_core_mid_traffic("rst_n mid-traffic", 1'b0);
@@ -2776,6 +3586,13 @@ package bench_tests_pkg;
         void'(release_lock(1, line));
         wait_idle(1000, 1'b0, "lock after reset");
         check_registers("lock after reset");
+      end
+      for (int offset = 0; offset < 12; offset++) begin
+        reset_in_buffer_write(offset, offset);
+      end
+      for (int offset = 0; offset < 10; offset++) begin
+        reset_in_line_buffer_access(1'b0, offset, offset);
+        reset_in_line_buffer_access(1'b1, offset, 10 + offset);
       end
       reset_every_set();
       reset_with_cores_running();

@@ -383,7 +383,7 @@ package core_agent_pkg;
               counter_value = rdata;
             end
             if (generator == GEN_WORKLOAD) begin
-              meter.record(bank_of(o.addr), o.launched, now);
+              meter.record(bank_of(o.addr), kind, o.launched, now);
             end
           end
         end
@@ -394,7 +394,7 @@ package core_agent_pkg;
           end else begin
             model.on_write_ack(index, o.addr, o.serial);
             if (generator == GEN_WORKLOAD) begin
-              meter.record(bank_of(o.addr), o.launched, now);
+              meter.record(bank_of(o.addr), kind, o.launched, now);
             end
           end
         end

@@ -12,7 +12,7 @@ package tb_pkg;
   localparam int RESET_HCLK_CYCLES = 4;
   localparam int RESET_EXIT_CYCLES = 8;
   localparam int AHB_EXIT_HCLK_CYCLES = 4;
-  localparam int READ_HIT_CYCLES = 6;
+  localparam int READ_HIT_CYCLES = 7;
   localparam int WRITE_HIT_CYCLES = 6;
   localparam int ACQUIRE_HIT_CYCLES = 5;
   localparam int REFUSAL_CYCLES = 6;

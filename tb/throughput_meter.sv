@@ -3,11 +3,9 @@ package throughput_meter_pkg;
   import tywyn_pkg::*;
   import tb_pkg::*;
 
-  // seen from the ports, a hit of an idle bank is answered 6 cycles after launch and accepted in cycle
-  // launch+1, so a hit answered in cycle r was accepted in cycle r-5. a request waits for its bank from
-  // cycle launch+1 to its acceptance, and a bank is busy in a cycle in which at least one request waits
-  // for it. the figure is the requests accepted in the window over the busy bank cycles in the window,
-  // each summed over all banks.
+  // a hit is accepted in cycle launch+1 and answered after the idle-bank latency of its kind, read data
+  // or acknowledge, so acceptance is inferred from the answer. a request waits for its bank from cycle
+  // launch+1 to its acceptance, and a bank is busy in a cycle in which at least one request waits for it.
   class throughput_meter;
     longint window_start = 0;
     longint window_end = 0;
@@ -34,14 +32,14 @@ package throughput_meter_pkg;
       end
     endfunction
 
-    function void record(int bank, longint launched, longint answered);
+    function void record(int bank, logic [1:0] kind, longint launched, longint answered);
       longint accept;
       longint first;
       longint last;
       if (!open) begin
         return;
       end
-      accept = answered - (READ_HIT_CYCLES - 1);
+      accept = answered - ((kind == RSP_DATA) ? READ_HIT_CYCLES - 1 : WRITE_HIT_CYCLES - 1);
       if (accept < launched + 1) begin
         accept = launched + 1;
       end

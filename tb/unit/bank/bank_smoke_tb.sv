@@ -379,7 +379,7 @@ module bank_smoke_tb
     end
     issue(C0, OP_READ, 4'd2, a, 3'd1);
     idle();
-    expect_read("read hit", C0, 4'd2, a, 3'd1, 4);
+    expect_read("read hit", C0, 4'd2, a, 3'd1, 5);
 
     // store then load of the same word
     issue(4'd3, OP_WRITE, 4'd4, a, 3'd2, 8'hff, 64'h1111_2222_3333_4444);
@@ -624,7 +624,7 @@ module bank_smoke_tb
         errors++;
       end
       for (int i = 0; i < 16; i++) begin
-        expect_read("streamed hit", 4'(i), 4'(i), a, 3'(i), (i == 15) ? 4 : -1);
+        expect_read("streamed hit", 4'(i), 4'(i), a, 3'(i), (i == 15) ? 5 : -1);
       end
     end
 

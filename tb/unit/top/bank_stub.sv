@@ -103,7 +103,7 @@ module tywyn_bank
     end
   end
 
-  // three stages, as X, T and M
+  // four stages, as X, T, M and E
   typedef struct packed {
     logic        valid;
     logic [3:0]  core;
@@ -117,24 +117,27 @@ module tywyn_bank
   stage_t stage_x;
   stage_t stage_t1;
   stage_t stage_m;
+  stage_t stage_e;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_x <= '0;
       stage_t1 <= '0;
       stage_m <= '0;
+      stage_e <= '0;
       event_pulse <= '0;
     end else begin
       stage_x <= '{accept, req_core, req_op, req_tag, req_line, req_word, req_wdata};
       stage_t1 <= stage_x;
       stage_m <= stage_t1;
+      stage_e <= stage_m;
       event_pulse <= '0;
       event_pulse[EVT_ACCEPT] <= accept;
       event_pulse[EVT_PROTOCOL] <= accept && req_op == OP_RELEASE && req_tag == TAG_BAD_RELEASE;
     end
   end
 
-  // response queue, filled at stage D
+  // response queue, acks from stage E and read data from stage D
   logic [3:0]  queue_core  [$];
   logic [1:0]  queue_kind  [$];
   logic [3:0]  queue_tag   [$];
@@ -177,12 +180,19 @@ module tywyn_bank
         grant_tag.push_back(stage_t1.tag);
       end
 
-      // responses at stage D
-      if (stage_m.valid && random_mode && stage_m.op != OP_ACQUIRE) begin
+      // read data one stage behind the acks, ahead of an ack queued at the same edge
+      if (stage_e.valid && stage_e.op == OP_READ && (random_mode || stage_e.tag != TAG_FILL)) begin
+        queue_core.push_back(stage_e.core);
+        queue_kind.push_back(RSP_DATA);
+        queue_tag.push_back(stage_e.tag);
+        queue_rdata.push_back({31'b0, stage_e.line, stage_e.word, 3'b000});
+      end
+
+      if (stage_m.valid && random_mode && stage_m.op != OP_ACQUIRE && stage_m.op != OP_READ) begin
         queue_core.push_back(stage_m.core);
-        queue_kind.push_back((stage_m.op == OP_READ) ? RSP_DATA : RSP_ACK);
+        queue_kind.push_back(RSP_ACK);
         queue_tag.push_back(stage_m.tag);
-        queue_rdata.push_back((stage_m.op == OP_READ) ? {31'b0, stage_m.line, stage_m.word, 3'b000} : 64'hdead_beef_dead_beef);
+        queue_rdata.push_back(64'hdead_beef_dead_beef);
       end else if (stage_m.valid && !random_mode && stage_m.op == OP_READ && stage_m.tag == TAG_FILL) begin
         link_out_valid <= 1'b1;
         link_out_cmd <= LINK_FILL;
@@ -194,11 +204,6 @@ module tywyn_bank
         fill_tag <= stage_m.tag;
         fill_pending <= 1'b1;
         fill_beats <= 0;
-      end else if (stage_m.valid && stage_m.op == OP_READ) begin
-        queue_core.push_back(stage_m.core);
-        queue_kind.push_back(RSP_DATA);
-        queue_tag.push_back(stage_m.tag);
-        queue_rdata.push_back({31'b0, stage_m.line, stage_m.word, 3'b000});
       end else if (stage_m.valid && stage_m.op == OP_RELEASE && stage_m.tag == TAG_MARKED_RELEASE) begin
         // not a bank behaviour: lets the test see when the release was accepted
         queue_core.push_back(stage_m.core);

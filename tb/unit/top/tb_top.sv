@@ -743,7 +743,7 @@ module tb_top;
     wait_clk(2);
     send(3, OP_READ, 4'h1, word_address(27'h123_4567, 3'd2, 3'd5), 0, 1);
     drain(40);
-    if (last_latency[3] != 6) fail($sformatf("read latency %0d", last_latency[3]));
+    if (last_latency[3] != 7) fail($sformatf("read latency %0d", last_latency[3]));
     $display("ok  read through port 3 and bank 2, latency %0d", last_latency[3]);
     send(4, OP_WRITE, 4'h2, word_address(27'h000_0042, 3'd6, 3'd1), 64'h0123_4567_89ab_cdef, 1);
     drain(40);
