@@ -21,14 +21,19 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: the planned 146 x 135 um core does not route, since every wire
-# between the logic columns must pass through the band below M5. The core is
-# as wide as the top's bank column pitch allows and 147 um tall, which routes
-# cleanly. The die leaves one site of margin for the supply and signal pins,
-# and the utilization target is checked on the layout.
+# floorplan
+# No layer below M6 passes over the data macros, so every wire between the
+# two logic columns crosses the bank above or below the macro row. The core
+# is as wide as the top's bank column pitch allows and 147 um tall, which
+# routes cleanly. A square core at the specification's 62% (129.6 x 133.92
+# um) routed only with the data macros on one shared write bus and one read
+# bus, and not reliably (runs/2026-12-24-bank-outline.rst). The die leaves
+# one site of margin for the supply and signal pins, and the utilization
+# target is checked on the layout.
 export BANK_UTILIZATION = 62
-export DIE_AREA = 0 0 152.928 147.960
-export CORE_AREA = 0.54 0.54 152.388 147.420
+export DIE_AREA ?= 0 0 152.928 147.960
+export CORE_AREA ?= 0.54 0.54 152.388 147.420
+export BANK_DATA_TOP_GAP ?= 0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export BANK_COLUMN_DENSITY = 20

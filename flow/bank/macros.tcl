@@ -2,8 +2,8 @@
 # Data macros stand along the north edge in two mirrored pairs (MY then R0), so
 # that each pair's pin edges face a shared logic column. The tag macros stand
 # in two stacks below the outer data macros, pins facing the lock logic in the
-# middle. The middle of the band stays free of macros, since every wire from
-# west to east must pass there below M5.
+# middle. The middle of the band stays free of macros, since most wires from
+# west to east must pass there below M6.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -35,17 +35,19 @@ if {[llength $data] != 4 || [llength $tags] != 4} {
   utl::error FLW 902 "Expected four data and four tag macros, found [llength $data] and [llength $tags]."
 }
 
-# data row, flush with the north edge
+# data row, BANK_DATA_TOP_GAP below the north edge
 set data_master [[lindex $data 0] getMaster]
 set data_width [expr {[$data_master getWidth] / double($micron)}]
 set data_height [expr {[$data_master getHeight] / double($micron)}]
+set top_gap $::env(BANK_DATA_TOP_GAP)
+set data_y [expr {$core_bottom + [snap [expr {$core_top - $top_gap - $data_height - $core_bottom}] $row_height]}]
 set column [expr {($core_right - $core_left - 4 * $data_width) / 2.0}]
-set data_y [expr {$core_bottom + [snap [expr {$core_top - $data_height - $core_bottom}] $row_height]}]
 set data_x [list $core_left \
   [expr {$core_left + $data_width + $column}] \
   [expr {$core_left + 2 * $data_width + $column}] \
   [expr {$core_right - $data_width}]]
 set data_orient {MY R0 MY R0}
+
 # the stock macro placer has run before this step, so its result is undone,
 # with the blockages that it left round its own macro places
 foreach inst [concat $data $tags] {
@@ -82,12 +84,19 @@ foreach inst $tags x [list $west_x $west_x $east_x $east_x] y [list $upper_y $lo
 # band and each column holds only its own macros' muxes and hold buffers.
 # They are removed after global placement (place_post.tcl).
 set column_bottom [expr {round($data_y * $micron)}]
-set column_top [$core yMax]
-foreach left_inst [list [lindex $data 0] [lindex $data 2]] right_inst [list [lindex $data 1] [lindex $data 3]] {
-  set left [expr {[[$left_inst getBBox] xMax] + round($::env(MACRO_ROWS_HALO_X) * $micron)}]
-  set right [expr {[[$right_inst getBBox] xMin] - round($::env(MACRO_ROWS_HALO_X) * $micron)}]
-  set blockage [odb::dbBlockage_create $block $left $column_bottom $right $column_top]
-  $blockage setMaxDensity $::env(BANK_COLUMN_DENSITY)
+set column_top [expr {round(($data_y + $data_height) * $micron)}]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
+set edges [list [$core xMin]]
+foreach inst $data {
+  lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+lappend edges [$core xMax]
+foreach {left right} $edges {
+  if {$right - $left > 4 * $halo_x} {
+    set blockage [odb::dbBlockage_create $block [expr {$left + $halo_x}] $column_bottom \
+      [expr {$right - $halo_x}] $column_top]
+    $blockage setMaxDensity $::env(BANK_COLUMN_DENSITY)
+  }
 }
 
 foreach inst [concat $data $tags] {

@@ -34,12 +34,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   unset strips
 
-  # a chain must not end on a synchronizer's first stage
-  set last [expr {[llength $ordered] - 1}]
-  while {$last > 0 && [string match $::env(BANK_SYNC_FIRST_STAGE) [lindex $ordered $last 2]]} {
-    set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
-    incr last -1
+  # The chain ends in the flop nearest its scan_out pin, so that the output
+  # path in functional mode stays within the port budget. A chain must not
+  # end on a synchronizer's first stage.
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest -1
+  set best 0
+  set index 0
+  foreach member $ordered {
+    set distance [expr {abs([lindex $member 0] - $pin_x) + abs([lindex $member 1] - $pin_y)}]
+    if {![string match $::env(BANK_SYNC_FIRST_STAGE) [lindex $member 2]] && ($nearest < 0 || $distance < $best)} {
+      set nearest $index
+      set best $distance
+    }
+    incr index
   }
+  if {$nearest < 0} {
+    utl::error FLW 909 "Chain $chain holds only synchronizer first stages."
+  }
+  set ordered [concat [lreplace $ordered $nearest $nearest] [list [lindex $ordered $nearest]]]
 
   # scan_in to the first flop, QN to SI along the chain
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

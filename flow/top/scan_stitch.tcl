@@ -63,6 +63,35 @@ proc serpentine {members strip westward} {
     return $ordered
 }
 
+# The flops of one clock net stay together along a chain, in serpentine
+# order, and the nets follow each other in serpentine order of their
+# centres. A link between two nets crosses from one branch of the tree to
+# another, whose arrivals can differ by the depth of a clock gate, and
+# the hold repair then buffers it.
+proc serpentine_by_clock {members strip westward} {
+    set groups [dict create]
+    foreach member $members {
+        set net [[[lindex $member 3] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $member
+    }
+    set centres {}
+    dict for {name group} $groups {
+        set x 0
+        set y 0
+        foreach member $group {
+            incr x [lindex $member 0]
+            incr y [lindex $member 1]
+        }
+        set count [llength $group]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+    }
+    set ordered {}
+    foreach centre [serpentine $centres $strip $westward] {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $centre 2]] $strip $westward]
+    }
+    return $ordered
+}
+
 # removes the buffers and ties that drove a net which nothing reads now
 proc drop_dead_drivers {net} {
     while {$net ne "NULL" && [$net getBTermCount] == 0} {
@@ -118,7 +147,32 @@ foreach inst [$block getInsts] {
     dict lappend domains $port [list $x $y [string map {\\ {}} [$inst getName]] $inst]
 }
 
-set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+# The banks' chains pass the top from pin to pin. Each ends in the top's clk
+# flop nearest its scan_out pin, so that the output path in functional mode
+# starts beside the pin and not in a bank across the die.
+set clk_flops [dict get $domains clk]
+set bank_chain_ends {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain] || $chain >= 16} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest -1
+    set index 0
+    foreach member $clk_flops {
+        set distance [expr {abs([lindex $member 0] - $pin_x) + abs([lindex $member 1] - $pin_y)}]
+        if {![string match $::env(TOP_SYNC_FIRST_STAGE) [lindex $member 2]] && ($nearest < 0 || $distance < $best)} {
+            set nearest $index
+            set best $distance
+        }
+        incr index
+    }
+    lappend bank_chain_ends $bterm [lindex $clk_flops $nearest 3]
+    set clk_flops [lreplace $clk_flops $nearest $nearest]
+}
+set clk_flops [lsort -integer -index 1 $clk_flops]
 set half [expr {[llength $clk_flops] / 2}]
 set chains [list \
     16 [lrange $clk_flops $half end] \
@@ -136,9 +190,9 @@ foreach {chain members} $chains {
     set low [lrange $members 0 [expr {$half - 1}]]
     set high [lrange $members $half end]
     if {abs([lindex $low end 1] - $pin_y) < abs([lindex $high 0 1] - $pin_y)} {
-        set ordered [concat [serpentine $high $strip 0] [serpentine $low $strip 1]]
+        set ordered [concat [serpentine_by_clock $high $strip 0] [serpentine_by_clock $low $strip 1]]
     } else {
-        set ordered [concat [serpentine $low $strip 0] [serpentine $high $strip 1]]
+        set ordered [concat [serpentine_by_clock $low $strip 0] [serpentine_by_clock $high $strip 1]]
     }
 
     # A chain must not end on a synchronizer's first stage, so the last
@@ -177,4 +231,18 @@ foreach {chain members} $chains {
     }
     $scan_out connect $net
     utl::info FLW 931 "Chain $chain: [llength $ordered] flops, first [lindex $ordered 0 2], last [lindex $ordered end 2]."
+}
+
+foreach {bterm inst} $bank_chain_ends {
+    set net [$bterm getNet]
+    $bterm disconnect
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $scan_enable
+    set out [[$inst findITerm QN] getNet]
+    if {$out eq "NULL"} {
+        set out [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $out
+    }
+    $bterm connect $out
+    utl::info FLW 935 "[$bterm getName] ends in [$inst getName]."
 }
