@@ -207,11 +207,21 @@ proc clock_port {inst} {
     return ""
 }
 
-set on_chains [dict create]
+# The banks' chains end in a top flop beside their scan_out pin, traced
+# from the bank's scan_out pin.
+set starts {}
 foreach {chain clock} {16 clk 17 clk 18 hclk} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    lappend starts $chain $clock [[$block findBTerm "scan_in\[$chain\]"] getNet]
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bank [$block findInst "u_bank[expr {$chain / 2}]"]
+    lappend starts $chain clk [[$bank findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+}
+
+set on_chains [dict create]
+foreach {chain clock start} $starts {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set queue [list [$scan_in getNet]]
+    set queue [list $start]
     set flops {}
     set ended 0
     while {[llength $queue] && [llength $flops] < 100000} {
