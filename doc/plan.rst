@@ -436,6 +436,8 @@ The die is a 2:1 rectangle, wider than tall. A west column of full height holds 
      - from the bank outline
      - The core is the west column plus three pitches plus one bank wide, and two banks plus the channel tall. The die adds 0.432 um in x and 0.54 um in y on each side. The planned 147.096 x 136.08 um outline with a 50.22 um channel gave a die of about 646 x 323 um. The routed 152.928 x 147.960 um outline, a column pitch of 158.976 um and the 100.44 um channel give a die of 794.880 x 397.440 um (core 794.016 x 396.360 um).
 
+The specification's outline goals are 18,000 um2 for the bank die and 230,000 um2 for the top die. The bank's goal is its 62% utilization over the cells, taps and macros of the routed bank of the frozen RTL (10,629 um2), which gives a core of 17,143 um2, about 129.6 x 133.9 um, and a die of about 17,640 um2 with the pin margin. The top's goal is the 2:1 rectangle round eight such banks with plain gaps: two banks of 135 um and a channel of about 68 um give a die of about 339 x 677 um. Neither is met yet. At the square bank every wire between the logic columns shares the 46 um beside the macro row (about 1,400 tracks), which fits only the data macros' shared buses and not reliably, and the top's crossbar overflows a 68 um channel (run record "Bank at its outline, with the data macros read from registers").
+
 Bank utilization is the area of standard cells, taps and macros over the bank's core area, and the specification sets it at 62%. The project's own script measures it on the routed bank and fails above 62%, where the bank would not route (review finding R8), and more than one point below, where the bank is larger than planned.
 
 The top synthesizes to about 52,000 cells and 8,400 um2 (banks as black boxes), most of which stand in the channel of about 30,500 um2, so the channel's height is set by wiring and not by cell area. At the middle cut about 2,900 crossbar nets cross, against about 1,450 horizontal M4 and M6 tracks in the channel after power, so the payloads use M6 over the banks and drop into the channel for their repeaters.

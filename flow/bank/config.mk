@@ -27,7 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # is as wide as the top's bank column pitch allows and 147 um tall, which
 # routes cleanly. A square core at the specification's 62% (129.6 x 133.92
 # um) routed only with the data macros on one shared write bus and one read
-# bus, and not reliably (runs/2026-12-24-bank-outline.rst). The die leaves
+# bus, and not reliably (run record "Bank at its outline"). The die leaves
 # one site of margin for the supply and signal pins, and the utilization
 # target is checked on the layout.
 export BANK_UTILIZATION = 62
