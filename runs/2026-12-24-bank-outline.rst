@@ -71,4 +71,18 @@ The top laid out round that square bank, with the 100.44 um channel (die 742.824
 
 Not run: sign-off of either square layout, and a detailed route of the taller core.
 
+Landed bank
+-----------
+
+The committed flow lays the stage-E RTL out at the routed outline of 152.928 x 147.960 um. In the CI rehearsal of commit 9172d3a it routed with zero markers at 49.0% utilization (34,052 cells, 24.0% SLVT, 4,588 hold buffers), and sign-off's slack check gave setup at SS of +9.0 ps in every mode, against -124.7 ps on the bank of a61ba04, with one hold endpoint at FF at -2.6 ps::
+
+  fail hold/func/FF: -0.002601 ns (at least 0), u_data.write_data_q[65]$_DFF_P_/QN to u_data.g_way[2].u_data.u_macro/wd_in[65];
+  1 of 12192 endpoints miss
+  figures: period_ns=0.851 setup_slack_ns=0.009018 hold_slack_ns=-0.002601
+
+.. image:: images/tywyn_bank_stage_e.png
+   :width: 480
+
+The top laid out round it at its routed outline routed with zero markers, and its slack check gave setup at SS of -220.8 ps (5,049 endpoints) and new hold misses of up to 49 ps at core-port inputs at every corner, whose cause was not traced in this session.
+
 .. _bank routed: 2026-12-24-bank-routed.rst

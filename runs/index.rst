@@ -23,6 +23,9 @@ top routed, 794.9 x 397.4 um              GDS, sign-off -199.6    -74.4     -14.
 make signoff, clean checkout of 2b48ef5   both levels   -199.6    -74.4     -14.7    143          0         2 h 31 min             `clean make signoff`_
 top grid, port buffers, d0cd077           GDS, sign-off -215.0    -150.8    -10.1    447          0         121,690 cells          `top grid`_
 top path breakdown, d0cd077               analysis      -215.0    n/a       n/a      n/a          n/a       34,812 hold buffers    `top path breakdown`_
+bank outline trials, square bank          global route  -222.5    n/a       +7.5     1,488/1,413  0         17,642 um2 die         `bank outline`_
+bank of 9172d3a, stage-E RTL              GDS, slack    +9.0      0         -2.6     0            0         34,052 cells, 49.0%    `bank outline`_
+top of 9172d3a                            GDS, slack    -220.8    -216.2    -49.0    n/a          0         18,188 tree hold bufs  `bank outline`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -37,3 +40,4 @@ top path breakdown, d0cd077               analysis      -215.0    n/a       n/a 
 .. _clean make signoff: 2026-12-24-clean-signoff.rst
 .. _top grid: 2026-12-24-top-grid.rst
 .. _top path breakdown: 2026-12-24-top-path-breakdown.rst
+.. _bank outline: 2026-12-24-bank-outline.rst

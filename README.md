@@ -8,53 +8,54 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation and have been through a whole `signoff run` in every mode (`func`, `shift`, `capture`) at SS, TT and FF. The bank's verdict is SIGNOFF OPEN, with only setup open; its layout has not changed since commit `5639054` (RTL of `a61ba04`, `runs/2026-12-24-bank-routed.rst`). The top's figures below come from its layout of commit `d0cd077`, with a denser supply grid, a buffer on each port that the repairs left meeting logic and a 25 ps hold margin (`runs/2026-12-24-top-grid.rst`); on it IR drop (1.16% on VDD, 1.21% on VSS), port skew, port buffers and the skew across the hierarchy pass, and slack is open. Its whole sign-off run read a GDS that had been merged in another work folder, with the four mirrored banks misplaced, so its DRC and LVS were not judged; the layout of `2b48ef5` passed both (`runs/2026-12-24-top-routed.rst`).
+The design is **not signed off**. The bank now reads its data macros one stage later, from registers, and replaces the probe of a lookup waiting for a line buffer by a trial (design plan, sections Data macro access and Stage X; design review, rows C1 to C11). With that RTL the bank meets setup in sign-off's slack check for the first time, and the release launched behind a skid-waiting acquire is granted within the bound. The figures below for both levels come from the layouts of commit `9172d3a` (CI rehearsal in a clean work tree: sign-off's function, slack, electrical and layout checks, not a whole sign-off run). Where a target was not measured on those layouts the table names the layout that gave the figure.
 
 | Target | Limit | Bank | Top |
 |---|---|---|---|
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | −124.7 ps, **open** | −215.0 ps, **open** |
-| Setup at SS, both levels flat | slack ≥ 0 | −294.9 ps, **open** | |
-| Hold, level alone / flat | ≥ 0 | +9.2 ps at FF / −25.6 ps flat at FF, **open** | −10.1 ps at FF, −1.1 ps at TT, **open** |
-| Stage-M lock paths, reserve for B0 | ≥ 100 ps | +33.6 ps, **open** | |
-| Release to grant | ≤ 6 cycles | 6 in every run; 7 in one listed case, **open** | |
-| Bank throughput | ≥ 0.95 | 0.956 | |
-| Insertion delay | ≤ 646 ps | 175 to 237 ps inside the bank | 667.8 ps flat, **open** |
-| Skew | 60 ps in a bank, 120 ps across | 62.0 ps, **open** | 100.5 ps across |
-| SLVT share | ≤ 28% of cells | 23.50% | 26.87% |
-| Spare cells | ≥ 2% of instances | 2.47% | 2.42% |
-| Bank utilization | 62% | 47.66%, **open** | |
-| Plain channels | ≤ 12 um | 4.27 um | 6.05 um |
-| Static IR drop | 1.0% bank, 1.5% top | pass (sign-off `ir`) | 1.16% VDD, 1.21% VSS |
-| DRC, LVS | kit's deck, pins traced | pass | **not judged** on `d0cd077` (GDS mis-merged in the run); pass on `2b48ef5` (648 of 3,240 windows drawn) |
-| Scan shift, four-state after reset | every chain, no unknown control output | pass (2 chains) | pass (19 chains, 55,927 flops); four-state pass |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 99.7% |
-| Mutants | 26 of 30, 14 of 20 control | 28, 20 | 28, 17 |
-| Die, routed | | 152.928 x 147.960 um | 794.880 x 397.440 um |
-| Core, routed | | 151.848 x 146.880 um | 794.016 x 396.360 um |
-| Cells, routed | 35,000 a level planned | 31,916 | 121,690 (banks apart) |
-
-`make signoff` ran end to end from a clean checkout of `2b48ef5` in 2 h 31 min (`runs/2026-12-24-clean-signoff.rst`): it rebuilt both levels to GDS with the same layouts and the same sign-off figures, and failed, as it must while they miss, on the own checks of utilization, clock tree and flat timing; both sign-off verdicts were OPEN, since the top's IR drop and port skew misses were listed by then.
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +9.0 ps | −220.8 ps (5,049 endpoints), **open** |
+| Setup at TT, SS in test modes | slack ≥ 0 | pass | −0.5 ps at TT (`scan_in[7]`), −81.3 ps at SS in shift and capture (`rst_n`), **open** |
+| Hold, level alone | ≥ 0 | −2.6 ps at FF (one endpoint), **open** | −44.8 ps at SS, −44.1 ps at TT, −49.0 ps at FF (core-port inputs), **open** |
+| Setup and hold, both levels flat | slack ≥ 0 | not run on these layouts (−294.9 ps setup on `d0cd077`), **open** | |
+| Stage-M lock paths, reserve for B0 | ≥ 100 ps | not measured on these layouts (+33.6 ps on `5639054`), **open** | |
+| Release to grant | ≤ 6 cycles | 6 in every run, 5 in the skid cases; two cases by analysis only, **open** | |
+| Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
+| Bank throughput | ≥ 0.95 | 0.985 | |
+| Insertion delay | ≤ 646 ps | not run on these layouts | 667.8 ps flat on `d0cd077`, **open** |
+| Skew | 60 ps in a bank, 120 ps across | 62.0 ps on `5639054`, **open** | 100.5 ps across on `d0cd077` |
+| SLVT share | ≤ 28% of cells | 24.0% | not counted on these layouts (26.87% on `d0cd077`) |
+| Spare cells | ≥ 2% of instances | 2.5% | not counted on these layouts (2.42% on `d0cd077`) |
+| Bank utilization | 62% | 49.0%, **open** | |
+| Die, routed | 18,000 and 230,000 um2 | 152.928 x 147.960 um (22,627 um2), **open** | 794.880 x 397.440 um (315,902 um2), **open** |
+| Plain channels | ≤ 12 um | 10.46 um | 6.05 um on `d0cd077` |
+| Static IR drop | 1.0% bank, 1.5% top | not run on these layouts (pass on `5639054`) | not run on these layouts (1.16% VDD, 1.21% VSS on `d0cd077`) |
+| DRC, LVS | kit's deck, pins traced | not run on these layouts (pass on `5639054`) | not run on these layouts |
+| Router markers | 0 | 0 | 0 |
+| Scan chains | every flop on a chain | 2 chains, 5,732 flops | 19 chains, 14,071 flops; shift simulation not run on these layouts |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | 27 of 30, 14 of 20 |
+| Cells, routed | 35,000 a level planned | 34,052 | not counted |
 
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon.
 
-Closed: the interface specification and plan, the protocol models, the RTL at full size (frozen, see below), the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels, both levels routed clean to GDS with hand-off views, equivalence of the synthesized and routed netlists of both levels with the RTL, crossings, structure, gate-level simulation, power and IR drop at both levels, port skew and port buffers of the top, DRC and LVS of the bank, and the B0 trial ECO (`runs/2026-12-24-b0-eco-trial.rst`).
+Closed: the interface specification and plan, the protocol models, the RTL at full size, the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels (each chain now ends in a flop beside its `scan_out` pin, and the top's chains keep each clock net's flops together), both levels routed clean to GDS, bank setup at SS, the bank's scan output in functional mode, the release behind a skid-waiting acquire, and the B0 trial ECO on the earlier bank (`runs/2026-12-24-b0-eco-trial.rst`).
 
 Open, with their causes in the run records:
 
-* Top setup. The bank's response loop (a bank output through the core's response arbiter and back to `rsp_ready` or `gnt_ready`) and the request path (a port head through the bank's arbiter and 16:1 mux to the bank pins) do not fit one cycle across the 795 um die. This needs an architectural change: a credit or registered ready on the response side, and a request-crossbar register stage, which costs a cycle of the release bound. The denser M6 and M7 straps of `d0cd077` cost the top 15 ps of setup alone and 70 ps flat (request path to a bank's input register); the next grid trial is M7 back at 10.8 um with M8 and M9 at 5.4 um, which gave 1.41% on VDD in the floorplan analysis.
-* Bank setup, and with it the stage-M reserve for B0. The hit way from the tag compare reaches the data SRAMs of the other logic column through the band, and the B0 forwarding trial took the bank from −253.8 to −488.9 ps on an earlier route.
-* Insertion delay, bank skew and flat hold. The top's clock tree is the tree builder's own from the southwest corner, not the planned trunk along the channel with taps balanced to the banks' latency.
-* Bank utilization. The bank routes clean only at 151.8 x 146.9 um (47.66%), since no horizontal layer below M6 passes over the SRAMs.
-* A release launched two cycles after an acquire of its line that waits in the skid register behind a read waiting for a line buffer is granted in 7 cycles (`make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`).
-* The die grew from the planned 646 x 323 um to 794.9 x 397.4 um, with a 100 um channel, because the top did not route in a 50 um channel.
-* DRC and LVS of the top of `d0cd077`: not judged, see above; they passed on the layout of `2b48ef5`.
-* CI, which builds both levels to GDS from a clean checkout, takes about 92 minutes, against the aim of 30 minutes.
+* Top setup. The worst path of each crossbar class is broken down in `runs/2026-12-24-top-path-breakdown.rst`: the bank's response and grant loops cannot fit one cycle even with zero skew and straight M6/M7 wires (430 ps of bank interface, 250 ps of arbiter, 580 to 600 um), so they need a ready or credit registered at the bank's pins; every request class fits once the clock and the wires are right. No crossbar change was made.
+* Top hold and reset-pin setup. On the layout of `9172d3a` about 1,000 to 1,600 core-port inputs miss hold at every corner by up to 49 ps, and `rst_n` misses its 380 ps tester budget in shift and capture; the layout of `d0cd077`, with the bank of `a61ba04`, missed hold at FF by 10.1 ps only. The cause is not traced yet.
+* The bank's hold at FF (one endpoint, 2.6 ps), the stage-M reserve for B0, and the B0 trial on the new bank.
+* Outline. The square bank at the specification's 62% (129.6 x 133.92 um) routed once and then failed global route by 75 tracks, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals; bank utilization is 49.0%.
+* The release bound in two cases found by the design review and not run: an acquire of the released line held ahead of the release for the tag write buffer, a replay or a credit (review row C2), and a hand-off release in the release slot (row C3). The B0 forwarding also needs the tag write buffer's hold of acquires lifted (row C5).
+* Surviving mutants: 4 of 30 at the bank and 3 of 30 at the top, 2 and 6 of the control mutants, have no better test yet.
+* Insertion delay and flat timing (figures of `d0cd077`), bank skew. A planned clock trunk and a sparser top grid with the bank's supply pins written in pieces were tried to global route and in the IR analysis and are not in the flow yet.
+* Not run on the layouts of `9172d3a`: the whole sign-off run of either level, the project's own checks, DRC, LVS, IR drop and the equivalence of the final netlists.
+* CI, which builds both levels to GDS from a clean checkout, takes about 90 minutes, against the aim of 30 minutes.
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
 
 ## RTL freeze
 
-The RTL is frozen at commit `a61ba04`; `rtl/` has not changed since. Any later change needs a reason from a report, a review or a failing test, and goes into `runs/` with it. The routed outlines above are the ones to join the specification's limits.
+The RTL was frozen at commit `a61ba04`. The bank's RTL changed after it in commit `6f809f8`, for the routed bank's setup misses at every data-macro input and for the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, after the design review of the change (`runs/2026-12-24-bank-outline.rst`). Any later change needs such a reason and goes into `runs/` with it.
 
 ## Layout of the repository
 
