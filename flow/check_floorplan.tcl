@@ -69,7 +69,8 @@ set listed 0
 if {!$utilization_ok && $utilization < $target && $pending_file ne "" && [file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    if {[lindex $line 0] eq "tywyn_bank_utilization"} {
+    # the first word of a row is its item; the rest is free text, not a Tcl list
+    if {[regexp {^\s*(\S+)} $line -> item] && $item eq "tywyn_bank_utilization"} {
       set listed 1
     }
   }
