@@ -298,3 +298,28 @@ The change that reads the data macros one stage later from registers (plan, sect
      - minor
      - The reserve is measured again on the routed bank of the change.
      - routed bank, stage-M paths report
+
+Review of the core port's head registers
+----------------------------------------
+
+The run record "Worst crossbar paths of the routed top" found that the grant back to a port, and a bank's ready into it, lose about 100 ps to the clock gate of the head registers, whose enable is captured at the gate's own clock pin. The head's bank vectors and read slot became enabled registers on the port's free clock (plan, section Top level).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The gate's enable held ``!rst_n`` so that the head loaded its reset values. An enabled register that tests the enable before the reset would keep stale vectors through a reset.
+     - serious
+     - The reset is tested first, so the head loads its reset values in every reset cycle.
+     - ``+test=reset`` and every run's start
+   * - P2
+     - The pop now reaches twenty register inputs through their enable multiplexers, not one gate, and its late arrival meets a larger load.
+     - minor
+     - None in the RTL. Repair buffers the pop, and the routed top's report of the grant-to-port class measures it.
+     - routed top, path class "Grant to port"

@@ -337,7 +337,7 @@ Top level
    * - Unit
      - Content
    * - ``core_port``
-     - Sixteen. Input queue of four entries, each on its own clock gate, with stop/go. Stop rises once two entries are in use, which leaves two for the requests launched before the core sees it. The head's registered per-bank request and release vectors are decoded from the entry behind the head, or from the arriving request, and load with the read slot on a clock gate enabled by the pop. The response output register loads only while the core's stop of two cycles before was low, so it needs no skid.
+     - Sixteen. Input queue of four entries, each on its own clock gate, with stop/go. Stop rises once two entries are in use, which leaves two for the requests launched before the core sees it. The head's registered per-bank request and release vectors are decoded from the entry behind the head, or from the arriving request, and load with the read slot whenever the head pops or the queue is empty. They are enabled registers on the port's free clock, because the enable of a clock gate is captured at the gate's own clock pin, about 100 ps ahead of the registers, and the pop arrives late from a bank's request arbiter. The response output register loads only while the core's stop of two cycles before was low, so it needs no skid.
    * - ``req_xbar``
      - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
    * - ``rsp_xbar``

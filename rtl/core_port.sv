@@ -136,25 +136,20 @@ module core_port
   assign pop_request = filled[1] ? next_request : arriving_request;
   assign pop_release = filled[1] ? next_request & {NUM_BANKS{next_release}} : arriving_request & {NUM_BANKS{arriving_release}};
 
-  // The head's bank vectors and read slot load on their own gated clock whenever the head pops
-  // or is empty, so the grant reaches only this gate and the fill and stop registers.
-  logic head_clk;
+  // The head's bank vectors and read slot load whenever the head pops or is empty. They are
+  // plain enabled registers, since a gate's enable would be captured at the gate's own clock
+  // pin, about 100 ps ahead of the registers, on a path that already crosses the die.
+  logic head_load;
 
   assign pop = |head_grant;
+  assign head_load = pop | !filled[0];
 
-  clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (pop | !filled[0] | !rst_n),
-    .scan_en  (scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= DEPTH'(1);
       head_request <= '0;
       head_release <= '0;
-    end else begin
+    end else if (head_load) begin
       if (filled[0]) begin
         read_slot <= next_slot;
       end

@@ -86,7 +86,7 @@ foreach pin [get_pins u_bank*/req_*] {
 set response_outputs [get_pins {u_bank*/rsp_valid u_bank*/rsp_core* u_bank*/rsp_kind* u_bank*/rsp_tag* u_bank*/rsp_rdata*}]
 set grant_outputs [get_pins {u_bank*/gnt_valid u_bank*/gnt_core* u_bank*/gnt_tag*}]
 set bank_ready [get_pins {u_bank*/req_ready u_bank*/req_release_ready}]
-set head_gates [get_pins g_port*.u_port.u_head_gate.u_icg/ENA]
+set head_gates [get_pins -of_objects $heads -filter "direction == input"]
 
 # At the top a bank input pin is an endpoint. Flat, the path goes on to a
 # register inside the bank.
