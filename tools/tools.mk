@@ -19,3 +19,7 @@ PLACE_AND_ROUTE = LAYOUT_TOOL_SETTINGS=$(TOOLS_DIR)/layout_settings.tcl LAYOUT_T
 
 # a layout step of our own, outside the stock flow
 LAYOUT_SCRIPT = $(LAYPNR) -threads $(THREADS) -no_init -exit
+
+# the timing ECO's repair options and finishing pass of the layout tool
+ECO_TOOL_SETTINGS = $(TOOLS_DIR)/eco_settings.tcl
+ECO_ROUTE_FINISH = $(TOOLS_DIR)/eco_route_finish.tcl
