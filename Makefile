@@ -15,6 +15,7 @@ help:
 	@echo "make bench      the testbench in the simulator"
 	@echo "make equivalence-synth  synthesized netlists of both levels against the RTL"
 	@echo "make equivalence-final  last layout netlists of both levels against the RTL"
+	@echo "make bank-eco, top-eco  timing ECO on a routed level, from sign-off's parasitics"
 
 # flow stages of each level
 bank-%:

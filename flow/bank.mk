@@ -100,11 +100,63 @@ bank-route: bank-netlist
 
 bank-final: bank-netlist
 	$(BANK_LAYOUT) finish
+	rm -rf $(BANK_ECO_RESULTS) $(BANK_DIR)/final/*.routed.*
 	mkdir -p $(BANK_DIR)/final
 	cp $(BANK_RESULTS)/6_final.def $(BANK_DIR)/final/tywyn_bank.def
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final/tywyn_bank.gds
 	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final/tywyn_bank.v
 	cp $(BANK_RESULTS)/6_final.spef $(BANK_DIR)/final/tywyn_bank.spef
+
+# Timing ECO on the routed bank, timed with the parasitics of sign-off's
+# last run (signoff run ... --only parasitics,slack). It is a flow variant of
+# its own, so that the stock flow's GDS rule streams its DEF, and the routed
+# files stay in final/ as tywyn_bank.routed.*. The ECO starts from the routed
+# database each time, so the parasitics must be those of the routed layout,
+# which the digest of its DEF in sign-off's report shows.
+BANK_ECO_VARIANT = eco
+BANK_ECO_RESULTS = $(BANK_DIR)/results/asap7/tywyn_bank/$(BANK_ECO_VARIANT)
+BANK_ECO_INPUT ?= $(BANK_RESULTS)/6_final.odb
+BANK_SIGNOFF ?= $(BUILD)/signoff/tywyn_bank
+# The bank keeps 10 ps of hold, as its flow does, since hold inside a block
+# reads 4 to 6 ps worse in the top's flat timing than in the block's own.
+BANK_ECO_HOLD_MARGIN ?= 10
+BANK_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+# Sign-off's own copies of the flop libraries are taken where it wrote them.
+# They drop the clock gates' enable conditions, so that registers behind a
+# gate whose enable is held high (shift mode) are timed as sign-off times them.
+signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(BANK_SIGNOFF)/liberty$(library)) $(library)))
+BANK_ECO_SETTINGS = ECO_INPUT_DB=$(BANK_ECO_INPUT) ECO_PARASITICS=$(BANK_SIGNOFF)/parasitics \
+  ECO_CORNERS="SS TT FF" ECO_MODES="func shift capture" ECO_SDC_DIR=$(ROOT)/constraints/tywyn_bank \
+  ECO_LIBERTY_SS="$(call signoff_libraries,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY))" \
+  ECO_LIBERTY_TT="$(call signoff_libraries,$(TT_LIBERTY))" ECO_LIBERTY_FF="$(call signoff_libraries,$(FF_LIBERTY))" \
+  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 ECO_DELAY_CELLS="$(BANK_ECO_DELAY_CELLS)" \
+  ECO_DELAY_CELLS_PER_END=4 ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_FINISH=$(ECO_ROUTE_FINISH)
+
+.PHONY: bank-eco
+bank-eco:
+	test -s $(BANK_ECO_INPUT) || (echo "no routed bank database $(BANK_ECO_INPUT)"; false)
+	for corner in SS TT FF; do \
+	  test -s $(BANK_SIGNOFF)/parasitics/$$corner.spef || { echo "no sign-off parasitics $$corner.spef"; exit 1; }; done
+	routed=$(BANK_DIR)/final/tywyn_bank.routed.def; test -e $$routed || routed=$(BANK_DIR)/final/tywyn_bank.def; \
+	  grep -q "$$(sha256sum < $$routed | cut -d' ' -f1)" $(BANK_SIGNOFF)/report.json || \
+	  { echo "sign-off's last run did not read the routed layout $$routed"; exit 1; }
+	rm -rf $(BANK_ECO_RESULTS)
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_LAYOUT) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_timing $(BANK_ECO_SETTINGS) > $(BANK_DIR)/eco_timing.log 2>&1 || \
+	  (tail -30 $(BANK_DIR)/eco_timing.log; false)
+	grep 'ECO-' $(BANK_DIR)/eco_timing.log
+	test -s $(BANK_ECO_RESULTS)/6_final.spef
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_LAYOUT) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-gds > $(BANK_DIR)/eco_gds.log 2>&1 || \
+	  (tail -30 $(BANK_DIR)/eco_gds.log; false)
+	for kind in def gds v spef; do \
+	  test -e $(BANK_DIR)/final/tywyn_bank.routed.$$kind || \
+	    mv $(BANK_DIR)/final/tywyn_bank.$$kind $(BANK_DIR)/final/tywyn_bank.routed.$$kind || exit 1; \
+	  cp $(BANK_ECO_RESULTS)/6_final.$$kind $(BANK_DIR)/final/tywyn_bank.$$kind || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/bank.mk bank-abstract
 
 # timing of a stage at both corners: make -f flow/bank.mk bank-timing STAGE=3_place
 STAGE ?= 3_place
@@ -135,12 +187,14 @@ bank-check:
 # Each corner is written in a session of its own into a scratch folder, and
 # the set is moved into place only when it is complete, since the top's flow
 # reads the folder at any time. A routed set is marked by the file ROUTED.
-VIEW_STAGE ?= $(if $(wildcard $(BANK_RESULTS)/6_final.odb),6_final,4_cts)
+# The views follow the timing ECO where it has run.
+VIEW_RESULTS ?= $(if $(wildcard $(BANK_ECO_RESULTS)/6_final.odb),$(BANK_ECO_RESULTS),$(BANK_RESULTS))
+VIEW_STAGE ?= $(if $(wildcard $(VIEW_RESULTS)/6_final.odb),6_final,4_cts)
 VIEW_DIR := $(BANK_DIR)/views
 VIEW_SCRATCH := $(BANK_DIR)/views.new
-VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(BANK_RESULTS)/6_final.spef)
+VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(VIEW_RESULTS)/6_final.spef)
 TT_LIBERTY = $(subst _SS_,_TT_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
-BANK_VIEW = BANK_STAGE_DB=$(BANK_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc \
+BANK_VIEW = BANK_STAGE_DB=$(VIEW_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc \
   BANK_VIEW_DIR=$(VIEW_SCRATCH) $(if $(VIEW_SPEF),BANK_SPEF=$(VIEW_SPEF))
 bank-abstract: $(if $(wildcard $(BANK_RESULTS)/6_final.odb),,bank-cts)
 	rm -rf $(VIEW_SCRATCH)
@@ -151,7 +205,7 @@ bank-abstract: $(if $(wildcard $(BANK_RESULTS)/6_final.odb),,bank-cts)
 	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/typ.log $(ROOT)/flow/bank/views.tcl > /dev/null
 	$(BANK_VIEW) BANK_VIEW_CORNER=fast BANK_VIEW_LIBERTY="$(FF_LIBERTY)" \
 	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/fast.log $(ROOT)/flow/bank/views.tcl > /dev/null
-	echo "$(VIEW_STAGE)" > $(VIEW_SCRATCH)/stage.txt
+	echo "$(VIEW_STAGE) $(notdir $(VIEW_RESULTS))" > $(VIEW_SCRATCH)/stage.txt
 	for view in tywyn_bank.lef tywyn_bank_slow.lib tywyn_bank_typ.lib tywyn_bank_fast.lib; do \
 	  test -s $(VIEW_SCRATCH)/$$view || { echo "missing view $$view"; exit 1; }; done
 	rm -f $(VIEW_DIR)/ROUTED

@@ -24,7 +24,7 @@ TOP_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HO
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-timing top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-congestion top-check top-early top-final top-layout
+.PHONY: top-timing top-synth top-netlist top-floorplan top-place top-cts top-route top-placed-def top-congestion top-check top-early top-final top-layout top-eco
 top-synth:
 	$(MAKE) -f $(ROOT)/flow/bank.mk top-synth THREADS=$(THREADS)
 
@@ -61,6 +61,7 @@ top-route: top-netlist
 # the names that sign-off reads
 top-final: top-netlist
 	$(TOP_LAYOUT) finish
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_DIR)/final/*.routed.*
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/tywyn_l1.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/tywyn_l1.gds
@@ -68,6 +69,48 @@ top-final: top-netlist
 
 # netlist to GDS
 top-layout: top-place top-cts top-route top-final
+
+# Timing ECO on the routed top, timed with the parasitics of sign-off's last
+# run, as the bank's (flow/bank.mk, bank-eco). The banks are timed by their
+# views of each corner.
+TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
+TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_ECO_VARIANT)
+TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
+TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+top_signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(TOP_SIGNOFF)/liberty$(library)) $(library)))
+TOP_ECO_SETTINGS = ECO_INPUT_DB=$(TOP_ECO_INPUT) ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
+  ECO_CORNERS="SS TT FF" ECO_MODES="func shift capture" ECO_SDC_DIR=$(ROOT)/constraints/tywyn_l1 \
+  ECO_LIBERTY_SS="$(call top_signoff_libraries,$(TOP_SS_LIBERTY)) $(BANK_VIEWS)/tywyn_bank_slow.lib" \
+  ECO_LIBERTY_TT="$(call top_signoff_libraries,$(subst _SS_,_TT_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_typ.lib" \
+  ECO_LIBERTY_FF="$(call top_signoff_libraries,$(subst _SS_,_FF_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_fast.lib" \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
+  ECO_DELAY_CELLS_PER_END=4 ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_FINISH=$(ECO_ROUTE_FINISH)
+
+.PHONY: top-eco
+top-eco:
+	test -s $(TOP_ECO_INPUT) || (echo "no routed top database $(TOP_ECO_INPUT)"; false)
+	for corner in SS TT FF; do \
+	  test -s $(TOP_SIGNOFF)/parasitics/$$corner.spef || { echo "no sign-off parasitics $$corner.spef"; exit 1; }; done
+	routed=$(TOP_DIR)/final/tywyn_l1.routed.def; test -e $$routed || routed=$(TOP_DIR)/final/tywyn_l1.def; \
+	  grep -q "$$(sha256sum < $$routed | cut -d' ' -f1)" $(TOP_SIGNOFF)/report.json || \
+	  { echo "sign-off's last run did not read the routed layout $$routed"; exit 1; }
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_LAYOUT) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_timing $(TOP_ECO_SETTINGS) > $(TOP_DIR)/eco_timing.log 2>&1 || \
+	  (tail -30 $(TOP_DIR)/eco_timing.log; false)
+	grep 'ECO-' $(TOP_DIR)/eco_timing.log
+	test -s $(TOP_ECO_RESULTS)/6_final.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_LAYOUT) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds > $(TOP_DIR)/eco_gds.log 2>&1 || \
+	  (tail -30 $(TOP_DIR)/eco_gds.log; false)
+	for kind in def gds v spef; do \
+	  if [ -e $(TOP_DIR)/final/tywyn_l1.$$kind ] && [ ! -e $(TOP_DIR)/final/tywyn_l1.routed.$$kind ]; then \
+	    mv $(TOP_DIR)/final/tywyn_l1.$$kind $(TOP_DIR)/final/tywyn_l1.routed.$$kind || exit 1; fi; \
+	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_DIR)/final/tywyn_l1.$$kind || exit 1; \
+	done
 
 top-placed-def:
 	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_STAGE_DEF=$(TOP_DIR)/tywyn_l1_placed.def \

@@ -65,7 +65,7 @@ The RTL was frozen at commit `a61ba04`. The bank's RTL changed after it in commi
 | `tb/` | the self-checking testbench, its reference model, and the macro models in `tb/models/` |
 | `model/` | Murphi models of the lock protocol and the bank pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
-| `flow/` | floorplan, power grid, pin, scan, spare, placement, clock, routing and hand-off scripts of each level |
+| `flow/` | floorplan, power grid, pin, scan, spare, placement, clock, routing, timing ECO and hand-off scripts of each level |
 | `eco/` | the B0 changes as RTL patches; their ECO scripts are in `flow/eco/` |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration of each level, with the locked limits, and `signoff/pending` |
@@ -82,4 +82,4 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout, with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), and the flow stages `make bank-final`, `make top-final` and so on. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout, with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), the flow stages `make bank-final`, `make top-final` and so on, and `make bank-eco` and `make top-eco`, the timing ECO on a routed level, timed with the parasitics of the sign-off command's last `--only parasitics,slack` run of that layout, which replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
