@@ -323,3 +323,69 @@ The run record "Worst crossbar paths of the routed top" found that the grant bac
      - minor
      - None in the RTL. Repair buffers the pop, and the routed top's report of the grant-to-port class measures it.
      - routed top, path class "Grant to port"
+
+Review of the registered ready inputs
+-------------------------------------
+
+The change registers ``rsp_ready`` and ``gnt_ready`` at the bank's pins (plan, section Registered ready inputs). The bank's pins must show the same values as before in every cycle, so each use of the pop, the credits, the take, the grant table and ``gnt_valid`` was worked through the cases below and checked by comparing the pin traces of the new bank with those of the bank before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 32 24
+
+   * - ID
+     - Case
+     - Decision
+     - Check
+   * - D1
+     - The response and grant loops of the routed top miss setup by up to 215 ps, and about 240 ps of each lies inside the bank behind ``rsp_ready`` and ``gnt_ready`` (the pop, the queue shift, the credit counter, the take, the next offer's choice).
+     - Each ready enters one flop, and the bank uses the registered take one cycle later.
+     - bank synthesis (one flop behind each ready pin); the routed top is not timed with the change yet
+   * - D2
+     - A credit that returns at the edge at which the taken entry leaves the queue comes one cycle later than before, so a read hit holds a credit for six cycles, five credits no longer answer a read in every cycle, and stage X holds lookups in other cycles than before.
+     - The credit hold counts the taken entry's credit as free in the cycle before it returns. Five credits and five queue entries stay.
+     - pin traces; a copy that counts the credit only once the entry has left differs from the first seed on
+   * - D3
+     - Responses are taken in consecutive cycles.
+     - The queue shifts once a cycle, by the take of the cycle before, and the pins show entry 1 in each cycle after a take.
+     - pin traces
+   * - D4
+     - The last entry is taken, and in the next cycle the pins show entry 1, which is empty.
+     - Entries above the count hold zeros, because every shift fills the last entry with zeros, so ``rsp_valid`` is low and the fields are zero as before.
+     - pin traces
+   * - D5
+     - Read data or an answer is written into the queue in the cycle after the last entry was taken, while that entry still waits in entry 0.
+     - The count and the write positions include the taken entry, and the write lands in the place that the shift moves to entry 0.
+     - pin traces
+   * - D6
+     - The taken entry holds a register for one more cycle, and its credit is counted free one cycle before the entry leaves, so the queue could overflow.
+     - No lookup that leaves stage X writes the queue before the end of stage M, two edges after the taken entry has left, so the entries never exceed the credits taken.
+     - by analysis; an overflow would change the pin traces
+   * - D7
+     - The grant is taken while no other entry is ready, where the grant register would drop ``gnt_valid`` at that edge.
+     - The register keeps the taken offer for one cycle with ``gnt_valid`` low at the pin and ``gnt_core`` and ``gnt_tag`` unchanged, and drops it at the end of that cycle unless a hand-off or a ready entry loads it.
+     - pin traces
+   * - D8
+     - Grants are taken in consecutive cycles, the second from an offer that the first take's edge loaded.
+     - Each take clears its own entry one edge later, and the entry of the first take is hidden while the second offer is chosen.
+     - pin traces (0 to 2 such takes a run)
+   * - D9
+     - A core whose grant was taken parks in the next cycle, before its table entry is cleared. Only a second acquire of the same core, which breaks the protocol, can reach stage M then.
+     - ``parked`` hides the entry in that cycle, as the cleared entry did before, and the park wins over the pending clear. A park and a take of one core in the same cycle cannot occur, because an offered core is parked and a park needs a core that is not.
+     - both banks side by side under free random inputs that break the protocol (3 to 21 such parks in each run of 200,000 cycles, no difference at the pins); the bank's random testbench never reaches the case
+   * - D10
+     - A hand-off comes in the cycle after a take.
+     - The hand-off loads the grant register ahead of the held offer. Its waiter is never the core just taken, which is no waiter any more.
+     - pin traces (0 to 2 such hand-offs a run), and 5 to 27 a run with both banks side by side under free random inputs
+   * - D11
+     - A reset comes while a response or a grant is taken.
+     - ``popped``, ``taken`` and ``offer_held`` reset low, so the pending shift and clear are dropped with the queue and the table. ``taken_core`` has no reset and is read only with ``taken``.
+     - pin traces with the bench's mid-traffic resets, ``+test=reset``
+   * - D12
+     - The ``rsp_*`` pins now pass a 2:1 mux after the queue registers, with ``popped`` on 75 selects, and ``gnt_valid`` passes one gate after its flop. The output budget of 600 ps leaves about 120 ps after the register's edge, and synthesis estimates that the bank misses the clock by 88 ps from ``popped`` to ``rsp_rdata`` and by 15 ps at ``gnt_valid``, where the bank before the change missed by 3 ps.
+     - Open. The ``rsp_*`` and ``gnt_valid`` output budget must give the bank about 100 ps more, which the loops can spare once the ready ends at a flop, or the pins must be driven from flops by other means.
+     - synthesis estimate; the bank's layout is not timed with the change
+   * - D13
+     - ``parked`` gains the decode of ``taken_core`` and a gate on its way into the lock cases of stage M.
+     - Accepted. ``parked`` comes from flops and is an early input of the lock cases.
+     - open: the stage-M lock paths are not timed on a layout of the change

@@ -134,7 +134,7 @@ A request that is not held passes one register at each edge. The edge numbers co
    * - 5 to 7
      - port output (O)
      - top, channel under the core's pins
-     - Response crossbar: the core's 8-input arbiter, with hand-off grants ahead of responses and the port's room in the last gate of each grant, the grant back to the bank, the 8:1 mux. Grants reach O at edge 5, acks and refusals at edge 6 and read data at edge 7.
+     - Response crossbar: the core's 8-input arbiter, with hand-off grants ahead of responses and the port's room in the last gate of each grant, the grant back to the bank's ready flops, the 8:1 mux. Grants reach O at edge 5, acks and refusals at edge 6 and read data at edge 7.
 
 The latencies of the interface specification, section Latency, follow from these edges. A response is seen at the core port in the cycle after it reaches O.
 
@@ -183,7 +183,7 @@ Bank partition
    * - Unit
      - Content
    * - ``bank_pipe``
-     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and trials, registers T, M and E, the output queue of five entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag) and the grant register.
+     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and trials, registers T, M and E, the output queue of five entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag), the grant register, and one flop for each of ``rsp_ready`` and ``gnt_ready``.
    * - ``bank_tags``
      - Four ``sram_tag``, tag compare, the two-entry tag write buffer with its bypass, the valid, dirty and pseudo-LRU flops, and the victim choice.
    * - ``bank_data``
@@ -195,7 +195,7 @@ Bank partition
    * - ``bank_miss``
      - The bank's side of the fill/evict link, the line buffers' data-macro requests for eviction read-out and fill write-back, granted in the cycle before the access, and the choice of the next fill operation or replay.
 
-The output queue has five entries and a credit for each. A read, write or acquire takes a credit when it leaves stage X, and it waits in stage X while no credit is free. The credit returns when its response leaves the queue, or in stage M when the lookup parks, misses, joins a replay queue or returns from a trial. Stages E and D therefore never wait for the queue. A read hit holds its credit for five cycles, from the cycle in which it leaves stage X to the cycle in which its data leaves the queue, so five credits let the bank answer a read in every cycle. With four, reads would be held for credits in one cycle of five. Releases and fill operations take no credit, so a stopped core that fills the queue cannot block releases or grants.
+The output queue has five entries and a credit for each. A read, write or acquire takes a credit when it leaves stage X, and it waits in stage X while no credit is free. The credit returns when its response leaves the queue, or in stage M when the lookup parks, misses, joins a replay queue or returns from a trial. Stages E and D therefore never wait for the queue. A read hit holds its credit for five cycles, from the cycle in which it leaves stage X to the cycle in which its data is taken at the pins, so five credits let the bank answer a read in every cycle. With four, reads would be held for credits in one cycle of five. Releases and fill operations take no credit, so a stopped core that fills the queue cannot block releases or grants.
 
 Stage X
 ~~~~~~~
@@ -252,6 +252,28 @@ Grant table
 Only hand-off grants use the grant table and the grant channel (``gnt_*``). A hand-off in stage M sets the waiter's entry ready and loads the grant register at once, so the newest hand-off is offered first. In every other cycle in which another entry is ready, the grant register moves to the next ready entry after the one it offers, in core order, and an offered grant that is not taken stays ready in the table. A grant for a stopped core therefore never holds back another. At most one grant per core exists in the whole L1, since a core has at most one acquire outstanding, so grants never compete at a core's response arbiter.
 
 A free-line grant (case A4) enters the output queue at edge 4, behind the read data that stage D writes at the same edge. While stage E holds a read or write hit, a refusal or a grant that waits there, the grant waits one cycle in stage E and enters at edge 5, behind the read data that stage D writes at that edge. It leaves on the response channel (``rsp_*``) and therefore keeps the bank's order of responses to its core. The queue takes at most two responses at one edge, the read data of stage D and one response of stage E or stage M.
+
+Registered ready inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rsp_ready`` and ``gnt_ready`` each enter one flop at the bank's pins, and no other logic reads them, so the response and grant loops through the core's response arbiter end at the bank's input. The bank acts on a take one cycle late, while its pins show in every cycle the same values as a bank that acts on the take at its own edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Content
+   * - ``popped``
+     - ``rsp_valid`` and ``rsp_ready`` in the cycle before. The pins show queue entry 1 while it is set, else entry 0, and the queue shifts at the end of the cycle.
+   * - ``taken``, ``taken_core``
+     - ``gnt_valid`` and ``gnt_ready`` in the cycle before, and the core that was offered.
+   * - ``offer_held``
+     - The grant register kept its offer at the last edge, with no hand-off and no other ready entry.
+
+A taken response stays in entry 0 until the end of the next cycle, so the queue's count and the write positions of new responses include it. Its credit returns at that edge, and the credit hold of stage X counts it as free in the cycle before, so credits are free in the same cycles as with a pop at the pins.
+
+A taken grant clears its table entry one edge later. Until then the entry is hidden from the choice of the next offer and from the ``parked`` vector of the lock buffer, and a park of the same core wins over the clear. Where a take leaves no hand-off and no other ready entry, the grant register keeps the taken offer for one cycle with ``gnt_valid`` low at the pin, and drops it at the end of that cycle unless a hand-off or a ready entry loads it.
 
 Lock buffer and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -299,6 +299,7 @@ module bank_pipe
 
   // holds of a lookup in stage X
   logic [2:0] credits;
+  logic       popped;
   logic [1:0] free_buffers;
   logic [4:0] can_fire;
   logic [4:0] same_set;
@@ -341,7 +342,7 @@ module bank_pipe
     assign hazard_hold = t_lock_change && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
                                                        same_set[i]);
 
-    assign credit_hold = needs_credit && (credits == '0);
+    assign credit_hold = needs_credit && (credits == '0) && !popped;
 
     // Two tag writes can follow an acquire, so it waits for an empty buffer. A release waits only
     // when the buffer would overflow, and a release of a line with waiters, which hands the line
@@ -888,15 +889,25 @@ module bank_pipe
   response_t  queue       [CREDITS];
   response_t  queue_stay  [CREDITS];
   response_t  queue_shift [CREDITS];
+  response_t  shown;
   response_t  d_response;
   response_t  answer_response;
   logic [2:0] queue_count;
-  logic       pop;
   logic       d_write;
   logic       answer_write;
   logic       answer_waited;
 
-  assign pop = rsp_valid && rsp_ready;
+  // Only the popped flop reads rsp_ready. The entry taken in one cycle leaves the queue at the
+  // end of the next, and until then the pins show the entry behind it, so the count and the
+  // write positions include the taken entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= rsp_valid && rsp_ready;
+    end
+  end
+
   assign d_write = e_read;
   assign answer_waited = m_answer || m_grant;
   assign answer_write = answer_waited || grant_now;
@@ -914,7 +925,7 @@ module bank_pipe
     answer_response.rdata = '0;
   end
 
-  // both outcomes are formed before rsp_ready, which only picks one
+  // both outcomes are formed from registers, and popped picks one
   always_comb begin
     for (int q = 0; q < CREDITS; q++) begin
       if (d_write && (queue_count == 3'(q))) begin
@@ -943,21 +954,24 @@ module bank_pipe
         queue[q] <= '0;
       end
     end else begin
-      queue_count <= queue_count + 3'(d_write) + 3'(answer_write) - 3'(pop);
+      queue_count <= queue_count + 3'(d_write) + 3'(answer_write) - 3'(popped);
       for (int q = 0; q < CREDITS; q++) begin
-        queue[q] <= pop ? queue_shift[q] : queue_stay[q];
+        queue[q] <= popped ? queue_shift[q] : queue_stay[q];
       end
     end
   end
 
-  assign rsp_valid = queue[0].valid;
-  assign rsp_core = queue[0].core;
-  assign rsp_kind = queue[0].kind;
-  assign rsp_tag = queue[0].tag;
-  assign rsp_rdata = queue[0].rdata;
+  assign shown = popped ? queue[1] : queue[0];
+  assign rsp_valid = shown.valid;
+  assign rsp_core = shown.core;
+  assign rsp_kind = shown.kind;
+  assign rsp_tag = shown.tag;
+  assign rsp_rdata = shown.rdata;
 
-  // a credit is taken when a lookup that can answer leaves stage X, also on trial, and given back
-  // when its answer leaves the queue or when stage M finds that it has none yet
+  // A credit is taken when a lookup that can answer leaves stage X, also on trial, and given back
+  // when its answer leaves the queue or when stage M finds that it has none yet. The hold in
+  // stage X counts the credit of a taken entry as free in the cycle before it returns, so that
+  // credits are free in the same cycles as with the pop at the pins.
   logic take;
   logic give_back;
 
@@ -968,7 +982,7 @@ module bank_pipe
     if (!rst_n) begin
       credits <= 3'(CREDITS);
     end else begin
-      credits <= credits - 3'(take) + 3'(pop) + 3'(give_back);
+      credits <= credits - 3'(take) + 3'(popped) + 3'(give_back);
     end
   end
 
@@ -976,10 +990,30 @@ module bank_pipe
   logic [NUM_CORES-1:0] table_valid;
   logic [NUM_CORES-1:0] table_ready;
   logic [3:0]           table_tag [NUM_CORES];
+  logic [NUM_CORES-1:0] cleared;
+  logic [NUM_CORES-1:0] ready_entries;
   logic                 taken;
+  logic [CORE_BITS-1:0] taken_core;
+  logic                 offer_valid;
+  logic                 offer_held;
 
-  assign taken = gnt_valid && gnt_ready;
-  assign parked = table_valid;
+  // Only the taken flop reads gnt_ready. A take clears its entry one edge later, and until then
+  // the entry is hidden from every reader of the table, so a park of that core still wins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= gnt_valid && gnt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_core <= gnt_core;
+  end
+
+  assign cleared = {NUM_CORES{taken}} & (NUM_CORES'(1) << taken_core);
+  assign ready_entries = table_ready & ~cleared;
+  assign parked = table_valid & ~cleared;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -990,7 +1024,7 @@ module bank_pipe
         if (park && (stage_core == CORE_BITS'(c))) begin
           table_valid[c] <= 1'b1;
           table_ready[c] <= 1'b0;
-        end else if (taken && (gnt_core == CORE_BITS'(c))) begin
+        end else if (cleared[c]) begin
           table_valid[c] <= 1'b0;
           table_ready[c] <= 1'b0;
         end else if (handoff && handoff_select[c]) begin
@@ -1022,7 +1056,7 @@ module bank_pipe
     end
   end
 
-  assign others_ready = table_ready & ~({NUM_CORES{gnt_valid}} & (NUM_CORES'(1) << gnt_core));
+  assign others_ready = ready_entries & ~({NUM_CORES{gnt_valid}} & (NUM_CORES'(1) << gnt_core));
   assign ready_above = others_ready & above_offered;
   assign pick_select = (ready_above != '0) ? (ready_above & (~ready_above + NUM_CORES'(1))) :
                                              (others_ready & (~others_ready + NUM_CORES'(1)));
@@ -1045,23 +1079,35 @@ module bank_pipe
     end
   end
 
+  // An offer taken while no other entry was ready stays in the register for one more cycle,
+  // with gnt_valid low, and is dropped at the end of that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gnt_valid <= 1'b0;
+      offer_valid <= 1'b0;
       gnt_core <= '0;
       gnt_tag <= '0;
     end else if (handoff) begin
-      gnt_valid <= 1'b1;
+      offer_valid <= 1'b1;
       gnt_core <= handoff_core;
       gnt_tag <= handoff_tag;
     end else if (others_ready != '0) begin
-      gnt_valid <= 1'b1;
+      offer_valid <= 1'b1;
       gnt_core <= pick_core;
       gnt_tag <= pick_tag;
-    end else if (taken) begin
-      gnt_valid <= 1'b0;
+    end else if (taken && offer_held) begin
+      offer_valid <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_held <= 1'b0;
+    end else begin
+      offer_held <= !handoff && (others_ready == '0);
+    end
+  end
+
+  assign gnt_valid = offer_valid && !(taken && offer_held);
 
   // events
   always_ff @(posedge clk) begin

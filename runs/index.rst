@@ -27,6 +27,7 @@ bank outline trials, square bank          global route  -222.5    n/a       +7.5
 bank of 9172d3a, stage-E RTL              GDS, slack    +9.0      0         -2.6     0            0         34,052 cells, 49.0%    `bank outline`_
 top of 9172d3a                            GDS, slack    -220.8    -216.2    -49.0    n/a          0         18,188 tree hold bufs  `bank outline`_
 bank timing ECO, sign-off parasitics      eco, slack    -63.8     -12.3     +10.1    n/a          0         14 cells, 1 resized    `timing ECO`_
+registered ready inputs, bank             synthesis     -88       n/a       n/a      n/a          n/a       24,969 cells           `registered ready`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -43,3 +44,4 @@ bank timing ECO, sign-off parasitics      eco, slack    -63.8     -12.3     +10.
 .. _top path breakdown: 2026-12-24-top-path-breakdown.rst
 .. _bank outline: 2026-12-24-bank-outline.rst
 .. _timing ECO: 2026-12-25-timing-eco.rst
+.. _registered ready: 2026-12-25-registered-ready.rst

@@ -17,11 +17,11 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 # port budgets of the bank, derived from the top's crossbars and link slices
 [[timing.port]]
-name = ["req_*"]
+name = ["req_*", "rsp_ready", "gnt_ready"]
 input_ns = [0.04, 0.62]
 
 [[timing.port]]
-name = ["rsp_ready", "gnt_ready", "link_out_ready"]
+name = ["link_out_ready"]
 input_ns = [0.04, 0.55]
 
 [[timing.port]]

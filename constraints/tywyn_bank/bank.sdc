@@ -14,7 +14,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # port groups
 set request_inputs [get_ports {req_valid req_core* req_op* req_tag* req_line* req_word* req_be* req_wdata*}]
-set ready_inputs [get_ports {rsp_ready gnt_ready link_out_ready}]
+set ready_inputs [get_ports {rsp_ready gnt_ready}]
+set link_ready_input [get_ports link_out_ready]
 set fill_inputs [get_ports {link_in_valid link_in_buf link_in_data* link_in_last}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set outputs [all_outputs]
@@ -36,8 +37,10 @@ set_load 5 [all_outputs]
 #                    arbiter, grant and 16:1 mux of the request crossbar
 #   outputs          600 ps out: the response arbiter and 8:1 mux under the
 #                    core's pins, the fill/evict merge slice and the register file
-#   *_ready          550 ps in: a bank output (230 ps) through the top's
-#                    8-input arbiter and back, so the bank has 275 ps to pop its queue
+#   rsp_ready, gnt_ready
+#                    620 ps in: each ends at one flop at the pins, as the requests do
+#   link_out_ready   550 ps in: a bank output (230 ps) through the merge slice's
+#                    choice and back, so the bank has 275 ps to load its link register
 #   link_in_*        300 ps in: the merge slice register beside the bank
 #   rst_n            300 ps in: the top's last reset flop, leaving room for the bank's reset tree
 #   scan_en, scan_in 300 ps in: the top's scan_en tree, leaving room for the bank's own
@@ -47,11 +50,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max 620 $request_inputs
-set_input_delay {*}$outside -max 550 $ready_inputs
+set_input_delay {*}$outside -max 620 $ready_inputs
+set_input_delay {*}$outside -max 550 $link_ready_input
 set_input_delay {*}$outside -max 300 $fill_inputs
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -max 300 $test_inputs
-set_input_delay {*}$outside -min 40 [list $request_inputs $ready_inputs $fill_inputs [get_ports rst_n] $test_inputs]
+set_input_delay {*}$outside -min 40 [list $request_inputs $ready_inputs $link_ready_input $fill_inputs [get_ports rst_n] $test_inputs]
 
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
