@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW)/route_post.tcl
 export BANK_ROUTED_REPAIR_ROUNDS = 6
 export SKIP_REPORT_METRICS = 1

@@ -114,7 +114,7 @@ export FASTROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
 # a buffer for each port that the repairs left meeting logic
-export TOP_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export TOP_ADJUST_M2 ?= 0.15
 export TOP_ADJUST_LOWER ?= 0.05
 export TOP_ADJUST_UPPER ?= 0.05

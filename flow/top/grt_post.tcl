@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] vt_recover.tcl]
 # ports that the repairs left without a buffer get one, and the new
 # nets are routed
 global_route -start_incremental
-source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] .. port_buffers.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_ports.rpt
 estimate_parasitics -global_routing

@@ -1,7 +1,9 @@
 # buffers between ports and logic
 # The placement step buffers the ports, but later repairs can take such a
 # buffer away again, so that a port meets a flop or a gate directly (rst_n
-# and scan_out[18] at the routed top of 2b48ef5). Each signal port whose
+# and scan_out[18] at the routed top of 2b48ef5, req_wdata[21] after the
+# bank's repair at global route, and the bank's scan_out pins, which the
+# stitch joins to a flop's functional net). Each signal port whose
 # net reaches anything other than one buffer gets a buffer of its own
 # beside its pin: an input's loads move behind the new buffer, and an
 # output is driven by it alone. A port whose net reaches only buffers and
@@ -9,9 +11,9 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set master [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER_CELL)]
+set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 if {$master eq "NULL"} {
-  utl::error FLW 930 "No port buffer cell $::env(TOP_PORT_BUFFER_CELL)."
+  utl::error FLW 930 "No port buffer cell $::env(PORT_BUFFER_CELL)."
 }
 
 proc port_buffer_is_buffer {iterm} {
