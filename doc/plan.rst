@@ -514,7 +514,7 @@ Core-port wires cross the bank under them on M7 to the port registers in the cha
 Clocks
 ------
 
-``clk`` enters at the southwest corner, rises along the west column to the channel and runs east as a trunk along the channel. At each bank column a tap drives the clock pins of the north and south banks, which stand at the middle of their channel edges, and the channel's leaves at that column. The taps nearer the root are delayed to match the east end. Each bank builds its own tree from its clock pin and hangs its SRAM clock pins on the register tree. The ``mu_*`` port registers in the west column get leaves delayed to match the core-port registers. ``hclk`` drives only the AHB-Lite side in the west column.
+``clk`` enters at the southwest corner. A trunk of SLVT BUFx16f buffers, at most 240 um apart on M6 and M7 with a rule of double width and spacing, rises along the middle of the west column to the channel and runs east along it, an eighth of the channel's height above its south edge. At each bank column the trunk ends in one tap for each bank row, which drives that bank's clock pin and the root of the channel's leaves in its half of the column. The west column hangs off the westmost column's node with as many buffers as a tap. Every tree of ``clk`` at the top is built before the clock-tree step: the nets behind the clock gates first, so that the tree builder then balances a gate against free registers, and the leaf nets next. BUFx8 trim buffers then bring each group of leaves up to the latest group, or to the banks' own register latency (the bank pin's arrival plus the middle of the view's clock-tree range), whichever is later. The clock-tree step builds only ``hclk``, which drives only the AHB-Lite side in the west column. Clock nets that drive no register route on M6 and M7. Each bank builds its own tree from its clock pin and hangs its SRAM clock pins on the register tree.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +547,7 @@ The design figures are estimates. In the clock-tree trials the bank's tree takes
 Power
 -----
 
-Each bank has M1 and M2 rails and M3 and M5 straps, and its supply pins are its M5 straps. The macros' supply pins are M4 stripes, which the bank's M5 straps reach through V4. The top adds M6 straps (0.288 um at a 2.16 um pitch) and M7 straps (0.544 um at 5.4 um) over the banks and the channel, tied to the bank pins, and an M8 and M9 mesh (1.6 um at 5.4 um) whose M9 straps are the block's supply pins. The drop analysis hangs each bank's current on its supply pins along the bank's middle row, so the M6 pitch over the banks decides the top's drop: at 4.32 um, with M7 at 10.8 um and M8 and M9 at 21.6 um, the routed top dropped 3.45% (trial). The M7 straps stop short of the core-port pin strips at the north and south edges.
+Each bank has M1 and M2 rails and M3 and M5 straps, and its supply pins are its M5 straps. The macros' supply pins are M4 stripes, which the bank's M5 straps reach through V4. The top adds M6 straps (0.288 um at a 16.2 um pitch) and M7 straps (0.288 um at 21.6 um) over the banks and the channel, tied to the bank pins, and an M8 and M9 mesh (1.6 um at 5.4 um) whose M9 straps are the block's supply pins. Every M6 and M7 strap lies under an M8 or M9 strap of its own net, so that its current rises without running along M7. The bank's abstract gives each M5 supply strap as pieces of 1.35 um that overlap by 0.6 um, because the drop analysis hangs a block's current on the middle of each of its supply pin shapes: with whole straps it drew all of a bank's current at the bank's middle row, and the M6 pitch over the banks decided the drop (3.45% at 4.32 um, trial). With the pieces the worst drop lies in the channel, where the top's own cells reach the M6 straps. The overlap keeps the via of any top strap inside one piece, since the grid generator drops a via that spans two abutting pieces. The sparser straps leave about 700 M6 and 430 M7 tracks more over each bank for the crossbars. The M7 straps stop short of the core-port pin strips at the north and south edges.
 
 Static IR drop is limited to 2.5% of the supply on each rail. The drops of the two levels add, so the limit is split between them.
 

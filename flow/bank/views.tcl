@@ -25,5 +25,6 @@ if {[info exists ::env(BANK_SPEF)] && [file exists $::env(BANK_SPEF)]} {
 file mkdir $::env(BANK_VIEW_DIR)
 write_timing_model -library_name tywyn_bank_$corner -cell_name tywyn_bank $::env(BANK_VIEW_DIR)/tywyn_bank_$corner.lib
 if {$corner eq "slow"} {
+  source [file join [file dirname [info script]] supply_pins.tcl]
   write_abstract_lef -bloat_occupied_layers $::env(BANK_VIEW_DIR)/tywyn_bank.lef
 }

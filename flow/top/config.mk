@@ -100,6 +100,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # limit. SLVT buffers of x8 to x24 took the registers to 588 ps, for about
 # 1,240 SLVT cells.
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# The trunk from the port to the bank columns is built by clock_trunk.tcl
+# on double-wide M6 and M7. BUFx16f at steps of 240 um reached the taps
+# 73 ps sooner than BUFx24 at 120 um, whose larger input loads the wire
+# before it.
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_STEP = 240
+# the smallest buffer of the list, about 20 ps a step, brings early leaves
+# to the latest
+export TOP_TRUNK_TRIM_BUFFER = BUFx8_ASAP7_75t_SL
+# Clock nets that drive no register route on M6 and M7. With M4 and M5 as
+# well, global routing reached the bank clock pins 45 ps later.
+export MIN_CLK_ROUTING_LAYER = M6
+export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # With a 10 ps margin six scan inputs of port 11's response register still
 # missed hold by up to 14.7 ps at FF in the routed top's sign-off run,
 # where a gated launch branch is 84 ps early against its capture leaf.
@@ -108,7 +121,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl

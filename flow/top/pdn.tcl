@@ -15,17 +15,18 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 
 # M6 and M7 straps run over the banks and the channel alike.
-# The drop analysis hangs each bank's whole current (about 70 mA) on the
-# nodes of its M5 supply pins along the bank's middle row, so what counts
-# is how many M5-to-M6 vias lie near that row and how fast the current
-# spreads upwards. With M6 at a 4.32 um pitch, M7 at 10.8 and M8 and M9
-# at 21.6 the routed top dropped 3.45% on VDD against 1.5%. On the floor-
-# plan with the banks' own power, halving the M6 pitch alone gave 3.13%,
-# halving M7 and M8/M9 alone 1.97%, and halving M6 and M7 and quartering
-# M8/M9 1.15% (VDD) and 1.21% (VSS). The global route had used 13% of M6
-# and 16% of M7, so the denser straps leave room for the crossbar.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+# The bank's abstract gives each M5 supply strap as short pieces, so the drop
+# analysis spreads a bank's current along its straps instead of putting all of
+# it on the middle row. An abstract with each strap as one shape fails this
+# grid. The worst drop is then in the channel, where the top's cells reach
+# the M6 straps along the M5 straps: at 32.4 um on M6 a cluster of clock
+# buffers there dropped 1.57%, at 16.2 um 0.82%.
+# Each M6 and M7 strap lies under an M8 or M9 strap of its own net: pitches in
+# multiples of 5.4 um, the mesh's offset, and its 2.6 um from VSS to VDD. A VSS
+# strap left between two M8 straps of its net sent its current along M7, and
+# VSS dropped 1.32% against 0.78% on VDD.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.312 -pitch 16.2 -offset 5.0
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.312 -pitch 21.6 -offset 5.0
 
 # M8 and M9 mesh, not used for signals
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
@@ -36,8 +37,10 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # Via arrays at the default cut pitch break the V6 and V8 spacing rules, so
-# these two connections get wider cut pitches.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+# these two connections get wider cut pitches. M6 and M7 straps of equal
+# width get bar cuts, which a pitch of 0.34 by 0.08 um keeps at least 45 nm
+# apart both ways.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
