@@ -138,6 +138,14 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# slew and load limits
+# Repair after global route can leave a long net whose driver breaks the
+# slew limit at its far loads (378 ps against 320 ps on one net of the top).
+# Only nets that break a limit are buffered or resized here.
+set before [cells]
+repair_design -slew_margin 0 -cap_margin 0
+report_change "slew and load repair" $before
+
 # setup by sizing alone
 if {$setup_misses > 0} {
   set before [cells]
@@ -319,6 +327,18 @@ foreach name $moving {
   }
 }
 utl::info ECO 31 "fill: [expr {[llength [$block getInsts]] - $before}] fillers placed, $open_supplies supply pins of changed cells open."
+
+# A net that keeps a port's name after the port moved to another net reads
+# as a second driver of that port in a DEF, so it is renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]link"
+    incr renamed
+  }
+}
+utl::info ECO 36 "nets renamed that kept the name of a port they do not reach: $renamed."
 
 # results under the final names, as the final report writes them
 source $::env(SCRIPTS_DIR)/util.tcl

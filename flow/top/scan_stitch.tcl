@@ -233,9 +233,14 @@ foreach {chain members} $chains {
     utl::info FLW 931 "Chain $chain: [llength $ordered] flops, first [lindex $ordered 0 2], last [lindex $ordered end 2]."
 }
 
+# The chain's net keeps the pin's name unless renamed, and a DEF then reads
+# it as a second driver of the pin.
 foreach {bterm inst} $bank_chain_ends {
     set net [$bterm getNet]
     $bterm disconnect
+    if {[$net getName] eq [$bterm getName]} {
+        $net rename "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]link"
+    }
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_enable
     set out [[$inst findITerm QN] getNet]
