@@ -35,13 +35,18 @@ equivalence-synth equivalence-final equivalence-fault:
 	$(SUB) -f tools/equivalence.mk $@
 
 # Every level from its RTL to GDS, the whole sign-off run of each level, the
-# own checks and the equivalence of the final netlists. The bank's run comes
-# first, since the top's run reads its report. Every part runs, and the
-# target fails if any of them did.
+# own checks and the equivalence of the final netlists. The bank's timing ECO
+# and the top's read the parasitics of a first sign-off run on the routed
+# level, whose slack may still fail there; the bank's writes the views that
+# the top is laid out with. The bank's whole run comes first, since the top's run reads its
+# report. Every part runs, and the target fails if any of them did.
 signoff:
 	$(SUB) -f flow/bank.mk bank-final
-	$(SUB) -f flow/bank.mk bank-abstract
+	$(SIGNOFF) run signoff/tywyn_bank.toml --only parasitics,slack --out build/signoff/tywyn_bank || true
+	$(SUB) -f flow/bank.mk bank-eco
 	$(SUB) -f flow/top.mk top-final
+	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
+	$(SUB) -f flow/top.mk top-eco
 	$(SUB) handoff
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
@@ -73,11 +78,13 @@ layout-ci:
 # that matches nothing, or negative slack, unless signoff/pending lists it.
 # On the routed top the audit of constraints runs for most of an hour, so
 # there they are judged by the early run on the placed top, whose netlist
-# and SDC are the same.
+# and SDC are the same. CI leaves out the timing ECO of make signoff, so the
+# top is judged as tywyn_l1-routed, whose own pending rows list the hold
+# misses that the ECO mends.
 LAYOUT_CHECKS := placement,macros,grid,routing,slack
 route-ci:
 	$(SIGNOFF) run signoff/tywyn_bank.toml --only $(LAYOUT_CHECKS),constrained,exceptions --out build/signoff_ci/tywyn_bank.layout
-	$(SIGNOFF) run signoff/tywyn_l1.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
+	$(SIGNOFF) run signoff/tywyn_l1-routed.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
 
 early:
 	$(SIGNOFF) run signoff/tywyn_bank.toml --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
