@@ -182,6 +182,29 @@ check-scan-shift-bank: $(CELL_MODELS) $(BANK_FINAL)
 check-scan-shift-top: $(CELL_MODELS) $(BANK_FINAL) $(TOP_FINAL)
 	@$(call scan_run,tywyn_l1,$(BANK_FINAL) $(TOP_FINAL),$(CHECK_DIR)/scan_shift_top.log,-DTOP)
 
+# Layer XOR of the A0 and B0 GDS of each level, which may differ only on metal
+# and via layers. B0 is streamed by the same flow into build/b0, whose tree
+# is that of build/ (build/b0/flow_bank/final and build/b0/flow_top/final).
+PYTHON_EXE ?= python3
+ASAP7_PDK ?= /opt/pdk/asap7
+GDS_LAYER_MAP ?= $(ASAP7_PDK)/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+A0_BANK_GDS ?= $(BUILD)/flow_bank/final/tywyn_bank.gds
+B0_BANK_GDS ?= $(BUILD)/b0/flow_bank/final/tywyn_bank.gds
+A0_TOP_GDS ?= $(BUILD)/flow_top/final/tywyn_l1.gds
+B0_TOP_GDS ?= $(BUILD)/b0/flow_top/final/tywyn_l1.gds
+GDS_XOR = $(PYTHON_EXE) $(CHECKS)/gds_xor.py
+.PHONY: check-gds-xor check-gds-xor-bank check-gds-xor-top check-gds-xor-tests
+check-gds-xor:
+	@$(call both_parts,check-gds-xor-bank check-gds-xor-top)
+
+check-gds-xor-bank:
+	@$(VERDICT) $(CHECK_DIR)/gds_xor_bank.log $(GDS_XOR) '$(A0_BANK_GDS)' '$(B0_BANK_GDS)' tywyn_bank \
+	  '$(GDS_LAYER_MAP)' $(CHECK_DIR)/gds_xor_bank.txt --threads $(CHECK_THREADS)
+
+check-gds-xor-top:
+	@$(VERDICT) $(CHECK_DIR)/gds_xor_top.log $(GDS_XOR) '$(A0_TOP_GDS)' '$(B0_TOP_GDS)' tywyn_l1 \
+	  '$(GDS_LAYER_MAP)' $(CHECK_DIR)/gds_xor_top.txt --threads $(CHECK_THREADS)
+
 # each check on its bad input, which it must fail with the expected message
 TEST_INPUTS := $(ROOT)/tests/cases/checks
 TEST_OUT := $(CHECK_DIR)/tests
@@ -212,4 +235,27 @@ check-tests: $(CELL_MODELS)
 	if $(call scan_run,tywyn_bank,$(TEST_INPUTS)/scan_shift/good_chain.v,$(TEST_OUT)/scan_good.log,) > /dev/null; then \
 	  echo "PASS test scan-shift control: the two short chains shift"; passed=$$((passed + 1)); \
 	else echo "FAIL test scan-shift control: good chains did not shift"; failed=$$((failed + 1)); fi; \
+	$(gds_xor_tests) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The XOR must fail on a copy of the bank's GDS with one standard cell moved
+# by a site, and pass on a copy with one M4 shape added, naming that layer.
+GDS_TEST_SOURCE ?= $(A0_BANK_GDS)
+GDS_TEST_DIR := $(TEST_OUT)/gds
+GDS_TEST = check-gds-xor-bank CHECK_DIR=$(TEST_OUT) A0_BANK_GDS='$(GDS_TEST_SOURCE)'
+gds_xor_tests = mkdir -p $(GDS_TEST_DIR); \
+  for change in moved-cell metal-shape; do rm -f $(GDS_TEST_DIR)/$$change.gds; \
+    $(PYTHON_EXE) $(CHECKS)/gds_variant.py '$(GDS_TEST_SOURCE)' $(GDS_TEST_DIR)/$$change.gds tywyn_bank $$change \
+      > $(GDS_TEST_DIR)/$$change.log 2>&1; \
+  done; \
+  $(call expect_fail,gds-xor,$(GDS_TEST) B0_BANK_GDS=$(GDS_TEST_DIR)/moved-cell.gds,^FAIL tywyn_bank: device layer) \
+  if $(MAKE) --no-print-directory -f $(CHECKS)/checks.mk $(GDS_TEST) B0_BANK_GDS=$(GDS_TEST_DIR)/metal-shape.gds \
+      > $(TEST_OUT)/gds-xor-control.out 2>&1 && grep -q '^PASS tywyn_bank: .* 1 metal and 0 via' $(TEST_OUT)/gds-xor-control.out; then \
+    echo "PASS test gds-xor control: $$(grep -m1 '^PASS' $(TEST_OUT)/gds-xor-control.out)"; passed=$$((passed + 1)); \
+  else echo "FAIL test gds-xor control: the copy with one more M4 shape did not pass with one metal layer"; \
+    tail -5 $(TEST_OUT)/gds-xor-control.out; failed=$$((failed + 1)); fi;
+
+check-gds-xor-tests:
+	@mkdir -p $(TEST_OUT); passed=0; failed=0; \
+	$(gds_xor_tests) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
