@@ -1917,6 +1917,129 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, what);
     endtask
 
+    // Core 4 releases a line and acquires it again while the input and skid registers are full,
+    // so that the release enters the release slot as the input register empties. Core 2 acquires
+    // the same line just before, behind a free-line acquire whose tag write holds it. Core 4's
+    // acquire follows its own release in program order, so whatever the bank's order, it is parked
+    // or granted and never refused.
+    task automatic lock_acquire_after_own_release(int bank, int offset, int gap, int index);
+      word_addr_t line;
+      word_addr_t free_line;
+      word_addr_t read_line;
+      int id;
+      int id_other;
+      int id_own;
+      int n;
+      bit other_done;
+      bit own_done;
+      longint start;
+      string what;
+      what = $sformatf("acquire %0d cycles behind its own release in bank %0d, release at %0d", gap, bank, offset);
+      line = make_addr(bank, 25, 9100 + index, 0);
+      free_line = make_addr(bank, 24, 9100 + index, 0);
+      read_line = make_addr(bank, 26, 9100 + index, 2);
+      warm_line(1, free_line);
+      warm_line(3, read_line);
+      id = acquire(4, line);
+      expect_kind(4, id, RSP_GRANT, 2000, "own release owner");
+      wait_idle(2000, 1'b0, "own release setup");
+      tick(20);
+      start = cycle + 4;
+
+      void'(cores[1].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start));
+      id_other = cores[2].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 1);
+      void'(cores[3].push(OP_READ, read_line, '0, '0, -1, start + 2));
+      void'(release_lock(4, line, start + 3 + offset));
+      id_own = cores[4].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 3 + offset + gap);
+
+      // the first of the two acquires to be granted releases, and the other must follow
+      other_done = 1'b0;
+      own_done = 1'b0;
+      for (int round = 0; round < 2; round++) begin
+        n = 0;
+        while (n < 400 && !(cores[2].done(id_other) && !other_done) && !(cores[4].done(id_own) && !own_done)) begin
+          tick();
+          n++;
+        end
+        if (cores[4].done(id_own) && !own_done) begin
+          own_done = 1'b1;
+          if (cores[4].results[id_own].kind != RSP_GRANT) begin
+            fail($sformatf("%s: the acquire got response kind %0d", what, cores[4].results[id_own].kind));
+          end else begin
+            tick(6);
+            void'(release_lock(4, line));
+          end
+        end else if (cores[2].done(id_other) && !other_done) begin
+          other_done = 1'b1;
+          if (cores[2].results[id_other].kind == RSP_GRANT) begin
+            tick(6);
+            void'(release_lock(2, line));
+          end
+        end else begin
+          fail($sformatf("%s: %0d of two acquires answered", what, round));
+        end
+      end
+      void'(release_lock(1, free_line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // Both line buffers wait for slow fills, core 0 hands a line to its only waiter, and a read of
+    // that line's set, which leaves on trial, holds back the owner write-back of the entry. A
+    // free-line acquire of another set enters the skid register behind the read and leaves on
+    // trial as the read's register is freed. Its lock must hold, so a later acquire of the line
+    // by another core parks until the owner releases.
+    task automatic lock_skid_acquire_beside_writeback(int bank, int read_gap, int acquire_gap, int index);
+      word_addr_t handed;
+      word_addr_t free_line;
+      word_addr_t read_line;
+      int id;
+      int id_waiter;
+      int id_free;
+      int id_late;
+      longint start;
+      string what;
+      what = $sformatf("skid acquire %0d cycles behind a hand-off in bank %0d, read at %0d", acquire_gap, bank, read_gap);
+      handed = make_addr(bank, 30, 9200 + index, 0);
+      free_line = make_addr(bank, 31, 9200 + index, 0);
+      read_line = make_addr(bank, 30, 9300 + index, 1);
+      id = acquire(0, handed);
+      expect_kind(0, id, RSP_GRANT, 2000, "write-back owner");
+      id_waiter = acquire(1, handed);
+      warm_line(6, free_line);
+      warm_line(3, read_line);
+      wait_idle(3000, 1'b1, "write-back setup");
+      mu.delay_min = 60;
+      mu.delay_max = 60;
+      tick(12);
+      start = cycle + 4;
+
+      // two misses take both line buffers
+      for (int k = 0; k < 2; k++) begin
+        void'(cores[4 + k].push(OP_READ, make_addr(bank, 32 + k, 9400 + 2 * index + k, 1), '0, '0, -1, start + k));
+      end
+      void'(release_lock(0, handed, start + 8));
+      void'(cores[3].push(OP_READ, read_line, '0, '0, -1, start + 8 + read_gap));
+      id_free = cores[6].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 8 + acquire_gap);
+      expect_kind(1, id_waiter, RSP_GRANT, 200, what);
+      expect_kind(6, id_free, RSP_GRANT, 200, what);
+      wait_idle(3000, 1'b1, what);
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+
+      // the line stays held by core 6
+      id_late = cores[2].push(OP_ACQUIRE, free_line);
+      tick(40);
+      if (cores[2].done(id_late)) begin
+        fail($sformatf("%s: a later acquire of the held line was answered before its release", what));
+      end
+      void'(release_lock(6, free_line));
+      expect_kind(2, id_late, RSP_GRANT, 60, what);
+      tick(6);
+      void'(release_lock(2, free_line));
+      void'(release_lock(1, handed));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -2042,6 +2165,20 @@ package bench_tests_pkg;
       for (int gap = 1; gap <= 3; gap++) begin
         for (int k = 0; k < 2; k++) begin
           lock_free_behind_trial_park((2 * gap + 3 * k) % NUM_BANKS, gap, index);
+          index++;
+        end
+      end
+      index = 0;
+      for (int offset = 0; offset < 3; offset++) begin
+        for (int gap = 1; gap <= 2; gap++) begin
+          lock_acquire_after_own_release(0, offset, gap, index);
+          index++;
+        end
+      end
+      index = 0;
+      for (int read_gap = 1; read_gap <= 2; read_gap++) begin
+        for (int acquire_gap = 3; acquire_gap <= 6; acquire_gap++) begin
+          lock_skid_acquire_beside_writeback(4, read_gap, acquire_gap, index);
           index++;
         end
       end
