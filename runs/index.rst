@@ -28,6 +28,12 @@ bank of 9172d3a, stage-E RTL              GDS, slack    +9.0      0         -2.6
 top of 9172d3a                            GDS, slack    -220.8    -216.2    -49.0    n/a          0         18,188 tree hold bufs  `bank outline`_
 bank timing ECO, sign-off parasitics      eco, slack    -63.8     -12.3     +10.1    n/a          0         14 cells, 1 resized    `timing ECO`_
 registered ready inputs, bank             synthesis     -88       n/a       n/a      n/a          n/a       24,969 cells           `registered ready`_
+trunk and grid on the stage-E bank        GDS, slack    -257.3    -69.6     -1.1     n/a          0         37,655 hold bufs       `routed levels`_
+bank clock skew, SRAM leaf choice         GDS           +0.1      n/a       +6.1     n/a          0         skew 92.3 ps           `bank clock skew`_
+bank clock skew, candidate                GDS           -34.3     n/a       +10.1    n/a          0         skew 48.6 ps           `bank clock skew`_
+bank of the registered ready inputs       whole run     +0.3      0         +10.0    0            pass      33,435 cells, 49.1%    `routed levels`_
+top of the registered ready inputs        GDS, slack    -141.1    -64.8     -28.9    58           n/a       21,516 hold bufs       `routed levels`_
+top after the timing ECO                  whole run     -117.8    -63.7     -6.7     n/a          pass      848 cells added        `routed levels`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -45,3 +51,5 @@ registered ready inputs, bank             synthesis     -88       n/a       n/a 
 .. _bank outline: 2026-12-24-bank-outline.rst
 .. _timing ECO: 2026-12-25-timing-eco.rst
 .. _registered ready: 2026-12-25-registered-ready.rst
+.. _routed levels: 2026-12-25-registered-ready-routed.rst
+.. _bank clock skew: 2026-12-25-bank-clock-skew.rst

@@ -2,60 +2,66 @@
 
 tywyn-l1 is the shared level-one cache of one 16-core cluster of a network processor, with hardware lock buffers. It holds 128 KB in eight banks of 16 KB, four-way set associative, and lets a core acquire a cache line as a lock: an acquire of a free line is granted in the bank, an acquire of a held line parks the core among the line's waiters, and a release hands the lock round-robin to the next waiter. It is built in ASAP7 at 1.175 GHz (851 ps) as two levels, the top `tywyn_l1` and the hardened bank partition `tywyn_bank`, instantiated eight times. Each bank has four 256x128 data macros and four 64x28 tag macros, so the block holds 64 SRAMs.
 
-![routed top](runs/images/tywyn_l1_grid.png)
+![routed top](runs/images/tywyn_l1_trunk.png)
 
-*The routed top of `d0cd077` (`runs/2026-12-24-top-grid.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, and the core pins in core order on the north and south edges.*
+*The routed top of the registered ready inputs, after the timing ECO (`runs/2026-12-25-registered-ready-routed.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks.*
 
 ## Status
 
-The design is **not signed off**. The bank now reads its data macros one stage later, from registers, and replaces the probe of a lookup waiting for a line buffer by a trial (design plan, sections Data macro access and Stage X; design review, rows C1 to C11). With that RTL the bank meets setup in sign-off's slack check for the first time, and the release launched behind a skid-waiting acquire is granted within the bound. The figures below for both levels come from the layouts of commit `9172d3a` (CI rehearsal in a clean work tree: sign-off's function, slack, electrical and layout checks, not a whole sign-off run). Where a target was not measured on those layouts the table names the layout that gave the figure.
+The design is **not signed off**. The bank is signed off in every check but its die-area goal: its whole sign-off run is SIGNOFF OPEN with the goal listed. The top's whole sign-off run fails on slack: setup at SS misses on the request crossbar, and three core-port inputs miss hold at FF by 6.7 ps after the timing ECO. Every other check of the top passes, IR drop, DRC and LVS among them, apart from the listed levels and die-area items. The figures below come from the layouts of the flow of commit `cc65540` (run record `runs/2026-12-25-registered-ready-routed.rst`), laid out in a work tree with the bank's and the top's timing ECO; the whole sign-off run of each level was made on those layouts.
 
 | Target | Limit | Bank | Top |
 |---|---|---|---|
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | +9.0 ps | −220.8 ps (5,049 endpoints), **open** |
-| Setup at TT, SS in test modes | slack ≥ 0 | pass | −0.5 ps at TT (`scan_in[7]`), −81.3 ps at SS in shift and capture (`rst_n`), **open** |
-| Hold, level alone | ≥ 0 | −2.6 ps at FF (one endpoint), **open** | −44.8 ps at SS, −44.1 ps at TT, −49.0 ps at FF (core-port inputs), **open** |
-| Setup and hold, both levels flat | slack ≥ 0 | not run on these layouts (−294.9 ps setup on `d0cd077`), **open** | |
-| Stage-M lock paths, reserve for B0 | ≥ 100 ps | not measured on these layouts (+33.6 ps on `5639054`), **open** | |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (die-area goal) | SIGNOFF FAIL: 25 passed, slack failed (setup listed, 3 hold endpoints not listed when the run began), levels and goals open |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +0.3 ps | −117.8 ps after the ECO (1,732 endpoints), −141.1 ps routed, **open** |
+| Setup at TT, SS in test modes | slack ≥ 0 | pass | pass |
+| Hold, every mode and corner | ≥ 0 | +10.0 ps at FF | −6.7 ps at FF after the ECO, 3 endpoints (−28.9 ps at 1,276 endpoints routed, core-port inputs), **open** |
+| Setup and hold, both levels flat | slack ≥ 0 | −207.9 ps setup at SS (link input into a bank's line buffers), −29.7 ps hold at FF (core-port inputs), **open** | |
 | Release to grant | ≤ 6 cycles | 6 in every run, 5 in the skid cases; two cases by analysis only, **open** | |
 | Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
 | Bank throughput | ≥ 0.95 | 0.985 | |
-| Insertion delay | ≤ 646 ps | not run on these layouts | 667.8 ps flat on `d0cd077`, **open** |
-| Skew | 60 ps in a bank, 120 ps across | 62.0 ps on `5639054`, **open** | 100.5 ps across on `d0cd077` |
-| SLVT share | ≤ 28% of cells | 24.0% | not counted on these layouts (26.87% on `d0cd077`) |
-| Spare cells | ≥ 2% of instances | 2.5% | not counted on these layouts (2.42% on `d0cd077`) |
-| Bank utilization | 62% | 49.0%, **open** | |
+| Insertion delay | ≤ 646 ps | | 752.6 ps flat, **open** |
+| Skew | 60 ps in a bank, 120 ps across | 64.2 ps, **open** | 122.1 ps across, **open** |
+| SLVT share | ≤ 28% of cells | 27.1% | 26.7% |
+| Spare cells | ≥ 2% of instances | 2.45% | 2.76% |
+| Bank utilization | 62% | 49.1%, **open** | |
 | Die, routed | 18,000 and 230,000 um2 | 152.928 x 147.960 um (22,627 um2), **open** | 794.880 x 397.440 um (315,902 um2), **open** |
-| Plain channels | ≤ 12 um | 10.46 um | 6.05 um on `d0cd077` |
-| Static IR drop | 1.0% bank, 1.5% top | not run on these layouts (pass on `5639054`) | not run on these layouts (1.16% VDD, 1.21% VSS on `d0cd077`) |
-| DRC, LVS | kit's deck, pins traced | not run on these layouts (pass on `5639054`) | not run on these layouts |
+| Plain channels | ≤ 12 um | 4.3 um | 6.0 um |
+| Static IR drop | 1.0% bank, 1.5% top | 0.92% | 0.86% VDD, 0.81% VSS |
+| DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass |
 | Router markers | 0 | 0 | 0 |
-| Scan chains | every flop on a chain | 2 chains, 5,732 flops | 19 chains, 14,071 flops; shift simulation not run on these layouts |
+| Scan chains | every flop on a chain | 2 chains, 5,739 flops | 19 chains, 59,984 flops with the banks', shift simulation passes |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | 27 of 30, 14 of 20 |
-| Cells, routed | 35,000 a level planned | 34,052 | not counted |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 (bench of `2ade4f6`) | 27 of 30, 15 of 20 (bench of `2ade4f6`) |
+| Cells, routed | 35,000 a level planned | 24,787 logic, 33,435 placed | 109,567 instances outside the banks |
 
-Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon.
+Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it.
 
-Closed: the interface specification and plan, the protocol models, the RTL at full size, the testbench with every run passing, coverage and the mutant bars at both levels, both floorplans with their checks, scan chains and spares at both levels (each chain now ends in a flop beside its `scan_out` pin, and the top's chains keep each clock net's flops together), both levels routed clean to GDS, bank setup at SS, the bank's scan output in functional mode, the release behind a skid-waiting acquire, and the B0 trial ECO on the earlier bank (`runs/2026-12-24-b0-eco-trial.rst`).
+Closed in this round, each with its run record:
+
+* The response and grant loops. The bank registers `rsp_ready` and `gnt_ready` at its pins and acts on a take one cycle later, with the same values at its pins in every cycle (`runs/2026-12-25-registered-ready.rst`); the loops went from −215 ps to about −61 ps.
+* The reset pin's setup in the test modes and the top's setup at TT, by the planned clock trunk, and most of the top's hold at the core-port inputs by the timing ECO (1,276 endpoints at FF down to 3, at 6.7 ps).
+* The bank's hold, electrical and slack checks, and its whole sign-off run apart from the die-area goal.
+* The sparser top grid with the bank's supply pins in pieces, which gives the crossbars about 700 M6 and 430 M7 tracks more over each bank.
+* The core port's head registers on the free clock: the grant back to the port went from −134 ps to −58 ps.
+* A scripted timing ECO of both levels on sign-off's own parasitics (`runs/2026-12-25-timing-eco.rst`).
 
 Open, with their causes in the run records:
 
-* Top setup. The worst path of each crossbar class is broken down in `runs/2026-12-24-top-path-breakdown.rst`: the bank's response and grant loops cannot fit one cycle even with zero skew and straight M6/M7 wires (430 ps of bank interface, 250 ps of arbiter, 580 to 600 um), so they need a ready or credit registered at the bank's pins; every request class fits once the clock and the wires are right. No crossbar change was made.
-* Top hold and reset-pin setup. On the layout of `9172d3a` about 1,000 to 1,600 core-port inputs miss hold at every corner by up to 49 ps, and `rst_n` misses its 380 ps tester budget in shift and capture; the layout of `d0cd077`, with the bank of `a61ba04`, missed hold at FF by 10.1 ps only. The cause is not traced yet.
-* The bank's hold at FF (one endpoint, 2.6 ps), the stage-M reserve for B0, and the B0 trial on the new bank.
-* Outline. The square bank at the specification's 62% (129.6 x 133.92 um) routed once and then failed global route by 75 tracks, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals; bank utilization is 49.0%.
-* The release bound in two cases found by the design review and not run: an acquire of the released line held ahead of the release for the tag write buffer, a replay or a credit (review row C2), and a hand-off release in the release slot (row C3). The B0 forwarding also needs the tag write buffer's hold of acquires lifted (row C5).
-* Surviving mutants: 4 of 30 at the bank and 3 of 30 at the top, 2 and 6 of the control mutants, have no better test yet.
-* Insertion delay and flat timing (figures of `d0cd077`), bank skew. A planned clock trunk and a sparser top grid with the bank's supply pins written in pieces were tried to global route and in the IR analysis and are not in the flow yet.
-* Not run on the layouts of `9172d3a`: the whole sign-off run of either level, the project's own checks, DRC, LVS, IR drop and the equivalence of the final netlists.
-* CI, which builds both levels to GDS from a clean checkout, takes about 90 minutes, against the aim of 30 minutes.
+* Top setup on the request crossbar (−117.8 ps after the ECO). The request path from a port's head and the path through the bank's 16-input arbiter into the payload multiplexer each take more than a cycle, and the bank's `req_ready` back to the port's head misses by 72 ps, so no clock skew helps both directions. A register stage in the request crossbar would spend the sixth cycle of the release bound and needs a cycle recovered elsewhere in the release path first.
+* Insertion delay (752.6 ps) and skew across the hierarchy (122.1 ps): the trunk's trims were set on placement estimates of the leaves, and the routed tree came about a quarter slower. The bank's skew (64.2 ps): a flow that met it at 48.6 ps missed setup by 34.3 ps, since the bank's registers themselves spread about 30 ps (`runs/2026-12-25-bank-clock-skew.rst`).
+* Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
+* The release bound in two cases found by the design review and not run (review rows C2 and C3), and the B0 forwarding's need to lift the tag write buffer's hold of acquires (row C5).
+* The B0 trial ECO does not run on the bank of this RTL: its net finder still expects the stage-X structure before the stage-E change (`find_nets: 2 loads of lock_change belong to the input register alone`), so the stage-M reserve for B0 is not measured.
+* Surviving mutants: 3 of 30 and 2 of 20 control at the bank, 3 of 30 and 5 of 20 at the top. `tb/README.rst` gives each one's reason, equivalent or timing that the specification does not bound; the survivor in the order of two releases in the release slot may break the release bound in a case that the bench does not build.
+* The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
+* CI, which builds both levels to GDS from a clean checkout, takes about 110 minutes (106 minutes for the landing before), against the aim of 30 minutes, and judges the top before the timing ECO, as `tywyn_l1-routed`.
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
 
 ## RTL freeze
 
-The RTL was frozen at commit `a61ba04`. The bank's RTL changed after it in commit `6f809f8`, for the routed bank's setup misses at every data-macro input and for the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, after the design review of the change (`runs/2026-12-24-bank-outline.rst`). Any later change needs such a reason and goes into `runs/` with it.
+The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6f809f8` (the bank's stage-E data access and trials, for the routed bank's setup misses at every data-macro input and the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, `runs/2026-12-24-bank-outline.rst`), in commit `879d5d2` (the core port's head registers on the free clock) and in commit `405d071` (the bank's registered ready inputs), both for the crossbar paths of `runs/2026-12-24-top-path-breakdown.rst`, each after its review in the design review. Any later change needs such a reason and goes into `runs/` with it.
 
 ## Layout of the repository
 
@@ -82,4 +88,4 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout, with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), the flow stages `make bank-final`, `make top-final` and so on, and `make bank-eco` and `make top-eco`, the timing ECO on a routed level, timed with the parasitics of the sign-off command's last `--only parasitics,slack` run of that layout, which replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout (the top, laid out without the timing ECO, as the configuration `tywyn_l1-routed` with pending rows of its own), with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, runs the timing ECO of each level on a first sign-off run's parasitics (`make bank-eco`, `make top-eco`), builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), the flow stages `make bank-final`, `make top-final` and so on, `make -f checks/checks.mk check-gds-xor` (the device-layer XOR of each level's A0 and B0 GDS, for the metal-only respin), and `make bank-eco` and `make top-eco`, the timing ECO on a routed level, timed with the parasitics of the sign-off command's last `--only parasitics,slack` run of that layout, which replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
