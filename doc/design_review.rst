@@ -389,3 +389,33 @@ The change registers ``rsp_ready`` and ``gnt_ready`` at the bank's pins (plan, s
      - ``parked`` gains the decode of ``taken_core`` and a gate on its way into the lock cases of stage M.
      - Accepted. ``parked`` comes from flops and is an early input of the lock cases.
      - open: the stage-M lock paths are not timed on a layout of the change
+
+Review of the request crossbar after the registered ready inputs
+----------------------------------------------------------------
+
+The routed top of the registered ready inputs misses setup at SS on the request side (run record "Registered ready inputs, trunk and grid on the routed levels"). These findings are open and decide the next change of the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - The request payload leaves a port queue entry through the head multiplexer (4:1 over the entries, 137 ps) and crosses the die to the request crossbar's 16:1 multiplexer and the bank's request pins in one cycle (-141.1 ps, 304 endpoints).
+     - serious
+     - Open. A head payload register at the port, loaded like the head's bank vectors from the entry behind the head or the arriving request, takes the head multiplexer off the path without a cycle.
+     - routed top, class "request"
+   * - X2
+     - The head vectors reach the bank's 16-input arbiter, whose grant selects the 115-bit payload multiplexer (-133.5 ps, 451 endpoints). No register at the port shortens this path.
+     - serious
+     - Open. A register stage after the multiplexer spends the sixth cycle of the release bound, and a cycle must first be recovered in the release path (plan, section Release-to-grant bound).
+     - routed top, class "request arbiter"
+   * - X3
+     - The bank's registered ``req_ready`` and ``req_release_ready`` reach the port's pop and head registers in the same cycle (-72.0 ps, 136 endpoints), so a clock skew that helps X1 and X2 hurts this path by as much.
+     - serious
+     - Open. A credit count of the bank's free input registers kept beside each bank's arbiter would take the ready off the path to the ports.
+     - routed top, class "bank ready to the port"
