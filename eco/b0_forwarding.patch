@@ -8,15 +8,15 @@
    output logic [WAYS-1:0]               inflight,
  
    // tags
-@@ -300,6 +301,7 @@
-     logic data_buffer_hold;
-     logic macro_hold;
+@@ -329,6 +330,7 @@
+     logic wants_trial;
      logic buffer_hold;
+     logic can_try;
 +    logic follows_release;
  
      assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
      assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
-@@ -307,11 +309,17 @@
+@@ -336,11 +338,17 @@
      assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
      assign needs_credit = is_read || is_write || is_acquire;
  
@@ -34,9 +34,9 @@
 +    assign hazard_hold = t_lock_change && !follows_release &&
 +                         (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) : same_set[i]);
  
-     assign credit_hold = needs_credit && (credits == '0);
+     assign credit_hold = needs_credit && (credits == '0) && !popped;
  
-@@ -321,7 +329,8 @@
+@@ -350,7 +358,8 @@
      logic hands_over;
  
      assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]));
@@ -46,7 +46,7 @@
                               (is_release && !hands_over &&
                                ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
  
-@@ -671,6 +680,7 @@
+@@ -742,6 +751,7 @@
    assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
    assign stage_core = t_lookup.request.core;
    assign stage_line = t_lookup.line;
@@ -64,7 +64,7 @@
    input  logic [WAYS-1:0]      inflight,
    output logic                 hit,
    output logic [1:0]           hit_way,
-@@ -103,8 +104,15 @@
+@@ -97,8 +98,15 @@
    logic [1:0] buffer_insert;
    logic       insert;
  
@@ -81,7 +81,7 @@
    assign buffer_insert[1] = insert && !buffer_insert[0];
  
    for (genvar b = 0; b < 2; b++) begin : g_buffer
-@@ -114,7 +122,8 @@
+@@ -108,7 +116,8 @@
        if (!rst_n) begin
          buffer_valid[b] <= 1'b0;
        end else begin
@@ -91,7 +91,7 @@
        end
      end
  
-@@ -310,6 +319,9 @@
+@@ -302,6 +311,9 @@
        hit_locked = hit_locked | (way_hit[w] & way_entry[w][TAG_BITS]);
        hit_owner = hit_owner | ({CORE_BITS{way_hit[w]}} & way_entry[w][TAG_BITS+4:TAG_BITS+1]);
      end
@@ -119,7 +119,7 @@
      .inflight             (inflight),
      .hit                  (hit),
      .hit_way              (hit_way),
-@@ -301,6 +303,7 @@
+@@ -302,6 +304,7 @@
      .lookup_set_each  (lookup_set),
      .set              (stage_set),
      .tag              (stage_tag),
