@@ -77,7 +77,9 @@ TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_ECO_VARIANT)
 TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
 TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
-TOP_ECO_HOLD_MARGIN ?= 5
+# The ECO times the nets that it adds on its own estimates, which read hold at
+# FF 11.8 ps better than sign-off's extraction of the same nets.
+TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
 top_signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(TOP_SIGNOFF)/liberty$(library)) $(library)))
 TOP_ECO_SETTINGS = ECO_INPUT_DB=$(TOP_ECO_INPUT) ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
