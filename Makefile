@@ -10,7 +10,7 @@ LEVELS := tywyn_bank tywyn_l1
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
 	@echo "make signoff    every level to GDS, the whole sign-off run of each level and the own checks"
-	@echo "make handoff    the hand-off views of both levels from their final layouts"
+	@echo "make handoff    the hand-off views of both levels and revisions (REVISIONS=a0 before B0)"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make bench      the testbench in the simulator"
 	@echo "make equivalence-synth  synthesized netlists of both levels against the RTL"
@@ -47,15 +47,16 @@ signoff:
 	$(SUB) -f flow/top.mk top-final
 	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
 	$(SUB) -f flow/top.mk top-eco
-	$(SUB) handoff
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
 	$(SIGNOFF) run signoff/tywyn_l1.toml || { status=1; failed="$$failed tywyn_l1"; }; \
+	$(SUB) handoff REVISIONS=a0 || { status=1; failed="$$failed handoff"; }; \
 	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
 	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
 	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision in
+# build/handoff/REVISION/LEVEL, with a manifest: make handoff [REVISIONS=a0]
 handoff:
 	$(SUB) -f flow/handoff.mk handoff
 

@@ -3,69 +3,58 @@ tywyn-l1 integration notes
 
 tywyn-l1 is delivered as one hardened block, ``tywyn_l1``, in ASAP7, which contains eight hardened ``tywyn_bank`` partitions. The chip carries 16 instances of it, one per cluster. Two revisions are delivered, A0 and B0, with the same outline, pins and device layers. The ports and registers are specified in the tywyn-l1 interface specification, and the floorplan and clocking in the tywyn-l1 design plan.
 
-Views
------
-
-Every view is built under ``build/`` and none is kept in the repository. The hand-off target that builds the whole set for each revision does not exist yet, because neither level is routed. Today ``make bank-abstract`` writes the bank's LEF and its Liberty view for each corner from the clock-tree stage, and the top is placed with those views.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - View
-     - Content
-   * - GDS
-     - The block with its banks merged, on the kit's layers, pins on their drawing and pin layers.
-   * - LEF
-     - Abstract of the block with its outline, signal pins, the M9 supply straps as supply pins, and obstructions on the routing layers.
-   * - Liberty
-     - One file per corner (SS, TT and FF), written from the routed block with its extracted parasitics, in functional mode.
-   * - Netlist
-     - The routed Verilog netlist of the top, and of the bank, which the top instantiates eight times.
-   * - SPEF
-     - Extracted parasitics per corner, one file per level.
-   * - SDC
-     - One file per mode (``func``, ``shift``, ``capture``), as used for the sign-off timing.
-
-The SRAM macros in the banks have typical-only timing views in the kit. Every arc of the Liberty views that passes through a macro therefore rests on typical SRAM timing with the sign-off derate, and should be treated as an estimate.
+The figures in these notes come from the A0 layouts of the run record "Registered ready inputs, trunk and grid on the routed levels", the bank after its timing ECO and the top after its timing ECO, and from the A0 hand-off views built from them. Figures of the bank hold for each of its eight instances.
 
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle whose size follows the bank outline. It is about 646 x 323 um with the planned bank outline and about 694 x 347 um with the outline of the current bank layout trial, both trial figures. Its signals route up to M7, and M8 and M9 carry its supply mesh.
+The block's die is 794.880 x 397.440 um (315,902 um2), with a core of 794.016 x 396.360 um. Each bank's die is 152.928 x 147.960 um. The block's signals route up to M7, and M8 and M9 carry its supply mesh. Its abstract obstructs every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block and joins its supply only at the M9 pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 34 10 10 46
 
    * - Pins
+     - Count
      - Layer
-     - Edge
+     - Place
    * - Core ports of cores 0 to 7
+     - 1,480
      - M7
-     - North, in core order west to east, each core over its own span
+     - North edge, x from 181.7 to 777.4 um, in core order west to east, each core over its own span
    * - Core ports of cores 8 to 15
+     - 1,480
      - M7
-     - South, in core order west to east
+     - South edge, the same span and order
+   * - ``ahb_*``
+     - 94
+     - M6
+     - West edge, y from 234.4 to 270.1 um
+   * - ``hclk``, ``hresetn``
+     - 2
+     - M6
+     - West edge, y 233.6 and 234.0 um
    * - ``mu_*``
+     - 301
      - M6
-     - West, at the height of the channel between the bank rows
-   * - ``ahb_*``, ``hclk``, ``hresetn``
-     - M6
-     - West, north of the link pins
+     - West edge, y from 170.0 to 227.6 um, at the height of the channel between the bank rows
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 40
      - M6
-     - West, south of the link pins
+     - West edge, y from 148.9 to 163.9 um
    * - ``clk``, ``rst_n``
+     - 2
      - M6
-     - West, at the southwest corner, next to the chip's clock spine
+     - West edge at the southwest corner, y 1.5 and 3.0 um, next to the chip's clock spine
 
 The port budgets assume that each core sits beside its own span.
 
 Supplies
 --------
 
-The supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. The block's supply pins are its M9 straps, which the chip's grid must reach along their length. The block's own budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. Any drop in the chip's grid above the M9 pins comes on top of that budget.
+The supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. The block's supply pins are its M9 straps, 1.6 um wide and running the full height of the core (y from 0.531 to 396.909 um). Each net has a strap every 5.4 um, the two nets alternate, and there are 147 ``VDD`` and 148 ``VSS`` straps. The chip's grid must reach the straps along their length. Inside the block M8 crosses the M9 straps, M6 and M7 straps tie them to the banks' M5 supply pins, and each bank has M1 and M2 rails and M3 and M5 straps.
+
+The block's budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. The A0 sign-off runs read 0.92% inside the bank and 0.86% on ``VDD`` and 0.81% on ``VSS`` in the top, with the workload's power at TT (51.1 mW a bank, 471 mW for the block). Any drop in the chip's grid above the M9 pins comes on top of the budget.
 
 Clocks and resets
 -----------------
@@ -77,15 +66,60 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 851 ps in functional mode, 10 ns in shift and capture. It enters at the southwest corner. The insertion delay inside the block is at most 646 ps at SS (planned 590 ps) and is contained in the Liberty arcs.
+     - 851 ps in functional mode, 10 ns in shift and capture. It enters at the southwest corner, and a trunk runs up the west column and east along the channel to one tap per bank row.
    * - ``hclk``
-     - 2.5 ns in functional mode, 10 ns in shift and capture, asynchronous to ``clk``.
+     - 2.5 ns in functional mode, 10 ns in shift and capture, asynchronous to ``clk``. It clocks only the AHB-Lite slave in the west column.
    * - ``rst_n``
      - Asynchronous, active low. It may be asserted and released at any time, and it is synchronized inside.
    * - ``hresetn``
      - Active low, released synchronously to ``hclk`` as AHB-Lite requires. It has no synchronizer inside and must meet the AHB-Lite input budget.
 
-Both clocks must run while either reset is asserted. The minimum length of each reset, and what the block does during and after it, are given in the tywyn-l1 interface specification, section Resets. ``rst_n`` also resets the miss unit's end of the link, so the chip must apply it to the miss unit and the block together.
+The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``hclk`` earliest
+     - ``hclk`` latest
+   * - SS
+     - 591.4 ps
+     - 717.0 ps
+     - 100.7 ps
+     - 112.7 ps
+   * - TT
+     - 504.6 ps
+     - 600.5 ps
+     - 80.3 ps
+     - 88.6 ps
+   * - FF
+     - 455.7 ps
+     - 548.2 ps
+     - 67.9 ps
+     - 77.7 ps
+
+The plan limits the insertion delay of ``clk`` to 646 ps at SS, so the latest figure misses its limit (see Known misses). The bank's own view gives 170.3 to 238.8 ps at SS from its clock pin.
+
+Both clocks must run while either reset is asserted. ``rst_n`` passes a two-flop synchronizer and a pipeline of reset flops, five flops deep from the pin to the leaves of the top and one more inside each bank. ``rst_n`` also resets the miss unit's end of the link, so the chip must apply it to the miss unit and the block together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Minimum length
+     - Seen at the ports
+   * - ``rst_n``
+     - 16 cycles of ``clk`` and 4 cycles of ``hclk``
+     - ``core_req_stop`` high and ``core_rsp_valid``, ``mu_out_valid`` and ``mu_in_ready`` low from the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cycles after it rises. The AHB-Lite slave answers ERROR meanwhile.
+   * - ``hresetn``
+     - 4 cycles of ``hclk``
+     - The AHB-Lite slave returns to idle with ``ahb_hreadyout`` high. Core-domain state is kept.
+
+What each reset empties, and when the first request may follow, is specified in the interface specification, section Resets.
 
 Port timing
 -----------
@@ -112,20 +146,134 @@ The budgets give the share of the cycle that the chip outside the block may take
      - 1.0 ns
      - 1.0 ns
      - ``hclk``
+   * - ``scan_in``, ``scan_out``, chains 0 to 17
+     - 255 ps, 3.0 ns in shift and capture
+     - 255 ps, 3.0 ns in shift and capture
+     - ``clk``
+   * - ``scan_in``, ``scan_out``, chain 18
+     - 750 ps, 3.0 ns in shift and capture
+     - 750 ps, 3.0 ns in shift and capture
+     - ``hclk``
+   * - ``rst_n`` in shift and capture
+     - 3.0 ns
+     -
+     - ``clk``
 
-The delays count from the mean clock arrival at the block's port registers. The chip's clock tree must deliver ``clk`` to the cores' and the miss unit's registers within its own skew of that arrival, using the latency in the Liberty views. Hold is met inside the block for zero external delay at FF.
+The scan budgets are 30% of the clock's period. The other budgets stay the same in shift and capture, where both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` hold one value for each mode. The delays count from the mean clock arrival at the block's port registers. The chip's clock tree must deliver ``clk`` to the cores' and the miss unit's registers within its own skew of that arrival, using the latency in the Liberty views. Hold is met inside the block for zero external delay at FF, apart from the misses listed below. The constraints model each input as driven by a BUFx4 behind the outside register, each clock pin by a BUFx8, and each output as loaded by 4 fF. The Liberty views are written without those drivers.
 
-Scan
-----
+Scan and test modes
+-------------------
 
-Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as in the tywyn-l1 interface specification, section Scan ports. The chip connects the chains to its test controller, and the chains of the ``hclk`` domain (bit 18) must be shifted with ``hclk``. Both clocks shift at 10 ns. In functional mode ``scan_en`` and ``test_mode`` must be tied low or driven low by the test controller.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 851 ps, ``hclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - ``capture``
+     - 0
+     - 1
+     - both 10 ns
+
+Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as in the interface specification, section Scan ports. Bits 15:0 are the bank chains, two per bank, with 5,739 flops in each bank. Bits 17:16 are the top's ``clk`` chains and bit 18 its ``hclk`` chain, with 14,072 flops between them. The chip connects the chains to its test controller, and chain 18 must be shifted with ``hclk``. In test mode ``rst_n`` reaches the reset root directly, so the tester asserts the core-domain reset from the pin. In functional mode ``scan_en`` and ``test_mode`` must be tied low or driven low by the test controller.
+
+Spare cells
+-----------
+
+The B0 changes are made from these spares, and every later metal-only change must be made from what they leave. The counts are those of the A0 layouts, from the project's spare check. The B0 run records will state what B0 leaves of them. Each B0 change is limited to 30 spare gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Spares
+     - Mix
+   * - ``tywyn_bank``
+     - 820, 2.45% of 33,443 instances
+     - 103 AO22 (30 SLVT), 73 AOI22, 73 OAI22, 73 NAND2, 73 NOR2, 73 XNOR2, 176 inverters (30 SLVT), 73 buffers and 103 tie cells. The 30 SLVT AO22 and 30 SLVT inverters stand within 20 um of the stage-M lock logic. The bank has no spare flop.
+   * - ``tywyn_l1``
+     - 3,021, 2.76% of 109,567 instances outside the banks
+     - 292 AO22, 292 AOI22, 292 OAI22, 297 NAND2, 296 NOR2, 292 XNOR2, 581 inverters, 292 buffers, 29 scan flops and 358 tie cells. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
+
+Known misses
+------------
+
+A0 is not signed off. The misses that matter to the chip are listed here with their A0 figures. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Miss
+     - A0 figure
+     - Effect on the chip
+   * - Top setup at SS
+     - -117.8 ps at 1,732 endpoints
+     - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
+   * - Top hold at FF
+     - -6.7 ps at 3 endpoints
+     - Core-port inputs into the port queue of core 2, at zero external delay. The chip must give those inputs 7 ps of hold from outside.
+   * - Flat timing of both levels
+     - -207.9 ps setup at SS, -29.7 ps hold at FF
+     - The link's input slice into a bank's line buffers, and core-port inputs. The block's own views read these paths better than flat timing does.
+   * - Insertion delay of ``clk``
+     - 752.6 ps at SS, flat, against 646 ps
+     - The chip's tree must balance the cores' registers to a later latency than planned.
+   * - Skew
+     - 64.2 ps in a bank against 60 ps, 122.1 ps across the hierarchy against 120 ps
+     - None at the ports, whose registers are held within 30 ps of their mean arrival.
+   * - Release-to-grant bound
+     - two cases by analysis, 7 cycles
+     - A hand-off release in the release slot, and an acquire held ahead of its release, can give 7 cycles against the specified 6.
+   * - Die area
+     - 315,902 um2 against 230,000 um2
+     - The chip's floorplan must reserve the routed outline.
+
+Views
+-----
+
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. It runs before B0 exists as ``make handoff REVISIONS=a0``. It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - View
+     - Files
+     - Content and origin
+   * - GDS
+     - ``tywyn_l1.gds``, ``tywyn_bank.gds``
+     - The final layout of each level on the kit's layers, the top with its banks merged, from the layout flow's final stage after the timing ECO.
+   * - LEF
+     - ``tywyn_l1.lef``, ``tywyn_bank.lef``
+     - Abstract with the outline, signal pins, supply straps as supply pins and obstructions. The top's is written from its final database in the slow view session, the bank's by the bank's view step.
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model of each level in functional mode at SS, TT and FF, one corner a session. The top's is written from its final database with sign-off's extraction and the bank's view of the same corner. The bank's is the bank's own view, written with the layout flow's extraction, which the top was laid out and signed off with.
+   * - Netlist
+     - ``tywyn_l1.v``, ``tywyn_bank.v``
+     - The final Verilog netlist of each level. The top instantiates the bank eight times.
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Sign-off's extraction of each level's final DEF, the top with the banks as macros. The kit has one set of extraction rules, so the three files of a level are the same.
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, with ``common.sdc`` or ``bank.sdc``, and ``flow.sdc``
+     - The modes are ``func``, ``shift`` and ``capture``, each of which sources ``common.sdc`` at the top and ``bank.sdc`` in the bank. ``flow.sdc`` is the layout flow's own and is no mode. The top's constraints source the sign-off command's SDC helper for the mean clock arrival, which is not part of the hand-off.
+
+The SRAM macros in the banks have typical-only timing views in the kit, which sign-off times with twice the derate. These figures therefore rest on typical SRAM timing and are estimates: the bank's internal setup and hold at SS and FF on paths into and out of the macros, the clock tree paths of the views where the earliest or latest sink is an SRAM clock pin, the macro power (3.0 mW for each data macro and 0.6 mW for each tag macro) and the IR drop that follows from it. The bank registers every request at its pins and drives every output from a flop, so no arc at a bank port and no arc at a port of the block passes through a macro.
 
 The B0 respin
 -------------
 
-B0 is a metal-only respin of A0 with two changes made with spare cells, the stage-M forwarding in the banks and a status bit in the error register. No cell is added, moved or resized, and a layer XOR of the two GDS shows no difference on the device layers. The outline, the pins, the LEF and the supply straps are the same in both revisions, so B0 replaces A0 in the chip without change to the chip's floorplan or wiring. Its Liberty, netlist and SPEF are delivered again, and the chip must be timed with them. Firmware is meant to tell the revisions apart by the revision field of the identification register, but that field reads 0x00 in both until A0 drives it from tie cells that B0 can reconnect.
-
-Status
-------
-
-The design is not yet signed off. The README of the repository holds the current status of each level and revision, and the open items with their figures.
+B0 is a metal-only respin of A0 with two changes made with spare cells, the stage-M forwarding in the banks and a status bit in the error register. No cell is added, moved or resized, and a layer XOR of the two GDS shows no difference on the device layers. The outline, the pins and the supply straps are the same in both revisions, so B0 replaces A0 in the chip without change to the chip's floorplan or wiring. Its GDS, Liberty, netlist and SPEF are delivered again, and the chip must be timed with them. What software sees of the difference is specified in the interface specification, section Revision B0. The revision field of the identification register reads 0x00 in both revisions.

@@ -63,6 +63,10 @@ Open, with their causes in the run records:
 
 The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6f809f8` (the bank's stage-E data access and trials, for the routed bank's setup misses at every data-macro input and the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, `runs/2026-12-24-bank-outline.rst`), in commit `879d5d2` (the core port's head registers on the free clock) and in commit `405d071` (the bank's registered ready inputs), both for the crossbar paths of `runs/2026-12-24-top-path-breakdown.rst`, each after its review in the design review. Any later change needs such a reason and goes into `runs/` with it.
 
+## Hand-off views
+
+`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. Until the B0 layouts exist it runs as `make handoff REVISIONS=a0`. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
+
 ## Layout of the repository
 
 | Folder | Content |
