@@ -209,7 +209,7 @@ Register map
 Offset                  Name     Access Content
 ======================= ======== ====== ======================================================================
 ``0x000``               ``ID``   RO     Bits 31:16 ``0x7431``, bits 15:8 revision (``0x00`` for A0), bits 7:0 lock-buffer entries per bank.
-``0x004``               ``ERR``  W1C    Bit *b* (7:0) is set when bank *b* raises a protocol-error event. Bits 31:8 are reserved, read zero and ignore writes.
+``0x004``               ``ERR``  W1C    Bit *b* (7:0) is set when bank *b* raises a protocol-error event. Bits 31:8 are reserved, read zero and ignore writes. B0 uses bit 8 (see Revision B0).
 ``0x020 + 4b``          ``STAT`` RO     Status of bank *b*. Bits 5:0 lock-buffer entries in use, bits 7:6 line buffers busy, bits 31:8 zero.
 ``0x100 + 32b + 4e``    ``CNT``  RO     Count of event *e* in bank *b*, 32 bits, wrapping. Writes are ignored.
 ======================= ======== ====== ======================================================================
@@ -229,8 +229,6 @@ Events, numbered *e*:
 === ====================== ==============================================================
 
 A write of 1 to an ``ERR`` bit clears it. If a bank raises a protocol-error event in the cycle in which its bit is cleared, the bit stays set. ``STAT`` and ``CNT`` are sampled in the core clock domain when the read crosses, so a read returns a value that the register held at some time during the transfer.
-
-The B0 revision adds one bit to ``ERR``. Bit 8 is set when any bank refuses an acquire because its lock buffer is full, and a write of 1 clears it, with the same precedence.
 
 Scan ports
 ----------
@@ -272,3 +270,54 @@ From the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cyc
 A reset by ``rst_n`` drops every request that the L1 holds when ``rst_n`` falls, parked acquires, requests in the port queues and misses among them, and answers none of them. A request launched from the cycle in which ``rst_n`` falls until the ports leave reset is dropped in the same way, even where ``core_req_stop`` allowed it. ``core_req_stop`` alone does not tell a reset from a stop, so the cores must be reset whenever ``rst_n`` is asserted, or must drop every request outstanding when it falls. After the reset no request of any core is outstanding and every line is free.
 
 After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.
+
+Revision B0
+-----------
+
+B0 is a metal-only respin of A0. Its ports, their timing and the AHB-Lite protocol are the same as in A0, and every register other than ``ERR`` reads and writes as in A0. B0 adds one bit to ``ERR`` and removes a stall from an acquire that follows a release of its own line.
+
+Error register
+~~~~~~~~~~~~~~
+
+======== ============ ====== ==========================================================================
+Bits     Name         Access Content
+======== ============ ====== ==========================================================================
+7:0      protocol     W1C    Bit *b* is set when bank *b* raises a protocol-error event, as in A0.
+8        ``REFUSED``  W1C    Set when any bank refuses an acquire because its lock buffer is full (case A6).
+31:9     reserved     RO     Read zero, writes are ignored.
+======== ============ ====== ==========================================================================
+
+Bit 8 is provisional. It takes the lowest reserved bit, and its position may change until the register map is approved for firmware.
+
+Bit 8 is set at the same rising edge of ``clk`` at which the ``CNT`` of event 4 of the refusing bank counts the refusal, and refusals in several banks in one cycle set it once. It stays set until a write of 1 to bit 8 clears it. The clear takes effect at the edge at which the write reaches the core domain, and a write of 0 to bit 8 leaves it unchanged. Bits 7:0 and bit 8 are cleared independently by the bits of one write. A refusal that is counted at the edge of the clear leaves the bit set, so a refusal counted at or after that edge is never lost. ``rst_n`` clears bit 8 together with the rest of ``ERR``, and ``hresetn`` does not change it.
+
+The revision field of ``ID`` reads ``0x00`` in B0 as in A0.
+
+Acquire behind a release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In A0 an acquire of a line that reaches its bank in the cycle after a release of the same line waits in the bank until the release's change of the line's tag has been written. B0 passes the released line's state directly to the acquire. The latencies below are counted as in section Latency, for an acquire launched into an empty port queue one or two cycles after a release of the same line that frees it (case R2), at an idle bank with no other request for the line's set, so that the acquire is granted (case A4).
+
+======================================== ======== ========
+Acquire of the released line, launched   A0       B0
+======================================== ======== ========
+1 cycle after the release                7 cycles 5 cycles
+2 cycles after the release               6 cycles 6 cycles
+3 or more cycles after the release       5 cycles 5 cycles
+======================================== ======== ========
+
+The same change applies when the release hands the line to a waiter (case R1) and the acquire parks. Its park event is then raised one cycle earlier in B0. The outcome of every request, the order of responses and the release-to-grant bound are the same in both revisions.
+
+Differences for software
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================== =========================== ================================
+Item                                           A0                          B0
+============================================== =========================== ================================
+``ERR`` bit 8                                  reads zero, writes ignored  ``REFUSED``, write 1 to clear
+``ID`` revision field                          ``0x00``                    ``0x00``
+Acquire 1 cycle behind a release of its line   7 cycles                    5 cycles
+============================================== =========================== ================================
+
+Firmware that clears ``ERR`` by writing back the value it read, or by writing all ones, also clears bit 8 in B0. Because the revision field is the same, firmware can tell the revisions apart only after a refusal by a full lock buffer. After a reset with no write to ``ERR``, bit 8 reads 1 in B0, and zero in A0, once a read of event 4 of any bank's ``CNT`` has returned a value other than zero.
+

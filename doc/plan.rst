@@ -634,7 +634,7 @@ A0 is the signed-off base and is frozen. B0 is a metal-only respin of the routed
      - Forward of the new lock bit and owner into the acquire one cycle behind a release of its line, at most 30 spare gates in the bank, made once on the bank database so that every instance gets it
    * - Refusal status bit
      - top
-     - ``ERR`` bit 8, set by any bank's full-lock-buffer refusal and cleared by a write of 1, and the revision field moved to 0x01, at most 30 spare gates. The revision field can be moved only once A0 drives it from kept tie cells, which the RTL does not yet have.
+     - ``ERR`` bit 8, set by any bank's full-lock-buffer refusal and cleared by a write of 1, at most 30 spare gates (spare flops on existing leaves and chains included). The revision field stays 0x00, because it could be moved only if A0 drove it from kept tie cells, which the RTL does not have.
 
 Each change is made in these steps.
 
@@ -645,3 +645,41 @@ Each change is made in these steps.
 5. A layer XOR of the A0 and B0 GDS that shows no difference on the device layers (wells, active, gate and the Vt implants).
 
 Before RTL freeze the B0 forwarding ECO is run as a trial on the candidate A0 bank database, timed at SS, and its spare-gate count is recorded.
+
+B0 at the ports and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither change touches a port. Both levels keep their outline, pins, port budgets and timing exceptions, so the B0 views replace the A0 views without a change to the chip's floorplan, wiring or constraints. The register map gains ``ERR`` bit 8, the lowest of the reserved bits, and no other register changes. The bit is provisional until firmware approves the register map, and it is specified with its set, clear and reset behaviour in the interface specification, section Revision B0.
+
+Acquire behind a release in B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edges below follow the pipeline table for a release of line *L* launched in cycle 0 that frees the line (case R2), and an acquire of *L* launched in cycle 1 into an empty port queue, at an idle bank. The release is in stage M in cycle 3, and the acquire reaches the input register at edge 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - A0
+     - B0
+   * - 3
+     - The acquire is held by the same-set hold and by the tag write buffer hold, since stage M holds a release. The release writes the free tag into entry 0 of the tag write buffer at edge 4.
+     - The acquire leaves stage X, because stage M holds a release of its line and the tag write buffer is empty.
+   * - 4
+     - The acquire is held by the tag write buffer hold, since the buffer holds the release's tag. No lookup leaves, so the entry writes its macro.
+     - Stage M finds entry 0 valid and unlocked and reads the line as free (case A4). The acquire's tag write replaces entry 0, and the grant enters the output queue at edge 5.
+   * - 5
+     - The acquire leaves stage X.
+     - The grant crosses the response crossbar and reaches O at edge 6.
+   * - 6 to 8
+     - Stage M at cycle 6, output queue at edge 7 and O at edge 8.
+     -
+
+The grant is seen at the core port in cycle 8 in A0 and in cycle 6 in B0, which gives 7 and 5 cycles from the acquire's launch. An acquire launched in cycle 2 reaches stage X in cycle 4, when the release has left stage M, so it waits one cycle for the buffer in both revisions and takes 6 cycles. A release that hands its line over writes no tag and holds the acquire for the same-set hold alone, one cycle in A0 and none in B0. The other cases of the stall remain in B0 (see Same-set stall in A0 and forwarding in B0). These figures are derived from the RTL and the patch. They are not measured.
+
+Refusal bit in B0
+~~~~~~~~~~~~~~~~~
+
+The register file registers each bank's event pulses beside the counters (``event_seen``), and the same register sets bit 8 and clocks the counter of event 4, so the bit and that count change at one edge. The bit's next state is the OR of the eight registered full-lock-buffer pulses with the old bit masked by its clear, so a pulse in the cycle of the clear wins, as for bits 7:0. The clear is an access that writes the ``ERR`` word with bit 8 of the write data set. Its flop is a spare scan flop on an ungated ``clk`` leaf by the register file, because a refusal pulse can be the only change in its cycle, and spare gates give it the synchronous reset of the west column's leaf reset. A0 registers only bits 7:0 of ``hwdata``, behind the write-data clock gate, so bit 8 is held by a spare ``hclk`` scan flop on an ungated leaf that loads with the gate's enable. That flop has no reset, like the other write-data bits, and it is read only by an access that writes.
+
