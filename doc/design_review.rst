@@ -252,12 +252,12 @@ The change that reads the data macros one stage later from registers (plan, sect
      - An acquire of the released line waits in stage X ahead of the release, held for the tag write buffer behind an earlier release that frees another line (grant after 7 cycles), for a fill operation and its replays (11 cycles), or for an output-queue credit while another core's stopped responses hold every credit (unbounded).
      - serious
      - Open. A release that may pass an earlier acquire of its own line needs an ordering rule in the interface specification, and was not designed.
-     - open, listed as a miss of the release bound
+     - open, listed as a miss of the release bound; ``make -f tb/tb.mk bench-bound`` runs ``test=held_acquire`` with ``hold=tag_buffer`` (7 cycles), ``hold=fill`` (10) and ``hold=credit`` (37 with a core stopped for 40 cycles), each failing
    * - C3
      - A release that hands its line over waits in the release slot, which the lock buffer does not query, and is held for the tag write buffer like a release that may write a tag; with one other release the grant comes after 7 cycles.
      - serious
      - Open. Two more lock-buffer queries, or a flag written with the slot entry, would let such a release pass as the plan intends.
-     - open, listed as a miss of the release bound
+     - open, listed as a miss of the release bound; ``make -f tb/tb.mk bench-bound`` runs ``test=slot_release`` (7 cycles), failing
    * - C4
      - One line buffer is free, a read of set 1 in stage M takes it, and a read of set 2 leaves stage X in the same cycle and misses with no line buffer free.
      - serious

@@ -3737,6 +3737,8 @@ package bench_tests_pkg;
 
     // run control
 
+    `include "tb/bench_bound.svh"
+
     task automatic run();
       rst_n_drive = 1'b0;
       -> reset_changed;
@@ -3763,6 +3765,7 @@ package bench_tests_pkg;
         "data": test_data();
         "ahb": test_ahb();
         "reset": test_reset();
+        "held_acquire", "slot_release": test_release_bound();
         default: fail($sformatf("unknown test %s", test));
       endcase
       finish_run();
