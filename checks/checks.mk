@@ -89,6 +89,20 @@ $(TOP_FINAL): $(wildcard $(TOP_DEF)) $(wildcard $(BANK_LEF))
 	@CHECK_NAME=tywyn_l1 CHECK_DEF=$(TOP_DEF) CHECK_LEFS=$(BANK_LEF) CHECK_NETLIST=$@ CHECK_SPEF=$(TOP_FINAL_SPEF) \
 	$(VERDICT) $(dir $@)export.log $(LAYOUT_CHECK) $(CHECKS)/export.tcl || (rm -f $@; false)
 
+# The timing checks read sign-off's extraction of each level, which must
+# belong to the DEF checked. The export's own extraction guesses the layer
+# and via resistance that the LEF leaves out, and times the top's long wires
+# and clock trunk slower than sign-off does (124.6 ps on one link path).
+SIGNOFF_BANK_SPEF ?= $(BUILD)/signoff/tywyn_bank/parasitics/SS.spef
+SIGNOFF_TOP_SPEF ?= $(BUILD)/signoff/tywyn_l1/parasitics/SS.spef
+signoff_extraction = $(if $(2),test -s $(1) && grep -q "$$(sha256sum < $(2) | cut -d' ' -f1)" $(dir $(1))../report.json || \
+  { echo "FAIL $(1) is not sign-off's extraction of $(2)"; exit 1; })
+.PHONY: extraction-bank extraction-top
+extraction-bank:
+	@$(call signoff_extraction,$(SIGNOFF_BANK_SPEF),$(BANK_DEF))
+extraction-top:
+	@$(call signoff_extraction,$(SIGNOFF_TOP_SPEF),$(TOP_DEF))
+
 # each two-level check runs both parts, so that a missing top still shows the bank's figure
 both_parts = status=0; for part in $(1); do \
   $(MAKE) --no-print-directory -f $(CHECKS)/checks.mk $$part || status=1; done; exit $$status
@@ -106,23 +120,23 @@ TOP_SDC_DIR ?= $(ROOT)/constraints/tywyn_l1
 check-clock-tree:
 	@$(call both_parts,check-clock-tree-bank check-clock-tree-flat)
 
-check-clock-tree-bank: $(BANK_FINAL)
+check-clock-tree-bank: $(BANK_FINAL) extraction-bank
 	@CHECK_NAME=tywyn_bank $(CLOCK_LIMITS) FLAT_TOP=tywyn_bank FLAT_NETLISTS="$(BANK_FINAL)" \
-	FLAT_SPEFS="$(BANK_FINAL_SPEF)" CLOCK_SDC=$(BANK_FUNC_SDC) \
+	FLAT_SPEFS="$(SIGNOFF_BANK_SPEF)" CLOCK_SDC=$(BANK_FUNC_SDC) \
 	$(VERDICT) $(CHECK_DIR)/clock_tree_bank.log $(LAYOUT_CHECK) $(CHECKS)/clock_tree.tcl
 
-check-clock-tree-flat: $(BANK_FINAL) $(TOP_FINAL)
+check-clock-tree-flat: $(BANK_FINAL) $(TOP_FINAL) extraction-bank extraction-top
 	@CHECK_NAME=tywyn_l1 $(CLOCK_LIMITS) FLAT_TOP=tywyn_l1 FLAT_NETLISTS="$(BANK_FINAL) $(TOP_FINAL)" \
-	FLAT_SPEFS="$(TOP_FINAL_SPEF) $(BANK_FINAL_SPEF)" CLOCK_SDC=$(TOP_SDC_DIR)/func.sdc \
+	FLAT_SPEFS="$(SIGNOFF_TOP_SPEF) $(SIGNOFF_BANK_SPEF)" CLOCK_SDC=$(TOP_SDC_DIR)/func.sdc \
 	$(VERDICT) $(CHECK_DIR)/clock_tree_flat.log $(LAYOUT_CHECK) $(CHECKS)/clock_tree.tcl
 
 # flat setup and hold in every mode at SS and FF, one session a mode
 FLAT_MODES ?= func shift capture
 LEVEL_REPORTS ?= $(BUILD)/signoff/tywyn_bank/report.json $(BUILD)/signoff/tywyn_l1/report.json
-check-flat-timing: $(BANK_FINAL) $(TOP_FINAL)
+check-flat-timing: $(BANK_FINAL) $(TOP_FINAL) extraction-bank extraction-top
 	@status=0; for mode in $(FLAT_MODES); do \
 	  CHECK_NAME=tywyn_l1 FLAT_MODE=$$mode FLAT_SDC=$(TOP_SDC_DIR)/$$mode.sdc FLAT_CORNERS="SS FF" \
-	  FLAT_TOP=tywyn_l1 FLAT_NETLISTS="$(BANK_FINAL) $(TOP_FINAL)" FLAT_SPEFS="$(TOP_FINAL_SPEF) $(BANK_FINAL_SPEF)" \
+	  FLAT_TOP=tywyn_l1 FLAT_NETLISTS="$(BANK_FINAL) $(TOP_FINAL)" FLAT_SPEFS="$(SIGNOFF_TOP_SPEF) $(SIGNOFF_BANK_SPEF)" \
 	  LEVEL_REPORTS="$(LEVEL_REPORTS)" \
 	  $(VERDICT) $(CHECK_DIR)/flat_timing_$$mode.log $(LAYOUT_CHECK) $(CHECKS)/flat_timing.tcl || status=1; \
 	done; exit $$status
@@ -210,7 +224,8 @@ TEST_INPUTS := $(ROOT)/tests/cases/checks
 TEST_OUT := $(CHECK_DIR)/tests
 NO_LAYOUT := BANK_DEF= TOP_DEF= BANK_LEF= CHECK_DIR=$(TEST_OUT)
 FLAT_TEST := $(NO_LAYOUT) BANK_FINAL=$(TEST_INPUTS)/flat/bank.v BANK_FINAL_SPEF=$(TEST_INPUTS)/flat/tywyn_bank.spef \
-  TOP_FINAL=$(TEST_INPUTS)/flat/top.v TOP_FINAL_SPEF=$(TEST_INPUTS)/flat/tywyn_l1.spef FLAT_MODES=func
+  TOP_FINAL=$(TEST_INPUTS)/flat/top.v TOP_FINAL_SPEF=$(TEST_INPUTS)/flat/tywyn_l1.spef FLAT_MODES=func \
+  SIGNOFF_TOP_SPEF=$(TEST_INPUTS)/flat/tywyn_l1.spef SIGNOFF_BANK_SPEF=$(TEST_INPUTS)/flat/tywyn_bank.spef
 expect_fail = if $(MAKE) --no-print-directory -f $(CHECKS)/checks.mk $(2) > $(TEST_OUT)/$(1).out 2>&1; then \
     echo "FAIL test $(1): the check passed on its bad input"; failed=$$((failed + 1)); \
   elif grep -q -- '$(3)' $(TEST_OUT)/$(1).out; then \
@@ -228,6 +243,8 @@ check-tests: $(CELL_MODELS)
 	$(call expect_fail,spares,check-spares $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/few_spares.def,^FAIL tywyn_bank: stage-M cluster) \
 	$(call expect_fail,clock-tree,check-clock-tree-flat $(FLAT_TEST) TOP_SDC_DIR=$(TEST_INPUTS)/flat,^FAIL tywyn_l1: skew across) \
 	$(call expect_fail,flat-timing,check-flat-timing $(FLAT_TEST) TOP_SDC_DIR=$(TEST_INPUTS)/flat,^FAIL tywyn_l1: flat func setup) \
+	$(call expect_fail,extraction,extraction-bank $(NO_LAYOUT) BANK_DEF=$(TEST_INPUTS)/layout/overfull.def \
+	  SIGNOFF_BANK_SPEF=$(TEST_INPUTS)/flat/tywyn_bank.spef,is not sign-off's extraction) \
 	$(call expect_fail,clock-slew,check-clock-slew-bank $(FLAT_TEST) BANK_SDC_DIR=$(TEST_INPUTS)/flat,^FAIL tywyn_bank: clock-tree slew) \
 	$(call expect_fail,scan-shift,check-scan-shift-bank $(NO_LAYOUT) BANK_FINAL=$(TEST_INPUTS)/scan_shift/broken_chain.v,^FAIL scan chain 1) \
 	$(call expect_fail,four-state,check-four-state CHECK_DIR=$(TEST_OUT) \

@@ -76,6 +76,14 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $driver]
+  set port [get_ports -quiet $driver]
+  if {[llength $pin] == 0 && [llength $port] == 1 && [get_property $port direction] eq "input"} {
+    # sign-off's extraction leaves out the nets of unused inputs
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+  }
   if {[llength $pin] == 1} {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0} {
