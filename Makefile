@@ -38,7 +38,8 @@ equivalence-synth equivalence-final equivalence-fault:
 # own checks and the equivalence of the final netlists. The bank's timing ECO
 # and the top's read the parasitics of a first sign-off run on the routed
 # level, whose slack may still fail there; the bank's writes the views that
-# the top is laid out with. The bank's whole run comes first, since the top's run reads its
+# the top is laid out with. The top's ECO runs a second round on sign-off's
+# extraction of the first. The bank's whole run comes first, since the top's run reads its
 # report. Every part runs, and the target fails if any of them did.
 signoff:
 	$(SUB) -f flow/bank.mk bank-final
@@ -47,6 +48,8 @@ signoff:
 	$(SUB) -f flow/top.mk top-final
 	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
 	$(SUB) -f flow/top.mk top-eco
+	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
+	$(SUB) -f flow/top.mk top-eco TOP_ECO_ROUND=2
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
 	$(SIGNOFF) run signoff/tywyn_l1.toml || { status=1; failed="$$failed tywyn_l1"; }; \

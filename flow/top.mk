@@ -61,7 +61,7 @@ top-route: top-netlist
 # the names that sign-off reads
 top-final: top-netlist
 	$(TOP_LAYOUT) finish
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_DIR)/final/*.routed.*
+	rm -rf $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_VARIANT)_eco* $(TOP_DIR)/final/*.routed.*
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/tywyn_l1.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/tywyn_l1.gds
@@ -73,12 +73,18 @@ top-layout: top-place top-cts top-route top-final
 # Timing ECO on the routed top, timed with the parasitics of sign-off's last
 # run, as the bank's (flow/bank.mk, bank-eco). The banks are timed by their
 # views of each corner.
-TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
-TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_ECO_VARIANT)
-TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
-TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
 # The ECO times the nets that it adds on its own estimates, which read hold at
-# FF 11.8 ps better than sign-off's extraction of the same nets.
+# FF 11.8 to 16.9 ps better than sign-off's extraction of the same nets, the
+# more the more cells it adds. A second round, on sign-off's extraction of the
+# first round's layout, mends what those estimates missed.
+TOP_ECO_ROUND ?= 1
+eco_variant = $(TOP_VARIANT)_eco$(if $(filter-out 1,$(1)),$(1))
+TOP_ECO_VARIANT = $(call eco_variant,$(TOP_ECO_ROUND))
+TOP_ECO_RESULTS = $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_ECO_VARIANT)
+TOP_ECO_INPUT ?= $(if $(filter 1,$(TOP_ECO_ROUND)),$(TOP_RESULTS)/6_final.odb,$(TOP_DIR)/results/asap7/tywyn_l1/$(call \
+  eco_variant,$(shell expr $(TOP_ECO_ROUND) - 1))/6_final.odb)
+TOP_ECO_READ = $(TOP_DIR)/final/tywyn_l1.$(if $(and $(filter 1,$(TOP_ECO_ROUND)),$(wildcard $(TOP_DIR)/final/tywyn_l1.routed.def)),routed.)def
+TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
 TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
 top_signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(TOP_SIGNOFF)/liberty$(library)) $(library)))
@@ -95,9 +101,8 @@ top-eco:
 	test -s $(TOP_ECO_INPUT) || (echo "no routed top database $(TOP_ECO_INPUT)"; false)
 	for corner in SS TT FF; do \
 	  test -s $(TOP_SIGNOFF)/parasitics/$$corner.spef || { echo "no sign-off parasitics $$corner.spef"; exit 1; }; done
-	routed=$(TOP_DIR)/final/tywyn_l1.routed.def; test -e $$routed || routed=$(TOP_DIR)/final/tywyn_l1.def; \
-	  grep -q "$$(sha256sum < $$routed | cut -d' ' -f1)" $(TOP_SIGNOFF)/report.json || \
-	  { echo "sign-off's last run did not read the routed layout $$routed"; exit 1; }
+	grep -q "$$(sha256sum < $(TOP_ECO_READ) | cut -d' ' -f1)" $(TOP_SIGNOFF)/report.json || \
+	  { echo "sign-off's last run did not read the layout $(TOP_ECO_READ) of ECO round $(TOP_ECO_ROUND)"; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_LAYOUT) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl \
