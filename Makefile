@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci signoff handoff function layout-ci route-ci early floorplan-check model bench picture clean \
+.PHONY: help ci signoff handoff function layout-ci bank-layout-ci top-layout-ci route-ci route-ci-bank route-ci-top early early-bank early-top floorplan-check floorplan-check-bank floorplan-check-top model bench picture clean \
   equivalence-synth equivalence-final equivalence-fault
 
 help:
@@ -66,14 +66,16 @@ handoff:
 # lock, design, bench, coverage and mutants at every level
 function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(if $(CI_JOBS),-j $(CI_JOBS)) --only lock,design,bench,coverage,mutants --out build/signoff_ci/$$level.function || exit 1; \
 	done
 
 # full-size flow of every level through detailed routing and GDS; the top is
 # laid out with the bank's routed views
-layout-ci:
+layout-ci: bank-layout-ci top-layout-ci
+bank-layout-ci:
 	$(SUB) -f flow/bank.mk bank-place
 	$(SUB) -f flow/bank.mk bank-final bank-abstract
+top-layout-ci:
 	$(SUB) -f flow/top.mk top-place
 	$(SUB) -f flow/top.mk top-final
 
@@ -86,30 +88,50 @@ layout-ci:
 # top is judged as tywyn_l1-routed, whose own pending rows list the hold
 # misses that the ECO mends.
 LAYOUT_CHECKS := placement,macros,grid,routing,slack
-route-ci:
-	$(SIGNOFF) run signoff/tywyn_bank.toml --only $(LAYOUT_CHECKS),constrained,exceptions --out build/signoff_ci/tywyn_bank.layout
-	$(SIGNOFF) run signoff/tywyn_l1-routed.toml --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
+CI_JOBS ?= 4
+route-ci: route-ci-bank route-ci-top
+route-ci-bank:
+	$(SIGNOFF) run signoff/tywyn_bank.toml -j $(CI_JOBS) --only $(LAYOUT_CHECKS),constrained,exceptions --out build/signoff_ci/tywyn_bank.layout
+route-ci-top:
+	$(SIGNOFF) run signoff/tywyn_l1-routed.toml -j $(CI_JOBS) --only $(LAYOUT_CHECKS) --out build/signoff_ci/tywyn_l1.layout
 
-early:
-	$(SIGNOFF) run signoff/tywyn_bank.toml --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
-	$(SIGNOFF) run signoff/tywyn_l1.toml --early build/flow_top/tywyn_l1_placed.def --out build/signoff_ci/tywyn_l1.early
+early: early-bank early-top
+early-bank:
+	$(SIGNOFF) run signoff/tywyn_bank.toml -j $(CI_JOBS) --early build/flow_bank/tywyn_bank_placed.def --out build/signoff_ci/tywyn_bank.early
+early-top:
+	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(CI_JOBS) --early build/flow_top/tywyn_l1_placed.def --out build/signoff_ci/tywyn_l1.early
 
-floorplan-check:
+floorplan-check: floorplan-check-bank floorplan-check-top
+floorplan-check-bank:
 	$(SUB) -f flow/bank.mk bank-check bank-check-faults
+floorplan-check-top:
 	$(SUB) -f flow/top.mk top-check
 
-# The function checks run in the background beside the layout, and the rest
-# follows both. The stock flow cannot run its stages in parallel, so make's
-# own -j is not used.
+# The checks of each level start as soon as the stage they read is built and
+# run in the background beside the rest of the layout, each group in order
+# with its own log. The stock flow cannot run its stages in parallel, so the
+# layout itself stays in sequence. Every group runs, and the target fails if
+# any of them did.
+CI_LOG := build/ci
+ci_group = { $(SUB) $(2) > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; }
 ci:
-	@mkdir -p build
-	@$(SUB) function > build/ci_function.log 2>&1 & function_pid=$$!; \
-	$(SUB) layout-ci; layout_status=$$?; \
-	wait $$function_pid; function_status=$$?; \
-	cat build/ci_function.log; \
-	if [ $$layout_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
-	  echo "make ci failed: layout $$layout_status, function $$function_status"; exit 1; fi
-	$(SUB) route-ci early floorplan-check equivalence-final equivalence-fault
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@$(call ci_group,function,function CI_JOBS=$(CI_JOBS)) & \
+	$(SUB) -f flow/bank.mk bank-place || { wait; exit 1; }; \
+	$(call ci_group,bank_placed,early-bank floorplan-check-bank) & \
+	$(SUB) -f flow/bank.mk bank-final bank-abstract || { wait; exit 1; }; \
+	$(call ci_group,bank_routed,route-ci-bank equivalence-final-tywyn_bank equivalence-fault) & \
+	$(SUB) -f flow/top.mk top-place || { wait; exit 1; }; \
+	$(call ci_group,top_placed,early-top floorplan-check-top) & \
+	$(SUB) -f flow/top.mk top-final || { wait; exit 1; }; \
+	$(call ci_group,top_routed,route-ci-top equivalence-final-tywyn_l1); \
+	wait; failed=; \
+	for group in function bank_placed bank_routed top_placed top_routed; do \
+	  echo "== $$group"; cat $(CI_LOG)/$$group.log; \
+	  test "$$(cat $(CI_LOG)/$$group.status 2>/dev/null)" = 0 || failed="$$failed $$group"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci failed:$$failed"; exit 1; fi; \
+	echo "make ci passed"
 
 clean:
 	rm -rf build/*
