@@ -6,7 +6,7 @@ B0 is a metal-only respin of the routed A0 layouts with two changes. Each change
 Stage-M forwarding
 ------------------
 
-In A0 an acquire in the input register that follows a release of its own line waits one cycle in stage X, held by the same-set hold and by the tag write buffer hold, since the release may change the line's lock bit. In B0 it leaves at once while the tag write buffer is empty. A release that frees its line writes the free tag into entry 0 of the buffer at the end of stage M, so when the acquire reaches stage M with an unlocked entry 0, it reads its line as free in place of the lock bit it took from the tag macro. A release that hands the line over writes no tag, and the lock buffer then gives the acquire the current state.
+In A0 an acquire in the input register that follows a release of its own line is held in stage X by the same-set hold and by the tag write buffer hold, since the release may change the line's lock bit. Behind a release that frees the line it waits two cycles, the second while the release's tag write leaves the buffer, and behind a release that hands the line over it waits one. In B0 it leaves at once while the tag write buffer is empty. A release that frees its line writes the free tag into entry 0 of the buffer at the end of stage M, so when the acquire reaches stage M with an unlocked entry 0, it reads its line as free in place of the lock bit it took from the tag macro. A release that hands the line over writes no tag, and the lock buffer then gives the acquire the current state.
 
 The only other write that can wait in entry 0 at that point is an owner write-back, which is always locked, so the select needs no set compare. The acquire's own tag write then replaces entry 0 instead of entering entry 1, so that two writes of one way never wait in the buffer together, where a lookup that drains only the first would see the older one.
 
@@ -28,6 +28,7 @@ File                       Content
 ``b0_forwarding.patch``    ``bank_pipe.sv``, ``bank_tags.sv``, ``tywyn_bank.sv``
 ``b0_refusal_bit.patch``   ``ahb_regs.sv``, ``reg_file.sv``
 ``flow/eco/find_nets.py``  Finds the nets that a change reconnects, by simulating the database's netlist against the functions the RTL gives them
+``flow/eco/mutants.py``    Hand mutants of the patched lines, and the testbench runs that must catch them
 ``flow/eco/*.tcl``         The ECO of each level, its common procedures, timing before and after
 ``flow/eco.mk``            Make targets below
 ========================== ==============================================================
@@ -38,7 +39,8 @@ The patches are unified diffs against ``rtl/`` and are applied with ``patch -p1`
 Target                     Work
 ========================== ==============================================================
 ``eco-rtl``                Copies of ``rtl/`` with each patch and with both, in ``build/eco/rtl_*``
-``eco-bench``              The testbench on each copy, and the refusal bit again under ``+revision=1``
+``eco-bench``              The testbench on each copy, expecting the changes of that copy, and the locks and ahb runs expecting the other revision of each change, which must fail
+``eco-mutants``            The hand mutants, in one copy of ``rtl_b0``, against the testbench
 ``eco-trial-bank``         The forwarding ECO on the newest A0 bank database, or ``ECO_BANK_DB``, with setup at SS before and after
 ``eco-trial-top``          The refusal-bit ECO on the newest A0 top database, or ``ECO_TOP_DB``
 ``eco-proof-bank``         Equivalence of the bank after the ECO with the forwarding RTL

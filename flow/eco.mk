@@ -1,4 +1,4 @@
-# B0 change trials: make eco-rtl, eco-bench, eco-trial-bank, eco-trial-top, eco-proof-bank
+# B0 change trials: make eco-rtl, eco-bench, eco-mutants, eco-trial-bank, eco-trial-top, eco-proof-bank
 ROOT ?= $(CURDIR)
 TOOLS_DIR ?= $(ROOT)/tools
 include $(TOOLS_DIR)/tools.mk
@@ -33,23 +33,50 @@ $(ECO_DIR)/rtl_%/rtl/.patched: $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/e
 	done
 	touch $@
 
-# The testbench of each patched copy. The refusal bit is checked again with
-# +revision=1, under which the bench expects bit 8 of ERR; the revision field
-# is not moved, so there every error must be a read of ID.
-ECO_REVISION_RUNS := test=locks test=ahb test=random,seed=1
+# The testbench of each patched copy, every run expecting the changes of that copy. The
+# directed B0 cases stand in the locks run (forwarding) and the ahb run (refusal bit), so
+# each of these runs must also fail when it expects the other revision of its change, on
+# rtl/ and on every copy, or the cases cannot tell the revisions apart.
+ECO_EXPECT := forwarding:+forwarding=1 refusal_bit:+refusal_bit=1 b0:+revision=1
+ECO_CASE_RUNS := forwarding:test=locks refusal_bit:test=ahb
+ECO_A0_BENCH := $(ROOT)/build/tb/obj/Vtywyn_tb
+
 eco-bench: eco-rtl
-	for change in $(ECO_CHANGES) b0; do \
-	  echo "== $$change"; \
+	$(MAKE) --no-print-directory -f tb/tb.mk bench-build BENCH_JOBS=$(ECO_THREADS)
+	@failed=; \
+	for copy in $(ECO_EXPECT); do \
+	  change=$${copy%%:*}; expect=$${copy#*:}; \
+	  echo "== $$change, $$expect"; \
 	  (cd $(ECO_DIR)/rtl_$$change && $(MAKE) --no-print-directory -f tb/tb.mk bench BENCH_DIR=$(ECO_DIR)/rtl_$$change/bench \
-	    BENCH_JOBS=$(ECO_THREADS)) || echo "bench of $$change failed"; \
-	done
-	for run in $(ECO_REVISION_RUNS); do \
-	  log=$(ECO_DIR)/rtl_refusal_bit/bench/revision_$$run.log; \
-	  $(ECO_DIR)/rtl_refusal_bit/bench/obj/Vtywyn_tb $$(echo $$run | sed 's/^/+/; s/,/ +/g') +revision=1 \
-	    +period_ns=0.851 > $$log 2>&1; \
-	  printf '%-22s revision 1: %3d errors, %3d not on ID\n' $$run $$(grep -c 'BENCH ERROR' $$log) \
-	    $$(grep 'BENCH ERROR' $$log | grep -vc 'ID reads\|7431000f\|changed ID'); \
-	done
+	    BENCH_JOBS=$(ECO_THREADS) BENCH_ARGS="$$expect") || failed="$$failed $$change"; \
+	done; \
+	echo "== each change's runs expecting the other revision"; \
+	mkdir -p $(ECO_DIR)/cross; \
+	for copy in a0 $(ECO_CHANGES) b0; do \
+	  for check in $(ECO_CASE_RUNS); do \
+	    change=$${check%%:*}; run=$${check#*:}; \
+	    case $$copy in \
+	      a0) bench=$(ECO_A0_BENCH); args="+$$change=1";; \
+	      b0) bench=$(ECO_DIR)/rtl_b0/bench/obj/Vtywyn_tb; args="+revision=1 +$$change=0";; \
+	      $$change) bench=$(ECO_DIR)/rtl_$$copy/bench/obj/Vtywyn_tb; args="+$$change=0";; \
+	      *) continue;; \
+	    esac; \
+	    log=$(ECO_DIR)/cross/$$copy.$$change.log; \
+	    $$bench +$$(echo $$run | sed 's/,/ +/g') $$args +period_ns=0.851 > $$log 2>&1; \
+	    if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then \
+	      verdict="PASSES, so its cases miss the change"; failed="$$failed $$copy/$$change"; \
+	    else \
+	      verdict="fails, $$(grep -c 'BENCH ERROR' $$log) errors"; \
+	    fi; \
+	    printf '%-12s %-10s %-28s %s\n' $$copy $$run "$$args" "$$verdict"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-bench failed:$$failed"; exit 1; fi
+
+# hand mutants of the patched lines, all in one copy of rtl_b0, each switched on by a plusarg
+.PHONY: eco-mutants
+eco-mutants: $(ECO_DIR)/rtl_b0/rtl/.patched
+	python3 $(ECO_FLOW)/mutants.py $(ECO_DIR)/rtl_b0 $(ECO_DIR)/mutants --jobs $(ECO_THREADS)
 
 # bank: the newest stage of the A0 layout, or ECO_BANK_DB
 ECO_BANK_RESULTS := $(ROOT)/build/flow_bank/results/asap7/tywyn_bank/base

@@ -115,6 +115,9 @@ module bench_control
   int unsigned seed = 1;
   int scale = 100;
   int revision = 0;
+  int forwarding = -1;
+  int refusal_bit = -1;
+  int id_revision = 0;
   longint watchdog = 400000;
   real period_ns = 0.851;
   bench_tests tests;
@@ -133,12 +136,19 @@ module bench_control
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scale=%d", scale));
     void'($value$plusargs("revision=%d", revision));
+    void'($value$plusargs("forwarding=%d", forwarding));
+    void'($value$plusargs("refusal_bit=%d", refusal_bit));
+    void'($value$plusargs("id_revision=%d", id_revision));
     void'($value$plusargs("watchdog=%d", watchdog));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("max_messages=%d", max_messages));
     void'($value$plusargs("period_ns=%f", period_ns));
     build(seed);
-    tests = new(test, seed, scale, revision, period_ns);
+
+    // +revision=1 expects both B0 changes, and each switch overrides its own
+    reference.forwarding = (forwarding < 0) ? (revision != 0) : (forwarding != 0);
+    reference.refusal_bit = (refusal_bit < 0) ? (revision != 0) : (refusal_bit != 0);
+    tests = new(test, seed, scale, id_revision, period_ns);
     tests.run();
   end
 

@@ -12,12 +12,17 @@ package bench_tests_pkg;
   localparam logic [11:0] REG_STAT = 12'h020;
   localparam logic [11:0] REG_CNT = 12'h100;
 
+  // launch cycles of the refusal against its clear, from the write's address phase, and runs of each
+  localparam int CLEAR_SWEEP_FIRST = -3;
+  localparam int CLEAR_SWEEP_LAST = 3;
+  localparam int CLEAR_SWEEP_RUNS = 3;
+
   class bench_tests;
 
     string test = "random";
     int unsigned seed = 1;
     int scale = 100;
-    int revision = 0;
+    int id_revision = 0;
     real period_ns = 0.851;
     prng rng;
     ahb_master_model ahb;
@@ -27,11 +32,14 @@ package bench_tests_pkg;
     int same_set_store_cycles = 0;
     int same_set_load_cycles = 0;
 
-    function new(string name, int unsigned run_seed, int run_scale, int run_revision, real clock_period);
+    // largest grant latency of a free-line acquire one cycle behind a release of its line
+    int acquire_after_release_cycles = -1;
+
+    function new(string name, int unsigned run_seed, int run_scale, int run_id_revision, real clock_period);
       test = name;
       seed = run_seed;
       scale = run_scale;
-      revision = run_revision;
+      id_revision = run_id_revision;
       period_ns = clock_period;
       rng = new(seed * 7 + 3);
       ahb = new();
@@ -259,7 +267,7 @@ package bench_tests_pkg;
     endtask
 
     function automatic logic [31:0] expected_id();
-      return {16'h7431, 8'(revision), 8'(LB_ENTRIES)};
+      return {16'h7431, 8'(id_revision), 8'(LB_ENTRIES)};
     endfunction
 
     // compares every register with the events the bench counted since the last core reset; call when quiet
@@ -271,13 +279,7 @@ package bench_tests_pkg;
       if (id_value !== expected_id()) begin
         fail($sformatf("%s: ID reads %h, expected %h", where, id_value, expected_id()));
       end
-      expected_err = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        expected_err[b] = reference.err_expected[b];
-      end
-      if (revision != 0) begin
-        expected_err[8] = reference.full_buffer_sticky;
-      end
+      expected_err = reference.expected_err();
       if (err_value !== expected_err) begin
         fail($sformatf("%s: ERR reads %h, expected %h", where, err_value, expected_err));
       end
@@ -317,14 +319,7 @@ package bench_tests_pkg;
       if (error) begin
         fail("ERR write answered ERROR");
       end else begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          if (bits[b]) begin
-            reference.err_expected[b] = 1'b0;
-          end
-        end
-        if (bits[8] && revision != 0) begin
-          reference.full_buffer_sticky = 1'b0;
-        end
+        reference.on_err_write(bits);
       end
     endtask
 
@@ -722,51 +717,64 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, "A2");
     endtask
 
-    // A6: every lock-buffer entry of a bank in use, then an acquire of another held line
-    task automatic lock_full_buffer();
-      word_addr_t lines[NUM_CORES];
-      int ids[NUM_CORES];
+    // Every lock-buffer entry of a bank in use: core 0 owns one line for each entry, each with one
+    // waiter, and core 1 owns one more line that no core waits on.
+    word_addr_t full_lines[NUM_CORES];
+    int full_ids[NUM_CORES];
+
+    task automatic fill_lock_buffer(int bank, int tag_base);
       int id;
       logic [31:0] value;
       bit error;
-      int bank;
-      bank = 2;
-      if (LB_ENTRIES >= NUM_CORES) begin
-        info("A6: more lock-buffer entries than cores, so no acquire can find the buffer full");
-        return;
-      end
       for (int k = 0; k < NUM_CORES; k++) begin
-        lines[k] = make_addr(bank, 44 + k / 3, 1500 + k, 0);
+        full_lines[k] = make_addr(bank, 44 + k / 3, tag_base + k, 0);
       end
       for (int k = 0; k <= LB_ENTRIES; k++) begin
         int holder;
         holder = (k == LB_ENTRIES) ? 1 : 0;
-        id = acquire(holder, lines[k]);
+        id = acquire(holder, full_lines[k]);
         expect_kind(holder, id, RSP_GRANT, 2000, "A6 owner");
       end
       for (int c = 1; c <= LB_ENTRIES; c++) begin
-        ids[c] = acquire(c % NUM_CORES, lines[c - 1]);
+        full_ids[c] = acquire(c % NUM_CORES, full_lines[c - 1]);
       end
       wait_idle(4000, 1'b1, "A6 parking");
       reg_read(REG_STAT + 12'(4 * bank), value, error);
       if (error || value[5:0] != 6'(LB_ENTRIES)) begin
         fail($sformatf("A6: STAT of bank %0d reads %h with %0d contended lines", bank, value, LB_ENTRIES));
       end
-      id = cores[0].push(OP_ACQUIRE, lines[LB_ENTRIES], '0, '0, -1, 0, 1'b0, 1'b0);
-      expect_kind(0, id, RSP_REFUSED, 200, "A6 full lock buffer");
+    endtask
+
+    // the acquire of the line without waiters, refused in case A6
+    function automatic int refuse_full(longint not_before = 0);
+      return cores[0].push(OP_ACQUIRE, full_lines[LB_ENTRIES], '0, '0, -1, not_before, 1'b0, 1'b0);
+    endfunction
+
+    task automatic drain_lock_buffer();
       for (int k = 0; k < LB_ENTRIES; k++) begin
-        void'(release_lock(0, lines[k]));
-        expect_kind((k + 1) % NUM_CORES, ids[k + 1], RSP_GRANT, 100, "A6 hand-off");
+        void'(release_lock(0, full_lines[k]));
+        expect_kind((k + 1) % NUM_CORES, full_ids[k + 1], RSP_GRANT, 100, "A6 hand-off");
         tick(10);
-        void'(release_lock((k + 1) % NUM_CORES, lines[k]));
+        void'(release_lock((k + 1) % NUM_CORES, full_lines[k]));
       end
-      void'(release_lock(1, lines[LB_ENTRIES]));
+      void'(release_lock(1, full_lines[LB_ENTRIES]));
       wait_idle(4000, 1'b0, "A6");
-      check_registers("A6");
-      if (revision != 0) begin
-        clear_err(32'h0000_0100);
-        check_registers("A6 after clearing ERR bit 8");
+    endtask
+
+    // A6: every lock-buffer entry of a bank in use, then an acquire of another held line
+    task automatic lock_full_buffer();
+      int id;
+      if (LB_ENTRIES >= NUM_CORES) begin
+        info("A6: more lock-buffer entries than cores, so no acquire can find the buffer full");
+        return;
       end
+      fill_lock_buffer(2, 1500);
+      id = refuse_full();
+      expect_kind(0, id, RSP_REFUSED, 200, "A6 full lock buffer");
+      drain_lock_buffer();
+      check_registers("A6");
+      clear_err(32'h0000_0100);
+      check_registers("A6 after clearing ERR bit 8");
     endtask
 
     // R3: a core that holds core_rsp_stop does not delay another core's grant
@@ -2040,6 +2048,275 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, what);
     endtask
 
+    // the first core after core in round-robin order among the cores given
+    function automatic int next_waiter(int core, int among[$]);
+      for (int offset = 1; offset <= NUM_CORES; offset++) begin
+        int c;
+        c = (core + offset) % NUM_CORES;
+        foreach (among[k]) begin
+          if (among[k] == c) begin
+            return c;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // An acquire that reaches its bank one cycle behind a release of its line by the owner, launched
+    // one cycle behind the release (lead 1) or with it from another core (lead 0), since the release
+    // takes the bank's arbiter first. Without waiters the acquire is granted, and its latency and
+    // that of the read behind it are those of the reference model's revision. A later acquire of
+    // another core must then park. With waiters the release hands the line to the first waiter
+    // after the owner, the acquire parks, and every later release hands over in round-robin order
+    // with the acquirer in its place. With beside set, a read of another set takes the place of the
+    // read behind the acquire and reads the tag macros while the acquire is in stage M, so that the
+    // release's tag write still waits in the buffer when the acquire writes its own.
+    task automatic lock_acquire_behind_release(int bank, int owner, int waiters[$], int acquirer, int lead, int index,
+                                               bit beside = 1'b0);
+      word_addr_t line;
+      word_addr_t probe;
+      int ids[NUM_CORES];
+      int waiting[$];
+      int id_release;
+      int id_acquire;
+      int id_probe;
+      int current;
+      int expected;
+      longint start;
+      string what;
+      what = $sformatf("acquire by core %0d %0d cycles behind the release by core %0d in bank %0d with %0d waiters",
+                       acquirer, lead, owner, bank, waiters.size());
+      line = make_addr(bank, 40 + index % 4, 9600 + index, 0);
+      probe = line;
+      probe[2:0] = 3'd7;
+      if (beside) begin
+        probe = make_addr(bank, 44 + index % 4, 9600 + index, 7);
+        warm_line((acquirer + 2) % NUM_CORES, probe);
+      end
+      ids[owner] = acquire(owner, line);
+      expect_kind(owner, ids[owner], RSP_GRANT, 2000, what);
+      foreach (waiters[k]) begin
+        ids[waiters[k]] = acquire(waiters[k], line);
+      end
+      wait_idle(3000, 1'b1, what);
+      tick(12);
+      start = cycle + 4;
+
+      id_release = release_lock(owner, line, start);
+      id_acquire = cores[acquirer].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + lead);
+      if (beside) begin
+        id_probe = cores[(acquirer + 2) % NUM_CORES].push(OP_READ, probe, '0, 8'h00, -1, start + lead + 1);
+      end else begin
+        id_probe = cores[acquirer].push(OP_READ, probe, '0, 8'h00, -1, start + lead);
+      end
+      tick(8);
+      if (!cores[owner].launched(id_release) || cores[owner].launch_cycle[id_release] != start ||
+          !cores[acquirer].launched(id_acquire) || cores[acquirer].launch_cycle[id_acquire] != start + lead) begin
+        fail($sformatf("%s: the release and the acquire were not launched %0d cycles apart from cycle %0d", what, lead, start));
+      end
+
+      if (waiters.size() == 0) begin
+        int late;
+        int id_late;
+        expect_kind(acquirer, id_acquire, RSP_GRANT, 100, what);
+        expected = reference.acquire_after_release_cycles(1'b1) + ((lead == 0) ? 1 : 0);
+        if (cores[acquirer].done(id_acquire) && latency(acquirer, id_acquire) != expected) begin
+          fail($sformatf("%s: granted after %0d cycles, expected %0d", what, latency(acquirer, id_acquire), expected));
+        end
+        if (lead == 1 && latency(acquirer, id_acquire) > acquire_after_release_cycles) begin
+          acquire_after_release_cycles = latency(acquirer, id_acquire);
+        end
+        if (beside) begin
+          await((acquirer + 2) % NUM_CORES, id_probe, 100, what);
+        end else begin
+          await(acquirer, id_probe, 100, what);
+          expected = reference.probe_after_release_cycles(1'b0) + ((lead == 0) ? 1 : 0);
+          if (cores[acquirer].done(id_probe) && latency(acquirer, id_probe) != expected) begin
+            fail($sformatf("%s: the read behind it answered after %0d cycles, expected %0d", what, latency(acquirer, id_probe), expected));
+          end
+        end
+
+        // the lock holds against an acquire close behind
+        late = (acquirer + 5 + index % 3) % NUM_CORES;
+        id_late = acquire(late, line, -1, start + lead + 1 + index % 3);
+        tick(40);
+        if (cores[late].done(id_late)) begin
+          fail($sformatf("%s: an acquire of core %0d was answered while core %0d holds the line", what, late, acquirer));
+        end
+        void'(release_lock(acquirer, line));
+        expect_kind(late, id_late, RSP_GRANT, 60, what);
+        tick(6);
+        void'(release_lock(late, line));
+        wait_idle(2000, 1'b0, what);
+        return;
+      end
+
+      current = next_waiter(owner, waiters);
+      await(current, ids[current], 40, what);
+      await(acquirer, id_probe, 100, what);
+      expected = reference.probe_after_release_cycles(waiters.size() > 0) + ((lead == 0) ? 1 : 0);
+      if (cores[acquirer].done(id_probe) && latency(acquirer, id_probe) != expected) begin
+        fail($sformatf("%s: the read behind it answered after %0d cycles, expected %0d", what, latency(acquirer, id_probe), expected));
+      end
+      if (cores[acquirer].done(id_acquire)) begin
+        fail($sformatf("%s: answered although core %0d got the line", what, current));
+      end
+      ids[acquirer] = id_acquire;
+      foreach (waiters[k]) begin
+        if (waiters[k] != current) begin
+          waiting.push_back(waiters[k]);
+        end
+      end
+      waiting.push_back(acquirer);
+      while (waiting.size() > 0) begin
+        int next;
+        next = next_waiter(current, waiting);
+        tick(10);
+        void'(release_lock(current, line));
+        await(next, ids[next], 40, what);
+        foreach (waiting[k]) begin
+          if (waiting[k] != next && cores[waiting[k]].done(ids[waiting[k]])) begin
+            fail($sformatf("%s: core %0d granted before core %0d", what, waiting[k], next));
+          end
+        end
+        foreach (waiting[k]) begin
+          if (waiting[k] == next) begin
+            waiting.delete(k);
+            break;
+          end
+        end
+        current = next;
+      end
+      tick(10);
+      void'(release_lock(current, line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // A read or a write of the line one cycle behind a release that frees it is held by the same-set
+    // stall in both revisions, because B0 lets only an acquire pass.
+    task automatic lock_access_behind_release(int bank, bit write, int index);
+      word_addr_t line;
+      int id;
+      int expected;
+      longint start;
+      string what;
+      string kind;
+      kind = write ? "write" : "read";
+      what = $sformatf("%s one cycle behind a release of its line in bank %0d", kind, bank);
+      line = make_addr(bank, 42, 9750 + index, 0);
+      id = acquire(7, line);
+      expect_kind(7, id, RSP_GRANT, 2000, what);
+      wait_idle(2000, 1'b0, what);
+      tick(12);
+      start = cycle + 4;
+      void'(release_lock(7, line, start));
+      line[2:0] = 3'd6;
+      if (write) begin
+        id = cores[6].push(OP_WRITE, line, rng.word64(), 8'hff, -1, start + 1);
+      end else begin
+        id = cores[6].push(OP_READ, line, '0, 8'h00, -1, start + 1);
+      end
+      await(6, id, 100, what);
+      expected = (write ? WRITE_HIT_CYCLES : READ_HIT_CYCLES) + 1;
+      if (cores[6].done(id) && latency(6, id) != expected) begin
+        fail($sformatf("%s: answered after %0d cycles, expected %0d", what, latency(6, id), expected));
+      end
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // An acquire of another line of the set, one cycle behind a release that frees its line. The
+    // forward serves only the released line, so the acquire waits as in A0 in both revisions, and it
+    // parks where another core holds its line.
+    task automatic lock_acquire_behind_set_release(int bank, bit held, int index);
+      word_addr_t line;
+      word_addr_t other;
+      word_addr_t probe;
+      int id;
+      int id_probe;
+      int id_holder;
+      longint start;
+      string what;
+      what = $sformatf("acquire of a %s line one cycle behind a release in its set in bank %0d", held ? "held" : "free", bank);
+      line = make_addr(bank, 45, 9800 + index, 0);
+      other = make_addr(bank, 45, 9900 + index, 0);
+      probe = other;
+      probe[2:0] = 3'd7;
+      warm_line(6, other);
+      id = acquire(7, line);
+      expect_kind(7, id, RSP_GRANT, 2000, what);
+      if (held) begin
+        id_holder = acquire(4, other);
+        expect_kind(4, id_holder, RSP_GRANT, 2000, what);
+      end
+      wait_idle(2000, 1'b0, what);
+      tick(12);
+      start = cycle + 4;
+      void'(release_lock(7, line, start));
+      id = cores[6].push(OP_ACQUIRE, other, '0, 8'h00, -1, start + 1);
+      id_probe = cores[6].push(OP_READ, probe, '0, 8'h00, -1, start + 1);
+      if (held) begin
+        await(6, id_probe, 100, what);
+        tick(30);
+        if (cores[6].done(id)) begin
+          fail($sformatf("%s: answered while core 4 holds the line", what));
+        end
+        void'(release_lock(4, other));
+      end
+      expect_kind(6, id, RSP_GRANT, 100, what);
+      if (!held && cores[6].done(id) && latency(6, id) != reference.acquire_after_release_cycles(1'b0)) begin
+        fail($sformatf("%s: granted after %0d cycles, expected %0d", what, latency(6, id), reference.acquire_after_release_cycles(1'b0)));
+      end
+      tick(6);
+      void'(release_lock(6, other));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // An acquire one cycle behind a release of its line, while the tag write of a free-line acquire of
+    // another set, launched one or two cycles before the release, still waits in the tag write
+    // buffer. The forward needs an empty buffer, so the acquire waits as in A0 in both revisions.
+    task automatic lock_acquire_behind_buffered_release(int bank, int lead, int index);
+      word_addr_t line;
+      word_addr_t free_line;
+      int id;
+      int id_free;
+      int id_late;
+      longint start;
+      string what;
+      what = $sformatf("acquire behind a release %0d cycles after a free-line acquire in bank %0d", lead, bank);
+      line = make_addr(bank, 46, 9950 + index, 0);
+      free_line = make_addr(bank, 47, 9950 + index, 0);
+      warm_line(2, free_line);
+      id = acquire(3, line);
+      expect_kind(3, id, RSP_GRANT, 2000, what);
+      wait_idle(2000, 1'b0, what);
+      tick(12);
+      start = cycle + 4;
+      id_free = cores[2].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start - lead);
+      void'(release_lock(3, line, start));
+      id = cores[5].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 1);
+      expect_kind(2, id_free, RSP_GRANT, 100, what);
+      expect_kind(5, id, RSP_GRANT, 100, what);
+      if (cores[5].done(id) && latency(5, id) != reference.acquire_after_release_cycles(1'b0)) begin
+        fail($sformatf("%s: granted after %0d cycles, expected %0d", what, latency(5, id), reference.acquire_after_release_cycles(1'b0)));
+      end
+
+      // both locks hold
+      id_late = acquire(8, line);
+      id = acquire(9, free_line);
+      tick(40);
+      if (cores[8].done(id_late) || cores[9].done(id)) begin
+        fail($sformatf("%s: a later acquire was answered while both lines are held", what));
+      end
+      void'(release_lock(5, line));
+      void'(release_lock(2, free_line));
+      expect_kind(8, id_late, RSP_GRANT, 60, what);
+      expect_kind(9, id, RSP_GRANT, 60, what);
+      tick(6);
+      void'(release_lock(8, line));
+      void'(release_lock(9, free_line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -2057,6 +2334,8 @@ package bench_tests_pkg;
       int waiters[$];
       int index;
       int writeback_banks[2] = '{4, 1};
+      int offsets[3] = '{3, 7, 11};
+      int places[5] = '{0, 1, 5, 9, 13};
       configure_quiet();
       arbiter_start();
       lock_basics();
@@ -2182,6 +2461,44 @@ package bench_tests_pkg;
           index++;
         end
       end
+
+      // B0 forwarding: acquires one cycle behind a release of their line, by the releaser and by
+      // another core without waiters in every bank, four beside a read of another set, and with one
+      // to three waiters after every owner, the acquirer taking each place in round-robin order
+      // among them; then what B0 still holds
+      index = 0;
+      waiters.delete();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lock_acquire_behind_release(b, 2 * b, waiters, 2 * b, 1, index++);
+        lock_acquire_behind_release(b, 2 * b, waiters, (2 * b + 9) % NUM_CORES, 1, index++);
+      end
+      lock_acquire_behind_release(3, 4, waiters, 11, 0, index++);
+      lock_acquire_behind_release(6, 15, waiters, 0, 0, index++);
+      for (int b = 0; b < 4; b++) begin
+        lock_acquire_behind_release(2 * b + 1, 3 * b, waiters, 3 * b + 1, 1, index++, 1'b1);
+      end
+      for (int owner = 0; owner < NUM_CORES; owner++) begin
+        int count;
+        count = 1 + owner % 3;
+        waiters.delete();
+        for (int k = 0; k < count; k++) begin
+          waiters.push_back((owner + offsets[k]) % NUM_CORES);
+        end
+        lock_acquire_behind_release(owner % NUM_BANKS, owner, waiters, (owner + places[owner % 5]) % NUM_CORES, 1, index++);
+      end
+      waiters.delete();
+      waiters.push_back(6);
+      lock_acquire_behind_release(5, 2, waiters, 12, 0, index++);
+      for (int b = 0; b < 2; b++) begin
+        lock_access_behind_release(3 + 4 * b, 1'b0, 2 * b);
+        lock_access_behind_release(4 * b, 1'b1, 2 * b + 1);
+        lock_acquire_behind_set_release(1 + 4 * b, 1'b0, 2 * b);
+        lock_acquire_behind_set_release(2 + 4 * b, 1'b1, 2 * b + 1);
+      end
+      for (int lead = 1; lead <= 2; lead++) begin
+        lock_acquire_behind_buffered_release(lead + 3, lead, lead);
+      end
+      $display("FIGURE acquire_after_release_cycles %0d", acquire_after_release_cycles);
       check_registers("locks");
     endtask
 
@@ -3106,6 +3423,166 @@ package bench_tests_pkg;
 
     // registers
 
+    // ERR bit 8 as read over AHB-Lite, against the reference model's revision
+    int refusal_bit_set = -1;
+    int refusal_bit_cleared = -1;
+
+    task automatic check_err(string what, output logic [31:0] value);
+      bit error;
+      reg_read(REG_ERR, value, error);
+      if (error || value !== reference.expected_err()) begin
+        fail($sformatf("%s: ERR reads %h resp %0d, expected %h", what, value, error, reference.expected_err()));
+      end
+    endtask
+
+    function automatic bit full_buffer_reachable(string what);
+      if (LB_ENTRIES >= NUM_CORES) begin
+        fail($sformatf("%s: with %0d lock-buffer entries no acquire can find the buffer full", what, LB_ENTRIES));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // A refusal for a full lock buffer of the bank sets ERR bit 8 in B0 and leaves it clear in A0.
+    // With other_writes set, writes that do not write 1 to bit 8 in ERR must leave it set.
+    task automatic ahb_refusal_bit(int bank, bit other_writes);
+      int id;
+      logic [31:0] value;
+      bit error;
+      string what;
+      what = $sformatf("refusal bit from bank %0d", bank);
+      if (!full_buffer_reachable(what)) begin
+        return;
+      end
+      fill_lock_buffer(bank, 1700 + 16 * bank);
+      id = refuse_full();
+      expect_kind(0, id, RSP_REFUSED, 200, what);
+      tick(10);
+      check_err(what, value);
+      refusal_bit_set = (refusal_bit_set < 0) ? int'(value[8]) : ((value[8] === 1'b1) ? refusal_bit_set : 0);
+
+      if (other_writes) begin
+        logic [31:0] values[$];
+        logic [11:0] places[$];
+        values = '{32'h0000_0000, 32'h0000_00ff, 32'hffff_feff};
+        foreach (values[i]) begin
+          clear_err(values[i]);
+          check_err($sformatf("%s, ERR written %h", what, values[i]), value);
+        end
+        places = '{REG_ID, 12'h008, REG_STAT + 12'(4 * bank), cnt_addr(bank, EVT_REFUSE_FULL)};
+        foreach (places[i]) begin
+          reg_write(places[i], 32'h0000_0100, error);
+          if (error) begin
+            fail($sformatf("%s: a write of %h answered ERROR", what, places[i]));
+          end
+          check_err($sformatf("%s, %h written 0x100", what, places[i]), value);
+        end
+        ahb.clear();
+        void'(ahb.add(REG_ERR, 1'b1, 32'h0000_0100, 3'd1));
+        void'(ahb.add(REG_ERR + 12'd2, 1'b1, 32'h0000_0100));
+        ahb.run();
+        for (int i = 0; i < 2; i++) begin
+          if (!ahb.item_done[i] || !ahb.item_resp[i]) begin
+            fail($sformatf("%s: unsupported write %0d of ERR not answered ERROR", what, i));
+          end
+        end
+        check_err($sformatf("%s, after unsupported writes of ERR", what), value);
+      end
+
+      clear_err(32'h0000_0100);
+      check_err($sformatf("%s, after clearing it", what), value);
+      refusal_bit_cleared = (refusal_bit_cleared < 0) ? int'(value[8]) : ((value[8] === 1'b0) ? refusal_bit_cleared : 1);
+      drain_lock_buffer();
+    endtask
+
+    // A refusal for a full lock buffer and a protocol error in another bank, launched in one cycle,
+    // raise their events in one cycle. Swept over the cycles around a write that clears both bits,
+    // every run must leave the two bits equal, because each keeps an event of the cycle of its
+    // clear, and the sweep must see both kept and both cleared.
+    task automatic ahb_refusal_against_clear(int bank, int other_bank);
+      word_addr_t free_line;
+      logic [31:0] both;
+      int kept;
+      int cleared;
+      string what;
+      what = $sformatf("refusal in bank %0d and protocol error in bank %0d against their clear", bank, other_bank);
+      if (!full_buffer_reachable(what)) begin
+        return;
+      end
+      free_line = make_addr(other_bank, 5, 1990, 0);
+      both = 32'h0000_0100 | (32'd1 << other_bank);
+      fill_lock_buffer(bank, 1950);
+      kept = 0;
+      cleared = 0;
+      for (int k = 0; k < CLEAR_SWEEP_RUNS * (CLEAR_SWEEP_LAST - CLEAR_SWEEP_FIRST + 1); k++) begin
+        int id;
+        int offset;
+        logic [31:0] value;
+        bit error;
+
+        // both bits set, as far as the revision has them
+        id = refuse_full();
+        void'(cores[5].push(OP_RELEASE, free_line, '0, 8'h00, -1, 0, 1'b0));
+        expect_kind(0, id, RSP_REFUSED, 200, what);
+        tick(10);
+
+        // The write's address phase comes three hclk edges after a chosen edge, and the launches
+        // are counted in clk cycles from the same edge, with the phase between the clocks
+        // different in every run.
+        offset = CLEAR_SWEEP_FIRST + k / CLEAR_SWEEP_RUNS;
+        htick(1 + k % CLEAR_SWEEP_RUNS);
+        id = refuse_full(cycle + $rtoi(3.0 * 2.5 / period_ns) + offset);
+        void'(cores[5].push(OP_RELEASE, free_line, '0, 8'h00, -1, cycle + $rtoi(3.0 * 2.5 / period_ns) + offset, 1'b0));
+        htick(3);
+        ahb.clear();
+        void'(ahb.add(REG_ERR, 1'b1, both));
+        ahb.run(1'b1);
+        expect_kind(0, id, RSP_REFUSED, 200, what);
+        tick(10);
+        reg_read(REG_ERR, value, error);
+        if (error || (value & ~both) !== (reference.expected_err() & ~both)) begin
+          fail($sformatf("%s: ERR reads %h resp %0d, expected %h outside bits %h", what, value, error, reference.expected_err(), both));
+        end
+        if (reference.refusal_bit ? (value[8] !== value[other_bank]) : (value[8] !== 1'b0)) begin
+          fail($sformatf("%s: ERR reads %h with the events launched %0d cycles from the write", what, value, offset));
+        end
+        note($sformatf("%s: launched %0d cycles from the write, ERR %h", what, offset, value));
+        reference.set_err(value);
+        if (value[other_bank]) begin
+          kept++;
+        end else begin
+          cleared++;
+        end
+      end
+      info($sformatf("%s: both kept in %0d runs and cleared in %0d", what, kept, cleared));
+      if (kept == 0 || cleared == 0) begin
+        fail($sformatf("%s: the sweep did not cross the clear", what));
+      end
+      drain_lock_buffer();
+    endtask
+
+    // ERR bit 8 across each reset alone: hresetn leaves it as it is, rst_n clears it
+    task automatic ahb_refusal_bit_resets();
+      int id;
+      logic [31:0] value;
+      string what;
+      what = "refusal bit across resets";
+      if (!full_buffer_reachable(what)) begin
+        return;
+      end
+      fill_lock_buffer(3, 1900);
+      id = refuse_full();
+      expect_kind(0, id, RSP_REFUSED, 200, what);
+      drain_lock_buffer();
+      check_err($sformatf("%s, before hresetn", what), value);
+      fabric_reset();
+      htick(2);
+      check_err($sformatf("%s, after hresetn", what), value);
+      core_reset();
+      htick(AHB_EXIT_HCLK_CYCLES + 1);
+      check_err($sformatf("%s, after rst_n", what), value);
+    endtask
+
     task automatic test_ahb();
       logic [31:0] value;
       bit error;
@@ -3128,9 +3605,9 @@ package bench_tests_pkg;
       void'(release_lock(3, make_addr(5, 4, 1000, 0)));
       wait_idle(2000, 1'b0, "ahb setup");
       check_registers("ahb errors");
-      reg_write(REG_ERR, 32'h0000_0000, error);
-      reg_write(REG_ERR, 32'hffff_ff00, error);
-      check_registers("ahb ERR writes of zero and of reserved bits");
+      clear_err(32'h0000_0000);
+      clear_err(32'hffff_ff00);
+      check_registers("ahb ERR writes of zero and of bits 31:8");
       clear_err(32'h0000_0002);
       check_registers("ahb ERR bit 1 cleared");
 
@@ -3194,6 +3671,16 @@ package bench_tests_pkg;
       end
       wait_idle(4000, 1'b0, "ahb traffic");
       check_registers("ahb after traffic");
+
+      // B0 refusal bit from every bank, against its clear, and across the resets
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        ahb_refusal_bit(b, b == 1);
+      end
+      ahb_refusal_against_clear(6, 2);
+      check_registers("ahb after refusals");
+      ahb_refusal_bit_resets();
+      $display("FIGURE refusal_bit_set %0d", refusal_bit_set);
+      $display("FIGURE refusal_bit_cleared %0d", refusal_bit_cleared);
       clear_err(32'hffff_ffff);
       check_registers("ahb after clearing ERR");
     endtask
@@ -3358,15 +3845,9 @@ package bench_tests_pkg;
       void'(ahb.add(REG_ERR, 1'b0, '0));
       ahb.run(1'b1);
       reference.err_expected[2] = 1'b0;
-      begin
-        logic [31:0] expected;
-        expected = '0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          expected[b] = reference.err_expected[b];
-        end
-        if (ahb.item_resp[0] || ahb.item_resp[1] || ahb.item_rdata[1] !== expected) begin
-          fail($sformatf("hresetn: first W1C after reset gave resp %0d, ERR reads %h, expected %h", ahb.item_resp[0], ahb.item_rdata[1], expected));
-        end
+      if (ahb.item_resp[0] || ahb.item_resp[1] || ahb.item_rdata[1] !== reference.expected_err()) begin
+        fail($sformatf("hresetn: first W1C after reset gave resp %0d, ERR reads %h, expected %h", ahb.item_resp[0], ahb.item_rdata[1],
+                       reference.expected_err()));
       end
       check_registers("hresetn first transfer");
 

@@ -57,6 +57,10 @@ package ref_model_pkg;
 
     miss_unit_model mu;
 
+    // B0 changes that the design is expected to have
+    bit forwarding = 1'b0;
+    bit refusal_bit = 1'b0;
+
     word_history words[word_addr_t];
     longint write_serial = 0;
 
@@ -113,6 +117,55 @@ package ref_model_pkg;
         err_expected[b] = 1'b0;
         releases_this_cycle[b] = 0;
         recent_releases[b].delete();
+      end
+    endfunction
+
+    // An acquire that reaches its bank one cycle behind a release that frees its line waits two
+    // cycles in stage X in A0, one behind the release in stage M and one while the release's tag
+    // write leaves the tag write buffer. B0 lets it leave at once, for its own line and while the
+    // buffer is empty (forwarded). Behind a release that hands the line over it waits one cycle in
+    // A0, none in B0, and parks. A read launched behind a free-line acquire waits one more cycle
+    // for the acquire in stage M, and none behind an acquire that parks.
+    function int acquire_after_release_cycles(bit forwarded);
+      return ACQUIRE_HIT_CYCLES + ((forwarding && forwarded) ? 0 : 2);
+    endfunction
+
+    function int probe_after_release_cycles(bit handed_over);
+      if (handed_over) begin
+        return READ_HIT_CYCLES + (forwarding ? 0 : 1);
+      end
+      return READ_HIT_CYCLES + (forwarding ? 1 : 3);
+    endfunction
+
+    // ERR: bits 7:0 in both revisions, bit 8 in B0 only
+    function logic [31:0] expected_err();
+      logic [31:0] bits;
+      bits = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bits[b] = err_expected[b];
+      end
+      bits[NUM_BANKS] = refusal_bit && full_buffer_sticky;
+      return bits;
+    endfunction
+
+    function void on_err_write(logic [31:0] bits);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (bits[b]) begin
+          err_expected[b] = 1'b0;
+        end
+      end
+      if (bits[NUM_BANKS]) begin
+        full_buffer_sticky = 1'b0;
+      end
+    endfunction
+
+    // takes the value read where the bench cannot order an event against its clear
+    function void set_err(logic [31:0] bits);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        err_expected[b] = bits[b];
+      end
+      if (refusal_bit) begin
+        full_buffer_sticky = bits[NUM_BANKS];
       end
     endfunction
 

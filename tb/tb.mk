@@ -25,7 +25,10 @@ BENCH_RUNS := \
   test=random,seed=19 \
   test=random,seed=20
 
-plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
+# plusargs added to every run, such as the B0 changes that the design has (+revision=1)
+BENCH_ARGS ?=
+
+plusargs = $(addprefix +,$(subst $(comma), ,$(1))) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,
 
 .PHONY: bench bench-build bench-one bench-lint
@@ -47,7 +50,7 @@ bench: $(BENCH_BIN)
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  t0=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_BIN) $$(echo $$run | sed 's/^/+/; s/,/ +/g') $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  t1=$$(date +%s.%N); \
 	  if grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-22s %s %6.2f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) "$$(grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
