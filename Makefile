@@ -4,8 +4,7 @@ SIGNOFF ?= signoff
 SUB := $(MAKE) --no-print-directory
 LEVELS := tywyn_bank tywyn_l1
 
-.PHONY: help ci signoff handoff function layout-ci bank-layout-ci top-layout-ci route-ci route-ci-bank route-ci-top early early-bank early-top floorplan-check floorplan-check-bank floorplan-check-top model bench picture clean \
-  equivalence-synth equivalence-final equivalence-fault
+.PHONY: help ci signoff handoff function layout-ci bank-layout-ci top-layout-ci route-ci route-ci-bank route-ci-top early early-bank early-top floorplan-check floorplan-check-bank floorplan-check-top model bench picture clean
 
 help:
 	@echo "make ci         function checks, both levels placed, early sign-off and floorplan check"
@@ -31,7 +30,10 @@ bench:
 	$(SUB) -f tb/tb.mk bench
 
 # equivalence of both levels with the RTL
-equivalence-synth equivalence-final equivalence-fault:
+EQUIVALENCE_TARGETS := equivalence-synth equivalence-final equivalence-fault \
+  $(foreach level,$(LEVELS),equivalence-synth-$(level) equivalence-final-$(level))
+.PHONY: $(EQUIVALENCE_TARGETS)
+$(EQUIVALENCE_TARGETS):
 	$(SUB) -f tools/equivalence.mk $@
 
 # Every level from its RTL to GDS, the whole sign-off run of each level, the
