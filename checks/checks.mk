@@ -29,6 +29,18 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
 	echo "PASS own checks"
 
+# the same checks on the B0 layouts, each level's timing with its B0 sign-off extraction
+B0_RTL ?= $(BUILD)/eco/rtl_b0/rtl
+B0_CHECKS = BANK_DEF=$(BUILD)/b0/flow_bank/final/tywyn_bank.def TOP_DEF=$(BUILD)/b0/flow_top/final/tywyn_l1.def \
+  BANK_LEF=$(BUILD)/b0/flow_bank/views/tywyn_bank.lef BANK_VIEWS=$(BUILD)/b0/flow_bank/views CHECK_DIR=$(BUILD)/checks_b0 \
+  SIGNOFF_BANK_SPEF=$(BUILD)/signoff/tywyn_bank_b0/parasitics/SS.spef SIGNOFF_TOP_SPEF=$(BUILD)/signoff/tywyn_l1_b0/parasitics/SS.spef \
+  LEVEL_REPORTS="$(BUILD)/signoff/tywyn_bank_b0/report.json $(BUILD)/signoff/tywyn_l1_b0/report.json" \
+  FOUR_STATE_RTL="$(B0_RTL)/tywyn_pkg.sv $(filter-out $(B0_RTL)/tywyn_pkg.sv,$(sort $(wildcard $(B0_RTL)/*.sv))) \
+  $(sort $(wildcard $(ROOT)/tb/models/*.sv))"
+.PHONY: own-checks-b0
+own-checks-b0:
+	@$(MAKE) --no-print-directory -f $(CHECKS)/checks.mk own-checks $(B0_CHECKS)
+
 # bank utilization
 UTILIZATION_TARGET ?= 62
 UTILIZATION_BAND ?= 1

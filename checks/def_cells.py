@@ -86,3 +86,31 @@ def read_components(path, masters, name):
 
 def unescape(instance):
     return re.sub(r"\\(.)", r"\1", instance)
+
+
+def read_net_pins(path, instances):
+    # for each listed instance, its pins and the nets on them
+    pins = {instance: {} for instance in instances}
+    inside = False
+    text = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text += line
+            if not line.rstrip().endswith(";"):
+                continue
+            words = text.split()
+            text = ""
+            if not words or words[0] != "-":
+                continue
+            net = words[1]
+            for index in range(2, len(words) - 3):
+                if words[index] == "(" and words[index + 3] == ")" and words[index + 1] in pins:
+                    pins[words[index + 1]][words[index + 2]] = net
+    return pins

@@ -6,7 +6,7 @@ import math
 import re
 import sys
 
-from def_cells import PHYSICAL, read_components, read_masters, unescape
+from def_cells import PHYSICAL, read_components, read_masters, read_net_pins, unescape
 
 name, def_path, share_limit, pattern, stage_m = sys.argv[1:6]
 masters = read_masters(sys.argv[6:], name)
@@ -16,10 +16,28 @@ components = read_components(def_path, masters, name)
 # each spare group only holds the group's inputs, so it is no spare.
 instances = [c for c in components if c[2] not in PHYSICAL]
 spare_name = re.compile(pattern)
-spares = [c for c in instances if spare_name.match(unescape(c[0])) and not c[0].endswith("_tie")]
+named = [c for c in instances if spare_name.match(unescape(c[0])) and not c[0].endswith("_tie")]
+
+# A spare is free while its logic inputs stay on the nets of its group's tie
+# cell (every input of a gate, the D input of a flop), and a spare tie cell
+# while its output is open. A respin that takes spares leaves them named as
+# spares, so a name alone does not count.
+ties = {c[0] for c in instances if spare_name.match(unescape(c[0])) and c[0].endswith("_tie")}
+pins = read_net_pins(def_path, {c[0] for c in named} | ties)
+tie_nets = {net for tie in ties for net in pins[tie].values()}
+not_inputs = {"Y", "Q", "QN", "CLK", "SI", "SE", "CON", "SN"}
+def free(spare):
+    if spare[1].startswith("TIE"):
+        return not pins[spare[0]]
+    inputs = {pin: net for pin, net in pins[spare[0]].items() if pin not in not_inputs}
+    if spare[1].startswith(("SDF", "DFF")):
+        inputs = {pin: net for pin, net in inputs.items() if pin == "D"}
+    return bool(inputs) and all(net in tie_nets for net in inputs.values())
+spares = [c for c in named if free(c)]
 share = 100.0 * len(spares) / len(instances)
 failed = share < float(share_limit)
-text = f"{name}: spares {share:.2f}% ({len(spares)} of {len(instances)} instances, names {pattern}), at least {share_limit}%"
+text = (f"{name}: spares {share:.2f}% ({len(spares)} free of {len(named)} named {pattern}, "
+        f"of {len(instances)} instances), at least {share_limit}%")
 print(("FAIL " if failed else "PASS ") + text)
 
 # cluster by the stage-M lock logic
