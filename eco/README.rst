@@ -15,7 +15,9 @@ The change applies to the input register only. An acquire in the skid register o
 Refusal status bit
 ------------------
 
-Bit 8 of ``ERR`` is set when any bank refuses an acquire for a full lock buffer, from the registered event pulses beside the counters, and a write of 1 clears it, with the same precedence as bits 7:0. Its flop is a spare scan flop on an ungated ``clk`` leaf, because a refusal pulse can be the only change in its cycle. A0 registers only bits 7:0 of the write data, so bit 8 of ``hwdata`` is held by a spare ``hclk`` flop with the enable of the write-data clock gate.
+Bit 8 of ``ERR`` is set when any bank refuses an acquire for a full lock buffer, from the registered event pulses beside the counters, and a write of 1 clears it, with the same precedence as bits 7:0. Its flop is a spare scan flop on an ungated ``clk`` leaf, because a refusal pulse can be the only change in its cycle. A0 registers only bits 7:0 of the write data, so bit 8 of ``hwdata`` is held by a spare ``hclk`` flop with the enable of the write-data clock gate. The port ``ahb_hwdata[8]`` has no load in A0, and a spare buffer near the port drives the new net.
+
+The ECO finds every object by query and stops with an error when one is missing or ambiguous. Registers and the clock gate keep their names, and the script checks that each event register takes its bank's ``event_pulse[4]`` through buffers alone, that the clock gate runs on ``hclk`` and that the error register has its eight flops. Each spare flop is the free one nearest its registers (the error register, the write data) whose clock leaf leads to its port through buffers and inverters alone. The two nets that the RTL does not name, the decode of ``ERR`` and its write on an access, are found by the finder, which requires exactly one net computing each function, ahead of the buffers that copy it.
 
 The revision field of ``ID`` stays 0x00, because A0 has no kept tie cells for it.
 
@@ -29,7 +31,8 @@ File                       Content
 ``b0_refusal_bit.patch``   ``ahb_regs.sv``, ``reg_file.sv``
 ``flow/eco/find_nets.py``  Finds the nets that a change reconnects, by simulating the database's netlist against the functions the RTL gives them
 ``flow/eco/mutants.py``    Hand mutants of the patched lines, and the testbench runs that must catch them
-``flow/eco/*.tcl``         The ECO of each level, its common procedures, timing before and after
+``flow/eco/b0_design.py``  The B0 design description of a level, from its A0 one
+``flow/eco/*.tcl``         The ECO of each level, its common procedures, timing before and after (``timing.tcl`` at SS, ``scenes.tcl`` and ``top_timing.tcl`` at SS and FF in every mode)
 ``flow/eco.mk``            Make targets below
 ========================== ==============================================================
 
@@ -43,19 +46,26 @@ Target                     Work
 ``eco-mutants``            The hand mutants, in one copy of ``rtl_b0``, against the testbench
 ``eco-trial-bank``         The forwarding ECO on the newest A0 bank database, or ``ECO_BANK_DB``, with setup at SS before and after
 ``eco-trial-top``          The refusal-bit ECO on the newest A0 top database, or ``ECO_TOP_DB``
-``eco-proof-bank``         Equivalence of the bank after the ECO with the forwarding RTL
+``eco-proof-bank``         Equivalence of the bank after the ECO with the forwarding RTL, on the B0 stage's database where there is one
+``b0-bank``                The B0 bank stage: the forwarding ECO on the final A0 bank, or ``B0_BANK_DB``, into ``build/b0/flow_bank/``
+``b0-bank-synth``          Synthesis of the forwarding RTL into ``build/b0/synth/``, the reference of B0's sign-off equivalence
+``b0-bank-timing``         Setup and hold of the A0 and B0 banks at SS and FF in every mode
+``b0-top``                 The B0 top from the final A0 top (``B0_TOP_INPUT``) and the B0 bank (``B0_BANK``), rerouted where it changed, with the bank's GDS merged in, in ``build/b0/flow_top``
+``b0-top-timing``          Setup and hold of the A0 and B0 tops at SS and FF in every mode, worst paths through the touched nets
 ========================== ==============================================================
 
-The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, requires exactly one load where a hold enters the input register's holds, and counts the lock-buffer pins that still see the tag macros' lock bits around the forward (``leaks``). A database with leaks gets an incomplete forward, which the ECO script warns of.
+The B0 stage takes ``eco/6_final.odb`` of the A0 bank, which the timing ECO writes, or else ``base/6_final.odb``. It finds the nets, makes the ECO, reroutes the touched nets with incremental global and detailed routes and the layout tool's finishing pass, and stops on any error, on router markers left, on more than 30 spare gates or on an incomplete forward. It then streams the GDS by the stock flow's rule in the flow variant ``b0`` and writes ``final/tywyn_bank.{def,gds,v,spef}`` and the bank's views (``views/``, one corner a session) as ``bank-abstract`` does for A0. Its sign-off configuration is ``signoff/tywyn_bank_b0.toml``.
+
+The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, and of the nets that compute one function it takes the one of fewest gate levels. The holds of the input register that the forward lifts (the lock-change hold and the tag write buffer hold, together with its own empty or vacated state) must be exactly one net. The lock bit of the hit way is cut where repair merges it into later logic, at each net that computes it for one or more ways, and the finder counts the lock-buffer pins that still see the tag macros' lock bits around that cut (``leaks``). A database with leaks would get an incomplete forward, and the ECO script stops on it.
 
 Spare gates
 -----------
 
-============================== ======= ====== ===== ===== ===== ======================
-Change                         AO22    INV    NAND2 NOR2  flops Total gates (limit 30)
-============================== ======= ====== ===== ===== ===== ======================
-Stage-M forwarding, bank       10      5      3     1     0     19
-Refusal bit, top               3       3      5     5     2     16 and 2 flops
-============================== ======= ====== ===== ===== ===== ======================
+============================== ======= ====== ===== ===== ===== ===== ===== ======================
+Change                         AO22    INV    NAND2 NOR2  OAI22 BUF   flops Total gates (limit 30)
+============================== ======= ====== ===== ===== ===== ===== ===== ======================
+Stage-M forwarding, bank       7       4      4     3     1     0     0     19
+Refusal bit, top               3       3      5     5     0     1     2     19 with the flops
+============================== ======= ====== ===== ===== ===== ===== ===== ======================
 
-The counts are those of the trial databases named in ``runs/2026-12-24-b0-eco-trial.rst``, which also gives the timing and what was proved.
+The bank's counts are those of the B0 stage on the A0 bank after its timing ECO, three of its AO22 from the SLVT cluster, and the run record "B0 forwarding on the routed bank" gives its timing and sign-off. The top's are those of the B0 stage on the routed A0 top after its timing ECO, given in the run record "B0 refusal bit on the routed top".

@@ -34,6 +34,7 @@ bank clock skew, candidate                GDS           -34.3     n/a       +10.
 bank of the registered ready inputs       whole run     +0.3      0         +10.0    0            pass      33,435 cells, 49.1%    `routed levels`_
 top of the registered ready inputs        GDS, slack    -141.1    -64.8     -28.9    58           n/a       21,516 hold bufs       `routed levels`_
 top after the timing ECO                  whole run     -117.8    -63.7     -6.7     n/a          pass      848 cells added        `routed levels`_
+B0 bank, forwarding on the A0 bank        whole run     -38.3     -0.26     +10.0    n/a          pass      19 spare gates         `B0 bank`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -53,3 +54,4 @@ top after the timing ECO                  whole run     -117.8    -63.7     -6.7
 .. _registered ready: 2026-12-25-registered-ready.rst
 .. _routed levels: 2026-12-25-registered-ready-routed.rst
 .. _bank clock skew: 2026-12-25-bank-clock-skew.rst
+.. _B0 bank: 2026-12-25-b0-bank.rst

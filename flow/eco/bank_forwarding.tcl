@@ -15,7 +15,7 @@ if {$route ne "0"} {
 
 # the stage-M cluster and the general spares, the nearest taken first
 set eco_spares [dict create]
-foreach master {AO22 INV NAND2 NOR2} {
+foreach master {AO22 INV NAND2 NOR2 OAI22} {
   set list {}
   foreach pattern {spare_m_* spare_[0-9]*} {
     foreach inst [eco_free_spares $pattern] {
@@ -26,51 +26,74 @@ foreach master {AO22 INV NAND2 NOR2} {
   }
   dict set eco_spares $master $list
 }
+# the stage-M cluster is SLVT, which is worth about 10 um of wire to an x1 gate
+# on the lock bit
+set eco_fast_spares spare_m_*
 utl::info ECO 10 "Free spares: [llength [dict get $eco_spares AO22]] AO22,\
   [llength [dict get $eco_spares INV]] INV, [llength [dict get $eco_spares NAND2]] NAND2,\
-  [llength [dict get $eco_spares NOR2]] NOR2."
+  [llength [dict get $eco_spares NOR2]] NOR2, [llength [dict get $eco_spares OAI22]] OAI22."
 
 proc qn {register} {
   return [eco_pin_net $register QN]
 }
 
+# a found net in the polarity wanted, as it is or through an inverter
+proc eco_negative {key} {
+  lassign [eco_found $key] net polarity
+  if {$polarity eq "neg"} {
+    return $net
+  }
+  return [eco_gate INV ${key}_n [list $net]]
+}
+
 # registers
-set x_op1_n [qn {u_pipe.x_input[107]$_DFFE_PP_}]
-set x_op0_n [qn {u_pipe.x_input[106]$_DFFE_PP_}]
 set valid0_n [qn {u_tags.buffer_valid[0]$_SDFF_PP0_}]
 set valid1_n [qn {u_tags.buffer_valid[1]$_SDFF_PP0_}]
 
-# stage X: an acquire in the input register behind a release of its line,
-# with the tag write buffer empty
-set x_op1 [eco_gate INV x_op1 [list $x_op1_n]]
-set x_acquire [eco_gate AND2 x_acquire [list $x_op1 $x_op0_n]]
-set empty [eco_gate AND2 buffer_empty [list $valid0_n $valid1_n]]
-set release_line_n [eco_gate NAND2 release_line_n [list [eco_positive t_release] [eco_positive line_equal]]]
-set acquire_empty_n [eco_gate NAND2 acquire_empty_n [list $x_acquire $empty]]
-set follows [eco_gate NOR2 follows_release [list $release_line_n $acquire_empty_n]]
-set no_follow [eco_gate INV no_follow [list $follows]]
-
-# The lock-change and tag write buffer holds of the input register lose it
-# at the one pin where each enters that register's holds.
-foreach key {hazard_pin tag_buffer_pin} {
-  lassign [dict get $found $key] polarity name pin
-  set iterm [eco_iterm $name $pin]
-  set hold [$iterm getNet]
-  if {$polarity eq "pos"} {
-    eco_connect $iterm [eco_gate AND2 $key [list $hold $no_follow] [list driver:$hold]]
-  } else {
-    eco_connect $iterm [eco_gate OR2 $key [list $hold $follows] [list driver:$hold]]
-  }
-}
-
-# stage M: the forward from entry 0 of the tag write buffer. The select nets
+# Stage M: the forward from entry 0 of the tag write buffer. The select nets
 # are driven last, next to the loads they have by then, and the lock bit has
 # a copy of its own.
 set forward [eco_net forward]
 set no_forward [eco_net no_forward]
 set no_forward_lock [eco_net no_forward_lock]
 
+# The acquire's own tag write replaces entry 0, and entry 1 stays empty.
+# These gates are taken first, because a single spare site stands near the
+# buffer's clock gates and valid flops, and entry 1's enable and valid flop
+# each take an inverting gate and an inverter of that site in place of an AO22.
+set gate0 [eco_iterm {u_tags.g_buffer[0].u_gate.u_icg} ENA]
+set gate1 [eco_iterm {u_tags.g_buffer[1].u_gate.u_icg} ENA]
+set insert0 [$gate0 getNet]
+set insert1 [$gate1 getNet]
+eco_connect $gate0 [eco_gate AO22 insert0 [list $insert1 $forward $insert0 $insert0] [list driver:$insert0 $insert0]]
+set insert1_n [eco_gate NAND2 insert1_n [list $insert1 $no_forward] [list driver:$insert1 $insert1]]
+eco_connect $gate1 [eco_gate INV insert1 [list $insert1_n] [list driver:$insert1 $insert1]]
+set valid1_d [eco_iterm {u_tags.buffer_valid[1]$_SDFF_PP0_} D]
+set valid1_next [$valid1_d getNet]
+set valid1_next_n [eco_gate OAI22 buffer_valid1_n [list $valid1_next $valid1_next $no_forward $no_forward] \
+  [list driver:$valid1_next $valid1_next]]
+eco_connect $valid1_d [eco_gate INV buffer_valid1 [list $valid1_next_n] [list driver:$valid1_next $valid1_next]]
+
+# Stage X: an acquire in the input register behind a release of its line,
+# with the tag write buffer empty. Its register terms are ready early, so
+# the line compare meets only the inverter and the last gate. The terms
+# include a valid input register, since the hold net that the forward
+# lifts also holds an empty or vacated one.
+set ready [eco_gate NOR2 acquire_ready [list [eco_negative x_acquire] [eco_positive input_idle]]]
+set busy [eco_gate NAND2 buffer_busy [list $valid0_n $valid1_n]]
+set release_empty [eco_gate NOR2 release_empty [list [eco_negative t_release] $busy]]
+set early_n [eco_gate NAND2 follow_early_n [list $ready $release_empty]]
+set line_differs [eco_gate INV line_differs [list [eco_positive line_equal]]]
+
+# the input register's lock-change and tag write buffer holds lose it
+lassign [eco_found input_hold] hold polarity
+if {$polarity ne "pos"} {
+  utl::error ECO 14 "The input register's hold is found only inverted."
+}
+eco_replace $hold AO22 input_hold [list $hold $line_differs $hold $early_n]
+
 # the lock bit reads zero under a forward
+set eco_fast_bonus [expr {10 * $micron}]
 set index 0
 foreach root [dict get $found hit_locked] {
   lassign $root polarity name pin
@@ -82,17 +105,7 @@ foreach root [dict get $found hit_locked] {
   }
   incr index
 }
-
-# the acquire's own tag write replaces entry 0, and entry 1 stays empty
-set gate0 [eco_iterm {u_tags.g_buffer[0].u_gate.u_icg} ENA]
-set gate1 [eco_iterm {u_tags.g_buffer[1].u_gate.u_icg} ENA]
-set insert0 [$gate0 getNet]
-set insert1 [$gate1 getNet]
-eco_connect $gate0 [eco_gate AO22 insert0 [list $insert1 $forward $insert0 $insert0] [list driver:$insert0]]
-eco_connect $gate1 [eco_gate AND2 insert1 [list $insert1 $no_forward] [list driver:$insert1]]
-set valid1_d [eco_iterm {u_tags.buffer_valid[1]$_SDFF_PP0_} D]
-set valid1_next [$valid1_d getNet]
-eco_connect $valid1_d [eco_gate AND2 buffer_valid1 [list $valid1_next $no_forward] [list driver:$valid1_next]]
+set eco_fast_bonus 0
 
 # select: an acquire in stage M, entry 0 valid and unlocked
 set entry_locked_n {}
@@ -105,8 +118,7 @@ foreach suffix {_DFF_P_ _SDFF_PP1_ _SDFF_PP0_} {
 if {$entry_locked_n eq {}} {
   utl::error ECO 13 "No lock-bit register in entry 0 of the tag write buffer."
 }
-set valid0 [eco_gate INV buffer_valid0 [list $valid0_n]]
-set acquire_valid0 [eco_gate AND2 acquire_valid0 [list [eco_positive t_acquire] $valid0]]
+set acquire_valid0 [eco_gate NOR2 acquire_valid0 [list [eco_negative t_acquire] $valid0_n]]
 eco_drive $forward AND2 forward [list $acquire_valid0 $entry_locked_n] [list $forward]
 eco_drive $no_forward INV no_forward [list $forward] [list $no_forward]
 if {[llength [$no_forward_lock getITerms]] > 0} {
@@ -117,22 +129,62 @@ if {[llength [$no_forward_lock getITerms]] > 0} {
 
 eco_compare $before
 eco_summary $::env(ECO_OUTPUT).gates.txt
-
-# Layout repair can rebuild the lock-bit logic past the nets found, and then
-# the forward misses some loads.
-if {[dict get $found leaks] > 0} {
-  utl::warn ECO 12 "[dict get $found leaks] lock-buffer pins still see the tag entries' lock bits\
-    past the forward, which is therefore incomplete."
+set limit [expr {[info exists ::env(ECO_SPARE_LIMIT)] ? $::env(ECO_SPARE_LIMIT) : 30}]
+if {[llength $eco_gates] > $limit} {
+  utl::error ECO 19 "The forward takes [llength $eco_gates] spare gates, more than $limit."
 }
 
+# Layout repair can rebuild the lock-bit logic past the nets found, and then
+# the forward would miss some loads.
+if {[dict get $found leaks] > 0} {
+  utl::error ECO 12 "[dict get $found leaks] lock-buffer pins still see the tag entries' lock bits\
+    past the forward, which would be incomplete."
+}
+
+# touched nets alone are routed again
 if {$route ne "0"} {
   utl::info ECO 11 "Rerouting [eco_reroute] touched nets."
   global_route -end_incremental
   if {$route eq "1"} {
-    detailed_route -output_drc $::env(ECO_OUTPUT).drc.rpt
+    set report $::env(ECO_OUTPUT).drc.rpt
+    set route_args [list -output_drc $report]
+    if {[info exists ::env(MIN_ROUTING_LAYER)]} {
+      lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    }
+    detailed_route {*}$route_args
+    set markers 0
+    if {[file exists $report]} {
+      set handle [open $report]
+      set markers [regexp -all -line {^\s*violation type} [read $handle]]
+      close $handle
+    }
+    utl::info ECO 15 "detailed routing: $markers markers left."
+    if {[info exists ::env(ECO_ROUTE_FINISH)]} {
+      source $::env(ECO_ROUTE_FINISH)
+      set markers $::eco_markers
+      utl::info ECO 16 "finishing pass: $markers markers left."
+    }
+    if {$markers > 0} {
+      utl::error ECO 17 "$markers router markers left after the ECO's routing."
+    }
+    utl::info ECO 18 "antennas: [check_antennas -report_file $::env(ECO_OUTPUT).antennas.log] violations."
   }
 }
 
+# the same files as the final stage of the flow writes
 write_db $::env(ECO_OUTPUT).odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
 write_def $::env(ECO_OUTPUT).def
-write_verilog $::env(ECO_OUTPUT).v
+if {[info exists ::env(SCRIPTS_DIR)]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  write_verilog $::env(ECO_OUTPUT).v -remove_cells [find_physical_only_masters]
+} else {
+  write_verilog $::env(ECO_OUTPUT).v
+}
+if {[info exists ::env(ECO_RCX_RULES)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::env(ECO_OUTPUT).spef
+}

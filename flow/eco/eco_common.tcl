@@ -113,13 +113,16 @@ proc eco_take {master near} {
   set count [llength $points]
   set best {}
   set best_distance {}
+  set best_cost {}
   foreach inst [dict get $::eco_spares $master] {
     if {[lsearch -exact $::eco_used [$inst getName]] >= 0} {
       continue
     }
     lassign [$inst getLocation] ix iy
     set distance [expr {$count ? abs($ix - $x / $count) + abs($iy - $y / $count) : 0}]
-    if {$best eq {} || $distance < $best_distance} {
+    set cost [expr {$distance - ([string match $::eco_fast_spares [$inst getName]] ? $::eco_fast_bonus : 0)}]
+    if {$best eq {} || $cost < $best_cost} {
+      set best_cost $cost
       set best $inst
       set best_distance $distance
     }
@@ -162,6 +165,7 @@ proc eco_drive {output kind name inputs near} {
     AND2 {set master AO22; set pins {A1 A2}}
     NAND2 {set master NAND2; set pins {A B}}
     NOR2 {set master NOR2; set pins {A B}}
+    OAI22 {set master OAI22; set pins {A1 A2 B1 B2}}
     OR2 {
       set master AO22
       set pins {A1 A2 B1 B2}
@@ -290,3 +294,7 @@ proc eco_reroute {} {
 
 set eco_gates {}
 set eco_distances {}
+
+# Spares of a faster Vt count as nearer by a bonus in database units.
+set eco_fast_spares {}
+set eco_fast_bonus 0

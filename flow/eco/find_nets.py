@@ -138,27 +138,30 @@ class Netlist:
             return MASK
         return rng.getrandbits(WIDTH)
 
-    def support(self, net, memo):
-        if net in memo:
-            return memo[net]
-        result = set()
+    def depth(self, net):
+        """Gate levels from the registers to a net."""
+        if not hasattr(self, 'depths'):
+            self.depths = {}
         stack = [net]
-        seen = set()
         while stack:
-            current = stack.pop()
-            if current in seen:
+            current = stack[-1]
+            if current in self.depths:
+                stack.pop()
                 continue
-            seen.add(current)
-            if current not in self.driver:
+            if current not in self.driver or self.sequential(self.cells[self.driver[current][0]][0]):
+                self.depths[current] = 0
+                stack.pop()
                 continue
-            name, pin = self.driver[current]
+            name, _ = self.driver[current]
             master, pins = self.cells[name]
-            if self.sequential(master):
-                result.add(re.sub(r'\[\d+\].*', '', name))
-                continue
-            stack.extend(n for p, n in pins if p not in self.functions[master])
-        memo[net] = result
-        return result
+            inputs = [n for p, n in pins if p not in self.functions[master]]
+            missing = [n for n in inputs if n not in self.depths]
+            if missing:
+                stack.extend(missing)
+            else:
+                self.depths[current] = 1 + max([self.depths[n] for n in inputs] or [0])
+                stack.pop()
+        return self.depths[net]
 
     def fanin_nets(self, net):
         seen = set()
@@ -176,11 +179,13 @@ class Netlist:
         return seen
 
 
+# nets of a function in each polarity, the fewest gate levels first
 def matches(netlist, function):
+    order = lambda nets: sorted(nets, key=lambda net: (netlist.depth(net), net))
     positive = [net for net, value in netlist.value.items() if net in netlist.driver and value == function]
     negative = [net for net, value in netlist.value.items()
                 if net in netlist.driver and value == invert(function)]
-    return positive, negative
+    return order(positive), order(negative)
 
 
 def roots(netlist, nets):
@@ -263,62 +268,98 @@ def bank(netlist, rng):
             bits &= same(entry(w, k), t(10 + k))
         way_hit.append(selected & bits)
 
+    # the holds of the input register that a forward lifts, with its own
+    # emptiness, as one net
+    x_acquire = x(107) & invert(x(106))
+    x_release = x(107) & x(106)
+    x_idle = invert(state('u_pipe.x_valid$')) | state('u_pipe.x_vacate$')
+    hazard = t_valid & lock_change & ((x_release & set_equal & tag_equal) | (invert(x_release) & set_equal))
+    busy = valid[0] | valid[1] | tag_writer
+
     functions = {
         't_release': t_valid & invert(t(2)) & t(111) & t(110),
         't_acquire': t_valid & invert(t(2)) & t(111) & invert(t(110)),
         'line_equal': set_equal & tag_equal,
-        'lock_change': t_valid & lock_change,
-        'tag_buffer_busy': valid[0] | valid[1] | tag_writer,
+        'x_acquire': x_acquire,
+        'input_idle': x_idle,
+        'input_hold': x_idle | (busy & x_acquire) | hazard,
         'hit_locked': 0,
     }
+    functions['hit_way_locked'] = [way_hit[w] & entry(w, 21) for w in range(4)]
     for w in range(4):
-        functions['hit_locked'] |= way_hit[w] & entry(w, 21)
+        functions['hit_locked'] |= functions['hit_way_locked'][w]
     return functions
 
 
-def bank_report(netlist, functions, out):
-    memo = {}
-    lines = []
-    for key in ('t_release', 't_acquire', 'line_equal'):
-        positive, negative = matches(netlist, functions[key])
-        if positive:
-            lines.append(f'dict set found {key} [list pos {tcl_pin(netlist.driver[positive[0]])}]')
-        elif negative:
-            lines.append(f'dict set found {key} [list neg {tcl_pin(netlist.driver[negative[0]])}]')
+# Repair may merge the lock bit of the hit way into later logic in pieces, one
+# way or a few ways at a time. Every net that computes such a piece, in either
+# polarity, is a candidate, and the pieces whose loads go on to other logic cut
+# the lock bits off from the rest of the bank.
+def lock_pieces(netlist, ways):
+    pieces = {}
+    for subset in range(1, 16):
+        value = 0
+        for w in range(4):
+            if (subset >> w) & 1:
+                value |= ways[w]
+        pieces[value] = 'pos'
+        pieces.setdefault(invert(value), 'neg')
+    found = {net: pieces[value] for net, value in netlist.value.items()
+             if net in netlist.driver and value in pieces
+             and not netlist.sequential(netlist.cells[netlist.driver[net][0]][0])}
+    frontier = []
+    for net in found:
+        for cell, pin in netlist.loads.get(net, []):
+            master, pins = netlist.cells[cell]
+            outputs = [n for p, n in pins if p in netlist.functions.get(master, {})]
+            if netlist.sequential(master) or cell.startswith('spare_') or not all(n in found for n in outputs):
+                frontier.append(net)
+                break
+    cut = roots(netlist, frontier)
+
+    # A piece with several loads is cut at the pieces that its gate combines
+    # instead, so that each spare drives a single gate.
+    lighter = []
+    for net in cut:
+        name, _ = netlist.driver[net]
+        master, pins = netlist.cells[name]
+        inputs = [n for p, n in pins if p not in netlist.functions[master]]
+        if len(netlist.loads.get(net, [])) > 2 and all(n in found and len(netlist.loads.get(n, [])) == 1
+                                                       for n in inputs):
+            lighter += inputs
         else:
+            lighter.append(net)
+    return found, roots(netlist, sorted(set(lighter)))
+
+
+def bank_report(netlist, functions, out):
+    lines = []
+    # the net of fewest gate levels, which a positive one wins at a tie
+    for key in ('t_release', 't_acquire', 'line_equal', 'x_acquire', 'input_idle'):
+        positive, negative = matches(netlist, functions[key])
+        if not positive and not negative:
             sys.exit(f'find_nets: no net computes {key}')
-    positive, negative = matches(netlist, functions['hit_locked'])
-    found = roots(netlist, positive + negative)
-    if not found:
-        sys.exit('find_nets: no net computes hit_locked')
-    entries = ' '.join('[list {} {}]'.format('pos' if net in positive else 'neg', tcl_pin(netlist.driver[net]))
-                       for net in found)
+        if positive and (not negative or netlist.depth(positive[0]) <= netlist.depth(negative[0])):
+            lines.append(f'dict set found {key} [list pos {tcl_pin(netlist.driver[positive[0]])}]')
+        else:
+            lines.append(f'dict set found {key} [list neg {tcl_pin(netlist.driver[negative[0]])}]')
+    pieces, cut = lock_pieces(netlist, functions['hit_way_locked'])
+    if not cut:
+        sys.exit('find_nets: no net computes hit_locked or a piece of it')
+    entries = ' '.join('[list {} {}]'.format(pieces[net], tcl_pin(netlist.driver[net])) for net in sorted(cut))
     lines.append(f'dict set found hit_locked [list {entries}]')
 
-    # the loads through which a change of the lock state in stage M and a busy
-    # tag write buffer hold the input register alone
-    others = {'u_pipe.skid_input', 'u_pipe.r_lookup', 'u_pipe.slot_input'}
-    for key, name in (('lock_change', 'hazard_pin'), ('tag_buffer_busy', 'tag_buffer_pin')):
-        positive, negative = matches(netlist, functions[key])
-        pins = []
-        for net in positive + negative:
-            for cell, pin in netlist.loads.get(net, []):
-                master, cell_pins = netlist.cells[cell]
-                if netlist.sequential(master):
-                    continue
-                output = [n for p, n in cell_pins if p in netlist.functions[master]][0]
-                support = netlist.support(output, memo)
-                if 'u_pipe.x_input' in support and not support & others:
-                    pins.append(('pos' if net in positive else 'neg', cell, pin))
-        if len(pins) != 1:
-            sys.exit(f'find_nets: {len(pins)} loads of {key} belong to the input register alone')
-        polarity, cell, pin = pins[0]
-        lines.append(f'dict set found {name} [list {polarity} {tcl_pin((cell, pin))}]')
+    # The hold must be one net, which the forward lifts at its driver.
+    positive, negative = matches(netlist, functions['input_hold'])
+    found = roots(netlist, positive + negative)
+    if len(found) != 1:
+        sys.exit(f'find_nets: {len(found)} separate nets compute input_hold: {" ".join(sorted(found)) or "none"}')
+    polarity = 'pos' if found[0] in positive else 'neg'
+    lines.append(f'dict set found input_hold [list {polarity} {tcl_pin(netlist.driver[found[0]])}]')
 
-    # The forward is complete only if the roots cut every path from the tag
+    # The forward is complete only if the cut stops every path from the tag
     # entries' lock bits to the lock buffer's entries.
-    positive, negative = matches(netlist, functions['hit_locked'])
-    stops = {netlist.driver[net][0] for net in roots(netlist, positive + negative)}
+    stops = {netlist.driver[net][0] for net in cut}
     lines.append(f'dict set found leaks {len(leaks(netlist, stops))}')
     out.write('\n'.join(lines) + '\n')
 
@@ -388,12 +429,11 @@ def top_report(netlist, functions, out):
     lines = []
     for key in ('error_word', 'error_write'):
         positive, negative = matches(netlist, functions[key])
-        if positive:
-            lines.append(f'dict set found {key} [list pos {tcl_pin(netlist.driver[positive[0]])}]')
-        elif negative:
-            lines.append(f'dict set found {key} [list neg {tcl_pin(netlist.driver[negative[0]])}]')
-        else:
-            sys.exit(f'find_nets: no net computes {key}')
+        found = roots(netlist, positive + negative)
+        if len(found) != 1:
+            sys.exit(f'find_nets: {len(found)} independent nets compute {key}')
+        polarity = 'pos' if found[0] in positive else 'neg'
+        lines.append(f'dict set found {key} [list {polarity} {tcl_pin(netlist.driver[found[0]])}]')
     out.write('\n'.join(lines) + '\n')
 
 
