@@ -37,12 +37,15 @@ $(EQUIVALENCE_TARGETS):
 	$(SUB) -f tools/equivalence.mk $@
 
 # Every level from its RTL to GDS, the whole sign-off run of each level, the
-# own checks and the equivalence of the final netlists. The bank's timing ECO
-# and the top's read the parasitics of a first sign-off run on the routed
-# level, whose slack may still fail there; the bank's writes the views that
-# the top is laid out with. The top's ECO runs a second round on sign-off's
-# extraction of the first. The bank's whole run comes first, since the top's run reads its
-# report. Every part runs, and the target fails if any of them did.
+# own checks and the equivalence of the final netlists, for A0 and for B0.
+# The bank's timing ECO and the top's read the parasitics of a first sign-off
+# run on the routed level, whose slack may still fail there; the bank's
+# writes the views that the top is laid out with. The top's ECO runs a second
+# round on sign-off's extraction of the first. B0 is made from the final A0
+# databases of the same run. A bank's whole run comes before its top's, which
+# reads its report, and the two tops run side by side. Every part runs, and
+# the target fails if any of them did.
+TOP_SIGNOFF_JOBS ?= 7
 signoff:
 	$(SUB) -f flow/bank.mk bank-final
 	$(SIGNOFF) run signoff/tywyn_bank.toml --only parasitics,slack --out build/signoff/tywyn_bank || true
@@ -54,10 +57,18 @@ signoff:
 	$(SUB) -f flow/top.mk top-eco TOP_ECO_ROUND=2
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
-	$(SIGNOFF) run signoff/tywyn_l1.toml || { status=1; failed="$$failed tywyn_l1"; }; \
-	$(SUB) handoff REVISIONS=a0 || { status=1; failed="$$failed handoff"; }; \
+	$(SUB) -f flow/eco.mk eco-rtl b0-bank-synth b0-bank b0-top || { status=1; failed="$$failed b0-layout"; }; \
+	$(SIGNOFF) run signoff/tywyn_bank_b0.toml || { status=1; failed="$$failed tywyn_bank_b0"; }; \
+	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1.log 2>&1 & a0=$$!; \
+	$(SIGNOFF) run signoff/tywyn_l1_b0.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1_b0.log 2>&1 & b0=$$!; \
+	wait $$a0 || { status=1; failed="$$failed tywyn_l1"; }; cat build/signoff_tywyn_l1.log; \
+	wait $$b0 || { status=1; failed="$$failed tywyn_l1_b0"; }; cat build/signoff_tywyn_l1_b0.log; \
+	$(SUB) handoff || { status=1; failed="$$failed handoff"; }; \
 	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
+	$(SUB) -f checks/checks.mk own-checks-b0 || { status=1; failed="$$failed own-checks-b0"; }; \
+	$(SUB) -f checks/checks.mk check-gds-xor || { status=1; failed="$$failed gds-xor"; }; \
 	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
+	$(SUB) -f flow/eco.mk eco-proof-bank eco-proof-top || { status=1; failed="$$failed equivalence-b0"; }; \
 	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision in
