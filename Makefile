@@ -57,7 +57,7 @@ signoff:
 	$(SUB) -f flow/top.mk top-eco TOP_ECO_ROUND=2
 	@status=0; failed=; \
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
-	$(SUB) -f flow/eco.mk eco-rtl b0-bank-synth b0-bank b0-top || { status=1; failed="$$failed b0-layout"; }; \
+	$(SUB) -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top || { status=1; failed="$$failed b0-layout"; }; \
 	$(SIGNOFF) run signoff/tywyn_bank_b0.toml || { status=1; failed="$$failed tywyn_bank_b0"; }; \
 	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1.log 2>&1 & a0=$$!; \
 	$(SIGNOFF) run signoff/tywyn_l1_b0.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1_b0.log 2>&1 & b0=$$!; \

@@ -1,5 +1,5 @@
 # B0 changes: make eco-rtl, eco-bench, eco-mutants, eco-trial-bank, eco-trial-top, eco-proof-bank,
-# b0-bank, b0-bank-synth, b0-bank-timing, b0-top, b0-top-timing
+# b0-bank, b0-bank-synth, b0-bank-timing, b0-top, b0-top-synth, b0-top-timing
 ROOT ?= $(CURDIR)
 TOOLS_DIR ?= $(ROOT)/tools
 include $(TOOLS_DIR)/tools.mk
@@ -223,6 +223,13 @@ b0-bank:
 b0-bank-synth: $(ECO_DIR)/rtl_forwarding/rtl/.patched
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/bank.mk bank-synth ROOT=$(ROOT) BUILD=$(ROOT)/build/b0 \
 	  BANK_RTL="$(ECO_BANK_RTL)"
+
+# the top's RTL with both patches synthesized as A0's was, for sign-off's
+# equivalence of B0
+.PHONY: b0-top-synth
+b0-top-synth: $(ECO_DIR)/rtl_b0/rtl/.patched
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/bank.mk top-synth ROOT=$(ROOT) BUILD=$(ROOT)/build/b0 \
+	  TOP_RTL="$(ECO_TOP_RTL)"
 
 # setup and hold at SS and FF in every mode: A0 with sign-off's parasitics of
 # its last run, B0 with the extraction of its ECO

@@ -9,7 +9,10 @@ top = "build/b0/flow_top"
 bank = "build/b0/flow_bank"
 bank_signoff = "build/signoff/tywyn_bank_b0"
 
+# synth is the patched RTL synthesized again, as the equivalence wants after a
+# functional change
 [files]
+synth = "build/b0/synth/tywyn_l1/synth.v"
 def = "$top/final/tywyn_l1.def"
 gds = "$top/final/tywyn_l1.gds"
 
