@@ -43,9 +43,10 @@ $(EQUIVALENCE_TARGETS):
 # writes the views that the top is laid out with. The top's ECO runs a second
 # round on sign-off's extraction of the first. B0 is made from the final A0
 # databases of the same run. A bank's whole run comes before its top's, which
-# reads its report, and the two tops run side by side. Every part runs, and
-# the target fails if any of them did.
-TOP_SIGNOFF_JOBS ?= 7
+# reads its report. The tops' whole runs go one at a time, since each holds
+# about 15 GB and two of them beside other work were stopped for memory.
+# Every part runs, and the target fails if any of them did.
+TOP_SIGNOFF_JOBS ?= 8
 signoff:
 	$(SUB) -f flow/bank.mk bank-final
 	$(SIGNOFF) run signoff/tywyn_bank.toml --only parasitics,slack --out build/signoff/tywyn_bank || true
@@ -59,10 +60,8 @@ signoff:
 	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
 	$(SUB) -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top || { status=1; failed="$$failed b0-layout"; }; \
 	$(SIGNOFF) run signoff/tywyn_bank_b0.toml || { status=1; failed="$$failed tywyn_bank_b0"; }; \
-	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1.log 2>&1 & a0=$$!; \
-	$(SIGNOFF) run signoff/tywyn_l1_b0.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_tywyn_l1_b0.log 2>&1 & b0=$$!; \
-	wait $$a0 || { status=1; failed="$$failed tywyn_l1"; }; cat build/signoff_tywyn_l1.log; \
-	wait $$b0 || { status=1; failed="$$failed tywyn_l1_b0"; }; cat build/signoff_tywyn_l1_b0.log; \
+	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(TOP_SIGNOFF_JOBS) || { status=1; failed="$$failed tywyn_l1"; }; \
+	$(SIGNOFF) run signoff/tywyn_l1_b0.toml -j $(TOP_SIGNOFF_JOBS) || { status=1; failed="$$failed tywyn_l1_b0"; }; \
 	$(SUB) handoff || { status=1; failed="$$failed handoff"; }; \
 	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
 	$(SUB) -f checks/checks.mk own-checks-b0 || { status=1; failed="$$failed own-checks-b0"; }; \
