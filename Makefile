@@ -136,9 +136,10 @@ ci:
 	$(SUB) -f flow/top.mk top-place || { wait; exit 1; }; \
 	$(call ci_group,top_placed,early-top floorplan-check-top) & \
 	$(SUB) -f flow/top.mk top-final || { wait; exit 1; }; \
-	$(call ci_group,top_routed,route-ci-top equivalence-final-tywyn_l1); \
+	$(call ci_group,top_routed,route-ci-top) & \
+	$(call ci_group,top_equivalence,equivalence-final-tywyn_l1); \
 	wait; failed=; \
-	for group in function bank_placed bank_routed top_placed top_routed; do \
+	for group in function bank_placed bank_routed top_placed top_routed top_equivalence; do \
 	  echo "== $$group"; cat $(CI_LOG)/$$group.log; \
 	  test "$$(cat $(CI_LOG)/$$group.status 2>/dev/null)" = 0 || failed="$$failed $$group"; \
 	done; \
