@@ -35,6 +35,10 @@ bank of the registered ready inputs       whole run     +0.3      0         +10.
 top of the registered ready inputs        GDS, slack    -141.1    -64.8     -28.9    58           n/a       21,516 hold bufs       `routed levels`_
 top after the timing ECO                  whole run     -117.8    -63.7     -6.7     n/a          pass      848 cells added        `routed levels`_
 B0 bank, forwarding on the A0 bank        whole run     -38.3     -0.26     +10.0    n/a          pass      19 spare gates         `B0 bank`_
+top ECO round 1, margin 15 ps              eco, slack    -118.1    n/a       -1.8     n/a          n/a       1,558 cells added      `top ECO rounds`_
+top ECO round 2                           whole run     -114.1    -63.6     -3.9     n/a          pass      24 cells added         `top ECO rounds`_
+B0 top, refusal bit on the final A0 top   parts         -114.0    -63.7     -3.7     n/a          n/a       19 spare cells         `B0 top`_
+CI in check groups, 4dc83ae               layout, parts n/a       n/a       n/a      n/a          n/a       GDS of both in 48 min  `CI groups`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -55,3 +59,6 @@ B0 bank, forwarding on the A0 bank        whole run     -38.3     -0.26     +10.
 .. _routed levels: 2026-12-25-registered-ready-routed.rst
 .. _bank clock skew: 2026-12-25-bank-clock-skew.rst
 .. _B0 bank: 2026-12-25-b0-bank.rst
+.. _top ECO rounds: 2026-12-25-top-eco-rounds.rst
+.. _B0 top: 2026-12-25-b0-top.rst
+.. _CI groups: 2026-12-25-ci-groups.rst

@@ -54,6 +54,7 @@ tywyn_bank_b0,setup_slack_ns,-0.038264
 tywyn_bank_b0,synth_cells,25108
 tywyn_bank_b0,timed_endpoints,37407
 tywyn_bank_b0,wire_length_um,327823
+tywyn_l1,bench_acquire_after_release_cycles,7
 tywyn_l1,bench_acquire_hit_cycles,5
 tywyn_l1,bench_bank_throughput,0.985
 tywyn_l1,bench_cycles,7476
@@ -61,6 +62,8 @@ tywyn_l1,bench_link_out_beats_per_cycle,1
 tywyn_l1,bench_link_share_max,0.125
 tywyn_l1,bench_link_share_min,0.125
 tywyn_l1,bench_read_hit_cycles,7
+tywyn_l1,bench_refusal_bit_cleared,0
+tywyn_l1,bench_refusal_bit_set,0
 tywyn_l1,bench_refusal_cycles,6
 tywyn_l1,bench_release_grant_cycles,6
 tywyn_l1,bench_same_set_load_cycles,10
@@ -68,16 +71,16 @@ tywyn_l1,bench_same_set_store_cycles,7
 tywyn_l1,bench_workload_end_ns,5264
 tywyn_l1,bench_workload_start_ns,1860
 tywyn_l1,bench_write_hit_cycles,6
-tywyn_l1,cell_area_um2,15429.9
+tywyn_l1,cell_area_um2,15493.5
 tywyn_l1,core_area_um2,314716
 tywyn_l1,die_area_um2,315917
 tywyn_l1,excepted_endpoints,607
 tywyn_l1,exceptions,17
-tywyn_l1,hold_slack_ns,-0.006709
+tywyn_l1,hold_slack_ns,-0.00386
 tywyn_l1,max_delays_ns,20.755
 tywyn_l1,period_ns,0.851
-tywyn_l1,power_mw,471.214
-tywyn_l1,setup_slack_ns,-0.117799
+tywyn_l1,power_mw,471.324
+tywyn_l1,setup_slack_ns,-0.114057
 tywyn_l1,synth_cells,52614
 tywyn_l1,timed_endpoints,94861
-tywyn_l1,wire_length_um,2.60998e+06
+tywyn_l1,wire_length_um,2.61087e+06
