@@ -4,58 +4,69 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ![routed top](runs/images/tywyn_l1_trunk.png)
 
-*The routed top of the registered ready inputs, after the timing ECO (`runs/2026-12-25-registered-ready-routed.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks.*
+*The routed top of the registered ready inputs (`runs/2026-12-25-registered-ready-routed.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The timing ECO and B0 add buffers and reconnect spares within this picture.*
 
 ## Status
 
-The design is **not signed off**. The bank is signed off in every check but its die-area goal: its whole sign-off run is SIGNOFF OPEN with the goal listed. The top's whole sign-off run fails on slack: setup at SS misses on the request crossbar, and three core-port inputs miss hold at FF by 6.7 ps after the timing ECO. Every other check of the top passes, IR drop, DRC and LVS among them, apart from the listed levels and die-area items. The figures below come from the layouts of the flow of commit `cc65540` (run record `runs/2026-12-25-registered-ready-routed.rst`), laid out in a work tree with the bank's and the top's timing ECO; the whole sign-off run of each level was made on those layouts.
+Neither revision is signed off. Release 1.0 has not been made: its clean `make signoff` of both revisions has not been run.
 
-| Target | Limit | Bank | Top |
-|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (die-area goal) | SIGNOFF FAIL: 25 passed, slack failed (setup listed, 3 hold endpoints not listed when the run began), levels and goals open |
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | +0.3 ps | −117.8 ps after the ECO (1,732 endpoints), −141.1 ps routed, **open** |
-| Setup at TT, SS in test modes | slack ≥ 0 | pass | pass |
-| Hold, every mode and corner | ≥ 0 | +10.0 ps at FF | −6.7 ps at FF after the ECO, 3 endpoints (−28.9 ps at 1,276 endpoints routed, core-port inputs), **open** |
-| Setup and hold, both levels flat | slack ≥ 0 | −207.9 ps setup at SS (link input into a bank's line buffers), −29.7 ps hold at FF (core-port inputs), **open** | |
-| Release to grant | ≤ 6 cycles | 6 in every run, 5 in the skid cases; two cases by analysis only, **open** | |
-| Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
-| Bank throughput | ≥ 0.95 | 0.985 | |
-| Insertion delay | ≤ 646 ps | | 752.6 ps flat, **open** |
-| Skew | 60 ps in a bank, 120 ps across | 64.2 ps, **open** | 122.1 ps across, **open** |
-| SLVT share | ≤ 28% of cells | 27.1% | 26.7% |
-| Spare cells | ≥ 2% of instances | 2.45% | 2.76% |
-| Bank utilization | 62% | 49.1%, **open** | |
-| Die, routed | 18,000 and 230,000 um2 | 152.928 x 147.960 um (22,627 um2), **open** | 794.880 x 397.440 um (315,902 um2), **open** |
-| Plain channels | ≤ 12 um | 4.3 um | 6.0 um |
-| Static IR drop | 1.0% bank, 1.5% top | 0.92% | 0.86% VDD, 0.81% VSS |
-| DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass |
-| Router markers | 0 | 0 | 0 |
-| Scan chains | every flop on a chain | 2 chains, 5,739 flops | 19 chains, 59,984 flops with the banks', shift simulation passes |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 (bench of `2ade4f6`) | 27 of 30, 15 of 20 (bench of `2ade4f6`) |
-| Cells, routed | 35,000 a level planned | 24,787 logic, 33,435 placed | 109,567 instances outside the banks |
+* A0 bank: SIGNOFF OPEN, on its die-area goal alone (whole run of the run record `runs/2026-12-25-registered-ready-routed.rst`).
+* A0 top: SIGNOFF OPEN: 25 checks pass, IR drop, DRC, LVS and routing among them, and every miss is listed. Setup at SS misses on the request crossbar (−114.1 ps at 1,725 endpoints) and hold at FF at 4 core inputs (−3.9 ps) after two rounds of the timing ECO, and levels and the die-area goal are open (`runs/2026-12-25-top-eco-rounds.rst`).
+* B0 bank: SIGNOFF OPEN, on setup at SS (−38.3 ps at 16 endpoints, listed) and the die-area goal of the A0 outline; frozen, equivalence and rtl against the forwarding RTL, DRC and LVS pass, and the device-layer XOR of A0 and B0 passes (`runs/2026-12-25-b0-bank.rst`).
+* B0 top: no whole run has ended (two were stopped for memory beside other runs). Of the checks run on it, frozen, equivalence and rtl against the patched RTL, electrical and bench pass, and slack fails on the A0 top's listed setup and hold misses and on the minimum period at the banks' clock pins that the B0 bank's setup miss gives (listed); the device-layer XOR of A0 and B0 passes (`runs/2026-12-25-b0-top.rst`).
 
-Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it.
+Figures and their runs. The A0 bank is the layout of the flow of commit `cc65540`, the A0 top that layout after the timing ECO of commit `e6db2bb` in two rounds (`runs/2026-12-25-top-eco-rounds.rst`), and the B0 levels the stages of commit `6f2efb1` on those databases (`runs/2026-12-25-b0-bank.rst`, `runs/2026-12-25-b0-top.rst`). Every layout was made in a work tree of these commits, not by one `make signoff`.
+
+| Target | Limit | A0 bank | A0 top | B0 bank | B0 top |
+|---|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | OPEN (die area) | OPEN (setup SS, hold FF, levels, die area) | OPEN (setup SS, die area) | no whole run; frozen, equiv, rtl, electrical, bench pass, slack fails (listed) |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +0.3 ps | −114.1 ps (1,725), **open** | −38.3 ps (16), **open** | −114.0 ps (1,727), **open** |
+| Hold, every mode and corner | ≥ 0 | +10.0 ps at FF | −3.9 ps at FF (4 core inputs), **open** | +10.0 ps at FF | −3.7 ps at FF (4), **open** |
+| Setup and hold, both levels flat | slack ≥ 0 | | −115.9 ps setup at SS, −11.7 ps hold at FF, **open** | | not run |
+| Release to grant | ≤ 6 cycles | 6 in every run of the list; 7, 10 and 37 cycles in the listed C2 and C3 runs, **open** | | 6 | |
+| Acquire 1 cycle behind a release of its line | A0 7, B0 5 cycles | 7 | | 5 | |
+| Refusal bit over AHB-Lite | set, then clear after a write of 1 | | absent | | set 1, cleared 0 |
+| Read hit, write ack | 7 and 6 cycles | 7 and 6 | | 7 and 6 | |
+| Bank throughput | ≥ 0.95 | 0.985 | | 0.985 | |
+| Insertion delay | ≤ 646 ps | | 720.8 ps, **open** | | not run |
+| Skew | 60 ps in a bank, 120 ps across | 59.3 ps | 104.3 ps across, 59.3 ps in each bank | | not run |
+| SLVT share | ≤ 28% of cells | 27.1% | 26.5% | | |
+| Spare cells, free | ≥ 2% of instances | 2.45% | 2.74% | 2.40% (19 taken) | 2.72% (19 taken) |
+| B0 spare gates | ≤ 30 a change | | | 19 | 17 gates and 2 flops |
+| Device-layer XOR, A0 against B0 | no difference | | | pass (M2 to M5, V1 to V4 differ) | pass (6 metal and 6 via layers differ) |
+| Bank utilization | 62% | 49.1%, **open** | | 49.1% | |
+| Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,902 um2, **open** | as A0 | as A0 |
+| Plain channels | ≤ 12 um | 4.3 um | 6.0 um | | |
+| Static IR drop | 1.0% bank, 1.5% top | 0.92% | 0.86% VDD, 0.81% VSS | 0.92% | not run |
+| DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass | pass, pass | not run |
+| Router markers | 0 | 0 | 0 | 0 | 0 |
+| Scan chains | every flop on a chain | 2 chains, 5,739 flops | 19 chains, 59,984 flops, shift passes | | |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | |
+| Mutants | 85% of 30, 70% of 20 control | pass (bench of `2ade4f6`) | pass | pass | |
+| B0 hand mutants | survivors get a test | | | 27 of 31 killed, 3 argued equivalent, 1 survives | |
+
+Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it, and those under `tywyn_bank_b0` and `tywyn_l1_b0` the B0 levels'.
 
 Closed in this round, each with its run record:
 
-* The response and grant loops. The bank registers `rsp_ready` and `gnt_ready` at its pins and acts on a take one cycle later, with the same values at its pins in every cycle (`runs/2026-12-25-registered-ready.rst`); the loops went from −215 ps to about −61 ps.
-* The reset pin's setup in the test modes and the top's setup at TT, by the planned clock trunk, and most of the top's hold at the core-port inputs by the timing ECO (1,276 endpoints at FF down to 3, at 6.7 ps).
-* The bank's hold, electrical and slack checks, and its whole sign-off run apart from the die-area goal.
-* The sparser top grid with the bank's supply pins in pieces, which gives the crossbars about 700 M6 and 430 M7 tracks more over each bank.
-* The core port's head registers on the free clock: the grant back to the port went from −134 ps to −58 ps.
-* A scripted timing ECO of both levels on sign-off's own parasitics (`runs/2026-12-25-timing-eco.rst`).
+* The B0 stages of both levels, scripted on the final A0 databases and finding their nets by query, with their sign-off configurations, `[frozen]` tables and B0 goals, the B0 cases of the testbench, the device-layer XOR and the equivalence of the B0 bank (`runs/2026-12-25-b0-bank.rst`, `runs/2026-12-25-b0-top.rst`).
+* The top's timing ECO in two rounds at a hold margin of 15 ps, which took hold at FF from −6.7 ps at 3 endpoints to −3.9 ps at 4, and the own flat timing and clock-tree checks on sign-off's extraction in place of one that timed the top's wires too slow (flat setup −209.8 ps against −75.3 ps on the same path; `runs/2026-12-25-top-eco-rounds.rst`).
+* The release-bound findings C2 and C3 of the design review, now run by `make -f tb/tb.mk bench-bound` and failing (7, 10, 37 and 7 cycles), in place of rows by analysis.
+* The hand-off views of both revisions (`make handoff`), the integration notes, and the B0 sections of the specification and the interface specification.
+* CI starts each level's checks as soon as the stage they read is built.
 
 Open, with their causes in the run records:
 
-* Top setup on the request crossbar (−117.8 ps after the ECO). The request path from a port's head and the path through the bank's 16-input arbiter into the payload multiplexer each take more than a cycle, and the bank's `req_ready` back to the port's head misses by 72 ps, so no clock skew helps both directions. A register stage in the request crossbar would spend the sixth cycle of the release bound and needs a cycle recovered elsewhere in the release path first.
-* Insertion delay (752.6 ps) and skew across the hierarchy (122.1 ps): the trunk's trims were set on placement estimates of the leaves, and the routed tree came about a quarter slower. The bank's skew (64.2 ps): a flow that met it at 48.6 ps missed setup by 34.3 ps, since the bank's registers themselves spread about 30 ps (`runs/2026-12-25-bank-clock-skew.rst`).
+* Top setup on the request crossbar (−114.1 ps). The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The three changes made so far, the registered ready inputs, the clock trunk with the sparser grid, and the timing ECO, closed the response and grant loops but not this path.
+* Top hold at FF on 4 core inputs (−3.9 ps): the port queue entries behind their clock gates are clocked about 90 ps after the mean arrival that the input budgets count from, and the ECO reads those paths up to 19 ps better than sign-off.
+* B0 bank setup at SS (−38.3 ps): the A0 bank does not keep the plan's 100 ps on the paths that the forward lengthens.
+* The B0 top's proof by the equivalence tool ends without a verdict; sign-off's own equivalence and rtl checks of it pass.
+* Insertion delay and skew: 720.8 ps of insertion delay against 646 ps. The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 193 to 253 ps of it. Read with sign-off's extraction, the skews now meet their limits (104.3 ps across, 59.3 ps in each bank).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
-* The release bound in two cases found by the design review and not run (review rows C2 and C3), and the B0 forwarding's need to lift the tag write buffer's hold of acquires (row C5).
-* The B0 trial ECO does not run on the bank of this RTL: its net finder still expects the stage-X structure before the stage-E change (`find_nets: 2 loads of lock_change belong to the input register alone`), so the stage-M reserve for B0 is not measured.
-* Surviving mutants: 3 of 30 and 2 of 20 control at the bank, 3 of 30 and 5 of 20 at the top. `tb/README.rst` gives each one's reason, equivalent or timing that the specification does not bound; the survivor in the order of two releases in the release slot may break the release bound in a case that the bench does not build.
+* The release bound in the C2 and C3 cases, which the bench now shows failing.
+* Surviving mutants: `tb/README.rst` gives each one's reason, and the B0 survivor, a forward to the skid register, has no reachable case.
 * The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
-* CI, which builds both levels to GDS from a clean checkout, takes about 110 minutes (106 minutes for the landing before), against the aim of 30 minutes, and judges the top before the timing ECO, as `tywyn_l1-routed`.
+* CI takes about 100 minutes against its aim of 30: the top's layout and its routing check are the longest steps.
 
 `LB_ENTRIES` is 15, not the planned 32: at most 16 lock-buffer entries can be in use, so more would add cells that serve no function (`runs/2026-12-23-first-synthesis.rst`, review finding R19).
 
@@ -92,4 +103,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS, then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout (the top, laid out without the timing ECO, as the configuration `tywyn_l1-routed` with pending rows of its own), with its constrained and exception checks on the routed bank (failing on anything that `signoff/pending` does not list), `signoff run --early` on each placed layout, which judges the top's constraints, the floorplan and scan check of each level, and the equivalence of both final netlists with the RTL. `make signoff` rebuilds every level to GDS, runs the timing ECO of each level on a first sign-off run's parasitics (`make bank-eco`, `make top-eco`), builds the hand-off views (`make handoff`, into `build/handoff`), makes the whole sign-off run of each level and runs the project's own checks (`make -f checks/checks.mk own-checks`) and the equivalence proofs; it fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make eco-trial-bank` and `make eco-trial-top` (the B0 trial), the flow stages `make bank-final`, `make top-final` and so on, `make -f checks/checks.mk check-gds-xor` (the device-layer XOR of each level's A0 and B0 GDS, for the metal-only respin), and `make bank-eco` and `make top-eco`, the timing ECO on a routed level, timed with the parasitics of the sign-off command's last `--only parasitics,slack` run of that layout, which replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS. Each level's checks start as soon as the stage they read is built and run beside the rest of the layout: `signoff run --early` on each placed layout, which judges the top's constraints, and the floorplan and scan check of each level; then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout (the top, laid out without the timing ECO, as the configuration `tywyn_l1-routed` with pending rows of its own), with its constrained and exception checks on the routed bank, failing on anything that `signoff/pending` does not list; and the equivalence of both final netlists with the RTL. Each group keeps its own log in `build/ci/`.
+
+`make signoff` rebuilds every level to GDS and runs the timing ECO of each level on a first sign-off run's parasitics (`make -f flow/bank.mk bank-eco`, `make -f flow/top.mk top-eco`, the top's in two rounds). It then makes B0 from those final A0 databases (`make -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top`), the whole sign-off run of each level and revision (`signoff/tywyn_bank.toml`, `tywyn_bank_b0.toml`, `tywyn_l1.toml`, `tywyn_l1_b0.toml`), the hand-off views of both revisions (`make handoff`, into `build/handoff`), the project's own checks on each revision (`make -f checks/checks.mk own-checks own-checks-b0`), the device-layer XOR of each level's A0 and B0 GDS (`check-gds-xor`) and the equivalence proofs of both revisions. It fails while any of them misses. Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f tb/tb.mk bench-bound` (the listed release-bound cases, which fail), `make -f flow/eco.mk eco-bench eco-mutants` (the testbench and the hand mutants on the patched RTL), and the flow stages `make -f flow/bank.mk bank-final`, `make -f flow/top.mk top-final` and so on. A timing ECO replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
