@@ -5,6 +5,7 @@ include $(TOOLS_DIR)/checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/content.mk
 CHECKS := $(ROOT)/checks
 CHECK_DIR := $(BUILD)/checks
 VERDICT := $(CHECKS)/verdict.sh
@@ -91,12 +92,12 @@ BANK_FINAL_SPEF := $(CHECK_DIR)/tywyn_bank/final.spef
 TOP_FINAL := $(CHECK_DIR)/tywyn_l1/final.v
 TOP_FINAL_SPEF := $(CHECK_DIR)/tywyn_l1/final.spef
 
-$(BANK_FINAL): $(wildcard $(BANK_DEF))
+$(BANK_FINAL): $(call content,$(notdir $(CHECK_DIR))-final-bank,$(BANK_DEF))
 	@mkdir -p $(dir $@)
 	@CHECK_NAME=tywyn_bank CHECK_DEF=$(BANK_DEF) CHECK_NETLIST=$@ CHECK_SPEF=$(BANK_FINAL_SPEF) \
 	$(VERDICT) $(dir $@)export.log $(LAYOUT_CHECK) $(CHECKS)/export.tcl || (rm -f $@; false)
 
-$(TOP_FINAL): $(wildcard $(TOP_DEF)) $(wildcard $(BANK_LEF))
+$(TOP_FINAL): $(call content,$(notdir $(CHECK_DIR))-final-top,$(TOP_DEF) $(BANK_LEF))
 	@mkdir -p $(dir $@)
 	@CHECK_NAME=tywyn_l1 CHECK_DEF=$(TOP_DEF) CHECK_LEFS=$(BANK_LEF) CHECK_NETLIST=$@ CHECK_SPEF=$(TOP_FINAL_SPEF) \
 	$(VERDICT) $(dir $@)export.log $(LAYOUT_CHECK) $(CHECKS)/export.tcl || (rm -f $@; false)

@@ -9,6 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/content.mk
 SYNTH_DIR := $(BUILD)/synth
 BANK_DIR := $(BUILD)/flow_bank
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -47,7 +48,8 @@ BANK_STAGE_M ?= *u_lock_buffer*
 bank-synth: $(BANK_NETLIST)
 top-synth: $(TOP_NETLIST)
 
-$(BANK_NETLIST): $(BANK_RTL) $(ROOT)/constraints/tywyn_bank/func.sdc $(ROOT)/constraints/tywyn_bank/bank.sdc $(TOOLS_DIR)/synth.tcl
+$(BANK_NETLIST): $(call content,bank-synth,$(BANK_RTL) $(ROOT)/constraints/tywyn_bank/func.sdc \
+  $(ROOT)/constraints/tywyn_bank/bank.sdc $(TOOLS_DIR)/synth.tcl)
 	mkdir -p $(dir $@)
 	SYNTH_TOP=tywyn_bank SYNTH_OUTPUT=$@ SYNTH_RTL="$(BANK_RTL)" SYNTH_INCLUDE=$(ROOT)/rtl SYNTH_RESET=rst_n \
 	SYNTH_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
@@ -57,7 +59,7 @@ $(BANK_NETLIST): $(BANK_RTL) $(ROOT)/constraints/tywyn_bank/func.sdc $(ROOT)/con
 
 # the top with every bank as a black box, for the top's own flow
 TOP_SDC ?= $(ROOT)/constraints/tywyn_l1/func.sdc
-$(TOP_NETLIST): $(TOP_RTL) $(TOOLS_DIR)/synth.tcl
+$(TOP_NETLIST): $(call content,top-synth,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl)
 	mkdir -p $(dir $@)
 	SYNTH_TOP=tywyn_l1 SYNTH_OUTPUT=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_INCLUDE=$(ROOT)/rtl SYNTH_BLACKBOX=tywyn_bank \
 	SYNTH_LIBERTY="$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(MACRO_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \

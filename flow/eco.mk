@@ -5,7 +5,9 @@ TOOLS_DIR ?= $(ROOT)/tools
 include $(TOOLS_DIR)/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-ECO_DIR ?= $(ROOT)/build/eco
+BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/content.mk
+ECO_DIR ?= $(BUILD)/eco
 ECO_FLOW := $(ROOT)/flow/eco
 ECO_THREADS ?= 2
 ECO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,14 +31,14 @@ eco-rtl: $(foreach change,$(ECO_CHANGES) b0,$(ECO_DIR)/rtl_$(change)/rtl/.patche
 # the B0 designs that sign-off reads: the bank with the forward alone, the
 # top with both changes
 ECO_RELATIVE := $(patsubst $(ROOT)/%,%,$(ECO_DIR))
-$(ECO_DIR)/designs/tywyn_bank_b0.json: $(ROOT)/designs/tywyn_bank.json $(ECO_FLOW)/b0_design.py
+$(ECO_DIR)/designs/tywyn_bank_b0.json: $(call content,b0-bank-design,$(ROOT)/designs/tywyn_bank.json $(ECO_FLOW)/b0_design.py)
 	mkdir -p $(dir $@)
-	python3 $(ECO_FLOW)/b0_design.py $< $(ECO_RELATIVE)/rtl_forwarding $@ +forwarding=1
-$(ECO_DIR)/designs/tywyn_l1_b0.json: $(ROOT)/designs/tywyn_l1.json $(ECO_FLOW)/b0_design.py
+	python3 $(ECO_FLOW)/b0_design.py $(ROOT)/designs/tywyn_bank.json $(ECO_RELATIVE)/rtl_forwarding $@ +forwarding=1
+$(ECO_DIR)/designs/tywyn_l1_b0.json: $(call content,b0-top-design,$(ROOT)/designs/tywyn_l1.json $(ECO_FLOW)/b0_design.py)
 	mkdir -p $(dir $@)
-	python3 $(ECO_FLOW)/b0_design.py $< $(ECO_RELATIVE)/rtl_b0 $@ +revision=1
+	python3 $(ECO_FLOW)/b0_design.py $(ROOT)/designs/tywyn_l1.json $(ECO_RELATIVE)/rtl_b0 $@ +revision=1
 
-$(ECO_DIR)/rtl_%/rtl/.patched: $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/eco/*.patch)
+$(ECO_DIR)/rtl_%/rtl/.patched: $(call content,b0-rtl,$(sort $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/eco/*.patch)))
 	rm -rf $(ECO_DIR)/rtl_$* && mkdir -p $(ECO_DIR)/rtl_$*
 	cp -r $(ROOT)/rtl $(ECO_DIR)/rtl_$*/rtl
 	ln -s $(ROOT)/tb $(ECO_DIR)/rtl_$*/tb
