@@ -123,6 +123,13 @@ lassign [slack_table before] setup_misses hold_misses
 report_checks -path_delay min -group_path_count 10 -format end -digits 2
 report_checks -path_delay max -group_path_count 10 -format end -digits 2
 
+# a reading alone, which changes nothing
+if {[info exists ::env(ECO_READ_ONLY)] && $::env(ECO_READ_ONLY)} {
+  report_checks -path_delay min -group_path_count 4 -format full_clock_expanded -digits 2
+  utl::info ECO 37 "reading only: $hold_misses hold and $setup_misses setup endpoint misses, summed over the scenes."
+  exit
+}
+
 # fillers out, and the router told of the edits to come
 set count [llength [$block getInsts]]
 remove_fillers

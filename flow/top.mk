@@ -7,6 +7,7 @@ include $(TOOLS_DIR)/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build
+include $(ROOT)/flow/content.mk
 TOP_DIR ?= $(BUILD)/flow_top
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/tywyn_l1/$(TOP_VARIANT)
@@ -32,7 +33,7 @@ top-synth:
 # committed one, so that the common constraints are found beside it. A new
 # netlist, new constraints or new bank views start the layout afresh.
 TOP_CONSTRAINTS = $(wildcard $(ROOT)/constraints/tywyn_l1/*.sdc)
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(wildcard $(BANK_VIEWS)/tywyn_bank*)
+$(TOP_RESULTS)/1_2_yosys.v: $(call content,top-layout,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(wildcard $(BANK_VIEWS)/tywyn_bank*))
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
@@ -86,17 +87,26 @@ TOP_ECO_INPUT ?= $(if $(filter 1,$(TOP_ECO_ROUND)),$(TOP_RESULTS)/6_final.odb,$(
 TOP_ECO_READ = $(TOP_DIR)/final/tywyn_l1.$(if $(and $(filter 1,$(TOP_ECO_ROUND)),$(wildcard $(TOP_DIR)/final/tywyn_l1.routed.def)),routed.)def
 TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
 TOP_ECO_HOLD_MARGIN ?= 15
+TOP_ECO_CORNERS ?= SS TT FF
 TOP_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
 top_signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(TOP_SIGNOFF)/liberty$(library)) $(library)))
 TOP_ECO_SETTINGS = ECO_INPUT_DB=$(TOP_ECO_INPUT) ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
-  ECO_CORNERS="SS TT FF" ECO_MODES="func shift capture" ECO_SDC_DIR=$(ROOT)/constraints/tywyn_l1 \
+  ECO_CORNERS="$(TOP_ECO_CORNERS)" ECO_MODES="func shift capture" ECO_SDC_DIR=$(ROOT)/constraints/tywyn_l1 \
   ECO_LIBERTY_SS="$(call top_signoff_libraries,$(TOP_SS_LIBERTY)) $(BANK_VIEWS)/tywyn_bank_slow.lib" \
   ECO_LIBERTY_TT="$(call top_signoff_libraries,$(subst _SS_,_TT_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_typ.lib" \
   ECO_LIBERTY_FF="$(call top_signoff_libraries,$(subst _SS_,_FF_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_fast.lib" \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
   ECO_DELAY_CELLS_PER_END=4 ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_FINISH=$(ECO_ROUTE_FINISH)
 
-.PHONY: top-eco
+# The timing of the routed top as the ECO reads it, changing nothing:
+# make -f flow/top.mk top-eco-read [TOP_ECO_ROUND=N] [TOP_ECO_CORNERS=FF]
+.PHONY: top-eco top-eco-read
+top-eco-read:
+	$(TOP_LAYOUT) FLOW_VARIANT=$(TOP_ECO_VARIANT)_read run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_read $(TOP_ECO_SETTINGS) ECO_READ_ONLY=1 > $(TOP_DIR)/eco_read.log 2>&1 || \
+	  (tail -30 $(TOP_DIR)/eco_read.log; false)
+	grep 'ECO-' $(TOP_DIR)/eco_read.log
+
 top-eco:
 	test -s $(TOP_ECO_INPUT) || (echo "no routed top database $(TOP_ECO_INPUT)"; false)
 	for corner in SS TT FF; do \
