@@ -108,7 +108,3 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave takes bursts as single transfers and needs no protection or lock attributes; NONSEQ and SEQ are told from IDLE and BUSY by htrans[1] alone"
 
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"

@@ -19,3 +19,9 @@ report = "build/signoff/tywyn_bank/report.json"
 what = "unread_input"
 names = ["ahb_hwdata[8]"]
 reason = "A0 has no writable bit 8: its error register takes bits 7 to 0"
+
+# activity for power and IR drop: the workload run of the bench
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -46,3 +46,9 @@ min = 1
 [[goal]]
 figure = "bench_max_refusal_bit_cleared"
 max = 0
+
+# activity for power and IR drop: the workload run of the bench on the B0 RTL, whose runs all carry revision=1
+[power]
+workload = "test=workload,revision=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
