@@ -52,6 +52,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/place_post.tcl
 export POST_RESIZE_TCL = $(BANK_FLOW)/place_repair.tcl
 export BANK_STAGE_M_VT = SL
+# the B0 forward's finder, which places spares at its hook points
+export BANK_B0_FINDER ?= $(BANK_ROOT)/flow/eco/find_nets.py
+export BANK_B0_FINDER_LIBERTY ?= $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*
 export BANK_SPARE_SHARE = 0.03
 export BANK_SCAN_CHAINS = 2
 export BANK_SYNC_FIRST_STAGE = *u_sync*stage_reg*0*
