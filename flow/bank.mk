@@ -78,7 +78,17 @@ BANK_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_
 
 .PHONY: bank-netlist bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-check \
   bank-check-faults bank-timing bank-figures
-bank-netlist: $(BANK_NETLIST)
+# The stock flow follows the dates of its own results alone, so a change of
+# the bank's scripts, settings or constraints clears them and the layout
+# starts again from the floorplan; a new netlist it finds by its date.
+BANK_LAYOUT_INPUTS := $(sort $(wildcard $(ROOT)/flow/bank/*.tcl $(ROOT)/flow/bank/*.mk $(ROOT)/constraints/tywyn_bank/*.sdc)) \
+  $(ROOT)/flow/eco/find_nets.py $(wildcard $(TOOLS_DIR)/layout_settings.tcl $(TOOLS_DIR)/route_finish.tcl)
+$(BANK_DIR)/layout.inputs: $(call content,bank-layout,$(BANK_LAYOUT_INPUTS))
+	rm -rf $(BANK_DIR)/results $(BANK_DIR)/logs $(BANK_DIR)/objects $(BANK_DIR)/reports
+	mkdir -p $(BANK_DIR)
+	cp $< $@
+
+bank-netlist: $(BANK_NETLIST) $(BANK_DIR)/layout.inputs
 	mkdir -p $(BANK_RESULTS)
 	cp -p $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
 	echo "source $(ROOT)/constraints/tywyn_bank/flow.sdc" > $(BANK_RESULTS)/1_2_yosys.sdc
