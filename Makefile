@@ -37,38 +37,16 @@ $(EQUIVALENCE_TARGETS):
 	$(SUB) -f tools/equivalence.mk $@
 
 # Every level from its RTL to GDS, the whole sign-off run of each level, the
-# own checks and the equivalence of the final netlists, for A0 and for B0.
-# The bank's timing ECO and the top's read the parasitics of a first sign-off
-# run on the routed level, whose slack may still fail there; the bank's
-# writes the views that the top is laid out with. The top's ECO runs a second
-# round on sign-off's extraction of the first. B0 is made from the final A0
-# databases of the same run. A bank's whole run comes before its top's, which
-# reads its report. The tops' whole runs go one at a time, since each holds
-# about 15 GB and two of them beside other work were stopped for memory.
-# Every part runs, and the target fails if any of them did.
-TOP_SIGNOFF_JOBS ?= 8
+# hand-off views, the own checks and the equivalence proofs, for A0 and for B0
+# (flow/signoff.sh, which lists its parts). The bank's timing ECO and the
+# top's rounds read the parasitics of a sign-off run on the layout before
+# them; the bank's writes the views that the top is laid out with. B0 is made
+# from the final A0 databases of the same run. The banks' whole runs go beside
+# the top's layout, and the tops' whole runs one at a time. Every part runs,
+# and the target fails if any of them did; build/signoff_logs holds a log of
+# each part.
 signoff:
-	$(SUB) -f flow/bank.mk bank-final
-	$(SIGNOFF) run signoff/tywyn_bank.toml --only parasitics,slack --out build/signoff/tywyn_bank || true
-	$(SUB) -f flow/bank.mk bank-eco
-	$(SUB) -f flow/top.mk top-final
-	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
-	$(SUB) -f flow/top.mk top-eco
-	$(SIGNOFF) run signoff/tywyn_l1.toml --only parasitics,slack --out build/signoff/tywyn_l1 || true
-	$(SUB) -f flow/top.mk top-eco TOP_ECO_ROUND=2
-	@status=0; failed=; \
-	$(SIGNOFF) run signoff/tywyn_bank.toml || { status=1; failed="$$failed tywyn_bank"; }; \
-	$(SUB) -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top || { status=1; failed="$$failed b0-layout"; }; \
-	$(SIGNOFF) run signoff/tywyn_bank_b0.toml || { status=1; failed="$$failed tywyn_bank_b0"; }; \
-	$(SIGNOFF) run signoff/tywyn_l1.toml -j $(TOP_SIGNOFF_JOBS) || { status=1; failed="$$failed tywyn_l1"; }; \
-	$(SIGNOFF) run signoff/tywyn_l1_b0.toml -j $(TOP_SIGNOFF_JOBS) || { status=1; failed="$$failed tywyn_l1_b0"; }; \
-	$(SUB) handoff || { status=1; failed="$$failed handoff"; }; \
-	$(SUB) -f checks/checks.mk own-checks || { status=1; failed="$$failed own-checks"; }; \
-	$(SUB) -f checks/checks.mk own-checks-b0 || { status=1; failed="$$failed own-checks-b0"; }; \
-	$(SUB) -f checks/checks.mk check-gds-xor || { status=1; failed="$$failed gds-xor"; }; \
-	$(SUB) equivalence-final || { status=1; failed="$$failed equivalence"; }; \
-	$(SUB) -f flow/eco.mk eco-proof-bank eco-proof-top || { status=1; failed="$$failed equivalence-b0"; }; \
-	if [ $$status -ne 0 ]; then echo "make signoff failed:$$failed"; fi; exit $$status
+	SIGNOFF=$(SIGNOFF) MAKE=$(MAKE) flow/signoff.sh
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision in
 # build/handoff/REVISION/LEVEL, with a manifest: make handoff [REVISIONS=a0]
