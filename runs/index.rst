@@ -39,6 +39,11 @@ top ECO round 1, margin 15 ps              eco, slack    -118.1    n/a       -1.
 top ECO round 2                           whole run     -114.1    -63.6     -3.9     n/a          pass      24 cells added         `top ECO rounds`_
 B0 top, refusal bit on the final A0 top   parts         -114.0    -63.7     -3.7     n/a          n/a       19 spare cells         `B0 top`_
 CI in check groups, 4dc83ae               layout, parts n/a       n/a       n/a      n/a          n/a       GDS of both in 48 min  `CI groups`_
+B0 reserve trial 1, every pipeline reg    route         n/a       n/a       n/a      3,540        3 markers n/a                    `B0 reserve`_
+B0 reserve trial 2, forward's groups      GDS, slack    -4.3      n/a       +8.9     n/a          n/a       B0 -21.8 ps            `B0 reserve`_
+B0 reserve trial 3, hook spares of 10     GDS, slack    +5.7      0         +7.3     n/a          n/a       B0 -6.1 ps             `B0 reserve`_
+B0 reserve trial 4, hook spares of 15     GDS, slack    +1.6      0         +8.6     n/a          n/a       B0 +1.6 ps, sign-off   `B0 reserve`_
+top ECO round 3                           eco, slack    -115.0    -63.3     +15.0    n/a          n/a       3 cells added          `top ECO round 3`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -62,3 +67,5 @@ CI in check groups, 4dc83ae               layout, parts n/a       n/a       n/a 
 .. _top ECO rounds: 2026-12-25-top-eco-rounds.rst
 .. _B0 top: 2026-12-25-b0-top.rst
 .. _CI groups: 2026-12-25-ci-groups.rst
+.. _B0 reserve: 2026-12-25-b0-reserve.rst
+.. _top ECO round 3: 2026-12-25-top-eco-round3.rst
