@@ -282,7 +282,7 @@ A line's lock is held in its tag entry (lock bit and owner) while it is unconten
 
 The match and the hand-off sit in stage M and read and write the same flops, so a release and an acquire of a contended line can follow each other in consecutive cycles. To keep that loop within one cycle, each entry computes its own next owner every cycle from its own flops, in parallel with the match. The next owner is the first waiter after the owner in the order *k+1, ..., 15, 0, ..., k-1*, and the entry's waiter count tells whether that waiter is the last one. The serial path is then the 27-bit match, the one-hot selection of the matching entry's precomputed next owner, and the write of owner and waiter set. Each entry's flops are on a clock gate enabled by a park or hand-off of that entry, so the late outcome reaches only the gate.
 
-The stage-M lock paths must close with at least 100 ps of setup slack at SS, using SLVT where needed. They are the paths from the tag macro outputs and the stage T register through the lock decision to the lock-buffer flops, the grant table and the tag write buffer. The reserve leaves room for the B0 forwarding, and it holds on every path that the forward lengthens, not only on stage M: the tag write buffer's clock gates and valid flops, the tag bypass, the tag macros behind the stage-X follow condition, the output queue with its count and credits, register T, the stage-M registers and the vacate and pass flags. The layout gives these registers and macros 100 ps more setup uncertainty than sign-off does. The stage-X and skid input registers, whose paths start at the request pins and which the forward lengthens by less than 15 ps, keep sign-off's uncertainty. Spares for the forward stand at its hook points: after global placement the layout runs the forward's own finder on the placed netlist and puts a group of ten SLVT gates (AO22, inverters, NAND2, NOR2 and OAI22) at the centre of each cluster of hooks within 12 um of each other, besides the stage-M cluster beside the lock buffer.
+The stage-M lock paths must close with at least 100 ps of setup slack at SS, using SLVT where needed. They are the paths from the tag macro outputs and the stage T register through the lock decision to the lock-buffer flops, the grant table and the tag write buffer. The reserve leaves room for the B0 forwarding; the layout gives the lock buffer's registers 100 ps more setup uncertainty than sign-off does. Spares for the forward stand at its hook points: after global placement the layout runs the forward's own finder on the placed netlist and puts groups of fifteen SLVT gates (five AO22, four inverters, three NAND2, two NOR2 and an OAI22) at the centre of each cluster of hooks within 12 um of each other, one group and one more for every two hooks past the first, besides the stage-M cluster beside the lock buffer. With the forward's gates within 12 um of the logic they join, the forward costs at most 47 ps on any path, and the B0 bank meets setup although the A0 bank keeps less than 100 ps on the tag write buffer, tag macros, output queue, grant table and register T. A layout that gave all those registers the reserve too rebuilt the stage-M logic round them, so that the forward's hooks no longer cut every path it changes, and its B0 bank differed from the patched RTL (run record "B0 reserve in the A0 bank").
 
 Same-set stall in A0 and forwarding in B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

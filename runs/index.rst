@@ -42,7 +42,9 @@ CI in check groups, 4dc83ae               layout, parts n/a       n/a       n/a 
 B0 reserve trial 1, every pipeline reg    route         n/a       n/a       n/a      3,540        3 markers n/a                    `B0 reserve`_
 B0 reserve trial 2, forward's groups      GDS, slack    -4.3      n/a       +8.9     n/a          n/a       B0 -21.8 ps            `B0 reserve`_
 B0 reserve trial 3, hook spares of 10     GDS, slack    +5.7      0         +7.3     n/a          n/a       B0 -6.1 ps             `B0 reserve`_
-B0 reserve trial 4, hook spares of 15     GDS, slack    +1.6      0         +8.6     n/a          n/a       B0 +1.6 ps, sign-off   `B0 reserve`_
+B0 reserve trial 4, hook spares of 15     GDS, slack    +1.6      0         +8.6     n/a          n/a       B0 differs from RTL    `B0 reserve`_
+B0 reserve trial 5, hook drivers kept     GDS, slack    +9.7      0         n/a      n/a          n/a       B0 differs from RTL    `B0 reserve`_
+B0 reserve trial 6, hook spares alone     GDS, slack    +5.7      0         +5.1     n/a          n/a       B0 +5.7 ps, equal      `B0 reserve`_
 top ECO round 3                           eco, slack    -115.0    -63.3     +15.0    n/a          n/a       3 cells added          `top ECO round 3`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
