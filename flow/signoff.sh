@@ -13,6 +13,9 @@
 #      stopped for memory
 #   5. hand-off views, own checks, XOR and equivalence proofs
 #
+# The whole runs record their figures in runs/signoff.csv (--record), which
+# the run's checkout then holds for its commit: the figures of a changed
+# design would otherwise fail the record check against the last commit's.
 # Each part logs into build/signoff_logs/PART.log, and this script prints one
 # line a part with its times. Every part runs once its inputs exist, and the
 # script fails if any part failed.
@@ -76,12 +79,14 @@ part bank-parasitics $SIGNOFF run signoff/tywyn_bank.toml -j $BANK_SIGNOFF_JOBS 
   --out build/signoff/tywyn_bank
 part bank-eco $SUB -f flow/bank.mk bank-eco || { echo "make signoff failed:$failed bank-eco"; exit 1; }
 
-# 3. the A0 bank's whole run and the B0 bank beside the top's layout
-part tywyn_bank $SIGNOFF run signoff/tywyn_bank.toml -j $BANK_SIGNOFF_JOBS &
+# 3. the A0 bank's whole run and the B0 bank beside the top's layout; the
+# banks' whole runs take turns, since both write runs/signoff.csv at the end
+part tywyn_bank flock $LOGS/record.lock $SIGNOFF run signoff/tywyn_bank.toml --record -j $BANK_SIGNOFF_JOBS &
 bank_run=$!
 ( test -s build/b0/synth/tywyn_bank/synth.v || { echo "no B0 bank netlist"; exit 1; }
   part b0-bank $SUB -f flow/eco.mk b0-bank || exit 1
-  part tywyn_bank_b0 $SIGNOFF run signoff/tywyn_bank_b0.toml -j $BANK_SIGNOFF_JOBS ) &
+  sleep 5
+  part tywyn_bank_b0 flock $LOGS/record.lock $SIGNOFF run signoff/tywyn_bank_b0.toml --record -j $BANK_SIGNOFF_JOBS ) &
 b0_bank=$!
 top_ok=1
 part top-final $SUB -f flow/top.mk top-final || { failed="$failed top-final"; top_ok=0; }
@@ -106,10 +111,10 @@ if [ $top_ok = 1 ] && test -s build/b0/flow_bank/final/tywyn_bank.def; then
   part b0-top $SUB -f flow/eco.mk b0-top && b0_ok=1 || failed="$failed b0-top"
 fi
 if [ $top_ok = 1 ]; then
-  judged tywyn_l1 $SIGNOFF run signoff/tywyn_l1.toml -j $TOP_SIGNOFF_JOBS
+  judged tywyn_l1 $SIGNOFF run signoff/tywyn_l1.toml --record -j $TOP_SIGNOFF_JOBS
 fi
 if [ $b0_ok = 1 ]; then
-  judged tywyn_l1_b0 $SIGNOFF run signoff/tywyn_l1_b0.toml -j $TOP_SIGNOFF_JOBS
+  judged tywyn_l1_b0 $SIGNOFF run signoff/tywyn_l1_b0.toml --record -j $TOP_SIGNOFF_JOBS
 else
   echo "$(date -u +%H:%M:%S) not run: tywyn_l1_b0, since its layout was not made"
   failed="$failed tywyn_l1_b0"
