@@ -200,8 +200,8 @@ The B0 changes are made from these spares, and every later metal-only change mus
      - Spares
      - Mix
    * - ``tywyn_bank``
-     - 820, 2.45% of 33,443 instances
-     - 103 AO22 (30 SLVT), 73 AOI22, 73 OAI22, 73 NAND2, 73 NOR2, 73 XNOR2, 176 inverters (30 SLVT), 73 buffers and 103 tie cells. The 30 SLVT AO22 and 30 SLVT inverters stand within 20 um of the stage-M lock logic. The bank has no spare flop.
+     - 825, 2.51% of 32,912 instances; 806 left after B0
+     - 131 AO22 (65 SLVT), 66 AOI22, 73 OAI22 (7 SLVT), 87 NAND2 (21 SLVT), 80 NOR2 (14 SLVT), 66 XNOR2, 190 inverters (58 SLVT), 66 buffers and 66 tie-high cells, with 79 tie-low cells that hold the groups' inputs. The SLVT groups stand at the B0 forward's hook points, which the layout finds in the placed netlist, and beside the lock buffer. B0 takes 19 of them. The bank has no spare flop. These are the counts of the bank of commit ``6020bba`` (run record "B0 reserve in the A0 bank").
    * - ``tywyn_l1``
      - 3,021, 2.76% of 109,567 instances outside the banks
      - 292 AO22, 292 AOI22, 292 OAI22, 297 NAND2, 296 NOR2, 292 XNOR2, 581 inverters, 292 buffers, 29 scan flops and 358 tie cells. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
@@ -209,7 +209,7 @@ The B0 changes are made from these spares, and every later metal-only change mus
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their A0 figures. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their A0 figures from the runs of the run records "Top timing ECO in two rounds, and the flat checks on sign-off's extraction", "Top ECO: a third round, and the reading with one corner loaded" and "Sign-off runs of this round". B0 adds no miss of its own: the B0 bank meets setup and hold at every corner. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -219,23 +219,17 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
      - A0 figure
      - Effect on the chip
    * - Top setup at SS
-     - -117.8 ps at 1,732 endpoints
-     - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
-   * - Top hold at FF
-     - -6.7 ps at 3 endpoints
-     - Core-port inputs into the port queue of core 2, at zero external delay. The chip must give those inputs 7 ps of hold from outside.
+     - -114.1 ps at 1,725 endpoints in the last whole run, -102.9 to -115.0 ps after later ECO rounds
+     - The request crossbar from the core ports' heads into the banks, and the response paths into a bank's registered ready. The block does not meet 851 ps at SS.
    * - Flat timing of both levels
-     - -207.9 ps setup at SS, -29.7 ps hold at FF
-     - The link's input slice into a bank's line buffers, and core-port inputs. The block's own views read these paths better than flat timing does.
+     - -115.9 ps setup at SS, -11.7 ps hold at FF
+     - The request crossbar, and core-port inputs into the port queues. The block's own views read these paths better than flat timing does (the flat check takes one reference for both corners). Hold at FF of the top alone meets after the third ECO round (+15.0 ps).
    * - Insertion delay of ``clk``
-     - 752.6 ps at SS, flat, against 646 ps
+     - 720.8 ps at SS, flat, against 646 ps
      - The chip's tree must balance the cores' registers to a later latency than planned.
-   * - Skew
-     - 64.2 ps in a bank against 60 ps, 122.1 ps across the hierarchy against 120 ps
-     - None at the ports, whose registers are held within 30 ps of their mean arrival.
    * - Release-to-grant bound
-     - two cases by analysis, 7 cycles
-     - A hand-off release in the release slot, and an acquire held ahead of its release, can give 7 cycles against the specified 6.
+     - 7, 10 and 37 cycles in three listed bench cases, 7 in a fourth
+     - An acquire of the released line held ahead of the release (behind a tag write, a fill, or an output-queue credit of a stopped core), and a hand-off release in the release slot, give more than the specified 6 cycles.
    * - Die area
      - 315,902 um2 against 230,000 um2
      - The chip's floorplan must reserve the routed outline.
