@@ -150,7 +150,7 @@ A run of the timing, bench and goal checks, ``signoff run signoff/tywyn_l1_b0.to
 
 The setup and hold misses at the top are those of the A0 top; the hold rows were not yet listed for ``tywyn_l1_b0`` when the run began, and are listed now. The minimum period at the banks' clock pins is new: the B0 bank's timing view carries its own setup miss at SS (-38.3 ps) to the pin, where it reads 45.6 ps short in all eight banks, and it is listed with the bank's miss as its cause. The bench gives ``refusal_bit_set`` 1 and ``refusal_bit_cleared`` 0 with both patches, and ``acquire_after_release_cycles`` 5. The die-area goal is measured only by a run with the layout checks.
 
-No whole run of the B0 top has ended, so drc, lvs, routing, ir, power, gatesim, coverage, mutants, crossings, macros, grid and levels were not judged on the B0 top.
+No whole run of the B0 top ended in that round. The first one, on this layout, is in the run record "Sign-off runs of this round": 24 checks pass, drc, lvs, routing, gatesim, coverage, mutants, crossings, macros and grid among them; power and IR drop, stopped there by a configuration error, pass in a run of their own.
 
 Not done or not checked
 -----------------------

@@ -1,33 +1,4 @@
 name,figure,value
-tywyn_bank_b0,bench_acquire_after_release_cycles,5
-tywyn_bank_b0,bench_acquire_hit_cycles,5
-tywyn_bank_b0,bench_bank_throughput,0.985
-tywyn_bank_b0,bench_cycles,7476
-tywyn_bank_b0,bench_link_out_beats_per_cycle,1
-tywyn_bank_b0,bench_link_share_max,0.125
-tywyn_bank_b0,bench_link_share_min,0.125
-tywyn_bank_b0,bench_read_hit_cycles,7
-tywyn_bank_b0,bench_refusal_bit_cleared,0
-tywyn_bank_b0,bench_refusal_bit_set,0
-tywyn_bank_b0,bench_refusal_cycles,6
-tywyn_bank_b0,bench_release_grant_cycles,6
-tywyn_bank_b0,bench_same_set_load_cycles,10
-tywyn_bank_b0,bench_same_set_store_cycles,7
-tywyn_bank_b0,bench_workload_end_ns,5264
-tywyn_bank_b0,bench_workload_start_ns,1860
-tywyn_bank_b0,bench_write_hit_cycles,6
-tywyn_bank_b0,cell_area_um2,4898.72
-tywyn_bank_b0,core_area_um2,22303.4
-tywyn_bank_b0,die_area_um2,22627.2
-tywyn_bank_b0,excepted_endpoints,0
-tywyn_bank_b0,exceptions,6
-tywyn_bank_b0,hold_slack_ns,0.009961
-tywyn_bank_b0,period_ns,0.851
-tywyn_bank_b0,power_mw,51.0659
-tywyn_bank_b0,setup_slack_ns,-0.038264
-tywyn_bank_b0,synth_cells,25108
-tywyn_bank_b0,timed_endpoints,37407
-tywyn_bank_b0,wire_length_um,327823
 tywyn_l1,bench_acquire_after_release_cycles,7
 tywyn_l1,bench_acquire_hit_cycles,5
 tywyn_l1,bench_bank_throughput,0.985
@@ -116,3 +87,32 @@ tywyn_bank,setup_slack_ns,0.005688
 tywyn_bank,synth_cells,24961
 tywyn_bank,timed_endpoints,37407
 tywyn_bank,wire_length_um,327499
+tywyn_bank_b0,bench_acquire_after_release_cycles,5
+tywyn_bank_b0,bench_acquire_hit_cycles,5
+tywyn_bank_b0,bench_bank_throughput,0.985
+tywyn_bank_b0,bench_cycles,7476
+tywyn_bank_b0,bench_link_out_beats_per_cycle,1
+tywyn_bank_b0,bench_link_share_max,0.125
+tywyn_bank_b0,bench_link_share_min,0.125
+tywyn_bank_b0,bench_read_hit_cycles,7
+tywyn_bank_b0,bench_refusal_bit_cleared,0
+tywyn_bank_b0,bench_refusal_bit_set,0
+tywyn_bank_b0,bench_refusal_cycles,6
+tywyn_bank_b0,bench_release_grant_cycles,6
+tywyn_bank_b0,bench_same_set_load_cycles,10
+tywyn_bank_b0,bench_same_set_store_cycles,7
+tywyn_bank_b0,bench_workload_end_ns,5264
+tywyn_bank_b0,bench_workload_start_ns,1860
+tywyn_bank_b0,bench_write_hit_cycles,6
+tywyn_bank_b0,cell_area_um2,4820.73
+tywyn_bank_b0,core_area_um2,22303.4
+tywyn_bank_b0,die_area_um2,22627.2
+tywyn_bank_b0,excepted_endpoints,0
+tywyn_bank_b0,exceptions,6
+tywyn_bank_b0,hold_slack_ns,0.010087
+tywyn_bank_b0,period_ns,0.851
+tywyn_bank_b0,power_mw,50.8597
+tywyn_bank_b0,setup_slack_ns,0.005662
+tywyn_bank_b0,synth_cells,25108
+tywyn_bank_b0,timed_endpoints,37407
+tywyn_bank_b0,wire_length_um,327702
