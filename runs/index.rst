@@ -46,6 +46,9 @@ B0 reserve trial 4, hook spares of 15     GDS, slack    +1.6      0         +8.6
 B0 reserve trial 5, hook drivers kept     GDS, slack    +9.7      0         n/a      n/a          n/a       B0 differs from RTL    `B0 reserve`_
 B0 reserve trial 6, hook spares alone     GDS, slack    +5.7      0         +5.1     n/a          n/a       B0 +5.7 ps, equal      `B0 reserve`_
 top ECO round 3                           eco, slack    -115.0    -63.3     +15.0    n/a          n/a       3 cells added          `top ECO round 3`_
+B0 top, first whole run                   whole run     -114.0    -63.7     -3.7     n/a          pass      power, IR: config err  `signoff runs`_
+make signoff rehearsal, dd34872           top whole run -102.9    -73.5     +17.5    n/a          pass      1 h 18 min to tops     `signoff runs`_
+bank of 6020bba, A0 and B0                whole runs    +5.7      0         +10.1    n/a          pass      both OPEN, die area    `signoff runs`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -71,3 +74,4 @@ top ECO round 3                           eco, slack    -115.0    -63.3     +15.
 .. _CI groups: 2026-12-25-ci-groups.rst
 .. _B0 reserve: 2026-12-25-b0-reserve.rst
 .. _top ECO round 3: 2026-12-25-top-eco-round3.rst
+.. _signoff runs: 2026-12-25-signoff-runs.rst
