@@ -9,9 +9,10 @@
 #   3. the top's layout and its timing ECO rounds, beside the whole runs of
 #      the A0 bank and, once the forward is made on it, of the B0 bank
 #   4. the B0 top on the final A0 top, then the tops' whole runs one at a
-#      time, since each holds about 16 GB and two beside other work were
-#      stopped for memory
-#   5. hand-off views, own checks, XOR and equivalence proofs
+#      time, since each holds up to 28 GB and two beside other work were
+#      stopped for memory; the proofs, the XOR and the A0 hand-off views and
+#      own checks go beside them
+#   5. the B0 hand-off views and own checks
 #
 # The whole runs record their figures in runs/signoff.csv (--record), which
 # the run's checkout then holds for its commit: the figures of a changed
@@ -105,14 +106,30 @@ while [ $top_ok = 1 ] && [ $round -le $TOP_ECO_ROUNDS ]; do
 done
 await "$bank_run:tywyn_bank" "$b0_bank:tywyn_bank_b0"
 
-# 4. the B0 top, then the tops' whole runs, one at a time
+# 4. the B0 top, then the tops' whole runs, one at a time. The proofs and
+# the XOR read the final layouts alone, so they go beside the A0 top's whole
+# run; the A0 hand-off views and own checks read that run, so they go beside
+# the B0 top's. A background chain leaves the parts that failed in a file.
 b0_ok=0
 if [ $top_ok = 1 ] && test -s build/b0/flow_bank/final/tywyn_bank.def; then
   part b0-top $SUB -f flow/eco.mk b0-top && b0_ok=1 || failed="$failed b0-top"
 fi
+( failed=""
+  judged equivalence $SUB equivalence-final
+  if [ $b0_ok = 1 ]; then
+    judged equivalence-b0 $SUB -f flow/eco.mk eco-proof-bank eco-proof-top
+    judged gds-xor $SUB -f checks/checks.mk check-gds-xor
+  fi
+  echo "$failed" > $LOGS/proofs.failed ) &
+proofs=$!
 if [ $top_ok = 1 ]; then
   judged tywyn_l1 $SIGNOFF run signoff/tywyn_l1.toml --record -j $TOP_SIGNOFF_JOBS
 fi
+( failed=""
+  judged handoff-a0 $SUB -f flow/handoff.mk handoff REVISIONS=a0
+  judged own-checks $SUB -f checks/checks.mk own-checks
+  echo "$failed" > $LOGS/a0_views.failed ) &
+a0_views=$!
 if [ $b0_ok = 1 ]; then
   judged tywyn_l1_b0 $SIGNOFF run signoff/tywyn_l1_b0.toml --record -j $TOP_SIGNOFF_JOBS
 else
@@ -120,16 +137,21 @@ else
   failed="$failed tywyn_l1_b0"
 fi
 
-# 5. hand-off views, own checks, XOR and proofs
-judged handoff $SUB handoff
-judged own-checks $SUB -f checks/checks.mk own-checks
+# 5. the B0 hand-off views and own checks, side by side
+( failed=""
+  judged handoff-b0 $SUB -f flow/handoff.mk handoff REVISIONS=b0
+  echo "$failed" > $LOGS/b0_views.failed ) &
+b0_views=$!
 judged own-checks-b0 $SUB -f checks/checks.mk own-checks-b0
-judged gds-xor $SUB -f checks/checks.mk check-gds-xor
-judged equivalence $SUB equivalence-final
-judged equivalence-b0 $SUB -f flow/eco.mk eco-proof-bank eco-proof-top
+wait $proofs $a0_views $b0_views
+for chain in proofs a0_views b0_views; do
+  test -f $LOGS/$chain.failed || { failed="$failed $chain"; continue; }
+  failed="$failed $(cat $LOGS/$chain.failed)"
+done
+failed=$(echo $failed)
 
 if [ -n "$failed" ]; then
-  echo "make signoff failed:$failed"
+  echo "make signoff failed: $failed"
   exit 1
 fi
 echo "make signoff passed"
