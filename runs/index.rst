@@ -49,6 +49,10 @@ top ECO round 3                           eco, slack    -115.0    -63.3     +15.
 B0 top, first whole run                   whole run     -114.0    -63.7     -3.7     n/a          pass      power, IR: config err  `signoff runs`_
 make signoff rehearsal, dd34872           top whole run -102.9    -73.5     +17.5    n/a          pass      1 h 18 min to tops     `signoff runs`_
 bank of 6020bba, A0 and B0                whole runs    +5.7      0         +10.1    n/a          pass      both OPEN, die area    `signoff runs`_
+release run 880cf91, A0 bank              whole run     +5.7      0         +10.1    152          pass      OPEN: die area         `release run`_
+release run 880cf91, B0 bank              whole run     +5.7      0         +10.1    n/a          pass      OPEN: die area         `release run`_
+release run 880cf91, A0 top               whole run     -136.9    -80.2     +3.8     182          pass      OPEN: setup, area      `release run`_
+release run 880cf91, B0 top               whole run     -136.9    -80.2     +2.7     n/a          pass      OPEN: setup, area      `release run`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -75,3 +79,4 @@ bank of 6020bba, A0 and B0                whole runs    +5.7      0         +10.
 .. _B0 reserve: 2026-12-25-b0-reserve.rst
 .. _top ECO round 3: 2026-12-25-top-eco-round3.rst
 .. _signoff runs: 2026-12-25-signoff-runs.rst
+.. _release run: 2026-12-26-release.rst
