@@ -8,7 +8,7 @@ The figures in these notes come from the A0 layouts of the run record "Registere
 Outline and pins
 ----------------
 
-The block's die is 794.880 x 397.440 um (315,902 um2), with a core of 794.016 x 396.360 um. Each bank's die is 152.928 x 147.960 um. The block's signals route up to M7, and M8 and M9 carry its supply mesh. Its abstract obstructs every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block and joins its supply only at the M9 pins.
+The block's die is 794.880 x 397.440 um (315,917 um2), with a core of 794.016 x 396.360 um. Each bank's die is 152.928 x 147.960 um. The block's signals route up to M7, and M8 and M9 carry its supply mesh. Its abstract obstructs every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block and joins its supply only at the M9 pins.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as 
 Spare cells
 -----------
 
-The B0 changes are made from these spares, and every later metal-only change must be made from what they leave. The counts are those of the A0 layouts, from the project's spare check. The B0 run records will state what B0 leaves of them. Each B0 change is limited to 30 spare gates.
+The B0 changes are made from these spares, and every later metal-only change must be made from what they leave. The counts are those of the A0 layouts, from the project's spare check. Each B0 change is limited to 30 spare gates.
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +201,15 @@ The B0 changes are made from these spares, and every later metal-only change mus
      - Mix
    * - ``tywyn_bank``
      - 825, 2.51% of 32,912 instances; 806 left after B0
-     - 131 AO22 (65 SLVT), 66 AOI22, 73 OAI22 (7 SLVT), 87 NAND2 (21 SLVT), 80 NOR2 (14 SLVT), 66 XNOR2, 190 inverters (58 SLVT), 66 buffers and 66 tie-high cells, with 79 tie-low cells that hold the groups' inputs. The SLVT groups stand at the B0 forward's hook points, which the layout finds in the placed netlist, and beside the lock buffer. B0 takes 19 of them. The bank has no spare flop. These are the counts of the bank of commit ``6020bba`` (run record "B0 reserve in the A0 bank").
+     - 131 AO22 (65 SLVT), 66 AOI22, 73 OAI22 (7 SLVT), 87 NAND2 (21 SLVT), 80 NOR2 (14 SLVT), 66 XNOR2, 190 inverters (58 SLVT), 66 buffers and 66 tie-high cells, with 79 tie-low cells that hold the groups' inputs. The SLVT groups stand at the B0 forward's hook points, which the layout finds in the placed netlist, and beside the lock buffer. B0 takes 19 of them. The bank has no spare flop. These are the counts of the bank of commit ``6020bba`` (run record "B0 reserve in the A0 bank"), which the release run rebuilt unchanged.
    * - ``tywyn_l1``
-     - 3,021, 2.76% of 109,567 instances outside the banks
-     - 292 AO22, 292 AOI22, 292 OAI22, 297 NAND2, 296 NOR2, 292 XNOR2, 581 inverters, 292 buffers, 29 scan flops and 358 tie cells. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
+     - 3,081 free, 2.78% of 110,851 instances outside the banks; B0 takes 17 gates and 2 flops
+     - 305 AO22, 305 AOI22, 305 OAI22, 310 NAND2, 309 NOR2, 305 XNOR2, 607 inverters, 305 buffers, 29 scan flops and 607 tie cells are placed as spares, some of whose groups the spare check does not count as free. These are the cells of the release run's top. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
 
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their A0 figures from the runs of the run records "Top timing ECO in two rounds, and the flat checks on sign-off's extraction", "Top ECO: a third round, and the reading with one corner loaded" and "Sign-off runs of this round". B0 adds no miss of its own: the B0 bank meets setup and hold at every corner. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the release run of release 1.0 (run record "Release run of make signoff"). B0 adds no miss of its own: the B0 bank meets setup and hold at every corner, and the B0 top has the A0 top's figures. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -219,19 +219,22 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
      - A0 figure
      - Effect on the chip
    * - Top setup at SS
-     - -114.1 ps at 1,725 endpoints in the last whole run, -102.9 to -115.0 ps after later ECO rounds
-     - The request crossbar from the core ports' heads into the banks, and the response paths into a bank's registered ready. The block does not meet 851 ps at SS.
+     - -136.9 ps at 1,771 endpoints after one ECO round, -102.9 ps after two in an earlier clean run
+     - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
    * - Flat timing of both levels
-     - -115.9 ps setup at SS, -11.7 ps hold at FF
-     - The request crossbar, and core-port inputs into the port queues. The block's own views read these paths better than flat timing does (the flat check takes one reference for both corners). Hold at FF of the top alone meets after the third ECO round (+15.0 ps).
+     - -132.5 ps setup at SS, -0.9 ps hold at FF
+     - The request crossbar, and hold at FF by 0.9 ps, which each level meets alone (the bank +10.1 ps, the top +3.8 ps). The flat check takes its input budgets' reference from the registers of both levels and one reference for both corners, so it reads these paths worse than the block's own views do.
    * - Insertion delay of ``clk``
-     - 720.8 ps at SS, flat, against 646 ps
+     - 737.1 ps at SS, flat, against 646 ps
      - The chip's tree must balance the cores' registers to a later latency than planned.
+   * - Skew inside the bank
+     - 77.2 ps at SS against 60 ps
+     - The bank's gated trees stand about 20 ps after its free leaves, and one data macro's clock 15 ps ahead of the others. The bank's own timing view includes it, and the bank meets setup and hold with it.
    * - Release-to-grant bound
      - 7, 10 and 37 cycles in three listed bench cases, 7 in a fourth
      - An acquire of the released line held ahead of the release (behind a tag write, a fill, or an output-queue credit of a stopped core), and a hand-off release in the release slot, give more than the specified 6 cycles.
    * - Die area
-     - 315,902 um2 against 230,000 um2
+     - 315,917 um2 against 230,000 um2
      - The chip's floorplan must reserve the routed outline.
 
 Views
