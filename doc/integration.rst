@@ -240,7 +240,7 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
 Views
 -----
 
-``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. It runs before B0 exists as ``make handoff REVISIONS=a0``. It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of release 1.0 were built by its release run (run record "Release run of make signoff"), each from the layouts and whole sign-off runs of that run. It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
 
 .. list-table::
    :header-rows: 1
