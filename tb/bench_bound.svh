@@ -1,4 +1,4 @@
-    // release-to-grant cases of design review findings C2 and C3
+    // release-to-grant cases
 
     localparam int BOUND_BANK = 6;
     localparam int BOUND_SECOND = 5;
@@ -232,6 +232,173 @@
       wait_idle(3000, 1'b0, what);
     endtask
 
+    // a case proves nothing once a launch leaves its planned cycle
+    function automatic void bound_check_launch(string what, int core, int id, longint planned);
+      if (!cores[core].launched(id)) begin
+        fail($sformatf("%s: core %0d never launched its request planned for cycle %0d", what, core, planned));
+      end else if (cores[core].launch_cycle[id] != planned) begin
+        fail($sformatf("%s: core %0d launched in cycle %0d, planned %0d, outside the conditions of the case", what, core,
+                       cores[core].launch_cycle[id], planned));
+      end
+    endfunction
+
+    // Core 0 holds a line of set 10 that core 1 has read, and cores 6 to 9 hold lines of sets 16 to
+    // 19 without waiters. Cores 6 to 9 release, one a cycle, in cycles t-lead-4 to t-lead-1, core 1
+    // acquires the line in t-lead and core 0 releases it in t. The acquire reaches the bank behind
+    // the tag writes of the four releases, and core 1 must be granted within the bound from core 0's
+    // release.
+    task automatic bound_acquire_ahead(int lead, int index);
+      word_addr_t line;
+      word_addr_t frees[4];
+      int releases[4];
+      int id;
+      int id_acquire;
+      int id_release;
+      longint start;
+      string what;
+      what = $sformatf("acquire %0d cycles ahead of the release, behind four freeing releases", lead);
+      line = make_addr(3, 10, 8000 + index, 0);
+      foreach (frees[k]) begin
+        frees[k] = make_addr(3, 16 + k, 8100 + index, 0);
+        id = acquire(6 + k, frees[k]);
+        expect_kind(6 + k, id, RSP_GRANT, 2000, what);
+      end
+      id = acquire(0, line);
+      expect_kind(0, id, RSP_GRANT, 2000, what);
+      warm_line(1, line);
+      wait_idle(3000, 1'b0, what);
+      tick(12);
+
+      start = cycle + 8 + lead;
+      foreach (frees[k]) begin
+        releases[k] = release_lock(6 + k, frees[k], start - lead - 4 + k);
+      end
+      id_acquire = cores[1].push(OP_ACQUIRE, line, '0, 8'h00, -1, start - lead);
+      id_release = release_lock(0, line, start);
+      bound_grant(what, id_acquire, id_release);
+      foreach (frees[k]) begin
+        bound_check_launch(what, 6 + k, releases[k], start - lead - 4 + k);
+      end
+      bound_check_launch(what, 1, id_acquire, start - lead);
+      bound_check_launch(what, 0, id_release, start);
+
+      tick(10);
+      void'(release_lock(1, line));
+      wait_idle(3000, 1'b0, what);
+    endtask
+
+    // Core 0 holds a line of set 40 with core 1 parked on it, and cores 4, 5, 6 and 10 hold lines of
+    // sets 2, 7, 12 and 33 without waiters. Cores 4, 5 and 6 release in cycles t-4 to t-2, core 10
+    // in t-1 and core 0 in t. Only core 10's release falls in the cycle before core 0's, and the
+    // hand-off must keep the bound behind the tag writes of the other four.
+    task automatic bound_release_train(int bank, int index);
+      word_addr_t line;
+      word_addr_t frees[4];
+      int owners[4] = '{4, 5, 6, 10};
+      int sets[4] = '{2, 7, 12, 33};
+      int releases[4];
+      int id;
+      int id_waiter;
+      int id_release;
+      longint start;
+      string what;
+      what = $sformatf("hand-off in bank %0d behind four freeing releases", bank);
+      line = make_addr(bank, 40, 8200 + index, 0);
+      foreach (frees[k]) begin
+        frees[k] = make_addr(bank, sets[k], 8300 + index, 0);
+        id = acquire(owners[k], frees[k]);
+        expect_kind(owners[k], id, RSP_GRANT, 2000, what);
+      end
+      bound_owner_and_waiter(line, id_waiter);
+      tick(12);
+
+      start = cycle + 8;
+      foreach (frees[k]) begin
+        releases[k] = release_lock(owners[k], frees[k], start - 4 + k);
+      end
+      id_release = release_lock(0, line, start);
+      bound_grant(what, id_waiter, id_release);
+      foreach (frees[k]) begin
+        bound_check_launch(what, owners[k], releases[k], start - 4 + k);
+      end
+      bound_check_launch(what, 0, id_release, start);
+
+      tick(10);
+      void'(release_lock(1, line));
+      wait_idle(3000, 1'b0, what);
+    endtask
+
+    // Cores 4, 7 and 6 hold lines of bank 6, each with one parked waiter (cores 12, 15 and 14).
+    // Reads of the bank by core 4 and then by the other two, in the order given by first, leave
+    // core 4 as the one that won the bank's arbiter longest ago. Cores 7 and 6 release in cycle t
+    // and core 4 in t+1. The releases of cores 7 and 6 each have one other release in their cycle
+    // and must keep the bound. Core 4's release has two in the cycle before, so its grant is only
+    // awaited and printed.
+    task automatic bound_release_age(int first, int index);
+      word_addr_t lines[3];
+      int owners[3] = '{4, 7, 6};
+      int waiters[3] = '{12, 15, 14};
+      int history[3];
+      int ids[3];
+      int releases[3];
+      longint planned[3];
+      longint start;
+      int id;
+      string what;
+      history = '{4, first, (first == 7) ? 6 : 7};
+      what = $sformatf("releases of cores 7 and 6 with core %0d ahead at the arbiter, then core 4", first);
+      foreach (lines[k]) begin
+        lines[k] = make_addr(6, 3 + k, 8400 + index, 0);
+        id = acquire(owners[k], lines[k]);
+        expect_kind(owners[k], id, RSP_GRANT, 2000, what);
+        ids[k] = acquire(waiters[k], lines[k]);
+      end
+      wait_idle(3000, 1'b1, what);
+
+      // arbiter history
+      start = cycle + 4;
+      foreach (history[k]) begin
+        void'(cores[history[k]].push(OP_READ, make_addr(6, 8, 8450, k), '0, '0, -1, start + 2 * k));
+      end
+      wait_idle(3000, 1'b1, what);
+      tick(12);
+
+      start = cycle + 4;
+      planned = '{start + 1, start, start};
+      foreach (lines[k]) begin
+        releases[k] = release_lock(owners[k], lines[k], planned[k]);
+      end
+      foreach (lines[k]) begin
+        await(waiters[k], ids[k], 200, what);
+      end
+      foreach (lines[k]) begin
+        bound_check_launch(what, owners[k], releases[k], planned[k]);
+        if (cores[waiters[k]].done(ids[k]) && cores[owners[k]].launched(releases[k])) begin
+          longint cycles;
+          cycles = cores[waiters[k]].results[ids[k]].answered - cores[owners[k]].launch_cycle[releases[k]];
+          info($sformatf("%s: grant to core %0d %0d cycles after the release of core %0d", what, waiters[k], cycles, owners[k]));
+          if (cores[waiters[k]].results[ids[k]].kind != RSP_GRANT) begin
+            fail($sformatf("%s: core %0d got response kind %0d", what, waiters[k], cores[waiters[k]].results[ids[k]].kind));
+          end else if (k > 0) begin
+            if (cycles > bound_worst) begin
+              bound_worst = int'(cycles);
+            end
+            if (cycles > RELEASE_GRANT_BOUND) begin
+              bound_misses++;
+              fail($sformatf("%s: grant to core %0d %0d cycles after the release of core %0d, bound %0d", what, waiters[k],
+                             cycles, owners[k], RELEASE_GRANT_BOUND));
+            end
+          end
+        end
+      end
+
+      tick(10);
+      foreach (lines[k]) begin
+        void'(release_lock(waiters[k], lines[k]));
+      end
+      wait_idle(3000, 1'b0, what);
+    endtask
+
     task automatic test_release_bound();
       string hold;
       string figure;
@@ -240,7 +407,24 @@
       void'($value$plusargs("hold=%s", hold));
       configure_quiet();
       index = 0;
-      if (test == "slot_release") begin
+      if (test == "acquire_ahead") begin
+        figure = test;
+        for (int lead = 2; lead <= 8; lead++) begin
+          bound_acquire_ahead(lead, index);
+          index++;
+        end
+      end else if (test == "release_train") begin
+        figure = test;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          bound_release_train(bank, index);
+          index++;
+        end
+      end else if (test == "release_age") begin
+        figure = test;
+        bound_release_age(7, 0);
+        bound_release_age(6, 1);
+        index = 2;
+      end else if (test == "slot_release") begin
         figure = "slot_release";
         for (int gap = 1; gap <= 16; gap++) begin
           for (int free_lead = 0; free_lead <= 1; free_lead++) begin

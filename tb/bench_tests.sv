@@ -4216,6 +4216,174 @@ package bench_tests_pkg;
       reset_with_cores_running();
     endtask
 
+    // stale tags
+
+    // one request of a stale-tag case, answered before the next so that lines take the ways of an
+    // empty set in order
+    task automatic stale_step(int core, logic [1:0] op, word_addr_t line, string what);
+      int id;
+      logic [1:0] kind;
+      kind = (op == OP_READ) ? RSP_DATA : (op == OP_WRITE) ? RSP_ACK : RSP_GRANT;
+      id = cores[core].push(op, line, rng.word64(), 8'hff);
+      expect_kind(core, id, kind, 2000, what);
+    endtask
+
+    // rst_n clears the valid bits of a set and leaves its tag macros as they were. Before the reset
+    // way 2 takes an entry of the lock line, locked by core 12 in layout 0 and written but free in
+    // layout 1. After it the lock line is acquired into way 0, another line goes to way 1, and a
+    // read fills a third line into way 2 over the old entry. The owner releases the lock line offset
+    // cycles after the last beat of that fill, which must free it (case R2) whatever the old entry
+    // holds. With offset below zero the release follows long after the fill, and lead returns the
+    // distance from the read's launch to the last fill beat.
+    task automatic stale_tag_case(int layout, int offset, inout int lead);
+      word_addr_t old_lines[3];
+      int old_cores[3];
+      logic [1:0] old_ops[3];
+      word_addr_t lock_line;
+      word_addr_t second;
+      word_addr_t third;
+      word_addr_t lines[3];
+      int owner;
+      int second_core;
+      logic [1:0] second_op;
+      int third_core;
+      int bank;
+      int id;
+      int id_read;
+      int id_release;
+      longint start;
+      longint planned;
+      longint beat;
+      logic [31:0] err;
+      bit error;
+      int n;
+      string what;
+
+      if (layout == 0) begin
+        bank = 3;
+        lock_line = {30'h3353_9953, 3'd0};
+        old_lines = '{{30'h1d94_9753, 3'd0}, {30'h2000_0153, 3'd0}, lock_line};
+        old_cores = '{3, 7, 12};
+        old_ops = '{OP_WRITE, OP_READ, OP_ACQUIRE};
+        owner = 3;
+        second = {30'h3fff_ff53, 3'd0};
+        second_core = 5;
+        second_op = OP_WRITE;
+        third = old_lines[1];
+        third_core = 10;
+      end else begin
+        bank = 4;
+        lock_line = make_addr(4, 58, 8400, 0);
+        old_lines[0] = make_addr(4, 58, 8401, 0);
+        old_lines[1] = make_addr(4, 58, 8402, 0);
+        old_lines[2] = lock_line;
+        old_cores = '{6, 7, 1};
+        old_ops = '{OP_READ, OP_READ, OP_WRITE};
+        owner = 10;
+        second = make_addr(4, 58, 8403, 0);
+        second_core = 3;
+        second_op = OP_READ;
+        third = make_addr(4, 58, 8404, 0);
+        third_core = 5;
+      end
+      lines = '{lock_line, second, third};
+      what = (offset < 0) ? $sformatf("stale tags in bank %0d, release after the fill", bank)
+                          : $sformatf("stale tags in bank %0d, release %0d cycles after the last fill beat", bank, offset);
+
+      // before the reset
+      core_reset();
+      foreach (old_lines[k]) begin
+        stale_step(old_cores[k], old_ops[k], old_lines[k], what);
+      end
+      wait_idle(2000, 1'b0, what);
+      core_reset(RESET_CLK_CYCLES + 1);
+
+      // after it, the release close behind the fill of way 2
+      stale_step(owner, OP_ACQUIRE, lock_line, what);
+      stale_step(second_core, second_op, second, what);
+      wait_idle(2000, 1'b0, what);
+      mu.delay_min = 12;
+      mu.delay_max = 12;
+      tick(12);
+      start = cycle + 4;
+      planned = (offset < 0) ? start + 80 : start + lead + offset;
+      id_read = cores[third_core].push(OP_READ, third, '0, '0, -1, start);
+      id_release = release_lock(owner, lock_line, planned);
+      n = 0;
+      while (mu.last_fill_beat <= start && n < 400) begin
+        tick();
+        n++;
+      end
+      beat = mu.last_fill_beat;
+      wait_idle(3000, 1'b0, what);
+      mu.delay_min = 2;
+      mu.delay_max = 6;
+
+      // where the release fell
+      if (!cores[third_core].launched(id_read) || cores[third_core].launch_cycle[id_read] != start || beat <= start) begin
+        fail($sformatf("%s: the read of way 2 was not launched in cycle %0d or no fill followed it", what, start));
+        return;
+      end
+      if (!cores[owner].launched(id_release) || cores[owner].launch_cycle[id_release] != planned) begin
+        fail($sformatf("%s: the release was not launched in its planned cycle %0d", what, planned));
+        return;
+      end
+      if (offset < 0) begin
+        lead = int'(beat - start);
+        info($sformatf("%s: last fill beat %0d cycles after the read", what, lead));
+      end else if (planned - beat != offset) begin
+        fail($sformatf("%s: release launched %0d cycles after the last fill beat", what, planned - beat));
+      end
+
+      // no protocol error, and each line filled once
+      reg_read(REG_ERR, err, error);
+      if (error || err !== reference.expected_err()) begin
+        fail($sformatf("%s: ERR reads %h (resp %0d), expected %h", what, err, error, reference.expected_err()));
+      end
+      foreach (lines[k]) begin
+        if (!mu.line_fills.exists(line_of(lines[k])) || mu.line_fills[line_of(lines[k])] != 1) begin
+          fail($sformatf("%s: line %h requested %0d times from the miss unit", what, line_of(lines[k]),
+                         mu.line_fills.exists(line_of(lines[k])) ? mu.line_fills[line_of(lines[k])] : 0));
+        end
+      end
+
+      // every word of the three lines reads back from the cache
+      foreach (lines[k]) begin
+        for (int w = 0; w < 8; w++) begin
+          void'(cores[8 + k].push(OP_READ, {lines[k][32:3], 3'(w)}));
+        end
+      end
+      wait_idle(2000, 1'b0, what);
+      if (mu.fill_requests[bank] != 3) begin
+        fail($sformatf("%s: %0d fill requests in bank %0d after the reset, expected 3", what, mu.fill_requests[bank], bank));
+      end
+
+      // the lock line is free
+      id = cores[9].push(OP_ACQUIRE, lock_line, '0, 8'h00);
+      expect_kind(9, id, RSP_GRANT, 200, $sformatf("%s: acquire of the released line", what));
+      if (cores[9].done(id) && cores[9].results[id].kind == RSP_GRANT) begin
+        void'(release_lock(9, lock_line));
+      end
+      wait_idle(2000, 1'b1, what);
+      check_registers(what);
+    endtask
+
+    task automatic test_stale_tags();
+      int lead;
+      configure_quiet();
+      for (int layout = 0; layout < 2; layout++) begin
+        lead = -1;
+        stale_tag_case(layout, -1, lead);
+        if (lead < 0) begin
+          fail($sformatf("stale tags, layout %0d: no fill to place the releases against", layout));
+          continue;
+        end
+        for (int offset = 0; offset <= 8; offset++) begin
+          stale_tag_case(layout, offset, lead);
+        end
+      end
+    endtask
+
     // run control
 
     `include "tb/bench_bound.svh"
@@ -4246,7 +4414,8 @@ package bench_tests_pkg;
         "data": test_data();
         "ahb": test_ahb();
         "reset": test_reset();
-        "held_acquire", "slot_release": test_release_bound();
+        "stale_tags": test_stale_tags();
+        "held_acquire", "slot_release", "acquire_ahead", "release_train", "release_age": test_release_bound();
         default: fail($sformatf("unknown test %s", test));
       endcase
       finish_run();

@@ -69,6 +69,10 @@ package miss_unit_pkg;
     bit window_open = 1'b0;
     longint out_beats = 0;
     longint in_beats = 0;
+    int line_fills[line_addr_t];
+
+    // cycle of the last beat of the latest fill, numbered as the cores number their launches
+    longint last_fill_beat = -1;
 
     function new(int unsigned seed);
       rng = new(seed);
@@ -81,6 +85,7 @@ package miss_unit_pkg;
         evict_messages[b] = 0;
         window_beats[b] = 0;
       end
+      line_fills.delete();
     endfunction
 
     function line_data_t line_value(line_addr_t line);
@@ -185,6 +190,7 @@ package miss_unit_pkg;
         end
         id_busy[id] = 1'b1;
         fill_requests[bank]++;
+        line_fills[addr] = line_fills.exists(addr) ? line_fills[addr] + 1 : 1;
         pending.push_back('{line: addr, id: id, due: cycle + longint'(rng.range(delay_min, delay_max))});
       end else begin
         if (last) begin
@@ -239,6 +245,7 @@ package miss_unit_pkg;
         if (send_beat == 3) begin
           sending = 1'b0;
           id_busy[current.id] = 1'b0;
+          last_fill_beat = cycle - 1;
         end else begin
           send_beat++;
         end

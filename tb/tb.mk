@@ -23,7 +23,11 @@ BENCH_RUNS := \
   test=random,seed=2 \
   test=random,seed=8 \
   test=random,seed=19 \
-  test=random,seed=20
+  test=random,seed=20 \
+  test=stale_tags \
+  test=acquire_ahead \
+  test=release_train \
+  test=release_age
 
 # plusargs added to every run, such as the B0 changes that the design has (+revision=1)
 BENCH_ARGS ?=
