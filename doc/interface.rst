@@ -120,13 +120,13 @@ Core obligations
 Ordering
 ~~~~~~~~
 
-Each port passes its core's requests to the banks in the order of launch. Each bank performs requests in the order in which it accepts them, with one exception. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss, and an acquire of a held line can overtake a read or write that waits for a fill of another line in its set, for a data-macro access or for room in the data write buffer.
+Each port passes its core's requests to the banks in the order of launch. A request launched into an empty port queue while its bank holds no request and no other request waits for it is accepted in the next cycle. Each bank performs requests in the order in which it accepts them, with the exceptions below. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss. A request that must wait for a line buffer, because both are busy or another line of its set is being filled, holds the later requests to its bank, except releases and an acquire of a held line right behind it, until it has one.
 
-It follows that requests of all cores to one line are performed in the order in which the line's bank accepted them, and that the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
+An acquire of a held line can overtake a read, write or acquire that waits for a line buffer, and a read or write that waits for a data-macro access or for room in the data write buffer. The requests that it can overtake include the acquiring core's own requests to the line. A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
+
+It follows that, apart from these overtakes by acquires and releases, requests of all cores to one line are performed in the order in which the line's bank accepted them, and the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
 Responses of one bank to one core leave the bank in the order in which the requests were performed, except that grants leave ahead of waiting responses, so a grant can reach the core before the response to an earlier request of that core to the same bank. Responses from different banks to one core return in any order. A core that needs an order between banks must wait for each response.
-
-A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
 
 When requests of several cores for one bank arrive in the same cycle, the bank's arbiter chooses among them in round-robin order, and the order is otherwise free. Releases for a bank are served ahead of every other request for it.
 
@@ -169,11 +169,11 @@ Port              Dir Width Description
 ``mu_in_last``    in  1     Last beat of the fill.
 ================= === ===== ===========================================================
 
-A fill request is one beat. An eviction is four beats, and a fill is four beats. Beat *n* carries bytes *16n* to *16n+15* of the line. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. No beat of another message is transferred between the four beats of an eviction, although valid may drop between them. The four beats of one fill must be contiguous on ``mu_in``, and fills may return in any order.
+A fill request is one beat. An eviction is four beats, and a fill is four beats. Byte *16n + j* of the line is carried in bits *8j+7:8j* of beat *n*. ``mu_out_addr`` and ``mu_out_id`` are the same on every beat of a message, and ``mu_out_last`` is high on the last. No beat of another message is transferred between the four beats of an eviction, although valid may drop between them. No beat of another fill may come between the four beats of one fill, although ``mu_in_valid`` may drop between them. Fills may return in any order.
 
-A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer, and the link gives each bank an equal share of its messages under sustained load. A bank whose misses evict dirty lines therefore gets more of the beats than one whose victims are clean.
+A bank sends its messages in the order in which it allocates them. For a miss with a dirty victim, the eviction of the victim leaves before the fill request. The miss unit must answer a fill request for a line that follows an eviction of that line with the evicted data. Each bank has at most two fills outstanding, one for each line buffer. While every bank has a message waiting, the link gives each an equal share of its messages, and a bank with none waiting passes its turn to the others. A bank whose misses evict dirty lines therefore gets more of the beats than one whose victims are clean.
 
-``rst_n`` resets the miss unit's end of the link together with the L1. ``mu_out_valid`` and ``mu_in_ready`` are low while the core domain is in reset. A message in progress when the reset is asserted is abandoned on both sides.
+``rst_n`` resets the miss unit's end of the link together with the L1. ``mu_out_valid`` and ``mu_in_ready`` are low while the core domain is in reset, and outside reset ``mu_in_ready`` may be high whether or not a fill is expected. A message in progress when the reset is asserted is abandoned on both sides.
 
 AHB-Lite slave
 --------------
@@ -210,8 +210,8 @@ Offset                  Name     Access Content
 ======================= ======== ====== ======================================================================
 ``0x000``               ``ID``   RO     Bits 31:16 ``0x7431``, bits 15:8 revision (``0x00`` for A0), bits 7:0 lock-buffer entries per bank.
 ``0x004``               ``ERR``  W1C    Bit *b* (7:0) is set when bank *b* raises a protocol-error event. Bits 31:8 are reserved, read zero and ignore writes. B0 uses bit 8 (see Revision B0).
-``0x020 + 4b``          ``STAT`` RO     Status of bank *b*. Bits 5:0 lock-buffer entries in use, bits 7:6 line buffers busy, bits 31:8 zero.
-``0x100 + 32b + 4e``    ``CNT``  RO     Count of event *e* in bank *b*, 32 bits, wrapping. Writes are ignored.
+``0x020 + 4b``          ``STAT`` RO     Status of bank *b*. Bits 5:0 lock-buffer entries in use. Bit 6 + *n* is set while line buffer *n*, the one that bit 0 of ``mu_out_id`` names, is busy. Bits 31:8 zero.
+``0x100 + 32b + 4e``    ``CNT``  RO     Count of event *e* in bank *b*, 32 bits, wrapping.
 ======================= ======== ====== ======================================================================
 
 Events, numbered *e*:
@@ -228,7 +228,7 @@ Events, numbered *e*:
 6   protocol error         cases A1, A2 and R3
 === ====================== ==============================================================
 
-A write of 1 to an ``ERR`` bit clears it. If a bank raises a protocol-error event in the cycle in which its bit is cleared, the bit stays set. ``STAT`` and ``CNT`` are sampled in the core clock domain when the read crosses, so a read returns a value that the register held at some time during the transfer.
+A write of 1 to an ``ERR`` bit clears it, and a write to ``ID``, ``STAT`` or ``CNT`` is ignored with OKAY. If a bank raises a protocol-error event in the cycle in which its bit is cleared, the bit stays set. ``STAT`` and ``CNT`` are sampled in the core clock domain when the read crosses, so a read returns a value that the register held at some time during the transfer.
 
 Scan ports
 ----------
@@ -265,11 +265,11 @@ Reset       Minimum length                                      Effect
                                                                 not changed.
 =========== =================================================== ========================================================
 
-From the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cycles of ``clk`` after it rises, ``core_req_stop`` is high on every port, ``core_rsp_valid`` and ``mu_out_valid`` are low, and ``mu_in_ready`` is low. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
+Edges are counted from the event that they follow, so the first rising edge of ``clk`` after a change of ``rst_n`` is the first edge after it, and edges of ``hclk`` are counted in the same way. From the eighth edge after ``rst_n`` falls, ``core_req_stop`` is high on every port and ``core_rsp_valid``, ``mu_out_valid`` and ``mu_in_ready`` are low. They stay so until ``core_req_stop`` falls, at or before the eighth edge after ``rst_n`` rises. The first cycle in which ``core_req_stop`` is low ends the reset for the cores, and a request may be launched two cycles later. All core ports and the link leave reset in the same cycle.
 
-A reset by ``rst_n`` drops every request that the L1 holds when ``rst_n`` falls, parked acquires, requests in the port queues and misses among them, and answers none of them. A request launched from the cycle in which ``rst_n`` falls until the ports leave reset is dropped in the same way, even where ``core_req_stop`` allowed it. ``core_req_stop`` alone does not tell a reset from a stop, so the cores must be reset whenever ``rst_n`` is asserted, or must drop every request outstanding when it falls. After the reset no request of any core is outstanding and every line is free.
+A reset by ``rst_n`` drops every request that the L1 holds when ``rst_n`` falls, parked acquires, requests in the port queues and misses among them, and from the eighth edge after the fall answers none of them. A request launched from the cycle in which ``rst_n`` falls until the ports leave reset is dropped in the same way, even where ``core_req_stop`` allowed it. Before that eighth edge, responses and link beats of requests that the reset drops may still appear. ``core_req_stop`` alone does not tell a reset from a stop, so the cores must be reset whenever ``rst_n`` is asserted, or must drop every request outstanding when it falls and ignore the responses delivered before the eighth edge. After the reset no request of any core is outstanding and every line is free.
 
-After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset, for at most 4 cycles of ``hclk`` more.
+After ``hresetn`` rises the slave takes a transfer in the first address phase, at the next rising edge of ``hclk``. A transfer whose address phase ends at the fourth rising edge of ``hclk`` after ``rst_n`` falls, or later, gets ERROR, and one still waiting for its crossing then ends with ERROR. After ``rst_n`` rises, the slave answers ERROR until the core domain has left reset. A transfer whose address phase ends at the fifth rising edge of ``hclk`` after the first cycle with ``core_req_stop`` low, or later, is answered normally.
 
 Revision B0
 -----------
