@@ -15,10 +15,10 @@ module bank_lock_buffer
   input  logic [NUM_CORES-1:0] parked,
   input  logic                 held_only,
 
-  // lines waiting in stage X
-  input  logic [1:0][LINE_BITS-1:0] query_line,
-  output logic [1:0]                query_held,
-  output logic [1:0]                query_waiting,
+  // lines waiting in stage X: input register, skid, release slot
+  input  logic [3:0][LINE_BITS-1:0] query_line,
+  output logic [3:0]                query_held,
+  output logic [3:0]                query_waiting,
 
   // tag of the requested line
   input  logic                 tag_hit,
@@ -139,7 +139,7 @@ module bank_lock_buffer
 
   // A line with an entry has a parked core, so it is held and stays resident, and a lookup of it
   // needs no line buffer.
-  for (genvar q = 0; q < 2; q++) begin : g_query
+  for (genvar q = 0; q < 4; q++) begin : g_query
     logic [ENTRIES-1:0] query_match;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -209,16 +209,16 @@ module bank_lock_buffer
   assign case_r1 = line_match && matched_owner_is_core;
   assign case_r2 = !line_match && tag_hit && tag_locked && (tag_owner == core);
 
-  // A trial that passed the input register is performed only on a held line, so it never takes
-  // a free line or counts the set's locks ahead of the request it passed. The flag is registered
+  // A held-only trial is performed only when it parks, so it never takes a free line, counts the
+  // set's locks ahead of a request it passed or answers without a credit. The flag is registered
   // and enters the last gate.
   assign grant_free = acquire_performed && case_a4 && !held_only;
   assign park = acquire_performed && case_a5;
-  assign refuse_full = acquire_performed && case_a6;
+  assign refuse_full = acquire_performed && case_a6 && !held_only;
   assign refuse_set = acquire_performed && case_a3 && !held_only;
   assign handoff = unlock_valid && case_r1 && !matched_empty;
   assign release_entry = unlock_valid && case_r1 && matched_empty;
-  assign protocol_error = (acquire_performed && (case_a1 || case_a2)) ||
+  assign protocol_error = (acquire_performed && (case_a1 || case_a2) && !held_only) ||
                           (unlock_valid && !case_r1 && !case_r2);
 
   assign handoff_core = matched_next_core;

@@ -46,11 +46,12 @@ module bank_pipe
   // tags
   input  logic                          hit,
   input  logic [1:0]                    hit_way,
-  input  logic                          hit_locked,
   input  logic [1:0]                    victim_way,
   input  logic                          victim_dirty,
   input  logic [TAG_BITS-1:0]           victim_tag,
   input  logic [1:0]                    tag_buffer_count,
+  input  logic [1:0]                    tag_buffer_filled,
+  input  logic [1:0][SET_BITS-1:0]      tag_buffer_sets,
   output logic                          tag_write,
   output logic [1:0]                    tag_write_way,
   output logic                          tag_write_locked,
@@ -69,9 +70,9 @@ module bank_pipe
   output logic                          unlock_valid,
   output logic [NUM_CORES-1:0]          parked,
   output logic                          held_only,
-  output logic [1:0][LINE_BITS-1:0]     query_line,
-  input  logic [1:0]                    query_held,
-  input  logic [1:0]                    query_waiting,
+  output logic [3:0][LINE_BITS-1:0]     query_line,
+  input  logic [3:0]                    query_held,
+  input  logic [3:0]                    query_waiting,
   input  logic                          writeback_valid,
   input  logic [SET_BITS-1:0]           writeback_set,
   output logic                          writeback_take,
@@ -172,6 +173,7 @@ module bank_pipe
   // of the skid can also return on a line that is free or in a line buffer.
   logic    x_trial;
   logic    x_tried;
+  logic    x_passed;
   logic    x_vacate;
   logic    skid_trial;
   logic    skid_tried;
@@ -349,7 +351,8 @@ module bank_pipe
     // over and writes no tag, never waits.
     logic hands_over;
 
-    assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]));
+    assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]) ||
+                                       ((i == 3) && query_waiting[2]) || ((i == 4) && query_waiting[3]));
     assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
                              (is_release && !hands_over &&
                               ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
@@ -386,25 +389,26 @@ module bank_pipe
     assign can_fire[i] = can_try && !buffer_hold;
   end
 
-  // a release first, then the replay register, then the input register
+  // releases and held-only trials first, then the replay register, then the input register
   logic x_release;
   logic skid_release;
-  logic [1:0] slot_release;
+  logic release_waits;
   logic [4:0] fire;
 
   assign x_release = x_valid && (x_lookup.request.op == OP_RELEASE);
-  // A release may pass a held read or write, which no lock affects, and an acquire of another line,
-  // since a miss in the set can hold that acquire for a whole fill. It waits behind an acquire of
-  // its own line.
+  // A release may pass a held read or write, which no lock affects, and an acquire or a held
+  // release of another line, since a miss in the set can hold that acquire for a whole fill and a
+  // full tag write buffer that release. It waits behind an acquire or release of its own line.
   assign skid_release = skid_valid && (skid_lookup.request.op == OP_RELEASE) &&
-                        (x_vacate || (x_valid && !x_release &&
-                                      ((x_lookup.request.op != OP_ACQUIRE) || (skid_lookup.line != x_lookup.line))));
+                        (x_vacate || (x_valid && ((skid_lookup.line != x_lookup.line) ||
+                                                  (x_lookup.request.op == OP_READ) ||
+                                                  (x_lookup.request.op == OP_WRITE))));
 
-  // A slot entry waits behind an earlier acquire of its own line in the input register or skid,
-  // and lets the other entry pass, unless the other is a later release of the same line. The
-  // entries taken before a slot entry stay in the first places of the two registers, so a flag
-  // for each place tells whether it still holds an earlier request. An acquire whose trial was
-  // performed no longer counts.
+  // A slot entry waits behind an earlier acquire or release of its own line in the input register
+  // or skid, and lets the other entry pass, unless the other is a later release of the same line.
+  // The entries taken before a slot entry stay in the first places of the two registers, so a
+  // flag for each place tells whether it still holds an earlier request. An acquire whose trial
+  // was performed no longer counts.
   logic       slot_second_older;
   logic [1:0] slot_after_input;
   logic [1:0] slot_after_skid;
@@ -412,20 +416,19 @@ module bank_pipe
 
   for (genvar e = 0; e < 2; e++) begin : g_slot_free
     logic other_older;
-    logic acquire_ahead;
+    logic lock_ahead;
     logic release_ahead;
 
     assign other_older = (e == 0) ? slot_second_older : !slot_second_older;
-    assign acquire_ahead = (slot_after_input[e] && !x_vacate && (x_lookup.request.op == OP_ACQUIRE) &&
-                            (slot_input[e].line == x_input.line)) ||
-                           (slot_after_skid[e] && !skid_vacate && (skid_lookup.request.op == OP_ACQUIRE) &&
-                            (slot_input[e].line == skid_input.line));
+    assign lock_ahead = (slot_after_input[e] && !x_vacate && (x_lookup.request.op inside {OP_ACQUIRE, OP_RELEASE}) &&
+                         (slot_input[e].line == x_input.line)) ||
+                        (slot_after_skid[e] && !skid_vacate && (skid_lookup.request.op inside {OP_ACQUIRE, OP_RELEASE}) &&
+                         (slot_input[e].line == skid_input.line));
     assign release_ahead = slot_valid[1 - e] && other_older && (slot_input[e].line == slot_input[1 - e].line);
-    assign slot_free[e] = slot_valid[e] && !acquire_ahead && !release_ahead;
+    assign slot_free[e] = slot_valid[e] && !lock_ahead && !release_ahead;
   end
 
-  assign slot_release[0] = !skid_release && slot_free[0] && (!slot_second_older || !slot_free[1]);
-  assign slot_release[1] = !skid_release && slot_free[1] && !slot_release[0];
+  assign release_waits = x_release || skid_release || (slot_free != '0);
 
   // An acquire in the skid may pass a read, write or acquire that has left on trial or waits
   // known to miss, or a read or write held for the data macro or the data write buffer, since a
@@ -447,33 +450,105 @@ module bank_pipe
   assign skid_acquire = candidate_valid[1] && (skid_lookup.request.op == OP_ACQUIRE) && x_waits &&
                         (query_held[1] || (!skid_tried && !skid_passed));
 
+  // An acquire that cannot leave normally, behind a held release or the replay register, or held
+  // for credits or for tag writes of other sets, leaves once on a held-only trial. That trial is
+  // performed only when the acquire parks, so it writes no tag and needs no credit, and a release
+  // of the line behind the acquire then hands the line over without waiting for what held the
+  // acquire. Tag writes of its own set drain in the cycle in which the acquire reads the set, so
+  // an acquire held only for them is not tried, since a trial that returns would leave a cycle
+  // later than the acquire itself.
+  logic [1:0] writes_elsewhere;
+  logic x_probe;
+  logic skid_probe;
+
+  for (genvar i = 0; i < 2; i++) begin : g_elsewhere
+    logic [SET_BITS-1:0] set;
+
+    assign set = candidate[i].line[SET_BITS-1:0];
+    assign writes_elsewhere[i] = (tag_buffer_filled[0] && (tag_buffer_sets[0] != set)) ||
+                                 (tag_buffer_filled[1] && (tag_buffer_sets[1] != set)) ||
+                                 (t_tag_writer && (t_lookup.line[SET_BITS-1:0] != set));
+  end
+
+  assign x_probe = candidate_valid[0] && (x_lookup.request.op == OP_ACQUIRE) && !x_tried && !x_passed &&
+                   !g_hold[0].hazard_hold;
+  assign skid_probe = candidate_valid[1] && (skid_lookup.request.op == OP_ACQUIRE) && !skid_tried && !skid_passed &&
+                      !g_hold[1].hazard_hold && !(x_release && (skid_lookup.line == x_lookup.line));
+
   // the skid is tried in its own turn only once the input register has left
   assign trial_allowed = {3'b000, !skid_tried && x_vacate, !x_tried};
+
+  // Of the releases free to leave and not held, one that hands its line over goes first, then a
+  // held-only trial, then any other, each in the order of the registers and the slot's age.
+  logic [4:0] release_ready;
+  logic [4:0] handing;
+  logic [4:0] release_pick;
+  logic [4:0] handing_pick;
+
+  assign release_ready = {slot_free[1] && can_fire[4], slot_free[0] && can_fire[3], 1'b0,
+                          skid_release && can_fire[1], x_release && can_fire[0]};
+
+  for (genvar i = 0; i < 5; i++) begin : g_handing
+    assign handing[i] = release_ready[i] && g_hold[i].hands_over;
+  end
+
+  function automatic logic [4:0] first_release(logic [4:0] ready, logic second_older);
+    logic [4:0] pick;
+    pick = '0;
+    if (ready[0]) begin
+      pick[0] = 1'b1;
+    end else if (ready[1]) begin
+      pick[1] = 1'b1;
+    end else if (ready[3] && !(second_older && ready[4])) begin
+      pick[3] = 1'b1;
+    end else if (ready[4]) begin
+      pick[4] = 1'b1;
+    end
+    return pick;
+  endfunction
+
+  assign release_pick = first_release(release_ready, slot_second_older);
+  assign handing_pick = first_release(handing, slot_second_older);
 
   always_comb begin
     fire = '0;
     trial_chosen = 1'b0;
     held_only_chosen = 1'b0;
-    if (x_release) begin
-      fire[0] = can_fire[0];
-    end else if (skid_release) begin
-      fire[1] = can_fire[1];
-    end else if (slot_release[0]) begin
-      fire[3] = can_fire[3];
-    end else if (slot_release[1]) begin
-      fire[4] = can_fire[4];
+    if (handing != '0) begin
+      fire = handing_pick;
+    end else if ((release_waits || r_valid) && x_probe) begin
+      fire[0] = 1'b1;
+      trial_chosen = 1'b1;
+      held_only_chosen = 1'b1;
+    end else if (release_waits && skid_probe) begin
+      fire[1] = 1'b1;
+      trial_chosen = 1'b1;
+      held_only_chosen = 1'b1;
+    end else if (release_ready != '0) begin
+      fire = release_pick;
+    end else if (release_waits) begin
+      fire = '0;
     end else if (r_valid) begin
       fire[2] = can_fire[2];
     end else if (skid_acquire) begin
-      fire[1] = query_held[1] ? can_fire[1] : g_hold[1].can_try;
+      fire[1] = query_held[1] ? can_fire[1] : skid_probe;
       trial_chosen = !query_held[1];
       held_only_chosen = !query_held[1];
     end else if (x_vacate) begin
       fire[1] = can_fire[1];
       trial_chosen = g_hold[1].wants_trial;
-    end else begin
-      fire[0] = can_fire[0];
+    end else if (can_fire[0]) begin
+      fire[0] = 1'b1;
       trial_chosen = g_hold[0].wants_trial;
+    end else if (x_probe && (g_hold[0].credit_hold || (g_hold[0].tag_buffer_hold && writes_elsewhere[0]))) begin
+      fire[0] = 1'b1;
+      trial_chosen = 1'b1;
+      held_only_chosen = 1'b1;
+    end else if (skid_probe && !x_probe &&
+                 (g_hold[1].credit_hold || (g_hold[1].tag_buffer_hold && writes_elsewhere[1]))) begin
+      fire[1] = 1'b1;
+      trial_chosen = 1'b1;
+      held_only_chosen = 1'b1;
     end
   end
 
@@ -526,7 +601,9 @@ module bank_pipe
 
   assign query_line[0] = x_input.line;
   assign query_line[1] = skid_input.line;
-  assign known_hit = {3'b000, query_held};
+  assign query_line[2] = slot_input[0].line;
+  assign query_line[3] = slot_input[1].line;
+  assign known_hit = {3'b000, query_held[1:0]};
 
   // A trial leaves its request in its register. A register is freed when its lookup leaves
   // normally or in the cycle after its trial was performed, so the input register and the skid
@@ -549,6 +626,7 @@ module bank_pipe
   logic x_result;
   logic skid_result;
   logic x_tried_next;
+  logic x_passed_next;
   logic x_vacate_next;
   logic skid_tried_next;
   logic skid_passed_next;
@@ -557,6 +635,7 @@ module bank_pipe
   assign x_result = t_trial && !t_trial_in_skid;
   assign skid_result = t_trial && t_trial_in_skid;
   assign x_tried_next = x_tried || (x_result && trial_miss);
+  assign x_passed_next = x_passed || (x_result && trial_return && !trial_miss);
   assign x_vacate_next = x_result && !trial_return;
   assign skid_tried_next = skid_tried || (skid_result && trial_miss);
   assign skid_passed_next = skid_passed || (skid_result && trial_return && !trial_miss);
@@ -567,6 +646,7 @@ module bank_pipe
     if (!rst_n) begin
       x_trial <= 1'b0;
       x_tried <= 1'b0;
+      x_passed <= 1'b0;
       x_vacate <= 1'b0;
       skid_trial <= 1'b0;
       skid_tried <= 1'b0;
@@ -575,6 +655,7 @@ module bank_pipe
     end else if (x_leave) begin
       x_trial <= skid_moves && skid_tries;
       x_tried <= skid_moves && skid_tried_next;
+      x_passed <= skid_moves && skid_passed_next;
       x_vacate <= skid_moves && skid_vacate_next;
       skid_trial <= 1'b0;
       skid_tried <= 1'b0;
@@ -583,6 +664,7 @@ module bank_pipe
     end else begin
       x_trial <= x_tries;
       x_tried <= x_valid && x_tried_next;
+      x_passed <= x_valid && x_passed_next;
       x_vacate <= x_vacate_next;
       skid_trial <= skid_tries;
       skid_tried <= skid_moves && skid_tried_next;
@@ -700,15 +782,16 @@ module bank_pipe
   end
 
   // An acquire of a line with a lock-buffer entry finds the line held, so it parks or is refused
-  // and writes no tag, and the lookups behind it need not wait for one. The flag is registered,
-  // so that the holds in stage X start at a flop.
+  // and writes no tag, as does a held-only trial, and the lookups behind it need not wait for one.
+  // The flag is registered, so that the holds in stage X start at a flop.
   // A release of a line with waiters hands it over in the lock buffer and writes no tag either,
   // but it still holds lookups of its set for one cycle, as every release does.
   logic chosen_parks;
   logic chosen_hands_over;
 
-  assign chosen_parks = (fire[0] && query_held[0]) || (fire[1] && query_held[1]);
-  assign chosen_hands_over = (fire[0] && query_waiting[0]) || (fire[1] && query_waiting[1]);
+  assign chosen_parks = (fire[0] && query_held[0]) || (fire[1] && query_held[1]) || held_only_chosen;
+  assign chosen_hands_over = (fire[0] && query_waiting[0]) || (fire[1] && query_waiting[1]) ||
+                             (fire[3] && query_waiting[2]) || (fire[4] && query_waiting[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -769,10 +852,9 @@ module bank_pipe
   assign store = rw_hit && t_write && (t_lookup.request.be != '0);
   assign refuse = acquire_valid && (refuse_full || refuse_set || protocol_error);
 
-  // A trial is performed when it hits or joins a replay queue, and a passing one only when its
-  // line is held, not when the line is in a line buffer. Else it returns, and only flops see the
-  // result.
-  assign trial_perform = t_held_only ? (hit && (line_match || hit_locked)) : (hit || t_appending);
+  // A trial is performed when it hits or joins a replay queue, and a held-only one only when it
+  // parks. Else it returns, and only flops see the result.
+  assign trial_perform = t_held_only ? park : (hit || t_appending);
   assign trial_return = t_trial && !trial_perform;
   assign trial_miss = t_trial && !hit && !t_appending;
   assign held_only = t_held_only;
@@ -975,8 +1057,8 @@ module bank_pipe
   logic take;
   logic give_back;
 
-  assign take = any_fire && !chosen.fill && (chosen.request.op != OP_RELEASE);
-  assign give_back = t_appending || allocate || park || trial_return;
+  assign take = any_fire && !chosen.fill && (chosen.request.op != OP_RELEASE) && !held_only_chosen;
+  assign give_back = (t_appending || allocate || park || trial_return) && !t_held_only;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -42,7 +42,9 @@ module bank_tags
   input  logic                 touch,
   input  logic [1:0]           touch_way,
 
-  output logic [1:0]           buffer_count
+  output logic [1:0]           buffer_count,
+  output logic [1:0]           buffer_filled,
+  output logic [1:0][SET_BITS-1:0] buffer_sets
 );
 
   localparam int SETS = 1 << SET_BITS;
@@ -91,6 +93,8 @@ module bank_tags
                     !(drain[0] && (buffer_way[0] == buffer_way[1]));
 
   assign buffer_count = 2'(buffer_valid[0]) + 2'(buffer_valid[1]);
+  assign buffer_filled = buffer_valid;
+  assign buffer_sets = {buffer_set[1], buffer_set[0]};
 
   // an owner write-back of the lock buffer comes only while the buffer is empty and stage M writes
   // no tag
@@ -176,16 +180,25 @@ module bank_tags
       .read_data (read_entry[w])
     );
 
+    // A tag write from stage M enters the buffer at the edge at which a lookup behind it reads
+    // the macros, so the bypass takes it too. Else that lookup would compare the way's old entry
+    // against the valid bit that the write sets, and after a reset an invalid way can still hold
+    // an entry of the looked-up line. An owner write-back never needs this, because it waits
+    // until no lookup of its set is in stage X.
+    logic stage_write;
+
+    assign stage_write = tag_write && (tag_write_way == 2'(w)) && (set == lookup_set);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bypass_valid[w] <= 1'b0;
       end else begin
-        bypass_valid[w] <= lookup_fire && macro_write;
+        bypass_valid[w] <= lookup_fire && (macro_write || stage_write);
       end
     end
 
     always_ff @(posedge clk) begin
-      bypass_data[w] <= macro_data;
+      bypass_data[w] <= stage_write ? pack_entry(tag, tag_write_locked, tag_write_owner) : macro_data;
     end
 
     assign way_entry[w] = bypass_valid[w] ? bypass_data[w] : read_entry[w];

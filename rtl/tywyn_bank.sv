@@ -93,6 +93,8 @@ module tywyn_bank
   logic                 victim_dirty;
   logic [TAG_BITS-1:0]  victim_tag;
   logic [1:0]           tag_buffer_count;
+  logic [1:0]           tag_buffer_filled;
+  logic [1:0][SET_BITS-1:0] tag_buffer_sets;
   logic                 tag_write;
   logic [1:0]           tag_write_way;
   logic                 tag_write_locked;
@@ -111,9 +113,9 @@ module tywyn_bank
   logic                 unlock_valid;
   logic [NUM_CORES-1:0] parked;
   logic                 held_only;
-  logic [1:0][LINE_BITS-1:0] query_line;
-  logic [1:0]           query_held;
-  logic [1:0]           query_waiting;
+  logic [3:0][LINE_BITS-1:0] query_line;
+  logic [3:0]           query_held;
+  logic [3:0]           query_waiting;
   logic                 writeback_valid;
   logic [LINE_BITS-1:0] writeback_line;
   logic [1:0]           writeback_way;
@@ -215,11 +217,12 @@ module tywyn_bank
     .inflight             (inflight),
     .hit                  (hit),
     .hit_way              (hit_way),
-    .hit_locked           (hit_locked),
     .victim_way           (victim_way),
     .victim_dirty         (victim_dirty),
     .victim_tag           (victim_tag),
     .tag_buffer_count     (tag_buffer_count),
+    .tag_buffer_filled    (tag_buffer_filled),
+    .tag_buffer_sets      (tag_buffer_sets),
     .tag_write            (tag_write),
     .tag_write_way        (tag_write_way),
     .tag_write_locked     (tag_write_locked),
@@ -327,7 +330,9 @@ module tywyn_bank
     .dirty_write_value(dirty_write_value),
     .touch            (touch),
     .touch_way        (touch_way),
-    .buffer_count     (tag_buffer_count)
+    .buffer_count     (tag_buffer_count),
+    .buffer_filled    (tag_buffer_filled),
+    .buffer_sets      (tag_buffer_sets)
   );
 
   bank_lock_buffer #(

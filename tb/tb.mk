@@ -27,7 +27,11 @@ BENCH_RUNS := \
   test=stale_tags \
   test=acquire_ahead \
   test=release_train \
-  test=release_age
+  test=release_age \
+  test=held_acquire,hold=tag_buffer \
+  test=held_acquire,hold=fill \
+  test=held_acquire,hold=credit \
+  test=slot_release
 
 # plusargs added to every run, such as the B0 changes that the design has (+revision=1)
 BENCH_ARGS ?=
@@ -65,17 +69,4 @@ bench: $(BENCH_BIN)
 bench-lint:
 	$(VERILATOR) --lint-only --timing -Wall --timescale 1ns/1ps --top-module tywyn_tb \
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
-
-# release-bound cases that the design misses, kept out of BENCH_RUNS while they are open
-BOUND_RUNS := \
-  test=held_acquire,hold=tag_buffer \
-  test=held_acquire,hold=fill \
-  test=held_acquire,hold=credit \
-  test=slot_release
-
 $(BENCH_BIN): tb/bench_bound.svh
-
-.PHONY: bench-bound
-
-bench-bound: $(BENCH_BIN)
-	@$(MAKE) --no-print-directory -f tb/tb.mk bench BENCH_RUNS='$(BOUND_RUNS)'
