@@ -150,15 +150,17 @@ define deliver
 	  "$(3)" >> $(dir $(2))manifest.tsv
 endef
 
-# The modes are the SDC files that the level's sign-off configuration names.
-# The others are sourced by the modes, or serve the layout flow alone.
+# The modes are the SDC files that the level's sign-off configuration names,
+# with the configuration that it includes, and a level without one fails. The
+# other files are sourced by the modes, or serve the layout flow alone.
 define deliver_constraints
-	modes=" $$(sed -n 's|^sdc = \["constraints/$(1)/\(.*\)\.sdc"\]|\1|p' $(ROOT)/signoff/$(1).toml | tr '\n' ' ')"; \
+	modes="$$(python3 $(ROOT)/flow/sdc_modes.py $(ROOT) signoff/$(1).toml)" || exit 1; \
 	commit="$$(git -C $(ROOT) log -1 --format=%h -- constraints/$(1))"; \
 	git -C $(ROOT) diff --quiet HEAD -- constraints/$(1) || commit="$$commit with changes in the work tree"; \
 	for sdc in $(ROOT)/constraints/$(1)/*.sdc; do \
 	  name=$$(basename $$sdc .sdc); \
-	  if echo "$$modes" | grep -q " $$name "; then role="mode $$name"; \
+	  mode="$$(echo "$$modes" | sed -n "s/^$$name //p" | head -1)"; \
+	  if [ -n "$$mode" ]; then role="mode $$mode"; \
 	  elif grep -q "$$name.sdc" $(ROOT)/constraints/$(1)/func.sdc; then role="sourced by every mode"; \
 	  else role="the layout flow's own and not a mode"; fi; \
 	  cp $$sdc $(OUT)/$(1)/; \
