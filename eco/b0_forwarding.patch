@@ -8,7 +8,7 @@
    output logic [WAYS-1:0]               inflight,
  
    // tags
-@@ -329,6 +330,7 @@
+@@ -331,6 +332,7 @@
      logic wants_trial;
      logic buffer_hold;
      logic can_try;
@@ -16,7 +16,7 @@
  
      assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
      assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
-@@ -336,11 +338,17 @@
+@@ -338,11 +340,17 @@
      assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
      assign needs_credit = is_read || is_write || is_acquire;
  
@@ -36,21 +36,22 @@
  
      assign credit_hold = needs_credit && (credits == '0) && !popped;
  
-@@ -350,7 +358,8 @@
-     logic hands_over;
+@@ -353,7 +361,8 @@
  
-     assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]));
+     assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]) ||
+                                        ((i == 3) && query_waiting[2]) || ((i == 4) && query_waiting[3]));
 -    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
 +    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer) &&
 +                              !follows_release) ||
                               (is_release && !hands_over &&
                                ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
  
-@@ -742,6 +751,7 @@
+@@ -800,6 +809,8 @@
    assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
    assign stage_core = t_lookup.request.core;
    assign stage_line = t_lookup.line;
-+  assign stage_acquire = t_acquire;
++  // a held-only trial writes no tag, so it neither takes the forward nor replaces entry 0
++  assign stage_acquire = t_acquire && !t_held_only;
  
    for (genvar w = 0; w < WAYS; w++) begin : g_inflight
      assign inflight[w] = (buffer_busy[0] && (buffer_way[0] == 2'(w)) &&
@@ -64,7 +65,7 @@
    input  logic [WAYS-1:0]      inflight,
    output logic                 hit,
    output logic [1:0]           hit_way,
-@@ -97,8 +98,15 @@
+@@ -101,8 +102,15 @@
    logic [1:0] buffer_insert;
    logic       insert;
  
@@ -81,7 +82,7 @@
    assign buffer_insert[1] = insert && !buffer_insert[0];
  
    for (genvar b = 0; b < 2; b++) begin : g_buffer
-@@ -108,7 +116,8 @@
+@@ -112,7 +120,8 @@
        if (!rst_n) begin
          buffer_valid[b] <= 1'b0;
        end else begin
@@ -91,7 +92,7 @@
        end
      end
  
-@@ -302,6 +311,9 @@
+@@ -315,6 +324,9 @@
        hit_locked = hit_locked | (way_hit[w] & way_entry[w][TAG_BITS]);
        hit_owner = hit_owner | ({CORE_BITS{way_hit[w]}} & way_entry[w][TAG_BITS+4:TAG_BITS+1]);
      end
@@ -111,7 +112,7 @@
    logic [WAYS-1:0]      inflight;
  
    // tags
-@@ -212,6 +213,7 @@
+@@ -214,6 +215,7 @@
      .stage_tag            (stage_tag),
      .stage_core           (stage_core),
      .stage_line           (stage_line),
@@ -119,7 +120,7 @@
      .inflight             (inflight),
      .hit                  (hit),
      .hit_way              (hit_way),
-@@ -302,6 +304,7 @@
+@@ -305,6 +307,7 @@
      .lookup_set_each  (lookup_set),
      .set              (stage_set),
      .tag              (stage_tag),

@@ -107,18 +107,23 @@ foreach root [dict get $found hit_locked] {
 }
 set eco_fast_bonus 0
 
-# select: an acquire in stage M, entry 0 valid and unlocked
-set entry_locked_n {}
-foreach suffix {_DFF_P_ _SDFF_PP1_ _SDFF_PP0_} {
-  set name "u_tags.g_buffer\[0\].data_q\[21\]\$$suffix"
-  if {[$block findInst [eco_escape $name]] ne "NULL"} {
-    set entry_locked_n [qn $name]
+# the inverted output of a register, whatever its reset
+proc register_qn {name} {
+  global block
+  foreach suffix {_DFF_P_ _SDFF_PP1_ _SDFF_PP0_} {
+    if {[$block findInst [eco_escape "$name\$$suffix"]] ne "NULL"} {
+      return [qn "$name\$$suffix"]
+    }
   }
+  utl::error ECO 13 "No register $name."
 }
-if {$entry_locked_n eq {}} {
-  utl::error ECO 13 "No lock-bit register in entry 0 of the tag write buffer."
-}
-set acquire_valid0 [eco_gate NOR2 acquire_valid0 [list [eco_negative t_acquire] $valid0_n]]
+
+# select: an acquire in stage M that is no held-only trial, entry 0 valid and
+# unlocked
+set entry_locked_n [register_qn {u_tags.g_buffer[0].data_q[21]}]
+set held_only_n [register_qn u_pipe.t_held_only]
+set acquire_only_n [eco_gate NAND2 acquire_only_n [list [eco_positive t_acquire] $held_only_n]]
+set acquire_valid0 [eco_gate NOR2 acquire_valid0 [list $acquire_only_n $valid0_n]]
 eco_drive $forward AND2 forward [list $acquire_valid0 $entry_locked_n] [list $forward]
 eco_drive $no_forward INV no_forward [list $forward] [list $no_forward]
 if {[llength [$no_forward_lock getITerms]] > 0} {

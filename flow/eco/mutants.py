@@ -28,9 +28,10 @@ SITES = [
     ("bank_pipe.sv", "expr", "((tag_buffer_count != '0) || t_tag_writer) &&\n                              !follows_release", [
         ("buffer_hold_kept", "((tag_buffer_count != '0) || t_tag_writer)"),
     ]),
-    ("bank_pipe.sv", "stmt", "assign stage_acquire = t_acquire;", [
+    ("bank_pipe.sv", "stmt", "assign stage_acquire = t_acquire && !t_held_only;", [
         ("stage_any", "assign stage_acquire = t_valid;"),
         ("stage_none", "assign stage_acquire = 1'b0;"),
+        ("stage_trial", "assign stage_acquire = t_acquire;"),
     ]),
     ("bank_tags.sv", "expr", "acquire && buffer_valid[0] && !buffer_data[0][TAG_BITS]", [
         ("forward_any_lookup", "buffer_valid[0] && !buffer_data[0][TAG_BITS]"),
