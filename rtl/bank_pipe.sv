@@ -310,6 +310,16 @@ module bank_pipe
 
   assign free_buffers = 2'(!buffer_busy[0]) + 2'(!buffer_busy[1]);
 
+  // The input register's acquire decode, emptiness and its holds for a change of its line or set
+  // and for the tag write buffer are nets of their own, which the B0 forward cuts and reads with
+  // spares.
+  (* keep *) logic x_acquire;
+  (* keep *) logic input_idle;
+  (* keep *) logic input_hold;
+  (* keep *) logic input_line_in_stage;
+
+  assign input_line_in_stage = (t_lookup.line == x_input.line);
+
   for (genvar i = 0; i < 5; i++) begin : g_hold
     logic is_read;
     logic is_write;
@@ -340,9 +350,11 @@ module bank_pipe
 
     // A lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M.
     // A release reads only its own way and the lock buffer, so it waits only behind its own line.
+    logic line_in_stage;
+
     assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
-    assign hazard_hold = t_lock_change && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
-                                                       same_set[i]);
+    assign line_in_stage = (i == 0) ? input_line_in_stage : (t_lookup.line == candidate[i].line);
+    assign hazard_hold = t_lock_change && (is_release ? (t_valid && line_in_stage) : same_set[i]);
 
     assign credit_hold = needs_credit && (credits == '0) && !popped;
 
@@ -353,9 +365,12 @@ module bank_pipe
 
     assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]) ||
                                        ((i == 3) && query_waiting[2]) || ((i == 4) && query_waiting[3]));
-    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
-                             (is_release && !hands_over &&
-                              ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
+    logic acquire_buffer_hold;
+    logic release_buffer_hold;
+
+    assign acquire_buffer_hold = (is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer);
+    assign release_buffer_hold = is_release && !hands_over && ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2);
+    assign tag_buffer_hold = acquire_buffer_hold || release_buffer_hold;
 
     assign data_buffer_hold = is_write &&
                               ((3'(data_buffer_count) + 3'(t_write) + 3'(m_store) + 3'(e_store)) >= 3'd3);
@@ -384,10 +399,19 @@ module bank_pipe
     assign buffer_hold = queue_hold || (wants_trial && !trial_allowed[i]);
 
     // an acquire that passes the input register is tried whatever line buffer it waits for
-    assign can_try = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
-                     !data_buffer_hold && !macro_hold && !queue_hold;
+    if (i == 0) begin : g_input
+      assign can_try = !input_hold && !x_trial && !credit_hold && !release_buffer_hold &&
+                       !data_buffer_hold && !macro_hold && !queue_hold;
+    end else begin : g_other
+      assign can_try = candidate_valid[i] && !hazard_hold && !credit_hold && !tag_buffer_hold &&
+                       !data_buffer_hold && !macro_hold && !queue_hold;
+    end
     assign can_fire[i] = can_try && !buffer_hold;
   end
+
+  assign x_acquire = (x_lookup.request.op == OP_ACQUIRE);
+  assign input_idle = !x_valid || x_vacate;
+  assign input_hold = input_idle || g_hold[0].hazard_hold || (x_acquire && ((tag_buffer_count != '0) || t_tag_writer));
 
   // releases and held-only trials first, then the replay register, then the input register
   logic x_release;
