@@ -8,45 +8,25 @@
    output logic [WAYS-1:0]               inflight,
  
    // tags
-@@ -331,6 +332,7 @@
-     logic wants_trial;
-     logic buffer_hold;
-     logic can_try;
-+    logic follows_release;
+@@ -409,9 +410,16 @@
+     assign can_fire[i] = can_try && !buffer_hold;
+   end
  
-     assign is_read = !candidate[i].fill && (candidate[i].request.op == OP_READ);
-     assign is_write = !candidate[i].fill && (candidate[i].request.op == OP_WRITE);
-@@ -338,11 +340,17 @@
-     assign is_release = !candidate[i].fill && (candidate[i].request.op == OP_RELEASE);
-     assign needs_credit = is_read || is_write || is_acquire;
- 
-+    // An acquire in the input register may leave directly behind a release of its own line while
-+    // the tag write buffer is empty. A release that frees the line writes the tag into entry 0, and
-+    // stage M forwards that entry's lock bit to the acquire in place of the one it read.
-+    assign follows_release = (i == 0) && is_acquire && t_release && (t_lookup.line == candidate[i].line) &&
-+                             (tag_buffer_count == '0);
++  // An acquire in the input register may leave directly behind a release of its own line while
++  // the tag write buffer is empty. A release that frees the line writes the tag into entry 0, and
++  // stage M forwards that entry's lock bit to the acquire in place of the one it read.
++  logic follows_release;
 +
-     // A lookup is held one cycle behind a change of its set's lock bit, owner or tag in stage M.
-     // A release reads only its own way and the lock buffer, so it waits only behind its own line.
-     assign same_set[i] = t_valid && (t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]);
--    assign hazard_hold = t_lock_change && (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) :
--                                                       same_set[i]);
-+    assign hazard_hold = t_lock_change && !follows_release &&
-+                         (is_release ? (t_valid && (t_lookup.line == candidate[i].line)) : same_set[i]);
+   assign x_acquire = (x_lookup.request.op == OP_ACQUIRE);
+   assign input_idle = !x_valid || x_vacate;
+-  assign input_hold = input_idle || g_hold[0].hazard_hold || (x_acquire && ((tag_buffer_count != '0) || t_tag_writer));
++  assign follows_release = x_acquire && !input_idle && t_release && input_line_in_stage && (tag_buffer_count == '0);
++  assign input_hold = (input_idle || g_hold[0].hazard_hold || (x_acquire && ((tag_buffer_count != '0) || t_tag_writer))) &&
++                      !follows_release;
  
-     assign credit_hold = needs_credit && (credits == '0) && !popped;
- 
-@@ -353,7 +361,8 @@
- 
-     assign hands_over = is_release && (((i == 0) && query_waiting[0]) || ((i == 1) && query_waiting[1]) ||
-                                        ((i == 3) && query_waiting[2]) || ((i == 4) && query_waiting[3]));
--    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer)) ||
-+    assign tag_buffer_hold = ((is_acquire || candidate[i].fill) && ((tag_buffer_count != '0) || t_tag_writer) &&
-+                              !follows_release) ||
-                              (is_release && !hands_over &&
-                               ((3'(tag_buffer_count) + 3'(t_tag_writer)) >= 3'd2));
- 
-@@ -800,6 +809,8 @@
+   // releases and held-only trials first, then the replay register, then the input register
+   logic x_release;
+@@ -849,6 +857,8 @@
    assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
    assign stage_core = t_lookup.request.core;
    assign stage_line = t_lookup.line;

@@ -9,24 +9,24 @@ import sys
 # Hand mutants of the lines that the B0 patches change. Each entry names a text of the patched
 # file, its kind (an expression, or statements of a procedure), and its mutants. A mutant that no
 # run can catch carries the reason, and fails the target if a run catches it all the same.
-FORWARD_TERMS = ("(i == 0) && is_acquire && t_release && (t_lookup.line == candidate[i].line) &&\n"
-                 "                             (tag_buffer_count == '0)")
+FORWARD_TERMS = "x_acquire && !input_idle && t_release && input_line_in_stage && (tag_buffer_count == '0)"
+HOLD_TERMS = ("(input_idle || g_hold[0].hazard_hold || (x_acquire && ((tag_buffer_count != '0) || t_tag_writer))) &&\n"
+              "                      !follows_release")
 
 SITES = [
     ("bank_pipe.sv", "expr", FORWARD_TERMS, [
-        ("skid_forwarded", "is_acquire && t_release && (t_lookup.line == candidate[i].line) && (tag_buffer_count == '0)"),
-        ("any_lookup", "(i == 0) && t_release && (t_lookup.line == candidate[i].line) && (tag_buffer_count == '0)"),
-        ("behind_any_change", "(i == 0) && is_acquire && t_valid && (t_lookup.line == candidate[i].line) && (tag_buffer_count == '0)"),
-        ("set_compare", "(i == 0) && is_acquire && t_release && "
-                        "(t_lookup.line[SET_BITS-1:0] == candidate[i].line[SET_BITS-1:0]) && (tag_buffer_count == '0)"),
-        ("buffer_ignored", "(i == 0) && is_acquire && t_release && (t_lookup.line == candidate[i].line)"),
+        ("any_lookup", "!input_idle && t_release && input_line_in_stage && (tag_buffer_count == '0)"),
+        ("idle_input", "x_acquire && t_release && input_line_in_stage && (tag_buffer_count == '0)"),
+        ("behind_any_change", "x_acquire && !input_idle && t_valid && input_line_in_stage && (tag_buffer_count == '0)"),
+        ("set_compare", "x_acquire && !input_idle && t_release && same_set[0] && (tag_buffer_count == '0)"),
+        ("buffer_ignored", "x_acquire && !input_idle && t_release && input_line_in_stage"),
         ("never", "1'b0"),
     ]),
-    ("bank_pipe.sv", "expr", "t_lock_change && !follows_release", [
-        ("hazard_kept", "t_lock_change"),
-    ]),
-    ("bank_pipe.sv", "expr", "((tag_buffer_count != '0) || t_tag_writer) &&\n                              !follows_release", [
-        ("buffer_hold_kept", "((tag_buffer_count != '0) || t_tag_writer)"),
+    ("bank_pipe.sv", "expr", HOLD_TERMS, [
+        ("hazard_kept", "(input_idle || g_hold[0].hazard_hold || "
+                        "(x_acquire && ((tag_buffer_count != '0) || t_tag_writer) && !follows_release))"),
+        ("buffer_hold_kept", "(input_idle || (g_hold[0].hazard_hold && !follows_release) || "
+                             "(x_acquire && ((tag_buffer_count != '0) || t_tag_writer)))"),
     ]),
     ("bank_pipe.sv", "stmt", "assign stage_acquire = t_acquire && !t_held_only;", [
         ("stage_any", "assign stage_acquire = t_valid;"),
