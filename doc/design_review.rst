@@ -63,8 +63,8 @@ Review of the plan
    * - R10
      - A release loses the bank's arbiter, waits behind a tag write or a fill, or its grant loses the waiter's response arbiter to seven banks' read data.
      - serious
-     - The arbiter holds back other requests while a release waits, a release takes no credit or line buffer and passes held requests through the skid register or its own slot, a hand-off grant wins at the core's arbiter, and the conditions of the bound are stated. A release still waits one cycle for a full tag write buffer (R14).
-     - ``+test=locks`` (one directed case per cause), and the release-to-grant assertion in every run, including random seeds 8, 19 and 20, whose late hand-offs led to the release slot and the passing rules
+     - The arbiter holds back other requests while a release waits and serves releases in the order in which they came, a release takes no credit or line buffer and passes held requests through the skid register or its own slot, a hand-off grant wins at the core's arbiter, and the conditions of the bound are stated. Only a release that frees its line can wait for a full tag write buffer (R14).
+     - ``+test=locks`` (one directed case per cause), ``+test=release_age`` (a later release at the arbiter), and the release-to-grant assertion in every run, including random seeds 8, 19 and 20, whose late hand-offs led to the release slot and the passing rules
    * - R11
      - Core 4 misses and way 1 (line V) is chosen, core 9 stores to V during the eviction and hits, and the fill then overwrites way 1, losing the store (an acquire of V loses its lock the same way).
      - serious
@@ -131,13 +131,13 @@ Found while writing the specification
    * - R13
      - Core 3's acquire of a free line of set 5 is in stage M while core 9's read of set 5 is held one cycle in X, and core 7's release of a contended line, launched into an empty queue, waits behind the read, so with a second release at the arbiter its waiter's grant takes 7 cycles. A lookup held in stage M for a fill's data-macro access delays a release the same way.
      - serious
-     - Every hold is taken in stage X, and a fill's data-macro access claims its cycle by holding reads and writes there. A release that finds the input and skid registers full waits in the release slot (``req_release_ready``), and stage X takes releases ahead of the replay register and held requests. A release waits only behind an earlier acquire of its own line, a stage-M acquire, release or fill of its own line, and a full tag write buffer. The order of a release and a request held ahead of it is free.
+     - Every hold is taken in stage X, and a fill's data-macro access claims its cycle by holding reads and writes there. A release that finds the input and skid registers full waits in the release slot (``req_release_ready``), and stage X takes releases ahead of the replay register and held requests. A release waits only behind an earlier acquire or release of its own line, a stage-M acquire, release or fill of its own line, and, if it frees its line, a full tag write buffer. The order of a release and a request held ahead of it is free.
      - ``+test=locks`` (release behind a held request), random runs; the plan's separate release register was not built, the bank's release slot and hold rules take its place
    * - R14
      - Core 2 releases three uncontended lines of sets 1, 2 and 3 of one bank in consecutive cycles, the tag macros are read in every cycle so the tag write buffer cannot drain, and the third release finds both entries in use and may not be held.
      - serious
-     - A release is held one cycle in stage X while the buffer's entries and an acquire, release or fill in stage M add up to two, and the idle tag macros drain the buffer in that cycle. An acquire or a fill leaves stage X only with an empty buffer and no such lookup in stage M. The hold can come on top of the cycle lost to one other release launched in the same cycle, which gives 7 cycles within the bound's conditions.
-     - open: no directed case yet
+     - A release is held one cycle in stage X while the buffer's entries and an acquire, release or fill in stage M add up to two, and the idle tag macros drain the buffer in that cycle. An acquire or a fill leaves stage X only with an empty buffer and no such lookup in stage M. A release that hands its line over is never held for the buffer and passes held releases of other lines, so the hold delays no grant.
+     - ``+test=release_train`` (four freeing releases ahead of a hand-off, in every bank, 5 cycles)
    * - R15
      - Cores 2, 3 and 4 each have a release for bank 0 queued behind requests for other banks, and all three reach bank 0's arbiter in the cycle in which core 7's release arrives, so core 7's waiter is granted after 8 cycles although no other release was launched in the same cycle.
      - serious
@@ -251,13 +251,13 @@ The change that reads the data macros one stage later from registers (plan, sect
    * - C2
      - An acquire of the released line waits in stage X ahead of the release, held for the tag write buffer behind an earlier release that frees another line (grant after 7 cycles), for a fill operation and its replays (11 cycles), or for an output-queue credit while another core's stopped responses hold every credit (unbounded).
      - serious
-     - Open. A release that may pass an earlier acquire of its own line needs an ordering rule in the interface specification, and was not designed.
-     - open, listed as a miss of the release bound; ``make -f tb/tb.mk bench-bound`` runs ``test=held_acquire`` with ``hold=tag_buffer`` (7 cycles), ``hold=fill`` (10) and ``hold=credit`` (37 with a core stopped for 40 cycles), each failing
+     - An acquire that cannot leave stage X normally leaves once on a held-only trial, which passes the replay register and held releases, needs no credit and no room in the tag write buffer, and is performed only when the acquire parks. The release behind it then hands the line over.
+     - ``+test=held_acquire`` with ``hold=tag_buffer`` (6 cycles), ``hold=fill`` (5) and ``hold=credit`` (5 with a core stopped for 40 cycles), ``+test=acquire_ahead`` (behind four freeing releases, launched 2 to 8 cycles ahead, at most 6)
    * - C3
      - A release that hands its line over waits in the release slot, which the lock buffer does not query, and is held for the tag write buffer like a release that may write a tag; with one other release the grant comes after 7 cycles.
      - serious
-     - Open. Two more lock-buffer queries, or a flag written with the slot entry, would let such a release pass as the plan intends.
-     - open, listed as a miss of the release bound; ``make -f tb/tb.mk bench-bound`` runs ``test=slot_release`` (7 cycles), failing
+     - The lock buffer answers two more queries, for the slot entries, so a slot release that hands its line over is never held for the buffer.
+     - ``+test=slot_release`` (6 cycles), ``+test=release_train``
    * - C4
      - One line buffer is free, a read of set 1 in stage M takes it, and a read of set 2 leaves stage X in the same cycle and misses with no line buffer free.
      - serious

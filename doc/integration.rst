@@ -114,7 +114,7 @@ Both clocks must run while either reset is asserted. ``rst_n`` passes a two-flop
      - Seen at the ports
    * - ``rst_n``
      - 16 cycles of ``clk`` and 4 cycles of ``hclk``
-     - ``core_req_stop`` high and ``core_rsp_valid``, ``mu_out_valid`` and ``mu_in_ready`` low from the eighth rising edge of ``clk`` after ``rst_n`` falls until at most 8 cycles after it rises. The AHB-Lite slave answers ERROR meanwhile.
+     - ``core_req_stop`` high and ``core_rsp_valid``, ``mu_out_valid`` and ``mu_in_ready`` low from the eighth rising edge of ``clk`` after ``rst_n`` falls until ``core_req_stop`` falls, at or before the eighth edge after it rises, the first edge after a change counting as the first (interface specification, section Resets). The AHB-Lite slave answers ERROR meanwhile.
    * - ``hresetn``
      - 4 cycles of ``hclk``
      - The AHB-Lite slave returns to idle with ``ahb_hreadyout`` high. Core-domain state is kept.

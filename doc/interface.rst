@@ -122,13 +122,13 @@ Ordering
 
 Each port passes its core's requests to the banks in the order of launch. A request launched into an empty port queue while its bank holds no request and no other request waits for it is accepted in the next cycle. Each bank performs requests in the order in which it accepts them, with the exceptions below. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss. A request that must wait for a line buffer, because both are busy or another line of its set is being filled, holds the later requests to its bank, except releases and an acquire of a held line right behind it, until it has one.
 
-An acquire of a held line can overtake a read, write or acquire that waits for a line buffer, and a read or write that waits for a data-macro access or for room in the data write buffer. The requests that it can overtake include the acquiring core's own requests to the line. A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
+An acquire of a held line can overtake a read, write or acquire that waits for a line buffer, an output-queue credit, room in the tag write buffer or the replays of a filled line, a read or write that waits for a data-macro access or for room in the data write buffer, and a release of another line that waits for room in the tag write buffer. The requests that it can overtake include the acquiring core's own requests to the line. A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
 
 It follows that, apart from these overtakes by acquires and releases, requests of all cores to one line are performed in the order in which the line's bank accepted them, and the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
 Responses of one bank to one core leave the bank in the order in which the requests were performed, except that grants leave ahead of waiting responses, so a grant can reach the core before the response to an earlier request of that core to the same bank. Responses from different banks to one core return in any order. A core that needs an order between banks must wait for each response.
 
-When requests of several cores for one bank arrive in the same cycle, the bank's arbiter chooses among them in round-robin order, and the order is otherwise free. Releases for a bank are served ahead of every other request for it.
+When requests of several cores for one bank arrive in the same cycle, the bank's arbiter chooses among them in round-robin order, and the order is otherwise free. Releases for a bank are served ahead of every other request for it, in the order in which they reach its arbiter.
 
 Latency
 ~~~~~~~

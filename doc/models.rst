@@ -103,7 +103,8 @@ The sizes were cut until each run finished within five minutes, and the cuts lea
 * The pipeline model has no data write buffer and no word within a line. A read takes its data and a write stores it at the lookup in T, so the store merge, the data write buffer and its bypass (design review R9) are not checked. Data is tracked on line 0 only.
 * The request crossbar, its masking for releases, the output queue, stop/go and the grant table's ready bit are left out. Grants reach their core at the edge that ends T and read data at the edge that ends D.
 * Fills and evictions are single events, without the four beats of the link and the data macro cycles that they take.
-* Stage X has one register. The skid register, the release slot, the trials of lookups that wait for a line buffer and the passing of a waiting request by an acquire are left out, as is the data-macro access in stage E. The bench's directed cases cover them (design review, rows C1 to C10).
+* Stage X has one register. The skid register, the release slot, the trials of lookups that wait for a line buffer, the held-only trials, the passing of a waiting request by an acquire and of a held release by a release that hands its line over are left out, as is the data-macro access in stage E. The bench's directed cases cover them (design review, rows C1 to C10).
+* Both models start from an empty cache and have no reset, so tag entries that ``rst_n`` leaves in the macros under invalid ways are not checked. The bench's ``stale_tags`` run covers them.
 * Events and counters are not modelled.
 
 Counterexamples as test cases

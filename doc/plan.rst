@@ -155,7 +155,7 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
      - The core launches the release into an empty port queue. It is sampled into P at edge 1, and the head's registered release vector names its bank.
    * - 1
      - request crossbar
-     - The release wins the bank's arbiter, which holds back every other request while a release waits at a port head. Edge 2 loads the input register, the skid register or the release slot.
+     - The release wins the bank's arbiter, which holds back every other request while a release waits at a port head and serves releases in the order in which they came. Edge 2 loads the input register, the skid register or the release slot.
    * - 2
      - stage X
      - The release is chosen ahead of every other lookup, and the tag macros capture its set.
@@ -171,7 +171,7 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
 
 The path takes 5 cycles, and the sixth covers one other release that takes the bank's arbiter first. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
 
-A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, because it then leaves on trial (see Stage X). It is performed in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. An acquire that stage X holds for a replay, an output-queue credit or the tag write buffer holds the release behind it for as long. In stage X a release also waits behind an acquire, release or fill of its own line in stage M, and for a full tag write buffer (see Tag write buffer). A release that hands its line over never waits for the tag write buffer, so a chain of such releases at one bank, one a cycle, keeps the bound.
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire or release of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, a replay, a credit, the tag write buffer or a held release, because it then leaves on trial (see Stage X). It parks in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M. A release that hands its line over never waits for the tag write buffer and leaves ahead of releases that do, so neither a chain of such releases at one bank, one a cycle, nor releases that free lines ahead of it delay it.
 
 Bank partition
 --------------
@@ -189,7 +189,7 @@ Bank partition
    * - ``bank_data``
      - Four ``sram_data``, the owner flags of each macro, the write port (write-data and access address registers), the three-entry data write buffer, store merge by byte enable, word select.
    * - ``bank_lock_buffer``
-     - ``LB_ENTRIES`` entries of line address, owner, 16-bit waiter set and waiter count, the CAM match, per entry the round-robin choice of the next waiter after the owner, two queries for the lines waiting in stage X, and the decision among the cases A1 to A6 and R1 to R3.
+     - ``LB_ENTRIES`` entries of line address, owner, 16-bit waiter set and waiter count, the CAM match, per entry the round-robin choice of the next waiter after the owner, four queries for the lines waiting in stage X, and the decision among the cases A1 to A6 and R1 to R3.
    * - ``bank_line_buffer``
      - Two, each of 512 bits with its miss state and a replay queue of four requests, the first of which is the request that missed.
    * - ``bank_miss``
@@ -202,7 +202,7 @@ Stage X
 
 Stage X holds up to five lookups: the input register and its skid register, which take requests from the crossbar in order, the two entries of the release slot, and the replay register, which holds the next fill operation or replay from a line buffer. ``req_ready`` is high while the skid register is free. A release that finds both input registers full enters a free slot entry, and ``req_release_ready`` is high while at most one slot entry stays in use.
 
-One lookup leaves stage X a cycle, in this order: a release in the input register, a release in the skid register, a release in the slot (the older entry first), the replay register, an acquire in the skid register that may pass the input register, and the input register, or the skid register in the cycle in which the input register is freed after a trial. A release that waits behind an acquire of its own line is skipped in that order, so that the acquire can leave. If the lookup first in that order is held, no lookup leaves in that cycle. Every hold is taken in stage X and decided from registers, and a lookup is never held after it. A trial that misses is not held in stage M either, because its request never left its register.
+One lookup leaves stage X a cycle, in this order: a release that hands its line over, a held-only trial of an acquire (see below), any other release, the replay register, an acquire in the skid register that may pass the input register, and the input register, or the skid register in the cycle in which the input register is freed after a trial. Releases are taken in the order input register, skid register, older slot entry and younger slot entry, and a held release is passed by releases of other lines. A release that waits behind an acquire or release of its own line is skipped, so that the earlier lookup can leave. While a release waits and none can leave, only a held-only trial leaves, and if the replay register or the input register is first in that order and held, no lookup leaves in that cycle unless a held-only trial can. Every hold is taken in stage X and decided from registers, and a lookup is never held after it. A trial that misses is not held in stage M either, because its request never left its register.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +236,17 @@ One lookup leaves stage X a cycle, in this order: a release in the input registe
      - reads, writes and acquires that are not replays
      - The replay queue of a line buffer holding its line is full. With no line buffer holding its line, it is held while no line buffer is free after a possible allocation in stage M, while a line buffer of its set is busy, or while stage M holds a lookup of another line of its set that may allocate, unless it is known to hit or leaves on trial.
 
-A release waits behind an earlier acquire of its own line in the input register or the skid register and passes every other held request. An acquire whose trial has been performed does not hold a release back, also in the cycle in which its register is freed. Two slot entries of one line leave in order. The order of a release and a request held ahead of it is free, as the interface specification allows.
+A release waits behind an earlier acquire or release of its own line in the input register or the skid register and passes every other held request. An acquire whose trial has been performed does not hold a release back, also in the cycle in which its register is freed. Two slot entries of one line leave in order. The order of a release and a request held ahead of it is free, as the interface specification allows.
 
-A lookup of a line with a lock-buffer entry is known to hit, because such a line is held and therefore resident. The lock buffer compares the lines of the input register and the skid register with its entries in every cycle. Any other lookup that waits for a line buffer leaves stage X once on trial, when it is first in line, or when it is an acquire in the skid register that passes the input register, and no other hold applies. The trial takes a credit and reads the tag macros as any lookup, and its register keeps the request.
+A lookup of a line with a lock-buffer entry is known to hit, because such a line is held and therefore resident. The lock buffer compares the lines of the input register, the skid register and both slot entries with its entries in every cycle. Any other lookup that waits for a line buffer leaves stage X once on trial, when it is first in line, or when it is an acquire in the skid register that passes the input register, and no other hold applies. The trial takes a credit and reads the tag macros as any lookup, and its register keeps the request.
 
 In stage M a trial that hits, or that finds its line in a line buffer and joins the replay queue, is performed as any lookup, and its register is freed in the next cycle. A trial that misses returns. It allocates nothing, gives its credit back, changes no valid, dirty or replacement bit and raises no event, and its request waits in its register for a line buffer, known to miss. A miss found so stays true while the request waits, because a line is filled only through a line buffer, and a request whose line has a line buffer joins its replay queue instead of waiting. A request moves from the skid register to the input register with its trial state.
 
-An acquire in the skid register passes the input register when that register holds a read, write or acquire that has left on trial or waits known to miss, or a read or write held for the data macro or the data write buffer. A release of the acquired line would otherwise wait behind the acquire for a whole fill, or for as long as line-buffer accesses hold the read or write. It does not pass in the cycle in which the input register is freed after its trial was performed, and then leaves as a normal lookup. The passing acquire leaves normally if its line has a lock-buffer entry and on trial otherwise. A passing trial is performed only if its line is held, so that it parks or is refused and changes no lock bit of the set. It returns if it finds the line free or in a line buffer, since it would then lock a way or join a replay queue ahead of the earlier request. It does not pass again, and it may leave on trial again once it is first in line. A request that hits is therefore passed only while it is held for the data macro or the data write buffer, and only by an acquire that parks or is refused, as the interface specification allows in its section Ordering. The skid acquire's trial can follow the input register's trial in the next cycle.
+An acquire in the skid register passes the input register when that register holds a read, write or acquire that has left on trial or waits known to miss, or a read or write held for the data macro or the data write buffer. A release of the acquired line would otherwise wait behind the acquire for a whole fill, or for as long as line-buffer accesses hold the read or write. It does not pass in the cycle in which the input register is freed after its trial was performed, and then leaves as a normal lookup. The passing acquire leaves normally if its line has a lock-buffer entry and on a held-only trial otherwise. It does not pass again, and it may leave on trial again once it is first in line. A request that hits is therefore passed only while it is held for the data macro or the data write buffer, and only by an acquire that parks, as the interface specification allows in its section Ordering. The skid acquire's trial can follow the input register's trial in the next cycle.
 
-The result of a trial is known only in stage M, so it reaches flops alone. The returned trial gates the allocation, the credit and the replacement update, and a trial that passed an acquire suppresses the free-line grant (case A4) and the full-set refusal (case A3) with a registered flag in their last gate. The stage-M lock paths gain one gate from an early input.
+An acquire in the input register or the skid register that cannot leave normally leaves once on a held-only trial when a release waits ahead of it, when the replay register goes first, when no credit is free, or when the tag write buffer holds, or stage M makes, a tag write of another set. The trial takes no credit and is held only by the same-set hold. It is performed only if the acquire parks (case A5). Otherwise it returns, and the acquire waits in its register and takes no such trial again. It never locks a way, joins a replay queue or answers, so it needs no room in the tag write buffer and no credit, and a release of its line behind it then finds the waiter parked and hands the line over. An acquire held only for tag writes of its own set takes no such trial, because those entries drain in the cycle in which it reads the set, and a returned trial would leave a cycle later than the acquire.
+
+The result of a trial is known only in stage M, so it reaches flops alone. The returned trial gates the allocation, the credit and the replacement update, and a held-only trial suppresses the free-line grant (case A4), both refusals (cases A3 and A6) and an acquire's protocol error (cases A1 and A2) with a registered flag in their last gate. The stage-M lock paths gain one gate from an early input.
 
 Grant table
 ~~~~~~~~~~~
@@ -298,9 +300,9 @@ ASAP7 has no mux cell, and B0 can change no Vt because Vt is drawn on implant la
 Tag write buffer
 ~~~~~~~~~~~~~~~~
 
-Tag updates (an acquire of a free line, a release that frees a line, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. A lookup therefore always sees the buffered entries of its set.
+Tag updates (an acquire of a free line, a release that frees a line, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. The update that stage M writes at the edge at which a lookup reads the macros takes the same bypass. A lookup therefore always sees the buffered entries of its set together with the valid bits that they belong to. That matters after ``rst_n``, which clears the valid flops and not the macros, so an invalid way can still hold an entry of the line looked up.
 
-An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A release of a line whose lock-buffer entry has waiters hands the line over and writes no tag, so it never waits for the buffer. The query of the lines in the input and skid registers tells stage X which releases these are. Another release leaves while the buffer's entries and a lookup in stage M that may write a tag add up to less than two, and a held release leaves the tag macros idle, so the buffer drains in that cycle.
+An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A held-only trial writes no tag and is not held. A release of a line whose lock-buffer entry has waiters hands the line over and writes no tag, so it never waits for the buffer. The query of the lines in the input and skid registers and the slot entries tells stage X which releases these are. Another release leaves while the buffer's entries and a lookup in stage M that may write a tag add up to less than two, and a held release leaves the tag macros idle, so the buffer drains in that cycle.
 
 The owner write-back of a lock-buffer entry whose last waiter has taken the line enters the buffer in a cycle in which the buffer is empty, stage M may write no tag, and no lookup of the entry's set waits in stage X or is in stage M. Such a lookup could otherwise read the old owner from the macro after the entry is freed. A lookup of the set that comes later takes the entry from the buffer's bypass. The write-back frees the lock-buffer entry at the same edge.
 
@@ -361,11 +363,11 @@ Top level
    * - ``core_port``
      - Sixteen. Input queue of four entries, each on its own clock gate, with stop/go. Stop rises once two entries are in use, which leaves two for the requests launched before the core sees it. The head's registered per-bank request and release vectors are decoded from the entry behind the head, or from the arriving request, and load with the read slot whenever the head pops or the queue is empty. They are enabled registers on the port's free clock, because the enable of a clock gate is captured at the gate's own clock pin, about 100 ps ahead of the registers, and the pop arrives late from a bank's request arbiter. The response output register loads only while the core's stop of two cycles before was low, so it needs no skid.
    * - ``req_xbar``
-     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
+     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. Releases are served in the order in which they came, those that came in the same cycle in round-robin order, so a release that arrives later never passes one that waits. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
    * - ``rsp_xbar``
      - 8x16. One 8-input ``rr_matrix_arbiter`` and one 8:1 mux per core, placed under that core's pins. Hand-off grants are the urgent class and win over responses. The port's room enters the last AND of each grant.
    * - ``rr_matrix_arbiter``
-     - Matrix arbiter in which the winner drops below every other input, with an urgent class. The ready of each class enters the last AND of each grant, so the late requests from the channel pass no gate for it.
+     - Matrix arbiter in which the winner drops below every other input, with an urgent class whose waiting inputs go first, in the order registered among them. The ready of each class enters the last AND of each grant, so the late requests from the channel pass no gate for it.
    * - ``fill_evict_merge``
      - One merge slice per bank column along the channel, and a register slice for each direction in the west column. Fill data is held in the west column and offered to the bank that ``mu_in_id`` names.
    * - ``ahb_regs``
@@ -376,7 +378,7 @@ Top level
 Fill/evict merge
 ~~~~~~~~~~~~~~~~
 
-The link leaves the west column, and the slices form a chain east along the channel, one slice per bank column. Each slice merges the north and south bank of its column with the slice upstream of it, and serves each input in proportion to the banks behind it. A slice chooses per message, so that the four beats of an eviction stay together, and it also counts the shares in messages. Under sustained load every bank then gets one eighth of the messages, and one eighth of the beats while the banks send the same mix of evictions and fill requests.
+The link leaves the west column, and the slices form a chain east along the channel, one slice per bank column. Each slice merges the north and south bank of its column with the slice upstream of it, and serves each input in proportion to the banks behind it. A slice chooses per message, so that the four beats of an eviction stay together, and it also counts the shares in messages. While every bank has a message waiting, each then gets one eighth of the messages, and one eighth of the beats while the banks send the same mix of evictions and fill requests. A bank with none waiting passes its turn to the others.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ B0 is a metal-only respin of the routed A0 layouts with two changes. Each change
 Stage-M forwarding
 ------------------
 
-In A0 an acquire in the input register that follows a release of its own line is held in stage X by the same-set hold and by the tag write buffer hold, since the release may change the line's lock bit. Behind a release that frees the line it waits two cycles, the second while the release's tag write leaves the buffer, and behind a release that hands the line over it waits one. In B0 it leaves at once while the tag write buffer is empty. A release that frees its line writes the free tag into entry 0 of the buffer at the end of stage M, so when the acquire reaches stage M with an unlocked entry 0, it reads its line as free in place of the lock bit it took from the tag macro. A release that hands the line over writes no tag, and the lock buffer then gives the acquire the current state.
+In A0 an acquire in the input register that follows a release of its own line is held in stage X by the same-set hold and by the tag write buffer hold, since the release may change the line's lock bit. Behind a release that frees the line it waits two cycles, the second while the release's tag write leaves the buffer, and behind a release that hands the line over it waits one. In B0 it leaves at once while the tag write buffer is empty, because the ECO lifts the input register's hold net at its driver. A release that frees its line writes the free tag into entry 0 of the buffer at the end of stage M, at the edge at which the acquire reads the tag macros, and the tag bypass gives the acquire that entry. When the acquire reaches stage M with an unlocked entry 0, the forward also reads its line as free. A release that hands the line over writes no tag, and the lock buffer then gives the acquire the current state. A held-only trial in stage M writes no tag and may find other writes in the buffer, so it takes no forward.
 
 The only other write that can wait in entry 0 at that point is an owner write-back, which is always locked, so the select needs no set compare. The acquire's own tag write then replaces entry 0 instead of entering entry 1, so that two writes of one way never wait in the buffer together, where a lookup that drains only the first would see the older one.
 
@@ -56,7 +56,7 @@ Target                     Work
 
 The B0 stage takes ``eco/6_final.odb`` of the A0 bank, which the timing ECO writes, or else ``base/6_final.odb``. It finds the nets, makes the ECO, reroutes the touched nets with incremental global and detailed routes and the layout tool's finishing pass, and stops on any error, on router markers left, on more than 30 spare gates or on an incomplete forward. It then streams the GDS by the stock flow's rule in the flow variant ``b0`` and writes ``final/tywyn_bank.{def,gds,v,spef}`` and the bank's views (``views/``, one corner a session) as ``bank-abstract`` does for A0. Its sign-off configuration is ``signoff/tywyn_bank_b0.toml``.
 
-The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, and of the nets that compute one function it takes the one of fewest gate levels. The holds of the input register that the forward lifts (the lock-change hold and the tag write buffer hold, together with its own empty or vacated state) must be exactly one net. The lock bit of the hit way is cut where repair merges it into later logic, at each net that computes it for one or more ways, and the finder counts the lock-buffer pins that still see the tag macros' lock bits around that cut (``leaks``). A database with leaks would get an incomplete forward, and the ECO script stops on it.
+The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, and of the nets that compute one function it takes the one of fewest gate levels. The holds of the input register that the forward lifts (the lock-change hold and the tag write buffer hold, together with its own empty or vacated state) must be exactly one net. The A0 RTL keeps that hold, the input register's acquire decode and emptiness, and the compare of its line with stage M's as nets of their own (keep attribute), so that they stand in every layout. The lock bit of the hit way is cut where repair merges it into later logic, at each net that computes it for one or more ways, and the finder counts the lock-buffer pins that still see the tag macros' lock bits around that cut (``leaks``). A database with leaks would get an incomplete forward, and the ECO script stops on it.
 
 Spare gates
 -----------

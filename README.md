@@ -105,4 +105,4 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS. Each level's checks start as soon as the stage they read is built and run beside the rest of the layout: `signoff run --early` on each placed layout, which judges the top's constraints, and the floorplan and scan check of each level; then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout (the top, laid out without the timing ECO, as the configuration `tywyn_l1-routed` with pending rows of its own), with its constrained and exception checks on the routed bank, failing on anything that `signoff/pending` does not list; and the equivalence of both final netlists with the RTL. Each group keeps its own log in `build/ci/`.
 
-`make signoff` runs `flow/signoff.sh`, which rebuilds every level to GDS and runs the timing ECO of each level on sign-off's parasitics of the layout before it (`make -f flow/bank.mk bank-eco`, then `make -f flow/top.mk top-eco` in rounds until sign-off reads hold met, at most three). It makes B0 from those final A0 databases (`make -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top`), and runs the whole sign-off run of each level and revision with `--record` (`signoff/tywyn_bank.toml`, `tywyn_bank_b0.toml`, `tywyn_l1.toml`, `tywyn_l1_b0.toml`): the banks' beside the top's layout, taking turns, and the tops' one at a time at 12 jobs, since each holds up to 28 GB. The equivalence proofs of both revisions and the device-layer XOR of each level's A0 and B0 GDS (`check-gds-xor`) run beside the A0 top's whole run, and the A0 hand-off views (`make handoff REVISIONS=a0`, into `build/handoff`) and own checks (`make -f checks/checks.mk own-checks`) beside the B0 top's; the B0 views and own checks (`own-checks-b0`) come last. Each part logs into `build/signoff_logs/`, the script prints each part's times, and it fails while any part misses. Stages are redone when their inputs' content changes, not their dates (`flow/content.mk`). Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f tb/tb.mk bench-bound` (the listed release-bound cases, which fail), `make -f flow/eco.mk eco-bench eco-mutants` (the testbench and the hand mutants on the patched RTL), and the flow stages `make -f flow/bank.mk bank-final`, `make -f flow/top.mk top-final` and so on. A timing ECO replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
+`make signoff` runs `flow/signoff.sh`, which rebuilds every level to GDS and runs the timing ECO of each level on sign-off's parasitics of the layout before it (`make -f flow/bank.mk bank-eco`, then `make -f flow/top.mk top-eco` in rounds until sign-off reads hold met, at most three). It makes B0 from those final A0 databases (`make -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-top`), and runs the whole sign-off run of each level and revision with `--record` (`signoff/tywyn_bank.toml`, `tywyn_bank_b0.toml`, `tywyn_l1.toml`, `tywyn_l1_b0.toml`): the banks' beside the top's layout, taking turns, and the tops' one at a time at 12 jobs, since each holds up to 28 GB. The equivalence proofs of both revisions and the device-layer XOR of each level's A0 and B0 GDS (`check-gds-xor`) run beside the A0 top's whole run, and the A0 hand-off views (`make handoff REVISIONS=a0`, into `build/handoff`) and own checks (`make -f checks/checks.mk own-checks`) beside the B0 top's; the B0 views and own checks (`own-checks-b0`) come last. Each part logs into `build/signoff_logs/`, the script prints each part's times, and it fails while any part misses. Stages are redone when their inputs' content changes, not their dates (`flow/content.mk`). Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f flow/eco.mk eco-bench eco-mutants` (the testbench and the hand mutants on the patched RTL), and the flow stages `make -f flow/bank.mk bank-final`, `make -f flow/top.mk top-final` and so on. A timing ECO replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
