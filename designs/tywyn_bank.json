@@ -67,15 +67,7 @@
       "+test=random +seed=2",
       "+test=random +seed=8",
       "+test=random +seed=19",
-      "+test=random +seed=20",
-      "+test=stale_tags",
-      "+test=acquire_ahead",
-      "+test=release_train",
-      "+test=release_age",
-      "+test=held_acquire +hold=tag_buffer",
-      "+test=held_acquire +hold=fill",
-      "+test=held_acquire +hold=credit",
-      "+test=slot_release"
+      "+test=random +seed=20"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

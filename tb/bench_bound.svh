@@ -399,32 +399,32 @@
       wait_idle(3000, 1'b0, what);
     endtask
 
-    task automatic test_release_bound();
-      string hold;
+    // one kind of release-bound case, with its own worst latency
+    task automatic release_bound_cases(string kind, string hold);
       string figure;
       int index;
-      hold = "";
-      void'($value$plusargs("hold=%s", hold));
+      bound_worst = -1;
+      bound_misses = 0;
       configure_quiet();
       index = 0;
-      if (test == "acquire_ahead") begin
-        figure = test;
+      if (kind == "acquire_ahead") begin
+        figure = kind;
         for (int lead = 2; lead <= 8; lead++) begin
           bound_acquire_ahead(lead, index);
           index++;
         end
-      end else if (test == "release_train") begin
-        figure = test;
+      end else if (kind == "release_train") begin
+        figure = kind;
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           bound_release_train(bank, index);
           index++;
         end
-      end else if (test == "release_age") begin
-        figure = test;
+      end else if (kind == "release_age") begin
+        figure = kind;
         bound_release_age(7, 0);
         bound_release_age(6, 1);
         index = 2;
-      end else if (test == "slot_release") begin
+      end else if (kind == "slot_release") begin
         figure = "slot_release";
         for (int gap = 1; gap <= 16; gap++) begin
           for (int free_lead = 0; free_lead <= 1; free_lead++) begin
@@ -462,4 +462,22 @@
       if (bound_worst >= 0) begin
         $display("FIGURE %s_cycles %0d", figure, bound_worst);
       end
+    endtask
+
+    task automatic test_release_bound();
+      string hold;
+      hold = "";
+      void'($value$plusargs("hold=%s", hold));
+      release_bound_cases(test, hold);
+    endtask
+
+    // every kind, as the locks run ends
+    task automatic all_release_bound_cases();
+      release_bound_cases("held_acquire", "tag_buffer");
+      release_bound_cases("held_acquire", "fill");
+      release_bound_cases("held_acquire", "credit");
+      release_bound_cases("slot_release", "");
+      release_bound_cases("acquire_ahead", "");
+      release_bound_cases("release_train", "");
+      release_bound_cases("release_age", "");
     endtask

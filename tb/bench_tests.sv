@@ -1923,6 +1923,22 @@ package bench_tests_pkg;
       end
       void'(release_lock(0, free_line));
       wait_idle(2000, 1'b0, what);
+
+      // A read that misses writes no tag, so a free-line acquire of another set one cycle behind it
+      // leaves stage X at once and is granted as at an idle bank.
+      what = $sformatf("free-line acquire one cycle behind a read miss in bank %0d", bank);
+      read_line = make_addr(bank, 42, 8500 + index, 1);
+      tick(10);
+      start = cycle + 4;
+      id_read = cores[0].push(OP_READ, read_line, '0, '0, -1, start);
+      id_acquire = cores[0].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 1);
+      expect_kind(0, id_acquire, RSP_GRANT, 200, what);
+      expect_kind(0, id_read, RSP_DATA, 2000, what);
+      if (cores[0].done(id_acquire) && latency(0, id_acquire) != ACQUIRE_HIT_CYCLES) begin
+        fail($sformatf("%s: grant after %0d cycles, expected %0d", what, latency(0, id_acquire), ACQUIRE_HIT_CYCLES));
+      end
+      void'(release_lock(0, free_line));
+      wait_idle(2000, 1'b0, what);
     endtask
 
     // Core 4 releases a line and acquires it again while the input and skid registers are full,
@@ -2500,6 +2516,8 @@ package bench_tests_pkg;
       end
       $display("FIGURE acquire_after_release_cycles %0d", acquire_after_release_cycles);
       check_registers("locks");
+      test_stale_tags();
+      all_release_bound_cases();
     endtask
 
     // data

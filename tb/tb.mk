@@ -23,15 +23,7 @@ BENCH_RUNS := \
   test=random,seed=2 \
   test=random,seed=8 \
   test=random,seed=19 \
-  test=random,seed=20 \
-  test=stale_tags \
-  test=acquire_ahead \
-  test=release_train \
-  test=release_age \
-  test=held_acquire,hold=tag_buffer \
-  test=held_acquire,hold=fill \
-  test=held_acquire,hold=credit \
-  test=slot_release
+  test=random,seed=20
 
 # plusargs added to every run, such as the B0 changes that the design has (+revision=1)
 BENCH_ARGS ?=
