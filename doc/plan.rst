@@ -363,11 +363,11 @@ Top level
    * - ``core_port``
      - Sixteen. Input queue of four entries, each on its own clock gate, with stop/go. Stop rises once two entries are in use, which leaves two for the requests launched before the core sees it. The head's registered per-bank request and release vectors are decoded from the entry behind the head, or from the arriving request, and load with the read slot whenever the head pops or the queue is empty. They are enabled registers on the port's free clock, because the enable of a clock gate is captured at the gate's own clock pin, about 100 ps ahead of the registers, and the pop arrives late from a bank's request arbiter. The response output register loads only while the core's stop of two cycles before was low, so it needs no skid.
    * - ``req_xbar``
-     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. Releases are served in the order in which they came, those that came in the same cycle in round-robin order, so a release that arrives later never passes one that waits. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
+     - 16x8. One ``rr_matrix_arbiter`` and one 16:1 mux per bank, placed by that bank's pins. Releases are the urgent class, which holds back every other request for the bank. Releases are served in the order in which they came: while a release waits from an earlier cycle only waiting releases compete, and a release drops below every other input when it arrives. Releases that came in the same cycle keep the matrix's order. A release is granted while the bank's ``req_ready`` or ``req_release_ready`` is high, and other requests while ``req_ready`` is high. The payload mux follows the arbiter's choice made without the ready.
    * - ``rsp_xbar``
      - 8x16. One 8-input ``rr_matrix_arbiter`` and one 8:1 mux per core, placed under that core's pins. Hand-off grants are the urgent class and win over responses. The port's room enters the last AND of each grant.
    * - ``rr_matrix_arbiter``
-     - Matrix arbiter in which the winner drops below every other input, with an urgent class whose waiting inputs go first, in the order registered among them. The ready of each class enters the last AND of each grant, so the late requests from the channel pass no gate for it.
+     - Matrix arbiter in which the winner drops below every other input, with an urgent class. In the request crossbar an urgent request also drops below every other input when it arrives, and while one waits only waiting urgent requests compete. The ready of each class enters the last AND of each grant, so the late requests from the channel pass no gate for it.
    * - ``fill_evict_merge``
      - One merge slice per bank column along the channel, and a register slice for each direction in the west column. Fill data is held in the west column and offered to the bank that ``mu_in_id`` names.
    * - ``ahb_regs``

@@ -45,7 +45,8 @@ module req_xbar
     // A grant is given only when the bank takes it, so it goes back to the port as it is. A
     // release also passes through the bank's own release slot while its input stage is full.
     rr_matrix_arbiter #(
-      .INPUTS(NUM_CORES)
+      .INPUTS  (NUM_CORES),
+      .IN_ORDER(1'b1)
     ) u_arbiter (
       .clk         (clk),
       .rst_n       (bank_rst_n[b]),

@@ -1,5 +1,6 @@
 module rr_matrix_arbiter #(
-  parameter int INPUTS = 16
+  parameter int INPUTS = 16,
+  parameter bit IN_ORDER = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -17,7 +18,6 @@ module rr_matrix_arbiter #(
   logic [INPUTS-1:0][INPUTS-1:0] beats;
   logic [INPUTS-1:0]             urgent_blocked;
   logic [INPUTS-1:0]             plain_blocked;
-  logic [INPUTS-1:0]             grant;
   logic                          any_urgent;
 
   // any urgent input holds back every plain request
@@ -38,45 +38,30 @@ module rr_matrix_arbiter #(
     end
   end
 
-  // Urgent requests are served in the order in which they came, so that one which came later
-  // never passes one that waits. An input waits while its urgent request was not granted in the
-  // last cycle. Waiting inputs go first, in the order registered among them, and inputs that are
-  // new in the cycle follow in round-robin order. The order is formed from registers alone, so
-  // the late requests meet it only in the last gates.
-  logic [INPUTS-1:0]             waiting;
-  logic [INPUTS-1:0][INPUTS-1:0] waited_longer;
-  logic [INPUTS-1:0][INPUTS-1:0] urgent_beats;
+  // With IN_ORDER, urgent requests are served in the order in which they came. While an urgent
+  // request waits from an earlier cycle, only waiting ones compete, and the matrix orders those by
+  // arrival, since an input drops below every other when its urgent request arrives. Those that
+  // came in the same cycle keep the matrix's order. The mask is formed from registers, so the late
+  // requests meet it only in the gates that they passed before.
+  logic [INPUTS-1:0] competing;
+  logic [INPUTS-1:0] drop;
 
-  always_comb begin
-    for (int i = 0; i < INPUTS; i++) begin
-      for (int j = 0; j < INPUTS; j++) begin
-        if (i == j) begin
-          urgent_beats[i][j] = 1'b0;
-        end else if (waiting[i] && waiting[j]) begin
-          urgent_beats[i][j] = (i < j) ? waited_longer[i][j] : !waited_longer[j][i];
-        end else if (waiting[i] || waiting[j]) begin
-          urgent_beats[i][j] = waiting[i];
-        end else begin
-          urgent_beats[i][j] = beats[i][j];
-        end
+  if (IN_ORDER) begin : g_in_order
+    logic [INPUTS-1:0] waiting;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= '0;
+      end else begin
+        waiting <= urgent & ~urgent_grant;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting <= '0;
-    end else begin
-      waiting <= urgent & ~urgent_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUTS; i++) begin
-      for (int j = i + 1; j < INPUTS; j++) begin
-        waited_longer[i][j] <= urgent_beats[i][j];
-      end
-    end
+    assign competing = waiting | {INPUTS{!(|waiting)}};
+    assign drop = plain_grant | (urgent & ~waiting);
+  end else begin : g_by_grant
+    assign competing = '1;
+    assign drop = plain_grant | urgent_grant;
   end
 
   // The ready inputs come from local registers, so they are folded into the last AND of each
@@ -86,26 +71,24 @@ module rr_matrix_arbiter #(
       urgent_blocked[i] = 1'b0;
       plain_blocked[i] = 1'b0;
       for (int j = 0; j < INPUTS; j++) begin
-        urgent_blocked[i] = urgent_blocked[i] | (urgent[j] & urgent_beats[j][i]);
+        urgent_blocked[i] = urgent_blocked[i] | (urgent[j] & competing[j] & beats[j][i]);
         plain_blocked[i] = plain_blocked[i] | (request[j] & beats[j][i]);
       end
-      urgent_grant[i] = urgent[i] & urgent_ready & !urgent_blocked[i];
+      urgent_grant[i] = urgent[i] & competing[i] & urgent_ready & !urgent_blocked[i];
       plain_grant[i] = request[i] & plain_ready & !any_urgent & !plain_blocked[i];
-      choice[i] = urgent[i] ? !urgent_blocked[i] : request[i] & !any_urgent & !plain_blocked[i];
+      choice[i] = urgent[i] ? competing[i] & !urgent_blocked[i] : request[i] & !any_urgent & !plain_blocked[i];
     end
   end
 
-  assign grant = plain_grant | urgent_grant;
-
-  // the winner drops below every other input
+  // the input that drops goes below every other, and inputs that drop together keep their order
   always_ff @(posedge clk) begin
     for (int i = 0; i < INPUTS; i++) begin
       for (int j = i + 1; j < INPUTS; j++) begin
         if (!rst_n) begin
           older[i][j] <= 1'b1;
-        end else if (grant[i]) begin
+        end else if (drop[i] && !drop[j]) begin
           older[i][j] <= 1'b0;
-        end else if (grant[j]) begin
+        end else if (drop[j] && !drop[i]) begin
           older[i][j] <= 1'b1;
         end
       end
