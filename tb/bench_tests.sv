@@ -1941,6 +1941,38 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, what);
     endtask
 
+    // A release that hands its line over writes no tag, so a free-line acquire of another set one
+    // cycle behind it leaves stage X at once and is granted as at an idle bank.
+    task automatic lock_acquire_behind_handoff(int bank, int index);
+      word_addr_t held_line;
+      word_addr_t free_line;
+      int id_owner;
+      int id_waiter;
+      int id_acquire;
+      longint start;
+      string what;
+      what = $sformatf("free-line acquire one cycle behind a hand-off release in bank %0d", bank);
+      held_line = make_addr(bank, 45, 8600 + index, 0);
+      free_line = make_addr(bank, 46, 8600 + index, 0);
+      warm_line(5, free_line);
+      id_owner = acquire(2, held_line);
+      expect_kind(2, id_owner, RSP_GRANT, 2000, what);
+      id_waiter = acquire(3, held_line);
+      wait_idle(3000, 1'b1, what);
+      tick(10);
+      start = cycle + 4;
+      void'(release_lock(2, held_line, start));
+      id_acquire = cores[5].push(OP_ACQUIRE, free_line, '0, 8'h00, -1, start + 1);
+      expect_kind(3, id_waiter, RSP_GRANT, 200, what);
+      expect_kind(5, id_acquire, RSP_GRANT, 200, what);
+      if (cores[5].done(id_acquire) && latency(5, id_acquire) != ACQUIRE_HIT_CYCLES) begin
+        fail($sformatf("%s: grant after %0d cycles, expected %0d", what, latency(5, id_acquire), ACQUIRE_HIT_CYCLES));
+      end
+      void'(release_lock(3, held_line));
+      void'(release_lock(5, free_line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     // Core 4 releases a line and acquires it again while the input and skid registers are full,
     // so that the release enters the release slot as the input register empties. Core 2 acquires
     // the same line just before, behind a free-line acquire whose tag write holds it. Core 4's
@@ -2455,6 +2487,7 @@ package bench_tests_pkg;
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         lock_grant_behind_read(b, b);
+        lock_acquire_behind_handoff(b, b);
       end
       index = 0;
       for (int gap = 1; gap <= 3; gap++) begin
