@@ -2365,6 +2365,156 @@ package bench_tests_pkg;
       wait_idle(2000, 1'b0, what);
     endtask
 
+    // An acquire from another core one cycle behind a free-line acquire of the same line. B0 lifts
+    // the same-set stall only behind a release, so the second acquire waits two cycles in stage X
+    // and parks in both revisions, and the read behind it waits one more cycle.
+    task automatic lock_acquire_behind_acquire(int bank, int index);
+      word_addr_t line;
+      word_addr_t probe;
+      int id_first;
+      int id_second;
+      int id_probe;
+      longint start;
+      string what;
+      what = $sformatf("acquire one cycle behind a free-line acquire of its line in bank %0d", bank);
+      line = make_addr(bank, 48 + index, 10100 + index, 0);
+      probe = line;
+      probe[2:0] = 3'd7;
+      warm_line(9, line);
+      wait_idle(2000, 1'b0, what);
+      tick(12);
+      start = cycle + 4;
+      id_first = cores[8].push(OP_ACQUIRE, line, '0, 8'h00, -1, start);
+      id_second = cores[9].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 1);
+      id_probe = cores[9].push(OP_READ, probe, '0, 8'h00, -1, start + 1);
+      expect_kind(8, id_first, RSP_GRANT, 100, what);
+      await(9, id_probe, 100, what);
+      if (!cores[8].launched(id_first) || cores[8].launch_cycle[id_first] != start ||
+          !cores[9].launched(id_second) || cores[9].launch_cycle[id_second] != start + 1) begin
+        fail($sformatf("%s: the acquires were not launched in cycles %0d and %0d", what, start, start + 1));
+      end
+      if (cores[9].done(id_probe) && latency(9, id_probe) != READ_HIT_CYCLES + 3) begin
+        fail($sformatf("%s: the read behind it answered after %0d cycles, expected %0d", what, latency(9, id_probe),
+                       READ_HIT_CYCLES + 3));
+      end
+      if (cores[9].done(id_second)) begin
+        fail($sformatf("%s: answered while core 8 holds the line", what));
+      end
+      void'(release_lock(8, line));
+      expect_kind(9, id_second, RSP_GRANT, 60, what);
+      tick(6);
+      void'(release_lock(9, line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // An acquire that waits at the bank's input while the input register and the skid register are
+    // freed in one cycle, the first after a held-only trial that parks and the second by a release
+    // of the acquire's line. The input register is then empty while the release is in stage M, and
+    // the acquire must be performed once, after it has entered the register.
+    task automatic lock_acquire_into_freed_input(int bank, int index);
+      word_addr_t written;
+      word_addr_t held;
+      word_addr_t line;
+      int id;
+      int id_waiter;
+      int id_acquire;
+      int releases[2];
+      longint start;
+      string what;
+      what = $sformatf("acquire into the freed input register behind a release of its line in bank %0d", bank);
+      written = make_addr(bank, 52, 10200 + index, 0);
+      held = make_addr(bank, 53, 10200 + index, 0);
+      line = make_addr(bank, 54, 10200 + index, 0);
+      id = acquire(1, written);
+      expect_kind(1, id, RSP_GRANT, 2000, what);
+      id = acquire(2, held);
+      expect_kind(2, id, RSP_GRANT, 2000, what);
+      id = acquire(4, line);
+      expect_kind(4, id, RSP_GRANT, 2000, what);
+      wait_idle(2000, 1'b0, what);
+      tick(12);
+      start = cycle + 4;
+
+      // the release of another set makes the waiter's acquire leave on a held-only trial
+      releases[0] = release_lock(1, written, start);
+      id_waiter = cores[3].push(OP_ACQUIRE, held, '0, 8'h00, -1, start + 1);
+      releases[1] = release_lock(4, line, start + 3);
+      id_acquire = cores[5].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 4);
+      tick(10);
+      if (cores[1].launch_cycle[releases[0]] != start || cores[3].launch_cycle[id_waiter] != start + 1 ||
+          cores[4].launch_cycle[releases[1]] != start + 3 || cores[5].launch_cycle[id_acquire] != start + 4) begin
+        fail($sformatf("%s: the requests left their planned cycles from cycle %0d", what, start));
+      end
+      expect_kind(5, id_acquire, RSP_GRANT, 100, what);
+      tick(20);
+      if (cores[3].done(id_waiter)) begin
+        fail($sformatf("%s: the waiter's acquire was answered while core 2 holds its line", what));
+      end
+      void'(release_lock(2, held));
+      expect_kind(3, id_waiter, RSP_GRANT, 60, what);
+      tick(6);
+      void'(release_lock(3, held));
+      void'(release_lock(5, line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
+    // A free-line acquire one cycle behind a release of its line, then five reads of another set
+    // from a core whose responses are stopped, one a cycle, and an acquire of the line by a third
+    // core. In B0 the reads keep the tag macros busy from the cycle in which the acquire is in stage
+    // M, so the acquire's tag write meets the release's in the tag write buffer, and the last read
+    // takes the last output-queue credit. The third acquire then leaves on a held-only trial, which
+    // must find the line held and park, so that the owner's release hands the line over while the
+    // stopped core holds every credit.
+    task automatic lock_trial_behind_forward(int bank, int index);
+      word_addr_t line;
+      word_addr_t other;
+      int id;
+      int id_acquire;
+      int id_third;
+      int reads[5];
+      longint start;
+      string what;
+      what = $sformatf("held-only trial behind a forwarded acquire in bank %0d", bank);
+      line = make_addr(bank, 55, 10300 + index, 0);
+      other = make_addr(bank, 56, 10300 + index, 0);
+      id = acquire(10, line);
+      expect_kind(10, id, RSP_GRANT, 2000, what);
+      warm_line(12, other);
+      wait_idle(2000, 1'b0, what);
+      cores[12].stop_force = 1;
+      tick(12);
+      start = cycle + 4;
+
+      void'(release_lock(10, line, start));
+      id_acquire = cores[11].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 1);
+      for (int k = 0; k < 5; k++) begin
+        other[2:0] = 3'(k);
+        reads[k] = cores[12].push(OP_READ, other, '0, 8'h00, -1, start + 2 + k);
+      end
+      id_third = cores[13].push(OP_ACQUIRE, line, '0, 8'h00, -1, start + 7);
+      expect_kind(11, id_acquire, RSP_GRANT, 100, what);
+      void'(release_lock(11, line));
+      expect_kind(13, id_third, RSP_GRANT, 60, what);
+      if (cores[11].launch_cycle[id_acquire] != start + 1 || cores[13].launch_cycle[id_third] != start + 7) begin
+        fail($sformatf("%s: the acquires left their planned cycles from cycle %0d", what, start));
+      end
+      for (int k = 0; k < 5; k++) begin
+        if (cores[12].launch_cycle[reads[k]] != start + 2 + k) begin
+          fail($sformatf("%s: read %0d of core 12 left its planned cycle %0d", what, k, start + 2 + k));
+        end
+        if (cores[12].done(reads[k])) begin
+          fail($sformatf("%s: core 12 got a response while it was stopped", what));
+        end
+      end
+      cores[12].stop_force = 0;
+      for (int k = 0; k < 5; k++) begin
+        await(12, reads[k], 100, what);
+      end
+      tick(6);
+      void'(release_lock(13, line));
+      wait_idle(2000, 1'b0, what);
+    endtask
+
     task automatic arbiter_start();
       longint start;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -2514,7 +2664,7 @@ package bench_tests_pkg;
       // B0 forwarding: acquires one cycle behind a release of their line, by the releaser and by
       // another core without waiters in every bank, four beside a read of another set, and with one
       // to three waiters after every owner, the acquirer taking each place in round-robin order
-      // among them; then what B0 still holds
+      // among them; then what B0 still holds, and the cases at the edges of the forward
       index = 0;
       waiters.delete();
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -2547,6 +2697,9 @@ package bench_tests_pkg;
       for (int lead = 1; lead <= 2; lead++) begin
         lock_acquire_behind_buffered_release(lead + 3, lead, lead);
       end
+      lock_acquire_behind_acquire(2, 0);
+      lock_acquire_into_freed_input(3, 0);
+      lock_trial_behind_forward(5, 0);
       $display("FIGURE acquire_after_release_cycles %0d", acquire_after_release_cycles);
       check_registers("locks");
       test_stale_tags();

@@ -48,7 +48,9 @@ SITES = [
         ("entry_0_cleared", "!((b == 0) && forward)"),
     ]),
     ("bank_tags.sv", "stmt", "if (forward) begin\n      hit_locked = 1'b0;\n    end", [
-        ("lock_bit_read", "hit_locked = hit_locked;"),
+        ("lock_bit_read", "hit_locked = hit_locked;", "an acquire takes the forward only behind a release of its line "
+                                                        "that wrote the free tag, and the tag bypass gave it that same "
+                                                        "entry, so the lock bit it reads is already clear"),
     ]),
     ("reg_file.sv", "expr", "access && write && (word == ERR_WORD) && wdata_refused", [
         ("clear_any_err_write", "access && write && (word == ERR_WORD)"),

@@ -50,7 +50,7 @@ Neither revision is signed off. Each of the four whole runs ends SIGNOFF OPEN, s
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants | 85% of 30, 70% of 20 control | 90%, 90% | 90%, 75% | 90%, 90% | 90%, 80% |
 | Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent | equivalent | no verdict, **open** |
-| B0 hand mutants | survivors get a test | | | 27 of 31 killed, 3 argued equivalent, 1 survives (`runs/2026-12-25-b0-bank.rst`) | |
+| B0 hand mutants | survivors get a test | | | 28 of 32 killed, 4 argued equivalent (`make -f flow/eco.mk eco-mutants`) | |
 
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it, and those under `tywyn_bank_b0` and `tywyn_l1_b0` the B0 levels'.
 
@@ -64,7 +64,7 @@ Open, with their causes in the run records:
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers only; B0 meets setup through spares near its hooks instead (`runs/2026-12-25-b0-reserve.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
 * The release bound in the C2 and C3 cases, which the bench shows failing.
-* Surviving mutants: `tb/README.rst` gives each one's reason, and the B0 survivor, a forward to the skid register, has no reachable case.
+* Surviving mutants: `tb/README.rst` gives each one's reason.
 * The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
 * CI takes about 89 minutes against its aim of 30: the top's layout and its routing check are the longest steps.
 
