@@ -53,6 +53,11 @@ release run 880cf91, A0 bank              whole run     +5.7      0         +10.
 release run 880cf91, B0 bank              whole run     +5.7      0         +10.1    n/a          pass      OPEN: die area         `release run`_
 release run 880cf91, A0 top               whole run     -136.9    -80.2     +3.8     182          pass      OPEN: setup, area      `release run`_
 release run 880cf91, B0 top               whole run     -136.9    -80.2     +2.7     n/a          pass      OPEN: setup, area      `release run`_
+top with a second arbiter matrix          global route  -200.1    -83.8     n/a      16,952       n/a       60,752 cells, stopped  `mends`_
+mended bank 1e53b2a, A0                   whole run     +2.8      0         +10.1    n/a          pass      OPEN: die area         `mends`_
+mended bank 1e53b2a, B0                   whole run     -16.3     -0.2      +10.1    n/a          pass      FAIL: equiv, rtl       `mends`_
+mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     met      141          pass      unended; mutants FAIL  `mends`_
+CI rehearsal 1e53b2a, routed top          routed, slack -153.8    -61.1     -41.1    n/a          n/a       OPEN: listed misses    `mends`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -80,3 +85,4 @@ release run 880cf91, B0 top               whole run     -136.9    -80.2     +2.7
 .. _top ECO round 3: 2026-12-25-top-eco-round3.rst
 .. _signoff runs: 2026-12-25-signoff-runs.rst
 .. _release run: 2026-12-26-release.rst
+.. _mends: 2026-12-26-mends.rst

@@ -1,8 +1,12 @@
 name,figure,value
 tywyn_bank,bench_acquire_after_release_cycles,7
+tywyn_bank,bench_acquire_ahead_cycles,6
 tywyn_bank,bench_acquire_hit_cycles,5
 tywyn_bank,bench_bank_throughput,0.985
 tywyn_bank,bench_cycles,7476
+tywyn_bank,bench_held_acquire_credit_cycles,5
+tywyn_bank,bench_held_acquire_fill_cycles,5
+tywyn_bank,bench_held_acquire_tag_buffer_cycles,6
 tywyn_bank,bench_link_out_beats_per_cycle,1
 tywyn_bank,bench_link_share_max,0.125
 tywyn_bank,bench_link_share_min,0.125
@@ -10,28 +14,35 @@ tywyn_bank,bench_read_hit_cycles,7
 tywyn_bank,bench_refusal_bit_cleared,0
 tywyn_bank,bench_refusal_bit_set,0
 tywyn_bank,bench_refusal_cycles,6
+tywyn_bank,bench_release_age_cycles,6
 tywyn_bank,bench_release_grant_cycles,6
+tywyn_bank,bench_release_train_cycles,5
 tywyn_bank,bench_same_set_load_cycles,10
 tywyn_bank,bench_same_set_store_cycles,7
+tywyn_bank,bench_slot_release_cycles,6
 tywyn_bank,bench_workload_end_ns,5264
 tywyn_bank,bench_workload_start_ns,1860
 tywyn_bank,bench_write_hit_cycles,6
-tywyn_bank,cell_area_um2,4820.73
+tywyn_bank,cell_area_um2,5135.67
 tywyn_bank,core_area_um2,22303.4
 tywyn_bank,die_area_um2,22627.2
 tywyn_bank,excepted_endpoints,0
 tywyn_bank,exceptions,6
-tywyn_bank,hold_slack_ns,0.010087
+tywyn_bank,hold_slack_ns,0.0101
 tywyn_bank,period_ns,0.851
-tywyn_bank,power_mw,50.8591
-tywyn_bank,setup_slack_ns,0.005688
-tywyn_bank,synth_cells,24961
-tywyn_bank,timed_endpoints,37407
-tywyn_bank,wire_length_um,327499
+tywyn_bank,power_mw,51.2498
+tywyn_bank,setup_slack_ns,0.002845
+tywyn_bank,synth_cells,26821
+tywyn_bank,timed_endpoints,37413
+tywyn_bank,wire_length_um,339629
 tywyn_bank_b0,bench_acquire_after_release_cycles,5
+tywyn_bank_b0,bench_acquire_ahead_cycles,6
 tywyn_bank_b0,bench_acquire_hit_cycles,5
 tywyn_bank_b0,bench_bank_throughput,0.985
 tywyn_bank_b0,bench_cycles,7476
+tywyn_bank_b0,bench_held_acquire_credit_cycles,5
+tywyn_bank_b0,bench_held_acquire_fill_cycles,5
+tywyn_bank_b0,bench_held_acquire_tag_buffer_cycles,6
 tywyn_bank_b0,bench_link_out_beats_per_cycle,1
 tywyn_bank_b0,bench_link_share_max,0.125
 tywyn_bank_b0,bench_link_share_min,0.125
@@ -39,24 +50,27 @@ tywyn_bank_b0,bench_read_hit_cycles,7
 tywyn_bank_b0,bench_refusal_bit_cleared,0
 tywyn_bank_b0,bench_refusal_bit_set,0
 tywyn_bank_b0,bench_refusal_cycles,6
+tywyn_bank_b0,bench_release_age_cycles,6
 tywyn_bank_b0,bench_release_grant_cycles,6
+tywyn_bank_b0,bench_release_train_cycles,5
 tywyn_bank_b0,bench_same_set_load_cycles,10
 tywyn_bank_b0,bench_same_set_store_cycles,7
+tywyn_bank_b0,bench_slot_release_cycles,6
 tywyn_bank_b0,bench_workload_end_ns,5264
 tywyn_bank_b0,bench_workload_start_ns,1860
 tywyn_bank_b0,bench_write_hit_cycles,6
-tywyn_bank_b0,cell_area_um2,4820.73
+tywyn_bank_b0,cell_area_um2,5135.67
 tywyn_bank_b0,core_area_um2,22303.4
 tywyn_bank_b0,die_area_um2,22627.2
 tywyn_bank_b0,excepted_endpoints,0
 tywyn_bank_b0,exceptions,6
-tywyn_bank_b0,hold_slack_ns,0.010087
+tywyn_bank_b0,hold_slack_ns,0.0101
 tywyn_bank_b0,period_ns,0.851
-tywyn_bank_b0,power_mw,50.8597
-tywyn_bank_b0,setup_slack_ns,0.005662
-tywyn_bank_b0,synth_cells,25108
-tywyn_bank_b0,timed_endpoints,37407
-tywyn_bank_b0,wire_length_um,327702
+tywyn_bank_b0,power_mw,51.2505
+tywyn_bank_b0,setup_slack_ns,-0.016317
+tywyn_bank_b0,synth_cells,26655
+tywyn_bank_b0,timed_endpoints,37413
+tywyn_bank_b0,wire_length_um,339874
 tywyn_l1,bench_acquire_after_release_cycles,7
 tywyn_l1,bench_acquire_hit_cycles,5
 tywyn_l1,bench_bank_throughput,0.985

@@ -2,68 +2,63 @@
 
 tywyn-l1 is the shared level-one cache of one 16-core cluster of a network processor, with hardware lock buffers. It holds 128 KB in eight banks of 16 KB, four-way set associative, and lets a core acquire a cache line as a lock: an acquire of a free line is granted in the bank, an acquire of a held line parks the core among the line's waiters, and a release hands the lock round-robin to the next waiter. It is built in ASAP7 at 1.175 GHz (851 ps) as two levels, the top `tywyn_l1` and the hardened bank partition `tywyn_bank`, instantiated eight times. Each bank has four 256x128 data macros and four 64x28 tag macros, so the block holds 64 SRAMs.
 
-![routed top](runs/images/tywyn_l1_release.png)
+![routed top](runs/images/tywyn_l1_mends.png)
 
-*The A0 top of the release run (`runs/2026-12-26-release.rst`): the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. B0 reconnects spares within this picture. The bank of the same run is `runs/images/tywyn_bank_release.png`.*
+*The A0 top of the run record `runs/2026-12-26-mends.rst`: the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The bank of the same run is `runs/images/tywyn_bank_mends.png`.*
+
+## Status
+
+The RTL changed after release 1.0 (commits `a163042` to `1e53b2a`): the tag bypass takes stage M's own tag write, so a release after `rst_n` no longer hits a stale tag entry; an acquire that stage X holds leaves once on a held-only trial, a release that hands its line over passes held releases and is never held for the tag write buffer, and the bank's request arbiter serves releases in the order in which they came, so the release-to-grant bound holds in the cases that missed it; and the hand-off manifest labels each mode's SDC as its mode. Both levels were laid out again, and B0 was made again on the new A0 databases, by one `make signoff` from a clean checkout of `1e53b2a` with an empty HOME (`runs/2026-12-26-mends.rst`). Every figure below comes from that run unless it names another. The commits after `1e53b2a` add testbench cases (the locks run's acquires behind a read miss and behind a hand-off release, and three B0 cases), the records and the documents, and change no RTL, constraint or flow, and of the sign-off configuration only the pending list, so the layouts are those of `1e53b2a`.
+
+Neither revision is signed off.
+
+* A0 bank: SIGNOFF OPEN on its die-area goal alone, 26 checks passing. Setup at SS +2.8 ps, hold at FF +10.1 ps, power 51.2 mW, IR drop 0.92%.
+* A0 top: setup at SS −104.6 ps at 892 endpoints (TNS −17.1 ns) after one ECO round, on the request crossbar, with hold met in every mode and corner. Its whole run was judged with the testbench of `1e53b2a`, whose mutants fell one short of both bars (25 of 30 and 13 of 20); the two cases added in `5ed00c0` kill those survivors, and `signoff run --only lock,design,bench,coverage,mutants` at `5ed00c0` passes at both levels, as it does at `3d2c376`. Its whole run had not ended when this commit was made (the routing check was still running after 2 h 17 min). Of the checks that ended, slack is OPEN on the listed setup miss, mutants FAIL as above, and the other 23 pass, DRC, LVS, power, IR drop, equiv, rtl and gatesim among them.
+* B0 bank: the forward was made with 23 spare gates and no router marker, but its whole run FAILS: 630 registers' next states differ from the forwarding RTL (equiv and rtl), and setup at SS is −16.3 ps at 39 endpoints. The equivalence tool gives no verdict on it either. The cause is not yet traced (see Open).
+* B0 top: made with 19 spare gates and 2 spare flops on the new A0 top. Its whole run was not run, since the B0 bank under it fails.
+* The device-layer XOR of A0 and B0 finds no difference at either level, and the equivalence tool proves both A0 levels equal to their RTL.
+* CI: a rehearsal of `make ci` at `1e53b2a` passed every group but the function checks, which `5ed00c0` mends as above.
+
+| Target | Limit | A0 bank | A0 top |
+|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | OPEN: die area | not ended: slack OPEN, mutants FAIL at `1e53b2a` |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +2.8 ps | −104.6 ps (892), **open** |
+| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | met |
+| Release to grant | ≤ 6 cycles | 6 in every run and case (held acquires 6, 5, 5; slot 6; acquire ahead 6; release train 5; release age 6) | |
+| Stale tags after `rst_n` | R2, no event, correct data | pass | |
+| Acquire 1 cycle behind a release of its line | A0 7 cycles | 7 | |
+| Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
+| Bank throughput | ≥ 0.95 | 0.985 | |
+| Port skew (sign-off) | 42.55 ps at SS | 19.7 ps | |
+| Device-layer XOR, A0 against B0 | no difference | pass (4 metal, 4 via layers differ) | pass (6 metal, 6 via layers differ) |
+| B0 spare gates | ≤ 30 a change | 23 | 19 gates and 2 flops |
+| Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** |
+| Static IR drop | 1.0% bank, 1.5% top | 0.92% | pass |
+| Power | | 51.2 mW | not read |
+| DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass |
+| Coverage | 90% lines and branches | 100%, 100% | pass |
+| Mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 83.3%, 65% at `1e53b2a`, **open**; pass at `5ed00c0` |
+| Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent |
+| B0 hand mutants | survivors get a test | 28 of 32 killed, 4 argued equivalent (`make -f flow/eco.mk eco-mutants`) | |
+
+The own checks (utilization, skews, insertion delay, flat timing, spares, scan shift, four-state) and the hand-off views were not run on these layouts in this round.
 
 ## Release 1.0
 
-Release 1.0 is commit `880cf91`. Its release run is one `make signoff` from a clean checkout of that commit with an empty HOME (`runs/2026-12-26-release.rst`, from 00:17 to 05:27, 5 h 9 min). It built both levels from the RTL to GDS, ran the timing ECO of each level, made B0 from the A0 databases of the same run, ran the whole sign-off run of both levels in both revisions at SS, TT and FF, and built the hand-off views, the own checks, the device-layer XOR and the equivalence proofs. Every figure of this README comes from that run unless it names another. The commits after `880cf91` add the run record, the pending list's figures and the documents, and change no RTL, constraint, flow or configuration.
-
-Neither revision is signed off. Each of the four whole runs ends SIGNOFF OPEN, so everything that fails in it is on the pending list, and `make signoff` ends failed on the project's own checks and the B0 top's proof, which are listed too.
-
-* A0 bank: SIGNOFF OPEN on its die-area goal alone, 26 checks passing. Setup at SS +5.7 ps, hold at FF +10.1 ps.
-* B0 bank: SIGNOFF OPEN on the die-area goal of the A0 outline alone, 27 checks passing, frozen among them. The forward takes 19 spare gates, and the acquire one cycle behind a release of its line takes 5 cycles instead of 7.
-* A0 top: SIGNOFF OPEN on setup at SS (−136.9 ps at 1,771 endpoints, the request crossbar), on levels, since the bank is open, and on its die-area goal. 25 checks pass, DRC, LVS, routing, clocks, power (472.3 mW) and IR drop (0.92%) among them, and hold is met in every mode and corner.
-* B0 top: SIGNOFF OPEN on the same three items as the A0 top, with setup at SS −136.9 ps; 26 checks pass, frozen, equiv and rtl against the patched RTL among them. The refusal bit takes 17 spare gates and 2 spare flops, and the bench reads it set and then cleared over AHB-Lite.
-* Own checks: they fail on the bank's utilization (48.7%), the bank's skew (77.2 ps against 60 ps, found in this run), the insertion delay (737.1 ps against 646 ps) and flat timing (setup at SS −132.5 ps, hold at FF −0.9 ps); the rest pass, scan shift and four-state among them.
-* The device-layer XOR of A0 and B0 finds no difference at either level. The equivalence tool proves both A0 levels and the B0 bank equal to their RTL, and gives no verdict on the B0 top.
-* The hand-off views of both levels and both revisions were built into `build/handoff`.
-
-| Target | Limit | A0 bank | A0 top | B0 bank | B0 top |
-|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN: die area | OPEN: setup SS, levels, die area | OPEN: die area | OPEN: setup SS, levels, die area |
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | +5.7 ps | −136.9 ps (1,771), **open** | +5.7 ps | −136.9 ps (1,771), **open** |
-| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +3.8 ps at FF | +10.1 ps at FF | +2.7 ps at FF |
-| Setup and hold, both levels flat | slack ≥ 0 | | −132.5 ps setup at SS, −0.9 ps hold at FF, **open** | | −132.5 ps setup at SS, −0.9 ps hold at FF, **open** |
-| Release to grant | ≤ 6 cycles | 6 in every run of the list; 7, 10 and 37 cycles in the listed C2 and C3 runs, **open** | | 6 | |
-| Acquire 1 cycle behind a release of its line | A0 7, B0 5 cycles | 7 | | 5 | |
-| Refusal bit over AHB-Lite | set, then clear after a write of 1 | | absent | | set 1, cleared 0 |
-| Read hit, write ack | 7 and 6 cycles | 7 and 6 | | 7 and 6 | |
-| Bank throughput | ≥ 0.95 | 0.985 | | 0.985 | |
-| Insertion delay | ≤ 646 ps | | 737.1 ps, **open** | | 737.1 ps, **open** |
-| Skew | 60 ps in a bank, 120 ps across | 77.2 ps, **open** | 103.7 ps across, 77.2 ps in each bank, **open** | | 103.7 ps across, 77.2 ps in each bank, **open** |
-| Port skew (sign-off) | 42.55 ps at SS | 22.3 ps | 34.6 ps | | 34.6 ps |
-| SLVT share | ≤ 28% of cells | 26.1% | 26.8% | | |
-| Spare cells, free | ≥ 2% of instances | 2.51% | 2.78% | 2.45%, 19 taken | 2.76%, 19 taken |
-| B0 spare gates | ≤ 30 a change | | | 19 | 17 gates and 2 flops |
-| Device-layer XOR, A0 against B0 | no difference | | | pass (4 metal, 4 via layers differ) | pass (5 metal, 5 via layers differ) |
-| Bank utilization | 62% | 48.7%, **open** | | as A0 | |
-| Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** | as A0 | as A0 |
-| Plain channels | ≤ 12 um | 4.3 um | 6.0 um | | |
-| Static IR drop | 1.0% bank, 1.5% top | 0.92% | 0.92% | 0.92% | 0.92% |
-| Power | | 50.9 mW | 472.3 mW | 50.9 mW | 472.3 mW |
-| DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass | pass, pass | pass, pass |
-| Router markers | 0 | 0 | 0 | 0 | 0 |
-| Scan chains | every flop on a chain | 2 chains, 5,739 flops, shift passes | 19 chains, 59,984 flops, shift passes | shift passes | shift passes |
-| Four-state | no control output unknown after a reset | | pass | | pass |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 90% | 90%, 75% | 90%, 90% | 90%, 80% |
-| Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent | equivalent | no verdict, **open** |
-| B0 hand mutants | survivors get a test | | | 28 of 32 killed, 4 argued equivalent (`make -f flow/eco.mk eco-mutants`) | |
+Release 1.0 is commit `880cf91`, with its release run in `runs/2026-12-26-release.rst` (5 h 9 min). Its design had the stale-tag and release-bound misses above, and its figures describe that design. Each of its four whole runs ended SIGNOFF OPEN: both banks on the die-area goal alone, both tops on setup at SS (−136.9 ps at 1,771 endpoints), levels and die area; the own checks failed on the bank's utilization (48.7%), the bank's skew (77.2 ps), the insertion delay (737.1 ps) and flat timing.
 
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it, and those under `tywyn_bank_b0` and `tywyn_l1_b0` the B0 levels'.
 
 Open, with their causes in the run records:
 
-* Top setup on the request crossbar (−136.9 ps after one ECO round in the release run, −102.9 ps after two in an earlier clean run). The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The registered ready inputs, the clock trunk with the sparser grid and the timing ECO closed the response and grant loops but not this path, and the routed top's setup varies by about 50 ps with the banks' views. The ECO rounds stop once sign-off reads hold met, so the release's top had one round where the earlier clean run's had two.
-* Skew inside the bank: 77.2 ps against 60 ps. The gated trees stand about 20 ps later than the free leaves, and the way-3 data macro's clock 15 ps ahead of the other macros'. The bank of the run record "Bank clock skew" met it before its hook spares changed; this bank's skew was first read in the release run.
-* Insertion delay: 737.1 ps against 646 ps. The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 203 to 280 ps of it.
-* Flat timing: the request crossbar at SS, and hold at FF by 0.9 ps, which each level meets alone.
+* Top setup on the request crossbar (−104.6 ps at 892 endpoints after one ECO round in the run of `1e53b2a`, −136.9 ps at 1,771 in the release run). The worst path now starts at an arbiter's waiting-release flop. The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The registered ready inputs, the clock trunk with the sparser grid and the timing ECO closed the response and grant loops but not this path, and the routed top's setup varies by about 50 ps with the banks' views. The ECO rounds stop once sign-off reads hold met, so the release's top had one round where the earlier clean run's had two.
+* Skew inside the bank: 77.2 ps against 60 ps in the release run; not read on the new layouts. The gated trees stand about 20 ps later than the free leaves, and the way-3 data macro's clock 15 ps ahead of the other macros'. The bank of the run record "Bank clock skew" met it before its hook spares changed; this bank's skew was first read in the release run.
+* Insertion delay: 737.1 ps against 646 ps in the release run; not read on the new layouts. The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 203 to 280 ps of it.
+* Flat timing: the request crossbar at SS, and hold at FF by 0.9 ps, which each level meets alone (release run; not read on the new layouts).
 * The B0 top's proof by the equivalence tool ends without a verdict; sign-off's own equiv and rtl checks of it pass.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers only; B0 meets setup through spares near its hooks instead (`runs/2026-12-25-b0-reserve.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
-* The release bound in the C2 and C3 cases, which the bench shows failing.
+* The B0 bank on the new A0 bank: not equal to the forwarding RTL (630 registers) and −16.3 ps of setup. The finder took the hold at a gate that layout repair rebuilt (`remap10999`) rather than at the kept net's own driver, and where the loads of that net differ from the RTL's was not traced. The A0 bank needs the input register's hold cut where no other logic can read it (a kept module boundary), which takes a new A0 layout; until then B0 is not made on this design.
 * Surviving mutants: `tb/README.rst` gives each one's reason.
 * The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
 * CI takes about 89 minutes against its aim of 30: the top's layout and its routing check are the longest steps.
@@ -72,11 +67,11 @@ Open, with their causes in the run records:
 
 ## RTL freeze
 
-The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6f809f8` (the bank's stage-E data access and trials, for the routed bank's setup misses at every data-macro input and the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, `runs/2026-12-24-bank-outline.rst`), in commit `879d5d2` (the core port's head registers on the free clock) and in commit `405d071` (the bank's registered ready inputs), both for the crossbar paths of `runs/2026-12-24-top-path-breakdown.rst`, each after its review in the design review. Any later change needs such a reason and goes into `runs/` with it.
+The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6f809f8` (the bank's stage-E data access and trials, for the routed bank's setup misses at every data-macro input and the failing release case `make -f tb/tb.mk bench-one RUN=test=locks,probe_gap=2`, `runs/2026-12-24-bank-outline.rst`), in commit `879d5d2` (the core port's head registers on the free clock) and in commit `405d071` (the bank's registered ready inputs), both for the crossbar paths of `runs/2026-12-24-top-path-breakdown.rst`, each after its review in the design review. It changed again in commits `a163042` to `1e53b2a` (stale tags after a reset and the release-to-grant bound, with the kept nets of the B0 forward's hooks and the request arbiter's order of releases), for the failing cases of the testbench runs `stale_tags`, `acquire_ahead`, `release_train`, `release_age`, `held_acquire` and `slot_release`, `runs/2026-12-26-mends.rst`. Any later change needs such a reason and goes into `runs/` with it.
 
 ## Hand-off views
 
-`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
+`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The views of the layouts of `1e53b2a` were not built in this round. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
 
 ## Layout of the repository
 
