@@ -121,7 +121,10 @@ eco-trial-bank:
 	cp $(ECO_BANK_DB) $(ECO_BANK)/a0.odb
 	ECO_DB=$(ECO_BANK)/a0.odb ECO_NETLIST=$(ECO_BANK)/a0.v $(LAYOUT_SCRIPT) -log $(ECO_BANK)/netlist.log \
 	  $(ECO_FLOW)/write_netlist.tcl > /dev/null
+	test -s $(B0_BANK_REFERENCE) || { echo "no forwarding netlist $(B0_BANK_REFERENCE): make -f flow/eco.mk b0-bank-synth"; exit 1; }
 	python3 $(ECO_FLOW)/find_nets.py bank $(ECO_BANK)/a0.v $(ECO_BANK)/found.tcl $(ECO_FUNCTIONS) > $(ECO_BANK)/found.log
+	python3 $(ECO_FLOW)/find_lock_loads.py $(ECO_BANK)/a0.v $(B0_BANK_REFERENCE) $(ECO_BANK)/found.tcl $(ECO_FUNCTIONS) \
+	  >> $(ECO_BANK)/found.log 2>&1
 	$(ECO_BANK_ROUTE_SETUP) ECO_INPUT_DB=$(ECO_BANK)/a0.odb ECO_FOUND=$(ECO_BANK)/found.tcl ECO_OUTPUT=$(ECO_BANK)/b0 ECO_ROUTE=$(ECO_BANK_ROUTED) \
 	  $(LAYOUT_SCRIPT) -log $(ECO_BANK)/eco.log $(ECO_FLOW)/bank_forwarding.tcl > /dev/null
 	grep 'ECO-' $(ECO_BANK)/eco.log
@@ -186,6 +189,9 @@ eco-proof-top: $(ECO_DIR)/rtl_b0/rtl/.patched
 B0_BANK_A0 := $(ROOT)/build/flow_bank/results/asap7/tywyn_bank
 B0_BANK_DB ?= $(firstword $(wildcard $(B0_BANK_A0)/eco/6_final.odb) $(B0_BANK_A0)/base/6_final.odb)
 B0_DIR ?= $(ROOT)/build/b0
+# the forwarding RTL's synthesized netlist, against which find_lock_loads.py
+# chooses the lock-bit loads that the forward masks
+B0_BANK_REFERENCE = $(ROOT)/build/b0/synth/tywyn_bank/synth.v
 B0_BANK_DIR ?= $(B0_DIR)/flow_bank
 B0_BANK_VARIANT = b0
 B0_BANK_RESULTS = $(B0_BANK_DIR)/results/asap7/tywyn_bank/$(B0_BANK_VARIANT)
@@ -205,8 +211,11 @@ b0-bank:
 	mkdir -p $(B0_BANK_RESULTS) $(B0_BANK_DIR)/final
 	ECO_DB=$(B0_BANK_DB) ECO_NETLIST=$(B0_BANK_DIR)/a0.v $(LAYOUT_SCRIPT) -log $(B0_BANK_DIR)/a0_netlist.log \
 	  $(ECO_FLOW)/write_netlist.tcl > /dev/null
+	test -s $(B0_BANK_REFERENCE) || { echo "no forwarding netlist $(B0_BANK_REFERENCE): make -f flow/eco.mk b0-bank-synth"; exit 1; }
 	python3 $(ECO_FLOW)/find_nets.py bank $(B0_BANK_DIR)/a0.v $(B0_BANK_DIR)/found.tcl $(ECO_FUNCTIONS) \
 	  > $(B0_BANK_DIR)/found.log 2>&1 || { cat $(B0_BANK_DIR)/found.log; exit 1; }
+	python3 $(ECO_FLOW)/find_lock_loads.py $(B0_BANK_DIR)/a0.v $(B0_BANK_REFERENCE) $(B0_BANK_DIR)/found.tcl \
+	  $(ECO_FUNCTIONS) >> $(B0_BANK_DIR)/found.log 2>&1 || { cat $(B0_BANK_DIR)/found.log; exit 1; }
 	$(B0_BANK_LAYOUT) run RUN_SCRIPT=$(ECO_FLOW)/bank_forwarding.tcl RUN_LOG_NAME_STEM=7_b0_forwarding $(B0_BANK_ECO) \
 	  > $(B0_BANK_DIR)/eco.log 2>&1 || { tail -30 $(B0_BANK_DIR)/eco.log; exit 1; }
 	! grep -q '^\[ERROR' $(B0_BANK_DIR)/eco.log

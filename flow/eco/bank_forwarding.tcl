@@ -75,33 +75,80 @@ set valid1_next_n [eco_gate OAI22 buffer_valid1_n [list $valid1_next $valid1_nex
 eco_connect $valid1_d [eco_gate INV buffer_valid1 [list $valid1_next_n] [list driver:$valid1_next $valid1_next]]
 
 # Stage X: an acquire in the input register behind a release of its line,
-# with the tag write buffer empty. Its register terms are ready early, so
-# the line compare meets only the inverter and the last gate. The terms
-# include a valid input register, since the hold net that the forward
-# lifts also holds an empty or vacated one.
+# with the tag write buffer empty. Its register terms are ready early, and
+# the line compare is the late term. The terms include a valid input
+# register, since the hold net that the forward lifts also holds an empty or
+# vacated one.
 set ready [eco_gate NOR2 acquire_ready [list [eco_negative x_acquire] [eco_positive input_idle]]]
 set busy [eco_gate NAND2 buffer_busy [list $valid0_n $valid1_n]]
 set release_empty [eco_gate NOR2 release_empty [list [eco_negative t_release] $busy]]
-set early_n [eco_gate NAND2 follow_early_n [list $ready $release_empty]]
-set line_differs [eco_gate INV line_differs [list [eco_positive line_equal]]]
 
 # the input register's lock-change and tag write buffer holds lose it
 lassign [eco_found input_hold] hold polarity
 if {$polarity ne "pos"} {
   utl::error ECO 14 "The input register's hold is found only inverted."
 }
-eco_replace $hold AO22 input_hold [list $hold $line_differs $hold $early_n]
 
-# the lock bit reads zero under a forward
+# The line compare ends in an AND of partial compares, which the setup of the
+# tag macros' address cannot afford in front of an inverter and the hold's
+# last gate. Where that AND has two or three inputs, NAND2 spares take the
+# partial compares directly: the hold then stays unless a partial compare
+# differs or the other terms are false.
+proc and_inputs {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^AND([23])x} [[$inst getMaster] getName] -> count]} {
+      return {}
+    }
+    set inputs {}
+    foreach pin [lrange {A B C} 0 [expr {$count - 1}]] {
+      lappend inputs [eco_pin_net [$inst getName] $pin]
+    }
+    return $inputs
+  }
+  return {}
+}
+lassign [eco_found line_equal] line_net line_polarity
+set parts [expr {$line_polarity eq "pos" ? [and_inputs $line_net] : {}}]
+if {[llength $parts] == 3} {
+  set early [eco_gate AND2 follow_early [list $ready $release_empty]]
+  set differs_a [eco_gate NAND2 line_differs_a [lrange $parts 0 1]]
+  set differs_b [eco_gate NAND2 line_differs_b [list [lindex $parts 2] $early]]
+  eco_replace $hold AO22 input_hold [list $hold $differs_a $hold $differs_b]
+} else {
+  set early_n [eco_gate NAND2 follow_early_n [list $ready $release_empty]]
+  if {[llength $parts] == 2} {
+    set line_differs [eco_gate NAND2 line_differs $parts]
+  } else {
+    set line_differs [eco_gate INV line_differs [list [eco_positive line_equal]]]
+  }
+  eco_replace $hold AO22 input_hold [list $hold $line_differs $hold $early_n]
+}
+
+# The lock bit reads zero under a forward. Each net that carries a way's lock
+# bit gives the masked bit to the loads that find_lock_loads.py chose, and
+# keeps the others, which read the ways' locked flags. The finder's cut at the
+# nets that compute the hit way's lock bit (hit_locked) is not used: layout
+# repair can leave paths of that bit around every such net.
 set eco_fast_bonus [expr {10 * $micron}]
 set index 0
-foreach root [dict get $found hit_locked] {
-  lassign $root polarity name pin
+foreach cut [dict get $found hit_lock_loads] {
+  lassign $cut polarity name pin loads
   set net [eco_pin_net $name $pin]
+  set load_pins {}
+  foreach load $loads {
+    lappend load_pins [eco_iterm {*}$load]
+  }
   if {$polarity eq "pos"} {
-    eco_replace $net AND2 hit_locked_$index [list $net $no_forward_lock]
+    set masked [eco_gate AND2 hit_locked_$index [list $net $no_forward_lock] [list $net]]
   } else {
-    eco_replace $net OR2 hit_locked_$index [list $net $forward]
+    set masked [eco_gate OR2 hit_locked_$index [list $net $forward] [list $net]]
+  }
+  foreach iterm $load_pins {
+    eco_connect $iterm $masked
   }
   incr index
 }
@@ -137,13 +184,6 @@ eco_summary $::env(ECO_OUTPUT).gates.txt
 set limit [expr {[info exists ::env(ECO_SPARE_LIMIT)] ? $::env(ECO_SPARE_LIMIT) : 30}]
 if {[llength $eco_gates] > $limit} {
   utl::error ECO 19 "The forward takes [llength $eco_gates] spare gates, more than $limit."
-}
-
-# Layout repair can rebuild the lock-bit logic past the nets found, and then
-# the forward would miss some loads.
-if {[dict get $found leaks] > 0} {
-  utl::error ECO 12 "[dict get $found leaks] lock-buffer pins still see the tag entries' lock bits\
-    past the forward, which would be incomplete."
 }
 
 # touched nets alone are routed again
