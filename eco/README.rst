@@ -64,8 +64,8 @@ Spare gates
 ============================== ======= ====== ===== ===== ===== ===== ===== ======================
 Change                         AO22    INV    NAND2 NOR2  OAI22 BUF   flops Total gates (limit 30)
 ============================== ======= ====== ===== ===== ===== ===== ===== ======================
-Stage-M forwarding, bank       7       4      4     3     1     0     0     19
+Stage-M forwarding, bank       9       6      6     3     1     0     0     25
 Refusal bit, top               3       3      5     5     0     1     2     19 with the flops
 ============================== ======= ====== ===== ===== ===== ===== ===== ======================
 
-The bank's counts are those of the B0 stage on the A0 bank after its timing ECO, three of its AO22 from the SLVT cluster, and the run record "B0 forwarding on the routed bank" gives its timing and sign-off. The top's are those of the B0 stage on the routed A0 top after its timing ECO, given in the run record "B0 refusal bit on the routed top".
+The bank's counts are those of the B0 stage on the A0 bank of ``1e53b2a`` after its timing ECO, all from the SLVT hook clusters but an inverter, a NAND2 and a NOR2 of the general spares, and the run record "B0 made again on the mended A0 layouts" gives its timing and sign-off. The top's are those of the B0 stage on the routed A0 top after its timing ECO, given in the run record "B0 refusal bit on the routed top".

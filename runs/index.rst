@@ -58,6 +58,8 @@ mended bank 1e53b2a, A0                   whole run     +2.8      0         +10.
 mended bank 1e53b2a, B0                   whole run     -16.3     -0.2      +10.1    n/a          pass      FAIL: equiv, rtl       `mends`_
 mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     met      141          pass      unended; mutants FAIL  `mends`_
 CI rehearsal 1e53b2a, routed top          routed, slack -153.8    -61.1     -41.1    n/a          n/a       OPEN: listed misses    `mends`_
+B0 bank on 1e53b2a, lock-bit loads        whole run     +2.8      0         +10.1    n/a          pass      OPEN: die area         `B0 lock loads`_
+mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     +17.5    141          pass      OPEN: setup, area      `B0 lock loads`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -86,3 +88,4 @@ CI rehearsal 1e53b2a, routed top          routed, slack -153.8    -61.1     -41.
 .. _signoff runs: 2026-12-25-signoff-runs.rst
 .. _release run: 2026-12-26-release.rst
 .. _mends: 2026-12-26-mends.rst
+.. _B0 lock loads: 2026-12-27-b0-lock-loads.rst

@@ -8,40 +8,40 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ## Status
 
-The RTL changed after release 1.0 (commits `a163042` to `1e53b2a`): the tag bypass takes stage M's own tag write, so a release after `rst_n` no longer hits a stale tag entry; an acquire that stage X holds leaves once on a held-only trial, a release that hands its line over passes held releases and is never held for the tag write buffer, and the bank's request arbiter serves releases in the order in which they came, so the release-to-grant bound holds in the cases that missed it; and the hand-off manifest labels each mode's SDC as its mode. Both levels were laid out again, and B0 was made again on the new A0 databases, by one `make signoff` from a clean checkout of `1e53b2a` with an empty HOME (`runs/2026-12-26-mends.rst`). Every figure below comes from that run unless it names another. The commits after `1e53b2a` add testbench cases (the locks run's acquires behind a read miss and behind a hand-off release, and three B0 cases), the records and the documents, and change no RTL, constraint or flow, and of the sign-off configuration only the pending list, so the layouts are those of `1e53b2a`.
+The RTL changed after release 1.0 (commits `a163042` to `1e53b2a`): the tag bypass takes stage M's own tag write, so a release after `rst_n` no longer hits a stale tag entry; an acquire that stage X holds leaves once on a held-only trial, a release that hands its line over passes held releases and is never held for the tag write buffer, and the bank's request arbiter serves releases in the order in which they came, so the release-to-grant bound holds in the cases that missed it; and the hand-off manifest labels each mode's SDC as its mode. Both levels were laid out again by one `make signoff` from a clean checkout of `1e53b2a` with an empty HOME (`runs/2026-12-26-mends.rst`); the layouts of A0 are those of that run. B0 was made again on them at `277b58e`, whose forward masks the tag entries' lock bit at the loads that simulation against the forwarding RTL chooses (`flow/eco/find_lock_loads.py`), and the whole sign-off runs of A0's top and of both B0 levels ran on those layouts in a clean clone with an empty HOME (`runs/2026-12-27-b0-lock-loads.rst`). Every figure below comes from those two records. No commit after `1e53b2a` changes the RTL, a constraint or an A0 flow script, so the A0 layouts stand for this commit.
 
 Neither revision is signed off.
 
 * A0 bank: SIGNOFF OPEN on its die-area goal alone, 26 checks passing. Setup at SS +2.8 ps, hold at FF +10.1 ps, power 51.2 mW, IR drop 0.92%.
-* A0 top: setup at SS −104.6 ps at 892 endpoints (TNS −17.1 ns) after one ECO round, on the request crossbar, with hold met in every mode and corner. Its whole run was judged with the testbench of `1e53b2a`, whose mutants fell one short of both bars (25 of 30 and 13 of 20); the two cases added in `5ed00c0` kill those survivors, and `signoff run --only lock,design,bench,coverage,mutants` at `5ed00c0` passes at both levels, as it does at `3d2c376`. Its whole run had not ended when this commit was made (the routing check was still running after 2 h 17 min). Of the checks that ended, slack is OPEN on the listed setup miss, mutants FAIL as above, and the other 23 pass, DRC, LVS, power, IR drop, equiv, rtl and gatesim among them.
-* B0 bank: the forward was made with 23 spare gates and no router marker, but its whole run FAILS: 630 registers' next states differ from the forwarding RTL (equiv and rtl), and setup at SS is −16.3 ps at 39 endpoints. The equivalence tool gives no verdict on it either. The cause is not yet traced (see Open).
-* B0 top: made with 19 spare gates and 2 spare flops on the new A0 top. Its whole run was not run, since the B0 bank under it fails.
-* The device-layer XOR of A0 and B0 finds no difference at either level, and the equivalence tool proves both A0 levels equal to their RTL.
-* CI: a rehearsal of `make ci` at `1e53b2a` passed every group but the function checks, which `5ed00c0` mends as above.
+* A0 top: SIGNOFF OPEN on slack, levels and goals, 25 checks passing, DRC, LVS, IR drop, equiv, rtl, gatesim and mutants among them. Setup at SS −104.6 ps at 892 endpoints (TNS −17.1 ns) on the request crossbar after one ECO round; hold met in every mode and corner (+17.5 ps at FF); power 473.9 mW; IR drop 0.90%. levels fails because the bank is OPEN, and goals on the die area.
+* B0 bank: SIGNOFF OPEN on its die-area goal alone (the A0 outline), 27 checks passing: equiv and rtl against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +2.8 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 25 spare gates; the equivalence tool proves it equal to the forwarding RTL.
+* B0 top: made again with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank. Sign-off's equiv and rtl checks of it pass (`--only equiv,rtl`); its whole run started after the A0 top's and had not ended when this commit was made.
+* The device-layer XOR of A0 and B0 finds no difference at either level. The equivalence tool proves both A0 levels equal to their RTL; on the B0 top it gives no verdict.
+* CI: a rehearsal of `make ci` at `1e53b2a` passed every group but the function checks, which `5ed00c0` mends.
 
 | Target | Limit | A0 bank | A0 top |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN: die area | not ended: slack OPEN, mutants FAIL at `1e53b2a` |
+| Whole sign-off run | SIGNOFF PASS | OPEN: die area | OPEN: slack, levels, die area |
 | Setup at SS, level alone | 851 ps, slack ≥ 0 | +2.8 ps | −104.6 ps (892), **open** |
-| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | met |
+| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +17.5 ps at FF |
 | Release to grant | ≤ 6 cycles | 6 in every run and case (held acquires 6, 5, 5; slot 6; acquire ahead 6; release train 5; release age 6) | |
 | Stale tags after `rst_n` | R2, no event, correct data | pass | |
 | Acquire 1 cycle behind a release of its line | A0 7 cycles | 7 | |
 | Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
 | Bank throughput | ≥ 0.95 | 0.985 | |
-| Port skew (sign-off) | 42.55 ps at SS | 19.7 ps | |
+| Port skew (sign-off) | 42.55 ps at SS | 19.7 ps | 35.4 ps |
 | Device-layer XOR, A0 against B0 | no difference | pass (4 metal, 4 via layers differ) | pass (6 metal, 6 via layers differ) |
-| B0 spare gates | ≤ 30 a change | 23 | 19 gates and 2 flops |
+| B0 spare gates | ≤ 30 a change | 25 | 19 gates and 2 flops |
 | Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** |
-| Static IR drop | 1.0% bank, 1.5% top | 0.92% | pass |
-| Power | | 51.2 mW | not read |
+| Static IR drop | 1.0% bank, 1.5% top | 0.92% | 0.90% |
+| Power | | 51.2 mW | 473.9 mW |
 | DRC, LVS | kit's deck, pins traced | pass, pass | pass, pass |
 | Coverage | 90% lines and branches | 100%, 100% | pass |
-| Mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 83.3%, 65% at `1e53b2a`, **open**; pass at `5ed00c0` |
+| Mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 86.7%, 70% |
 | Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent |
 | B0 hand mutants | survivors get a test | 28 of 32 killed, 4 argued equivalent (`make -f flow/eco.mk eco-mutants`) | |
 
-The own checks (utilization, skews, insertion delay, flat timing, spares, scan shift, four-state) and the hand-off views were not run on these layouts in this round.
+The own checks of A0 (`make -f checks/checks.mk own-checks`) fail on the bank's utilization (50.1% against 62%), the bank's SLVT share (35.0% against 28%), the bank's skew (99.7 ps against 60 ps), the insertion delay (706.5 ps against 646 ps), the skew across the hierarchy (131.2 ps against 120 ps) and flat setup at SS (−102.8 ps, the crossbar); flat hold is met in every mode (+10.1 ps at FF), and the channels, spares, scan shift and four-state checks pass. The A0 hand-off views were rebuilt from these layouts and runs, each mode's SDC labelled as its mode in both manifests. The B0 own checks and hand-off views read the B0 top's whole run, which had not ended, and were not run.
 
 ## Release 1.0
 
@@ -51,14 +51,15 @@ Every miss is listed with its figure in `signoff/pending`: the sign-off command'
 
 Open, with their causes in the run records:
 
-* Top setup on the request crossbar (−104.6 ps at 892 endpoints after one ECO round in the run of `1e53b2a`, −136.9 ps at 1,771 in the release run). The worst path now starts at an arbiter's waiting-release flop. The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The registered ready inputs, the clock trunk with the sparser grid and the timing ECO closed the response and grant loops but not this path, and the routed top's setup varies by about 50 ps with the banks' views. The ECO rounds stop once sign-off reads hold met, so the release's top had one round where the earlier clean run's had two.
-* Skew inside the bank: 77.2 ps against 60 ps in the release run; not read on the new layouts. The gated trees stand about 20 ps later than the free leaves, and the way-3 data macro's clock 15 ps ahead of the other macros'. The bank of the run record "Bank clock skew" met it before its hook spares changed; this bank's skew was first read in the release run.
-* Insertion delay: 737.1 ps against 646 ps in the release run; not read on the new layouts. The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 203 to 280 ps of it.
-* Flat timing: the request crossbar at SS, and hold at FF by 0.9 ps, which each level meets alone (release run; not read on the new layouts).
+* Top setup on the request crossbar (−104.6 ps at 892 endpoints after one ECO round on the layout of `1e53b2a`, −136.9 ps at 1,771 in the release run). The worst path starts at an arbiter's waiting-release flop. The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The registered ready inputs, the clock trunk with the sparser grid and the timing ECO closed the response and grant loops but not this path, and the routed top's setup varies by about 50 ps with the banks' views. The ECO rounds stop once sign-off reads hold met.
+* Skew inside the bank: 99.7 ps against 60 ps on the layout of `1e53b2a` (77.2 ps in the release run), from the way-0 data macro's clock pin at 138.5 ps to the tag write buffer's registers at 238.2 ps. The bank of the run record "Bank clock skew" met it before its hook spares changed. The skew across the hierarchy (131.2 ps against 120 ps) follows from it.
+* SLVT share of the bank: 35.0% against the plan's 28% on the layout of `1e53b2a`, which met the mended RTL's setup with more SLVT than the release's bank did. A Vt swap by slack changes cells, so it needs a new A0 layout and B0 made on it again.
+* Insertion delay: 706.5 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 139 to 238 ps of it.
+* Flat timing: the request crossbar at SS (−102.8 ps); hold is met in every mode.
+* The B0 top's whole run had not ended when this commit was made; its equiv and rtl checks pass.
 * The B0 top's proof by the equivalence tool ends without a verdict; sign-off's own equiv and rtl checks of it pass.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers only; B0 meets setup through spares near its hooks instead (`runs/2026-12-25-b0-reserve.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
-* The B0 bank on the new A0 bank: not equal to the forwarding RTL (630 registers) and −16.3 ps of setup. The finder took the hold at a gate that layout repair rebuilt (`remap10999`) rather than at the kept net's own driver, and where the loads of that net differ from the RTL's was not traced. The A0 bank needs the input register's hold cut where no other logic can read it (a kept module boundary), which takes a new A0 layout; until then B0 is not made on this design.
 * Surviving mutants: `tb/README.rst` gives each one's reason.
 * The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
 * CI takes about 89 minutes against its aim of 30: the top's layout and its routing check are the longest steps.
@@ -71,7 +72,7 @@ The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6
 
 ## Hand-off views
 
-`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The views of the layouts of `1e53b2a` were not built in this round. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
+`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The A0 views of the layouts of `1e53b2a` were built from the runs of `runs/2026-12-27-b0-lock-loads.rst`; their B0 views were not, since they read the B0 top's whole run. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
 
 ## Layout of the repository
 
