@@ -111,4 +111,12 @@ The bank's SLVT share and the skew across the hierarchy are new misses of the la
   func.sdc      constraints/tywyn_l1 at bf257b6: mode func
   shift.sdc     constraints/tywyn_l1 at bf257b6: mode shift
 
-The B0 views and the B0 own checks read the B0 top's whole run and were not built.
+The B0 hand-off views read the B0 top's whole run and were not built. ``make -f checks/checks.mk own-checks-b0`` ran before that run had ended: its bank-level checks give the A0 bank's figures with the spares that the forward and the refusal bit took, and every check that reads the B0 top's extraction failed, since that extraction is vouched for by the run's report, which did not exist yet::
+
+  PASS tywyn_bank: spares 2.46% (865 free of 890 named ^spare_, of 35116 instances), at least 2%
+  PASS tywyn_l1: spares 2.74% (3052 free of 3071 named ^spare_, of 111492 instances), at least 2%
+  FAIL tywyn_bank: bank skew 99.7 ps over 5748 sinks (...), limit 60 ps
+  FAIL .../build/signoff/tywyn_l1_b0/parasitics/SS.spef is not sign-off's extraction of .../build/b0/flow_top/final/tywyn_l1.def
+  PASS scan shift: 2 chains, 5740 flops in all, 256 pattern bits checked on each, in 3125 cycles
+  PASS scan shift: 19 chains, 60120 flops in all, 256 pattern bits checked on each, in 7315 cycles
+  FAIL own checks: check-utilization check-slvt check-clock-tree check-flat-timing

@@ -41,7 +41,7 @@ Neither revision is signed off.
 | Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent |
 | B0 hand mutants | survivors get a test | 28 of 32 killed, 4 argued equivalent (`make -f flow/eco.mk eco-mutants`) | |
 
-The own checks of A0 (`make -f checks/checks.mk own-checks`) fail on the bank's utilization (50.1% against 62%), the bank's SLVT share (35.0% against 28%), the bank's skew (99.7 ps against 60 ps), the insertion delay (706.5 ps against 646 ps), the skew across the hierarchy (131.2 ps against 120 ps) and flat setup at SS (−102.8 ps, the crossbar); flat hold is met in every mode (+10.1 ps at FF), and the channels, spares, scan shift and four-state checks pass. The A0 hand-off views were rebuilt from these layouts and runs, each mode's SDC labelled as its mode in both manifests. The B0 own checks and hand-off views read the B0 top's whole run, which had not ended, and were not run.
+The own checks of A0 (`make -f checks/checks.mk own-checks`) fail on the bank's utilization (50.1% against 62%), the bank's SLVT share (35.0% against 28%), the bank's skew (99.7 ps against 60 ps), the insertion delay (706.5 ps against 646 ps), the skew across the hierarchy (131.2 ps against 120 ps) and flat setup at SS (−102.8 ps, the crossbar); flat hold is met in every mode (+10.1 ps at FF), and the channels, spares, scan shift and four-state checks pass. The A0 hand-off views were rebuilt from these layouts and runs, each mode's SDC labelled as its mode in both manifests. The B0 hand-off views read the B0 top's whole run, which had not ended, and were not built; the B0 own checks ran before it ended, so those of the B0 top's extraction failed for want of the run's report, and the bank-level ones give the A0 figures with the spares that B0 took.
 
 ## Release 1.0
 
