@@ -101,7 +101,17 @@ Own checks and hand-off views
   PASS four-state: no control output unknown in 791 samples after each reset (power-on, rst_n alone, hresetn alone, both), with 72 core responses, 48 link beats and 6 AHB transfers
   FAIL own checks: check-utilization check-slvt check-clock-tree check-flat-timing
 
-The bank's SLVT share and the skew across the hierarchy are new misses of the layouts of ``1e53b2a``; the release's bank met the SLVT limit and its top the hierarchy skew (103.7 ps). The bank's skew rose from 77.2 ps to 99.7 ps: the way-0 data macro's clock pin stands 100 ps ahead of the tag write buffer's registers. Flat hold now passes in every mode. The misses are listed in the pending list.
+The bank's SLVT share and the skew across the hierarchy are new misses of the layouts of ``1e53b2a``; the release's bank met the SLVT limit and its top the hierarchy skew (103.7 ps). The bank's skew rose from 77.2 ps to 99.7 ps. A reading of every sink's clock arrival in the bank alone (the own check's netlist and sign-off's SS extraction, without derates) places the spread at the SRAMs::
+
+  sinks                          count   earliest  mean    latest (ps)
+  data macros                    4       138.5     172.4   230.4
+  tag macros                     4       142.4     179.1   222.4
+  other registers                3412    196.7     210.5   223.9
+  line buffers (gated)           1842    207.7     225.3   236.6
+  data write buffer (gated)      414     223.6     229.4   238.2
+  tag write buffer (gated)       72      231.1     232.5   233.6
+
+In the release run the SRAM clock pins stood at 202.6 to 231.9 ps. Two data macros and one tag macro are clocked 40 to 60 ps ahead of every register on this layout; why the tree placed them so was not traced. Flat hold now passes in every mode. The misses are listed in the pending list.
 
 ``make handoff REVISIONS=a0`` rebuilt the A0 views from these layouts and runs. Each mode's SDC is labelled as its mode in both manifests::
 
