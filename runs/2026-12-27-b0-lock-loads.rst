@@ -111,7 +111,15 @@ The bank's SLVT share and the skew across the hierarchy are new misses of the la
   data write buffer (gated)      414     223.6     229.4   238.2
   tag write buffer (gated)       72      231.1     232.5   233.6
 
-In the release run the SRAM clock pins stood at 202.6 to 231.9 ps. Two data macros and one tag macro are clocked 40 to 60 ps ahead of every register on this layout; why the tree placed them so was not traced. Flat hold now passes in every mode. The misses are listed in the pending list.
+In the release run the SRAM clock pins stood at 202.6 to 231.9 ps. The four early SRAMs are exactly those whose leaf buffers the layout's SRAM clock step (``flow/bank/macro_clocks.tcl``) hung on the tree's root net ``clknet_0_clk`` at global route, from its estimates (its log, ``5_1_grt.log``)::
+
+  [INFO FLW-0918] SRAM clock u_data.g_way\[0\].u_data.u_macro from clknet_0_clk, 232.4 ps.
+  [INFO FLW-0918] SRAM clock u_data.g_way\[2\].u_data.u_macro from clknet_0_clk, 318.3 ps.
+  [INFO FLW-0918] SRAM clock u_data.g_way\[3\].u_data.u_macro from clknet_0_clk, 318.7 ps.
+  [INFO FLW-0918] SRAM clock u_tags.g_way\[2\].u_tag.u_macro from clknet_0_clk, 273.3 ps.
+  [INFO FLW-0915] SRAM leaf buffers moved: 3 of 8, aim 216.1 ps, registers' median 246.1 ps, buffers removed 0.
+
+Extracted, the same four arrive at 138.5, 161.5, 159.2 and 142.4 ps: the estimates of those long root-net wires were 90 to 160 ps late, so the step took the root net for SRAMs that it meant to clock 30 ps ahead of the registers. The step's estimates of the root net need checking against the extraction before the next A0 layout; this layout keeps them. Flat hold now passes in every mode. The misses are listed in the pending list.
 
 ``make handoff REVISIONS=a0`` rebuilt the A0 views from these layouts and runs. Each mode's SDC is labelled as its mode in both manifests::
 

@@ -52,7 +52,7 @@ Every miss is listed with its figure in `signoff/pending`: the sign-off command'
 Open, with their causes in the run records:
 
 * Top setup on the request crossbar (−104.6 ps at 892 endpoints after one ECO round on the layout of `1e53b2a`, −136.9 ps at 1,771 in the release run). The worst path starts at an arbiter's waiting-release flop. The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The registered ready inputs, the clock trunk with the sparser grid and the timing ECO closed the response and grant loops but not this path, and the routed top's setup varies by about 50 ps with the banks' views. The ECO rounds stop once sign-off reads hold met.
-* Skew inside the bank: 99.7 ps against 60 ps on the layout of `1e53b2a` (77.2 ps in the release run), since the SRAM clock pins spread from 138.5 ps to 230.4 ps (202.6 to 231.9 ps in the release run) while the registers behind the write buffers' clock gates stand at 223 to 238 ps. The bank of the run record "Bank clock skew" met it before its hook spares changed. The skew across the hierarchy (131.2 ps against 120 ps) follows from it.
+* Skew inside the bank: 99.7 ps against 60 ps on the layout of `1e53b2a` (77.2 ps in the release run), since the SRAM clock pins spread from 138.5 ps to 230.4 ps (202.6 to 231.9 ps in the release run) while the registers behind the write buffers' clock gates stand at 223 to 238 ps. The layout's SRAM clock step hung four SRAM leaves on the tree's root net by global-route estimates that were 90 to 160 ps later than the extracted arrivals; mending it needs a new A0 layout. The bank of the run record "Bank clock skew" met it before its hook spares changed. The skew across the hierarchy (131.2 ps against 120 ps) follows from it.
 * SLVT share of the bank: 35.0% against the plan's 28% on the layout of `1e53b2a`, which met the mended RTL's setup with more SLVT than the release's bank did. A Vt swap by slack changes cells, so it needs a new A0 layout and B0 made on it again.
 * Insertion delay: 706.5 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 139 to 238 ps of it.
 * Flat timing: the request crossbar at SS (−102.8 ps); hold is met in every mode.
