@@ -80,7 +80,25 @@ The B0 top
 
 ``make -f flow/eco.mk b0-top`` made the refusal bit again on the A0 top with the new B0 bank's views and GDS: 19 spare gates and 2 spare flops. ``signoff run signoff/tywyn_l1_b0.toml --only equiv,rtl`` passes both checks (121 s and 147 s). The equivalence tool again gives no verdict on it (INCONCLUSIVE, as listed).
 
-Two starts of its whole run beside the A0 top's ended by the kernel's out-of-memory kill after 6 and 10 min (the B0 run was started with the higher kill score, so the A0 run went on). Its third start, alone from 02:50, had not ended when this record was committed; the checks that had ended are listed in the README.
+Two starts of its whole run beside the A0 top's ended by the kernel's out-of-memory kill after 6 and 10 min (the B0 run was started with the higher kill score, so the A0 run went on). Its third start, alone from 02:50 at ``-j 10``, had not ended when this record was committed. Of its checks, these had ended, all passing but slack::
+
+  PASS  equiv        6 of 6 items passed, 331 s
+  PASS  frozen       6 of 6 items passed, 734 s
+  PASS  rtl          6 of 6 items passed, 1228 s
+  PASS  gatesim      24 of 24 items passed, 1776 s
+  PASS  crossings    12 of 12 items passed, 1879 s
+  PASS  power        4 of 4 items passed, 2240 s
+  FAIL  slack        52 of 54 items passed, 2552 s
+          fail min_period/func/SS: -0.012435 ns (at least 0), u_bank0/clk; 8 of 8 endpoints miss, by 0.09948 ns in all
+          fail setup/func/SS: -0.10457 ns (at least 0), u_req_xbar.g_bank[7].u_arbiter.g_in_order.waiting[2]$_DFF_P_/QN to u_bank7/req_line[4]; 892 of 30508 endpoints miss, by 17.1 ns in all [open: ...]
+
+Hold is met in every mode and corner (+17.5 ps at FF). The setup miss is the A0 top's. The minimum-period miss is new: the B0 bank's timing view gives a minimum period of 863.4 ps, against 850.7 ps in the A0 bank's view and 884.4 ps in that of the B0 bank before the NAND2 change. The B0 stage writes the bank's views from its own extraction of the ECO'd database, and the B0 stage's timing reading (``make -f flow/eco.mk b0-bank-timing``) with that extraction puts the forward's path into the tag macros' address at -10.8 ps, where sign-off's extraction of the same bank gives +2.8 ps for the bank's worst path::
+
+  group                func_SS     (setup/hold, ps)
+  A0, sign-off's extraction:   tag_macros 15.4/68.5
+  B0, the B0 stage's own:      tag_macros -10.8/74.5
+
+The B0 views need sign-off's extraction of the B0 bank, or that path more margin, and the B0 top then its whole run again; the miss is listed in the pending list. The A0 bank's view meets the period by 0.3 ps.
 
 Own checks and hand-off views
 -----------------------------

@@ -15,7 +15,7 @@ Neither revision is signed off.
 * A0 bank: SIGNOFF OPEN on its die-area goal alone, 26 checks passing. Setup at SS +2.8 ps, hold at FF +10.1 ps, power 51.2 mW, IR drop 0.92%.
 * A0 top: SIGNOFF OPEN on slack, levels and goals, 25 checks passing, DRC, LVS, IR drop, equiv, rtl, gatesim and mutants among them. Setup at SS −104.6 ps at 892 endpoints (TNS −17.1 ns) on the request crossbar after one ECO round; hold met in every mode and corner (+17.5 ps at FF); power 473.9 mW; IR drop 0.90%. levels fails because the bank is OPEN, and goals on the die area.
 * B0 bank: SIGNOFF OPEN on its die-area goal alone (the A0 outline), 27 checks passing: equiv and rtl against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +2.8 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 25 spare gates; the equivalence tool proves it equal to the forwarding RTL.
-* B0 top: made again with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank. Sign-off's equiv and rtl checks of it pass (`--only equiv,rtl`); its whole run started after the A0 top's and had not ended when this commit was made.
+* B0 top: made again with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank. Its whole run started after the A0 top's and had not ended when this commit was made. Of its checks that had ended, equiv, rtl, frozen, gatesim, crossings and power pass and slack fails: the A0 top's setup miss, and a new minimum-period miss of 12.4 ps at each bank's clock pin, since the B0 bank's timing view, written from the B0 stage's own extraction, gives 863.4 ps where sign-off's extraction of that bank meets the period. Hold is met (+17.5 ps at FF).
 * The device-layer XOR of A0 and B0 finds no difference at either level. The equivalence tool proves both A0 levels equal to their RTL; on the B0 top it gives no verdict.
 * CI: a rehearsal of `make ci` at `1e53b2a` passed every group but the function checks, which `5ed00c0` mends.
 
@@ -56,7 +56,7 @@ Open, with their causes in the run records:
 * SLVT share of the bank: 35.0% against the plan's 28% on the layout of `1e53b2a`, which met the mended RTL's setup with more SLVT than the release's bank did. A Vt swap by slack changes cells, so it needs a new A0 layout and B0 made on it again.
 * Insertion delay: 706.5 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 139 to 238 ps of it.
 * Flat timing: the request crossbar at SS (−102.8 ps); hold is met in every mode.
-* The B0 top's whole run had not ended when this commit was made; its equiv and rtl checks pass.
+* The B0 top's whole run had not ended when this commit was made. Its minimum period misses by 12.4 ps at each bank's clock pin, from the B0 bank's timing view, which the B0 stage writes from its own extraction (−10.8 ps on the forward's path into the tag macros' address, against +2.8 ps for the bank's worst path with sign-off's extraction); the B0 views need sign-off's extraction, and the B0 top its whole run again.
 * The B0 top's proof by the equivalence tool ends without a verdict; sign-off's own equiv and rtl checks of it pass.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers only; B0 meets setup through spares near its hooks instead (`runs/2026-12-25-b0-reserve.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
