@@ -98,7 +98,7 @@ Hold is met in every mode and corner (+17.5 ps at FF). The setup miss is the A0 
   A0, sign-off's extraction:   tag_macros 15.4/68.5
   B0, the B0 stage's own:      tag_macros -10.8/74.5
 
-The B0 views need sign-off's extraction of the B0 bank, or that path more margin, and the B0 top then its whole run again; the miss is listed in the pending list. The A0 bank's view meets the period by 0.3 ps.
+Written from sign-off's SS extraction of the B0 bank instead (one session of ``flow/bank/views.tcl`` by hand, into a scratch folder), the slow view gives 849.0 ps. The B0 views need sign-off's extraction, which ``make signoff`` has before the B0 top is made, and the B0 top then its whole run again; the miss is listed in the pending list. The A0 bank's view meets the period by 0.3 ps.
 
 Own checks and hand-off views
 -----------------------------

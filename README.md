@@ -56,7 +56,7 @@ Open, with their causes in the run records:
 * SLVT share of the bank: 35.0% against the plan's 28% on the layout of `1e53b2a`, which met the mended RTL's setup with more SLVT than the release's bank did. A Vt swap by slack changes cells, so it needs a new A0 layout and B0 made on it again.
 * Insertion delay: 706.5 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 139 to 238 ps of it.
 * Flat timing: the request crossbar at SS (−102.8 ps); hold is met in every mode.
-* The B0 top's whole run had not ended when this commit was made. Its minimum period misses by 12.4 ps at each bank's clock pin, from the B0 bank's timing view, which the B0 stage writes from its own extraction (−10.8 ps on the forward's path into the tag macros' address, against +2.8 ps for the bank's worst path with sign-off's extraction); the B0 views need sign-off's extraction, and the B0 top its whole run again.
+* The B0 top's whole run had not ended when this commit was made. Its minimum period misses by 12.4 ps at each bank's clock pin, from the B0 bank's timing view, which the B0 stage writes from its own extraction (−10.8 ps on the forward's path into the tag macros' address, against +2.8 ps for the bank's worst path with sign-off's extraction); written from sign-off's extraction, the view gives 849.0 ps (trial), so the B0 views need it, and the B0 top its whole run again.
 * The B0 top's proof by the equivalence tool ends without a verdict; sign-off's own equiv and rtl checks of it pass.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers only; B0 meets setup through spares near its hooks instead (`runs/2026-12-25-b0-reserve.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
