@@ -91,6 +91,9 @@ Two starts of its whole run beside the A0 top's ended by the kernel's out-of-mem
   FAIL  slack        52 of 54 items passed, 2552 s
           fail min_period/func/SS: -0.012435 ns (at least 0), u_bank0/clk; 8 of 8 endpoints miss, by 0.09948 ns in all
           fail setup/func/SS: -0.10457 ns (at least 0), u_req_xbar.g_bank[7].u_arbiter.g_in_order.waiting[2]$_DFF_P_/QN to u_bank7/req_line[4]; 892 of 30508 endpoints miss, by 17.1 ns in all [open: ...]
+  PASS  mutants      2 of 2 items passed, 4143 s
+
+At 04:52, two hours in, its DRC windows and timing audits were still running; LVS, IR drop, DRC, routing and the constraint checks had not reported.
 
 Hold is met in every mode and corner (+17.5 ps at FF). The setup miss is the A0 top's. The minimum-period miss is new: the B0 bank's timing view gives a minimum period of 863.4 ps, against 850.7 ps in the A0 bank's view and 884.4 ps in that of the B0 bank before the NAND2 change. The B0 stage writes the bank's views from its own extraction of the ECO'd database, and the B0 stage's timing reading (``make -f flow/eco.mk b0-bank-timing``) with that extraction puts the forward's path into the tag macros' address at -10.8 ps, where sign-off's extraction of the same bank gives +2.8 ps for the bank's worst path::
 

@@ -15,7 +15,7 @@ Neither revision is signed off.
 * A0 bank: SIGNOFF OPEN on its die-area goal alone, 26 checks passing. Setup at SS +2.8 ps, hold at FF +10.1 ps, power 51.2 mW, IR drop 0.92%.
 * A0 top: SIGNOFF OPEN on slack, levels and goals, 25 checks passing, DRC, LVS, IR drop, equiv, rtl, gatesim and mutants among them. Setup at SS −104.6 ps at 892 endpoints (TNS −17.1 ns) on the request crossbar after one ECO round; hold met in every mode and corner (+17.5 ps at FF); power 473.9 mW; IR drop 0.90%. levels fails because the bank is OPEN, and goals on the die area.
 * B0 bank: SIGNOFF OPEN on its die-area goal alone (the A0 outline), 27 checks passing: equiv and rtl against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +2.8 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 25 spare gates; the equivalence tool proves it equal to the forwarding RTL.
-* B0 top: made again with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank. Its whole run started after the A0 top's and had not ended when this commit was made. Of its checks that had ended, equiv, rtl, frozen, gatesim, crossings and power pass and slack fails: the A0 top's setup miss, and a new minimum-period miss of 12.4 ps at each bank's clock pin, since the B0 bank's timing view, written from the B0 stage's own extraction, gives 863.4 ps where sign-off's extraction of that bank meets the period. Hold is met (+17.5 ps at FF).
+* B0 top: made again with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank. Its whole run started after the A0 top's and had not ended when this commit was made. Of its checks that had ended after two hours, equiv, rtl, frozen, gatesim, crossings, power and mutants pass and slack fails; LVS, IR drop, DRC and routing had not reported. The slack check fails on the A0 top's setup miss and on a new minimum-period miss of 12.4 ps at each bank's clock pin, since the B0 bank's timing view, written from the B0 stage's own extraction, gives 863.4 ps where sign-off's extraction of that bank meets the period. Hold is met (+17.5 ps at FF).
 * The device-layer XOR of A0 and B0 finds no difference at either level. The equivalence tool proves both A0 levels equal to their RTL; on the B0 top it gives no verdict.
 * CI: a rehearsal of `make ci` at `1e53b2a` passed every group but the function checks, which `5ed00c0` mends.
 
