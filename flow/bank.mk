@@ -82,7 +82,7 @@ BANK_LAYOUT = $(PLACE_AND_ROUTE) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_
 # the bank's scripts, settings or constraints clears them and the layout
 # starts again from the floorplan; a new netlist it finds by its date.
 BANK_LAYOUT_INPUTS := $(sort $(wildcard $(ROOT)/flow/bank/*.tcl $(ROOT)/flow/bank/*.mk $(ROOT)/constraints/tywyn_bank/*.sdc)) \
-  $(ROOT)/flow/eco/find_nets.py $(wildcard $(TOOLS_DIR)/layout_settings.tcl $(TOOLS_DIR)/route_finish.tcl)
+  $(ROOT)/flow/eco/find_nets.py $(ROOT)/flow/vt_recover.tcl $(ROOT)/flow/port_buffers.tcl $(wildcard $(TOOLS_DIR)/layout_settings.tcl $(TOOLS_DIR)/route_finish.tcl)
 $(BANK_DIR)/layout.inputs: $(call content,bank-layout,$(BANK_LAYOUT_INPUTS))
 	rm -rf $(BANK_DIR)/results $(BANK_DIR)/logs $(BANK_DIR)/objects $(BANK_DIR)/reports
 	mkdir -p $(BANK_DIR)
@@ -205,6 +205,7 @@ VIEW_STAGE ?= $(if $(wildcard $(VIEW_RESULTS)/6_final.odb),6_final,4_cts)
 VIEW_DIR := $(BANK_DIR)/views
 VIEW_SCRATCH := $(BANK_DIR)/views.new
 VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(VIEW_RESULTS)/6_final.spef)
+VIEW_SPEF_SOURCE ?= the layout's own extraction
 TT_LIBERTY = $(subst _SS_,_TT_,$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY)) $(MACRO_LIBERTY)
 BANK_VIEW = BANK_STAGE_DB=$(VIEW_RESULTS)/$(VIEW_STAGE).odb BANK_VIEW_SDC=$(ROOT)/constraints/tywyn_bank/func.sdc \
   BANK_VIEW_DIR=$(VIEW_SCRATCH) $(if $(VIEW_SPEF),BANK_SPEF=$(VIEW_SPEF))
@@ -218,6 +219,7 @@ bank-abstract: $(if $(wildcard $(BANK_RESULTS)/6_final.odb),,bank-cts)
 	$(BANK_VIEW) BANK_VIEW_CORNER=fast BANK_VIEW_LIBERTY="$(FF_LIBERTY)" \
 	$(LAYOUT_SCRIPT) -log $(VIEW_SCRATCH)/fast.log $(ROOT)/flow/bank/views.tcl > /dev/null
 	echo "$(VIEW_STAGE) $(notdir $(VIEW_RESULTS))" > $(VIEW_SCRATCH)/stage.txt
+	echo "$(if $(VIEW_SPEF),$(VIEW_SPEF_SOURCE),placement estimates)" > $(VIEW_SCRATCH)/extraction.txt
 	for view in tywyn_bank.lef tywyn_bank_slow.lib tywyn_bank_typ.lib tywyn_bank_fast.lib; do \
 	  test -s $(VIEW_SCRATCH)/$$view || { echo "missing view $$view"; exit 1; }; done
 	rm -f $(VIEW_DIR)/ROUTED

@@ -229,6 +229,21 @@ b0-bank:
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/bank.mk bank-abstract ROOT=$(ROOT) BANK_DIR=$(B0_BANK_DIR) \
 	  BANK_RESULTS=$(B0_BANK_RESULTS) VIEW_RESULTS=$(B0_BANK_RESULTS) VIEW_STAGE=6_final
 
+# The B0 bank's views again, from sign-off's extraction of the B0 bank, which
+# its whole run leaves. The B0 stage's own extraction put the forward's path
+# into the tag macros 13.6 ps later than sign-off's, and that view failed the
+# B0 top's minimum period at each bank's clock pin.
+B0_BANK_SIGNOFF ?= $(ROOT)/build/signoff/tywyn_bank_b0
+.PHONY: b0-bank-views
+b0-bank-views:
+	test -s $(B0_BANK_SIGNOFF)/parasitics/SS.spef || { echo "no sign-off extraction of the B0 bank"; exit 1; }
+	grep -q "$$(sha256sum < $(B0_BANK_DIR)/final/tywyn_bank.def | cut -d' ' -f1)" $(B0_BANK_SIGNOFF)/report.json || \
+	  { echo "sign-off's last B0 bank run did not read $(B0_BANK_DIR)/final/tywyn_bank.def"; exit 1; }
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/bank.mk bank-abstract ROOT=$(ROOT) BANK_DIR=$(B0_BANK_DIR) \
+	  BANK_RESULTS=$(B0_BANK_RESULTS) VIEW_RESULTS=$(B0_BANK_RESULTS) VIEW_STAGE=6_final \
+	  VIEW_SPEF=$(B0_BANK_SIGNOFF)/parasitics/SS.spef \
+	  VIEW_SPEF_SOURCE="sign-off's extraction (parasitics/SS.spef of the B0 bank's run)"
+
 # the forwarding RTL synthesized as A0 was, for sign-off's equivalence of B0
 .PHONY: b0-bank-synth
 b0-bank-synth: $(ECO_DIR)/rtl_forwarding/rtl/.patched

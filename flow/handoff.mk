@@ -51,6 +51,7 @@ corner_liberty = $(if $(filter slow,$(1)),$(SS_LIBERTY) $(CLOCK_GATE_LIBERTY) $(
 # the bank's views must be those of its routed layout, which views/ROUTED marks
 BANK_INPUTS := $(addprefix $(SOURCE_BANK)/final/tywyn_bank.,def gds v) $(SOURCE_BANK)/views/tywyn_bank.lef \
   $(foreach corner,$(CORNERS),$(SOURCE_BANK)/views/tywyn_bank_$(corner).lib) $(SOURCE_BANK)/views/ROUTED \
+  $(SOURCE_BANK)/views/extraction.txt \
   $(SOURCE_BANK_SIGNOFF)/report.json $(foreach corner,SS TT FF,$(SOURCE_BANK_SIGNOFF)/parasitics/$(corner).spef)
 TOP_INPUTS := $(addprefix $(SOURCE_TOP)/final/tywyn_l1.,def gds v) \
   $(SOURCE_TOP_SIGNOFF)/report.json $(foreach corner,SS TT FF,$(SOURCE_TOP_SIGNOFF)/parasitics/$(corner).spef)
@@ -184,7 +185,7 @@ handoff-revision: handoff-sources
 	printf 'file\tbytes\tsha256\tmade by\n' | tee $(OUT)/tywyn_bank/manifest.tsv > $(OUT)/tywyn_l1/manifest.tsv
 	$(call deliver,$(SOURCE_BANK)/final/tywyn_bank.gds,$(OUT)/tywyn_bank/tywyn_bank.gds,$(bank_stage))
 	$(call deliver,$(SOURCE_BANK)/views/tywyn_bank.lef,$(OUT)/tywyn_bank/tywyn_bank.lef,$(bank_views))
-	$(foreach corner,$(CORNERS),$(call deliver,$(SOURCE_BANK)/views/tywyn_bank_$(corner).lib,$(OUT)/tywyn_bank/tywyn_bank_$(corner).lib,$(bank_views) written with the layout's own extraction)$(newline))
+	$(foreach corner,$(CORNERS),$(call deliver,$(SOURCE_BANK)/views/tywyn_bank_$(corner).lib,$(OUT)/tywyn_bank/tywyn_bank_$(corner).lib,$(bank_views) written with $$(cat $(SOURCE_BANK)/views/extraction.txt))$(newline))
 	$(call deliver,$(SOURCE_BANK)/final/tywyn_bank.v,$(OUT)/tywyn_bank/tywyn_bank.v,$(bank_stage))
 	$(foreach corner,SS TT FF,$(call deliver,$(SOURCE_BANK_SIGNOFF)/parasitics/$(corner).spef,$(OUT)/tywyn_bank/tywyn_bank_$(corner).spef,$(bank_run) extraction $(corner) of final/tywyn_bank.def)$(newline))
 	$(call deliver_constraints,tywyn_bank)

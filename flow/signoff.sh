@@ -8,10 +8,11 @@
 #      the views that the top is laid out with
 #   3. the top's layout and its timing ECO rounds, beside the whole runs of
 #      the A0 bank and, once the forward is made on it, of the B0 bank
-#   4. the B0 top on the final A0 top, then the tops' whole runs one at a
-#      time, since each holds up to 28 GB and two beside other work were
-#      stopped for memory; the proofs, the XOR and the A0 hand-off views and
-#      own checks go beside them
+#   4. the B0 bank's views from its whole run's extraction, the B0 top on
+#      the final A0 top, then the tops' whole runs one at a time, since each
+#      holds up to 28 GB and two beside other work were stopped for memory;
+#      the proofs, the XOR and the A0 hand-off views and own checks go
+#      beside them
 #   5. the B0 hand-off views and own checks
 #
 # The whole runs record their figures in runs/signoff.csv (--record), which
@@ -106,13 +107,15 @@ while [ $top_ok = 1 ] && [ $round -le $TOP_ECO_ROUNDS ]; do
 done
 await "$bank_run:tywyn_bank" "$b0_bank:tywyn_bank_b0"
 
-# 4. the B0 top, then the tops' whole runs, one at a time. The proofs and
-# the XOR read the final layouts alone, so they go beside the A0 top's whole
-# run; the A0 hand-off views and own checks read that run, so they go beside
-# the B0 top's. A background chain leaves the parts that failed in a file.
+# 4. the B0 bank's views from its whole run's extraction, the B0 top, then
+# the tops' whole runs, one at a time. The proofs and the XOR read the final
+# layouts alone, so they go beside the A0 top's whole run; the A0 hand-off
+# views and own checks read that run, so they go beside the B0 top's. A
+# background chain leaves the parts that failed in a file.
 b0_ok=0
 if [ $top_ok = 1 ] && test -s build/b0/flow_bank/final/tywyn_bank.def; then
-  part b0-top $SUB -f flow/eco.mk b0-top && b0_ok=1 || failed="$failed b0-top"
+  part b0-bank-views $SUB -f flow/eco.mk b0-bank-views &&
+    part b0-top $SUB -f flow/eco.mk b0-top && b0_ok=1 || failed="$failed b0-top"
 fi
 ( failed=""
   judged equivalence $SUB equivalence-final

@@ -68,9 +68,16 @@ foreach inst [$block getInsts] {
 # inner nets of the free-running tree: a tree buffer drives them, tree
 # buffers alone load them, and tree buffers alone lie between them and the
 # clock port
+#
+# Nets of the tree's first three levels are left out. They span the bank or
+# half of it, and both estimates put SRAMs hung on the root net and on level
+# 1 80 to 160 ps later than the extracted wires did.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[regexp {^clknet_(\d+)_} [$net getName] -> level] && $level < $::env(BANK_SRAM_CLOCK_LEVEL)} {
     continue
   }
   set driver [bank_driver $net]

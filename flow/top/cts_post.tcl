@@ -10,7 +10,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-source [file join [file dirname [info script]] vt_recover.tcl]
+source [file join [file dirname [info script]] .. vt_recover.tcl]
 check_placement -verbose
 report_tns
 report_wns

@@ -8,5 +8,5 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # routing because the flavours share their layout.
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set ::env(TOP_VT_MARGIN) 20
-source [file join [file dirname [info script]] vt_recover.tcl]
+set ::env(VT_RECOVER_MARGIN) 20
+source [file join [file dirname [info script]] .. vt_recover.tcl]

@@ -1,7 +1,7 @@
 # Repair at global route takes SLVT freely, which took the share from 29%
 # to 37%, so the cells with slack go back to LVT here too.
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] vt_recover.tcl]
+source [file join [file dirname [info script]] .. vt_recover.tcl]
 # ports that the repairs left without a buffer get one, and the new
 # nets are routed
 global_route -start_incremental

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 estimate_parasitics -placement
-source [file join [file dirname [info script]] vt_recover.tcl]
+source [file join [file dirname [info script]] .. vt_recover.tcl]
 estimate_parasitics -placement
 report_tns
 report_wns
