@@ -30,24 +30,34 @@
     endtask
 
     // measured as the bench measures release_grant_cycles, from the release's launch to the grant at the port
-    task automatic bound_grant(string what, int id_waiter, int id_release, int timeout = 200);
+    task automatic bound_handoff(string what, int waiter, int id_waiter, int releaser, int id_release, int timeout,
+                                 output bit missed);
       longint cycles;
-      await(1, id_waiter, timeout, what);
-      if (!cores[1].done(id_waiter) || !cores[0].launched(id_release)) begin
+      missed = 1'b0;
+      await(waiter, id_waiter, timeout, what);
+      if (!cores[waiter].done(id_waiter) || !cores[releaser].launched(id_release)) begin
         return;
       end
-      if (cores[1].results[id_waiter].kind != RSP_GRANT) begin
-        fail($sformatf("%s: the waiter got response kind %0d", what, cores[1].results[id_waiter].kind));
+      if (cores[waiter].results[id_waiter].kind != RSP_GRANT) begin
+        fail($sformatf("%s: the waiter got response kind %0d", what, cores[waiter].results[id_waiter].kind));
         return;
       end
-      cycles = cores[1].results[id_waiter].answered - cores[0].launch_cycle[id_release];
+      cycles = cores[waiter].results[id_waiter].answered - cores[releaser].launch_cycle[id_release];
       info($sformatf("%s: grant %0d cycles after the release", what, cycles));
       if (cycles > bound_worst) begin
         bound_worst = int'(cycles);
       end
       if (cycles > RELEASE_GRANT_BOUND) begin
-        bound_misses++;
+        missed = 1'b1;
         fail($sformatf("%s: grant %0d cycles after the release, bound %0d", what, cycles, RELEASE_GRANT_BOUND));
+      end
+    endtask
+
+    task automatic bound_grant(string what, int id_waiter, int id_release, int timeout = 200);
+      bit missed;
+      bound_handoff(what, 1, id_waiter, 0, id_release, timeout, missed);
+      if (missed) begin
+        bound_misses++;
       end
     endtask
 
@@ -399,6 +409,92 @@
       wait_idle(3000, 1'b0, what);
     endtask
 
+    // Core 0 holds a line of set 40 with core 1 parked on it. A train of releases of other sets of
+    // the bank is launched one a cycle in cycles t-length to t-1, and core 0 releases in t. Bit k of
+    // handoffs gives the k-th release of the train a parked waiter. The waiters are the highest
+    // cores, and the others from core 2 up own the train in turn, so that a core with two lines
+    // releases them many cycles apart. Core 1 and every waiter of the train must be granted within
+    // the bound.
+    task automatic bound_long_train(int bank, int length, bit [15:0] handoffs, int index);
+      word_addr_t line;
+      word_addr_t lines[16];
+      int sets[16] = '{2, 7, 12, 17, 22, 27, 32, 37, 3, 8, 13, 18, 23, 28, 33, 38};
+      int owners[16];
+      int waiters[16];
+      int waits[16];
+      int releases[16];
+      int ids[16];
+      int id_waiter;
+      int id_release;
+      int owner_cores;
+      int next_waiter;
+      bit missed;
+      bit missed_train;
+      longint start;
+      string what;
+      what = $sformatf("hand-off in bank %0d behind a train of %0d releases", bank, length);
+      if (handoffs != '0) begin
+        what = {what, ", hand-offs at"};
+        for (int k = 0; k < length; k++) begin
+          if (handoffs[k]) begin
+            what = {what, $sformatf(" t-%0d", length - k)};
+          end
+        end
+      end
+      line = make_addr(bank, 40, 11800 + index, 0);
+      owner_cores = 14 - $countones(handoffs);
+      for (int k = 0; k < length; k++) begin
+        owners[k] = 2 + k % owner_cores;
+        lines[k] = make_addr(bank, sets[k], 12000 + 16 * index + k, 0);
+        ids[k] = acquire(owners[k], lines[k]);
+      end
+      for (int k = 0; k < length; k++) begin
+        expect_kind(owners[k], ids[k], RSP_GRANT, 2000, what);
+      end
+
+      // parked waiters of the train
+      next_waiter = 2 + owner_cores;
+      for (int k = 0; k < length; k++) begin
+        waiters[k] = -1;
+        if (handoffs[k]) begin
+          waiters[k] = next_waiter++;
+          waits[k] = acquire(waiters[k], lines[k]);
+        end
+      end
+      bound_owner_and_waiter(line, id_waiter);
+      tick(12);
+
+      start = cycle + 4 + length;
+      for (int k = 0; k < length; k++) begin
+        releases[k] = release_lock(owners[k], lines[k], start - length + k);
+      end
+      id_release = release_lock(0, line, start);
+      bound_handoff(what, 1, id_waiter, 0, id_release, 200, missed);
+      for (int k = 0; k < length; k++) begin
+        if (waiters[k] >= 0) begin
+          bound_handoff($sformatf("%s, core %0d to core %0d", what, owners[k], waiters[k]), waiters[k], waits[k],
+                        owners[k], releases[k], 200, missed_train);
+          missed |= missed_train;
+        end
+      end
+      if (missed) begin
+        bound_misses++;
+      end
+      for (int k = 0; k < length; k++) begin
+        bound_check_launch(what, owners[k], releases[k], start - length + k);
+      end
+      bound_check_launch(what, 0, id_release, start);
+
+      tick(10);
+      void'(release_lock(1, line));
+      for (int k = 0; k < length; k++) begin
+        if (waiters[k] >= 0) begin
+          void'(release_lock(waiters[k], lines[k]));
+        end
+      end
+      wait_idle(3000, 1'b0, what);
+    endtask
+
     // one kind of release-bound case, with its own worst latency
     task automatic release_bound_cases(string kind, string hold);
       string figure;
@@ -417,6 +513,23 @@
         figure = kind;
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           bound_release_train(bank, index);
+          index++;
+        end
+      end else if (kind == "long_train") begin
+        int lengths[3] = '{9, 13, 16};
+        int mix_lengths[4] = '{10, 11, 11, 11};
+        bit [15:0] mixes[4] = '{16'h0200, 16'h0600, 16'h0403, 16'h0603};
+        figure = kind;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          foreach (lengths[k]) begin
+            bound_long_train(bank, lengths[k], '0, index);
+            index++;
+          end
+        end
+        foreach (mixes[k]) begin
+          bound_long_train(k, mix_lengths[k], mixes[k], index);
+          index++;
+          bound_long_train(k + 4, mix_lengths[k], mixes[k], index);
           index++;
         end
       end else if (kind == "release_age") begin
@@ -480,4 +593,5 @@
       release_bound_cases("acquire_ahead", "");
       release_bound_cases("release_train", "");
       release_bound_cases("release_age", "");
+      release_bound_cases("long_train", "");
     endtask
