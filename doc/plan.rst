@@ -171,7 +171,28 @@ The requirement allows 6 cycles from a release at a core port to the grant at th
 
 The path takes 5 cycles, and the sixth covers one other release that takes the bank's arbiter first. The bound is therefore specified for a waiter whose port is not stopped, with at most one other release for that bank reaching the bank in the same cycle or the cycle before. Releases that were launched earlier and waited in their port queues count towards that limit, because each of them can take one cycle of the arbiter.
 
-A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire or release of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, a replay, a credit, the tag write buffer or a held release, because it then leaves on trial (see Stage X). It parks in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M. A release that hands its line over never waits for the tag write buffer and leaves ahead of releases that do, so neither a chain of such releases at one bank, one a cycle, nor releases that free lines ahead of it delay it.
+Releases launched one a cycle in the cycles before the release do not take the arbiter from it while the bank takes a release in every cycle. A release that hands its line over then arrives in the input register, the skid register or slot entry 0, all of which the lock buffer queries, and leaves stage X in cycle 2 ahead of every release that waits for the tag write buffer (see Release slot and release queue). Releases that free their lines leave stage X one every two cycles while more follow (see Tag write buffer), so about half of such a train waits in the bank when its last release arrives. The two slot entries and the eight queue entries hold ten of them, and the input and skid registers two more while no other request waits there, so the bank takes a release in every cycle of a train of about twice that many. The testbench measures the limit with a hand-off release launched in the cycle after a train of releases that free lines of other sets, one a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Requests in the input and skid registers
+     - 20 releases
+     - 21 releases
+     - 24 releases
+   * - two reads that wait for a line buffer
+     - 6 cycles
+     - 7 cycles
+     - 10 cycles
+   * - none
+     - 5 cycles
+     - 5 cycles
+     - 6 cycles
+
+With the train's last release launched in the cycle of the release instead, where it can take the arbiter first, the limits are the same. A train in which some releases hand their lines over gives the same or fewer cycles, because those releases leave at once. The conditions of the bound therefore also allow one other release for the bank in each earlier cycle, up to 20 other releases in all.
+
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire or release of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, a replay, a credit, the tag write buffer or a held release, because it then leaves on trial (see Stage X). It parks in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M. A release that hands its line over never waits for the tag write buffer and leaves ahead of releases that do, so neither a chain of such releases at one bank, one a cycle, nor releases that free lines waiting ahead of it delay it.
 
 Bank partition
 --------------
@@ -183,7 +204,7 @@ Bank partition
    * - Unit
      - Content
    * - ``bank_pipe``
-     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and trials, registers T, M and E, the output queue of five entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag), the grant register, and one flop for each of ``rsp_ready`` and ``gnt_ready``.
+     - Stage X (input register, skid register, the release slot of two entries and the replay register) with its holds and trials, the release queue of eight entries behind the slot, registers T, M and E, the output queue of five entries with a credit per entry, the grant table of one entry per core (valid, ready and the parked acquire's 4-bit request tag), the grant register, and one flop for each of ``rsp_ready`` and ``gnt_ready``.
    * - ``bank_tags``
      - Four ``sram_tag``, tag compare, the two-entry tag write buffer with its bypass, the valid, dirty and pseudo-LRU flops, and the victim choice.
    * - ``bank_data``
@@ -200,9 +221,9 @@ The output queue has five entries and a credit for each. A read, write or acquir
 Stage X
 ~~~~~~~
 
-Stage X holds up to five lookups: the input register and its skid register, which take requests from the crossbar in order, the two entries of the release slot, and the replay register, which holds the next fill operation or replay from a line buffer. ``req_ready`` is high while the skid register is free. A release that finds both input registers full enters a free slot entry, and ``req_release_ready`` is high while at most one slot entry stays in use.
+Stage X holds up to five lookups: the input register and its skid register, which take requests from the crossbar in order, the two entries of the release slot, and the replay register, which holds the next fill operation or replay from a line buffer. ``req_ready`` is high while the skid register is free. A release that finds both input registers full enters slot entry 0, and ``req_release_ready`` is high while entry 0 is free at the next edge or the release queue behind the slot has room (see Release slot and release queue).
 
-One lookup leaves stage X a cycle, in this order: a release that hands its line over, a held-only trial of an acquire (see below), any other release, the replay register, an acquire in the skid register that may pass the input register, and the input register, or the skid register in the cycle in which the input register is freed after a trial. Releases are taken in the order input register, skid register, older slot entry and younger slot entry, and a held release is passed by releases of other lines. A release that waits behind an acquire or release of its own line is skipped, so that the earlier lookup can leave. While a release waits and none can leave, only a held-only trial leaves, and if the replay register or the input register is first in that order and held, no lookup leaves in that cycle unless a held-only trial can. Every hold is taken in stage X and decided from registers, and a lookup is never held after it. A trial that misses is not held in stage M either, because its request never left its register.
+One lookup leaves stage X a cycle, in this order: a release that hands its line over, a held-only trial of an acquire (see below), any other release, the replay register, an acquire in the skid register that may pass the input register, and the input register, or the skid register in the cycle in which the input register is freed after a trial. Releases are taken in the order input register, skid register, slot entry 1 and slot entry 0, and a held release is passed by releases of other lines. A release that waits behind an acquire or release of its own line is skipped, so that the earlier lookup can leave. While a release waits and none can leave, only a held-only trial leaves, and if the replay register or the input register is first in that order and held, no lookup leaves in that cycle unless a held-only trial can. Every hold is taken in stage X and decided from registers, and a lookup is never held after it. A trial that misses is not held in stage M either, because its request never left its register.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +268,28 @@ An acquire in the skid register passes the input register when that register hol
 An acquire in the input register or the skid register that cannot leave normally leaves once on a held-only trial when a release waits ahead of it, when the replay register goes first, when no credit is free, or when the tag write buffer holds, or stage M makes, a tag write of another set. The trial takes no credit and is held only by the same-set hold. It is performed only if the acquire parks (case A5). Otherwise it returns, and the acquire waits in its register and takes no such trial again. It never locks a way, joins a replay queue or answers, so it needs no room in the tag write buffer and no credit, and a release of its line behind it then finds the waiter parked and hands the line over. An acquire held only for tag writes of its own set takes no such trial, because those entries drain in the cycle in which it reads the set, and a returned trial would leave a cycle later than the acquire.
 
 The result of a trial is known only in stage M, so it reaches flops alone. The returned trial gates the allocation, the credit and the replacement update, and a held-only trial suppresses the free-line grant (case A4), both refusals (cases A3 and A6) and an acquire's protocol error (cases A1 and A2) with a registered flag in their last gate. The stage-M lock paths gain one gate from an early input.
+
+Release slot and release queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot entry 0 holds a release for one cycle only, the cycle in which the lock buffer's query of its line tells whether it hands the line over. A release that does not leave stage X in that cycle moves to slot entry 1 or to the release queue, so entry 0 is free again at the next edge. Every release that arrives is therefore a lookup in its first cycle, and one that hands its line over leaves at once, however many releases that free lines wait in the bank. Entry 1 holds the older release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Entry 1 at the edge
+     - Moves
+   * - keeps its release
+     - Entry 0's release enters the queue. If entry 0's release hands its line over and entry 1's does not, the two change places instead. While entry 0 is empty, or its release hands its line over and has left, the queue's oldest release with waiters changes places with a release in entry 1 that has none.
+   * - free
+     - Entry 0's release moves up if it hands its line over or the queue is empty. Otherwise the queue's oldest release with waiters, or else its oldest release, moves up, and entry 0's release enters the queue.
+
+At most one release enters the queue and one leaves it in a cycle, and none enters a full queue. A release in entry 0 that finds nowhere to go stays there, which happens only while the queue is full, and ``req_release_ready`` is low in that cycle. The slot entries hold the core and the line of a release (31 bits), because a release uses no other field.
+
+Each queued release keeps its line, its core, a flag that its line has waiters, and the two flags of a slot entry that tell whether the input and skid registers still hold requests accepted before it. The waiter flag is the lock buffer's answer when the release enters the queue, and it is set one cycle after an acquire of the line parks in stage M, by a compare of every entry with a registered copy of stage M's line. A release whose line gets a waiter while it waits therefore leaves the queue ahead of releases that free lines. Queue entries stay in place and an age matrix keeps their order, so that every selection and data enable of the queue comes from registers. Of its flops only the valid bits and the flags of the input and skid registers depend on the lookup chosen in the cycle.
+
+Entry 1 holds a release whenever the queue holds one, because it takes the next release at the edge at which its own leaves. Queued releases therefore hold back the replay register and the other lookups of stage X through entry 1, as slot releases do, and a held-only trial still leaves while they wait. While entry 1 waits behind an earlier acquire or release of its own line in the input register or the skid register, that earlier request may leave. Releases of one line leave in order within the slot and within the queue. A release that arrives in entry 0 does not wait for a queued release of its line. By the core obligations of the interface specification a line has at most one release in the bank that does not raise the protocol-error event (case R3), and the order of a release and such an R3 release of one line changes no outcome.
 
 Grant table
 ~~~~~~~~~~~
@@ -302,7 +345,7 @@ Tag write buffer
 
 Tag updates (an acquire of a free line, a release that frees a line, and a fill operation) go into a two-entry tag write buffer at the end of stage M. An entry writes its macro in any cycle in which no lookup leaves stage X, or in which the lookup reads the entry's set and takes the entry through a bypass in place of the macro. The update that stage M writes at the edge at which a lookup reads the macros takes the same bypass. A lookup therefore always sees the buffered entries of its set together with the valid bits that they belong to. That matters after ``rst_n``, which clears the valid flops and not the macros, so an invalid way can still hold an entry of the line looked up.
 
-An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A held-only trial writes no tag and is not held. A release of a line whose lock-buffer entry has waiters hands the line over and writes no tag, so it never waits for the buffer. The query of the lines in the input and skid registers and the slot entries tells stage X which releases these are. Another release leaves while the buffer's entries and a lookup in stage M that may write a tag add up to less than two, and a held release leaves the tag macros idle, so the buffer drains in that cycle.
+An acquire or a fill operation leaves stage X only while the buffer is empty and stage M holds no acquire, release or fill operation, so that the buffer has room for its update and for one more that may follow. A held-only trial writes no tag and is not held. A release of a line whose lock-buffer entry has waiters hands the line over and writes no tag, so it never waits for the buffer. The query of the lines in the input and skid registers and the slot entries tells stage X which releases these are. Another release leaves while the buffer's entries and a lookup in stage M that may write a tag add up to less than two, and a held release leaves the tag macros idle, so the buffer drains in that cycle. A train of releases that free lines therefore leaves stage X at one release every two cycles, and the rest wait in the release slot and the release queue.
 
 The owner write-back of a lock-buffer entry whose last waiter has taken the line enters the buffer in a cycle in which the buffer is empty, stage M may write no tag, and no lookup of the entry's set waits in stage X or is in stage M. Such a lookup could otherwise read the old owner from the macro after the entry is freed. A lookup of the set that comes later takes the entry from the buffer's bypass. The write-back frees the lock-buffer entry at the same edge.
 
@@ -419,7 +462,7 @@ The revision field of the identification register is a constant 0x00, which synt
 Throughput
 ----------
 
-Each bank accepts one request a cycle. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when the lookup first in line in stage X is held, most often for the same-set stall, for a full tag or data write buffer, for a data-macro access of a fill or an eviction, or while its set has a miss in progress. The output queue's five credits and the data write buffer's three entries are sized for the read in stage E (see Bank partition and Store path). With four credits or two entries the workload figure falls below the goal. A burst of stores to distinct entries is accepted at half a request a cycle (0.6 over four ways), since the hold of the data write buffer counts its entries and the writes in stages M, E and D against three.
+Each bank accepts one request a cycle, and a release in every cycle while its release queue has room. The throughput figure is the number of requests a bank accepts per cycle in which a request waits for it, and the specification's goal is at least 0.95. A bank cycle is lost when the lookup first in line in stage X is held, most often for the same-set stall, for a full tag or data write buffer, for a data-macro access of a fill or an eviction, or while its set has a miss in progress. The output queue's five credits and the data write buffer's three entries are sized for the read in stage E (see Bank partition and Store path). With four credits or two entries the workload figure falls below the goal. A burst of stores to distinct entries is accepted at half a request a cycle (0.6 over four ways), since the hold of the data write buffer counts its entries and the writes in stages M, E and D against three.
 
 The figure is measured by the testbench's workload run, which defines the traffic pattern. Under uniform random traffic, head-of-line blocking in the in-order port queues limits a bank to about 0.79 requests a cycle, so the workload sends each core's stream to one bank at a time and moves it to another bank after a run of requests. The same run gives the activity for the power analysis.
 

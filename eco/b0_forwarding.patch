@@ -8,7 +8,7 @@
    output logic [WAYS-1:0]               inflight,
  
    // tags
-@@ -409,9 +410,16 @@
+@@ -421,9 +422,16 @@
      assign can_fire[i] = can_try && !buffer_hold;
    end
  
@@ -26,7 +26,7 @@
  
    // releases and held-only trials first, then the replay register, then the input register
    logic x_release;
-@@ -849,6 +857,8 @@
+@@ -1042,6 +1050,8 @@
    assign stage_tag = t_lookup.line[LINE_BITS-1:SET_BITS];
    assign stage_core = t_lookup.request.core;
    assign stage_line = t_lookup.line;

@@ -131,6 +131,7 @@ module bank_pipe
 );
 
   localparam int CREDITS = 5;
+  localparam int RELEASE_QUEUE = 8;
 
   typedef struct packed {
     logic [CORE_BITS-1:0] core;
@@ -154,6 +155,11 @@ module bank_pipe
     logic [LINE_BITS-1:0] line;
   } input_t;
 
+  typedef struct packed {
+    logic [CORE_BITS-1:0] core;
+    logic [LINE_BITS-1:0] line;
+  } release_t;
+
   // stage X: input register, one skid entry and the replay register
   logic    x_valid;
   input_t  x_input;
@@ -165,8 +171,16 @@ module bank_pipe
   logic    accept;
   logic    accept_release;
   logic [1:0] slot_valid;
-  input_t  slot_input [2];
+  release_t slot_entry [2];
   lookup_t slot_lookup [2];
+
+  // release queue behind the slot
+  logic [RELEASE_QUEUE-1:0]                    release_queue_valid;
+  release_t                                    release_queue [RELEASE_QUEUE];
+  logic [RELEASE_QUEUE-1:0]                    release_queue_waiters;
+  logic [RELEASE_QUEUE-1:0]                    release_queue_after_input;
+  logic [RELEASE_QUEUE-1:0]                    release_queue_after_skid;
+  logic [RELEASE_QUEUE-1:0][RELEASE_QUEUE-1:0] release_queue_older;
 
   // trial state of the input and skid registers: a trial in stage M, a trial that returned on a
   // miss, and a trial that was performed, whose register is freed in this cycle. A passing trial
@@ -180,7 +194,7 @@ module bank_pipe
   logic    skid_passed;
   logic    skid_vacate;
 
-  // a release that finds both input registers full waits in one of two slot entries
+  // a release that finds both input registers full enters entry 0 of the release slot
   assign accept = req_valid && req_ready;
   assign accept_release = req_valid && !req_ready && req_release_ready && (req_op == OP_RELEASE);
 
@@ -206,12 +220,10 @@ module bank_pipe
     skid_lookup.fill = 1'b0;
     skid_lookup.fill_way = '0;
     for (int e = 0; e < 2; e++) begin
-      slot_lookup[e].request = slot_input[e].request;
+      slot_lookup[e] = '0;
+      slot_lookup[e].request.core = slot_entry[e].core;
       slot_lookup[e].request.op = OP_RELEASE;
-      slot_lookup[e].line = slot_input[e].line;
-      slot_lookup[e].replay = 1'b0;
-      slot_lookup[e].fill = 1'b0;
-      slot_lookup[e].fill_way = '0;
+      slot_lookup[e].line = slot_entry[e].line;
     end
   end
 
@@ -429,29 +441,27 @@ module bank_pipe
                                                   (x_lookup.request.op == OP_WRITE))));
 
   // A slot entry waits behind an earlier acquire or release of its own line in the input register
-  // or skid, and lets the other entry pass, unless the other is a later release of the same line.
-  // The entries taken before a slot entry stay in the first places of the two registers, so a
-  // flag for each place tells whether it still holds an earlier request. An acquire whose trial
+  // or skid, and entry 0 also behind entry 1, which is always the older one, when both hold one
+  // line. The entries taken before a slot entry stay in the first places of the two registers, so
+  // a flag for each place tells whether it still holds an earlier request. An acquire whose trial
   // was performed no longer counts.
-  logic       slot_second_older;
   logic [1:0] slot_after_input;
   logic [1:0] slot_after_skid;
   logic [1:0] slot_free;
 
   for (genvar e = 0; e < 2; e++) begin : g_slot_free
-    logic other_older;
     logic lock_ahead;
     logic release_ahead;
 
-    assign other_older = (e == 0) ? slot_second_older : !slot_second_older;
     assign lock_ahead = (slot_after_input[e] && !x_vacate && (x_lookup.request.op inside {OP_ACQUIRE, OP_RELEASE}) &&
-                         (slot_input[e].line == x_input.line)) ||
+                         (slot_entry[e].line == x_input.line)) ||
                         (slot_after_skid[e] && !skid_vacate && (skid_lookup.request.op inside {OP_ACQUIRE, OP_RELEASE}) &&
-                         (slot_input[e].line == skid_input.line));
-    assign release_ahead = slot_valid[1 - e] && other_older && (slot_input[e].line == slot_input[1 - e].line);
+                         (slot_entry[e].line == skid_input.line));
+    assign release_ahead = (e == 0) && slot_valid[1] && (slot_entry[0].line == slot_entry[1].line);
     assign slot_free[e] = slot_valid[e] && !lock_ahead && !release_ahead;
   end
 
+  // Entry 1 holds a release whenever the queue does, so queued releases need no term of their own.
   assign release_waits = x_release || skid_release || (slot_free != '0);
 
   // An acquire in the skid may pass a read, write or acquire that has left on trial or waits
@@ -503,7 +513,8 @@ module bank_pipe
   assign trial_allowed = {3'b000, !skid_tried && x_vacate, !x_tried};
 
   // Of the releases free to leave and not held, one that hands its line over goes first, then a
-  // held-only trial, then any other, each in the order of the registers and the slot's age.
+  // held-only trial, then any other, each in the order input register, skid, slot entry 1 and
+  // slot entry 0.
   logic [4:0] release_ready;
   logic [4:0] handing;
   logic [4:0] release_pick;
@@ -516,23 +527,23 @@ module bank_pipe
     assign handing[i] = release_ready[i] && g_hold[i].hands_over;
   end
 
-  function automatic logic [4:0] first_release(logic [4:0] ready, logic second_older);
+  function automatic logic [4:0] first_release(logic [4:0] ready);
     logic [4:0] pick;
     pick = '0;
     if (ready[0]) begin
       pick[0] = 1'b1;
     end else if (ready[1]) begin
       pick[1] = 1'b1;
-    end else if (ready[3] && !(second_older && ready[4])) begin
-      pick[3] = 1'b1;
     end else if (ready[4]) begin
       pick[4] = 1'b1;
+    end else if (ready[3]) begin
+      pick[3] = 1'b1;
     end
     return pick;
   endfunction
 
-  assign release_pick = first_release(release_ready, slot_second_older);
-  assign handing_pick = first_release(handing, slot_second_older);
+  assign release_pick = first_release(release_ready);
+  assign handing_pick = first_release(handing);
 
   always_comb begin
     fire = '0;
@@ -625,8 +636,8 @@ module bank_pipe
 
   assign query_line[0] = x_input.line;
   assign query_line[1] = skid_input.line;
-  assign query_line[2] = slot_input[0].line;
-  assign query_line[3] = slot_input[1].line;
+  assign query_line[2] = slot_entry[0].line;
+  assign query_line[3] = slot_entry[1].line;
   assign known_hit = {3'b000, query_held[1:0]};
 
   // A trial leaves its request in its register. A register is freed when its lookup leaves
@@ -709,49 +720,231 @@ module bank_pipe
     end
   end
 
-  // release slot, ready while at most one entry stays in use
-  logic [1:0] slot_take;
+  // Entry 0 of the release slot keeps a release for one cycle only, in which the lock buffer tells
+  // whether it hands its line over. If it does not leave, it moves to entry 1 or to the release
+  // queue, so that entry 0 is free at every edge and a hand-off release behind a train of releases
+  // held for the tag write buffer is looked up as soon as it arrives.
+  logic [1:0] slot_hands;
+  logic       landing_left;
+  logic       resident_stays;
+  logic       releases_queued;
+  logic       release_queue_full;
+
+  assign slot_hands = {g_hold[4].hands_over, g_hold[3].hands_over};
+  assign landing_left = slot_valid[0] && !fire[3];
+  assign resident_stays = slot_valid[1] && !fire[4];
+  assign releases_queued = (release_queue_valid != '0);
+  assign release_queue_full = (&release_queue_valid);
+
+  // earlier requests still in the input register and skid after the edge
+  function automatic logic [1:0] aged(logic after_input, logic after_skid, logic input_leaves, logic skid_leaves);
+    return {after_input && !(input_leaves && (!after_skid || skid_leaves)),
+            after_skid && !(input_leaves || skid_leaves)};
+  endfunction
+
+  // Queue entries stay in place, and a matrix keeps their order. Every selection and data enable
+  // of the queue comes from registers, and only the valid flops see a release leave stage X.
+  logic [RELEASE_QUEUE-1:0] release_queue_flagged;
+  logic [RELEASE_QUEUE-1:0] oldest;
+  logic [RELEASE_QUEUE-1:0] oldest_flagged;
+  logic [RELEASE_QUEUE-1:0] release_queue_pick;
+  logic [RELEASE_QUEUE-1:0] release_queue_target;
+  logic                     pick_waiters;
+
+  function automatic logic [RELEASE_QUEUE-1:0] first_in_age(logic [RELEASE_QUEUE-1:0] members,
+                                                            logic [RELEASE_QUEUE-1:0][RELEASE_QUEUE-1:0] older);
+    logic [RELEASE_QUEUE-1:0] first;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      first[i] = members[i];
+      for (int j = 0; j < RELEASE_QUEUE; j++) begin
+        if (j < i) begin
+          first[i] = first[i] && !(members[j] && older[j][i]);
+        end else if (j > i) begin
+          first[i] = first[i] && !(members[j] && !older[i][j]);
+        end
+      end
+    end
+    return first;
+  endfunction
+
+  assign release_queue_flagged = release_queue_valid & release_queue_waiters;
+  assign pick_waiters = (release_queue_flagged != '0);
+  assign oldest = first_in_age(release_queue_valid, release_queue_older);
+  assign oldest_flagged = first_in_age(release_queue_flagged, release_queue_older);
+  assign release_queue_pick = pick_waiters ? oldest_flagged : oldest;
+  assign release_queue_target = ~release_queue_valid & (release_queue_valid + RELEASE_QUEUE'(1));
+
+  release_t picked_release;
+  logic     picked_after_input;
+  logic     picked_after_skid;
+
+  always_comb begin
+    picked_release = '0;
+    picked_after_input = 1'b0;
+    picked_after_skid = 1'b0;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      picked_release = picked_release | ({$bits(release_t){release_queue_pick[i]}} & release_queue[i]);
+      picked_after_input = picked_after_input | (release_queue_pick[i] & release_queue_after_input[i]);
+      picked_after_skid = picked_after_skid | (release_queue_pick[i] & release_queue_after_skid[i]);
+    end
+  end
+
+  // Entry 1 keeps its release unless one with waiters comes up from entry 0 or the queue while its
+  // own has none. At most one release enters the queue and one leaves it in a cycle, and none
+  // enters a full queue. A release in entry 0 that can move nowhere stays, and req_release_ready
+  // is low in that cycle.
+  logic from_landing;
+  logic from_queue;
+  logic push_landing;
+  logic push_resident;
+
+  always_comb begin
+    from_landing = 1'b0;
+    from_queue = 1'b0;
+    push_landing = 1'b0;
+    push_resident = 1'b0;
+    if (resident_stays) begin
+      if (landing_left && slot_hands[0] && !slot_hands[1]) begin
+        from_landing = !release_queue_full;
+        push_resident = !release_queue_full;
+      end else if (landing_left) begin
+        push_landing = !release_queue_full;
+      end else if (pick_waiters && !slot_hands[1] && (!slot_valid[0] || slot_hands[0])) begin
+        from_queue = !release_queue_full;
+        push_resident = !release_queue_full;
+      end
+    end else if (landing_left && (slot_hands[0] || !releases_queued)) begin
+      from_landing = 1'b1;
+    end else if (releases_queued) begin
+      from_queue = 1'b1;
+      push_landing = landing_left && !release_queue_full;
+    end
+  end
+
+  logic       landing_stays;
+  logic [1:0] landing_aged;
+  logic [1:0] resident_aged;
+  logic [1:0] picked_aged;
+
+  assign landing_stays = landing_left && !from_landing && !push_landing;
+  assign landing_aged = aged(slot_after_input[0], slot_after_skid[0], x_leave, skid_leave);
+  assign resident_aged = aged(slot_after_input[1], slot_after_skid[1], x_leave, skid_leave);
+  assign picked_aged = aged(picked_after_input, picked_after_skid, x_leave, skid_leave);
+
+  // The entry that a release would enter the queue from is known from registers and the lock
+  // buffer, before the cycle's lookup is chosen.
+  logic       push_from_resident;
+  release_t   push_entry;
+  logic       push_waiters;
+  logic [1:0] push_after;
+
+  assign push_from_resident = slot_valid[1] && !slot_hands[1] && (slot_valid[0] ? slot_hands[0] : pick_waiters);
+  assign push_entry = push_from_resident ? slot_entry[1] : slot_entry[0];
+  assign push_waiters = push_from_resident ? slot_hands[1] : slot_hands[0];
+  assign push_after = push_from_resident ? resident_aged : landing_aged;
+
+  // An acquire that parks in stage M marks the queued releases of its line one cycle later. A
+  // release that enters the queue in that cycle has the lock buffer's answer already.
+  logic                 park_seen;
+  logic [LINE_BITS-1:0] park_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_seen <= 1'b0;
+    end else begin
+      park_seen <= park;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (t_acquire) begin
+      park_line <= t_lookup.line;
+    end
+  end
+
+  // release queue
+  logic [RELEASE_QUEUE-1:0] release_queue_next;
+
+  assign release_queue_next = (release_queue_valid & ~({RELEASE_QUEUE{from_queue}} & release_queue_pick)) |
+                              ({RELEASE_QUEUE{push_landing || push_resident}} & release_queue_target);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_queue_valid <= '0;
+    end else begin
+      release_queue_valid <= release_queue_next;
+    end
+  end
+
+  // a free entry counts as younger than every entry in use
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      for (int j = i + 1; j < RELEASE_QUEUE; j++) begin
+        if (release_queue_valid[i] && !release_queue_valid[j]) begin
+          release_queue_older[i][j] <= 1'b1;
+        end else if (!release_queue_valid[i] && release_queue_valid[j]) begin
+          release_queue_older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      if (release_queue_target[i]) begin
+        release_queue[i] <= push_entry;
+        release_queue_waiters[i] <= push_waiters;
+        release_queue_after_input[i] <= push_after[1];
+        release_queue_after_skid[i] <= push_after[0];
+      end else begin
+        {release_queue_after_input[i], release_queue_after_skid[i]} <=
+          aged(release_queue_after_input[i], release_queue_after_skid[i], x_leave, skid_leave);
+        release_queue_waiters[i] <= release_queue_waiters[i] ||
+                                    (park_seen && (release_queue[i].line == park_line));
+      end
+    end
+  end
+
+  // release slot, ready while entry 0 is free at the next edge or the queue has room
   logic [1:0] slot_next;
 
-  assign slot_take[0] = accept_release && !slot_valid[0];
-  assign slot_take[1] = accept_release && slot_valid[0];
-  assign slot_next[0] = slot_take[0] || (slot_valid[0] && !fire[3]);
-  assign slot_next[1] = slot_take[1] || (slot_valid[1] && !fire[4]);
+  assign slot_next[0] = accept_release || landing_stays;
+  assign slot_next[1] = from_landing || from_queue || (resident_stays && !push_resident);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_second_older <= 1'b0;
       req_release_ready <= 1'b0;
     end else begin
       slot_valid <= slot_next;
-      req_release_ready <= !(&slot_next);
-      if (slot_take[0]) begin
-        slot_second_older <= slot_valid[1] && !fire[4];
-      end else if (slot_take[1]) begin
-        slot_second_older <= 1'b0;
-      end
+      req_release_ready <= !slot_next[0] || !(&release_queue_next);
     end
   end
 
-  // both input registers are full when a release enters the slot
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (slot_take[e]) begin
-        slot_after_input[e] <= !(x_leave && skid_leave);
-        slot_after_skid[e] <= !(x_leave || skid_leave);
-      end else begin
-        slot_after_input[e] <= slot_after_input[e] && !(x_leave && (!slot_after_skid[e] || skid_leave));
-        slot_after_skid[e] <= slot_after_skid[e] && !(x_leave || skid_leave);
-      end
-    end
-  end
+  // Entry 0 loads the pins in every cycle in which it may take a release, so req_valid reaches
+  // only the valid flops. Both input registers are full when a release enters it.
+  release_t pin_release;
+
+  assign pin_release = '{core: req_core, line: req_line};
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (!slot_valid[e]) begin
-        slot_input[e] <= pin_input;
-      end
+    if (req_release_ready) begin
+      slot_entry[0] <= pin_release;
+    end
+    if (landing_stays) begin
+      {slot_after_input[0], slot_after_skid[0]} <= landing_aged;
+    end else begin
+      slot_after_input[0] <= !(x_leave && skid_leave);
+      slot_after_skid[0] <= !(x_leave || skid_leave);
+    end
+    if (from_landing) begin
+      slot_entry[1] <= slot_entry[0];
+      {slot_after_input[1], slot_after_skid[1]} <= landing_aged;
+    end else if (from_queue) begin
+      slot_entry[1] <= picked_release;
+      {slot_after_input[1], slot_after_skid[1]} <= picked_aged;
+    end else begin
+      {slot_after_input[1], slot_after_skid[1]} <= resident_aged;
     end
   end
 
