@@ -118,6 +118,7 @@ module bench_control
   int forwarding = -1;
   int refusal_bit = -1;
   int id_revision = 0;
+  int release_train_limit = 20;
   longint watchdog = 400000;
   real period_ns = 0.851;
   bench_tests tests;
@@ -139,6 +140,7 @@ module bench_control
     void'($value$plusargs("forwarding=%d", forwarding));
     void'($value$plusargs("refusal_bit=%d", refusal_bit));
     void'($value$plusargs("id_revision=%d", id_revision));
+    void'($value$plusargs("release_train_limit=%d", release_train_limit));
     void'($value$plusargs("watchdog=%d", watchdog));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("max_messages=%d", max_messages));
@@ -148,6 +150,7 @@ module bench_control
     // +revision=1 expects both B0 changes, and each switch overrides its own
     reference.forwarding = (forwarding < 0) ? (revision != 0) : (forwarding != 0);
     reference.refusal_bit = (refusal_bit < 0) ? (revision != 0) : (refusal_bit != 0);
+    reference.release_train_limit = release_train_limit;
     tests = new(test, seed, scale, id_revision, period_ns);
     tests.run();
   end

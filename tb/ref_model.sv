@@ -92,6 +92,11 @@ package ref_model_pkg;
     // releases launched in this cycle, for the same-bank rule
     int releases_this_cycle[NUM_BANKS];
     longint recent_releases[NUM_BANKS][$];
+    longint recent_queued[NUM_BANKS][$];
+
+    // Most other releases for the bank, one a cycle, in the 2N cycles before a hand-off that the
+    // bound allows (+release_train_limit). 0 keeps the older window rule of end_cycle instead.
+    int release_train_limit = 20;
 
     function new(miss_unit_model unit);
       mu = unit;
@@ -117,6 +122,7 @@ package ref_model_pkg;
         err_expected[b] = 1'b0;
         releases_this_cycle[b] = 0;
         recent_releases[b].delete();
+        recent_queued[b].delete();
       end
     endfunction
 
@@ -458,6 +464,9 @@ package ref_model_pkg;
       bank = line_bank(line);
       releases_this_cycle[bank]++;
       recent_releases[bank].push_back(cycle);
+      if (!queue_empty) begin
+        recent_queued[bank].push_back(cycle);
+      end
       note($sformatf("release line %h by core %0d, owner %0d, queue empty %0d", line, core, owner_of(line), queue_empty));
       if (!held_by(line, core)) begin
         // R3
@@ -478,12 +487,49 @@ package ref_model_pkg;
       end
     endfunction
 
+    // Other releases for the bank launched from 2 * release_train_limit cycles before the hand-off up
+    // to its own cycle count. There may be at most release_train_limit of them, at most one in each
+    // cycle and at most one in the hand-off's cycle and the cycle before together. Each must have
+    // found its port queue empty, because one that did not can still wait there. Releases launched
+    // later do not count, because from empty port queues they reach the arbiter in launch order.
+    function bit within_train(int bank, longint launched);
+      int count[longint];
+      int adjacent;
+      int others;
+      foreach (recent_releases[bank][k]) begin
+        count[recent_releases[bank][k]]++;
+      end
+      count[launched]--;
+      adjacent = 0;
+      others = 0;
+      foreach (count[c]) begin
+        if (c >= launched - 2 * release_train_limit && c <= launched) begin
+          others += count[c];
+          if (c >= launched - 1) begin
+            adjacent += count[c];
+          end else if (count[c] > 1) begin
+            return 1'b0;
+          end
+        end
+      end
+      foreach (recent_queued[bank][k]) begin
+        if (recent_queued[bank][k] >= launched - 2 * release_train_limit && recent_queued[bank][k] < launched) begin
+          return 1'b0;
+        end
+      end
+      return adjacent <= 1 && others <= release_train_limit;
+    endfunction
+
     // called once a cycle after all launches, with the core_rsp_stop values driven in that cycle
     function void end_cycle(bit rsp_stop[NUM_CORES]);
       for (int i = 0; i < handoffs.size(); i++) begin
-        // the bound allows one other release for the bank that reaches it in the same cycle or the
-        // cycle before; arrival is not visible, so releases launched from 3 cycles before to 1 after count
-        if (handoffs[i].launched == cycle - 1) begin
+        if (handoffs[i].launched == cycle - 1 && release_train_limit > 0) begin
+          if (!within_train(line_bank(handoffs[i].line), handoffs[i].launched)) begin
+            handoffs[i].qualified = 1'b0;
+          end
+        end else if (handoffs[i].launched == cycle - 1) begin
+          // the bound allows one other release for the bank that reaches it in the same cycle or the
+          // cycle before; arrival is not visible, so releases launched from 3 cycles before to 1 after count
           int others;
           others = 0;
           foreach (recent_releases[line_bank(handoffs[i].line)][k]) begin
@@ -510,8 +556,11 @@ package ref_model_pkg;
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         releases_this_cycle[b] = 0;
-        while (recent_releases[b].size() > 0 && recent_releases[b][0] < cycle - 8) begin
+        while (recent_releases[b].size() > 0 && recent_releases[b][0] < cycle - 8 - 2 * release_train_limit) begin
           void'(recent_releases[b].pop_front());
+        end
+        while (recent_queued[b].size() > 0 && recent_queued[b][0] < cycle - 8 - 2 * release_train_limit) begin
+          void'(recent_queued[b].pop_front());
         end
       end
     endfunction
