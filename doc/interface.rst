@@ -145,7 +145,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), at most one other release for the same bank is launched into an empty port queue in the same cycle or the cycle before, and no acquire of the released line is launched into an empty port queue in the cycle before the release. The sixth cycle covers that one other release, which can take the bank's arbiter first. A miss, a full write buffer and a fill in progress never delay a release. A release launched behind earlier requests of its core waits in the port queue until each of them has passed to its bank, so a request to a bank that cannot take it (for example one whose line buffers both wait for fills) can hold the release for a whole fill, and the bound does not cover it.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), no acquire of the released line is launched into an empty port queue in the cycle before the release, and the other releases for the same bank are limited. At most one other release for the same bank may be launched in the same cycle or the cycle before, at most one in each earlier cycle and at most 20 in the 40 cycles before the release, and no earlier release for the bank may still wait in its port queue behind other requests of its core. The sixth cycle covers the one other release of the same cycle or the cycle before, which can take the bank's arbiter first. Within these limits a bank takes a release in every cycle, and a release that hands its line over passes the releases that wait in the bank, so a train of releases launched ahead of it does not delay it. A miss, a full write buffer and a fill in progress never delay a release. A release launched behind earlier requests of its core waits in the port queue until each of them has passed to its bank, so a request to a bank that cannot take it (for example one whose line buffers both wait for fills) can hold the release for a whole fill, and the bound does not cover it.
 
 Miss-unit link
 --------------
