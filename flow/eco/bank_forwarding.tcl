@@ -179,6 +179,7 @@ if {[llength [$no_forward_lock getITerms]] > 0} {
   odb::dbNet_destroy $no_forward_lock
 }
 
+eco_refine
 eco_compare $before
 eco_summary $::env(ECO_OUTPUT).gates.txt
 set limit [expr {[info exists ::env(ECO_SPARE_LIMIT)] ? $::env(ECO_SPARE_LIMIT) : 30}]

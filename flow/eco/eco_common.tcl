@@ -279,6 +279,113 @@ proc eco_summary {file} {
   utl::info ECO 9 "[llength $::eco_gates] spare gates used, listed in $file."
 }
 
+# Each gate is taken when it is made, near the pins known then, so a gate
+# whose loads come later can stand far from them. Each gate then moves to the
+# free spare of its own master, or of its SLVT twin, that lies nearest the
+# other pins of its nets, while that shortens them by more than a micron.
+proc eco_spot_without {net inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc eco_spread {inst spots} {
+  set box [$inst getBBox]
+  set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+  set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cost 0
+  foreach spot $spots {
+    incr cost [expr {abs($ix - [lindex $spot 0]) + abs($iy - [lindex $spot 1])}]
+  }
+  return $cost
+}
+
+proc eco_refine {} {
+  set moves 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    set gates {}
+    foreach gate $::eco_gates {
+      lassign $gate name kind instance master
+      set inst [eco_inst $instance]
+      regexp {^([A-Z]+[0-9]*)x} $master -> family
+      set spots {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [string match *_low [$net getName]] || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set spot [eco_spot_without $net $inst]
+        if {$spot ne {}} {
+          lappend spots $spot
+        }
+      }
+      set best $inst
+      set best_cost [eco_spread $inst $spots]
+      set limit [expr {$best_cost - $::micron}]
+      foreach candidate [dict get $::eco_spares $family] {
+        set other [[$candidate getMaster] getName]
+        if {[lsearch -exact $::eco_used [$candidate getName]] >= 0 ||
+            !($other eq $master || [string match *_SL $other])} {
+          continue
+        }
+        set cost [eco_spread $candidate $spots]
+        if {$cost < $limit && $cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best ne $inst} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set pin [[$iterm getMTerm] getName]
+          set net [$iterm getNet]
+          set spare [$best findITerm $pin]
+          set spare_net [$spare getNet]
+          if {$net ne "NULL"} {
+            eco_connect $spare $net
+          }
+          if {[$iterm isOutputSignal]} {
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $held
+          } elseif {$spare_net ne "NULL"} {
+            eco_connect $iterm $spare_net
+          }
+        }
+        set ::eco_used [lreplace $::eco_used [lsearch -exact $::eco_used $instance] \
+          [lsearch -exact $::eco_used $instance] [$best getName]]
+        lappend ::eco_distances [list [$best getName] [expr {$best_cost / double($::micron) / max(1, [llength $spots])}]]
+        set gate [list $name $kind [$best getName] [[$best getMaster] getName]]
+        incr moved
+      }
+      lappend gates $gate
+    }
+    set ::eco_gates $gates
+    incr moves $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  utl::info ECO 38 "Spare gates moved nearer their nets: $moves."
+}
+
 # Wires of every touched net are destroyed on a routed database, so that the
 # router joins the new pins.
 proc eco_reroute {} {
