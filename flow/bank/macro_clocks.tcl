@@ -69,9 +69,10 @@ foreach inst [$block getInsts] {
 # buffers alone load them, and tree buffers alone lie between them and the
 # clock port
 #
-# Nets of the tree's first three levels are left out. They span the bank or
-# half of it, and both estimates put SRAMs hung on the root net and on level
-# 1 80 to 160 ps later than the extracted wires did.
+# Nets of the tree's first four levels are left out. They span the bank or a
+# large part of it, and both estimates put SRAMs hung on the root net and on
+# level 1 80 to 160 ps later than the extracted wires did, and on level 3 up
+# to 41 ps later.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
