@@ -327,7 +327,7 @@ A line's lock is held in its tag entry (lock bit and owner) while it is unconten
 
 The match and the hand-off sit in stage M and read and write the same flops, so a release and an acquire of a contended line can follow each other in consecutive cycles. To keep that loop within one cycle, each entry computes its own next owner every cycle from its own flops, in parallel with the match. The next owner is the first waiter after the owner in the order *k+1, ..., 15, 0, ..., k-1*, and the entry's waiter count tells whether that waiter is the last one. The serial path is then the 27-bit match, the one-hot selection of the matching entry's precomputed next owner, and the write of owner and waiter set. Each entry's flops are on a clock gate enabled by a park or hand-off of that entry, so the late outcome reaches only the gate.
 
-The stage-M lock paths must close with at least 100 ps of setup slack at SS, using SLVT where needed. They are the paths from the tag macro outputs and the stage T register through the lock decision to the lock-buffer flops, the grant table and the tag write buffer. The reserve leaves room for the B0 forwarding; the layout gives the lock buffer's registers 100 ps more setup uncertainty than sign-off does. Spares for the forward stand at its hook points: after global placement the layout runs the forward's own finder on the placed netlist and puts groups of fifteen SLVT gates (five AO22, four inverters, three NAND2, two NOR2 and an OAI22) at the centre of each cluster of hooks within 12 um of each other, one group and one more for every two hooks past the first, besides the stage-M cluster beside the lock buffer. With the forward's gates within 12 um of the logic they join, the forward costs at most 47 ps on any path, and the B0 bank meets setup although the A0 bank keeps less than 100 ps on the tag write buffer, tag macros, output queue, grant table and register T. A layout that gave all those registers the reserve too rebuilt the stage-M logic round them, so that the forward's hooks no longer cut every path it changes, and its B0 bank differed from the patched RTL (run record "B0 reserve in the A0 bank").
+The stage-M lock paths must close with at least 100 ps of setup slack at SS, using SLVT where needed. They are the paths from the tag macro outputs and the stage T register through the lock decision to the lock-buffer flops, the grant table and the tag write buffer. The reserve leaves room for the B0 forwarding; the layout gives the lock buffer's registers 100 ps more setup uncertainty than sign-off does, and the tag macros, the tag bypass registers and the tag write buffer's valid flops and clock gates 30 ps more, since the forward's hold lift and lock-bit masks lengthen the lookup's paths into them by 20 to 30 ps. Spares for the forward stand at its hook points: after global placement the layout runs the forward's own finder on the placed netlist and puts groups of fifteen SLVT gates (five AO22, four inverters, three NAND2, two NOR2 and an OAI22) at the centre of each cluster of hooks within 12 um of each other, one group and one more for every two hooks past the first, besides the stage-M cluster beside the lock buffer. With the forward's gates within 12 um of the logic they join, the forward costs at most 47 ps on any path, and the B0 bank meets setup although the A0 bank keeps less than 100 ps on the tag write buffer, tag macros, output queue, grant table and register T. A layout that gave all those registers the reserve too rebuilt the stage-M logic round them, so that the forward's hooks no longer cut every path it changes, and its B0 bank differed from the patched RTL (run record "B0 reserve in the A0 bank").
 
 Same-set stall in A0 and forwarding in B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,7 +559,7 @@ Core-port wires cross the bank under them on M7 to the port registers in the cha
 Clocks
 ------
 
-``clk`` enters at the southwest corner. A trunk of SLVT BUFx16f buffers, at most 240 um apart on M6 and M7 with a rule of double width and spacing, rises along the middle of the west column to the channel and runs east along it, an eighth of the channel's height above its south edge. At each bank column the trunk ends in one tap for each bank row, which drives that bank's clock pin and the root of the channel's leaves in its half of the column. The west column hangs off the westmost column's node with as many buffers as a tap. Every tree of ``clk`` at the top is built before the clock-tree step: the nets behind the clock gates first, so that the tree builder then balances a gate against free registers, and the leaf nets next. BUFx8 trim buffers then bring each group of leaves up to the latest group, or to the banks' own register latency (the bank pin's arrival plus the middle of the view's clock-tree range), whichever is later. The clock-tree step builds only ``hclk``, which drives only the AHB-Lite side in the west column. Clock nets that drive no register route on M6 and M7. Each bank builds its own tree from its clock pin and hangs its SRAM clock pins on the register tree.
+``clk`` enters at the southwest corner. A trunk of SLVT BUFx16f buffers, at most 240 um apart on M6 and M7 with a rule of double width and spacing, rises along the middle of the west column to the channel and runs east along it, an eighth of the channel's height above its south edge. At each bank column the trunk ends in one tap for each bank row, which drives that bank's clock pin and the root of the channel's leaves in its half of the column. The west column hangs off the westmost column's node with as many buffers as a tap. Every tree of ``clk`` at the top is built before the clock-tree step: the nets behind the clock gates first, so that the tree builder then balances a gate against free registers, and the leaf nets next. BUFx8 trim buffers then bring each group of leaves up to the latest group, or to the banks' own register latency (the bank pin's arrival plus the middle of the view's clock-tree range), whichever is later. The clock-tree step builds only ``hclk``, which drives only the AHB-Lite side in the west column. Clock nets that drive no register route on M6 and M7. Each bank builds its own tree from its clock pin and hangs its SRAM clock pins on the register tree. Each SRAM's leaf buffer is then driven from the net of the tree's fifth level or below whose global-route estimate clocks the SRAM nearest 30 ps ahead of the registers' median, since the nets of the first four levels span much of the bank and their estimates were up to 160 ps off the extracted arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -649,6 +649,8 @@ Timing targets
      - at most 28% of cells at each level
    * - Shift and capture
      - 10 ns on both clocks
+
+Repair takes SLVT wherever it gains a little, so each level returns SLVT cells with slack to their LVT twins, the most slack first, until the share is 27%. The top does so after placement, the clock tree and global route and on the extracted wires of the routed top. The bank does so on the extracted wires of the routed bank, where each swap is checked against the slack that the swaps before it left, and its B0 spares stay SLVT.
 
 Port budgets count from the mean clock arrival at the port registers. Timing exceptions are limited to the clock-domain crossings of the register interface and the asynchronous ``rst_n`` input, each bounded by a maximum delay with a written reason.
 
