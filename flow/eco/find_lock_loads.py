@@ -8,11 +8,13 @@ computes the hit way's lock bit, so the forward masks the lock bit at single
 load pins. Every net that carries one way's lock bit (as the tag bypass or the
 macro gives it, in either polarity) is a carrier, and each load of a carrier
 that is not itself a carrier is a candidate. The A0 netlist and the forwarding
-RTL's synthesized netlist are simulated from the same random register states,
-half of them set up for a forward: a candidate is chosen when masking it alone
-brings the register inputs closer to the reference and no input further, and
-the chosen set together must make every register input, clock gate enable and
-macro input equal to the reference's in every sample of two seeds. The forward's
+RTL's synthesized netlist are simulated from the same random register states
+of two seeds, half of them set up for a forward. A candidate is chosen when
+masking it alone brings the register inputs of both seeds closer to the
+reference and no input further. While inputs still differ, the candidate whose
+mask together with those chosen leaves the fewest differing samples is added.
+The chosen set must make every register input, clock gate enable and macro
+input equal to the reference's in every sample of both seeds. The forward's
 own changes of the tag write buffer (entry 0 replaced, entry 1 kept empty) are
 applied to the A0 values before they are compared.
 
@@ -95,7 +97,7 @@ def sinks(netlist):
     return found
 
 
-def lock_loads(netlist, reference, seed):
+def prepare(netlist, reference, seed):
     forward = forward_states(netlist, seed)
     if forward_states(reference, seed) != forward:
         sys.exit('find_lock_loads: the two netlists disagree on the forward samples')
@@ -159,24 +161,46 @@ def lock_loads(netlist, reference, seed):
         got[second_valid[0]] &= invert(forward)
         return {key: bin(got[key] ^ wanted[key]).count('1') for key in keys if got[key] != wanted[key]}
 
-    before = mismatches([])
+    return candidates, carriers, mismatches
+
+
+def choose(setups):
+    """Loads chosen on the samples of every seed together."""
+    candidates = setups[0][0]
+
+    def differ(cuts):
+        total = {}
+        for index, (_, _, mismatches) in enumerate(setups):
+            for key, count in mismatches(cuts).items():
+                total[(index, key)] = count
+        return total
+
+    before = differ([])
     chosen = []
     for candidate in candidates:
-        after = mismatches([candidate])
+        after = differ([candidate])
         if sum(after.values()) < sum(before.values()) and all(after[key] <= before.get(key, 0) for key in after):
             chosen.append(candidate)
-    left = mismatches(chosen)
+    left = differ(chosen)
+    while left:
+        best = None
+        for candidate in candidates:
+            if candidate in chosen:
+                continue
+            after = differ(chosen + [candidate])
+            if sum(after.values()) < sum(left.values()) and (best is None or sum(after.values()) < best[0]):
+                best = (sum(after.values()), candidate, after)
+        if best is None:
+            break
+        chosen.append(best[1])
+        left = best[2]
     if left:
-        sys.exit(f'find_lock_loads: masking {len(chosen)} of {len(candidates)} lock-bit loads leaves {len(left)} '
-                 f'register inputs unequal to the reference, such as {" ".join(sorted(left)[:4])}')
+        keys = sorted({key for _, key in left})
+        sys.exit(f'find_lock_loads: masking {len(chosen)} of {len(candidates)} lock-bit loads leaves {len(keys)} '
+                 f'register inputs unequal to the reference, such as {" ".join(keys[:4])}')
     if not chosen:
         sys.exit('find_lock_loads: the forward changes no register input')
-    sys.stderr.write(f'find_lock_loads: seed {seed}: {sum(before.values())} register input samples differ from '
-                     f'the reference without the mask, none with {len(chosen)} of {len(candidates)} loads masked\n')
-    groups = {}
-    for net, cell, pin in chosen:
-        groups.setdefault(net, []).append((cell, pin))
-    return [(carriers[net], netlist.driver[net], loads) for net, loads in sorted(groups.items())]
+    return before, chosen
 
 
 def main():
@@ -189,23 +213,30 @@ def main():
     args = parser.parse_args()
 
     functions = find_nets.read_functions(args.liberty)
-    netlist = Netlist(args.netlist, functions)
-    reference = Netlist(args.reference, functions)
-    # Two seeds must agree, so that a load chosen by chance is not taken.
-    results = []
+    # Each seed simulates its own copies of both netlists.
+    setups = []
     for seed in (args.seed, args.seed + 1000):
-        text = io.StringIO()
-        cuts = lock_loads(netlist, reference, seed)
-        entries = ' '.join('[list {} {} [list {}]]'.format(
-            polarity, tcl_pin(driver), ' '.join('[list {}]'.format(tcl_pin(load)) for load in loads))
-            for polarity, driver, loads in cuts)
-        text.write(f'dict set found hit_lock_loads [list {entries}]\n')
-        results.append(text.getvalue())
-    if results[0] != results[1]:
-        sys.exit('find_lock_loads: the two seeds disagree:\n' + results[0] + '\n' + results[1])
+        netlist = Netlist(args.netlist, functions)
+        setups.append(prepare(netlist, Netlist(args.reference, functions), seed))
+    if setups[0][0] != setups[1][0]:
+        sys.exit('find_lock_loads: the two seeds give different candidates')
+    before, chosen = choose(setups)
+    for index, seed in enumerate((args.seed, args.seed + 1000)):
+        count = sum(value for (which, _), value in before.items() if which == index)
+        sys.stderr.write(f'find_lock_loads: seed {seed}: {count} register input samples differ from the reference '
+                         f'without the mask, none with {len(chosen)} of {len(setups[0][0])} loads masked\n')
+    carriers = setups[0][1]
+    groups = {}
+    for net, cell, pin in chosen:
+        groups.setdefault(net, []).append((cell, pin))
+    cuts = [(carriers[net], netlist.driver[net], loads) for net, loads in sorted(groups.items())]
+    entries = ' '.join('[list {} {} [list {}]]'.format(
+        polarity, tcl_pin(driver), ' '.join('[list {}]'.format(tcl_pin(load)) for load in loads))
+        for polarity, driver, loads in cuts)
+    text = f'dict set found hit_lock_loads [list {entries}]\n'
     with open(args.output, 'a') as out:
-        out.write(results[0])
-    sys.stdout.write(results[0])
+        out.write(text)
+    sys.stdout.write(text)
 
 
 if __name__ == '__main__':
