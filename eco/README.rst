@@ -56,7 +56,7 @@ Target                     Work
 
 The B0 stage takes ``eco/6_final.odb`` of the A0 bank, which the timing ECO writes, or else ``base/6_final.odb``. It finds the nets, makes the ECO, reroutes the touched nets with incremental global and detailed routes and the layout tool's finishing pass, and stops on any error, on router markers left, on more than 30 spare gates or on a forward that the simulation does not find equal to the forwarding RTL. It then streams the GDS by the stock flow's rule in the flow variant ``b0`` and writes ``final/tywyn_bank.{def,gds,v,spef}`` and the bank's views (``views/``, one corner a session) as ``bank-abstract`` does for A0. Its sign-off configuration is ``signoff/tywyn_bank_b0.toml``.
 
-The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, and of the nets that compute one function it takes the one of fewest gate levels. The holds of the input register that the forward lifts (the lock-change hold and the tag write buffer hold, together with its own empty or vacated state) must be exactly one net. The A0 RTL keeps that hold, the input register's acquire decode and emptiness, and the compare of its line with stage M's as nets of their own (keep attribute), so that they stand in every layout. Layout repair spreads the lock bit of each way's tag entry over gates that serve both the hit way's lock bit, which the forward clears, and the ways' locked flags, which choose the victim and stay as they are, so no single net computes the hit way's lock bit on every database. ``flow/eco/find_lock_loads.py`` therefore masks the lock bit at single load pins: it simulates the A0 netlist and the forwarding RTL's synthesized netlist (``b0-bank-synth``) from the same random register states, half of them set up for a forward, takes each load of a net that carries a way's lock bit whose masking alone brings the register inputs closer to that netlist and none further, and stops unless the chosen loads together make every register input, clock-gate enable and macro input equal to it in every sample of two seeds. It was seen to stop on the A0 bank of ``1e53b2a`` with the A0 RTL's own netlist as the reference. The finder's earlier cut, at each net that computes the hit way's lock bit for one or more ways, left paths of that bit around it on that bank, which sign-off's equivalence found (630 registers); the forward no longer uses it. Where the line compare ends in an AND of two or three partial compares, the forward's NAND2 spares take the partial compares, which the setup of the tag macros' address needs.
+The flat netlist keeps names on registers, clock gates and macros alone, and layout repair rebuilds the logic between them, so every other net is found anew on each database. The finder needs two random runs to agree, and of the nets that compute one function it takes the one of fewest gate levels. The holds of the input register that the forward lifts (the lock-change hold and the tag write buffer hold, together with its own empty or vacated state) must be exactly one net. The A0 RTL keeps that hold, the input register's acquire decode and emptiness, and the compare of its line with stage M's as nets of their own (keep attribute), so that they stand in every layout. Layout repair spreads the lock bit of each way's tag entry over gates that serve both the hit way's lock bit, which the forward clears, and the ways' locked flags, which choose the victim and stay as they are, so no single net computes the hit way's lock bit on every database. ``flow/eco/find_lock_loads.py`` therefore masks the lock bit at single load pins: it simulates the A0 netlist and the forwarding RTL's synthesized netlist (``b0-bank-synth``) from the same random register states, half of them set up for a forward, takes each load of a net that carries a way's lock bit whose masking alone brings the register inputs of two seeds closer to that netlist and none further, adds while inputs still differ the load whose mask leaves the fewest differing samples, and stops unless the chosen loads together make every register input, clock-gate enable and macro input equal to it in every sample of both seeds. It was seen to stop on the A0 banks of ``1e53b2a`` and ``768cfde`` with the A0 RTL's own netlist as the reference. The finder's earlier cut, at each net that computes the hit way's lock bit for one or more ways, left paths of that bit around it on that bank, which sign-off's equivalence found (630 registers); the forward no longer uses it. Where the line compare ends in an AND of two or three partial compares, the forward's NAND2 spares take the partial compares, which the setup of the tag macros' address needs. Each spare gate is taken when it is made, near the pins known then, and once every gate is connected each moves to the free spare of its master or SLVT twin nearest the other pins of its nets.
 
 Spare gates
 -----------
