@@ -4,6 +4,7 @@
     localparam int BOUND_SECOND = 5;
     localparam int BOUND_STOPPED = 12;
     localparam int BOUND_STOP_CYCLES = 40;
+    localparam int QUEUED_TRAIN = 16;
 
     int bound_worst = -1;
     int bound_misses = 0;
@@ -495,6 +496,53 @@
       wait_idle(3000, 1'b0, what);
     endtask
 
+    // Cores 2 to 14 own 16 lines of other sets of the bank and release them one a cycle in cycles
+    // t-16 to t-1, which fills the release queue. Core 1 acquires the line of the release at
+    // position target, lag cycles after that release, while the release still waits in the bank.
+    // The acquire must be granted, and no release of the train may raise a protocol error.
+    task automatic bound_queued_waiter(int bank, int target, int lag, int index);
+      word_addr_t lines[QUEUED_TRAIN];
+      int sets[QUEUED_TRAIN] = '{2, 7, 12, 17, 22, 27, 32, 37, 3, 8, 13, 18, 23, 28, 33, 38};
+      int owners[QUEUED_TRAIN];
+      int ids[QUEUED_TRAIN];
+      int releases[QUEUED_TRAIN];
+      int id_acquire;
+      longint start;
+      longint planned;
+      string what;
+      what = $sformatf("acquire in bank %0d of the line of release %0d of a train, %0d cycles behind it", bank, target,
+                       lag);
+      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+        owners[k] = 2 + k % 13;
+        lines[k] = make_addr(bank, sets[k], 12800 + 16 * index + k, 0);
+        ids[k] = acquire(owners[k], lines[k]);
+      end
+      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+        expect_kind(owners[k], ids[k], RSP_GRANT, 2000, what);
+      end
+      wait_idle(3000, 1'b0, what);
+      tick(12);
+
+      start = cycle + 4 + QUEUED_TRAIN;
+      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+        releases[k] = release_lock(owners[k], lines[k], start - QUEUED_TRAIN + k);
+      end
+      planned = start - QUEUED_TRAIN + target + lag;
+      id_acquire = cores[1].push(OP_ACQUIRE, lines[target], '0, 8'h00, -1, planned);
+      expect_kind(1, id_acquire, RSP_GRANT, 200, what);
+      if (cores[1].done(id_acquire)) begin
+        info($sformatf("%s: granted %0d cycles after the acquire", what, latency(1, id_acquire)));
+      end
+      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+        bound_check_launch(what, owners[k], releases[k], start - QUEUED_TRAIN + k);
+      end
+      bound_check_launch(what, 1, id_acquire, planned);
+
+      tick(10);
+      void'(release_lock(1, lines[target]));
+      wait_idle(3000, 1'b0, what);
+    endtask
+
     // one kind of release-bound case, with its own worst latency
     task automatic release_bound_cases(string kind, string hold);
       string figure;
@@ -531,6 +579,14 @@
           index++;
           bound_long_train(k + 4, mix_lengths[k], mixes[k], index);
           index++;
+        end
+      end else if (kind == "queued_waiter") begin
+        figure = kind;
+        for (int target = 8; target <= 14; target += 6) begin
+          for (int lag = 1; lag <= 4; lag++) begin
+            bound_queued_waiter((target + lag) % NUM_BANKS, target, lag, index);
+            index++;
+          end
         end
       end else if (kind == "release_age") begin
         figure = kind;
@@ -594,4 +650,5 @@
       release_bound_cases("release_train", "");
       release_bound_cases("release_age", "");
       release_bound_cases("long_train", "");
+      release_bound_cases("queued_waiter", "");
     endtask

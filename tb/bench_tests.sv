@@ -4619,7 +4619,8 @@ package bench_tests_pkg;
         "ahb": test_ahb();
         "reset": test_reset();
         "stale_tags": test_stale_tags();
-        "held_acquire", "slot_release", "acquire_ahead", "release_train", "release_age", "long_train": test_release_bound();
+        "held_acquire", "slot_release", "acquire_ahead", "release_train", "release_age", "long_train",
+        "queued_waiter": test_release_bound();
         default: fail($sformatf("unknown test %s", test));
       endcase
       finish_run();
