@@ -74,7 +74,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low, released synchronously to ``hclk`` as AHB-Lite requires. It has no synchronizer inside and must meet the AHB-Lite input budget.
 
-The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
+The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the views of release 1.0. Those of the current layouts are not built yet, and the project's flat check reads their latest sink at 701.3 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The latency that the chip's clock tree sees at each clock pin is the clock tree 
      - 67.9 ps
      - 77.7 ps
 
-The plan limits the insertion delay of ``clk`` to 646 ps at SS, so the latest figure misses its limit (see Known misses). The bank's own view gives 170.3 to 238.8 ps at SS from its clock pin.
+The plan limits the insertion delay of ``clk`` to 646 ps at SS, so the latest figure misses its limit (see Known misses). The bank's own view of the current layout gives 184.8 to 232.3 ps at SS from its clock pin.
 
 Both clocks must run while either reset is asserted. ``rst_n`` passes a two-flop synchronizer and a pipeline of reset flops, five flops deep from the pin to the leaves of the top and one more inside each bank. ``rst_n`` also resets the miss unit's end of the link, so the chip must apply it to the miss unit and the block together.
 
@@ -209,7 +209,7 @@ The B0 changes are made from these spares, and every later metal-only change mus
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their figures from the release run of release 1.0 (run record "Release run of make signoff"). B0 adds no miss of its own: the B0 bank meets setup and hold at every corner, and the B0 top has the A0 top's figures. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout": the bank's from its whole run, and the top's from sign-off's slack check after its timing ECO and from the project's own checks, since the top's whole run had not ended. The B0 bank meets setup and hold at every corner, and the B0 top, made on the A0 top, has not been signed off on these layouts. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -219,23 +219,19 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
      - A0 figure
      - Effect on the chip
    * - Top setup at SS
-     - -136.9 ps at 1,771 endpoints after one ECO round, -102.9 ps after two in an earlier clean run
+     - -114.2 ps at 1,709 endpoints after one ECO round
      - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
    * - Flat timing of both levels
-     - -132.5 ps setup at SS, -0.9 ps hold at FF
-     - The request crossbar, and hold at FF by 0.9 ps, which each level meets alone (the bank +10.1 ps, the top +3.8 ps). The flat check takes its input budgets' reference from the registers of both levels and one reference for both corners, so it reads these paths worse than the block's own views do.
+     - -113.2 ps setup at SS, hold met (+6.3 ps at FF)
+     - The request crossbar, as the top alone.
    * - Insertion delay of ``clk``
-     - 737.1 ps at SS, flat, against 646 ps
+     - 701.3 ps at SS, flat, against 646 ps
      - The chip's tree must balance the cores' registers to a later latency than planned.
-   * - Skew inside the bank
-     - 77.2 ps at SS against 60 ps
-     - The bank's gated trees stand about 20 ps after its free leaves, and one data macro's clock 15 ps ahead of the others. The bank's own timing view includes it, and the bank meets setup and hold with it.
-   * - Release-to-grant bound
-     - 7, 10 and 37 cycles in three listed bench cases, 7 in a fourth
-     - An acquire of the released line held ahead of the release (behind a tag write, a fill, or an output-queue credit of a stopped core), and a hand-off release in the release slot, give more than the specified 6 cycles.
    * - Die area
      - 315,917 um2 against 230,000 um2
      - The chip's floorplan must reserve the routed outline.
+
+The release-to-grant bound holds within the conditions of the interface specification, section Latency, which limit the releases for the bank launched before the release. A train of more than 20 releases for one bank in 40 cycles, or an acquire of the released line that reaches the bank from a busy port queue just ahead of the release, can delay the grant beyond 6 cycles.
 
 Views
 -----
@@ -257,7 +253,7 @@ Views
      - Abstract with the outline, signal pins, supply straps as supply pins and obstructions. The top's is written from its final database in the slow view session, the bank's by the bank's view step.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - Timing model of each level in functional mode at SS, TT and FF, one corner a session. The top's is written from its final database with sign-off's extraction and the bank's view of the same corner. The bank's is the bank's own view, written with the layout flow's extraction, which the top was laid out and signed off with.
+     - Timing model of each level in functional mode at SS, TT and FF, one corner a session. The top's is written from its final database with sign-off's extraction and the bank's view of the same corner. The bank's is the bank's own view, which the top was laid out and signed off with. A0's is written with the layout flow's extraction of the bank, and B0's with sign-off's extraction of the B0 bank, and the manifest names the extraction of each.
    * - Netlist
      - ``tywyn_l1.v``, ``tywyn_bank.v``
      - The final Verilog netlist of each level. The top instantiates the bank eight times.

@@ -60,6 +60,11 @@ mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     met 
 CI rehearsal 1e53b2a, routed top          routed, slack -153.8    -61.1     -41.1    n/a          n/a       OPEN: listed misses    `mends`_
 B0 bank on 1e53b2a, lock-bit loads        whole run     +2.8      0         +10.1    n/a          pass      OPEN: die area         `B0 lock loads`_
 mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     +17.5    141          pass      OPEN: setup, area      `B0 lock loads`_
+release queue trial bank, refined spares  GDS, slack    +12.5     0         +7.9     n/a          n/a       B0 -66.8 to -8.1 ps    `release queue`_
+release queue trial bank, 30 ps reserve   GDS, slack    +6.2      0         +9.2     n/a          n/a       B0 +6.2 ps, skew 77.4  `release queue`_
+make signoff 768cfde, A0 bank             whole run     +13.7     0         +10.1    n/a          pass      FAIL: mutants 80%      `release queue`_
+make signoff 768cfde, B0 bank             whole run     +12.9     0         +10.1    n/a          pass      FAIL: mutants 80%      `release queue`_
+make signoff 768cfde, A0 top, ECO 1       eco, slack    -114.2    -63.6     +15.1    n/a          n/a       whole run unended      `release queue`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -89,3 +94,4 @@ mended top 1e53b2a, A0, ECO round 1       whole run     -104.6    -17.1     +17.
 .. _release run: 2026-12-26-release.rst
 .. _mends: 2026-12-26-mends.rst
 .. _B0 lock loads: 2026-12-27-b0-lock-loads.rst
+.. _release queue: 2026-12-27-release-queue.rst

@@ -10,6 +10,7 @@ tywyn_bank,bench_held_acquire_tag_buffer_cycles,6
 tywyn_bank,bench_link_out_beats_per_cycle,1
 tywyn_bank,bench_link_share_max,0.125
 tywyn_bank,bench_link_share_min,0.125
+tywyn_bank,bench_long_train_cycles,5
 tywyn_bank,bench_read_hit_cycles,7
 tywyn_bank,bench_refusal_bit_cleared,0
 tywyn_bank,bench_refusal_bit_set,0
@@ -23,18 +24,18 @@ tywyn_bank,bench_slot_release_cycles,6
 tywyn_bank,bench_workload_end_ns,5264
 tywyn_bank,bench_workload_start_ns,1860
 tywyn_bank,bench_write_hit_cycles,6
-tywyn_bank,cell_area_um2,5135.67
+tywyn_bank,cell_area_um2,5210.22
 tywyn_bank,core_area_um2,22303.4
 tywyn_bank,die_area_um2,22627.2
 tywyn_bank,excepted_endpoints,0
 tywyn_bank,exceptions,6
-tywyn_bank,hold_slack_ns,0.0101
+tywyn_bank,hold_slack_ns,0.010094
 tywyn_bank,period_ns,0.851
-tywyn_bank,power_mw,51.2498
-tywyn_bank,setup_slack_ns,0.002845
-tywyn_bank,synth_cells,26821
-tywyn_bank,timed_endpoints,37413
-tywyn_bank,wire_length_um,339629
+tywyn_bank,power_mw,51.3522
+tywyn_bank,setup_slack_ns,0.013664
+tywyn_bank,synth_cells,27832
+tywyn_bank,timed_endpoints,38475
+tywyn_bank,wire_length_um,362429
 tywyn_bank_b0,bench_acquire_after_release_cycles,5
 tywyn_bank_b0,bench_acquire_ahead_cycles,6
 tywyn_bank_b0,bench_acquire_hit_cycles,5
@@ -46,6 +47,7 @@ tywyn_bank_b0,bench_held_acquire_tag_buffer_cycles,6
 tywyn_bank_b0,bench_link_out_beats_per_cycle,1
 tywyn_bank_b0,bench_link_share_max,0.125
 tywyn_bank_b0,bench_link_share_min,0.125
+tywyn_bank_b0,bench_long_train_cycles,5
 tywyn_bank_b0,bench_read_hit_cycles,7
 tywyn_bank_b0,bench_refusal_bit_cleared,0
 tywyn_bank_b0,bench_refusal_bit_set,0
@@ -59,18 +61,18 @@ tywyn_bank_b0,bench_slot_release_cycles,6
 tywyn_bank_b0,bench_workload_end_ns,5264
 tywyn_bank_b0,bench_workload_start_ns,1860
 tywyn_bank_b0,bench_write_hit_cycles,6
-tywyn_bank_b0,cell_area_um2,5135.67
+tywyn_bank_b0,cell_area_um2,5210.22
 tywyn_bank_b0,core_area_um2,22303.4
 tywyn_bank_b0,die_area_um2,22627.2
 tywyn_bank_b0,excepted_endpoints,0
 tywyn_bank_b0,exceptions,6
-tywyn_bank_b0,hold_slack_ns,0.0101
+tywyn_bank_b0,hold_slack_ns,0.010094
 tywyn_bank_b0,period_ns,0.851
-tywyn_bank_b0,power_mw,51.2505
-tywyn_bank_b0,setup_slack_ns,0.002843
-tywyn_bank_b0,synth_cells,26655
-tywyn_bank_b0,timed_endpoints,37413
-tywyn_bank_b0,wire_length_um,339866
+tywyn_bank_b0,power_mw,51.3529
+tywyn_bank_b0,setup_slack_ns,0.012912
+tywyn_bank_b0,synth_cells,27812
+tywyn_bank_b0,timed_endpoints,38475
+tywyn_bank_b0,wire_length_um,362619
 tywyn_l1,bench_acquire_after_release_cycles,7
 tywyn_l1,bench_acquire_ahead_cycles,6
 tywyn_l1,bench_acquire_hit_cycles,5
