@@ -101,7 +101,7 @@ The top's global route ended at -146.8 ps (estimates) and its first sign-off rea
   fail setup/func/SS: -0.11417 ns (at least 0), g_port[1].u_port.head_release[7]$_DFFE_PP_/QN to u_bank7/req_wdata[8]; 1709 of 30506 endpoints miss, by 63.55 ns in all [open: ...]
   figures: period_ns=0.851 setup_slack_ns=-0.11417 hold_slack_ns=0.015118
 
-The B0 bank's views, written from its whole run's extraction, give a minimum period of 845.9 ps, so the B0 top's reading of each bank's clock pin is met by that view; the B0 top's sign-off run has not read it yet. The B0 top took 19 spare gates and 2 spare flops. The equivalence tool proves both A0 levels equal to their RTL (EQUIVALENT, 11 s and 27 s).
+The B0 bank's views, written from its whole run's extraction, give a minimum period of 845.9 ps, so the B0 top's reading of each bank's clock pin is met by that view; the B0 top's sign-off run has not read it yet. The B0 top took 19 spare gates and 2 spare flops. The equivalence tool proves both A0 levels equal to their RTL (EQUIVALENT, 11 s and 27 s) and the B0 bank equal to the forwarding RTL (14 s).
 
 Own checks
 ~~~~~~~~~~

@@ -13,7 +13,7 @@ The RTL changed after the layouts of `1e53b2a` in commit `b34564d`: the bank lan
 Neither revision is signed off.
 
 * A0 bank: SIGNOFF FAIL on mutants (24 of 30 caught, 85% needed) and OPEN on its die-area goal, 25 checks passing. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
-* B0 bank: SIGNOFF FAIL on mutants (the same six survivors) and OPEN on the die-area goal of the A0 outline, 26 checks passing: equiv against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +12.9 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 24 spare gates. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
+* B0 bank: SIGNOFF FAIL on mutants (the same six survivors) and OPEN on the die-area goal of the A0 outline, 26 checks passing: equiv against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +12.9 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
 * A0 top: after one ECO round, setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar, hold met in every mode and corner (+15.1 ps at FF). Its whole run had not ended.
 * B0 top: made with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank; not yet signed off.
 * The own checks of A0 pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.4 ps), the spares and the channels, and fail the bank's utilization (50.5% against 62%) and the insertion delay (701.3 ps against 646 ps).
@@ -37,7 +37,7 @@ Neither revision is signed off.
 | DRC, LVS | kit's deck, pins traced | pass, pass | not read |
 | Coverage | 90% lines and branches | pass | |
 | Mutants | 85% of 30, 70% of 20 control | 80%, **open** | not read |
-| Equivalence, final netlist against RTL | equivalent | sign-off equiv pass (A0 and B0) | |
+| Equivalence tool, final netlist against RTL | equivalent | equivalent (A0, and B0 against the forwarding RTL) | equivalent (A0) |
 
 ## Release 1.0
 
