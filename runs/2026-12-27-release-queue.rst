@@ -101,7 +101,7 @@ The top's global route ended at -146.8 ps (estimates) and its first sign-off rea
   fail setup/func/SS: -0.11417 ns (at least 0), g_port[1].u_port.head_release[7]$_DFFE_PP_/QN to u_bank7/req_wdata[8]; 1709 of 30506 endpoints miss, by 63.55 ns in all [open: ...]
   figures: period_ns=0.851 setup_slack_ns=-0.11417 hold_slack_ns=0.015118
 
-The B0 bank's views, written from its whole run's extraction, give a minimum period of 845.9 ps, so the B0 top's reading of each bank's clock pin is met by that view; the B0 top's sign-off run has not read it yet. The B0 top took 19 spare gates and 2 spare flops. The equivalence tool proves both A0 levels equal to their RTL (EQUIVALENT, 11 s and 27 s) and the B0 bank equal to the forwarding RTL (14 s).
+The B0 bank's views, written from its whole run's extraction, give a minimum period of 845.9 ps, so the B0 top's reading of each bank's clock pin is met by that view; the B0 top's sign-off run has not read it yet. The B0 top took 19 spare gates and 2 spare flops. The equivalence tool proves both A0 levels equal to their RTL (EQUIVALENT, 11 s and 27 s) and the B0 bank equal to the forwarding RTL (14 s). On the B0 top it again gives no verdict (INCONCLUSIVE after 843 s), as listed.
 
 Own checks
 ~~~~~~~~~~
@@ -130,6 +130,6 @@ flat setup at SS            -102.8 ps               -113.2 ps               0
 Not run or not read
 -------------------
 
-* The A0 top's whole run (started 12:34) had not ended, and the B0 top's whole run, the equivalence proofs of B0, the device-layer XOR, the hand-off views of both revisions and the B0 own checks, which follow it or read it, had not run or ended when this record was committed.
+* The A0 top's whole run (started 12:34) had not ended, and the B0 top's whole run, the device-layer XOR (started 12:50), the hand-off views of both revisions and the B0 own checks, which follow it or read it, had not run or ended when this record was committed.
 * Random seeds 4 and 5 of the testbench, which are not in its list, fail the bound's assertion on the mended RTL as on the RTL before it: an acquire of the released line reaches the bank from its port queue one cycle ahead of the release.
 * The release queue's limit of 20 releases was measured with trains launched one a cycle; a train with gaps was not built.
