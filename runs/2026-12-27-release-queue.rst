@@ -127,6 +127,8 @@ insertion delay             706.5 ps                701.3 ps                646 
 flat setup at SS            -102.8 ps               -113.2 ps               0
 =========================== ======================= ======================= ==============
 
+Sign-off's mutation check of the top, run alone at ``5c46cdc`` (``--only mutants``), caught 24 of 30 and 14 of 20 of the control draw. Its survivors include the release queue's choice of the oldest flagged entry and the bank's release acceptance with ``req_release_ready`` held at 1, besides two response arbiters, the reset synchronizer's test-mode bypass and the data merge's address compare. Of the A0 top's whole run, design, bench, coverage, equiv, rtl, gatesim, crossings, corners and power had passed and slack was OPEN on the listed setup miss when this record was committed.
+
 Not run or not read
 -------------------
 

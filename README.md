@@ -14,7 +14,7 @@ Neither revision is signed off.
 
 * A0 bank: SIGNOFF FAIL on mutants (24 of 30 caught, 85% needed) and OPEN on its die-area goal, 25 checks passing. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
 * B0 bank: SIGNOFF FAIL on mutants (the same six survivors) and OPEN on the die-area goal of the A0 outline, 26 checks passing: equiv against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +12.9 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
-* A0 top: after one ECO round, setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar, hold met in every mode and corner (+15.1 ps at FF). Its whole run had not ended.
+* A0 top: after one ECO round, setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar, hold met in every mode and corner (+15.1 ps at FF). Its whole run had not ended; of its checks that had, design, bench, coverage, equiv, rtl, gatesim, crossings, corners and power pass and slack is OPEN on the listed setup miss. Sign-off's mutation check of the top, run alone, catches 24 of 30 (85% needed) and 14 of 20 of the control draw.
 * B0 top: made with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank; not yet signed off.
 * The own checks of A0 pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.4 ps), the spares and the channels, and fail the bank's utilization (50.5% against 62%) and the insertion delay (701.3 ps against 646 ps).
 
@@ -36,7 +36,7 @@ Neither revision is signed off.
 | Power | | 51.4 mW | not read |
 | DRC, LVS | kit's deck, pins traced | pass, pass | not read |
 | Coverage | 90% lines and branches | pass | |
-| Mutants | 85% of 30, 70% of 20 control | 80%, **open** | not read |
+| Mutants | 85% of 30, 70% of 20 control | 80%, **open** | 80%, **open** (control 70%) |
 | Equivalence tool, final netlist against RTL | equivalent | equivalent (A0, and B0 against the forwarding RTL) | equivalent (A0) |
 
 ## Release 1.0
@@ -49,7 +49,7 @@ Open, with their causes in the run records:
 
 * The A0 top's whole run on the layouts of `768cfde` had not ended, and the B0 top's had not started, when this commit was made; the equivalence tool's proofs and the device-layer XOR run beside the A0 top's whole run. The A0 and B0 hand-off views of these layouts are not built yet, since they read those runs.
 * Top setup on the request crossbar (−114.2 ps at 1,709 endpoints after one ECO round on the layout of `768cfde`, −104.6 ps at 892 on that of `1e53b2a`, −136.9 ps at 1,771 in the release run). The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The ECO rounds stop once sign-off reads hold met.
-* Mutants of the bank: 24 of 30 caught in A0 and B0 against 85%. Four survivors lie in the new release slot and release queue, two of them have no test yet, and the `queued_waiter` cases catch the other two only when the mutation is applied to every instance of its loop; two more cannot be seen at the ports (`tb/README.rst`, section Mutants).
+* Mutants: 24 of 30 caught at the bank (A0 and B0) and at the top against 85%. Four survivors lie in the new release slot and release queue, two of them have no test yet, and the `queued_waiter` cases catch the other two only when the mutation is applied to every instance of its loop; two more cannot be seen at the ports (`tb/README.rst`, section Mutants).
 * Insertion delay: 701.3 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 206 to 249 ps of it.
 * Utilization of the bank: 50.5% against 62%; the bank routes reliably only at its wider core.
 * Flat timing of both levels: the request crossbar at SS, as the top alone.
