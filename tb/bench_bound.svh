@@ -5,6 +5,7 @@
     localparam int BOUND_STOPPED = 12;
     localparam int BOUND_STOP_CYCLES = 40;
     localparam int QUEUED_TRAIN = 16;
+    localparam int QUEUED_TRAIN_LONG = 26;
 
     int bound_worst = -1;
     int bound_misses = 0;
@@ -496,50 +497,64 @@
       wait_idle(3000, 1'b0, what);
     endtask
 
-    // Cores 2 to 14 own 16 lines of other sets of the bank and release them one a cycle in cycles
-    // t-16 to t-1, which fills the release queue. Core 1 acquires the line of the release at
-    // position target, lag cycles after that release, while the release still waits in the bank.
-    // The acquire must be granted, and no release of the train may raise a protocol error.
-    task automatic bound_queued_waiter(int bank, int target, int lag, int index);
-      word_addr_t lines[QUEUED_TRAIN];
-      int sets[QUEUED_TRAIN] = '{2, 7, 12, 17, 22, 27, 32, 37, 3, 8, 13, 18, 23, 28, 33, 38};
-      int owners[QUEUED_TRAIN];
-      int ids[QUEUED_TRAIN];
-      int releases[QUEUED_TRAIN];
-      int id_acquire;
+    // Cores 2 to 14 own the lines of a train of length releases of other sets of the bank, and
+    // release them one a cycle in cycles t-length to t-1. Cores 1, 0 and 15 in turn acquire the
+    // line of the release at each position of targets, lag cycles after that release, while the
+    // release still waits in the bank. Every acquire must be granted, and no release of the train
+    // may raise a protocol error.
+    task automatic bound_queued_waiter(int bank, int length, int targets[$], int lag, int tag_base);
+      word_addr_t lines[QUEUED_TRAIN_LONG];
+      int sets[16] = '{2, 7, 12, 17, 22, 27, 32, 37, 3, 8, 13, 18, 23, 28, 33, 38};
+      int waiters[3] = '{1, 0, 15};
+      int owners[QUEUED_TRAIN_LONG];
+      int ids[QUEUED_TRAIN_LONG];
+      int releases[QUEUED_TRAIN_LONG];
+      int acquires[3];
       longint start;
-      longint planned;
+      longint planned[3];
       string what;
-      what = $sformatf("acquire in bank %0d of the line of release %0d of a train, %0d cycles behind it", bank, target,
-                       lag);
-      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+      what = $sformatf("acquire in bank %0d of the line of release", bank);
+      foreach (targets[n]) begin
+        what = {what, $sformatf(" %0d", targets[n])};
+      end
+      what = $sformatf("%s of a train of %0d, %0d cycles behind it", what, length, lag);
+      for (int k = 0; k < length; k++) begin
         owners[k] = 2 + k % 13;
-        lines[k] = make_addr(bank, sets[k], 12800 + 16 * index + k, 0);
+        lines[k] = make_addr(bank, sets[k % 16], tag_base + k, 0);
         ids[k] = acquire(owners[k], lines[k]);
       end
-      for (int k = 0; k < QUEUED_TRAIN; k++) begin
+      for (int k = 0; k < length; k++) begin
         expect_kind(owners[k], ids[k], RSP_GRANT, 2000, what);
       end
       wait_idle(3000, 1'b0, what);
       tick(12);
 
-      start = cycle + 4 + QUEUED_TRAIN;
-      for (int k = 0; k < QUEUED_TRAIN; k++) begin
-        releases[k] = release_lock(owners[k], lines[k], start - QUEUED_TRAIN + k);
+      start = cycle + 4 + length;
+      for (int k = 0; k < length; k++) begin
+        releases[k] = release_lock(owners[k], lines[k], start - length + k);
       end
-      planned = start - QUEUED_TRAIN + target + lag;
-      id_acquire = cores[1].push(OP_ACQUIRE, lines[target], '0, 8'h00, -1, planned);
-      expect_kind(1, id_acquire, RSP_GRANT, 200, what);
-      if (cores[1].done(id_acquire)) begin
-        info($sformatf("%s: granted %0d cycles after the acquire", what, latency(1, id_acquire)));
+      foreach (targets[n]) begin
+        planned[n] = start - length + targets[n] + lag;
+        acquires[n] = cores[waiters[n]].push(OP_ACQUIRE, lines[targets[n]], '0, 8'h00, -1, planned[n]);
       end
-      for (int k = 0; k < QUEUED_TRAIN; k++) begin
-        bound_check_launch(what, owners[k], releases[k], start - QUEUED_TRAIN + k);
+      foreach (targets[n]) begin
+        expect_kind(waiters[n], acquires[n], RSP_GRANT, 200, what);
+        if (cores[waiters[n]].done(acquires[n])) begin
+          info($sformatf("%s: core %0d granted %0d cycles after the acquire", what, waiters[n],
+                         latency(waiters[n], acquires[n])));
+        end
       end
-      bound_check_launch(what, 1, id_acquire, planned);
+      for (int k = 0; k < length; k++) begin
+        bound_check_launch(what, owners[k], releases[k], start - length + k);
+      end
+      foreach (targets[n]) begin
+        bound_check_launch(what, waiters[n], acquires[n], planned[n]);
+      end
 
       tick(10);
-      void'(release_lock(1, lines[target]));
+      foreach (targets[n]) begin
+        void'(release_lock(waiters[n], lines[targets[n]]));
+      end
       wait_idle(3000, 1'b0, what);
     endtask
 
@@ -581,10 +596,26 @@
           index++;
         end
       end else if (kind == "queued_waiter") begin
+        int groups[3][3] = '{'{6, 12, 18}, '{8, 14, 20}, '{10, 16, -1}};
         figure = kind;
         for (int target = 8; target <= 14; target += 6) begin
           for (int lag = 1; lag <= 4; lag++) begin
-            bound_queued_waiter((target + lag) % NUM_BANKS, target, lag, index);
+            bound_queued_waiter((target + lag) % NUM_BANKS, QUEUED_TRAIN, '{target}, lag, 12800 + 16 * index);
+            index++;
+          end
+        end
+        // Trains of 26 fill the queue in entry order, with the release at position 6 + 2e in entry e,
+        // and keep releases waiting at the crossbar while the queue and the slot are full.
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          foreach (groups[g]) begin
+            int targets[$];
+            targets.delete();
+            foreach (groups[g][n]) begin
+              if (groups[g][n] >= 0) begin
+                targets.push_back(groups[g][n]);
+              end
+            end
+            bound_queued_waiter(bank, QUEUED_TRAIN_LONG, targets, 1, 14000 + 32 * index);
             index++;
           end
         end
