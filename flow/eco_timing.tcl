@@ -153,6 +153,53 @@ set before [cells]
 repair_design -slew_margin 0 -cap_margin 0
 report_change "slew and load repair" $before
 
+# Sign-off's timer reads slews on long nets up to 80 ps above this tool's
+# (324 ps against 243 ps at one scan enable branch of the top), so repair
+# alone cannot see them. Each pin that sign-off's last reading puts within
+# the margin of its slew limit gets a stronger driver on its net.
+if {[info exists ::env(ECO_SLEW_REPORTS)]} {
+  set before [cells]
+  set slew_pins [dict create]
+  foreach path $::env(ECO_SLEW_REPORTS) {
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+        if {$slack * 1000.0 < $::env(ECO_SLEW_MARGIN) && (![dict exists $slew_pins $pin] || $slack < [dict get $slew_pins $pin])} {
+          dict set slew_pins $pin $slack
+        }
+      } elseif {$line ne "" && $line ne "max slew" && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] && ![regexp {^-+$} $line]} {
+        utl::error ECO 40 "unread line in $path: $line"
+      }
+    }
+    close $report
+  }
+  dict for {pin slack} $slew_pins {
+    set driver ""
+    set load [$block findITerm $pin]
+    if {$load ne "NULL" && [$load getNet] ne "NULL"} {
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    set stronger ""
+    if {[regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+      set stronger [expr {$kind eq "BUF" ? $::env(ECO_SLEW_BUFFER) : $::env(ECO_SLEW_INVERTER)}]_ASAP7_75t_$vt
+    }
+    if {$stronger eq "" || $stronger eq $master} {
+      utl::warn ECO 41 [format "%s: %.1f ps of slew slack, and its driver %s is not a buffer or inverter to strengthen." \
+        $pin [expr {$slack * 1000.0}] $master]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $stronger]
+    utl::info ECO 42 [format "%s: %.1f ps of slew slack, driver %s from %s to %s." $pin [expr {$slack * 1000.0}] \
+      [$driver getName] $master $stronger]
+  }
+  report_change "slew from sign-off" $before
+}
+
 # setup by sizing alone
 if {$setup_misses > 0} {
   set before [cells]

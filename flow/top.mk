@@ -89,6 +89,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/tywyn_l1
 TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_CORNERS ?= SS TT FF
 TOP_ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+TOP_ECO_SLEW_MARGIN ?= 10
 top_signoff_libraries = $(foreach library,$(1),$(firstword $(wildcard $(TOP_SIGNOFF)/liberty$(library)) $(library)))
 TOP_ECO_SETTINGS = ECO_INPUT_DB=$(TOP_ECO_INPUT) ECO_PARASITICS=$(TOP_SIGNOFF)/parasitics \
   ECO_CORNERS="$(TOP_ECO_CORNERS)" ECO_MODES="func shift capture" ECO_SDC_DIR=$(ROOT)/constraints/tywyn_l1 \
@@ -96,7 +97,9 @@ TOP_ECO_SETTINGS = ECO_INPUT_DB=$(TOP_ECO_INPUT) ECO_PARASITICS=$(TOP_SIGNOFF)/p
   ECO_LIBERTY_TT="$(call top_signoff_libraries,$(subst _SS_,_TT_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_typ.lib" \
   ECO_LIBERTY_FF="$(call top_signoff_libraries,$(subst _SS_,_FF_,$(TOP_SS_LIBERTY))) $(BANK_VIEWS)/tywyn_bank_fast.lib" \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
-  ECO_DELAY_CELLS_PER_END=4 ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_FINISH=$(ECO_ROUTE_FINISH)
+  ECO_DELAY_CELLS_PER_END=4 ECO_SLEW_REPORTS="$(wildcard $(TOP_SIGNOFF)/timing/*/*/max_slew.rpt)" \
+  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_BUFFER=BUFx6f ECO_SLEW_INVERTER=INVx6 \
+  ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_FINISH=$(ECO_ROUTE_FINISH)
 
 # The timing of the routed top as the ECO reads it, changing nothing:
 # make -f flow/top.mk top-eco-read [TOP_ECO_ROUND=N] [TOP_ECO_CORNERS=FF]
@@ -110,7 +113,9 @@ top-eco-read:
 top-eco:
 	test -s $(TOP_ECO_INPUT) || (echo "no routed top database $(TOP_ECO_INPUT)"; false)
 	for corner in SS TT FF; do \
-	  test -s $(TOP_SIGNOFF)/parasitics/$$corner.spef || { echo "no sign-off parasitics $$corner.spef"; exit 1; }; done
+	  test -s $(TOP_SIGNOFF)/parasitics/$$corner.spef || { echo "no sign-off parasitics $$corner.spef"; exit 1; }; \
+	  for mode in func shift capture; do test -s $(TOP_SIGNOFF)/timing/$$mode/$$corner/max_slew.rpt || \
+	    { echo "no sign-off slew reading timing/$$mode/$$corner/max_slew.rpt"; exit 1; }; done; done
 	grep -q "$$(sha256sum < $(TOP_ECO_READ) | cut -d' ' -f1)" $(TOP_SIGNOFF)/report.json || \
 	  { echo "sign-off's last run did not read the layout $(TOP_ECO_READ) of ECO round $(TOP_ECO_ROUND)"; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS)
