@@ -54,7 +54,7 @@ Supplies
 
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. The block's supply pins are its M9 straps, 1.6 um wide and running the full height of the core (y from 0.531 to 396.909 um). Each net has a strap every 5.4 um, the two nets alternate, and there are 147 ``VDD`` and 148 ``VSS`` straps. The chip's grid must reach the straps along their length. Inside the block M8 crosses the M9 straps, M6 and M7 straps tie them to the banks' M5 supply pins, and each bank has M1 and M2 rails and M3 and M5 straps.
 
-The block's budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. The A0 sign-off runs read 0.92% inside the bank and 0.86% on ``VDD`` and 0.81% on ``VSS`` in the top, with the workload's power at TT (51.1 mW a bank, 471 mW for the block). Any drop in the chip's grid above the M9 pins comes on top of the budget.
+The block's budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. The A0 sign-off runs of the layouts of the run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO" read 0.92% inside the bank and 0.98% on ``VDD`` and 0.84% on ``VSS`` in the top, with the workload's power at TT (51.4 mW a bank, 477 mW for the block). Any drop in the chip's grid above the M9 pins comes on top of the budget.
 
 Clocks and resets
 -----------------
@@ -74,7 +74,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low, released synchronously to ``hclk`` as AHB-Lite requires. It has no synchronizer inside and must meet the AHB-Lite input budget.
 
-The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the views of release 1.0. Those of the current layouts are not built yet, and the project's flat check reads their latest sink at 701.3 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
+The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the A0 views of the layouts of the run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO". The B0 views differ by at most 0.8 ps, and the project's flat check reads the latest sink at 701.3 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -86,22 +86,22 @@ The latency that the chip's clock tree sees at each clock pin is the clock tree 
      - ``hclk`` earliest
      - ``hclk`` latest
    * - SS
-     - 591.4 ps
-     - 717.0 ps
-     - 100.7 ps
-     - 112.7 ps
+     - 599.0 ps
+     - 696.4 ps
+     - 95.0 ps
+     - 106.9 ps
    * - TT
-     - 504.6 ps
-     - 600.5 ps
-     - 80.3 ps
-     - 88.6 ps
+     - 503.3 ps
+     - 586.0 ps
+     - 75.9 ps
+     - 87.2 ps
    * - FF
-     - 455.7 ps
-     - 548.2 ps
-     - 67.9 ps
-     - 77.7 ps
+     - 450.4 ps
+     - 535.3 ps
+     - 63.6 ps
+     - 79.1 ps
 
-The plan limits the insertion delay of ``clk`` to 646 ps at SS, so the latest figure misses its limit (see Known misses). The bank's own view of the current layout gives 184.8 to 232.3 ps at SS from its clock pin.
+The plan limits the insertion delay of ``clk`` to 646 ps at SS, so the latest figure misses its limit (see Known misses). The bank's own view gives 184.8 to 232.3 ps at SS from its clock pin.
 
 Both clocks must run while either reset is asserted. ``rst_n`` passes a two-flop synchronizer and a pipeline of reset flops, five flops deep from the pin to the leaves of the top and one more inside each bank. ``rst_n`` also resets the miss unit's end of the link, so the chip must apply it to the miss unit and the block together.
 
@@ -185,7 +185,7 @@ Scan and test modes
      - 1
      - both 10 ns
 
-Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as in the interface specification, section Scan ports. Bits 15:0 are the bank chains, two per bank, with 5,739 flops in each bank. Bits 17:16 are the top's ``clk`` chains and bit 18 its ``hclk`` chain, with 14,072 flops between them. The chip connects the chains to its test controller, and chain 18 must be shifted with ``hclk``. In test mode ``rst_n`` reaches the reset root directly, so the tester asserts the core-domain reset from the pin. In functional mode ``scan_en`` and ``test_mode`` must be tied low or driven low by the test controller.
+Each of the 19 chains has its own ``scan_in`` and ``scan_out`` bit, numbered as in the interface specification, section Scan ports. Bits 15:0 are the bank chains, two per bank, with 5,917 flops in each bank. Bits 17:16 are the top's ``clk`` chains and bit 18 its ``hclk`` chain, with 14,200 flops between them. The chip connects the chains to its test controller, and chain 18 must be shifted with ``hclk``. In test mode ``rst_n`` reaches the reset root directly, so the tester asserts the core-domain reset from the pin. In functional mode ``scan_en`` and ``test_mode`` must be tied low or driven low by the test controller.
 
 Spare cells
 -----------
@@ -200,16 +200,16 @@ The B0 changes are made from these spares, and every later metal-only change mus
      - Spares
      - Mix
    * - ``tywyn_bank``
-     - 825, 2.51% of 32,912 instances; 806 left after B0
-     - 131 AO22 (65 SLVT), 66 AOI22, 73 OAI22 (7 SLVT), 87 NAND2 (21 SLVT), 80 NOR2 (14 SLVT), 66 XNOR2, 190 inverters (58 SLVT), 66 buffers and 66 tie-high cells, with 79 tie-low cells that hold the groups' inputs. The SLVT groups stand at the B0 forward's hook points, which the layout finds in the placed netlist, and beside the lock buffer. B0 takes 19 of them. The bank has no spare flop. These are the counts of the bank of commit ``6020bba`` (run record "B0 reserve in the A0 bank"), which the release run rebuilt unchanged.
+     - 910, 2.53% of 35,947 instances; 886 left after B0
+     - 143 AO22 (70 SLVT), 73 AOI22, 81 OAI22 (8 SLVT), 97 NAND2 (24 SLVT), 89 NOR2 (16 SLVT), 73 XNOR2, 208 inverters (62 SLVT), 73 buffers and 73 tie-high cells, with 87 tie-low cells that hold the groups' inputs. The SLVT groups stand at the B0 forward's hook points, which the layout finds in the placed netlist, and beside the lock buffer. B0 takes 24 of them. The bank has no spare flop. These are the counts of the bank of the run record "Release queue, bank clock and Vt, and B0 on one new layout".
    * - ``tywyn_l1``
-     - 3,081 free, 2.78% of 110,851 instances outside the banks; B0 takes 17 gates and 2 flops
-     - 305 AO22, 305 AOI22, 305 OAI22, 310 NAND2, 309 NOR2, 305 XNOR2, 607 inverters, 305 buffers, 29 scan flops and 607 tie cells are placed as spares, some of whose groups the spare check does not count as free. These are the cells of the release run's top. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
+     - 3,061, 2.62% of 116,984 instances outside the banks; 3,042 left after B0, which takes 19 gates and 2 flops
+     - 303 AO22, 303 AOI22, 303 OAI22, 308 NAND2, 307 NOR2, 303 XNOR2, 603 inverters, 303 buffers, 29 scan flops and 603 tie cells are placed as spares. These are the cells of the top of the same run record. Two of the flops stand on ungated ``clk`` leaves by the register file and two on ungated ``hclk`` leaves by the AHB-Lite slave.
 
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout": the bank's from its whole run, and the top's from sign-off's slack check after its timing ECO and from the project's own checks, since the top's whole run had not ended. The B0 bank meets setup and hold at every corner, and the B0 top, made on the A0 top, has not been signed off on these layouts. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout", read by the whole sign-off runs of both A0 levels and by the project's own checks (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, which had sign-off's frozen, equivalence, extraction, timing, electrical and LVS checks but no whole run, misses setup at SS by 113.9 ps on the same paths and has the same slew miss. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,9 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
    * - Top setup at SS
      - -114.2 ps at 1,709 endpoints after one ECO round
      - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
+   * - Slew at SS
+     - 0.324 ns against 0.32 ns at ``scan_en_branch_7/A``
+     - One buffer of the scan enable tree, in every mode. Only the scan enable's arrival at the branch's loads is affected, and the timing checks include it.
    * - Flat timing of both levels
      - -113.2 ps setup at SS, hold met (+6.3 ps at FF)
      - The request crossbar, as the top alone.
@@ -236,7 +239,7 @@ The release-to-grant bound holds within the conditions of the interface specific
 Views
 -----
 
-``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of release 1.0 were built by its release run (run record "Release run of make signoff"), each from the layouts and whole sign-off runs of that run. It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of the current layouts were built from the whole sign-off runs of both banks and of the A0 top, and for the B0 top from its last run of chosen checks (extraction, timing, electrical, macros and LVS), which read the B0 layout and the B0 bank's GDS and views (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,10 @@ release queue trial bank, 30 ps reserve   GDS, slack    +6.2      0         +9.2
 make signoff 768cfde, A0 bank             whole run     +13.7     0         +10.1    n/a          pass      FAIL: mutants 80%      `release queue`_
 make signoff 768cfde, B0 bank             whole run     +12.9     0         +10.1    n/a          pass      FAIL: mutants 80%      `release queue`_
 make signoff 768cfde, A0 top, ECO 1       eco, slack    -114.2    -63.6     +15.1    n/a          n/a       whole run unended      `release queue`_
+mutants alone at f771c1a, banks and top   mutants       n/a       n/a       n/a      n/a          n/a       26 of 30 each          `top signoff`_
+A0 top of 768cfde                         whole run     -114.2    -63.6     +15.1    n/a          pass      FAIL: slew, mutants    `top signoff`_
+B0 top of 768cfde, chosen checks          parts         -113.9    -60.4     +14.4    n/a          n/a       LVS, frozen, equiv ok  `top signoff`_
+slew ECO as round 2 on the A0 top, trial  eco, slack    -101.8    -63.1     +14.4    n/a          n/a       electrical 19 of 19    `top signoff`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -95,3 +99,5 @@ make signoff 768cfde, A0 top, ECO 1       eco, slack    -114.2    -63.6     +15.
 .. _mends: 2026-12-26-mends.rst
 .. _B0 lock loads: 2026-12-27-b0-lock-loads.rst
 .. _release queue: 2026-12-27-release-queue.rst
+
+.. _top signoff: 2026-12-27-top-signoff.rst

@@ -84,6 +84,7 @@ tywyn_l1,bench_held_acquire_tag_buffer_cycles,6
 tywyn_l1,bench_link_out_beats_per_cycle,1
 tywyn_l1,bench_link_share_max,0.125
 tywyn_l1,bench_link_share_min,0.125
+tywyn_l1,bench_long_train_cycles,5
 tywyn_l1,bench_read_hit_cycles,7
 tywyn_l1,bench_refusal_bit_cleared,0
 tywyn_l1,bench_refusal_bit_set,0
@@ -97,19 +98,19 @@ tywyn_l1,bench_slot_release_cycles,6
 tywyn_l1,bench_workload_end_ns,5264
 tywyn_l1,bench_workload_start_ns,1860
 tywyn_l1,bench_write_hit_cycles,6
-tywyn_l1,cell_area_um2,15744.8
+tywyn_l1,cell_area_um2,16192.5
 tywyn_l1,core_area_um2,314716
 tywyn_l1,die_area_um2,315917
 tywyn_l1,excepted_endpoints,607
 tywyn_l1,exceptions,17
-tywyn_l1,hold_slack_ns,0.017457
+tywyn_l1,hold_slack_ns,0.015118
 tywyn_l1,max_delays_ns,20.755
 tywyn_l1,period_ns,0.851
-tywyn_l1,power_mw,473.86
-tywyn_l1,setup_slack_ns,-0.104602
+tywyn_l1,power_mw,477.409
+tywyn_l1,setup_slack_ns,-0.114167
 tywyn_l1,synth_cells,53392
 tywyn_l1,timed_endpoints,95629
-tywyn_l1,wire_length_um,2.66169e+06
+tywyn_l1,wire_length_um,2.69026e+06
 tywyn_l1_b0,bench_acquire_after_release_cycles,5
 tywyn_l1_b0,bench_acquire_hit_cycles,5
 tywyn_l1_b0,bench_bank_throughput,0.985

@@ -4,56 +4,61 @@ tywyn-l1 is the shared level-one cache of one 16-core cluster of a network proce
 
 ![routed top](runs/images/tywyn_l1_release_queue.png)
 
-*The A0 top of the run record `runs/2026-12-27-release-queue.rst`: the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The bank of the same run is `runs/images/tywyn_bank_release_queue.png`.*
+*The A0 top of the run record `runs/2026-12-27-release-queue.rst`: the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The bank of the same run is `runs/images/tywyn_bank_release_queue.png`, and the B0 top made on it `runs/images/tywyn_l1_b0_release_queue.png`.*
 
 ## Status
 
-The RTL changed after the layouts of `1e53b2a` in commit `b34564d`: the bank lands every release in slot entry 0 for one cycle and keeps releases that wait in a release queue of eight entries, so a release that hands its line over passes a train of releases that free their lines, and the release-to-grant bound holds behind trains of up to 20 of them (testbench run `long_train`). The interface specification's conditions of the bound now limit earlier releases for the bank to one a cycle and 20 in 40 cycles. The bank's layout hangs its SRAM leaves on the tree's fifth level or below, returns SLVT cells with slack to LVT after routing, and keeps 30 ps of setup reserve where the B0 forward lengthens paths; the B0 forward moves its spare gates nearer their nets and chooses its lock-bit loads on two seeds together, and the B0 bank's views are written from sign-off's extraction. Both levels were laid out again by one `make signoff` from a clean clone of `768cfde` with an empty HOME, with the B0 bank's stage run again at `f60e880`, whose change is the B0 load finder alone (`runs/2026-12-27-release-queue.rst`). Every figure below comes from that record. The A0 top's whole run had not ended when this commit was made, and the B0 top's had not started, so the top's figures are those of sign-off's slack check after the timing ECO and of the own checks. No commit after `768cfde` changes the RTL, a constraint or an A0 flow script.
+The design and its layouts are those of the run record `runs/2026-12-27-release-queue.rst`: the RTL of commit `b34564d`, whose bank lands every release in slot entry 0 for one cycle and keeps releases that wait in a release queue of eight entries, so that the release-to-grant bound holds behind trains of up to 20 releases that free their lines, and both levels laid out by one `make signoff` from a clean clone of `768cfde` with an empty HOME (the B0 bank's stage again at `f60e880`). The tops' sign-off, the mutation checks with the testbench of `f771c1a` and the hand-off views of those layouts are in `runs/2026-12-27-top-signoff.rst`. Every figure below comes from those two records. Commits after `768cfde` change the testbench (trains of 26 in every bank, `f771c1a`) and the top's timing ECO (`d8d69ba`, which strengthens the driver of each pin that sign-off reads within 10 ps of its slew limit); the layouts of these records were made before that ECO change and do not carry it. No commit after `768cfde` changes the RTL or a constraint.
 
 Neither revision is signed off.
 
-* A0 bank: SIGNOFF FAIL on mutants (24 of 30 caught, 85% needed) and OPEN on its die-area goal, 25 checks passing. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
-* B0 bank: SIGNOFF FAIL on mutants (the same six survivors) and OPEN on the die-area goal of the A0 outline, 26 checks passing: equiv against the forwarding RTL, frozen (no cell added, moved, removed or resized), setup at SS +12.9 ps, hold at FF +10.1 ps, the acquire one cycle behind a release of its line in 5 cycles and the release-to-grant bound of 6. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
-* A0 top: after one ECO round, setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar, hold met in every mode and corner (+15.1 ps at FF). Its whole run had not ended; of its checks that had, design, bench, coverage, equiv, rtl, gatesim, crossings, corners and power pass and slack is OPEN on the listed setup miss. Sign-off's mutation check of the top, run alone, catches 24 of 30 (85% needed) and 14 of 20 of the control draw.
-* B0 top: made with 19 spare gates and 2 spare flops on the A0 top and the new B0 bank; not yet signed off.
-* The own checks of A0 pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.4 ps), the spares and the channels, and fail the bank's utilization (50.5% against 62%) and the insertion delay (701.3 ps against 646 ps).
+* A0 bank: its whole run, with the testbench before the trains of 26, ended SIGNOFF FAIL on mutants (24 of 30) and OPEN on its die-area goal, 25 checks passing. With the current testbench, sign-off's mutation check run alone catches 26 of 30 (86.7%, 85% needed), so the bank's remaining miss is the die-area goal; no whole run has read that testbench. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
+* B0 bank: as A0, its whole run FAIL on mutants with the earlier testbench and OPEN on the die-area goal of the A0 outline, 26 checks passing, and its mutation check alone 26 of 30 with the current one: equiv against the forwarding RTL, frozen, setup at SS +12.9 ps, hold at FF +10.1 ps. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
+* A0 top: whole run SIGNOFF FAIL on electrical (the slew at one scan enable branch, 0.324 ns against 0.32 ns) and on mutants (the earlier testbench; 26 of 30 alone with the current one), OPEN on setup, levels and die area, 23 checks passing, DRC and LVS among them. Setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar after one ECO round, hold met in every mode and corner (+15.1 ps at FF), power 477.4 mW, static IR drop 0.98%.
+* B0 top: no whole run; its checks ran in three runs of chosen checks. Frozen (no cell added, moved, removed or resized), equiv, rtl, macros, parasitics and LVS pass; setup at SS −113.9 ps at 1,661 endpoints, hold +14.4 ps at FF, the minimum period at every bank's clock pin met (+5.1 ps), and the same slew miss as A0. 19 spare gates and 2 spare flops.
+* The own checks of both revisions pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps A0, 43.3 ps B0, and within every bank of the flat top), the skew across the hierarchy (81.4 and 81.7 ps), the spares, the channels, scan shift and four-state, and fail the bank's utilization (50.5% against 62%), the insertion delay (701.3 and 701.6 ps against 646 ps) and flat setup at SS (−113.2 ps).
 
-| Target | Limit | A0 bank | A0 top |
-|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | FAIL: mutants; OPEN: die area | not ended |
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | +13.7 ps | −114.2 ps (1,709), **open** |
-| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +15.1 ps at FF |
-| Release to grant | ≤ 6 cycles | 6 in every run and case (long trains 5; held acquires 6, 5, 5; slot 6; acquire ahead 6; release train 5; release age 6) | |
-| Stale tags after `rst_n` | R2, no event, correct data | pass | |
-| Acquire 1 cycle behind a release of its line | A0 7 cycles, B0 5 | 7 (B0 5) | |
-| Read hit, write ack | 7 and 6 cycles | 7 and 6 | |
-| Bank throughput | ≥ 0.95 | 0.985 | |
-| SLVT share | ≤ 28% | 23.3% | 26.9% |
-| Clock skew | 60 ps in a bank, 120 ps across the hierarchy | 43.0 ps | 81.4 ps |
-| Insertion delay | 646 ps | | 701.3 ps, **open** |
-| B0 spare gates | ≤ 30 a change | 24 | 19 gates and 2 flops |
-| Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** |
-| Power | | 51.4 mW | not read |
-| DRC, LVS | kit's deck, pins traced | pass, pass | not read |
-| Coverage | 90% lines and branches | pass | |
-| Mutants | 85% of 30, 70% of 20 control | 80%, **open** | 80%, **open** (control 70%) |
-| Equivalence tool, final netlist against RTL | equivalent | equivalent (A0, and B0 against the forwarding RTL) | equivalent (A0) |
+| Target | Limit | A0 bank | A0 top | B0 |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | FAIL: mutants; OPEN: die area | FAIL: electrical, mutants; OPEN: setup, levels, die area | bank as A0; top in parts |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +13.7 ps | −114.2 ps (1,709), **open** | +12.9 ps; −113.9 ps (1,661) |
+| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +15.1 ps at FF | +10.1 ps; +14.4 ps |
+| Slew, capacitance | kit's limits | pass | 0.324 ns at one pin, **open** | top as A0 |
+| Release to grant | ≤ 6 cycles | 6 in every run and case (long trains 5; held acquires 6, 5, 5; slot 6; acquire ahead 6; release train 5; release age 6) | | |
+| Stale tags after `rst_n` | R2, no event, correct data | pass | | |
+| Acquire 1 cycle behind a release of its line | A0 7 cycles, B0 5 | 7 | | 5 |
+| Read hit, write ack | 7 and 6 cycles | 7 and 6 | | |
+| Bank throughput | ≥ 0.95 | 0.985 | | |
+| SLVT share | ≤ 28% | 23.3% | 26.9% | as A0 |
+| Clock skew | 60 ps in a bank, 120 ps across the hierarchy | 43.0 ps | 81.4 ps | 43.3 ps; 81.7 ps |
+| Insertion delay | 646 ps | | 701.3 ps, **open** | 701.6 ps |
+| B0 spare gates | ≤ 30 a change | | | 24 in the bank; 19 gates and 2 flops in the top |
+| Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** | as A0 |
+| Power at TT, workload | | 51.4 mW | 477.4 mW | |
+| Static IR drop | 1.0% in a bank, 1.5% in the top | 0.92% | 0.98% | |
+| DRC, LVS | kit's deck, pins traced | pass, pass | pass (DRC on 648 of 3,240 windows), pass | top LVS pass, DRC not run |
+| Coverage | 90% lines and branches | pass | pass | |
+| Mutants | 85% of 30, 70% of 20 control | 86.7%, control 85% (run alone) | 86.7%, control 70% (run alone) | bank 86.7%, control 90% |
+| Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent | bank equivalent; top no verdict |
 
 ## Release 1.0
 
 Release 1.0 is commit `880cf91`, with its release run in `runs/2026-12-26-release.rst` (5 h 9 min). Its design had the stale-tag and release-bound misses above, and its figures describe that design. Each of its four whole runs ended SIGNOFF OPEN: both banks on the die-area goal alone, both tops on setup at SS (−136.9 ps at 1,771 endpoints), levels and die area; the own checks failed on the bank's utilization (48.7%), the bank's skew (77.2 ps), the insertion delay (737.1 ps) and flat timing.
 
+## Open items
+
 Every miss is listed with its figure in `signoff/pending`: the sign-off command's items under `LEVEL:CHECK:ITEM`, and the project's own checks under keys without a colon. The items under `tywyn_l1-routed` are those of the routed top before the timing ECO, as CI judges it, and those under `tywyn_bank_b0` and `tywyn_l1_b0` the B0 levels'.
 
 Open, with their causes in the run records:
 
-* The A0 top's whole run on the layouts of `768cfde` had not ended, and the B0 top's had not started, when this commit was made; the equivalence tool's proofs and the device-layer XOR run beside the A0 top's whole run. The A0 and B0 hand-off views of these layouts are not built yet, since they read those runs.
+* The B0 top has had no whole run on the layouts of `768cfde`. Two started beside the A0 top's were stopped by the kernel for memory, and its design, bench, coverage, mutants, gatesim, structure, crossings, placement, grid, routing, power, IR drop, DRC, corners, clocks, SDC, constrained and exception checks were not run on these layouts. The whole runs of both banks and of the A0 top read the testbench before the trains of 26, whose mutation checks were run alone.
+* Slew: sign-off reads 0.324 ns against 0.32 ns at `scan_en_branch_7/A` on both tops, where the layout's own timer reads 243 ps. The top's timing ECO now strengthens the driver of every pin within 10 ps of sign-off's slew limit (`d8d69ba`); as a second ECO round on the A0 top of `768cfde` it passed the electrical check, but the layouts of these records do not carry it.
 * Top setup on the request crossbar (−114.2 ps at 1,709 endpoints after one ECO round on the layout of `768cfde`, −104.6 ps at 892 on that of `1e53b2a`, −136.9 ps at 1,771 in the release run). The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3). The ECO rounds stop once sign-off reads hold met.
-* Mutants: 24 of 30 caught at the bank (A0 and B0) and at the top against 85%. Four survivors lie in the new release slot and release queue, two of them have no test yet, and the `queued_waiter` cases catch the other two only when the mutation is applied to every instance of its loop; two more cannot be seen at the ports (`tb/README.rst`, section Mutants).
-* Insertion delay: 701.3 ps against 646 ps (737.1 ps in the release run). The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 206 to 249 ps of it.
+* Mutants: each level's check catches 26 of 30 with the current testbench, run alone. Survivors without a test: the bank's release-queue age matrix (entry 7's valid bit) and the slot's flag of requests left in the skid register, and at the top two response arbiters' drop order and the reset synchronizer's test-mode gate; three more cannot be seen at the ports (`tb/README.rst`, section Mutants). The trains of 26 reach each queue entry through the plan's allocation and timing, which the ports do not show, so a change of the bank's timing can let those mutants survive again.
+* Insertion delay: 701.3 ps against 646 ps (737.1 ps in the release run); the top's views give 696.4 ps at SS from the pin. The trunk's trims were set on placement estimates of the leaves, and the banks' own latency is 206 to 249 ps of it.
 * Utilization of the bank: 50.5% against 62%; the bank routes reliably only at its wider core.
 * Flat timing of both levels: the request crossbar at SS, as the top alone.
-* The B0 top's proof by the equivalence tool ends without a verdict (on the layouts of `1e53b2a`); sign-off's own equiv and rtl checks of it passed there.
+* The B0 top's proof by the equivalence tool ends without a verdict (843 s on the layouts of `768cfde`); sign-off's own equiv and rtl checks of it pass.
 * Releases: the bound holds behind trains of up to 20 releases that free their lines, one a cycle (24 with no other request waiting in the bank's input registers), and a longer train is outside its conditions. A held-only trial can park an acquire ahead of an older queued release of its own line, which then hands the line over in place of a free-line grant. Random seeds 4 and 5 of the testbench, which are not in its list, fail the bound's assertion on an acquire that reaches the bank from its port queue one cycle before the release, as they did before the release queue.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers, and 30 ps on the tag macros, the tag bypass and the tag write buffer; B0 meets setup through spares near its hooks. Whether the B0 forward's finders find their nets and loads depends on the A0 layout: a trial bank without the 30 ps reserve left 3 register inputs unequal to the forwarding RTL (`runs/2026-12-27-release-queue.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
@@ -68,7 +73,7 @@ The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6
 
 ## Hand-off views
 
-`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The bank's Liberty of B0 is written with sign-off's extraction of the B0 bank, and each manifest names the extraction of the bank's views. The views of the layouts of `768cfde` are not built yet, since they read the tops' whole runs, which had not ended. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
+`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The bank's Liberty of B0 is written with sign-off's extraction of the B0 bank, and each manifest names the extraction of the bank's views. The views of the layouts of `768cfde` were built from the A0 top's whole run and, for B0, from the last of the B0 top's runs of chosen checks, whose extraction and LVS read the B0 layout and the B0 bank (`runs/2026-12-27-top-signoff.rst`). The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
 
 ## Layout of the repository
 
@@ -97,4 +102,4 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the full-size flows of the bank and the top through detailed routing and GDS. Each level's checks start as soon as the stage they read is built and run beside the rest of the layout: `signoff run --early` on each placed layout, which judges the top's constraints, and the floorplan and scan check of each level; then the sign-off command's placement, macro, grid, routing and slack checks on each routed layout (the top, laid out without the timing ECO, as the configuration `tywyn_l1-routed` with pending rows of its own), with its constrained and exception checks on the routed bank, failing on anything that `signoff/pending` does not list; and the equivalence of both final netlists with the RTL. Each group keeps its own log in `build/ci/`.
 
-`make signoff` runs `flow/signoff.sh`, which rebuilds every level to GDS and runs the timing ECO of each level on sign-off's parasitics of the layout before it (`make -f flow/bank.mk bank-eco`, then `make -f flow/top.mk top-eco` in rounds until sign-off reads hold met, at most three). It makes B0 from those final A0 databases (`make -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-bank-views b0-top`, the B0 bank's views written again from its whole run's extraction before the B0 top is made), and runs the whole sign-off run of each level and revision with `--record` (`signoff/tywyn_bank.toml`, `tywyn_bank_b0.toml`, `tywyn_l1.toml`, `tywyn_l1_b0.toml`): the banks' beside the top's layout, taking turns, and the tops' one at a time at 12 jobs, since each holds up to 28 GB. The equivalence proofs of both revisions and the device-layer XOR of each level's A0 and B0 GDS (`check-gds-xor`) run beside the A0 top's whole run, and the A0 hand-off views (`make handoff REVISIONS=a0`, into `build/handoff`) and own checks (`make -f checks/checks.mk own-checks`) beside the B0 top's; the B0 views and own checks (`own-checks-b0`) come last. Each part logs into `build/signoff_logs/`, the script prints each part's times, and it fails while any part misses. Stages are redone when their inputs' content changes, not their dates (`flow/content.mk`). Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f flow/eco.mk eco-bench eco-mutants` (the testbench and the hand mutants on the patched RTL), and the flow stages `make -f flow/bank.mk bank-final`, `make -f flow/top.mk top-final` and so on. A timing ECO replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
+`make signoff` runs `flow/signoff.sh`, which rebuilds every level to GDS and runs the timing ECO of each level on sign-off's parasitics of the layout before it (at the top also on sign-off's slew reports) (`make -f flow/bank.mk bank-eco`, then `make -f flow/top.mk top-eco` in rounds until sign-off reads hold met, at most three). It makes B0 from those final A0 databases (`make -f flow/eco.mk eco-rtl b0-bank-synth b0-top-synth b0-bank b0-bank-views b0-top`, the B0 bank's views written again from its whole run's extraction before the B0 top is made), and runs the whole sign-off run of each level and revision with `--record` (`signoff/tywyn_bank.toml`, `tywyn_bank_b0.toml`, `tywyn_l1.toml`, `tywyn_l1_b0.toml`): the banks' beside the top's layout, taking turns, and the tops' one at a time at 12 jobs, since each holds up to 28 GB. The equivalence proofs of both revisions and the device-layer XOR of each level's A0 and B0 GDS (`check-gds-xor`) run beside the A0 top's whole run, and the A0 hand-off views (`make handoff REVISIONS=a0`, into `build/handoff`) and own checks (`make -f checks/checks.mk own-checks`) beside the B0 top's; the B0 views and own checks (`own-checks-b0`) come last. Each part logs into `build/signoff_logs/`, the script prints each part's times, and it fails while any part misses. Stages are redone when their inputs' content changes, not their dates (`flow/content.mk`). Other targets: `make model` (the protocol models, which need Debian's `rumur`), `make bench` (the testbench alone), `make -f flow/eco.mk eco-bench eco-mutants` (the testbench and the hand mutants on the patched RTL), and the flow stages `make -f flow/bank.mk bank-final`, `make -f flow/top.mk top-final` and so on. A timing ECO replaces the files in `build/flow_*/final/` and keeps the routed ones beside them as `*.routed.*`. `build/` holds every result and is never committed.
