@@ -209,7 +209,7 @@ The B0 changes are made from these spares, and every later metal-only change mus
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout", read by the whole sign-off runs of both A0 levels and by the project's own checks (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, which had sign-off's frozen, equivalence, extraction, timing, electrical and LVS checks but no whole run, misses setup at SS by 113.9 ps on the same paths and has the same slew miss. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout", read by the whole sign-off runs of both A0 levels and by the project's own checks (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, whose checks sign-off ran in parts and not in one whole run, misses setup at SS by 113.9 ps on the same paths and has the same slew miss. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ The release-to-grant bound holds within the conditions of the interface specific
 Views
 -----
 
-``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of the current layouts were built from the whole sign-off runs of both banks and of the A0 top, and for the B0 top from its last run of chosen checks (extraction, timing, electrical, macros and LVS), which read the B0 layout and the B0 bank's GDS and views (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of the current layouts were built from the whole sign-off runs of both banks and of the A0 top, and for the B0 top from one of its runs of chosen checks (extraction, timing, electrical, macros and LVS), which read the B0 layout and the B0 bank's GDS and views (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ Sign-off's mutation check, run alone at ``f771c1a`` (``--only mutants``, 3 jobs)
   tywyn_bank_b0  all 86.667 % (at least 85), 26 of 30 caught; control 90 % (at least 70), 18 of 20
   tywyn_l1       all 86.667 % (at least 85), 26 of 30 caught; control 70 % (at least 70), 14 of 20
 
-The rows of the pending list for the three checks were removed. Survivors left: at the bank the age matrix with entry 7's valid bit inverted and the slot's skid flag with the input register's leave inverted, which have no test, and two that the ports cannot show; at the top the response arbiters of cores 10 and 6, the reset synchronizer's test-mode gate, which have no test, and the data merge's address compare in bank 7, which the ports cannot show (testbench notes, section Mutants). The data merge's compare was tried with the two-halves store case widened to every bank and stores one cycle apart, and survived it.
+The rows of the pending list for the three checks were removed. With the same testbench, sign-off's design, bench and coverage checks of the bank pass, run alone (bench 15 of 15, coverage 3 of 3); the whole list of runs takes 48.9 s on this machine with other runs beside it, against the 40 s that sign-off's guidance asks of all runs together. Survivors left: at the bank the age matrix with entry 7's valid bit inverted and the slot's skid flag with the input register's leave inverted, which have no test, and two that the ports cannot show; at the top the response arbiters of cores 10 and 6, the reset synchronizer's test-mode gate, which have no test, and the data merge's address compare in bank 7, which the ports cannot show (testbench notes, section Mutants). The data merge's compare was tried with the two-halves store case widened to every bank and stores one cycle apart, and survived it.
 
 A0 top
 ------
@@ -54,23 +54,31 @@ The layout flow's repair had resized that branch of the scan enable tree to a BU
   fail setup/func/SS: -0.10182 ns (at least 0), u_req_xbar.g_bank[7].u_arbiter.g_in_order.waiting[15]$_DFF_P_/QN to u_bank7/req_wdata[6]; 1708 of 30506 endpoints miss, by 63.09 ns in all
   figures: hold_slack_ns=0.014397
 
-The worst slew is then 0.312 ns at ``rebuffer7837/A``. The second round's sizing also moved setup from -114.2 ps to -101.8 ps, but ``make signoff`` stops its rounds once hold is met, so that round is not part of the flow, and the hand-off views below are of the top without it. The miss is listed for both tops.
+The worst slew is then 0.312 ns at ``rebuffer7837/A``. The ECO was also seen to stop on bad input: with the slew reports left out of the reading it names the missing one (``no sign-off slew reading timing/func/SS/max_slew.rpt``), and with a line of one report stripped of its parentheses it stops at ``ECO-0040 unread line in .../shift/TT/max_slew.rpt``. The second round's sizing also moved setup from -114.2 ps to -101.8 ps, but ``make signoff`` stops its rounds once hold is met, so that round is not part of the flow, and the hand-off views below are of the top without it. The miss is listed for both tops.
 
 B0 top
 ------
 
-The B0 top of the previous record (19 spare gates and 2 spare flops on the A0 top, around the B0 bank) was judged by three runs of chosen checks, each with its own folder, beside the A0 top's run::
+The B0 top of the previous record (19 spare gates and 2 spare flops on the A0 top, around the B0 bank) was judged by runs of chosen checks, each with its own folder. The first three ran beside the A0 top's whole run, the others after it, side by side; the function checks ran in a clone of ``f771c1a``, whose testbench has the trains of 26, on the same B0 netlists::
 
   --only equiv,rtl,parasitics,slack,electrical   equiv 6 of 6, rtl 6 of 6, parasitics 3 of 3 pass;
                                                   electrical fails on scan_en_branch_7/A at 0.324 ns, as A0
   --only frozen,macros                            frozen 6 of 6, macros 7 of 7 pass
   --only parasitics,slack,electrical,macros,lvs   lvs 7 of 7 pass; the slack and electrical readings repeat
+  --only routing,drc                              routing 5 of 5, drc 3 of 3 pass (648 of 3,240 windows)
+  --only power,ir,grid,placement,structure,       all pass: power 477.4 mW, IR drop 0.98% on VDD and
+         size,crossings                           0.84% on VSS
+  --only clocks,sdc,constrained,exceptions,       corners 14 of 14 pass; the others had not
+         corners                                  ended when this record was written
+  --only design,bench,coverage,gatesim,mutants    design 14 of 14, bench 16 of 16, coverage 3 of 3,
+                                                  gatesim 24 of 24 pass; mutants 26 of 30
+                                                  (86.7%), control 14 of 20, pass
 
   fail setup/func/SS: -0.11393 ns (at least 0), g_port[1].u_port.head_release[7]$_DFFE_PP_/QN to u_bank7/req_wdata[8]; 1661 of 30508 endpoints miss, by 60.41 ns in all
   min_period/func/SS pass 0.005058 ns (at least 0), u_bank0/clk
   figures: hold_slack_ns=0.014388
 
-The B0 bank's views, written from sign-off's extraction, now meet the minimum period at every bank's clock pin (+5.1 ps at SS), which the top of ``1e53b2a`` missed by 12.4 ps. The slack check also fails on a pending row of the checkout it ran in (``5c46cdc``) for that minimum period, a row that the pending list no longer holds. Design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, grid, routing, power, ir, drc, corners, clocks, sdc, constrained and exceptions were not run on the B0 top of this layout.
+The B0 bank's views, written from sign-off's extraction, now meet the minimum period at every bank's clock pin (+5.1 ps at SS), which the top of ``1e53b2a`` missed by 12.4 ps. The slack check also fails on a pending row of the checkout it ran in (``5c46cdc``) for that minimum period, a row that the pending list no longer holds. Every check of a whole run was thus started on the B0 top in some part except levels and goals, which judge the whole runs of the levels below and the die area, and record; no single run judged them all together. The DRC windows are sign-off's default draw and need not hold the spare cells that B0 reconnects.
 
 The picture ``images/tywyn_l1_b0_release_queue.png`` is of this B0 top, with the B0 bank's abstract; the A0 levels' pictures are those of the previous record.
 
@@ -79,7 +87,7 @@ The B0 own checks (``make -f checks/checks.mk own-checks-b0``, with sign-off's e
 Hand-off views
 --------------
 
-``make handoff REVISIONS="a0 b0"`` in the same clone built both revisions in about a minute. Each top's Liberty came from a view session on its final database with sign-off's extraction: A0's from the whole run, B0's from the last of its runs above, whose manifest entries name that run with its verdict (FAIL, as a run of chosen checks with failures). Every mode's SDC is labelled with its mode. The clock tree paths of the new top views, for an ideal edge at the pin, are:
+``make handoff REVISIONS="a0 b0"`` in the same clone built both revisions in about a minute. Each top's Liberty came from a view session on its final database with sign-off's extraction: A0's from the whole run, B0's from its run of ``parasitics,slack,electrical,macros,lvs`` above, whose manifest entries name that run with its verdict (FAIL, as a run of chosen checks with failures). Every mode's SDC is labelled with its mode. The clock tree paths of the new top views, for an ideal edge at the pin, are:
 
 ======== ================ ================ ================ ================
 Corner   clk earliest     clk latest       hclk earliest    hclk latest
@@ -94,7 +102,7 @@ Release 1.0's views gave 591.4 and 717.0 ps at SS. The B0 views differ from A0's
 Not run or not read
 -------------------
 
-* The B0 top had no whole run on these layouts: the checks listed above as not run on it were not run.
+* The B0 top had no whole run on these layouts; its checks ran in seven runs of chosen checks, and levels and goals were not run on it.
 * DRC of the top ran, as sign-off samples it, on 648 of 3,240 windows.
 * The top's electrical miss is mended in the flow (``d8d69ba``), but the layouts of this record do not carry the mend, and no layout with it has had a whole run.
 * The whole runs of the banks and the A0 top read the testbench before the trains of 26. Sign-off's mutation checks with the current testbench were run alone.
