@@ -68,8 +68,8 @@ The B0 top of the previous record (19 spare gates and 2 spare flops on the A0 to
   --only routing,drc                              routing 5 of 5, drc 3 of 3 pass (648 of 3,240 windows)
   --only power,ir,grid,placement,structure,       all pass: power 477.4 mW, IR drop 0.98% on VDD and
          size,crossings                           0.84% on VSS
-  --only clocks,sdc,constrained,exceptions,       corners 14 of 14 pass; the others had not
-         corners                                  ended when this record was written
+  --only clocks,sdc,constrained,exceptions,       corners 14 of 14, clocks 24 of 24, sdc 30 of 30,
+         corners                                  constrained 26 of 26, exceptions 3 of 3 pass
   --only design,bench,coverage,gatesim,mutants    design 14 of 14, bench 16 of 16, coverage 3 of 3,
                                                   gatesim 24 of 24 pass; mutants 26 of 30
                                                   (86.7%), control 14 of 20, pass
@@ -78,7 +78,7 @@ The B0 top of the previous record (19 spare gates and 2 spare flops on the A0 to
   min_period/func/SS pass 0.005058 ns (at least 0), u_bank0/clk
   figures: hold_slack_ns=0.014388
 
-The B0 bank's views, written from sign-off's extraction, now meet the minimum period at every bank's clock pin (+5.1 ps at SS), which the top of ``1e53b2a`` missed by 12.4 ps. The slack check also fails on a pending row of the checkout it ran in (``5c46cdc``) for that minimum period, a row that the pending list no longer holds. Every check of a whole run was thus started on the B0 top in some part except levels and goals, which judge the whole runs of the levels below and the die area, and record; no single run judged them all together. The DRC windows are sign-off's default draw and need not hold the spare cells that B0 reconnects.
+The B0 bank's views, written from sign-off's extraction, now meet the minimum period at every bank's clock pin (+5.1 ps at SS), which the top of ``1e53b2a`` missed by 12.4 ps. The slack check also fails on a pending row of the checkout it ran in (``5c46cdc``) for that minimum period, a row that the pending list no longer holds. Every check of a whole run was thus run on the B0 top in some part except levels and goals, which judge the whole runs of the levels below and the die area, and record; no single run judged them all together. The DRC windows are sign-off's default draw and need not hold the spare cells that B0 reconnects.
 
 The picture ``images/tywyn_l1_b0_release_queue.png`` is of this B0 top, with the B0 bank's abstract; the A0 levels' pictures are those of the previous record.
 

@@ -12,10 +12,10 @@ The design and its layouts are those of the run record `runs/2026-12-27-release-
 
 Neither revision is signed off.
 
-* A0 bank: its whole run, with the testbench before the trains of 26, ended SIGNOFF FAIL on mutants (24 of 30) and OPEN on its die-area goal, 25 checks passing. With the current testbench, sign-off's mutation check run alone catches 26 of 30 (86.7%, 85% needed), so the bank's remaining miss is the die-area goal; no whole run has read that testbench. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
+* A0 bank: its whole run, with the testbench before the trains of 26, ended SIGNOFF FAIL on mutants (24 of 30) and OPEN on its die-area goal, 25 checks passing. With the current testbench, sign-off's mutation check run alone catches 26 of 30 (86.7%, 85% needed), so the bank's only remaining sign-off miss is its die-area goal; no whole run has read that testbench. Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
 * B0 bank: as A0, its whole run FAIL on mutants with the earlier testbench and OPEN on the die-area goal of the A0 outline, 26 checks passing, and its mutation check alone 26 of 30 with the current one: equiv against the forwarding RTL, frozen, setup at SS +12.9 ps, hold at FF +10.1 ps. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
 * A0 top: whole run SIGNOFF FAIL on electrical (the slew at one scan enable branch, 0.324 ns against 0.32 ns) and on mutants (the earlier testbench; 26 of 30 alone with the current one), OPEN on setup, levels and die area, 23 checks passing, DRC and LVS among them. Setup at SS −114.2 ps at 1,709 endpoints (TNS −63.6 ns) on the request crossbar after one ECO round, hold met in every mode and corner (+15.1 ps at FF), power 477.4 mW, static IR drop 0.98%.
-* B0 top: no whole run, since two beside the A0 top's were stopped for memory; its checks ran instead in seven runs of chosen checks, which cover every check of a whole run but levels and goals. Frozen (no cell added, moved, removed or resized), equiv, rtl, macros, parasitics, LVS, DRC, routing, power (477.4 mW), IR drop (0.98%), grid, placement, structure, crossings, corners, design, bench, coverage, gatesim and mutants (26 of 30, with the current testbench) pass, and the run of its clock, SDC, constrained and exception checks had not ended when this was written; setup at SS −113.9 ps at 1,661 endpoints, hold +14.4 ps at FF, the minimum period at every bank's clock pin met (+5.1 ps), and the same slew miss as A0. 19 spare gates and 2 spare flops.
+* B0 top: no whole run, since two beside the A0 top's were stopped for memory; its checks ran instead in seven runs of chosen checks, which cover every check of a whole run but levels and goals. Frozen (no cell added, moved, removed or resized), equiv, rtl, macros, parasitics, LVS, DRC, routing, power (477.4 mW), IR drop (0.98%), grid, placement, structure, crossings, corners, design, bench, coverage, gatesim, mutants (26 of 30, with the current testbench), clocks, SDC, constrained and exceptions pass; setup at SS −113.9 ps at 1,661 endpoints, hold +14.4 ps at FF, the minimum period at every bank's clock pin met (+5.1 ps), and the same slew miss as A0. 19 spare gates and 2 spare flops.
 * The own checks of both revisions pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps A0, 43.3 ps B0, and within every bank of the flat top), the skew across the hierarchy (81.4 and 81.7 ps), the spares, the channels, scan shift and four-state, and fail the bank's utilization (50.5% against 62%), the insertion delay (701.3 and 701.6 ps against 646 ps) and flat setup at SS (−113.2 ps).
 
 | Target | Limit | A0 bank | A0 top | B0 |
