@@ -29,6 +29,7 @@ SIGNOFF=${SIGNOFF:-signoff}
 TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 BANK_SIGNOFF_JOBS=${BANK_SIGNOFF_JOBS:-4}
 TOP_ECO_ROUNDS=${TOP_ECO_ROUNDS:-3}
+TOP_ECO_MIN_ROUNDS=${TOP_ECO_MIN_ROUNDS:-2}
 LOGS=build/signoff_logs
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -61,13 +62,15 @@ await() {
   done
 }
 
-# true when every hold item of sign-off's last top run passed
-top_hold_met() {
+# true when sign-off's last top run read every hold item met and passed its
+# electrical check; false when the report holds neither
+top_eco_done() {
   python3 - build/signoff/tywyn_l1/report.json <<'EOF'
 import json, sys
-items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]
-hold = [item for item in items if item["name"].split("/")[0] in ("hold", "output_hold")]
-sys.exit(0 if hold and all(item["status"] == "pass" for item in hold) else 1)
+checks = json.load(open(sys.argv[1]))["checks"]
+hold = [item for item in checks["slack"]["items"] if item["name"].split("/")[0] in ("hold", "output_hold")]
+electrical = checks["electrical"]["items"]
+sys.exit(0 if hold and electrical and all(item["status"] == "pass" for item in hold + electrical) else 1)
 EOF
 }
 
@@ -92,14 +95,17 @@ bank_run=$!
 b0_bank=$!
 top_ok=1
 part top-final $SUB -f flow/top.mk top-final || { failed="$failed top-final"; top_ok=0; }
-# Each ECO round reads sign-off's extraction of the layout before it; the
-# rounds stop once sign-off reads every hold item met.
+# Each ECO round reads sign-off's extraction, slack and slew of the layout
+# before it. The cells that a round adds are timed on its own estimates, so
+# a second round always runs on sign-off's reading of the first; the rounds
+# then stop once sign-off reads every hold item met and the electrical check
+# passes.
 round=1
 while [ $top_ok = 1 ] && [ $round -le $TOP_ECO_ROUNDS ]; do
-  part top-parasitics-$round $SIGNOFF run signoff/tywyn_l1.toml -j $BANK_SIGNOFF_JOBS --only parasitics,slack \
+  part top-parasitics-$round $SIGNOFF run signoff/tywyn_l1.toml -j $BANK_SIGNOFF_JOBS --only parasitics,slack,electrical \
     --out build/signoff/tywyn_l1
-  if [ $round -gt 1 ] && top_hold_met; then
-    echo "$(date -u +%H:%M:%S) sign-off reads hold met after ECO round $((round - 1)), so round $round is not run"
+  if [ $round -gt $TOP_ECO_MIN_ROUNDS ] && top_eco_done; then
+    echo "$(date -u +%H:%M:%S) sign-off reads hold and slew met after ECO round $((round - 1)), so round $round is not run"
     break
   fi
   part top-eco-$round $SUB -f flow/top.mk top-eco TOP_ECO_ROUND=$round || { failed="$failed top-eco-$round"; top_ok=0; }
