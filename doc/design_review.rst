@@ -141,7 +141,7 @@ Found while writing the specification
    * - R15
      - Cores 2, 3 and 4 each have a release for bank 0 queued behind requests for other banks, and all three reach bank 0's arbiter in the cycle in which core 7's release arrives, so core 7's waiter is granted after 8 cycles although no other release was launched in the same cycle.
      - serious
-     - The bound is specified with at most one other release for the bank launched in the same cycle or the cycle before, at most one in each earlier cycle and at most 20 in the 40 cycles before, and with no earlier release for the bank still waiting in its port queue behind other requests of its core, so that a release that waited in its port queue falls outside the conditions.
+     - The bound is specified with at most one other release for the bank launched in the same cycle or the cycle before, at most one in each earlier cycle and at most 20 in any 40 consecutive cycles before, and with no earlier release for the bank still waiting in its port queue behind other requests of its core, so that a release that waited in its port queue falls outside the conditions.
      - the release bound's conditions in the interface specification, checked by the bench's assertion
    * - R16
      - Core 7 releases line L of set 5 with no waiters, and in the next cycle core 6 acquires line L' of set 5, held by core 4, and a B0 forward selected by the set compare alone gives L' the free lock of L, so core 6 is granted a held line.
@@ -437,5 +437,5 @@ The release path was worked through for trains of releases for one bank, launche
    * - R20
      - Cores 2 to 10 release lines of one bank that have no waiters, one a cycle, and in the next cycle core 0 releases a line on which core 1 is parked. Releases that free their lines leave stage X one every two cycles behind the tag write buffer (R14), the input registers and both slot entries fill, and the bank's arbiter, which serves releases in their order, takes core 0's release last, so core 1 is granted after 7 cycles, and each further release of the train adds one.
      - serious
-     - Slot entry 0 holds an arriving release for one cycle, in which the lock buffer's query tells whether it hands its line over, and a release that stays there moves to entry 1 or to a release queue of eight entries, which flags a queued release whose line gains a waiter. The bank takes a release in every cycle while the queue has room, and a hand-off release leaves stage X at once. The bound's conditions limit such a train to 20 releases in 40 cycles (R15).
+     - Slot entry 0 holds an arriving release for one cycle, in which the lock buffer's query tells whether it hands its line over, and a release that stays there moves to entry 1 or to a release queue of eight entries, which flags a queued release whose line gains a waiter. The bank takes a release in every cycle while the queue has room, and a hand-off release leaves stage X at once. The bound's conditions limit such a train to 20 releases in any 40 consecutive cycles (R15).
      - ``+test=long_train`` (trains of 9, 13 and 16 releases that free lines and of 10 and 11 with hand-offs among them, 5 cycles), and the bench's assertion of the bound under these conditions in every run

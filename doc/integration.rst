@@ -234,7 +234,7 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
      - 315,917 um2 against 230,000 um2
      - The chip's floorplan must reserve the routed outline.
 
-The release-to-grant bound holds within the conditions of the interface specification, section Latency, which limit the releases for the bank launched before the release. A train of more than 20 releases for one bank in 40 cycles, or an acquire of the released line that reaches the bank from a busy port queue just ahead of the release, can delay the grant beyond 6 cycles.
+The release-to-grant bound holds within the conditions of the interface specification, section Latency, which limit the releases for the bank launched before the release. More than 20 releases for one bank in some 40 consecutive cycles before the release, or an acquire of the released line that still waits in its port queue at the release, can delay the grant beyond 6 cycles.
 
 Views
 -----

@@ -122,7 +122,7 @@ Ordering
 
 Each port passes its core's requests to the banks in the order of launch. A request launched into an empty port queue while its bank holds no request and no other request waits for it is accepted in the next cycle. Each bank performs requests in the order in which it accepts them, with the exceptions below. A request that misses is performed when its line has been filled. A later request to a line that is being filled, from any core, is queued behind the miss and performed after it, in order. Requests to other lines can overtake a miss. A request that must wait for a line buffer, because both are busy or another line of its set is being filled, holds the later requests to its bank, except releases and an acquire of a held line right behind it, until it has one.
 
-An acquire of a held line can overtake a read, write or acquire that waits for a line buffer, an output-queue credit, room in the tag write buffer or the replays of a filled line, a read or write that waits for a data-macro access or for room in the data write buffer, and a release of another line that waits for room in the tag write buffer. The requests that it can overtake include the acquiring core's own requests to the line. A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
+An acquire of a held line can overtake a read, write or acquire that waits for a line buffer, an output-queue credit, room in the tag write buffer or the replays of a filled line, a read or write that waits for a data-macro access or for room in the data write buffer, and a release of another line that waits for room in the tag write buffer. An acquire can also overtake a release of its own line that waits in the bank for room in the tag write buffer, if it then parks (case A5), and that release hands the line over (case R1). The requests that it can overtake include the acquiring core's own requests to the line. A release can be performed ahead of an earlier request that its bank has accepted and still holds, such as an acquire of another line that waits for a fill in its set. The outcome of that acquire (for example a full-set refusal) is then decided after the release.
 
 It follows that, apart from these overtakes by acquires and releases, requests of all cores to one line are performed in the order in which the line's bank accepted them, and the requests of one core to one line are performed in program order. A read returns the value of the last write to its word performed before it.
 
@@ -145,7 +145,7 @@ refusal                               6 cycles
 release to the waiter's grant         5 cycles
 ===================================== ==========
 
-The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), no acquire of the released line is launched into an empty port queue in the cycle before the release, and the other releases for the same bank are limited. At most one other release for the same bank may be launched in the same cycle or the cycle before, at most one in each earlier cycle and at most 20 in the 40 cycles before the release, and no earlier release for the bank may still wait in its port queue behind other requests of its core. The sixth cycle covers the one other release of the same cycle or the cycle before, which can take the bank's arbiter first. Within these limits a bank takes a release in every cycle, and a release that hands its line over passes the releases that wait in the bank, so a train of releases launched ahead of it does not delay it. A miss, a full write buffer and a fill in progress never delay a release. A release launched behind earlier requests of its core waits in the port queue until each of them has passed to its bank, so a request to a bank that cannot take it (for example one whose line buffers both wait for fills) can hold the release for a whole fill, and the bound does not cover it.
+The release-to-grant bound of the specification is 6 cycles. It holds when the release is launched into an empty port queue, the waiter's port has ``core_rsp_stop`` low from the release until the grant, the released line is resident (which it is while it is held), no acquire of the released line is launched into an empty port queue in the cycle before the release or launched earlier and still waits in its port queue at the release, and the other releases for the same bank are limited. At most one other release for the same bank may be launched in the same cycle or the cycle before, at most one in each earlier cycle and at most 20 in any 40 consecutive cycles before the release, and no earlier release for the bank may still wait in its port queue behind other requests of its core. The sixth cycle covers the one other release of the same cycle or the cycle before, which can take the bank's arbiter first. Within these limits a bank takes a release in every cycle, and a release that hands its line over passes the releases that wait in the bank, so a train of releases launched ahead of it does not delay it. A miss, a full write buffer and a fill in progress never delay a release. A release launched behind earlier requests of its core waits in the port queue until each of them has passed to its bank, so a request to a bank that cannot take it (for example one whose line buffers both wait for fills) can hold the release for a whole fill, and the bound does not cover it.
 
 Miss-unit link
 --------------

@@ -190,9 +190,9 @@ Releases launched one a cycle in the cycles before the release do not take the a
      - 5 cycles
      - 6 cycles
 
-With the train's last release launched in the cycle of the release instead, where it can take the arbiter first, the limits are the same. A train in which some releases hand their lines over gives the same or fewer cycles, because those releases leave at once. The conditions of the bound therefore also allow one other release for the bank in each earlier cycle, and at most 20 in the 40 cycles before the release, since the bank performs releases that free their lines at one every two cycles.
+With the train's last release launched in the cycle of the release instead, where it can take the arbiter first, the limits are the same. A train in which some releases hand their lines over gives the same or fewer cycles, because those releases leave at once. The conditions of the bound therefore also allow one other release for the bank in each earlier cycle, and at most 20 in any 40 consecutive cycles before the release, since the bank performs releases that free their lines at one every two cycles.
 
-A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire or release of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, a replay, a credit, the tag write buffer or a held release, because it then leaves on trial (see Stage X). It parks in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M. A release that hands its line over never waits for the tag write buffer and leaves ahead of releases that do, so neither a chain of such releases at one bank, one a cycle, nor releases that free lines waiting ahead of it delay it.
+A release needs no output-queue credit and no line buffer, and it passes every held request except an acquire or release of its own line that the bank accepted before it. The bound therefore excludes an acquire of the released line launched in the cycle before the release, and one launched earlier that still waits in its port queue at the release, since it can reach the bank as late. An acquire of the released line that was launched two or more cycles before the release leaves stage X by cycle 0, also when it waits for a line buffer, a replay, a credit, the tag write buffer or a held release, because it then leaves on trial (see Stage X). It parks in stage M by cycle 1 and its register is freed in cycle 2, so the release leaves stage X in cycle 2, or in cycle 3 behind one other release. In stage X a release also waits behind an acquire, release or fill of its own line in stage M. A release that hands its line over never waits for the tag write buffer and leaves ahead of releases that do, so neither a chain of such releases at one bank, one a cycle, nor releases that free lines waiting ahead of it delay it.
 
 Bank partition
 --------------

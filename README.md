@@ -59,7 +59,7 @@ Open, with their causes in the run records:
 * Utilization of the bank: 50.5% against 62%; the bank routes reliably only at its wider core.
 * Flat timing of both levels: the request crossbar at SS, as the top alone.
 * The B0 top's proof by the equivalence tool ends without a verdict (843 s on the layouts of `768cfde`); sign-off's own equiv and rtl checks of it pass.
-* Releases: the bound holds behind trains of up to 20 releases that free their lines, one a cycle (24 with no other request waiting in the bank's input registers), and a longer train is outside its conditions. A held-only trial can park an acquire ahead of an older queued release of its own line, which then hands the line over in place of a free-line grant. Random seeds 4 and 5 of the testbench, which are not in its list, fail the bound's assertion on an acquire that reaches the bank from its port queue one cycle before the release, as they did before the release queue.
+* Releases: the bound holds behind trains of up to 20 releases that free their lines, one a cycle (24 with no other request waiting in the bank's input registers); its conditions allow at most 20 in any 40 consecutive cycles before the release. Random seeds 4 and 5 of the testbench, which are not in its list, fail the bench's bound assertion on an acquire of the released line that reaches the bank from its port queue one cycle before the release: the specification's conditions exclude that case, and the assertion does not.
 * The plan's 100 ps reserve in the A0 bank holds on the lock buffer and the stage-M registers, and 30 ps on the tag macros, the tag bypass and the tag write buffer; B0 meets setup through spares near its hooks. Whether the B0 forward's finders find their nets and loads depends on the A0 layout: a trial bank without the 30 ps reserve left 3 register inputs unequal to the forwarding RTL (`runs/2026-12-27-release-queue.rst`).
 * Outline. The square bank at the specification's 62% failed global route, and the top's crossbar overflows the 68 um channel that the top's goal leaves (`runs/2026-12-24-bank-outline.rst`). Both levels keep their routed outlines and miss their area goals.
 * The global router does not keep the per-net layers of `set_net_routing`, which the detailed router then enforces, so the top gives its long crossbar nets no layers of their own (`tools/top_long_nets.tcl`).
