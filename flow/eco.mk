@@ -279,7 +279,7 @@ b0-bank-timing:
 B0_TOP_DIR ?= $(B0_DIR)/flow_top
 B0_BANK ?= $(B0_BANK_DIR)
 B0_A0_RESULTS := $(ROOT)/build/flow_top/results/asap7/tywyn_l1
-B0_TOP_INPUT ?= $(firstword $(wildcard $(addprefix $(B0_A0_RESULTS)/,base_eco2/6_final.odb base_eco/6_final.odb)) \
+B0_TOP_INPUT ?= $(firstword $(wildcard $(addprefix $(B0_A0_RESULTS)/,base_eco3/6_final.odb base_eco2/6_final.odb base_eco/6_final.odb)) \
   $(B0_A0_RESULTS)/base/6_final.odb)
 B0_TOP_RESULTS = $(B0_TOP_DIR)/results/asap7/tywyn_l1/b0
 B0_BANK_FILES = $(B0_BANK)/final/tywyn_bank.gds $(addprefix $(B0_BANK)/views/tywyn_bank,.lef _slow.lib _typ.lib _fast.lib)
