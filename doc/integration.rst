@@ -3,7 +3,7 @@ tywyn-l1 integration notes
 
 tywyn-l1 is delivered as one hardened block, ``tywyn_l1``, in ASAP7, which contains eight hardened ``tywyn_bank`` partitions. The chip carries 16 instances of it, one per cluster. Two revisions are delivered, A0 and B0, with the same outline, pins and device layers. The ports and registers are specified in the tywyn-l1 interface specification, and the floorplan and clocking in the tywyn-l1 design plan.
 
-The figures in these notes come from the A0 layouts of the run record "Registered ready inputs, trunk and grid on the routed levels", the bank after its timing ECO and the top after its timing ECO, and from the A0 hand-off views built from them. Figures of the bank hold for each of its eight instances.
+The figures in these notes come from the A0 layouts of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions", the bank after its timing ECO and the top after its two timing ECO rounds, and from the A0 hand-off views built from them. Figures of the bank hold for each of its eight instances.
 
 Outline and pins
 ----------------
@@ -54,7 +54,7 @@ Supplies
 
 The supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. The block's supply pins are its M9 straps, 1.6 um wide and running the full height of the core (y from 0.531 to 396.909 um). Each net has a strap every 5.4 um, the two nets alternate, and there are 147 ``VDD`` and 148 ``VSS`` straps. The chip's grid must reach the straps along their length. Inside the block M8 crosses the M9 straps, M6 and M7 straps tie them to the banks' M5 supply pins, and each bank has M1 and M2 rails and M3 and M5 straps.
 
-The block's budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. The A0 sign-off runs of the layouts of the run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO" read 0.92% inside the bank and 0.98% on ``VDD`` and 0.84% on ``VSS`` in the top, with the workload's power at TT (51.4 mW a bank, 477 mW for the block). Any drop in the chip's grid above the M9 pins comes on top of the budget.
+The block's budget for static IR drop is 2.5% of the supply from its M9 pins, split as 1.0% inside each bank and 1.5% in the top. The A0 sign-off runs of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions" read 0.92% inside the bank and 0.98% on ``VDD`` and 0.84% on ``VSS`` in the top, with the workload's power at TT (51.4 mW a bank, 477 mW for the block). Any drop in the chip's grid above the M9 pins comes on top of the budget.
 
 Clocks and resets
 -----------------
@@ -74,7 +74,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low, released synchronously to ``hclk`` as AHB-Lite requires. It has no synchronizer inside and must meet the AHB-Lite input budget.
 
-The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the A0 views of the layouts of the run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO". The B0 views differ by at most 0.8 ps, and the project's flat check reads the latest sink at 701.3 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
+The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the A0 views of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions". The project's flat check reads the latest sink at 701.4 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +86,18 @@ The latency that the chip's clock tree sees at each clock pin is the clock tree 
      - ``hclk`` earliest
      - ``hclk`` latest
    * - SS
-     - 599.0 ps
-     - 696.4 ps
+     - 599.2 ps
+     - 696.5 ps
      - 95.0 ps
      - 106.9 ps
    * - TT
-     - 503.3 ps
-     - 586.0 ps
+     - 503.4 ps
+     - 586.2 ps
      - 75.9 ps
      - 87.2 ps
    * - FF
-     - 450.4 ps
-     - 535.3 ps
+     - 450.5 ps
+     - 535.4 ps
      - 63.6 ps
      - 79.1 ps
 
@@ -209,7 +209,7 @@ The B0 changes are made from these spares, and every later metal-only change mus
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Release queue, bank clock and Vt, and B0 on one new layout", read by the whole sign-off runs of both A0 levels and by the project's own checks (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, whose checks sign-off ran in parts and not in one whole run, misses setup at SS by 113.9 ps on the same paths and has the same slew miss. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions", read by the whole sign-off runs of both A0 levels and by the project's own checks. B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, made again on the A0 top of two ECO rounds, has not yet had its whole sign-off run. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -219,16 +219,13 @@ A0 is not signed off. The misses that matter to the chip are listed here with th
      - A0 figure
      - Effect on the chip
    * - Top setup at SS
-     - -114.2 ps at 1,709 endpoints after one ECO round
+     - -101.4 ps at 1,714 endpoints after two ECO rounds
      - The request crossbar from the core ports' heads into the banks. The block does not meet 851 ps at SS.
-   * - Slew at SS
-     - 0.324 ns against 0.32 ns at ``scan_en_branch_7/A``
-     - One buffer of the scan enable tree, in every mode. Only the scan enable's arrival at the branch's loads is affected, and the timing checks include it.
    * - Flat timing of both levels
-     - -113.2 ps setup at SS, hold met (+6.3 ps at FF)
+     - -105.5 ps setup at SS, hold met (+6.2 ps at FF)
      - The request crossbar, as the top alone.
    * - Insertion delay of ``clk``
-     - 701.3 ps at SS, flat, against 646 ps
+     - 701.4 ps at SS, flat, against 646 ps
      - The chip's tree must balance the cores' registers to a later latency than planned.
    * - Die area
      - 315,917 um2 against 230,000 um2
@@ -239,7 +236,7 @@ The release-to-grant bound holds within the conditions of the interface specific
 Views
 -----
 
-``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of the current layouts were built from the whole sign-off runs of both banks and of the A0 top, and for the B0 top from one of its runs of chosen checks (extraction, timing, electrical, macros and LVS), which read the B0 layout and the B0 bank's GDS and views (run record "Sign-off runs of the tops of 768cfde, mutants and a slew ECO"). Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The A0 views of the current layouts were built from the whole sign-off runs of the A0 bank and the A0 top (run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions"); the B0 views were not built again for the B0 top made on that A0 top. Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
 
 .. list-table::
    :header-rows: 1

@@ -69,6 +69,10 @@ mutants alone at f771c1a, banks and top   mutants       n/a       n/a       n/a 
 A0 top of 768cfde                         whole run     -114.2    -63.6     +15.1    n/a          pass      FAIL: slew, mutants    `top signoff`_
 B0 top of 768cfde, chosen checks          parts         -113.9    -60.4     +14.4    n/a          n/a       LVS, frozen, equiv ok  `top signoff`_
 slew ECO as round 2 on the A0 top, trial  eco, slack    -101.8    -63.1     +14.4    n/a          n/a       electrical 19 of 19    `top signoff`_
+A0 bank of 768cfde, testbench f771c1a     whole run     +13.7     0         +10.1    n/a          pass      OPEN: die area         `eco rounds`_
+B0 bank of 768cfde, testbench f771c1a     whole run     +12.9     0         +10.1    n/a          pass      OPEN: die area         `eco rounds`_
+A0 top, ECO round 1 with slew ECO         eco, slack    -114.0    -63.8     +14.3    n/a          n/a       electrical 19 of 19    `eco rounds`_
+A0 top, ECO round 2                       whole run     -101.4    -63.4     +14.1    n/a          pass      OPEN: setup, area      `eco rounds`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst
@@ -101,3 +105,4 @@ slew ECO as round 2 on the A0 top, trial  eco, slack    -101.8    -63.1     +14.
 .. _release queue: 2026-12-27-release-queue.rst
 
 .. _top signoff: 2026-12-27-top-signoff.rst
+.. _eco rounds: 2026-12-28-eco-rounds.rst

@@ -98,19 +98,19 @@ tywyn_l1,bench_slot_release_cycles,6
 tywyn_l1,bench_workload_end_ns,5264
 tywyn_l1,bench_workload_start_ns,1860
 tywyn_l1,bench_write_hit_cycles,6
-tywyn_l1,cell_area_um2,16192.5
+tywyn_l1,cell_area_um2,16193.6
 tywyn_l1,core_area_um2,314716
 tywyn_l1,die_area_um2,315917
 tywyn_l1,excepted_endpoints,607
 tywyn_l1,exceptions,17
-tywyn_l1,hold_slack_ns,0.015118
+tywyn_l1,hold_slack_ns,0.014139
 tywyn_l1,max_delays_ns,20.755
 tywyn_l1,period_ns,0.851
-tywyn_l1,power_mw,477.409
-tywyn_l1,setup_slack_ns,-0.114167
+tywyn_l1,power_mw,477.413
+tywyn_l1,setup_slack_ns,-0.10144
 tywyn_l1,synth_cells,53392
 tywyn_l1,timed_endpoints,95629
-tywyn_l1,wire_length_um,2.69026e+06
+tywyn_l1,wire_length_um,2.69036e+06
 tywyn_l1_b0,bench_acquire_after_release_cycles,5
 tywyn_l1_b0,bench_acquire_hit_cycles,5
 tywyn_l1_b0,bench_bank_throughput,0.985
