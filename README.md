@@ -2,9 +2,9 @@
 
 tywyn-l1 is the shared level-one cache of one 16-core cluster of a network processor, with hardware lock buffers. It holds 128 KB in eight banks of 16 KB, four-way set associative, and lets a core acquire a cache line as a lock: an acquire of a free line is granted in the bank, an acquire of a held line parks the core among the line's waiters, and a release hands the lock round-robin to the next waiter. It is built in ASAP7 at 1.175 GHz (851 ps) as two levels, the top `tywyn_l1` and the hardened bank partition `tywyn_bank`, instantiated eight times. Each bank has four 256x128 data macros and four 64x28 tag macros, so the block holds 64 SRAMs.
 
-![routed top](runs/images/tywyn_l1_release_queue.png)
+![routed top](runs/images/tywyn_l1_eco_rounds.png)
 
-*The A0 top of the run record `runs/2026-12-27-release-queue.rst`: the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The bank of the same run is `runs/images/tywyn_bank_release_queue.png`, and the B0 top made on it `runs/images/tywyn_l1_b0_release_queue.png`.*
+*The A0 top of the run record `runs/2026-12-28-eco-rounds.rst`: the west column, the eight banks in two rows with their signal pins facing the 100 um channel, the core pins in core order on the north and south edges, and the M7 straps and wires that cover the banks. The bank, whose layout is that of `runs/2026-12-27-release-queue.rst`, is `runs/images/tywyn_bank_release_queue.png`, and the B0 top made on the A0 top `runs/images/tywyn_l1_b0_eco_rounds.png`.*
 
 ## Status
 
