@@ -74,7 +74,7 @@ Clocks and resets
    * - ``hresetn``
      - Active low, released synchronously to ``hclk`` as AHB-Lite requires. It has no synchronizer inside and must meet the AHB-Lite input budget.
 
-The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the A0 views of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions". The project's flat check reads the latest sink at 701.4 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
+The latency that the chip's clock tree sees at each clock pin is the clock tree path of the block's Liberty views, from the pin to the earliest and the latest register or macro clock pin, banks included. The figures are for an ideal edge at the pin, from the A0 views of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions". The B0 views differ by at most 0.8 ps. The project's flat check reads the latest sink at 701.4 ps at SS without derates. An input slew of 320 ps adds about 22 ps at SS and 11 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ The B0 changes are made from these spares, and every later metal-only change mus
 Known misses
 ------------
 
-A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions", read by the whole sign-off runs of both A0 levels and by the project's own checks. B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, made again on the A0 top of two ECO rounds, has not yet had its whole sign-off run. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
+A0 is not signed off. The misses that matter to the chip are listed here with their figures from the layouts of the run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions", read by the whole sign-off runs of both A0 levels and by the project's own checks. B0 has the same misses: the B0 bank meets setup and hold at every corner, and the B0 top, made again on the A0 top of two ECO rounds, misses setup at SS by 101.5 ps on the same paths. The sign-off configuration's pending list holds every miss, and the README of the repository the current status.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ The release-to-grant bound holds within the conditions of the interface specific
 Views
 -----
 
-``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The A0 views of the current layouts were built from the whole sign-off runs of the A0 bank and the A0 top (run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions"); the B0 views were not built again for the B0 top made on that A0 top. Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
+``make handoff`` builds the views of each revision into ``build/handoff/REVISION/LEVEL`` and fails if any file is missing or empty. ``make handoff REVISIONS=a0`` builds A0 alone. The views of the current layouts were built from the whole sign-off runs of both banks and both tops (run record "Two top ECO rounds with the slew ECO, and whole runs of both revisions"). Those of release 1.0 were built by its release run (run record "Release run of make signoff"). It takes each level's final layout from the layout flow, sign-off's extraction from that level's last sign-off run, and the bank's views that the top's sign-off run read. It fails when a sign-off run did not read the DEF that is handed off, or when the top's run did not read the bank's GDS and views. B0 is taken from the B0 layouts and their sign-off runs, and its top views are written with the B0 bank's views. Each level's folder holds ``manifest.tsv``, with the size, the SHA-256 and the run and stage that made each file.
 
 .. list-table::
    :header-rows: 1

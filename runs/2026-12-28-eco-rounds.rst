@@ -80,7 +80,23 @@ The worst slew is 0.301 ns at ``rebuffer8548/A`` at SS (limit 0.32 ns). Setup at
 B0 top
 ------
 
-Three whole runs of the B0 top started beside the A0 top's were stopped by the kernel for memory: 7 and 6 minutes in at 6 jobs, with sign-off's own process at 10.7 and 10.0 GB beside the A0 run's 22 and 12 GB and its tools, and 18 minutes in at 12 jobs (15.2 GB), started as the A0 run neared its end. The B0 top's whole run then started alone, at 14 jobs, at 02:27, once the A0 run had ended; it had not ended at this record's commit.
+Three whole runs of the B0 top started beside the A0 top's were stopped by the kernel for memory: 7 and 6 minutes in at 6 jobs, with sign-off's own process at 10.7 and 10.0 GB beside the A0 run's 22 and 12 GB and its tools, and 18 minutes in at 12 jobs (15.2 GB), started as the A0 run neared its end. The B0 top's whole run then ran alone, at 14 jobs, from 02:27 to 05:23, with the testbench of ``f771c1a``::
+
+  PASS  frozen       6 of 6 items passed, 818 s
+  PASS  equiv        6 of 6 items passed, 448 s
+  PASS  mutants      2 of 2 items passed, 1983 s
+  PASS  electrical   19 of 19 items passed, 2382 s
+  OPEN  slack        53 of 54 items passed, 2392 s
+          fail setup/func/SS: -0.10151 ns (at least 0), g_port[6].u_port.read_slot[2]$_DFFE_PP_/QN to u_bank7/req_be[3]; 1640 of 30508 endpoints miss, by 59.88 ns in all
+  PASS  drc          3 of 3 items passed, 4661 s
+          note: the deck ran on 648 of the die's 3240 windows; --seed draws others
+  PASS  lvs          7 of 7 items passed, 8025 s
+  PASS  routing      5 of 5 items passed, 10505 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN tywyn_l1_b0 (not signed off): 26 passed; open: slack, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
+
+Every other check of the run passes, corners, clocks, SDC, constrained, exceptions, routing, power and IR drop among them. Setup at SS is -101.5 ps at 1,640 endpoints (TNS -59.9 ns) on the same request crossbar as A0, hold is met in every mode and corner (+14.1 ps at FF), the worst slew is 0.301 ns at ``rebuffer8548/A``, power at TT 477.4 mW and static IR drop 0.98%. The mutation check catches 26 of 30 and 14 of 20 of the control draw. Levels is open because the B0 bank's run is open on the die-area goal of the A0 outline, and goals on the top's die area. The run wrote its figures to ``runs/signoff.csv``.
 
 Device-layer XOR
 ----------------
@@ -100,7 +116,7 @@ Equivalence
 Own checks
 ----------
 
-``make -f checks/checks.mk own-checks`` with the A0 top's whole run: the bank's utilization (50.47%), the insertion delay (701.4 ps at SS, limit 646 ps) and flat setup at SS (-105.5 ps, the top alone -101.4 ps; flat hold +6.2 ps at FF) fail, as listed; SLVT (23.3% in the bank, 26.9% in the top), the spares, the channels, the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.3 ps), scan shift and four-state pass. The B0 own checks were not run on this B0 top.
+``make -f checks/checks.mk own-checks`` with the A0 top's whole run: the bank's utilization (50.47%), the insertion delay (701.4 ps at SS, limit 646 ps) and flat setup at SS (-105.5 ps, the top alone -101.4 ps; flat hold +6.2 ps at FF) fail, as listed; SLVT (23.3% in the bank, 26.9% in the top), the spares, the channels, the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.3 ps), scan shift and four-state pass. The B0 own checks give the same results: bank skew 43.3 ps, skew across the hierarchy 81.7 ps, insertion delay 701.7 ps, flat setup at SS −105.5 ps.
 
 Hand-off views
 --------------
@@ -115,7 +131,7 @@ TT       503.4 ps         586.2 ps         75.9 ps          87.2 ps
 FF       450.5 ps         535.4 ps         63.6 ps          79.1 ps
 ======== ================ ================ ================ ================
 
-The B0 views were not built again for this B0 top.
+``make handoff REVISIONS=b0`` built the B0 views from the B0 bank's and the B0 top's whole runs; the manifest names the B0 top's run (``tywyn_l1_b0 OPEN``), and the clock tree paths of its views differ from A0's by at most 0.8 ps.
 
 Pictures
 --------
@@ -128,5 +144,5 @@ Not run or not read
 * DRC of the tops ran, as sign-off samples it, on 648 of 3,240 windows.
 * The flow's reading after the second round (``top-parasitics-3``) was not run as a run of its own; the A0 top's whole run read the same checks of the same layout, and ``make signoff`` would stop its rounds on it.
 * The routed top's reading that the first round read is the one that ``make signoff`` made in this clone for the layouts of ``768cfde`` (parasitics and slack); it has no electrical check, which the first round does not need.
-* The B0 top's whole run had not ended at this record's commit; neither had its hand-off views and own checks been made.
+* The tops' whole runs ran one at a time; each took about three and a half hours here.
 

@@ -73,6 +73,7 @@ A0 bank of 768cfde, testbench f771c1a     whole run     +13.7     0         +10.
 B0 bank of 768cfde, testbench f771c1a     whole run     +12.9     0         +10.1    n/a          pass      OPEN: die area         `eco rounds`_
 A0 top, ECO round 1 with slew ECO         eco, slack    -114.0    -63.8     +14.3    n/a          n/a       electrical 19 of 19    `eco rounds`_
 A0 top, ECO round 2                       whole run     -101.4    -63.4     +14.1    n/a          pass      OPEN: setup, area      `eco rounds`_
+B0 top on the A0 top of ECO round 2        whole run     -101.5    -59.9     +14.1    n/a          pass      OPEN: setup, area      `eco rounds`_
 ========================================= ============= ========= ========= ======== ============ ========= ====================== ==============================
 
 .. _first synthesis: 2026-12-23-first-synthesis.rst

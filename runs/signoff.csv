@@ -112,32 +112,40 @@ tywyn_l1,synth_cells,53392
 tywyn_l1,timed_endpoints,95629
 tywyn_l1,wire_length_um,2.69036e+06
 tywyn_l1_b0,bench_acquire_after_release_cycles,5
+tywyn_l1_b0,bench_acquire_ahead_cycles,6
 tywyn_l1_b0,bench_acquire_hit_cycles,5
 tywyn_l1_b0,bench_bank_throughput,0.985
 tywyn_l1_b0,bench_cycles,7476
+tywyn_l1_b0,bench_held_acquire_credit_cycles,5
+tywyn_l1_b0,bench_held_acquire_fill_cycles,5
+tywyn_l1_b0,bench_held_acquire_tag_buffer_cycles,6
 tywyn_l1_b0,bench_link_out_beats_per_cycle,1
 tywyn_l1_b0,bench_link_share_max,0.125
 tywyn_l1_b0,bench_link_share_min,0.125
+tywyn_l1_b0,bench_long_train_cycles,5
 tywyn_l1_b0,bench_read_hit_cycles,7
 tywyn_l1_b0,bench_refusal_bit_cleared,0
 tywyn_l1_b0,bench_refusal_bit_set,1
 tywyn_l1_b0,bench_refusal_cycles,6
+tywyn_l1_b0,bench_release_age_cycles,6
 tywyn_l1_b0,bench_release_grant_cycles,6
+tywyn_l1_b0,bench_release_train_cycles,5
 tywyn_l1_b0,bench_same_set_load_cycles,10
 tywyn_l1_b0,bench_same_set_store_cycles,7
+tywyn_l1_b0,bench_slot_release_cycles,6
 tywyn_l1_b0,bench_workload_end_ns,5264
 tywyn_l1_b0,bench_workload_start_ns,1860
 tywyn_l1_b0,bench_write_hit_cycles,6
-tywyn_l1_b0,cell_area_um2,15667.6
+tywyn_l1_b0,cell_area_um2,16193.6
 tywyn_l1_b0,core_area_um2,314716
 tywyn_l1_b0,die_area_um2,315917
 tywyn_l1_b0,excepted_endpoints,616
 tywyn_l1_b0,exceptions,17
-tywyn_l1_b0,hold_slack_ns,0.002652
+tywyn_l1_b0,hold_slack_ns,0.01414
 tywyn_l1_b0,max_delays_ns,20.755
 tywyn_l1_b0,period_ns,0.851
-tywyn_l1_b0,power_mw,472.273
-tywyn_l1_b0,setup_slack_ns,-0.136922
-tywyn_l1_b0,synth_cells,52571
-tywyn_l1_b0,timed_endpoints,94867
-tywyn_l1_b0,wire_length_um,2.69866e+06
+tywyn_l1_b0,power_mw,477.384
+tywyn_l1_b0,setup_slack_ns,-0.101508
+tywyn_l1_b0,synth_cells,53243
+tywyn_l1_b0,timed_endpoints,95635
+tywyn_l1_b0,wire_length_um,2.69126e+06

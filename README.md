@@ -15,31 +15,31 @@ Neither revision is signed off.
 * A0 bank: whole run SIGNOFF OPEN on its die-area goal alone, 26 checks passing, mutants among them (26 of 30, 86.7%). Setup at SS +13.7 ps, hold at FF +10.1 ps, power 51.4 mW; SLVT 23.3%, bank skew 43.0 ps.
 * B0 bank: whole run SIGNOFF OPEN on the die-area goal of the A0 outline alone, 27 checks passing: equiv against the forwarding RTL, frozen, mutants (26 of 30), setup at SS +12.9 ps, hold at FF +10.1 ps. 24 spare gates; the equivalence tool proves it equal to the forwarding RTL. Its timing views, written from sign-off's extraction, give a minimum period of 845.9 ps.
 * A0 top: whole run SIGNOFF OPEN on setup, levels and die area, 25 checks passing, electrical, DRC, LVS and mutants (26 of 30) among them. Setup at SS −101.4 ps at 1,714 endpoints (TNS −63.4 ns) on the request crossbar after two ECO rounds, hold met in every mode and corner (+14.1 ps at FF), worst slew 0.301 ns against 0.32 ns, power 477.4 mW, static IR drop 0.98%.
-* B0 top: made again on the A0 top after its two ECO rounds (19 spare gates and 2 spare flops). Its whole sign-off run had not ended at this commit; three started beside the A0 top's were stopped by the kernel for memory. The B0 bank's views are written again from its whole run's extraction.
-* The own checks pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.3 ps), the spares, the channels, scan shift and four-state, and fail the bank's utilization (50.5% against 62%), the insertion delay (701.4 ps against 646 ps) and flat setup at SS (−105.5 ps). The B0 own checks were not run on this B0 top.
+* B0 top: whole run SIGNOFF OPEN on setup, levels and die area, 26 checks passing: frozen (no cell added, moved, removed or resized), equiv, rtl, electrical (worst slew 0.301 ns), DRC, LVS and mutants (26 of 30) among them. Setup at SS −101.5 ps at 1,640 endpoints (TNS −59.9 ns) on the same paths as A0, hold met in every mode and corner (+14.1 ps at FF), power 477.4 mW, static IR drop 0.98%. It was made again on the A0 top after its two ECO rounds, with 19 spare gates and 2 spare flops, and the B0 bank's views were written again from its whole run's extraction.
+* The own checks pass the bank's SLVT share, the top's (26.9%), the bank skew (43.0 ps, and within every bank of the flat top), the skew across the hierarchy (81.3 ps), the spares, the channels, scan shift and four-state, and fail the bank's utilization (50.5% against 62%), the insertion delay (701.4 ps against 646 ps) and flat setup at SS (−105.5 ps). The B0 own checks give the same results: bank skew 43.3 ps, skew across the hierarchy 81.7 ps, insertion delay 701.7 ps, flat setup at SS −105.5 ps.
 * The device-layer XOR of each level's A0 and B0 GDS passes: only metal and via layers differ.
 
 | Target | Limit | A0 bank | A0 top | B0 |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN: die area | OPEN: setup, levels, die area | bank OPEN: die area; top not judged yet |
-| Setup at SS, level alone | 851 ps, slack ≥ 0 | +13.7 ps | −101.4 ps (1,714), **open** | +12.9 ps; not judged yet |
-| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +14.1 ps at FF | +10.1 ps; not judged yet |
-| Slew, capacitance | kit's limits | pass | pass (worst slew 0.301 ns) | bank pass; top not judged yet |
+| Whole sign-off run | SIGNOFF PASS | OPEN: die area | OPEN: setup, levels, die area | bank OPEN: die area; top OPEN: slack, levels, goals |
+| Setup at SS, level alone | 851 ps, slack ≥ 0 | +13.7 ps | −101.4 ps (1,714), **open** | +12.9 ps; −101.5 ps (1,640), **open** |
+| Hold, every mode and corner | ≥ 0 | +10.1 ps at FF | +14.1 ps at FF | +10.1 ps; +14.1 ps at FF |
+| Slew, capacitance | kit's limits | pass | pass (worst slew 0.301 ns) | bank pass; top pass (worst slew 0.301 ns) |
 | Release to grant | ≤ 6 cycles | 6 in every run and case (long trains 5; held acquires 6, 5, 5; slot 6; acquire ahead 6; release train 5; release age 6) | | |
 | Stale tags after `rst_n` | R2, no event, correct data | pass | | |
 | Acquire 1 cycle behind a release of its line | A0 7 cycles, B0 5 | 7 | | 5 |
 | Read hit, write ack | 7 and 6 cycles | 7 and 6 | | |
 | Bank throughput | ≥ 0.95 | 0.985 | | |
 | SLVT share | ≤ 28% | 23.3% | 26.9% | as A0 |
-| Clock skew | 60 ps in a bank, 120 ps across the hierarchy | 43.0 ps | 81.3 ps | not judged yet |
-| Insertion delay | 646 ps | | 701.4 ps, **open** | not judged yet |
+| Clock skew | 60 ps in a bank, 120 ps across the hierarchy | 43.0 ps | 81.3 ps | 43.3 ps; 81.7 ps |
+| Insertion delay | 646 ps | | 701.4 ps, **open** | 701.7 ps |
 | B0 spare gates | ≤ 30 a change | | | 24 in the bank; 19 gates and 2 flops in the top |
 | Die, routed | 18,000 and 230,000 um2 | 22,627 um2, **open** | 315,917 um2, **open** | as A0 |
-| Power at TT, workload | | 51.4 mW | 477.4 mW | bank 51.4 mW; top not judged yet |
-| Static IR drop | 1.0% in a bank, 1.5% in the top | 0.92% | 0.98% | top not judged yet |
-| DRC, LVS | kit's deck, pins traced | pass, pass | pass (DRC on 648 of 3,240 windows), pass | bank pass, pass; top not judged yet |
-| Coverage | 90% lines and branches | pass | pass | bank pass; top not judged yet |
-| Mutants | 85% of 30, 70% of 20 control | 86.7%, control 85% | 86.7%, control 70% | bank 86.7%, control 85%; top not judged yet |
+| Power at TT, workload | | 51.4 mW | 477.4 mW | bank 51.4 mW; top 477.4 mW |
+| Static IR drop | 1.0% in a bank, 1.5% in the top | 0.92% | 0.98% | top 0.98% |
+| DRC, LVS | kit's deck, pins traced | pass, pass | pass (DRC on 648 of 3,240 windows), pass | bank pass, pass; top pass, pass |
+| Coverage | 90% lines and branches | pass | pass | bank pass; top pass |
+| Mutants | 85% of 30, 70% of 20 control | 86.7%, control 85% | 86.7%, control 70% | bank 86.7%, control 85%; top 86.7%, control 70% |
 | Equivalence tool, final netlist against RTL | equivalent | equivalent | equivalent | bank equivalent; top no verdict |
 | Device layers, A0 against B0 | no difference | | | bank and top: none differs (layer XOR) |
 
@@ -53,7 +53,6 @@ Every miss is listed with its figure in `signoff/pending`: the sign-off command'
 
 Open, with their causes in the run records:
 
-* The B0 top made on the A0 top of two ECO rounds has no whole sign-off run yet: three started beside the A0 top's were stopped by the kernel for memory.
 * Top setup on the request crossbar: −101.4 ps at 1,714 endpoints after two ECO rounds. The path from a port's head through the bank's 16-input arbiter into the payload multiplexer takes more than a cycle, and a register stage there would spend the sixth cycle of the release bound, which needs a cycle recovered elsewhere in the release path first (design review X1 to X3).
 * Mutants: each level's check catches 26 of 30. Survivors without a test: the bank's release-queue age matrix (entry 7's valid bit) and the slot's flag of requests left in the skid register, and at the top two response arbiters' drop order and the reset synchronizer's test-mode gate; three more cannot be seen at the ports (`tb/README.rst`, section Mutants). The trains of 26 reach each queue entry through the plan's allocation and timing, which the ports do not show, so a change of the bank's timing can let those mutants survive again.
 * The whole list of bench runs takes 45 to 58 s on this machine, over the 40 s that sign-off's guidance asks of all runs together.
@@ -75,7 +74,7 @@ The RTL was frozen at commit `a61ba04`. It changed after the freeze in commit `6
 
 ## Hand-off views
 
-`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The bank's Liberty of B0 is written with sign-off's extraction of the B0 bank, and each manifest names the extraction of the bank's views. The A0 views of the current layouts were built from the whole runs of the A0 bank and the A0 top (`runs/2026-12-28-eco-rounds.rst`); the B0 views were not built again for the B0 top of those layouts. The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
+`make handoff` builds the views that the chip integrates into `build/handoff/REVISION/LEVEL`, for both levels and both revisions: GDS, LEF, Liberty at SS, TT and FF, the netlist, sign-off's SPEF and the SDC of each mode. Each level's folder holds a manifest of sizes, digests and the runs that made its files. `make handoff REVISIONS=a0` builds A0 alone. The views of release 1.0 are those of its release run (`runs/2026-12-26-release.rst`): each level's GDS, netlist and LEF from that run's final layouts, the top's Liberty written with that run's sign-off extraction and the bank's with its layout flow's extraction, which the top was signed off with, and the SPEF of that run's whole sign-off runs. Paths into and out of the SRAMs rest on the kit's typical-only SRAM views, so those arcs of the bank's Liberty, and the power and IR drop of the macros, are estimates (`doc/integration.rst`). Each manifest labels a mode's SDC with its mode, read from the level's sign-off configuration as it includes its modes. The bank's Liberty of B0 is written with sign-off's extraction of the B0 bank, and each manifest names the extraction of the bank's views. The views of the current layouts were built from the whole sign-off runs of all four levels (`runs/2026-12-28-eco-rounds.rst`). The integration notes describe each view and give the outline, pins, supplies, clock latency, port budgets and known misses that the chip needs.
 
 ## Layout of the repository
 
